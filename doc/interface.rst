@@ -1,0 +1,549 @@
+Norquay-VFE interface specification
+===================================
+
+Norquay-VFE answers trapped host accesses to the configuration space and BAR registers of 256 emulated
+functions. The PCIe endpoint hands each access to the block on the host request port. The block answers
+most of them from its own tables and passes the rest to the embedded cores through the mailbox fabric.
+Firmware loads the tables over AHB-Lite. This document gives what is seen at the ports and registers, and
+it is the reference for the testbench and the reference model.
+
+All multi-bit fields are little-endian: bit 0 is the least significant bit, and byte ``i`` of a 64-bit
+data word is ``data[8*i+7:8*i]``.
+
+Clocks and resets
+-----------------
+
+=================  ======  ===================================================================
+Signal             Edge    Use
+=================  ======  ===================================================================
+``core_clk``       rise    Every port except AHB-Lite, every table and every CSR (850 MHz)
+``fabric_clk``     rise    AHB-Lite slave only (500 MHz), asynchronous to ``core_clk``
+``core_rst_n``     low     Reset of the core domain
+``fabric_rst_n``   low     Reset of the fabric domain
+=================  ======  ===================================================================
+
+Both resets may be asserted and released at any time, independently. The block synchronises both the
+assertion and the release of each reset into its own domain through two flops, so the clock of a domain
+must run while its reset is asserted. A reset must be held for at least four cycles of its own clock.
+At power-up both resets must be asserted together, for at least four cycles of the slower clock.
+
+Core domain reset
+~~~~~~~~~~~~~~~~~
+
+- ``host_req_ready`` and ``mbox_in_ready`` fall at the third rising edge of ``core_clk`` after
+  ``core_rst_n`` falls, at the latest. They rise again no earlier than two edges after ``core_rst_n``
+  rises, and only once the logic behind them has left reset.
+- The rest of the core domain is reset one cycle after the ready outputs fall. From then on
+  ``host_cpl_valid``, ``db_notify_valid`` and ``mbox_out_valid`` are low until the domain leaves reset.
+- A request accepted between the fall of ``core_rst_n`` and the fall of ``host_req_ready`` may be lost.
+  Every request that was accepted and not yet answered when the reset takes effect is lost without a
+  completion, and every queued completion, notification and mailbox message is lost. The endpoint, the
+  queue engine and the mailbox fabric see only that valid falls.
+- The reset clears the intake queue, the pipeline, the tracker, both mailbox FIFOs, the notification
+  queue, the completion queues, every CSR and every counter. The engine-enable bit is cleared, so the
+  engine comes out of reset disabled.
+- The tables (descriptors, attributes, shadow banks and queue state) keep their contents.
+- The tracker's sequence counter keeps its value. It is cleared only when both domains are in reset
+  together.
+- The AHB handshake is brought back into step (section AHB-Lite and the two resets).
+
+The first request offered in the first cycle in which ``host_req_ready`` is high again is accepted and
+handled normally.
+
+Fabric domain reset
+~~~~~~~~~~~~~~~~~~~
+
+- While the fabric domain is in reset, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and the slave
+  accepts no transfer.
+- A transfer that was in the core domain when the fabric reset arrived still takes effect there exactly
+  once. Its response is not returned, because the master is in reset too.
+- Host traffic is not affected.
+
+Reset of both domains
+~~~~~~~~~~~~~~~~~~~~~
+
+As for each domain alone. In addition the sequence counter and the handshake toggles are cleared.
+
+Host request port
+-----------------
+
+A transfer takes place at a rising edge of ``core_clk`` at which ``host_req_valid`` and
+``host_req_ready`` are both 1. ``host_req_ready`` comes from a flop. It is 1 whenever the two-entry
+intake queue has a free slot and the core domain is out of reset, so the port takes one request per cycle
+while the pipeline flows.
+
+========================  =====  ==================================================================
+Port                      Dir    Meaning
+========================  =====  ==================================================================
+``host_req_valid``        in     A request is offered
+``host_req_ready``        out    The block takes the request at this edge
+``host_req_header``       in     The TLP header, 128 bits (below)
+``host_req_data``         in     Write data, aligned to its qword (memory) or in bits 31:0 (config)
+``host_req_be``           in     Byte enables of ``host_req_data``
+========================  =====  ==================================================================
+
+Request header
+~~~~~~~~~~~~~~
+
+The header holds the four header dwords of the TLP. ``header[31:0]`` is dword 0, ``header[63:32]``
+dword 1, ``header[95:64]`` dword 2 and ``header[127:96]`` dword 3, each with the bit numbering of the PCIe
+specification within its dword. A three-dword header leaves dword 3 unused. The byte enable fields of the
+header are not read: ``host_req_be`` gives the enabled bytes.
+
+================  ================  ==============================================================
+Field             Bits              Use
+================  ================  ==============================================================
+fmt               ``[31:29]``       with type, the request kind
+type              ``[28:24]``
+TC                ``[22:20]``       copied to the completion
+attr              ``[13:12]``       copied to the completion
+length            ``[9:0]``         dwords
+requester ID      ``[63:48]``       copied to the completion
+tag               ``[47:40]``       copied to the completion
+completer ID      ``[95:80]``       config only; ``[87:80]`` is the ARI function number
+register          ``[75:66]``       config only; dword number ``{extended register, register}``
+address[63:32]    ``[95:64]``       memory, four-dword header (fmt[0] = 1)
+address[31:2]     ``[127:98]``      memory, four-dword header
+address[31:2]     ``[95:66]``       memory, three-dword header (fmt[0] = 0); address[63:32] is 0
+================  ================  ==============================================================
+
+Request kinds, from ``header[31:24]``:
+
+==============  ==========  ===========================================
+``[31:24]``     Kind        Class
+==============  ==========  ===========================================
+0x04            CfgRd0      non-posted
+0x44            CfgWr0      non-posted
+0x00, 0x20      MRd         non-posted
+0x40, 0x60      MWr         posted
+other           unknown     posted if fmt[1] = 1 and type[4:3] = 2'b10 (a message), else non-posted
+==============  ==========  ===========================================
+
+A request is unsupported if any of these holds:
+
+- its kind is unknown (CfgRd1 and CfgWr1 are unknown too);
+- a config request has a length other than 1;
+- a memory request has a length of 0 or more than 2, or a length of 2 with address[2] = 1, so it does not
+  lie within one aligned qword;
+- a memory request's address is below the aperture base or at or above the base plus 16 MB.
+
+Data and byte enables. A config write carries its dword in ``data[31:0]`` with ``be[3:0]``. A memory write
+carries the aligned qword that contains its address, with ``be`` marking the bytes written. The block
+takes ``be`` as given and does not check it against the length.
+
+Function and offset
+~~~~~~~~~~~~~~~~~~~
+
+- Config: the function is ``header[87:80]``, and the dword number is the register field, 0 to 1023.
+- Memory: ``offset = address - base``, 64 bits, where base is the aperture base CSR. The function is
+  ``offset[23:16]`` and the window offset is ``offset[15:0]``. Each function thus has a 64 KB window, and
+  the aperture needs only 64 KB alignment.
+
+Classification
+~~~~~~~~~~~~~~
+
+When the engine is enabled, each supported request of an enabled function (descriptor bit ``enable``
+set) takes exactly one path:
+
+================  ==========================================================================
+Path              Requests
+================  ==========================================================================
+shadow            CfgRd0 or CfgWr0 to dwords 0 to 31 whose forward bit in the descriptor is 0
+doorbell          MWr of an enabled doorbell window (``db_enable`` = 1) with window offset
+                  ``[15:5]`` equal to ``db_offset`` and ``be[1:0]`` = 2'b11
+mailbox           every other request of an enabled function
+================  ==========================================================================
+
+A doorbell write addresses queue ``offset[4:3]``. Its producer index is ``data[15:0]``. The other bytes
+are ignored.
+
+Answers that take no table beyond the descriptor:
+
+=====================================  ============================================================
+Case                                   Outcome
+=====================================  ============================================================
+engine disabled, config request        completion with status CRS; no table is read
+engine disabled, other non-posted      completion with status UR; no table is read
+engine disabled, posted                dropped; no table is read
+unsupported, non-posted                completion with status UR
+unsupported, posted                    dropped
+function disabled, non-posted          completion with status UR
+function disabled, posted              dropped
+=====================================  ============================================================
+
+Each request that the block itself finds unsupported or addressed to a disabled function increments the
+UNSUPPORTED counter, whether it is answered with UR or dropped. UR replies from the cores and the requests
+that the disabled engine answers or drops do not count there.
+
+Shadow path
+~~~~~~~~~~~
+
+A shadow word is one 128-bit row of a bank. Dword ``d`` of function ``f`` lies in bank ``d[2:0]``, row
+``f``, lane ``d[4:3]`` (bits ``32*lane+31 : 32*lane``).
+
+- CfgRd0 returns the dword in a CplD with status SC. It has no side effect.
+- CfgWr0 merges the dword and returns a Cpl with status SC. For each bit ``i`` of an enabled byte, with
+  the profile's masks ``wr`` and ``w1c`` of that dword: if ``w1c[i]`` is 1, a written 1 clears the bit and
+  a written 0 leaves it; otherwise, if ``wr[i]`` is 1, the bit takes the written value; otherwise it keeps
+  its value. Bits of disabled bytes keep their value.
+
+Doorbell path
+~~~~~~~~~~~~~
+
+Each function has four queues. Queue ``q``'s state is row ``f`` of queue macro ``q`` (format in section
+Table rows). A doorbell is posted, so it has no completion. It stores the producer index and then:
+
+- with moderation disabled (``mod_en`` = 0), posts a notification;
+- with moderation enabled and ``armed`` = 1, posts a notification and clears ``armed`` and ``pending``;
+- with moderation enabled and ``armed`` = 0, posts nothing and sets ``pending``.
+
+A notification that moderation held back is never lost. When an AHB write leaves a queue row with
+``mod_en``, ``armed`` and ``pending`` all 1, the block posts a notification with that row's producer index
+and stores the row with ``armed`` and ``pending`` cleared. The queue engine re-arms a queue by such a
+write once it has caught up, so a suppressed doorbell is announced at the re-arm. Every applied doorbell
+increments the DOORBELLS counter and every posted notification the NOTIFICATIONS counter.
+
+The producer index is stored as written. The frozen design checks neither its direction nor the queue
+size. The consumer index is written only over AHB.
+
+Mailbox path
+~~~~~~~~~~~~
+
+Every mailbox-path request becomes one outbound message (section Mailbox messages). A posted one needs
+nothing more. A non-posted one first takes a tracker entry, and its completion comes from the core's reply
+or from the timeout.
+
+Tracker
+~~~~~~~
+
+The tracker has ``TRACKER_DEPTH`` entries (parameter, 16 to 40, 32 by default). A non-posted mailbox
+request waits in ISSUE while every entry is busy. The entry records the request's requester ID, tag,
+function, kind, lower address, length, TC, attr, a sequence number and a deadline.
+
+- Sequence number. An 8-bit counter in the core domain increments at every allocation, and the entry
+  takes its value. The counter keeps its value across a reset of either domain alone, so replies to
+  requests from before a core reset carry sequence numbers that the new entries do not reuse soon. A stale
+  reply can match a new request only if it arrives after a multiple of 256 allocations and names the same
+  entry and function.
+- Deadline. A free-running 24-bit cycle counter gives the time. The deadline is the time of allocation
+  plus the TIMEOUT CSR (23 bits). An entry whose deadline has passed is timed out: config requests complete
+  with CRS, memory reads with CA. The TIMEOUTS counter increments.
+- Reply match. An inbound message completes an entry only when its entry index is below
+  ``TRACKER_DEPTH``, the entry is busy, and its sequence number and function equal the entry's. Once a
+  matching reply is at the head of the inbound FIFO, the entry can no longer time out. A reply that matches
+  nothing (late, stray or from before a core reset) is dropped and increments the STRAY_REPLIES counter.
+- An entry is freed when its completion has been queued. It may be allocated again in the next cycle.
+
+Timing of a timeout. With no back-pressure on ``host_cpl_ready``, the timeout completion is presented no
+earlier than TIMEOUT cycles after the request is accepted and no later than TIMEOUT +
+2 x ``TRACKER_DEPTH`` + 24 cycles after it. A reply that arrives before the entry times out completes
+it. When the reply and the timeout meet in the same cycles, the order is free, but the entry produces
+exactly one completion, and the other party is dropped (a late reply counts as a stray).
+
+Output ports
+------------
+
+The three output groups (completion, notification and outbound mailbox) follow one rule. Valid, the
+payload and every output come from flops. A beat is taken at a rising edge with valid and ready both 1,
+and the next beat, if any, is presented in the following cycle. While valid is 1 and ready is 0, valid and
+the payload stay unchanged. Ready may change in any cycle, and the block never loses or repeats a beat.
+
+Completion port
+---------------
+
+========================  =====  =========================================================
+Port                      Dir    Meaning
+========================  =====  =========================================================
+``host_cpl_valid``        out    A completion is presented
+``host_cpl_ready``        in     The endpoint takes it at this edge
+``host_cpl_header``       out    Completion header, 96 bits (below)
+``host_cpl_data``         out    Completion data
+========================  =====  =========================================================
+
+A completion is taken at a rising edge with valid and ready both 1, and the next completion, if any, is
+presented in the following cycle. Valid stays 1 and header and data stay unchanged until the completion is
+taken.
+
+The header holds three dwords in the layout of the PCIe completion header, each dword with the PCIe bit
+numbering:
+
+===================  ==============  ==================================================================
+Field                Bits            Value
+===================  ==============  ==================================================================
+fmt                  ``[31:29]``     3'b010 (CplD) with data, 3'b000 (Cpl) without
+type                 ``[28:24]``     5'b01010
+TC                   ``[22:20]``     from the request
+attr                 ``[13:12]``     from the request
+length               ``[9:0]``       CplD: the request's length; Cpl: 0
+completer ID         ``[63:48]``     ``{8'h00, function}``; the endpoint fills in its bus number
+status               ``[47:45]``     SC 3'b000, UR 3'b001, CRS 3'b010, CA 3'b100
+BCM                  ``[44]``        0
+byte count           ``[43:32]``     4 x the request's length
+requester ID         ``[95:80]``     from the request
+tag                  ``[79:72]``     from the request
+lower address        ``[70:64]``     memory: ``{address[6:2], 2'b00}``; every other kind: 0
+===================  ==============  ==================================================================
+
+Every other header bit is 0. A completion carries data (CplD) only for a read with status SC. Config
+read data is in ``data[31:0]`` with ``data[63:32]`` = 0, also when it comes from a core's reply. Memory
+read data is the reply's 64 bits as the core gave them. A Cpl has ``data`` = 0. The function of an unsupported request is 0 when its function
+cannot be decoded (an address outside the aperture or an unknown kind), and the length field of a UR
+completion is 0.
+
+Completion order and arbitration. Completions made in the pipeline (shadow reads and writes, UR and CRS)
+leave in acceptance order. Completions from replies and timeouts share a second queue. When both queues
+have a completion ready, the port alternates between them, so neither source waits more than one
+completion for the other. The order between a pipeline completion and a reply or timeout completion is
+free.
+
+Doorbell notification port
+--------------------------
+
+========================  =====  =========================================================
+Port                      Dir    Meaning
+========================  =====  =========================================================
+``db_notify_valid``       out    A notification is presented
+``db_notify_ready``       in     The queue engine takes it at this edge
+``db_notify_data``        out    48-bit notification
+========================  =====  =========================================================
+
+==============  ==================================================================
+Bits            Field
+==============  ==================================================================
+``[15:0]``      producer index
+``[31:16]``     queue size, from the queue row
+``[39:32]``     function
+``[41:40]``     queue
+``[42]``        1 for a notification posted by a re-arm over AHB, 0 for a doorbell
+``[47:43]``     0
+==============  ==================================================================
+
+Mailbox ports
+-------------
+
+========================  =====  =========================================================
+Port                      Dir    Meaning
+========================  =====  =========================================================
+``mbox_out_valid``        out    An outbound message is presented
+``mbox_out_ready``        in     The mailbox fabric takes it at this edge
+``mbox_out_data``         out    128-bit outbound message
+``mbox_in_valid``         in     An inbound message is offered
+``mbox_in_ready``         out    The block takes it at this edge (from a flop)
+``mbox_in_data``          in     128-bit inbound message
+========================  =====  =========================================================
+
+Outbound message:
+
+==============  ==================================================================
+Bits            Field
+==============  ==================================================================
+``[63:0]``      write data (0 for reads)
+``[71:64]``     byte enables (0 for reads)
+``[79:72]``     function
+``[81:80]``     kind: 0 config read, 1 config write, 2 memory read, 3 memory write
+``[95:82]``     dword offset: config dword number, or window offset ``[15:2]``
+``[96]``        length is 2 dwords (memory only)
+``[102:97]``    tracker entry (0 for a posted write)
+``[110:103]``   sequence number (0 for a posted write)
+``[115:111]``   owning core, from the descriptor
+``[127:116]``   0
+==============  ==================================================================
+
+Inbound message (a reply):
+
+==============  ==================================================================
+Bits            Field
+==============  ==================================================================
+``[63:0]``      read data
+``[69:64]``     tracker entry
+``[77:70]``     sequence number
+``[85:78]``     function
+``[87:86]``     status: 0 SC, 1 UR, 2 CA, 3 CRS
+``[127:88]``    ignored
+==============  ==================================================================
+
+A matched reply with status SC completes a read with a CplD carrying its data, and a config write with a
+Cpl. Any other status gives a Cpl with that status. The outbound and inbound FIFOs hold 64 messages each.
+``mbox_in_ready`` is 1 while the inbound FIFO has room and the core domain is out of reset.
+
+Posted order across the two outbound paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Notifications and outbound messages keep their issue order with respect to each other. A notification is
+not presented until every outbound message issued before it has been taken by the mailbox fabric. An
+outbound message is not presented until every notification issued before it has been taken by the queue
+engine. Issue order is acceptance order for host requests. A re-arm notification takes the place of its
+AHB write in that order. The two consumers must take their heads independently of each other.
+
+AHB-Lite slave
+--------------
+
+========================  =====  =========================================================
+Port                      Dir    Meaning
+========================  =====  =========================================================
+``ahb_hsel``              in     Slave select
+``ahb_haddr[15:0]``       in     Byte address
+``ahb_htrans[1:0]``       in     IDLE, BUSY, NONSEQ, SEQ
+``ahb_hwrite``            in     Write
+``ahb_hsize[2:0]``        in     Size; only 3'b010 (word) is supported
+``ahb_hready``            in     Previous transfer done
+``ahb_hwdata[31:0]``      in     Write data
+``ahb_hrdata[31:0]``      out    Read data
+``ahb_hreadyout``         out    Transfer done
+``ahb_hresp``             out    0 OKAY, 1 ERROR
+========================  =====  =========================================================
+
+A transfer starts with an address phase with ``hsel``, ``hready`` and ``htrans[1]`` all 1. IDLE and BUSY
+transfers complete with OKAY in one cycle. A transfer with a size other than word, an address that is not
+word aligned, or an address that no row below maps gives the two-cycle ERROR response and has no effect.
+Every other transfer waits with ``hreadyout`` low until the core domain has performed it. Writes and reads
+alike are complete when ``hreadyout`` rises. Read data is valid in the cycle where ``hreadyout`` is 1.
+
+While the core domain is in reset, as the fabric domain sees it through its synchroniser, every transfer
+that needs the core gets ERROR. A transfer that was waiting when the core reset arrived ends with ERROR,
+and it may or may not have taken effect.
+
+Address map
+~~~~~~~~~~~
+
+=====================  ============================================================================
+Address                Contents
+=====================  ============================================================================
+0x0000 to 0x00FF       CSRs (next table); addresses not listed give ERROR
+0x1000 to 0x17FF       ``u_desc``: row ``haddr[10:3]``, half ``haddr[2]`` (0: bits 31:0)
+0x1800 to 0x1FFF       ``u_attr_wr``: row ``haddr[10:3]``, half ``haddr[2]``
+0x2000 to 0x27FF       ``u_attr_w1c``: row ``haddr[10:3]``, half ``haddr[2]``
+0x4000 to 0x5FFF       queue state: queue ``haddr[12:11]``, row ``haddr[10:3]``, half ``haddr[2]``
+0x8000 to 0xFFFF       shadow dwords: function ``haddr[14:7]``, dword ``haddr[6:2]``
+other                  ERROR
+=====================  ============================================================================
+
+Attribute rows are numbered ``{profile, dword[4:1]}``, and ``dword[0]`` selects the half.
+Table accesses over AHB write the addressed 32 bits as given, with no attribute masks. A read returns the
+addressed 32 bits.
+
+CSRs
+~~~~
+
+==========  =================  ======  ===========  ==================================================
+Address     Name               Access  Reset        Fields
+==========  =================  ======  ===========  ==================================================
+0x000       CTRL               RW      0            [0] engine enable; other bits read 0
+0x004       APERTURE_LO        RW      0            [31:16] aperture base [31:16]; [15:0] read 0
+0x008       APERTURE_HI        RW      0            aperture base [63:32]
+0x00C       TIMEOUT            RW      0x100000     [22:0] completion timeout in core cycles
+0x010       STATUS             RO      0            [6:0] busy tracker entries; [14:8] outbound FIFO
+                                                    fill; [22:16] inbound FIFO fill
+0x018       CONFIG             RO      —            [5:0] ``TRACKER_DEPTH``
+0x020       REQUESTS           RO      0            host requests accepted
+0x024       UNSUPPORTED        RO      0            UR completions and dropped requests
+0x028       TIMEOUTS           RO      0            entries timed out
+0x02C       STRAY_REPLIES      RO      0            inbound messages that matched no entry
+0x030       DOORBELLS          RO      0            doorbells applied
+0x034       NOTIFICATIONS      RO      0            notifications posted
+0x040       (reserved)         RO      0            reads 0, writes ignored
+==========  =================  ======  ===========  ==================================================
+
+Writes to read-only CSRs are ignored with OKAY. Counters are 32 bits and wrap. The CSRs are in the core
+domain, and a core reset returns them to their reset values.
+
+AHB-Lite and the two resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A transfer crosses as a request toggle from the fabric domain and an acknowledge toggle back, while the
+address, data and direction stay in holding registers. The core side sees a new request when the
+synchronised request differs from its acknowledge. It performs the request and then flips its
+acknowledge. The fabric side counts a transfer as pending while its request differs from the synchronised
+acknowledge.
+
+- A core reset alone sets the acknowledge equal to the synchronised request, so the request that was
+  pending is taken as served and is not performed again. The fabric returns ERROR for it.
+- A fabric reset alone keeps the request toggle and the holding registers. If a transfer was pending, the
+  core performs it exactly once, and the fabric waits after its reset until the acknowledge has arrived
+  before it starts the next transfer.
+- A reset of both domains clears both toggles.
+
+A transfer offered in the first cycle after either reset ends is handled normally (with ERROR while the
+core domain is still seen in reset).
+
+Table rows
+----------
+
+Descriptor (``u_desc``, row = function):
+
+==============  ===========  ==================================================================
+Bits            Field        Meaning
+==============  ===========  ==================================================================
+``[0]``         enable       the function exists
+``[4:1]``       profile      selects the attribute rows
+``[9:5]``       core         owning core, copied to outbound messages
+``[20:10]``     db_offset    doorbell window at window offset ``db_offset x 32``, 32 bytes long
+``[21]``        db_enable    the function has a doorbell window
+``[31:22]``     —            stored, not used
+``[63:32]``     forward      bit ``d`` set: shadow dword ``d`` goes to the mailbox path
+==============  ===========  ==================================================================
+
+Attributes (``u_attr_wr``, ``u_attr_w1c``, row = ``{profile, dword[4:1]}``): bits ``[31:0]`` are the mask
+of the even dword and ``[63:32]`` of the odd one.
+
+Queue state (``u_queue[q]``, row = function):
+
+==============  ===========  ==================================================================
+Bits            Field        Meaning
+==============  ===========  ==================================================================
+``[15:0]``      pi           producer index, written by doorbells and AHB
+``[31:16]``     ci           consumer index, written by AHB only
+``[47:32]``     size         queue size in entries
+``[48]``        mod_en       moderation enabled
+``[49]``        armed        the next doorbell posts a notification
+``[50]``        pending      a doorbell was held back while not armed
+``[63:51]``     —            stored, not used
+==============  ===========  ==================================================================
+
+Ordering where requests meet
+----------------------------
+
+=========================================================  ==========================================
+Requests                                                   Outcome
+=========================================================  ==========================================
+Host accesses to one shadow word or one queue row          take effect in acceptance order; each read
+                                                           sees every earlier write
+Successive host writes to one bank or one queue macro,     the second is held one cycle, so such a
+other word                                                 stream runs at one per two cycles
+AHB table access and host access to one shadow word or     each takes effect whole, in the order in
+queue row                                                  which they issue; see below
+AHB write to ``u_desc`` or an attribute macro during       see below
+host traffic
+Reply and timeout of one tracker entry                     exactly one completion; order free
+Entry freed and allocated again                            the new request carries a new sequence
+                                                           number; replies to the old one are strays
+Notification against outbound message                      issue order (section Posted order)
+Pipeline completion against reply or timeout completion    order free; alternating when both wait
+Two AHB transfers                                          one at a time, in bus order
+=========================================================  ==========================================
+
+Issue order against AHB. An AHB access to a bank or queue row takes one ISSUE slot. It may overtake a
+host request that is waiting in ISSUE for a tracker entry, FIFO space or an output slot, so table loads
+never wait behind the mailbox. An AHB read or write of ``u_desc`` or an attribute macro is serialising: intake
+stops, the stages past ISSUE drain, the write is performed, every request still in DESC or ISSUE reads
+its descriptor again, and intake resumes. CSR accesses do not use the pipeline.
+
+What the host sees of an AHB table write:
+
+- A host request accepted after the AHB write's ``hreadyout`` rose sees the new contents.
+- A host request whose completion, notification or outbound message was presented before the AHB
+  write's address phase sees the old contents.
+- A host request between the two may see either, and sees one of them whole.
+
+CSR changes during traffic. A host request uses the engine-enable bit, the aperture base and the
+TIMEOUT value as they stand when it issues. The rule for table writes above applies to CSR writes too,
+with "contents" read as the CSR value.
+
+Throughput and latency
+----------------------
+
+- With every ready high and no hazard, the block accepts one request per core cycle.
+- Successive writes to one bank, or doorbells to one queue macro, run at one per two cycles. Streams that
+  alternate between banks or queues run at one per cycle.
+- A shadow read's completion is presented 5 cycles after the edge that accepted it, and a doorbell's
+  notification 5 cycles after it, when nothing else is queued. The bound is 8 cycles.
