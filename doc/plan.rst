@@ -1,0 +1,423 @@
+Norquay-VFE plan
+================
+
+Norquay-VFE emulates the configuration space and BAR registers of 256 virtual functions behind one host
+PCIe port of the DPU. The endpoint's transaction layer traps host accesses and hands them to the block.
+The block answers most of them from its own tables and passes the rest to the embedded cores over the
+mailbox fabric. The chip carries two identical copies, one for each host PCIe port, and each copy is the
+whole engine. The block is one flat ASAP7 macro with 19 SRAM macros and an estimated 48,000 placed
+standard cells, and it runs at 850 MHz.
+
+A classifier reads the function's descriptor and steers each supported request of an enabled function to
+one of three paths:
+
+- the shadow path answers config reads and merges config writes in eight banks of shadow registers
+- the doorbell path stores producer indices in the queue state and posts notifications to the queue
+  engine
+- the mailbox path sends every other request to the cores and answers non-posted ones from their replies
+  or at a timeout.
+
+Firmware loads the tables over AHB-Lite. What is seen at the ports and registers, with every ordering
+rule, is given in the interface specification. This plan says how the block meets it.
+
+Names
+-----
+
+===========================================  ===========================================================
+Item                                         Name
+===========================================  ===========================================================
+Level, top module, sign-off configuration    ``vfe`` (the ECO's configuration is ``vfe_eco``)
+Clocks, as ports and as SDC clocks           ``core_clk``, ``fabric_clk``
+Resets, active low                           ``core_rst_n``, ``fabric_rst_n``
+Modes                                        ``func``, ``shift``
+Sizing parameter                             ``TRACKER_DEPTH`` (32 planned, 16 to 40 accepted)
+Macro wrappers                               ``vfe_sram_256x128``, ``vfe_sram_256x64``, ``vfe_rf_64x64``
+Synchronisers and clock gate                 ``vfe_sync``, ``vfe_reset_sync``, ``vfe_clock_gate``
+===========================================  ===========================================================
+
+Clocks
+------
+
+``core_clk`` clocks every port except AHB-Lite, every table, both FIFOs and every CSR. ``fabric_clk``
+clocks the AHB-Lite slave alone and is asynchronous to ``core_clk``. In the ``shift`` mode both clocks
+run at 10 ns.
+
+==============  ======  ========  =================  ================  ===========================
+Clock           Mode    Period    Setup uncertainty  Hold uncertainty  Domain
+==============  ======  ========  =================  ================  ===========================
+``core_clk``    func    1.176 ns  35 ps              8 ps              everything but the AHB slave
+``fabric_clk``  func    2.0 ns    60 ps              8 ps              the AHB slave
+both            shift   10 ns     35 ps              8 ps              the scan chains
+==============  ======  ========  =================  ================  ===========================
+
+Setup is met at SS (0.63 V, 100 C) with OCV, and hold at SS and at FF (0.77 V, 0 C). Clock nets are
+routed on M5 to M7 at double width and double spacing. Every clock gate is an ICG behind
+``vfe_clock_gate``.
+
+Crossings. The only traffic between the domains is the AHB transfer and the two resets. The fabric side
+captures a transfer in holding registers and flips a request toggle, which reaches the core through
+``vfe_sync``. The core performs the transfer, captures read data in a holding register and flips an
+acknowledge toggle back. The holding registers stay stable while their toggle crosses. Every path between
+the domains, and every path from a reset pin to its synchroniser, has a ``set_max_delay`` of 1 ns and no
+false path. The bound is safe because a toggle is seen one full destination cycle after it arrives at the
+earliest, and both periods are longer than 1 ns, so the data has settled when the toggle is acted on.
+
+Resets
+------
+
+Both the assertion and the release of each reset are synchronised into its own domain by
+``vfe_reset_sync`` (two flops). No flop in the block has an asynchronous set or clear. The clock of a
+domain must therefore run while its reset is asserted. ``test_mode`` bypasses the synchronisers, so in
+``shift`` the reset pins act directly.
+
+Core domain, in order:
+
+1. At the edge after the synchronised reset asserts, the ready flops of ``host_req_ready`` and
+   ``mbox_in_ready`` are cleared. This is at most the third edge after ``core_rst_n`` falls.
+2. One cycle later the datapath reset, a registered copy of the synchronised reset, clears the intake
+   queue, the pipeline, the tracker, the FIFO pointers, the notification and completion queues, the CSRs
+   and the counters. Valid outputs are low from then on.
+3. On release the synchronised reset falls first and the datapath reset one cycle later. The ready flops
+   rise only once the datapath reset has fallen, so the first request accepted is handled normally.
+
+Because the ready flops fall before the logic behind them is reset, no transfer is accepted by logic that
+is about to be cleared, and a half-captured access (write-valid set while its row and bank selects are
+clear) cannot reach a macro. The ready flops themselves change only at clock edges, so their neighbours
+see no change inside their setup window.
+
+A reset of one domain alone stops only that domain. The fabric domain's synchronised reset holds the AHB
+slave idle (``ahb_hreadyout`` high, OKAY) and accepting nothing. Each domain also sees the other's reset
+through a synchroniser. The fabric side answers transfers that need the core with ERROR while it sees the
+core in reset. The core side clears the tracker's sequence counter only when its own synchronised reset
+and its synchronised copy of ``fabric_rst_n`` are both asserted at one edge, so the counter survives a
+reset of either domain alone. The handshake toggles are brought back into step as the interface
+specification, section AHB-Lite and the two resets, states. At power-up both resets are asserted
+together, which clears the counter and the toggles. The tables in the macros keep their contents across
+every reset.
+
+Pipeline
+--------
+
+One in-order pipeline runs on ``core_clk``. Edges are counted from the edge that accepts the request.
+
+=====  =======  =====================================================================================
+Edge   Stage    Work
+=====  =======  =====================================================================================
+0      IN       Request taken into the two-entry intake queue, decoded, descriptor address driven
+1      DESC     ``u_desc`` read, its output registered at edge 2
+2      ISSUE    Classify, reserve every resource the access needs, drive attribute, bank and queue
+                addresses, push the mailbox message, allocate the tracker entry
+3      RMW      Attribute, bank and queue macros read, then in the same cycle the bank word is muxed,
+                bypassed and merged and the write data is driven to the eight banks
+4      WRITE    Macro written, and the merged word, completion data or notification registered
+5      OUT      ``host_cpl_valid`` or ``db_notify_valid`` from its port register
+=====  =======  =====================================================================================
+
+ISSUE is the only stall point. It lets an access go only once it has reserved a completion slot, a
+notification slot, FIFO space and a tracker entry, as the access needs, so no stage after it stalls.
+
+Hazards:
+
+- Bypass. A merged word is written at edge 4 and registered at the same edge. The next access to the same
+  word does not read the bank. It takes the registered word through an 11-bit compare of ``{bank, row}``,
+  made at ISSUE and registered, a byte merge and a select. This loop is fixed at one cycle, and its
+  128-bit result fans out to banks that do not sit beside the merge.
+- Port conflict. The next access to the same macro but another word would read it at the edge the macro
+  is written, so ISSUE holds it one cycle. Successive writes to one macro therefore run at one per two
+  cycles, and every other stream, including writes that alternate between macros, at one per cycle.
+- Queue macros. Doorbells follow the same two rules with a 10-bit compare of queue and function.
+- AHB slots. An AHB access to a bank or queue row takes one ISSUE slot and uses the same
+  read-modify-write path, so it is ordered with host accesses. It may take ISSUE ahead of a host access
+  that waits for a tracker entry, FIFO space or an output slot, so table loads never wait behind the
+  mailbox. CSR accesses do not use the pipeline.
+- Serialising accesses. An AHB read or write of ``u_desc`` or an attribute macro stops intake, lets the
+  stages past ISSUE drain, performs the access and resumes intake. The access changes the macro's output,
+  so every request then in DESC or ISSUE reads its descriptor again and is classified again before it
+  issues.
+- Posted order. The notification queue and the outbound FIFO hold each other back in both directions. A
+  notification waits for every outbound message issued before it to be taken by the fabric, and an
+  outbound message waits for every notification issued before it to be taken by the queue engine.
+- Completion arbitration. Pipeline completions and completions from replies and timeouts have separate
+  queues, and the port serves them alternately when both wait. An entry whose matching reply is at the
+  head of the inbound FIFO can no longer time out.
+- Moderation. A doorbell that moderation holds back sets the row's pending bit. The AHB write that re-arms
+  the queue posts the pending notification (the interface specification, section Doorbell path).
+
+Units
+-----
+
+========================  ======================================================================
+Module                    Role
+========================  ======================================================================
+``vfe``                   Top; macro wrappers placed by instance name
+``vfe_intake``            Two-entry intake queue, header decode, BAR function decode
+``vfe_classifier``        DESC and ISSUE, resource reservation, port-conflict hold, descriptor
+                          re-read after a serialising access
+``vfe_shadow``            Eight banks, read mux, merge, bypass, write-back
+``vfe_doorbell``          Four queue macros, index and moderation update, notification queue
+``vfe_mailbox``           Outbound and inbound FIFOs, message formats, posted-order hold
+``vfe_tracker``           ``TRACKER_DEPTH`` entries, sequence counter, timeout scan, reply match
+``vfe_completion``        Completion builder, the two completion queues and their alternation
+``vfe_ahb_slave``         AHB-Lite protocol in the fabric domain, holding registers, toggles
+``vfe_csr``               CSRs, counters and table access in the core domain
+``vfe_sync``              Two-flop synchroniser
+``vfe_reset_sync``        Reset synchroniser with test bypass
+``vfe_clock_gate``        ICG wrapper
+========================  ======================================================================
+
+``vfe_shadow`` is the hardest unit and is written first. A tracker entry holds requester ID, tag,
+function, kind, lower address, length, TC, attr, an 8-bit sequence number and a deadline.
+
+Memories
+--------
+
+==============================================  ==================  ==============================================
+Instances                                       Macro               Contents and addressing
+==============================================  ==================  ==============================================
+``u_desc``                                      fakeram_256x64      Descriptor, one row per function
+``u_attr_wr``, ``u_attr_w1c``                   fakeram_256x64      Writable and write-one-to-clear masks, row
+                                                                    ``{profile, dword[4:1]}``, ``dword[0]``
+                                                                    selects the half
+``u_bank[0..7]``                                fakeram_256x128     Shadow dwords 0 to 31, bank ``dword[2:0]``,
+                                                                    row = function, lane ``dword[4:3]``
+``u_queue[0..3]``                               fakeram_256x64      State of queue q for every function, row =
+                                                                    function
+``u_mbox_out[0..1]``, ``u_mbox_in[0..1]``       fakeregfile_64x64   Outbound and inbound FIFOs, 64 messages of
+                                                                    128 bits each way, low and high halves
+==============================================  ==================  ==============================================
+
+The 256-row macros are single-port and have no write mask, so every partial write is a read-modify-write.
+The FIFOs are 1R1W with both ports on ``core_clk`` and their write mask tied high. Each macro sits behind
+its wrapper, and the project supplies a simulation model where the kit's is missing or wrong.
+
+We use these figures from the kit:
+
+- fakeram_256x128 is 16.72 x 84.0 um, fakeram_256x64 16.72 x 42.0 um and fakeregfile_64x64
+  8.36 x 28.0 um, 17,088 um2 for all 19
+- signal pins are on M4 along the macro's west edge, the supply pins are M4 stripes across the whole
+  macro, and the obstructions cover M1 to M4
+- clock to output is 218 ps, setup 50 ps and hold 50 ps, from a typical-only view (0.7 V, 25 C).
+
+Because the Liberty views are typical-only, timing is signed off with the macros' clock to output and
+setup derated by 10%, and every figure below that rests on them is an estimate.
+
+Floorplan
+---------
+
+The core is a 2:1 rectangle with its long side south. Utilisation is 52% at the start, counted as the
+standard-cell area of the netlist with scan flops plus the macro area, over the core area. The outline is
+derived from the first synthesis and fixed at RTL freeze.
+
+North band. The macros stand flush with the north edge in one band, west to east:
+
+- the descriptor and attribute macros as a facing pair of columns (``u_desc`` and ``u_attr_wr`` stacked,
+  ``u_attr_w1c`` facing them)
+- the eight banks as four facing pairs
+- the four queue macros as a facing pair of columns, two high.
+
+The west macro of each pair is flipped so that both pin edges face the channel between them. A channel
+between facing macros is either for routing only, under a placement blockage, or at least 14 um wide so
+that its rows get taps. We use 8 um routing channels. Neighbouring pairs abut back to back behind one
+2 um halo, and the band's south face has a 2 um halo. Each pair is 41.44 um wide, so the six pairs take
+6 x 41.44 + 5 x 2 = 258.6 um and the band is 86 um high with its halo. The east end of the band is flush
+with the east edge, which has no pins, and the remaining width forms one end channel at the west end. The
+bank read data (1,024 wires) and write data cross the band on M5 to M7 over the macros, because the
+macro obstructions stop at M4.
+
+South band. The port registers sit in a row band at least 15 um high along the south edge. Behind them:
+
+- the intake and classifier behind the host request pins
+- the completion builder behind the completion pins
+- the notification queue behind its pins
+- the four FIFOs as two facing pairs behind the mailbox pins, lifted clear of the port band.
+
+Middle. The merge unit sits straight south of the banks' centre, and the doorbell engine south of the
+queue pair. The tracker lies between the mailbox and the completion builder. The AHB slave, the CSRs and
+the synchronisers sit at the west edge.
+
+Pins. The 674 south pins are on M5 in the neighbours' order, left to right host request, completion,
+doorbell, mailbox out, mailbox in. Within a group they run valid, ready, then each bus in ascending bit
+order. At one pin every four M5 tracks (0.192 um) they need 129 um of the south edge. The 128 west pins
+(clocks, resets, AHB-Lite and scan) are on M4. The north and east edges have none. Macros and pins are
+placed by script from queries on instance and port names.
+
+Fit check. The core area is (cells + 17,088 um2) / 0.52, its height the square root of half that, and its
+width twice the height. The end channel is the width less the band's 258.6 um.
+
+==================  ==========  ===========  ===========  =================  ==================
+Cell area (um2)     Core (um2)  Width (um)   Height (um)  End channel (um)   Below band (um)
+==================  ==========  ===========  ===========  =================  ==================
+4,500               41,515      288.1        144.1        29.5               58.1
+5,000               42,477      291.5        145.7        32.8               59.7
+5,500               43,438      294.7        147.4        36.1               61.4
+6,000               44,400      298.0        149.0        39.4               63.0
+6,500               45,361      301.2        150.6        42.6               64.6
+7,000               46,323      304.4        152.2        45.7               66.2
+7,500               47,284      307.5        153.8        48.9               67.8
+8,000               48,246      310.6        155.3        52.0               69.3
+==================  ==========  ===========  ===========  =================  ==================
+
+With pairs spaced 48.44 um apart, as the band was first drawn, six pairs took 290.6 um, more than the
+288 um core at 4,500 um2 of cells, and the joints were channels below 14 um. Abutting the pairs gives an
+end channel of 29.5 um or more over the whole range. Below the band the FIFOs need 15 + 2 + 28 + 2 = 47
+um, which leaves at least 11 um of full-width rows under the band.
+
+The queue pair leaves the band first, for the south-east beside the FIFOs, if the band does not fit the
+derived width with an end channel of 14 um or more. That happens only below a core width of 272.6 um,
+which needs less than about 2,200 um2 of cells. Note that the queue macros would not fit there either,
+because even in one row they need 61 um above the south edge while such a core leaves about 50 um under
+the band. Reaching that case means the outline is derived again before RTL freeze.
+
+Power grid
+----------
+
+Standard-cell rails are M1 and M2 followpins. Straps run on M8 (horizontal) and M9 (vertical), and via
+stacks under the M9 straps reach the rails and the macros' M4 supply stripes. No supply wire uses M3 to
+M7. The block is fed from the chip's flip-chip bumps, which we take as VDD and VSS feed points every 40 um
+along each M9 strap. These points are the sources of the IR analysis.
+
+The pitch below is an estimate. Static drop is judged at the typical corner (0.7 V), so 3% is 21 mV per
+rail. The technology LEF gives M8 and M9 no resistance, and we take about 0.4 ohm/sq for both. The inputs
+are:
+
+- macro power of 3 mW per 256x128, 2 mW per 256x64 and 1.5 mW per 64x64, 44 mW for the 19
+- about 15 mW for the standard cells (roughly 0.3 uW per cell at 850 MHz), to be replaced by the power
+  of the workload run
+- about 84 mA per rail in total.
+
+A strap of width w that serves a strip of pitch p, fed at both ends of a 40 um segment, drops
+J x p x R x L x L / (8 w) at the middle of the segment, where J is the current density, R the sheet
+resistance and L = 40 um. We give the M9 straps 12 mV of the 21 mV and take w = 1 um. The densest load
+then sets the pitch, and the cells are taken at three times their average density to allow for
+clustering.
+
+=============================  ==========================  ====================================
+Load                           Current density (uA/um2)    Widest VDD strap pitch for 12 mV (um)
+=============================  ==========================  ====================================
+fakeregfile_64x64              9.2                         16.4
+fakeram_256x64                 4.1                         36.9
+fakeram_256x128                3.1                         49.2
+Cells                          2.4                         63.7
+=============================  ==========================  ====================================
+
+A VDD and a VSS strap must also cross every macro. With 1 um straps at their 1 um spacing a pair is 3 um
+wide, and a 16.72 um macro holds a whole pair wherever it sits if the pitch is at most 13.7 um. We take a
+pair pitch of 13.6 um on M9 and the same on M8, which also meets the FIFOs' 16.4 um. The macro script
+places each FIFO so that a pair crosses it.
+
+===============================================  ===========  ================
+Share of the drop per rail                       Budget (mV)  Estimate (mV)
+===============================================  ===========  ================
+M9 strap between feed points                     12           10 (FIFOs)
+Via stacks to the macros' M4 stripes             4            1.3
+Macro M4 stripes and cell rails                  5            2.5
+Total                                            21           14
+===============================================  ===========  ================
+
+The via figure assumes at least four cuts a level on a FIFO stripe, and the cell rails drop about 0.8 mV
+over half the strap pitch. The block's own drop adds to the chip's drop up to the feed points (see the
+integration notes, section Power).
+
+Timing budgets
+--------------
+
+Port delays are counted from the mean clock arrival at the port registers. Every output comes from a
+flop and every input lands on a flop through a buffer. The one exception is the ready input of each
+output group, which drives that group's output-register load enable and its queue read in the same cycle.
+The internal budget of each port path is the period less the external delay and the setup uncertainty,
+and it holds for register-to-port and port-to-register paths alike.
+
+=======================  ==========  ========  =========  =============================================
+Group                    Clock       External  Internal   Note
+=======================  ==========  ========  =========  =============================================
+``host_req_``            core_clk    470 ps    671 ps     ``host_req_ready`` from a flop
+``host_cpl_``            core_clk    470 ps    671 ps     ready to 160 load enables and the queue read
+``db_notify_``           core_clk    530 ps    611 ps     ready to 48 load enables and the queue read
+``mbox_out_``            core_clk    640 ps    501 ps     ready to the FIFO read pins, 446 ps (estimate)
+``mbox_in_``             core_clk    640 ps    501 ps     ``mbox_in_ready`` from a flop
+``ahb_``                 fabric_clk  1,000 ps  940 ps
+=======================  ==========  ========  =========  =============================================
+
+The minimum external delay is 0 ps, so every input path must also meet the flop's hold time plus 8
+ps.
+
+Inside the core domain, with the macro clock to output derated to 240 ps and setup to 55 ps:
+
+=================================  ============  ===============================================
+Path                               Budget        Use
+=================================  ============  ===============================================
+flop to flop                       1,141 ps      everything else
+flop to macro input                1,086 ps      IN (BAR decode to the descriptor address),
+                                                 ISSUE, and the bypass loop (estimate)
+macro output to flop               901 ps        DESC (estimate)
+macro output to macro input        846 ps        RMW (estimate)
+=================================  ============  ===============================================
+
+Each budget is further reduced by the flop's own clock to output or setup. The RMW cycle is the tight
+one. Its 846 ps must hold the bank read data's return from a bank up to about 86 um away, the 128-bit
+bank mux, the bypass select, the byte merge with the attribute masks, and the write data's fan-out to the
+eight banks. The doorbell's index and moderation update has the same budget. Inputs to the macros must
+also meet the 50 ps hold, 58 ps with the uncertainty (estimate), so hold buffers are expected in front of
+them.
+
+In the fabric domain, flop-to-flop paths have 1,940 ps. Crossings are bounded at 1 ns, as the section
+Clocks describes.
+
+Latency
+-------
+
+A hardware-completed read raises ``host_cpl_valid`` 5 cycles after the edge that accepted it, and a
+doorbell raises ``db_notify_valid`` 5 cycles after it, with nothing else queued. The bound is 8 cycles,
+and the three spare cycles are reserve for timing repair. The testbench's latency run measures both, from
+the accepting edge to the edge that raises valid.
+
+Size
+----
+
+A count of the units suggests fewer cells than the estimated 48,000 (the design review, finding R11). The
+first synthesis counts them. ``TRACKER_DEPTH`` is then set within 16 to 40 for the count nearest 48,000,
+and if the count is still off, the planned size is corrected to the measured one. No logic is added to
+reach a size. The table is filled in from the run records as runs are made.
+
+=================  =======================  ======================  ======================  ==================
+``TRACKER_DEPTH``  Cells with scan          Cell area (um2)         Core (um)               Run
+=================  =======================  ======================  ======================  ==================
+32 (planned)       not yet measured         not yet measured        not yet measured        none yet
+chosen             not yet measured         not yet measured        not yet measured        none yet
+=================  =======================  ======================  ======================  ==================
+
+ECO provision
+-------------
+
+Once the frozen design signs off, one late change arrives as an ECO. A doorbell whose producer index
+moves backward or past the queue size is to be dropped and counted in a new AHB-readable counter instead
+of applied. It lands in the doorbell engine beside the queue macros. Outline, pins and macro placement
+stay untouched, and at most 3% of the frozen standard cells may be moved or resized (about 1,440 of the
+planned 48,000, to be recounted from the frozen netlist).
+
+The frozen design prepares for it as follows:
+
+- the counter's CSR address is reserved and reads zero (the interface specification, section CSRs)
+- a few percent of free placement area is left beside the doorbell engine and the CSR read mux
+- a spare-cell cluster with flops, two-input gates, XORs and multiplexers is placed there.
+
+The change needs two 16-bit comparisons, a 32-bit counter and one more read-mux input, which we estimate
+at 300 to 400 cells.
+
+Test
+----
+
+The block has full scan. Plain flops become scan flops (SDFH) after the floorplan, and 16 chains are
+stitched by location after global placement. Core and fabric flops are kept in separate chains, and no
+chain ends on a synchroniser's first stage. ASAP7's scan flops have no asynchronous reset, and the block
+needs none. Every clock gate is an ICG with its SE pin on ``scan_en``.
+
+======  ===========  =============  ============================================
+Mode    ``scan_en``  ``test_mode``  Use
+======  ===========  =============  ============================================
+func    0            0              Normal operation
+shift   1            1              Scan shift at 10 ns, synchronisers bypassed
+======  ===========  =============  ============================================
+
+Both values are set by case analysis in each mode's constraints. In ``shift`` the ports have 3 ns of
+external delay.
