@@ -1,0 +1,145 @@
+# LAYOUT STAGES
+# Each layout stage runs from the project root as `laypnr -exit flow/STAGE.tcl`, with
+#   FLOW_INPUT    the netlist or database that the stage starts from
+#   FLOW_OUTPUT   the database that it writes; a DEF or GDS of the stage goes beside it under the same name
+#   FLOW_REPORTS  build/vfe/reports, for the stage's reports
+#   SDC_FILE      constraints/vfe_func.sdc
+#   PLATFORM_DIR  the ASAP7 platform folder
+# in the environment. Files are under build/vfe:
+#
+#   stage         script                  FLOW_INPUT        FLOW_OUTPUT
+#   floorplan     flow/floorplan.tcl      1_synth.v         2_floorplan.odb
+#   global_place  flow/global_place.tcl   2_floorplan.odb   3_1_gpl.odb
+#   scan_stitch   flow/scan_stitch.tcl    3_1_gpl.odb       3_2_scan.odb
+#   detail_place  flow/detail_place.tcl   3_2_scan.odb      3_3_place.odb and .def
+#   cts           flow/cts.tcl            3_3_place.odb     4_cts.odb
+#   global_route  flow/global_route.tcl   4_cts.odb         5_1_grt.odb
+#   detail_route  flow/detail_route.tcl   5_1_grt.odb       5_2_route.odb
+#   final         flow/final.tcl          5_2_route.odb     6_final.odb, .def and .gds
+#
+# Checks run the same way on 3_3_place.odb, write a report as FLOW_OUTPUT and exit non-zero on a miss:
+# flow/check_place.tcl (reports/check_place.txt) and checks/floorplan.tcl (reports/check_floorplan.txt).
+#
+# Other flow/*.tcl files are helpers that the stages source (flow/setup.tcl). A stage runs again only when the
+# content of its input, its script, the helpers, the constraints or flow/config.mk changes, or the tool's
+# version does; build/vfe/stamps holds the sha256 of what it last ran on.
+
+THREADS ?= 8
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+
+STAGE_SCRIPTS := flow/floorplan.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl \
+    flow/cts.tcl flow/global_route.tcl flow/detail_route.tcl flow/final.tcl flow/check_place.tcl
+FLOW_HELPERS = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
+
+# The sha256 of files' contents and of a tool's version, whatever the files' dates and names.
+content_sum = { cat $(1) | sha256sum; $(2); } | sha256sum | cut -d' ' -f1
+
+# $(call stamped,NAME,INPUT FILES,VERSION COMMAND,OUTPUT,RECIPE): runs the recipe when the sum has changed.
+define stamped
+	@mkdir -p $(STAMPS) $(LOGS) $(REPORTS)
+	@for file in $(2); do test -f $$file || { echo "$(1): $$file is missing"; exit 1; }; done
+	@set -e; sum=$$($(call content_sum,$(2),$(3))); \
+	if [ -f $(4) ] && [ "$$sum" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+	    echo "$(1): inputs unchanged, keeping $(4)"; \
+	else \
+	    rm -f $(STAMPS)/$(1); \
+	    echo "$(1): running, log in $(LOGS)/$(1).log"; \
+	    if ! ( $(5) ) > $(LOGS)/$(1).log 2>&1; then tail -n 40 $(LOGS)/$(1).log; echo "$(1): FAILED"; exit 1; fi; \
+	    test -s $(4) || { echo "$(1): no $(4) written"; exit 1; }; \
+	    echo "$$sum" > $(STAMPS)/$(1); \
+	fi
+endef
+
+# SYNTHESIS
+SYNTH_DIR := build/synth
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+synthesize_cmd = DESIGN=$(DESIGN) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) SYNTH_SDC=$(FUNC_SDC) \
+    SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+    RTL_FILES="$(RTL_FILES)" SYNTH_NETLIST=$(BUILD)/1_synth.v gatesyn tools/synth.tcl
+
+define synthesize
+	@test -n "$(strip $(RTL_FILES))" || { echo "synth: design.json lists no RTL files"; exit 1; }
+	$(call stamped,synth,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC) flow/config.mk,gatesyn --version,$(BUILD)/1_synth.v,$(synthesize_cmd))
+	@cp $(SYNTH_DIR)/reports/synth_cells.txt $(REPORTS)/1_synth_cells.txt
+	@cat $(SYNTH_DIR)/reports/synth_results.txt
+endef
+
+# LAYOUT
+layout_env = FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) FLOW_REPORTS=$(REPORTS) SDC_FILE=$(FUNC_SDC) \
+    PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(DESIGN)
+
+# $(call layout_stage,STAGE,INPUT,OUTPUT)
+define layout_stage
+	@test -f flow/$(1).tcl || { echo "$(1): flow/$(1).tcl is missing"; exit 1; }
+	$(call stamped,$(1),$(2) flow/$(1).tcl $(FLOW_HELPERS) $(FUNC_SDC) $(SHIFT_SDC) flow/config.mk,laypnr --version,$(3),$(layout_env) laypnr -no_splash -threads $(THREADS) -exit flow/$(1).tcl)
+endef
+
+# A check stage writes a report in place of a database and fails with the tool's exit status.
+define layout_check
+	@test -f flow/$(1).tcl || { echo "$(1): flow/$(1).tcl is missing"; exit 1; }
+	$(call stamped,$(1),$(2) flow/$(1).tcl $(FLOW_HELPERS) $(FUNC_SDC) $(SHIFT_SDC) flow/config.mk,laypnr --version,$(REPORTS)/$(1).txt,$(call layout_env,$(1),$(2),$(REPORTS)/$(1).txt) laypnr -no_splash -threads $(THREADS) -exit flow/$(1).tcl)
+	@cat $(REPORTS)/$(1).txt
+endef
+
+# FLOORPLAN CHECK
+# checks/floorplan.tcl runs as a check stage on the placed database and exits non-zero on a miss.
+define floorplan_check
+	@test -f checks/floorplan.tcl || { echo "check-floorplan: checks/floorplan.tcl is missing"; exit 1; }
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(call layout_env,check_floorplan,$(BUILD)/3_3_place.odb,$(REPORTS)/check_floorplan.txt) \
+	    laypnr -no_splash -threads $(THREADS) -exit checks/floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 \
+	    || { tail -n 40 $(LOGS)/check_floorplan.log; echo "check-floorplan: FAILED"; exit 1; }
+	@tail -n 20 $(LOGS)/check_floorplan.log
+endef
+
+# EQUIVALENCE
+# eqcheck refuses inputs in its working folder and paths through a link: it runs in the real folder of
+# build/eq, with its inputs in build/eq/in. Scan outputs are taken off both designs and scan_en is held low.
+EQ_DIR := build/eq
+EQ_LIBS = $(foreach vt,LVT RVT SLVT, \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+EQ_WALL_S ?= 1800
+
+eq_netlist_cmd = EQ_DB=$(1) EQ_NETLIST=$(EQ_DIR)/in/net.v PLATFORM_DIR=$(PLATFORM_DIR) \
+    laypnr -no_splash -exit tools/eq_netlist.tcl
+eq_reference_cmd = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+    --findings $(EQ_DIR)/in/ref_findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
+
+# $(call equivalence,DATABASE): proves the database's netlist equal to the RTL.
+define equivalence
+	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in $(LOGS)
+	@echo "eq: netlist of $(1)"
+	@$(eq_netlist_cmd) > $(LOGS)/eq_netlist.log 2>&1 || { tail -n 20 $(LOGS)/eq_netlist.log; exit 1; }
+	@echo "eq: reference from the RTL"
+	@$(eq_reference_cmd) > $(LOGS)/eq_reference.log 2>&1 || { tail -n 20 $(LOGS)/eq_reference.log; exit 1; }
+	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$(shell echo $(EQ_LIBS) | sed 's/ /, /g')]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [core_clk, fabric_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQ_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(EQ_DIR)/job.yaml
+	@echo "eq: eqcheck, log in $(EQ_DIR)/eqcheck.log"
+	@cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	    tail -n 15 run.log; \
+	    if [ $$status -ne 0 ]; then echo "eq: FAILED (eqcheck exit $$status)"; exit 1; fi
+	@echo "eq: PASS"
+endef
