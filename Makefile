@@ -1,0 +1,66 @@
+include flow/config.mk
+include tools/flow.mk
+-include tools/sim.mk
+
+.PHONY: all synth floorplan global_place scan_stitch place check-place cts route final signoff \
+    model eq early check-floorplan signoff-ci ci clean
+
+all: place
+
+# SYNTHESIS
+synth:
+	$(synthesize)
+
+# PLACEMENT
+floorplan: synth
+	$(call layout_stage,floorplan,$(BUILD)/1_synth.v,$(BUILD)/2_floorplan.odb)
+
+global_place: floorplan
+	$(call layout_stage,global_place,$(BUILD)/2_floorplan.odb,$(BUILD)/3_1_gpl.odb)
+
+scan_stitch: global_place
+	$(call layout_stage,scan_stitch,$(BUILD)/3_1_gpl.odb,$(BUILD)/3_2_scan.odb)
+
+place: scan_stitch
+	$(call layout_stage,detail_place,$(BUILD)/3_2_scan.odb,$(BUILD)/3_3_place.odb)
+
+# Unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies.
+check-place: place
+	$(call layout_check,check_place,$(BUILD)/3_3_place.odb)
+
+# CLOCK TREE AND ROUTING
+cts: place
+	$(call layout_stage,cts,$(BUILD)/3_3_place.odb,$(BUILD)/4_cts.odb)
+
+route: cts
+	$(call layout_stage,global_route,$(BUILD)/4_cts.odb,$(BUILD)/5_1_grt.odb)
+	$(call layout_stage,detail_route,$(BUILD)/5_1_grt.odb,$(BUILD)/5_2_route.odb)
+
+final: route
+	$(call layout_stage,final,$(BUILD)/5_2_route.odb,$(BUILD)/6_final.odb)
+
+# CHECKS
+eq: place
+	$(call equivalence,$(BUILD)/3_3_place.odb)
+
+early: place
+	signoff run signoff/vfe.toml --early $(BUILD)/3_3_place.def --out build/signoff-early
+
+check-floorplan: place
+	$(floorplan_check)
+
+signoff: final
+	signoff run signoff/vfe.toml --out build/signoff
+
+signoff-ci:
+	signoff run signoff/vfe.toml --only lock,design,bench --out build/signoff-ci
+
+model:
+	$(MAKE) -C model
+
+# Continuous integration: sources and bench, the flow to detailed placement with its checks, equivalence
+# of the placed netlist, early sign-off and the floorplan check.
+ci: signoff-ci check-place eq early check-floorplan
+
+clean:
+	rm -rf $(BUILD) $(SYNTH_DIR) build/eq build/signoff-ci build/signoff-early
