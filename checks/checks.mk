@@ -1,0 +1,96 @@
+include tools/checks.mk
+
+BUILD ?= build/vfe
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECKS := build/checks
+CHECKS_TIMEOUT ?= 1800
+
+.PHONY: checks check-scan check-xprop check-xprop-rtl check-xprop-synth check-final check-cases \
+    check-scan-case check-xprop-case check-final-case
+
+checks: check-scan check-xprop check-final
+
+# CELL MODELS
+# The kit's combinational models in all three threshold flavours, with the sequential cells of
+# checks/scan/seq_cells.v.
+CHECKS_KIT_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/, asap7sc7p5t_AO_RVT_TT_201020.v \
+    asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v empty.v)
+CHECKS_CELLS := $(CHECKS)/cells/asap7_cells.v
+CHECKS_MACRO_MODELS := sim/fakeram_256x128.v sim/fakeram_256x64.v sim/fakeregfile_64x64.v
+CHECKS_LEFS := $(addprefix $(PLATFORM_DIR)/lef/, asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+    asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef fakeregfile_64x64.lef)
+
+$(CHECKS_CELLS): checks/scan/cell_models.py checks/scan/seq_cells.v
+	@mkdir -p $(dir $@)
+	python3 checks/scan/cell_models.py --kit $(CHECKS_KIT_MODELS) --own checks/scan/seq_cells.v -o $@
+
+# SCAN SHIFT
+# The final netlist when there is one, else a netlist written from the placed database.
+SCAN_NETLIST ?= $(if $(wildcard $(BUILD)/6_final.v),$(BUILD)/6_final.v,$(CHECKS)/scan/3_3_place.v)
+SCAN_DIR ?= $(CHECKS)/scan/design
+
+$(CHECKS)/scan/3_3_place.v: $(BUILD)/3_3_place.odb checks/scan/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	CHECKS_DB=$< CHECKS_NETLIST=$@ $(CHECKS_LAYOUT_RUN) checks/scan/write_netlist.tcl > $(CHECKS)/scan/write_netlist.log 2>&1 \
+	    || { tail -n 20 $(CHECKS)/scan/write_netlist.log; exit 1; }
+
+check-scan: $(SCAN_NETLIST) $(CHECKS_CELLS)
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	@echo "check-scan: $(SCAN_NETLIST)"
+	@python3 checks/scan/trace_chains.py $(SCAN_NETLIST) --lef $(CHECKS_LEFS) --include $(SCAN_DIR)/chains.svh \
+	    > $(SCAN_DIR)/chains.txt; status=$$?; cat $(SCAN_DIR)/chains.txt; exit $$status
+	@timeout $(CHECKS_TIMEOUT) iverilog -g2012 -o $(SCAN_DIR)/shift.vvp -I $(SCAN_DIR) checks/scan/scan_tb.sv \
+	    $(SCAN_NETLIST) $(CHECKS_CELLS) $(CHECKS_MACRO_MODELS) > $(SCAN_DIR)/compile.log 2>&1 \
+	    || { grep -v timescale $(SCAN_DIR)/compile.log | tail -n 20; echo "check-scan: FAIL (compile)"; exit 1; }
+	@timeout $(CHECKS_TIMEOUT) vvp -n $(SCAN_DIR)/shift.vvp > $(SCAN_DIR)/shift.log 2>&1; status=$$?; \
+	    grep -v '^VCD\|finish called' $(SCAN_DIR)/shift.log | tail -n 20; \
+	    if [ $$status -ne 0 ] || ! grep -q '^SCAN PASS' $(SCAN_DIR)/shift.log || grep -q '^SCAN FAIL' $(SCAN_DIR)/shift.log; then \
+	        echo "check-scan: FAIL (exit $$status, log $(SCAN_DIR)/shift.log)"; exit 1; fi
+
+# FOUR-STATE RESET
+# The engine stays disabled and the tables hold unknown contents; no control output may be unknown.
+XPROP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# $(call xprop_run,NAME,DESIGN FILES)
+define xprop_run
+	@rm -rf $(CHECKS)/xprop/$(1) && mkdir -p $(CHECKS)/xprop/$(1)
+	@echo "check-xprop $(1): $(firstword $(2)) and $(words $(wordlist 2,9999,$(2))) more files"
+	@for file in $(2); do test -f $$file || { echo "check-xprop $(1): $$file is missing"; exit 1; }; done
+	@timeout $(CHECKS_TIMEOUT) $(CHECKS_SIM_FOUR_STATE) --top xprop_tb checks/xprop/xprop_tb.sv $(2) \
+	    > $(CHECKS)/xprop/$(1)/sim.log 2>&1; status=$$?; \
+	    grep -v '^ *Time:' $(CHECKS)/xprop/$(1)/sim.log | tail -n 15; \
+	    if [ $$status -ne 0 ] || ! grep -q '^XPROP PASS' $(CHECKS)/xprop/$(1)/sim.log; then \
+	        echo "check-xprop $(1): FAIL (exit $$status, log $(CHECKS)/xprop/$(1)/sim.log)"; exit 1; fi
+endef
+
+check-xprop: check-xprop-rtl check-xprop-synth
+
+check-xprop-rtl:
+	@test -n "$(strip $(XPROP_RTL))" || { echo "check-xprop rtl: design.json lists no RTL files"; exit 1; }
+	$(call xprop_run,rtl,$(XPROP_RTL) $(CHECKS_MACRO_MODELS))
+
+check-xprop-synth: $(CHECKS_CELLS)
+	$(call xprop_run,synth,$(BUILD)/1_synth.v $(CHECKS_CELLS) $(CHECKS_MACRO_MODELS))
+
+# CASES THAT MUST FAIL
+# Each bad input must fail its check, and for the reason that the case was written for.
+check-cases: check-scan-case check-xprop-case
+
+check-scan-case:
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan \
+	    SCAN_NETLIST=tests/cases/scan_enable_tied.v SCAN_DIR=$(CHECKS)/scan/case; then \
+	    echo "check-scan-case: FAIL, the check passed a bad netlist"; exit 1; fi
+	@grep -q '^SCAN FAIL: 1 of 16 chains' $(CHECKS)/scan/case/shift.log \
+	    || { echo "check-scan-case: FAIL, the check failed for another reason"; exit 1; }
+	@echo "check-scan-case: PASS, chain 9 failed as expected"
+
+check-xprop-case:
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) xprop-case-run; then \
+	    echo "check-xprop-case: FAIL, the check passed a bad design"; exit 1; fi
+	@grep -q 'unknown core control output.*host_cpl_valid x' $(CHECKS)/xprop/case/sim.log \
+	    || { echo "check-xprop-case: FAIL, the check failed for another reason"; exit 1; }
+	@echo "check-xprop-case: PASS, host_cpl_valid was found unknown as expected"
+
+.PHONY: xprop-case-run
+xprop-case-run:
+	$(call xprop_run,case,tests/cases/xprop_unreset_valid.sv)
