@@ -1,0 +1,189 @@
+Norquay-VFE design review
+=========================
+
+The plan of Norquay-VFE was reviewed against the requirements by reading only, before any design work.
+The review worked concrete cases through the plan step by step: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own
+hazards. Only faults that could be shown with a failing case were kept. Findings R1 to R13 come from that
+review. Cases C1 to C5 were found later by reading the revised plan, with nothing run, and were reviewed
+in the same way because they change the architecture.
+
+Each fix is now part of the plan and of the interface specification. No target was eased. The result
+column is filled in as the covering tests and runs are made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 31 14 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - R1
+     - With a flopped ``host_cpl_ready``, completion C1 taken at edge k is still presented at k+1 and is
+       taken twice, unless valid drops every other cycle, which halves the rate. On the input side ISSUE
+       holds at edge 4 while the ready flop loaded at edge 4 still reads 1, so a request enters a full IN
+       stage and is lost.
+     - serious
+     - ``host_req_ready`` comes from a flop meaning that the two-entry intake queue has a free slot. The
+       ready input of each output group drives the group's output-register load enable and its queue read
+       in the same cycle, within the port budgets of the plan, section Timing budgets.
+     - backpressure, workload
+     - not yet run
+   * - R2
+     - With the write two edges after the read, doorbells alternating between queues 0 and 1, or writes
+       alternating between banks 4 and 5, issue in slots 0, 1, 3, 4, 6, 7. That is 67%, although no two
+       successive writes hit one macro.
+     - serious
+     - The read-modify-write takes one cycle (read at edge 3, merge, write at edge 4). The next access to
+       the same word takes the merged word through the one-cycle bypass, and only the next access to the
+       same macro with another word is held.
+     - pipeline model, hazards, workload
+     - not yet run
+   * - R3
+     - An AHB write to descriptor row 7 reads and writes ``u_desc`` at edges where host accesses in IN
+       read it. A host access is then classified from the wrong row, or another row's data is written into
+       row 7. Accesses that issue just after an attribute write read the old masks, with no bypass.
+     - serious
+     - AHB accesses to ``u_desc`` and the attribute macros are serialising. The interface specification,
+       section Ordering where requests meet, states which host requests see the new row.
+     - ahb_tables
+     - not yet run
+   * - R4
+     - The 256 windows of 64 KB are aligned only to 64 KB. With the aperture at 0x9001_0000, function 0's
+       doorbell at 0x9001_0040 decodes as function 1, and function 255's window as function 0.
+     - serious
+     - An aperture base CSR is added. The function is the address less the base, divided by 64 KB, and an
+       address outside the 256 windows is unsupported.
+     - forwarding
+     - not yet run
+   * - R5
+     - A driver writes a forwarded queue set-up register (posted) and then rings the doorbell. With
+       ``mbox_out_ready`` low and 40 messages queued, the notification leaves at once, and the queue engine
+       acts before the core has the set-up write.
+     - serious
+     - A notification waits until every outbound message issued before it has been taken by the fabric.
+       C3 extends the hold to the other direction.
+     - ordering
+     - not yet run
+   * - R6
+     - Read A takes entry 0 with generation 1, times out and gets CA. B takes entry 0 with generation 0, C
+       takes it with generation 1, and A's late reply completes C with A's data. After a core reset alone
+       the first allocation again carries generation 1 while the cores still answer old requests.
+     - serious
+     - A reply must match entry index, an 8-bit sequence number and the function. The counter survives a
+       reset of either domain alone, so a stale reply can match only after a multiple of 256 allocations
+       (the interface specification, section Tracker).
+     - message model, forwarding, core_reset
+     - not yet run
+   * - R7
+     - After an odd number of transfers both toggles are 1. A fabric reset clears the request toggle, the
+       core sees a change and replays the previous write, which reverts a dword. A core reset can clear
+       the acknowledge a cycle after it flipped, and the fabric returns OKAY with cleared data.
+     - serious
+     - Handshake state is brought back into step instead of cleared. On leaving its reset the core takes
+       the synchronised request as served, and the fabric counts a transfer as pending only while its
+       request differs from the synchronised acknowledge.
+     - message model, core_reset, fabric_reset
+     - not yet run
+   * - R8
+     - Core 2's inbox is full, 64 posted writes fill the outbound FIFO and the next mailbox access stalls
+       in ISSUE. Core 2 then reads a CSR over AHB, which needs an ISSUE slot, so ``ahb_hreadyout`` stays
+       low and nothing recovers. With a full tracker only timeouts clear the stall.
+     - serious
+     - CSR accesses do not use the pipeline. An AHB table access may take ISSUE ahead of a host access
+       that waits for a tracker entry, FIFO space or an output slot.
+     - message model, backpressure
+     - not yet run
+   * - R9
+     - ``host_req_ready`` rises when the core reset ends, but the tables hold random data until firmware
+       has loaded them. A config read returns a random value, a BAR write posts a notification from random
+       queue state, and four-state simulation shows X on ``mbox_out_valid``.
+     - serious
+     - An engine-enable CSR bit is cleared by a core reset. While it is clear no table is read, config
+       requests complete with CRS, other non-posted requests with UR, and posted ones are dropped.
+     - core_reset, four-state simulation
+     - not yet run
+   * - R10
+     - Six facing pairs at 48.44 um make a band of 290.6 um, while the outline at 52% is 288 to 311 um
+       wide. The joints between pairs would be channels narrower than the 14 um that taps need.
+     - serious
+     - Pairs abut back to back, and a channel is either routing only under a placement blockage or at
+       least 14 um wide. The band is now 258.6 um. The outline is derived from the first synthesis, and the
+       queue pair leaves the band if it does not fit with a 14 um end channel.
+     - floorplan check, first placement
+     - not yet run
+   * - R11
+     - A count of the units gives about 6,200 flops and 7,000 logic cells, roughly 20,000 to 28,000 placed
+       cells. One tracker entry is about 200 cells, so depths of 16 to 40 move the count by only 3,000 to
+       5,000 cells.
+     - serious
+     - Partly accepted. ``TRACKER_DEPTH`` is still set within its range for the count nearest 48,000,
+       because each entry is real capacity. If the count stays off, the planned size is corrected to the
+       measured one and recorded, and no logic is added to reach a size.
+     - first synthesis
+     - not yet run
+   * - R12
+     - The south edge has 674 pins, not 675, and the west edge 128, not 124.
+     - minor
+     - Counts corrected. The pin scripts take the lists from the port declarations.
+     - floorplan check
+     - not yet run
+   * - R13
+     - The macros' supply pins are M4 stripes across the whole macro, not pins on the west edge. With via
+       stacks only under the M9 straps, a FIFO 8.36 um wide can miss one of the two nets.
+     - minor
+     - The M9 pitch and offsets are chosen so that a VDD and a VSS strap cross every macro (the plan,
+       section Power grid).
+     - sign-off
+     - not yet run
+   * - C1
+     - Reset assertion reached synchronous logic asynchronously. A config write moving from ISSUE to RMW
+       when ``core_rst_n`` falls can capture write-valid as 1 while its row and bank selects capture 0, and
+       it writes a merged word into another function's row. Ready flops cleared asynchronously can fall
+       inside their neighbours' setup window.
+     - serious
+     - Assertion is synchronised as well as release, in both domains. The ready flops are lowered by the
+       synchronised reset, and the datapath reset follows one cycle later as an ordinary synchronous signal.
+     - core_reset, fabric_reset, four-state simulation, sign-off
+     - not yet run
+   * - C2
+     - A serialising descriptor write during an ISSUE stall changes ``u_desc``'s output under a request
+       waiting in DESC, which is then classified with another function's descriptor. AHB writes also
+       overtook waiting requests with no stated outcome.
+     - serious
+     - After every serialising access to ``u_desc`` or an attribute macro, each request in DESC or ISSUE
+       reads its descriptor again and is classified again before it issues.
+     - pipeline model, ahb_tables
+     - not yet run
+   * - C3
+     - The posted-order hold worked one way only. A doorbell followed by a forwarded posted write, with
+       ``db_notify_ready`` low, lets the mailbox message overtake the earlier notification.
+     - serious
+     - The hold works both ways. Each outbound message waits for every notification issued before it, and
+       each notification for every outbound message issued before it.
+     - ordering
+     - not yet run
+   * - C4
+     - With fixed completion priority (pipeline, then replies, then timeouts), sustained shadow reads
+       starve replies and timeouts. Entries could then time out although the core had answered.
+     - serious
+     - Two completion queues, one for the pipeline and one for replies and timeouts, are served
+       alternately when both wait. An entry whose matching reply is at the head of the inbound FIFO can no
+       longer time out.
+     - forwarding, backpressure
+     - not yet run
+   * - C5
+     - No rule sent the notification of a doorbell that moderation suppressed. The queue engine re-arms the
+       queue once it has caught up, no notification follows, and the queue stalls with work in it.
+     - serious
+     - One notification is posted per arm. A suppressed doorbell sets the row's pending bit, and the AHB
+       write that re-arms the queue posts the pending notification.
+     - ahb_tables
+     - not yet run
+
+The pipeline model and the message model are the two protocol models, which run outside CI. The
+floorplan check runs in CI on the placed design. The four-state simulation is the short reset simulation
+in which no control output may be unknown.
