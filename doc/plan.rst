@@ -217,12 +217,12 @@ North band. The macros stand flush with the north edge in one band, west to east
 
 The west macro of each pair is flipped so that both pin edges face the channel between them. A channel
 between facing macros is either for routing only, under a placement blockage, or at least 14 um wide so
-that its rows get taps. We use 8 um routing channels. Neighbouring pairs abut back to back behind one
-2 um halo, and the band's south face has a 2 um halo. Each pair is 41.44 um wide, so the six pairs take
-6 x 41.44 + 5 x 2 = 258.6 um and the band is 86 um high with its halo. The east end of the band is flush
-with the east edge, which has no pins, and the remaining width forms one end channel at the west end. The
-bank read data (1,024 wires) and write data cross the band on M5 to M7 over the macros, because the
-macro obstructions stop at M4.
+that its rows get taps. We use 8 um routing channels. Neighbouring pairs stand back to back, 2 um apart,
+and the band's south face has a 2 um halo. Pairs repeat every 43.44 um, so the six pairs take 6 x 43.44 -
+2 = 258.6 um and the band is 86 um high with its halo. The band starts at the west edge, and the
+remaining width forms one end channel at the east end, beside the queue pair. The bank read data (1,024
+wires) and write data leave the band on M5 to M7 over the macros where needed, because the macro
+obstructions stop at M4.
 
 South band. The port registers sit in a row band at least 15 um high along the south edge. Behind them:
 
@@ -237,9 +237,10 @@ the synchronisers sit at the west edge.
 
 Pins. The 674 south pins are on M5 in the neighbours' order, left to right host request, completion,
 doorbell, mailbox out, mailbox in. Within a group they run valid, ready, then each bus in ascending bit
-order. At one pin every four M5 tracks (0.192 um) they need 129 um of the south edge. The 128 west pins
-(clocks, resets, AHB-Lite and scan) are on M4. The north and east edges have none. Macros and pins are
-placed by script from queries on instance and port names.
+order. They are spread over the south edge with a gap between groups, and even at one pin every four M5
+tracks (0.192 um) they would need only 129 um of it. The 128 west pins (clocks, resets, AHB-Lite and
+scan) are on M4. The north and east edges have none. Macros and pins are placed by script from queries on
+instance and port names.
 
 Fit check. The core area is (cells + 17,088 um2) / 0.52, its height the square root of half that, and its
 width twice the height. The end channel is the width less the band's 258.6 um.
@@ -257,10 +258,10 @@ Cell area (um2)     Core (um2)  Width (um)   Height (um)  End channel (um)   Bel
 8,000               48,246      310.6        155.3        52.0               69.3
 ==================  ==========  ===========  ===========  =================  ==================
 
-With pairs spaced 48.44 um apart, as the band was first drawn, six pairs took 290.6 um, more than the
-288 um core at 4,500 um2 of cells, and the joints were channels below 14 um. Abutting the pairs gives an
-end channel of 29.5 um or more over the whole range. Below the band the FIFOs need 15 + 2 + 28 + 2 = 47
-um, which leaves at least 11 um of full-width rows under the band.
+With pairs taking 48.44 um each, as the band was first drawn, six pairs took 290.6 um, more than the 288
+um core at 4,500 um2 of cells, and the joints were channels below 14 um. Abutting the pairs gives an end
+channel of 29.5 um or more over the whole range. Below the band the FIFOs need 15 + 2 + 28 + 2 = 47 um,
+which leaves at least 11 um of full-width rows under the band.
 
 The queue pair leaves the band first, for the south-east beside the FIFOs, if the band does not fit the
 derived width with an end channel of 14 um or more. That happens only below a core width of 272.6 um,
@@ -271,10 +272,11 @@ the band. Reaching that case means the outline is derived again before RTL freez
 Power grid
 ----------
 
-Standard-cell rails are M1 and M2 followpins. Straps run on M8 (horizontal) and M9 (vertical), and via
-stacks under the M9 straps reach the rails and the macros' M4 supply stripes. No supply wire uses M3 to
-M7. The block is fed from the chip's flip-chip bumps, which we take as VDD and VSS feed points every 40 um
-along each M9 strap. These points are the sources of the IR analysis.
+Standard-cell rails are M1 and M2 followpins. Straps run on M9 (vertical) over the whole core and on M8
+(horizontal) across the macro band, where they tie the M9 straps together. Via stacks under the M9 straps
+reach the rails and the macros' M4 supply stripes. No supply wire uses M3 to M7. The block is fed from
+the chip's flip-chip bumps, which we take as VDD and VSS feed points every 40 um along each M9 strap.
+These points are the sources of the IR analysis.
 
 The pitch below is an estimate. Static drop is judged at the typical corner (0.7 V), so 3% is 21 mV per
 rail. The technology LEF gives M8 and M9 no resistance, and we take about 0.4 ohm/sq for both. The inputs
@@ -287,36 +289,37 @@ are:
 
 A strap of width w that serves a strip of pitch p, fed at both ends of a 40 um segment, drops
 J x p x R x L x L / (8 w) at the middle of the segment, where J is the current density, R the sheet
-resistance and L = 40 um. We give the M9 straps 12 mV of the 21 mV and take w = 1 um. The densest load
+resistance and L = 40 um. We give the M9 straps 12 mV of the 21 mV and take w = 1.6 um. The densest load
 then sets the pitch, and the cells are taken at three times their average density to allow for
 clustering.
 
 =============================  ==========================  ====================================
 Load                           Current density (uA/um2)    Widest VDD strap pitch for 12 mV (um)
 =============================  ==========================  ====================================
-fakeregfile_64x64              9.2                         16.4
-fakeram_256x64                 4.1                         36.9
-fakeram_256x128                3.1                         49.2
-Cells                          2.4                         63.7
+fakeregfile_64x64              9.2                         26.2
+fakeram_256x64                 4.1                         59.0
+fakeram_256x128                3.1                         78.7
+Cells                          2.4                         102
 =============================  ==========================  ====================================
 
-A VDD and a VSS strap must also cross every macro. With 1 um straps at their 1 um spacing a pair is 3 um
-wide, and a 16.72 um macro holds a whole pair wherever it sits if the pitch is at most 13.7 um. We take a
-pair pitch of 13.6 um on M9 and the same on M8, which also meets the FIFOs' 16.4 um. The macro script
-places each FIFO so that a pair crosses it.
+A VDD and a VSS strap must also cross every macro. With 1.6 um straps 2 um apart a pair is 5.2 um wide.
+We take a pair pitch of 21.72 um on M9, half the 43.44 um at which the macro pairs repeat, so every macro
+of the band has a whole pair over it at the same place, and the pitch is below the FIFOs' 26.2 um. The
+macro script places each FIFO on the same grid so that a pair crosses it. The M8 straps cross the band at
+the 43.44 um pair pitch.
 
 ===============================================  ===========  ================
 Share of the drop per rail                       Budget (mV)  Estimate (mV)
 ===============================================  ===========  ================
 M9 strap between feed points                     12           10 (FIFOs)
 Via stacks to the macros' M4 stripes             4            1.3
-Macro M4 stripes and cell rails                  5            2.5
-Total                                            21           14
+Macro M4 stripes and cell rails                  5            3.8
+Total                                            21           15
 ===============================================  ===========  ================
 
-The via figure assumes at least four cuts a level on a FIFO stripe, and the cell rails drop about 0.8 mV
-over half the strap pitch. The block's own drop adds to the chip's drop up to the feed points (see the
-integration notes, section Power).
+The via figure assumes at least four cuts a level on a FIFO stripe. The cell rails drop about 2.1 mV over
+half the strap pitch and a macro's M4 stripes about 1.7 mV. The block's own drop adds to the chip's drop
+up to the feed points (see the integration notes, section Power).
 
 Timing budgets
 --------------
