@@ -106,7 +106,7 @@ Power
 The block uses M1 to M7 for signals and M8 and M9 for its power grid. It takes its supply from feed points
 every 40 um along each of its M9 straps, and these points must be provided by the chip's bumps. The block
 meets the static IR limit of 3% per rail (21 mV at the typical 0.7 V) from those points to its cells and
-macros. Its own estimate is about 14 mV (the plan, section Power grid).
+macros. Its own estimate is about 15 mV (the plan, section Power grid).
 
 The drops of the two levels add. The chip's drop from its supply to the block's feed points therefore
 counts against the chip's own budget, and the chip's total limit must leave room for the block's 3% on
