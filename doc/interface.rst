@@ -24,8 +24,9 @@ Signal             Edge    Use
 
 Both resets may be asserted and released at any time, independently. The block synchronises both the
 assertion and the release of each reset into its own domain through two flops, so the clock of a domain
-must run while its reset is asserted. A reset must be held for at least four cycles of its own clock.
-At power-up both resets must be asserted together, for at least four cycles of the slower clock.
+must run while its reset is asserted. Each reset must be held for at least eight cycles of
+``fabric_clk`` (16 ns), so that the other domain sees it through its own synchroniser. At power-up both
+resets must be asserted together for that time.
 
 Core domain reset
 ~~~~~~~~~~~~~~~~~
@@ -55,14 +56,16 @@ Fabric domain reset
 
 - While the fabric domain is in reset, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is OKAY and the slave
   accepts no transfer.
-- A transfer that was in the core domain when the fabric reset arrived still takes effect there exactly
-  once. Its response is not returned, because the master is in reset too.
+- A transfer that was pending when the fabric reset arrived takes effect in the core domain at most once.
+  Its response is not returned, because the master is in reset too.
 - Host traffic is not affected.
 
 Reset of both domains
 ~~~~~~~~~~~~~~~~~~~~~
 
 As for each domain alone. In addition the sequence counter and the handshake toggles are cleared.
+The core domain takes "both domains in reset" from its own reset and its synchroniser of
+``fabric_rst_n``, and clears the sequence counter while both are seen asserted.
 
 Host request port
 -----------------
@@ -456,12 +459,16 @@ synchronised request differs from its acknowledge. It performs the request and t
 acknowledge. The fabric side counts a transfer as pending while its request differs from the synchronised
 acknowledge.
 
-- A core reset alone sets the acknowledge equal to the synchronised request, so the request that was
-  pending is taken as served and is not performed again. The fabric returns ERROR for it.
-- A fabric reset alone keeps the request toggle and the holding registers. If a transfer was pending, the
-  core performs it exactly once, and the fabric waits after its reset until the acknowledge has arrived
-  before it starts the next transfer.
-- A reset of both domains clears both toggles.
+- While the core domain is in reset, its acknowledge follows the synchronised request, so a request that
+  was pending is taken as served and is never performed afterwards. The fabric returns ERROR for it.
+- A fabric reset keeps the request toggle and the holding registers. While the core domain sees the fabric
+  domain in reset (through its synchroniser of ``fabric_rst_n``), it starts no transfer and its
+  acknowledge follows the synchronised request. A transfer that the core had already started is
+  finished. So a pending transfer takes effect at most once, and none is replayed.
+- The request toggle is cleared only while the fabric domain is in reset and also sees the core domain in
+  reset. The acknowledge then follows it, so both toggles come out of a reset of both domains equal to 0.
+- Only the request toggle moves on its own. The acknowledge only ever follows it or flips once per
+  performed transfer, so the two sides cannot chase each other.
 
 A transfer offered in the first cycle after either reset ends is handled normally (with ERROR while the
 core domain is still seen in reset).
