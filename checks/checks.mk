@@ -72,9 +72,32 @@ check-xprop-rtl:
 check-xprop-synth: $(CHECKS_CELLS)
 	$(call xprop_run,synth,$(BUILD)/1_synth.v $(CHECKS_CELLS) $(CHECKS_MACRO_MODELS))
 
+# FINAL LAYOUT
+# Threshold mix, outline, pins and supply layers on the final database, else the placed one; the starting
+# utilisation on the database of the scan netlist; clock insertion and spread once there is a clock tree.
+FUNC_SDC ?= constraints/vfe_func.sdc
+FINAL_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(BUILD)/3_3_place.odb)
+FLOORPLAN_DB ?= $(BUILD)/3_2_scan.odb
+CLOCK_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/4_cts.odb))
+FINAL_SPEF ?= $(wildcard $(BUILD)/6_final.spef)
+FINAL_DIR ?= $(CHECKS)/final/design
+
+check-final:
+	@rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR); status=0; \
+	for step in "layout $(FINAL_DB)" "utilisation $(FLOORPLAN_DB)" "clocks $(CLOCK_DB)"; do \
+	    set -- $$step; \
+	    if [ ! -f "$$2" ]; then echo "check-final $$1: FAIL, no database ($$2)"; status=1; continue; fi; \
+	    echo "check-final $$1: $$2"; \
+	    CHECKS_DB=$$2 CHECKS_SDC=$(FUNC_SDC) CHECKS_SPEF=$(FINAL_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	        timeout $(CHECKS_TIMEOUT) $(CHECKS_LAYOUT_RUN) checks/final/$$1.tcl > $(FINAL_DIR)/$$1.log 2>&1 || status=1; \
+	    sed -n '/^\(slvt \|utilisation \|parasitics:\)/,$$p' $(FINAL_DIR)/$$1.log; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-final: FAIL (logs in $(FINAL_DIR))"; exit 1; fi; \
+	echo "check-final: PASS"
+
 # CASES THAT MUST FAIL
 # Each bad input must fail its check, and for the reason that the case was written for.
-check-cases: check-scan-case check-xprop-case
+check-cases: check-scan-case check-xprop-case check-final-case
 
 check-scan-case:
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan \
@@ -94,3 +117,12 @@ check-xprop-case:
 .PHONY: xprop-case-run
 xprop-case-run:
 	$(call xprop_run,case,tests/cases/xprop_unreset_valid.sv)
+
+check-final-case:
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-final FINAL_DB=tests/cases/final_bad.def \
+	    FLOORPLAN_DB=tests/cases/final_bad.def CLOCK_DB=tests/cases/final_bad.def FINAL_DIR=$(CHECKS)/final/case; then \
+	    echo "check-final-case: FAIL, the check passed a bad layout"; exit 1; fi
+	@for miss in '^slvt *FAIL' '^south *FAIL' '^west *FAIL' '^north *FAIL' '^supply *FAIL' '^utilisation FAIL' \
+	    '^CLOCKS FAIL: 1 clock pins'; do \
+	    grep -q "$$miss" $(CHECKS)/final/case/*.log || { echo "check-final-case: FAIL, no line $$miss"; exit 1; }; done
+	@echo "check-final-case: PASS, every planted miss was found"
