@@ -25,19 +25,20 @@ $(CHECKS_CELLS): checks/scan/cell_models.py checks/scan/seq_cells.v
 	python3 checks/scan/cell_models.py --kit $(CHECKS_KIT_MODELS) --own checks/scan/seq_cells.v -o $@
 
 # SCAN SHIFT
-# The final netlist when there is one, else a netlist written from the placed database.
-SCAN_NETLIST ?= $(if $(wildcard $(BUILD)/6_final.v),$(BUILD)/6_final.v,$(CHECKS)/scan/3_3_place.v)
+# The final netlist when there is one, else a netlist written from the final or the placed database.
+SCAN_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(BUILD)/3_3_place.odb)
+SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/6_final.v) $(CHECKS)/scan/$(basename $(notdir $(SCAN_DB))).v)
 SCAN_DIR ?= $(CHECKS)/scan/design
 
-$(CHECKS)/scan/3_3_place.v: $(BUILD)/3_3_place.odb checks/scan/write_netlist.tcl
+$(CHECKS)/scan/%.v: $(BUILD)/%.odb checks/scan/write_netlist.tcl
 	@mkdir -p $(dir $@)
-	CHECKS_DB=$< CHECKS_NETLIST=$@ $(CHECKS_LAYOUT_RUN) checks/scan/write_netlist.tcl > $(CHECKS)/scan/write_netlist.log 2>&1 \
-	    || { tail -n 20 $(CHECKS)/scan/write_netlist.log; exit 1; }
+	CHECKS_DB=$< CHECKS_NETLIST=$@ timeout $(CHECKS_TIMEOUT) $(CHECKS_LAYOUT_RUN) checks/scan/write_netlist.tcl \
+	    > $(CHECKS)/scan/write_netlist.log 2>&1 || { tail -n 20 $(CHECKS)/scan/write_netlist.log; exit 1; }
 
 check-scan: $(SCAN_NETLIST) $(CHECKS_CELLS)
 	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
 	@echo "check-scan: $(SCAN_NETLIST)"
-	@python3 checks/scan/trace_chains.py $(SCAN_NETLIST) --lef $(CHECKS_LEFS) --include $(SCAN_DIR)/chains.svh \
+	@timeout $(CHECKS_TIMEOUT) python3 checks/scan/trace_chains.py $(SCAN_NETLIST) --lef $(CHECKS_LEFS) --include $(SCAN_DIR)/chains.svh \
 	    > $(SCAN_DIR)/chains.txt; status=$$?; cat $(SCAN_DIR)/chains.txt; exit $$status
 	@timeout $(CHECKS_TIMEOUT) iverilog -g2012 -o $(SCAN_DIR)/shift.vvp -I $(SCAN_DIR) checks/scan/scan_tb.sv \
 	    $(SCAN_NETLIST) $(CHECKS_CELLS) $(CHECKS_MACRO_MODELS) > $(SCAN_DIR)/compile.log 2>&1 \
@@ -65,9 +66,9 @@ endef
 
 check-xprop: check-xprop-rtl check-xprop-synth
 
-check-xprop-rtl:
+check-xprop-rtl: $(CHECKS_CELLS)
 	@test -n "$(strip $(XPROP_RTL))" || { echo "check-xprop rtl: design.json lists no RTL files"; exit 1; }
-	$(call xprop_run,rtl,$(XPROP_RTL) $(CHECKS_MACRO_MODELS))
+	$(call xprop_run,rtl,$(XPROP_RTL) $(CHECKS_CELLS) $(CHECKS_MACRO_MODELS))
 
 check-xprop-synth: $(CHECKS_CELLS)
 	$(call xprop_run,synth,$(BUILD)/1_synth.v $(CHECKS_CELLS) $(CHECKS_MACRO_MODELS))

@@ -267,6 +267,9 @@ for index in range(args.chains):
         chained.add(target)
         flops.append(target)
         master, pins = instances[target]
+        if not pins.get("CLK") or not pins.get("QN"):
+            errors.append(f"chain {index}: {target} has no clock or no output connected")
+            break
         inversions += 1
         domains.add(clock_root(find(pins["CLK"][0])))
         net = find(pins["QN"][0])
