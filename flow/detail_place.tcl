@@ -1,0 +1,142 @@
+read_db $::env(FLOW_INPUT)
+source [file dirname [info script]]/setup.tcl
+read_sdc $::env(SDC_FILE)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# ECO RESERVE
+# The late doorbell change lands in the doorbell engine and adds one CSR read-mux input. Beside
+# each, a square holding 2.5% of the cell area is kept free under a soft blockage, which the
+# placer clears again below, and a spare-cell cluster is placed at its east side. A hard
+# blockage would cover fixed taps and fail the placement check.
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCoreAutoPlaceable]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set reserve_side [expr {0.270 * round(sqrt(0.025 * $cell_area) / 0.270)}]
+
+set spare_cells {
+  SDFHx1_ASAP7_75t_L 4
+  NAND2x1_ASAP7_75t_L 4
+  NOR2x1_ASAP7_75t_L 4
+  AND2x2_ASAP7_75t_L 4
+  OR2x2_ASAP7_75t_L 4
+  XOR2x1_ASAP7_75t_L 4
+  XNOR2x1_ASAP7_75t_L 4
+  AO22x1_ASAP7_75t_L 4
+  INVx2_ASAP7_75t_L 4
+  BUFx4_ASAP7_75t_L 2
+}
+
+proc unit_centre {pattern} {
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isCoreAutoPlaceable]} continue
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no placed cells match $pattern"
+  }
+  return [list [expr {$x / $count / $::dbu}] [expr {$y / $count / $::dbu}] $count]
+}
+
+# Each spare has its own tie cell, so that repair finds no long constant net to buffer. Spare
+# flops stay off dont_touch, which would stop the clock tree builder, and are clocked by
+# core_clk so that no register is left unclocked.
+proc place_spares {name x y} {
+  set clock [[$::block findBTerm core_clk] getNet]
+  set tie_master [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L]
+  set count 0
+  dict for {master copies} $::spare_cells {
+    for {set i 0} {$i < $copies} {incr i} {
+      set at_x [expr {round($x * $::dbu)}]
+      set at_y [expr {round(($y + 0.27 * ($count % 8)) * $::dbu)}]
+      set spare [odb::dbInst_create $::block [[ord::get_db] findMaster $master] "${name}_$count"]
+      set tie [odb::dbInst_create $::block $tie_master "${name}_tie_$count"]
+      set low [odb::dbNet_create $::block "${name}_low_$count"]
+      [$tie findITerm L] connect $low
+      foreach iterm [$spare getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          $iterm connect $clock
+        } else {
+          $iterm connect $low
+        }
+      }
+      foreach inst [list $spare $tie] {
+        $inst setLocation $at_x $at_y
+        $inst setPlacementStatus PLACED
+      }
+      $tie setDoNotTouch 1
+      if {![[$spare getMaster] isSequential]} {
+        $spare setDoNotTouch 1
+      }
+      incr count
+    }
+  }
+  return $count
+}
+
+# The square stays inside the core and off the macros, moved south of any macro it meets.
+proc reserve_box {x y side} {
+  set core [$::block getCoreArea]
+  set half [expr {$side / 2.0}]
+  set x [expr {min(max($x, [$core xMin] / $::dbu + $half + 2.0), [$core xMax] / $::dbu - $half - 2.0)}]
+  set y [expr {min(max($y, [$core yMin] / $::dbu + $half), [$core yMax] / $::dbu - $half)}]
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x + $half > [$box xMin] / $::dbu - 2.0 && $x - $half < [$box xMax] / $::dbu + 2.0 &&
+        $y + $half > [$box yMin] / $::dbu - 2.0 && $y - $half < [$box yMax] / $::dbu + 2.0} {
+      set y [expr {[$box yMin] / $::dbu - 2.0 - $half}]
+    }
+  }
+  return [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+}
+
+foreach {unit pattern} {doorbell *u_doorbell.* csr *u_csr.*} {
+  lassign [unit_centre $pattern] x y count
+  set box [reserve_box $x $y $reserve_side]
+  create_blockage -region $box -soft
+  lassign $box x1 y1 x2 y2
+  set x [expr {($x1 + $x2) / 2.0}]
+  set y [expr {($y1 + $y2) / 2.0}]
+  set half [expr {$reserve_side / 2.0}]
+  set spares [place_spares "eco_spare_$unit" [expr {$x + $half + 1.0}] [expr {$y - 1.0}]]
+  puts [format "ECO reserve beside %s (%d cells): %.1f um square at (%.1f, %.1f), %d spare cells" \
+    $unit $count $reserve_side $x $y $spares]
+}
+
+global_placement -incremental -timing_driven -routability_driven -skip_io -density 0.60
+
+# ELECTRICAL REPAIR
+buffer_ports
+estimate_parasitics -placement
+repair_design
+
+# LEGALISATION
+global_connect
+detailed_placement
+improve_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_tns
+report_wns
+report_worst_slack -max
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout}
+
+write_db $::env(FLOW_OUTPUT)
+write_def [file rootname $::env(FLOW_OUTPUT)].def

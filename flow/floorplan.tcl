@@ -1,0 +1,342 @@
+source [file dirname [info script]]/setup.tcl
+
+read_verilog $::env(FLOW_INPUT)
+link_design $::env(DESIGN)
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc master_size {inst} {
+  set master [$inst getMaster]
+  return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+
+# OUTLINE
+# Cell area counts every plain flop at the size of its scan twin, which replaces it below.
+set target_utilisation 0.52
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  lassign [master_size $inst] width height
+  set area [expr {$width * $height}]
+  if {[[$inst getMaster] isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(.+)$} [[$inst getMaster] getName] -> size flavour]} {
+    set twin [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$flavour]
+    set area [expr {[um [$twin getWidth]] * [um [$twin getHeight]]}]
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+
+# Both outlines are 2:1, so the die margin is twice as wide on the west and east sides.
+set row_height 0.270
+set core_rows [expr {round(sqrt(($cell_area + $macro_area) / $target_utilisation / 2.0) / $row_height)}]
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {2.0 * $core_height}]
+set margin 1.080
+set die_width [expr {$core_width + 4.0 * $margin}]
+set die_height [expr {$core_height + 2.0 * $margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list [expr {2.0 * $margin}] $margin [expr {2.0 * $margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_left [um [$core xMin]]
+set core_bottom [um [$core yMin]]
+set core_right [um [$core xMax]]
+set core_top [um [$core yMax]]
+puts [format "Floorplan: cells %.1f um2 with scan flops, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilisation %.1f %%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# MACRO QUERIES
+proc macro_index {name stem} {
+  set name [string map {\\ {}} $name]
+  if {[regexp "${stem}\\\[(\\d+)\\\]" $name -> index] || [regexp "${stem}_?(\\d+)" $name -> index]} {
+    return $index
+  }
+  if {[regexp {\[(\d+)\]} $name -> index]} {
+    return $index
+  }
+  return 0
+}
+
+proc find_macros {master stem count} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match "*${stem}*" [$inst getName]]} {
+      lappend found [list [macro_index [$inst getName] $stem] $inst]
+    }
+  }
+  if {[llength $found] != $count} {
+    error "expected $count $master instances matching *${stem}*, found [llength $found]"
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $found] {
+    lappend sorted [lindex $entry 1]
+  }
+  return $sorted
+}
+
+set desc [find_macros fakeram_256x64 u_desc 1]
+set attr_wr [find_macros fakeram_256x64 u_attr_wr 1]
+set attr_w1c [find_macros fakeram_256x64 u_attr_w1c 1]
+set banks [find_macros fakeram_256x128 u_bank 8]
+set queues [find_macros fakeram_256x64 u_queue 4]
+set mbox_out [find_macros fakeregfile_64x64 u_mbox_out 2]
+set mbox_in [find_macros fakeregfile_64x64 u_mbox_in 2]
+
+# Pins of every macro sit on its west edge, so the west macro of a pair is mirrored (MY)
+# and both pin edges face the channel between them. Macros stand on row edges, which keeps
+# the band inside the core, up to one row below its north edge.
+proc place_column {insts x top orient} {
+  set y $top
+  foreach inst $insts {
+    set y [expr {$y - [lindex [master_size $inst] 1]}]
+    set y [expr {$::core_bottom + floor(($y - $::core_bottom) / $::row_height + 1e-6) * $::row_height}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  }
+  return $y
+}
+
+# NORTH BAND
+# West to east: descriptor and attributes, four bank pairs, queue pair; flush with the north
+# and west core edges, so the end channel lies at the east end beside the queue pair.
+set channel 8.0
+set halo 2.0
+lassign [master_size [lindex $banks 0]] macro_width band_height
+set pair_width [expr {2.0 * $macro_width + $channel}]
+set end_channel_min 14.0
+set band_width [expr {6.0 * $pair_width + 5.0 * $halo}]
+set queues_in_band [expr {$core_width - $band_width >= $end_channel_min}]
+if {!$queues_in_band} {
+  set band_width [expr {5.0 * $pair_width + 4.0 * $halo}]
+}
+set band_bottom [expr {$core_bottom + floor(($core_top - $band_height - $core_bottom) / $row_height) * $row_height}]
+puts [format "North band: %.2f of %.2f um, end channel %.2f um, queue pair %s" $band_width $core_width \
+  [expr {$core_width - $band_width}] [expr {$queues_in_band ? "in the band" : "moved to the south-east"}]]
+
+set pairs [list \
+  [list [list $desc $attr_wr] $attr_w1c] \
+  [list [lindex $banks 0] [lindex $banks 1]] \
+  [list [lindex $banks 2] [lindex $banks 3]] \
+  [list [lindex $banks 4] [lindex $banks 5]] \
+  [list [lindex $banks 6] [lindex $banks 7]]]
+if {$queues_in_band} {
+  lappend pairs [list [lrange $queues 0 1] [lrange $queues 2 3]]
+}
+
+set channels {}
+set x $core_left
+foreach pair $pairs {
+  lassign $pair west east
+  set west_bottom [place_column $west $x $core_top MY]
+  set channel_left [expr {$x + $macro_width}]
+  set channel_right [expr {$channel_left + $channel}]
+  set east_bottom [place_column $east $channel_right $core_top R0]
+  lappend channels [list $channel_left [expr {max($west_bottom, $east_bottom)}] $channel_right $core_top]
+  set x [expr {$channel_right + $macro_width + $halo}]
+}
+
+# POWER STRAPS
+# M9 straps come in VDD/VSS pairs. The FIFOs' current density allows at most 26.2 um between
+# VDD straps for 12 mV on M9; the pitch is the largest that divides the macro pair pitch below
+# that, so every macro of the band has a whole pair over it at the same place. The mailbox
+# macros are placed onto a pair.
+set strap_width 1.6
+set strap_spacing 2.0
+set strap_pair [expr {2.0 * $strap_width + $strap_spacing}]
+set ir_pitch_limit 26.2
+set pair_pitch [expr {$pair_width + $halo}]
+set strap_pitch [expr {$pair_pitch / ceil($pair_pitch / $ir_pitch_limit)}]
+set first_pair [expr {$core_left + 7.0}]
+set strap_offset [expr {$first_pair - $core_left + $strap_width / 2.0}]
+puts [format "M9 straps: %.1f um pairs at %.2f um pitch" $strap_pair $strap_pitch]
+
+# M8 straps run across the macros only. Over the rows a strap of one net would leave no room
+# for the other net's via stacks, and those rails would float. At half a bank's height, the
+# two pairs of each 256x128 macro line up with the one pair of each 256x64 macro.
+set m8_pitch [expr {$band_height / 2.0}]
+set m8_offset [expr {$m8_pitch / 2.0 - $strap_width - $strap_spacing / 2.0}]
+
+# SOUTH PINS
+# Neighbours' order, left to right; each bus in ascending bit order as declared.
+set south_groups {
+  host_req_  {valid ready header data be}
+  host_cpl_  {valid ready header data}
+  db_notify_ {valid ready data}
+  mbox_out_  {valid ready data}
+  mbox_in_   {valid ready data}
+}
+
+proc port_bits {name} {
+  set bits {}
+  foreach bterm [$::block getBTerms] {
+    set port [$bterm getName]
+    if {$port eq $name} {
+      lappend bits [list -1 $port]
+    } elseif {[string first "$name\[" $port] == 0} {
+      set bit [string range $port [expr {[string length $name] + 1}] end-1]
+      if {[string is integer -strict $bit]} {
+        lappend bits [list $bit $port]
+      }
+    }
+  }
+  set names {}
+  foreach entry [lsort -integer -index 0 $bits] {
+    lappend names [lindex $entry 1]
+  }
+  return $names
+}
+
+set south_pins {}
+set group_members {}
+dict for {group fields} $south_groups {
+  set members {}
+  foreach field $fields {
+    set bits [port_bits $group$field]
+    if {[llength $bits] == 0} {
+      error "no port $group$field"
+    }
+    lappend members {*}$bits
+  }
+  dict set group_members $group $members
+  lappend south_pins {*}$members
+}
+
+set m5_pitch 0.048
+set m5_offset 0.012
+set edge_clearance 4.0
+set group_gap [expr {42 * $m5_pitch}]
+set gap_total [expr {([dict size $south_groups] - 1) * $group_gap}]
+set south_tracks [expr {int(floor(($die_width - 2.0 * $edge_clearance - $gap_total) / ([llength $south_pins] - 1) / $m5_pitch))}]
+set south_pitch [expr {$south_tracks * $m5_pitch}]
+set south_span [expr {([llength $south_pins] - 1) * $south_pitch + $gap_total}]
+set x [expr {$m5_offset + round(($die_width - $south_span) / 2.0 / $m5_pitch) * $m5_pitch}]
+
+set group_spans {}
+dict for {group members} $group_members {
+  set left $x
+  foreach pin $members {
+    place_pin -pin_name $pin -layer M5 -location [list $x 0] -pin_size {0.024 0.192} -force_to_die_boundary
+    set right $x
+    set x [expr {$x + $south_pitch}]
+  }
+  dict set group_spans $group [list $left $right]
+  set x [expr {$right + $group_gap}]
+}
+puts [format "South pins: %d on M5, %.3f um apart" [llength $south_pins] $south_pitch]
+
+# WEST PINS
+# North to south below the macro band: clocks, resets, AHB-Lite, scan.
+set west_names {
+  core_clk core_rst_n fabric_clk fabric_rst_n
+  ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hready ahb_hwdata ahb_hrdata ahb_hreadyout ahb_hresp
+  scan_en test_mode scan_in scan_out
+}
+set west_pins {}
+foreach name $west_names {
+  set bits [port_bits $name]
+  if {[llength $bits] == 0} {
+    error "no port $name"
+  }
+  lappend west_pins {*}$bits
+}
+
+set placed [expr {[llength $south_pins] + [llength $west_pins]}]
+if {$placed != [llength [$block getBTerms]]} {
+  error "$placed pins placed, the netlist has [llength [$block getBTerms]] ports"
+}
+
+set m4_pitch 0.048
+set m4_offset 0.012
+set west_top [expr {$band_bottom - $halo - $edge_clearance}]
+set west_bottom [expr {$core_bottom + $edge_clearance}]
+set west_tracks [expr {int(floor(($west_top - $west_bottom) / ([llength $west_pins] - 1) / $m4_pitch))}]
+set west_pitch [expr {$west_tracks * $m4_pitch}]
+set y [expr {$m4_offset + floor(($west_top - $m4_offset) / $m4_pitch) * $m4_pitch}]
+foreach pin $west_pins {
+  place_pin -pin_name $pin -layer M4 -location [list 0 $y] -pin_size {0.192 0.024} -force_to_die_boundary
+  set y [expr {$y - $west_pitch}]
+}
+puts [format "West pins: %d on M4, %.3f um apart" [llength $west_pins] $west_pitch]
+
+# MAILBOX FIFOS
+# Two facing pairs behind their own pins, lifted clear of the port band. Each macro is moved
+# east onto the nearest place where a whole strap pair crosses its supply stripes, which end
+# 0.1 um inside its edges.
+proc onto_strap_pair {x width} {
+  set low 0.15
+  set high [expr {$width - $low - $::strap_pair}]
+  set start $::first_pair
+  set k [expr {floor(($x - $start) / $::strap_pitch) - 1}]
+  while {1} {
+    set strap [expr {$start + $k * $::strap_pitch}]
+    if {$strap - $low >= $x} {
+      return [expr {max($x, $strap - $high)}]
+    }
+    set k [expr {$k + 1}]
+  }
+}
+
+set port_band 15.0
+lassign [master_size [lindex $mbox_out 0]] fifo_width fifo_height
+set fifo_bottom [expr {$core_bottom + ceil(($port_band + $halo) / $row_height) * $row_height}]
+set fifo_top [expr {$fifo_bottom + $fifo_height}]
+foreach group {mbox_out_ mbox_in_} pair [list $mbox_out $mbox_in] {
+  lassign [dict get $group_spans $group] left right
+  set west_x [onto_strap_pair [expr {($left + $right) / 2.0 - $fifo_width - $channel / 2.0}] $fifo_width]
+  set east_x [onto_strap_pair [expr {$west_x + $fifo_width + $channel}] $fifo_width]
+  place_macro -macro_name [[lindex $pair 0] getName] -location [list $west_x $fifo_bottom] -orientation MY
+  place_macro -macro_name [[lindex $pair 1] getName] -location [list $east_x $fifo_bottom] -orientation R0
+  lappend channels [list [expr {$west_x + $fifo_width}] $fifo_bottom $east_x $fifo_top]
+  set fifo_east [expr {$east_x + $fifo_width}]
+}
+
+# QUEUE PAIR OUTSIDE THE BAND
+if {!$queues_in_band} {
+  set queue_height [lindex [master_size [lindex $queues 0]] 1]
+  set west_x [expr {$core_right - $pair_width}]
+  set top [expr {$fifo_bottom + 2.0 * $queue_height}]
+  place_column [lrange $queues 0 1] $west_x $top MY
+  place_column [lrange $queues 2 3] [expr {$west_x + $macro_width + $channel}] $top R0
+  lappend channels [list [expr {$west_x + $macro_width}] $fifo_bottom [expr {$west_x + $macro_width + $channel}] $top]
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# CHANNEL BLOCKAGES
+# Channels under 14 um would take rows without taps, so they carry routing only. Each blockage
+# ends on a row edge, since a row that it touches keeps its end caps.
+foreach box $channels {
+  lassign $box x1 y1 x2 y2
+  set y1 [expr {$core_bottom + ceil(($y1 - $core_bottom) / $row_height - 1e-6) * $row_height}]
+  set y2 [expr {$core_bottom + floor(($y2 - $core_bottom) / $row_height + 1e-6) * $row_height}]
+  create_blockage -region [list $x1 $y1 $x2 $y2]
+}
+
+# SCAN FLOPS, TAPS, GRID
+source [file dirname [info script]]/scan_swap.tcl
+
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo -halo_width_y $halo \
+  -row_min_width $end_channel_min
+
+source [file dirname [info script]]/pdn.tcl
+
+write_db $::env(FLOW_OUTPUT)

@@ -1,0 +1,31 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STANDARD-CELL GRID
+# M9 straps come in VDD/VSS pairs, so one pitch puts both nets over a macro at once. The
+# block's supply pins are the M9 straps, where the chip's bumps land.
+define_pdn_grid -name core_grid -voltage_domains CORE -starts_with POWER -pins M9
+add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core_grid -layer M9 -width $strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset $strap_offset -starts_with POWER
+add_pdn_connect -grid core_grid -layers {M1 M2}
+
+# Cuts closer than this break the V6 spacing rule and the V8 rule in the stacks.
+add_pdn_connect -grid core_grid -layers {M2 M9} -cut_pitch 0.114
+
+# MACRO GRID
+# Each macro's M4 supply stripes take via stacks from the M9 straps that cross it. No halo, so
+# that the M9 straps run on unbroken over the macros and their channels.
+define_pdn_grid -name macro_grid -macro -cells $macro_masters -voltage_domains CORE \
+  -halo {0 0 0 0} -grid_over_boundary
+add_pdn_stripe -grid macro_grid -layer M8 -width $strap_width -spacing $strap_spacing \
+  -pitch $m8_pitch -offset $m8_offset -starts_with POWER -extend_to_boundary
+add_pdn_connect -grid macro_grid -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid macro_grid -layers {M8 M9} -cut_pitch 0.114
+
+# Trimming would cut each macro's M8 straps back to its outermost M9 crossings.
+pdngen -skip_trim

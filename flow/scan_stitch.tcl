@@ -1,0 +1,314 @@
+read_db $::env(FLOW_INPUT)
+source [file dirname [info script]]/setup.tcl
+read_sdc $::env(SDC_FILE)
+
+set block [ord::get_db_block]
+set chain_count 16
+set leaf_fanout 24
+set scan_buffer BUFx4_ASAP7_75t_L
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_scan_flop {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# CLOCK DOMAINS
+# Each flop's clock is traced back through buffers, inverters and clock gates to a port.
+set clock_of_net [dict create]
+
+proc clock_root {net} {
+  global clock_of_net
+  set name [$net getName]
+  if {[dict exists $clock_of_net $name]} {
+    return [dict get $clock_of_net $name]
+  }
+  set root unknown
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set root [$bterm getName]
+    }
+  }
+  if {$root eq "unknown"} {
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set root [clock_root [[$inst findITerm CLK] getNet]]
+      } else {
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend inputs $iterm
+          }
+        }
+        if {[llength $inputs] == 1 && [regexp {^(BUF|INV|CKINV|HB)} $master]} {
+          set root [clock_root [[lindex $inputs 0] getNet]]
+        }
+      }
+    }
+  }
+  dict set clock_of_net $name $root
+  return $root
+}
+
+set flops {}
+set domain_of [dict create]
+foreach inst [$block getInsts] {
+  if {![is_scan_flop $inst]} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  set root [expr {$clock_net eq "NULL" ? "unknown" : [clock_root $clock_net]}]
+  if {$root ni {core_clk fabric_clk}} {
+    error "scan flop [$inst getName] has no clock from core_clk or fabric_clk ($root)"
+  }
+  dict set domain_of [$inst getName] $root
+  lappend flops $inst
+}
+
+# SYNCHRONISER FIRST STAGES
+# A first stage takes its D from the other clock domain or is the synchronisers' meta register;
+# a chain must not end on one.
+proc source_flop {net} {
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    if {[is_scan_flop $inst]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+set first_stage [dict create]
+foreach flop $flops {
+  set name [$flop getName]
+  set plain [string map {\\ {}} $name]
+  set source [source_flop [[$flop findITerm D] getNet]]
+  if {[regexp {(^|\.)meta(\[\d+\])?(\$|$)} $plain]
+      || ($source ne "NULL" && [dict get $domain_of [$source getName]] ne [dict get $domain_of $name])} {
+    dict set first_stage $name 1
+  }
+}
+puts "Scan: [llength $flops] flops, [dict size $first_stage] synchroniser first stages"
+
+# CHAINS BY LOCATION
+# Chains 0 to 14 take the core flops and chain 15 the fabric flops, as the constraints time
+# their ports. Each chain takes a horizontal band of its domain's flops, runs east along the
+# band's lower half and back west along its upper half, so both ends lie near the west edge.
+set by_domain [dict create core_clk {} fabric_clk {}]
+foreach flop $flops {
+  dict lappend by_domain [dict get $domain_of [$flop getName]] $flop
+}
+set fabric_chains 1
+set core_chains [expr {$chain_count - $fabric_chains}]
+if {[llength [dict get $by_domain fabric_clk]] == 0} {
+  error "no fabric_clk flops for the fabric chain"
+}
+
+proc order_band {band} {
+  set placed {}
+  foreach flop $band {
+    lappend placed [list {*}[centre $flop] $flop]
+  }
+  set placed [lsort -integer -index 1 $placed]
+  set half [expr {[llength $placed] / 2}]
+  set lower [lsort -integer -index 0 [lrange $placed 0 [expr {$half - 1}]]]
+  set upper [lsort -integer -decreasing -index 0 [lrange $placed $half end]]
+  set ordered {}
+  foreach entry [concat $lower $upper] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+proc split_into_chains {domain_flops count} {
+  set placed {}
+  foreach flop $domain_flops {
+    lappend placed [list [lindex [centre $flop] 1] $flop]
+  }
+  set placed [lsort -integer -decreasing -index 0 $placed]
+  set chains {}
+  set total [llength $placed]
+  for {set i 0} {$i < $count} {incr i} {
+    set first [expr {$i * $total / $count}]
+    set last [expr {($i + 1) * $total / $count - 1}]
+    set band {}
+    foreach entry [lrange $placed $first $last] {
+      lappend band [lindex $entry 1]
+    }
+    lappend chains [order_band $band]
+  }
+  return $chains
+}
+
+set chains [concat \
+  [split_into_chains [dict get $by_domain core_clk] $core_chains] \
+  [split_into_chains [dict get $by_domain fabric_clk] $fabric_chains]]
+
+# A chain that would end on a first stage ends on its last other flop instead.
+set reordered {}
+foreach chain $chains {
+  for {set k [expr {[llength $chain] - 1}]} {$k >= 0} {incr k -1} {
+    if {![dict exists $first_stage [[lindex $chain $k] getName]]} break
+  }
+  if {$k < 0} {
+    error "a scan chain holds only synchroniser first stages"
+  }
+  set tail [lindex $chain $k]
+  lappend reordered [concat [lreplace $chain $k $k] [list $tail]]
+}
+set chains $reordered
+
+# STITCHING
+# SDFH has only QN, so each flop's scan input takes its neighbour's inverted state.
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc remove_dead_driver {net} {
+  if {[llength [$net getBTerms]] > 0} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  set driver [driver_of $net]
+  odb::dbNet_destroy $net
+  if {$driver eq "NULL"} return
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isSequential]} return
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach input $inputs {
+    remove_dead_driver $input
+  }
+}
+
+# The scan outputs are tied low in the netlist; each is cut from its tie and driven from its
+# chain's last flop through a buffer.
+proc drive_scan_out {index tail} {
+  set port "scan_out\[$index\]"
+  set bterm [$::block findBTerm $port]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    remove_dead_driver $old
+  }
+  set net [odb::dbNet_create $::block "scan_out_$index"]
+  $bterm connect $net
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect [output_net [$tail findITerm QN] "scan_tail_$index"]
+  [$buffer findITerm Y] connect $net
+  lassign [centre $tail] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+set index 0
+foreach chain $chains {
+  set previous [port_net "scan_in\[$index\]"]
+  set position 0
+  foreach flop $chain {
+    set si [$flop findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+    }
+    $si connect $previous
+    set previous [output_net [$flop findITerm QN] "scan_${index}_$position"]
+    incr position
+  }
+  drive_scan_out $index [lindex $chain end]
+  puts [format "Scan chain %2d: %s, %d flops" $index [dict get $domain_of [[lindex $chain 0] getName]] [llength $chain]]
+  incr index
+}
+
+# SCAN ENABLE TREE
+# Consecutive flops of a chain share a leaf buffer, and each chain's leaves hang on one buffer at
+# the chain's centre, which scan_en drives; repair_design then sizes and splits the long nets.
+set scan_en [port_net scan_en]
+set buffer_master [[ord::get_db] findMaster $scan_buffer]
+
+proc place_at_centre {inst members} {
+  set x 0
+  set y 0
+  foreach member $members {
+    lassign [centre $member] mx my
+    incr x $mx
+    incr y $my
+  }
+  $inst setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+  $inst setPlacementStatus PLACED
+}
+
+set index 0
+set leaf_count 0
+foreach chain $chains {
+  set trunk [odb::dbInst_create $block $buffer_master "scan_en_buffer_$index"]
+  set trunk_net [odb::dbNet_create $block "scan_en_trunk_$index"]
+  [$trunk findITerm A] connect $scan_en
+  [$trunk findITerm Y] connect $trunk_net
+  place_at_centre $trunk $chain
+  for {set first 0} {$first < [llength $chain]} {incr first $leaf_fanout} {
+    set group [lrange $chain $first [expr {$first + $leaf_fanout - 1}]]
+    set leaf [odb::dbInst_create $block $buffer_master "scan_en_buffer_${index}_$leaf_count"]
+    set leaf_net [odb::dbNet_create $block "scan_en_leaf_${index}_$leaf_count"]
+    [$leaf findITerm A] connect $trunk_net
+    [$leaf findITerm Y] connect $leaf_net
+    place_at_centre $leaf $group
+    foreach flop $group {
+      set se [$flop findITerm SE]
+      if {[$se getNet] ne "NULL"} {
+        $se disconnect
+      }
+      $se connect $leaf_net
+    }
+    incr leaf_count
+  }
+  incr index
+}
+puts "Scan enable: $chain_count trunk buffers, $leaf_count leaf buffers"
+
+global_connect
+
+write_db $::env(FLOW_OUTPUT)
