@@ -1,6 +1,24 @@
 {
   "top": "vfe",
-  "files": [],
+  "files": [
+    "rtl/vfe_pkg.sv",
+    "rtl/vfe_sync.sv",
+    "rtl/vfe_reset_sync.sv",
+    "rtl/vfe_clock_gate.sv",
+    "rtl/vfe_sram_256x128.sv",
+    "rtl/vfe_sram_256x64.sv",
+    "rtl/vfe_rf_64x64.sv",
+    "rtl/vfe_intake.sv",
+    "rtl/vfe_classifier.sv",
+    "rtl/vfe_shadow.sv",
+    "rtl/vfe_doorbell.sv",
+    "rtl/vfe_mailbox.sv",
+    "rtl/vfe_tracker.sv",
+    "rtl/vfe_completion.sv",
+    "rtl/vfe_csr.sv",
+    "rtl/vfe_ahb_slave.sv",
+    "rtl/vfe.sv"
+  ],
   "inc": [],
   "clocks": [
     {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},

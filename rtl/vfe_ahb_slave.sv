@@ -1,0 +1,193 @@
+// AHB-Lite slave that hands each transfer to the core domain through a request and acknowledge toggle.
+module vfe_ahb_slave (
+  input  logic         clk,
+  input  logic         port_reset,          // stops new transfers a cycle ahead of the reset
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic         core_rst_n,          // raw, for the core domain's reset as seen from here
+
+  // AHB-LITE
+  input  logic         ahb_hsel,
+  input  logic [15:0]  ahb_haddr,
+  input  logic [1:0]   ahb_htrans,
+  input  logic         ahb_hwrite,
+  input  logic [2:0]   ahb_hsize,
+  input  logic         ahb_hready,
+  input  logic [31:0]  ahb_hwdata,
+  output logic [31:0]  ahb_hrdata,
+  output logic         ahb_hreadyout,
+  output logic         ahb_hresp,
+
+  // CROSSING TO THE CORE DOMAIN
+  output logic         request_toggle,
+  output logic [15:0]  request_address,
+  output logic         request_write,
+  output logic [31:0]  request_data,
+  input  logic         acknowledge_toggle,
+  input  logic [31:0]  response_data,
+  input  logic         response_error
+);
+
+  localparam logic [2:0] STATE_IDLE   = 3'd0;
+  localparam logic [2:0] STATE_DATA   = 3'd1;   // first data-phase cycle
+  localparam logic [2:0] STATE_WAIT   = 3'd2;   // an earlier transfer is still in the core domain
+  localparam logic [2:0] STATE_BUSY   = 3'd3;
+  localparam logic [2:0] STATE_ERROR1 = 3'd4;
+  localparam logic [2:0] STATE_ERROR2 = 3'd5;
+
+  logic       core_in_reset;
+  logic       acknowledge_synced;
+
+  vfe_sync u_core_reset_sync (
+    .clk      (clk),
+    .async_in (~core_rst_n),
+    .sync_out (core_in_reset)
+  );
+
+  vfe_sync u_acknowledge_sync (
+    .clk      (clk),
+    .async_in (acknowledge_toggle),
+    .sync_out (acknowledge_synced)
+  );
+
+  // ADDRESS PHASE
+  logic        start;
+  logic        mapped;
+  logic        refused;
+  logic [15:0] phase_address;
+  logic        phase_write;
+  logic        phase_clock;
+  logic [2:0]  state;
+  logic [2:0]  state_next;
+
+  always_comb begin
+    mapped = 1'b0;
+    if (ahb_haddr[15:8] == 8'h00) begin
+      case (ahb_haddr[7:0])
+        8'h00, 8'h04, 8'h08, 8'h0C, 8'h10, 8'h18: mapped = 1'b1;
+        8'h20, 8'h24, 8'h28, 8'h2C, 8'h30, 8'h34: mapped = 1'b1;
+        8'h40:                                    mapped = 1'b1;
+        default:                                  mapped = 1'b0;
+      endcase
+    end else if (ahb_haddr[15:11] == 5'b00010 || ahb_haddr[15:11] == 5'b00011 || ahb_haddr[15:11] == 5'b00100) begin
+      mapped = 1'b1;
+    end else if (ahb_haddr[15:13] == 3'b010 || ahb_haddr[15]) begin
+      mapped = 1'b1;
+    end
+  end
+
+  assign start   = ahb_hsel & ahb_hready & ahb_htrans[1] & ~port_reset & ((state == STATE_IDLE) | (state == STATE_ERROR2));
+  assign refused = (ahb_hsize != 3'b010) | (ahb_haddr[1:0] != 2'b00) | ~mapped | core_in_reset;
+
+  vfe_clock_gate u_phase_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (phase_clock)
+  );
+
+  always_ff @(posedge phase_clock) begin
+    phase_address <= ahb_haddr;
+    phase_write   <= ahb_hwrite;
+  end
+
+  // TRANSFER CONTROL
+  // A transfer is pending while the request toggle differs from the synchronised acknowledge, also
+  // across a reset of this domain, so a transfer left in the core domain is never repeated.
+  logic pending;
+  logic issue;
+  logic complete;
+
+  assign pending = request_toggle != acknowledge_synced;
+
+  always_comb begin
+    state_next = state;
+    issue      = 1'b0;
+    complete   = 1'b0;
+    case (state)
+      STATE_IDLE, STATE_ERROR2: begin
+        if (start) begin
+          state_next = refused ? STATE_ERROR1 : STATE_DATA;
+        end else begin
+          state_next = STATE_IDLE;
+        end
+      end
+      STATE_DATA, STATE_WAIT: begin
+        if (core_in_reset) begin
+          state_next = STATE_ERROR1;
+        end else if (!pending) begin
+          state_next = STATE_BUSY;
+          issue      = 1'b1;
+        end else begin
+          state_next = STATE_WAIT;
+        end
+      end
+      STATE_BUSY: begin
+        if (core_in_reset) begin
+          state_next = STATE_ERROR1;
+        end else if (!pending) begin
+          state_next = response_error ? STATE_ERROR1 : STATE_IDLE;
+          complete   = ~response_error;
+        end
+      end
+      STATE_ERROR1: begin
+        state_next = STATE_ERROR2;
+      end
+      default: begin
+        state_next = STATE_IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state         <= STATE_IDLE;
+      ahb_hreadyout <= 1'b1;
+      ahb_hresp     <= 1'b0;
+    end else begin
+      state         <= state_next;
+      ahb_hreadyout <= (state_next == STATE_IDLE) | (state_next == STATE_ERROR2);
+      ahb_hresp     <= (state_next == STATE_ERROR1) | (state_next == STATE_ERROR2);
+    end
+  end
+
+  // The toggle keeps its value through a reset of this domain alone and is cleared only when the core
+  // domain is in reset as well.
+  always_ff @(posedge clk) begin
+    if (reset & core_in_reset) begin
+      request_toggle <= 1'b0;
+    end else begin
+      request_toggle <= request_toggle ^ issue;
+    end
+  end
+
+  // HOLDING REGISTERS
+  // They change only with the toggle and stay still until the core domain has acknowledged.
+  logic hold_clock;
+  logic read_clock;
+
+  vfe_clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (issue),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    request_address <= phase_address;
+    request_write   <= phase_write;
+    request_data    <= ahb_hwdata;
+  end
+
+  vfe_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (complete),
+    .scan_en   (scan_en),
+    .gated_clk (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    ahb_hrdata <= response_data;
+  end
+
+endmodule

@@ -1,0 +1,274 @@
+// Control and status registers, counters and the core side of the AHB crossing.
+module vfe_csr #(
+  parameter int TRACKER_DEPTH = 32
+) (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic         fabric_rst_n,        // raw, for the fabric domain's reset as seen from here
+  output logic         both_in_reset,
+
+  // CROSSING FROM THE FABRIC DOMAIN
+  input  logic         request_toggle,
+  input  logic [15:0]  request_address,
+  input  logic         request_write,
+  input  logic [31:0]  request_data,
+  output logic         acknowledge_toggle,
+  output logic [31:0]  response_data,
+  output logic         response_error,
+
+  // CONTROL
+  output logic         engine_enable,
+  output logic [63:16] aperture_base,
+  output logic [22:0]  timeout_cycles,
+
+  // TABLE ACCESS
+  output logic         table_valid,
+  output logic [2:0]   table_space,
+  output logic         table_write,
+  output logic [7:0]   table_row,
+  output logic [4:0]   table_dword,
+  output logic [1:0]   table_queue,
+  output logic [31:0]  table_data,
+  input  logic         table_fire,
+  input  logic         table_done,
+  input  logic [31:0]  table_read_data,
+
+  // STATUS
+  input  logic [6:0]   busy_count,
+  input  logic [6:0]   out_fill,
+  input  logic [6:0]   in_fill,
+
+  // EVENTS
+  input  logic         accept_event,
+  input  logic         unsupported_event,
+  input  logic         timeout_event,
+  input  logic         stray_event,
+  input  logic         doorbell_event,
+  input  logic         notification_event
+);
+
+  import vfe_pkg::SPACE_DESC, vfe_pkg::SPACE_WRITABLE, vfe_pkg::SPACE_CLEAR, vfe_pkg::SPACE_QUEUE;
+  import vfe_pkg::SPACE_BANK;
+
+  // CROSSING
+  logic fabric_in_reset;
+  logic request_synced;
+
+  vfe_sync u_fabric_reset_sync (
+    .clk      (clk),
+    .async_in (~fabric_rst_n),
+    .sync_out (fabric_in_reset)
+  );
+
+  vfe_sync u_request_sync (
+    .clk      (clk),
+    .async_in (request_toggle),
+    .sync_out (request_synced)
+  );
+
+  assign both_in_reset = reset & fabric_in_reset;
+
+  // TRANSFER STATE
+  localparam logic [1:0] STATE_IDLE    = 2'd0;
+  localparam logic [1:0] STATE_EXECUTE = 2'd1;
+  localparam logic [1:0] STATE_TABLE   = 2'd2;
+
+  logic [1:0]  state;
+  logic        new_request;
+  logic [15:0] address;
+  logic        write;
+  logic [31:0] write_data;
+  logic        capture_clock;
+  logic        csr_space;
+  logic        finish;
+  logic [31:0] csr_read;
+
+  assign new_request = (state == STATE_IDLE) & ~fabric_in_reset & (request_synced != acknowledge_toggle);
+
+  // The holding registers on the fabric side are still while the toggles differ.
+  vfe_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (new_request),
+    .scan_en   (scan_en),
+    .gated_clk (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    address    <= request_address;
+    write      <= request_write;
+    write_data <= request_data;
+  end
+
+  assign csr_space = address[15:8] == 8'h00;
+  assign finish    = ((state == STATE_EXECUTE) & csr_space) | ((state == STATE_TABLE) & table_done);
+
+  // While either domain is in reset the acknowledge follows the request, so a pending transfer is taken
+  // as served and never performed later. A transfer already started here is finished first.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state              <= STATE_IDLE;
+      table_valid        <= 1'b0;
+      acknowledge_toggle <= request_synced;
+    end else begin
+      case (state)
+        STATE_IDLE: begin
+          if (new_request) begin
+            state <= STATE_EXECUTE;
+          end
+        end
+        STATE_EXECUTE: begin
+          if (csr_space) begin
+            state <= STATE_IDLE;
+          end else begin
+            state       <= STATE_TABLE;
+            table_valid <= 1'b1;
+          end
+        end
+        default: begin
+          if (table_fire) begin
+            table_valid <= 1'b0;
+          end
+          if (table_done) begin
+            state <= STATE_IDLE;
+          end
+        end
+      endcase
+      if ((state == STATE_IDLE) && fabric_in_reset) begin
+        acknowledge_toggle <= request_synced;
+      end else begin
+        acknowledge_toggle <= acknowledge_toggle ^ finish;
+      end
+    end
+  end
+
+  // RESPONSE
+  logic response_clock;
+
+  vfe_clock_gate u_response_gate (
+    .clk       (clk),
+    .enable    (finish),
+    .scan_en   (scan_en),
+    .gated_clk (response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
+    response_data <= csr_space ? csr_read : table_read_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      response_error <= 1'b1;
+    end else if (finish) begin
+      response_error <= 1'b0;
+    end
+  end
+
+  // TABLE DECODE
+  always_comb begin
+    table_queue = address[12:11];
+    table_data  = write_data;
+    table_write = write;
+    if (address[15]) begin
+      table_space = SPACE_BANK;
+      table_row   = address[14:7];
+      table_dword = address[6:2];
+    end else begin
+      table_row   = address[10:3];
+      table_dword = {4'b0, address[2]};
+      if (address[14]) begin
+        table_space = SPACE_QUEUE;
+      end else if (address[13]) begin
+        table_space = SPACE_CLEAR;
+      end else if (address[11]) begin
+        table_space = SPACE_WRITABLE;
+      end else begin
+        table_space = SPACE_DESC;
+      end
+    end
+  end
+
+  // CONTROL REGISTERS
+  logic csr_write;
+
+  assign csr_write = (state == STATE_EXECUTE) & csr_space & write;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      engine_enable  <= 1'b0;
+      aperture_base  <= '0;
+      timeout_cycles <= 23'h100000;
+    end else if (csr_write) begin
+      case (address[7:0])
+        8'h00:   engine_enable         <= write_data[0];
+        8'h04:   aperture_base[31:16]  <= write_data[31:16];
+        8'h08:   aperture_base[63:32]  <= write_data;
+        8'h0C:   timeout_cycles        <= write_data[22:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // COUNTERS
+  logic [31:0] requests;
+  logic [31:0] unsupported;
+  logic [31:0] timeouts;
+  logic [31:0] stray_replies;
+  logic [31:0] doorbells;
+  logic [31:0] notifications;
+  logic [5:0]  events;
+  logic [31:0] counter [6];
+
+  assign events = {notification_event, doorbell_event, stray_event, timeout_event, unsupported_event, accept_event};
+
+  for (genvar c = 0; c < 6; c++) begin : u_counter
+    logic counter_clock;
+
+    vfe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (events[c] | reset),
+      .scan_en   (scan_en),
+      .gated_clk (counter_clock)
+    );
+
+    logic [31:0] count;
+
+    always_ff @(posedge counter_clock) begin
+      if (reset) begin
+        count <= '0;
+      end else begin
+        count <= count + 32'd1;
+      end
+    end
+
+    assign counter[c] = count;
+  end
+
+  assign requests      = counter[0];
+  assign unsupported   = counter[1];
+  assign timeouts      = counter[2];
+  assign stray_replies = counter[3];
+  assign doorbells     = counter[4];
+  assign notifications = counter[5];
+
+  // READ MUX
+  // The reserved counter address reads zero.
+  always_comb begin
+    case (address[7:0])
+      8'h00:   csr_read = {31'b0, engine_enable};
+      8'h04:   csr_read = {aperture_base[31:16], 16'b0};
+      8'h08:   csr_read = aperture_base[63:32];
+      8'h0C:   csr_read = {9'b0, timeout_cycles};
+      8'h10:   csr_read = {9'b0, in_fill, 1'b0, out_fill, 1'b0, busy_count};
+      8'h18:   csr_read = {26'b0, 6'(TRACKER_DEPTH)};
+      8'h20:   csr_read = requests;
+      8'h24:   csr_read = unsupported;
+      8'h28:   csr_read = timeouts;
+      8'h2C:   csr_read = stray_replies;
+      8'h30:   csr_read = doorbells;
+      8'h34:   csr_read = notifications;
+      default: csr_read = 32'd0;
+    endcase
+  end
+
+endmodule

@@ -1,0 +1,278 @@
+// Queue state, doorbell and re-arm updates, and the notification queue behind the notification port.
+module vfe_doorbell (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+
+  // ISSUE CANDIDATE
+  input  logic         issue_valid,        // the candidate uses a queue macro
+  input  logic         issue_fire,
+  input  logic         issue_table,        // AHB table access of one half row
+  input  logic         issue_write,
+  input  logic [7:0]   issue_function,
+  input  logic [1:0]   issue_queue,
+  input  logic         issue_half,
+  input  logic [31:0]  issue_data,         // a doorbell's producer index in bits 15:0
+  output logic         hold,
+  output logic         note_space,         // a notification slot can be reserved
+
+  // POSTED ORDER
+  input  logic [7:0]   message_issued,
+  input  logic [7:0]   message_taken,
+  output logic [7:0]   note_issued,
+  output logic [7:0]   note_taken,
+
+  // NOTIFICATION PORT
+  output logic         db_notify_valid,
+  input  logic         db_notify_ready,
+  output logic [47:0]  db_notify_data,
+
+  // RESULT AND EVENTS
+  output logic [31:0]  result_data,
+  output logic         table_done,
+  output logic         doorbell_event,
+  output logic         notification_event
+);
+
+  localparam int SLOTS = 4;
+
+  logic         start;
+  logic         same_row;
+  logic         bypass_now;
+  logic [3:0]   issue_queue_onehot;
+  logic         reserve;
+
+  logic         rmw_valid;
+  logic         rmw_write;
+  logic         rmw_doorbell;
+  logic         rmw_table;
+  logic         rmw_read;
+  logic         rmw_bypass;
+  logic [3:0]   rmw_queue_onehot;
+  logic [3:0]   rmw_read_select;
+  logic [1:0]   rmw_queue;
+  logic [7:0]   rmw_function;
+  logic         rmw_half;
+  logic [31:0]  rmw_data;
+
+  logic [63:0]  queue_read_data [4];
+  logic [63:0]  old_row;
+  logic [63:0]  written_row;
+  logic [63:0]  stored_row;
+  logic [63:0]  last_row;
+  logic         post;
+  logic         rearm;
+  logic [47:0]  notification;
+
+  logic [47:0]  slot_data [SLOTS];
+  logic [7:0]   slot_tag [SLOTS];
+  logic [1:0]   write_pointer;
+  logic [1:0]   read_pointer;
+  logic [2:0]   queued;
+  logic [2:0]   reserved;
+  logic         head_valid;
+  logic         port_load;
+  logic         taken;
+  logic         release_unposted;
+
+  logic         rmw_clock;
+  logic         row_clock;
+  logic         result_clock;
+  logic         port_clock;
+
+  // CANDIDATE AGAINST THE READ-MODIFY-WRITE STAGE
+  assign start      = issue_fire & issue_valid;
+  assign same_row   = (rmw_queue == issue_queue) & (rmw_function == issue_function);
+  assign bypass_now = issue_valid & rmw_valid & same_row;
+
+  // A different row of the queue macro being written at this edge waits a cycle.
+  assign hold = issue_valid & rmw_write & (rmw_queue == issue_queue) & ~same_row;
+
+  always_comb begin
+    issue_queue_onehot = '0;
+    issue_queue_onehot[issue_queue] = 1'b1;
+  end
+
+  // READ-MODIFY-WRITE STAGE
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rmw_valid    <= 1'b0;
+      rmw_write    <= 1'b0;
+      rmw_doorbell <= 1'b0;
+      rmw_table    <= 1'b0;
+    end else begin
+      rmw_valid    <= start;
+      rmw_write    <= start & issue_write;
+      rmw_doorbell <= start & issue_write & ~issue_table;
+      rmw_table    <= start & issue_table;
+    end
+  end
+
+  vfe_clock_gate u_rmw_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (rmw_clock)
+  );
+
+  always_ff @(posedge rmw_clock) begin
+    rmw_read         <= ~issue_write;
+    rmw_bypass       <= bypass_now;
+    rmw_queue_onehot <= issue_queue_onehot;
+    rmw_read_select  <= issue_queue_onehot & {4{~bypass_now}};
+    rmw_queue        <= issue_queue;
+    rmw_function     <= issue_function;
+    rmw_half         <= issue_half;
+    rmw_data         <= issue_data;
+  end
+
+  // QUEUE MACROS
+  for (genvar q = 0; q < 4; q++) begin : u_queue
+    logic queue_write;
+    logic queue_read;
+
+    assign queue_write = rmw_write & rmw_queue_onehot[q];
+    assign queue_read  = start & issue_queue_onehot[q] & ~bypass_now;
+
+    vfe_sram_256x64 u_sram (
+      .clk        (clk),
+      .select     (queue_write | queue_read),
+      .write      (queue_write),
+      .address    (queue_write ? rmw_function : issue_function),
+      .write_data (stored_row),
+      .read_data  (queue_read_data[q])
+    );
+  end
+
+  // ROW UPDATE
+  always_comb begin
+    old_row = rmw_bypass ? last_row : '0;
+    for (int q = 0; q < 4; q++) begin
+      old_row = old_row | (queue_read_data[q] & {64{rmw_read_select[q]}});
+    end
+  end
+
+  assign written_row = rmw_half ? {rmw_data, old_row[31:0]} : {old_row[63:32], rmw_data};
+
+  // An AHB write that leaves moderation, armed and pending all set re-arms the queue at once.
+  assign rearm = rmw_table & rmw_write & written_row[48] & written_row[49] & written_row[50];
+  assign post  = (rmw_doorbell & (~old_row[48] | old_row[49])) | rearm;
+
+  always_comb begin
+    stored_row = old_row;
+    if (rmw_doorbell) begin
+      stored_row[15:0] = rmw_data[15:0];
+      stored_row[49]   = old_row[49] & ~old_row[48];
+      stored_row[50]   = old_row[48] ? ~old_row[49] : old_row[50];
+    end else if (rmw_table & rmw_write) begin
+      stored_row     = written_row;
+      stored_row[49] = written_row[49] & ~rearm;
+      stored_row[50] = written_row[50] & ~rearm;
+    end
+  end
+
+  assign notification = {5'b0, rearm, rmw_queue, rmw_function, stored_row[47:32], stored_row[15:0]};
+
+  // LAST ROW FOR THE BYPASS
+  vfe_clock_gate u_row_gate (
+    .clk       (clk),
+    .enable    (rmw_valid),
+    .scan_en   (scan_en),
+    .gated_clk (row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
+    last_row <= stored_row;
+  end
+
+  // TABLE READ RESULT
+  vfe_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (rmw_valid & rmw_read),
+    .scan_en   (scan_en),
+    .gated_clk (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    result_data <= rmw_half ? old_row[63:32] : old_row[31:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      table_done         <= 1'b0;
+      doorbell_event     <= 1'b0;
+      notification_event <= 1'b0;
+    end else begin
+      table_done         <= rmw_table;
+      doorbell_event     <= rmw_doorbell;
+      notification_event <= post;
+    end
+  end
+
+  // NOTIFICATION SLOTS
+  // A slot is reserved when a doorbell or queue write issues, and given back once its notification
+  // reaches the port or the update posts nothing.
+  assign reserve          = start & issue_write;
+  assign release_unposted = rmw_write & ~post;
+  assign note_space       = reserved < 3'(SLOTS);
+
+  for (genvar s = 0; s < SLOTS; s++) begin : u_slot
+    logic slot_clock;
+
+    vfe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (post & (write_pointer == 2'(s))),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clock)
+    );
+
+    logic [47:0] data;
+    logic [7:0]  tag;
+
+    always_ff @(posedge slot_clock) begin
+      data <= notification;
+      tag  <= message_issued;
+    end
+
+    assign slot_data[s] = data;
+    assign slot_tag[s]  = tag;
+  end
+
+  // A notification waits for every outbound message that issued before it.
+  assign head_valid = (queued != 3'd0) & (slot_tag[read_pointer] == message_taken);
+  assign taken      = db_notify_valid & db_notify_ready;
+  assign port_load  = head_valid & (~db_notify_valid | db_notify_ready);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer   <= '0;
+      read_pointer    <= '0;
+      queued          <= '0;
+      reserved        <= '0;
+      note_issued     <= '0;
+      note_taken      <= '0;
+      db_notify_valid <= 1'b0;
+    end else begin
+      write_pointer   <= write_pointer + 2'(post);
+      read_pointer    <= read_pointer + 2'(port_load);
+      queued          <= queued + 3'(post) - 3'(port_load);
+      reserved        <= reserved + 3'(reserve) - 3'(release_unposted) - 3'(port_load);
+      note_issued     <= note_issued + 8'(post);
+      note_taken      <= note_taken + 8'(taken);
+      db_notify_valid <= port_load | (db_notify_valid & ~db_notify_ready);
+    end
+  end
+
+  // PORT REGISTER
+  vfe_clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (port_load),
+    .scan_en   (scan_en),
+    .gated_clk (port_clock)
+  );
+
+  always_ff @(posedge port_clock) begin
+    db_notify_data <= slot_data[read_pointer];
+  end
+
+endmodule
