@@ -78,9 +78,9 @@ set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 640 [get_ports mbox_in_ready]
 set_output_delay {*}$core -min 0 [get_ports mbox_in_ready]
 
-# CORE_CLK: RESET, TEST AND SCAN
+# CORE_CLK: TEST AND SCAN
 # Chains 0 to 14 hold core flops and chain 15 the fabric flops.
-set inputs [get_ports {core_rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+set inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
     scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
     scan_in[14]}]
 set_input_delay {*}$core -max 588 $inputs
@@ -98,10 +98,9 @@ set outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 set_output_delay {*}$fabric -max 1000 $outputs
 set_output_delay {*}$fabric -min 0 $outputs
 
-# FABRIC_CLK: RESET AND SCAN
-set inputs [get_ports {fabric_rst_n scan_in[15]}]
-set_input_delay {*}$fabric -max 1000 $inputs
-set_input_delay {*}$fabric -min 0 $inputs
+# FABRIC_CLK: SCAN
+set_input_delay {*}$fabric -max 1000 [get_ports scan_in[15]]
+set_input_delay {*}$fabric -min 0 [get_ports scan_in[15]]
 set_output_delay {*}$fabric -max 1000 [get_ports scan_out[15]]
 set_output_delay {*}$fabric -min 0 [get_ports scan_out[15]]
 
@@ -116,7 +115,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_
 # Hold between asynchronous clocks has no meaning; the bound above keeps the setup side.
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 
-# The resets are asserted asynchronously and reach only reset synchronisers, so they get the crossing bound.
+# RESETS
+# Both resets are asynchronous inputs that reach only their own two-flop synchronisers, so they carry the
+# crossing bound and no input delay.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
-# An asynchronous assertion has no hold relation to either clock; release is retimed by the synchronisers.
+# An asynchronous input has no hold relation to either clock; the synchronisers retime both edges.
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]

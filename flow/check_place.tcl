@@ -29,11 +29,22 @@ foreach sdc [list $::env(SDC_FILE) constraints/vfe_shift.sdc] {
     # The functional constraints stay loaded for the endpoint check.
     if {$sdc eq $::env(SDC_FILE)} {
         utl::teeStringBegin
-        set clean [check_setup -verbose]
+        set clean [check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]
         set text [utl::teeStringEnd]
         if {!$clean || [string trim $text] ne ""} {
             note endpoint "[lindex [split [string trim $text] "\n"] 0] (reports/check_place.txt lists them)"
             puts $report $text
+        }
+
+        # The resets are asynchronous and bounded by set_max_delay alone; every other input has a delay.
+        utl::teeStringBegin
+        check_setup -verbose -no_input_delay
+        set text [utl::teeStringEnd]
+        foreach line [lrange [split [string trim $text] "\n"] 1 end] {
+            set port [string trim $line]
+            if {$port ni {core_rst_n fabric_rst_n}} {
+                note endpoint "$port has no input delay"
+            }
         }
     }
 }
