@@ -76,6 +76,7 @@ proc place_spares {name x y} {
       foreach inst [list $spare $tie] {
         $inst setLocation $at_x $at_y
         $inst setPlacementStatus PLACED
+        $inst setSourceType USER
       }
       $tie setDoNotTouch 1
       if {![[$spare getMaster] isSequential]} {

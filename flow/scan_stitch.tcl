@@ -180,7 +180,8 @@ foreach chain $chains {
 set chains $reordered
 
 # STITCHING
-# SDFH has only QN, so each flop's scan input takes its neighbour's inverted state.
+# SDFH has only QN, so each flop's scan input takes its neighbour's inverted state. Buffers added
+# here carry a source of their own, apart from the netlist's cells.
 proc port_net {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -238,6 +239,7 @@ proc drive_scan_out {index tail} {
   set net [odb::dbNet_create $::block "scan_out_$index"]
   $bterm connect $net
   set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$index"]
+  $buffer setSourceType TIMING
   [$buffer findITerm A] connect [output_net [$tail findITerm QN] "scan_tail_$index"]
   [$buffer findITerm Y] connect $net
   lassign [centre $tail] x y
@@ -285,6 +287,7 @@ set index 0
 set leaf_count 0
 foreach chain $chains {
   set trunk [odb::dbInst_create $block $buffer_master "scan_en_buffer_$index"]
+  $trunk setSourceType TIMING
   set trunk_net [odb::dbNet_create $block "scan_en_trunk_$index"]
   [$trunk findITerm A] connect $scan_en
   [$trunk findITerm Y] connect $trunk_net
@@ -292,6 +295,7 @@ foreach chain $chains {
   for {set first 0} {$first < [llength $chain]} {incr first $leaf_fanout} {
     set group [lrange $chain $first [expr {$first + $leaf_fanout - 1}]]
     set leaf [odb::dbInst_create $block $buffer_master "scan_en_buffer_${index}_$leaf_count"]
+    $leaf setSourceType TIMING
     set leaf_net [odb::dbNet_create $block "scan_en_leaf_${index}_$leaf_count"]
     [$leaf findITerm A] connect $trunk_net
     [$leaf findITerm Y] connect $leaf_net

@@ -1,0 +1,16 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach master {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
+  read_lef $platform/lef/$master.lef
+}
+read_def $::env(FLOW_INPUT)
+
+# Cells, macros, blockages and the M9 straps; the lower layers would hide the placement.
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -width 1200 {*}$options $::env(FLOW_OUTPUT)
