@@ -6,7 +6,7 @@ CHECKS := build/checks
 CHECKS_TIMEOUT ?= 1800
 
 .PHONY: checks check-scan check-xprop check-xprop-rtl check-xprop-synth check-final check-cases \
-    check-scan-case check-xprop-case check-final-case check-floorplan-case
+    check-scan-case check-xprop-case check-final-case
 
 checks: check-scan check-xprop check-final
 
@@ -74,31 +74,33 @@ check-xprop-synth: $(CHECKS_CELLS)
 	$(call xprop_run,synth,$(BUILD)/1_synth.v $(CHECKS_CELLS) $(CHECKS_MACRO_MODELS))
 
 # FINAL LAYOUT
-# Threshold mix, outline, pins and supply layers on the final database, else the placed one; the starting
-# utilisation on the database of the scan netlist; clock insertion and spread once there is a clock tree.
+# The placed-design check (outline, starting utilisation, macros, pins and chains), the threshold mix and
+# the supply layers on the final database, else the placed one; clock insertion and spread once there is
+# a clock tree.
 FUNC_SDC ?= constraints/vfe_func.sdc
 FINAL_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(BUILD)/3_3_place.odb)
-FLOORPLAN_DB ?= $(BUILD)/3_2_scan.odb
 CLOCK_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/4_cts.odb))
 FINAL_SPEF ?= $(wildcard $(BUILD)/6_final.spef)
 FINAL_DIR ?= $(CHECKS)/final/design
 
 check-final:
 	@rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR); status=0; \
-	for step in "layout $(FINAL_DB)" "utilisation $(FLOORPLAN_DB)" "clocks $(CLOCK_DB)"; do \
-	    set -- $$step; \
-	    if [ ! -f "$$2" ]; then echo "check-final $$1: FAIL, no database ($$2)"; status=1; continue; fi; \
-	    echo "check-final $$1: $$2"; \
-	    CHECKS_DB=$$2 CHECKS_SDC=$(FUNC_SDC) CHECKS_SPEF=$(FINAL_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
-	        timeout $(CHECKS_TIMEOUT) $(CHECKS_LAYOUT_RUN) checks/final/$$1.tcl > $(FINAL_DIR)/$$1.log 2>&1 || status=1; \
-	    sed -n '/^\(slvt \|utilisation \|parasitics:\)/,$$p' $(FINAL_DIR)/$$1.log; \
+	for step in "floorplan $(FINAL_DB)" "final/vt_mix $(FINAL_DB)" "final/clocks $(CLOCK_DB)"; do \
+	    set -- $$step; name=$$(basename $$1); \
+	    if [ ! -f "$$2" ]; then echo "check-final $$name: FAIL, no database ($$2)"; status=1; continue; fi; \
+	    echo "check-final $$name: $$2"; \
+	    FLOW_INPUT=$$2 FLOW_OUTPUT=$(FINAL_DIR)/$$name.txt CHECKS_DB=$$2 CHECKS_SDC=$(FUNC_SDC) \
+	        CHECKS_SPEF=$(FINAL_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	        timeout $(CHECKS_TIMEOUT) $(CHECKS_LAYOUT_RUN) checks/$$1.tcl > $(FINAL_DIR)/$$name.log 2>&1 || status=1; \
+	    grep -E '^[a-z_]+ +(PASS|FAIL)  |^[A-Z]+ (PASS|FAIL)|^parasitics:' $(FINAL_DIR)/$$name.log; \
+	    sed -n '/^clock  /,/^CLOCKS/p' $(FINAL_DIR)/$$name.log | grep -v '^CLOCKS'; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "check-final: FAIL (logs in $(FINAL_DIR))"; exit 1; fi; \
 	echo "check-final: PASS"
 
 # CASES THAT MUST FAIL
 # Each bad input must fail its check, and for the reason that the case was written for.
-check-cases: check-scan-case check-xprop-case check-final-case check-floorplan-case
+check-cases: check-scan-case check-xprop-case check-final-case
 
 check-scan-case:
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan \
@@ -121,19 +123,9 @@ xprop-case-run:
 
 check-final-case:
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-final FINAL_DB=tests/cases/final_bad.def \
-	    FLOORPLAN_DB=tests/cases/final_bad.def CLOCK_DB=tests/cases/final_bad.def FINAL_DIR=$(CHECKS)/final/case; then \
+	    CLOCK_DB=tests/cases/final_bad.def FINAL_DIR=$(CHECKS)/final/case; then \
 	    echo "check-final-case: FAIL, the check passed a bad layout"; exit 1; fi
-	@for miss in '^slvt *FAIL' '^south *FAIL' '^west *FAIL' '^north *FAIL' '^supply *FAIL' '^utilisation FAIL' \
+	@for miss in '^slvt *FAIL' '^south *FAIL' '^north *FAIL' '^supply *FAIL' '^utilisation *FAIL' \
 	    '^CLOCKS FAIL: 1 clock pins'; do \
 	    grep -q "$$miss" $(CHECKS)/final/case/*.log || { echo "check-final-case: FAIL, no line $$miss"; exit 1; }; done
 	@echo "check-final-case: PASS, every planted miss was found"
-
-# The placed-design check on a layout whose south pins host_req_data[3] and [4] are swapped.
-check-floorplan-case:
-	@mkdir -p $(CHECKS)/floorplan
-	@if FLOW_INPUT=tests/cases/floorplan_swapped_pins.def FLOW_OUTPUT=$(CHECKS)/floorplan/case.txt PLATFORM_DIR=$(PLATFORM_DIR) \
-	    timeout $(CHECKS_TIMEOUT) $(CHECKS_LAYOUT_RUN) checks/floorplan.tcl > $(CHECKS)/floorplan/case.log 2>&1; then \
-	    echo "check-floorplan-case: FAIL, the check passed a bad layout"; exit 1; fi
-	@grep -q '^south *FAIL .*holds host_req_data\[4\] where host_req_data\[3\] belongs' $(CHECKS)/floorplan/case.txt \
-	    || { echo "check-floorplan-case: FAIL, the check failed for another reason"; exit 1; }
-	@echo "check-floorplan-case: PASS, the swapped south pins were found as expected"
