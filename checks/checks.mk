@@ -6,7 +6,7 @@ CHECKS := build/checks
 CHECKS_TIMEOUT ?= 1800
 
 .PHONY: checks check-scan check-xprop check-xprop-rtl check-xprop-synth check-final check-cases \
-    check-scan-case check-xprop-case check-final-case
+    check-scan-case check-xprop-case check-final-case check-floorplan-case
 
 checks: check-scan check-xprop check-final
 
@@ -74,9 +74,9 @@ check-xprop-synth: $(CHECKS_CELLS)
 	$(call xprop_run,synth,$(BUILD)/1_synth.v $(CHECKS_CELLS) $(CHECKS_MACRO_MODELS))
 
 # FINAL LAYOUT
-# The placed-design check (outline, starting utilisation, macros, pins and chains), the threshold mix and
-# the supply layers on the final database, else the placed one; clock insertion and spread once there is
-# a clock tree.
+# The placed-design check (outline, starting utilisation, macros, pins, chains and supply layers) and the
+# threshold mix on the final database, else the placed one; clock insertion and spread once there is a
+# clock tree.
 FUNC_SDC ?= constraints/vfe_func.sdc
 FINAL_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(BUILD)/3_3_place.odb)
 CLOCK_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/4_cts.odb))
@@ -100,7 +100,7 @@ check-final:
 
 # CASES THAT MUST FAIL
 # Each bad input must fail its check, and for the reason that the case was written for.
-check-cases: check-scan-case check-xprop-case check-final-case
+check-cases: check-scan-case check-xprop-case check-final-case check-floorplan-case
 
 check-scan-case:
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan \
@@ -129,3 +129,13 @@ check-final-case:
 	    '^CLOCKS FAIL: 1 clock pins'; do \
 	    grep -q "$$miss" $(CHECKS)/final/case/*.log || { echo "check-final-case: FAIL, no line $$miss"; exit 1; }; done
 	@echo "check-final-case: PASS, every planted miss was found"
+
+# The placed-design check on a layout whose south pins host_req_data[3] and [4] are swapped.
+check-floorplan-case:
+	@mkdir -p $(CHECKS)/floorplan
+	@if FLOW_INPUT=tests/cases/floorplan_swapped_pins.def FLOW_OUTPUT=$(CHECKS)/floorplan/case.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	    timeout $(CHECKS_TIMEOUT) $(CHECKS_LAYOUT_RUN) checks/floorplan.tcl > $(CHECKS)/floorplan/case.log 2>&1; then \
+	    echo "check-floorplan-case: FAIL, the check passed a bad layout"; exit 1; fi
+	@grep -q '^south *FAIL .*holds host_req_data\[4\] where host_req_data\[3\] belongs' $(CHECKS)/floorplan/case.txt \
+	    || { echo "check-floorplan-case: FAIL, the check failed for another reason"; exit 1; }
+	@echo "check-floorplan-case: PASS, the swapped south pins were found as expected"
