@@ -472,14 +472,21 @@ foreach inst [$block getInsts] {
 }
 result full_scan [expr {$plain_flops == 0}] "$plain_flops plain DFFHQN flops left unswapped"
 
-# Every scan enable pin hangs on scan_en, directly or through buffers.
+# Every scan enable pin hangs on scan_en through buffers, or inverters in pairs.
 proc enable_root {net} {
-  for {set depth 0} {$depth < 6 && $net ne "NULL"} {incr depth} {
+  set inversions 0
+  for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      return [expr {$inversions % 2 ? "inverted [$bterm getName]" : [$bterm getName]}]
     }
     set driver [driver_of $net]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL"} {
+      return none
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match INV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
       return none
     }
     set net [[[$driver getInst] findITerm A] getNet]
@@ -503,7 +510,7 @@ foreach inst [$block getInsts] {
     incr off_enable
   }
 }
-result scan_enable [expr {$off_enable == 0}] "$off_enable scan flops whose SE is not driven from scan_en through buffers"
+result scan_enable [expr {$off_enable == 0}] "$off_enable scan flops whose SE is not driven from scan_en through buffers or inverter pairs"
 
 # ROUTING LAYERS
 # The flow's layer settings, and the supply wires in the database: signals and clocks no higher than M7,

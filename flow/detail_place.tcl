@@ -8,17 +8,17 @@ set dbu [$block getDbUnitsPerMicron]
 
 # ECO RESERVE
 # The late doorbell change lands in the doorbell engine and adds one CSR read-mux input. Beside
-# each, a square holding 2.5% of the cell area is kept free under a soft blockage, which the
+# each, a square of 3% of the standard-cell area is kept free under a soft blockage, which the
 # placer clears again below, and a spare-cell cluster is placed at its east side. A hard
 # blockage would cover fixed taps and fail the placement check.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isCoreAutoPlaceable]} {
+  if {[$master isCoreAutoPlaceable] && ![$master isBlock]} {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }
-set reserve_side [expr {0.270 * round(sqrt(0.025 * $cell_area) / 0.270)}]
+set reserve_side [expr {0.270 * round(sqrt(0.03 * $cell_area) / 0.270)}]
 
 set spare_cells {
   SDFHx1_ASAP7_75t_L 4
@@ -120,10 +120,11 @@ foreach {unit pattern} {doorbell *u_doorbell.* csr *u_csr.*} {
 
 global_placement -incremental -timing_driven -routability_driven -skip_io -density 0.60
 
-# ELECTRICAL REPAIR
+# ELECTRICAL AND TIMING REPAIR
 buffer_ports
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 
 # LEGALISATION
 global_connect
@@ -133,11 +134,41 @@ check_placement
 
 # REPORTS
 estimate_parasitics -placement
+set reports $::env(FLOW_REPORTS)
+set summary [open $reports/3_3_place_summary.txt w]
+foreach clock {core_clk fabric_clk} {
+  set worst [get_property [lindex [find_timing_paths -path_group $clock -path_delay max -group_path_count 1] 0] slack]
+  set total 0.0
+  set failing 0
+  foreach path [find_timing_paths -path_group $clock -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set total [expr {$total + [get_property $path slack]}]
+    incr failing
+  }
+  puts $summary [format "%-10s worst slack %7.1f ps  TNS %9.1f ps  %d failing endpoints" $clock $worst $total $failing]
+}
+
+# Free area left in each ECO reserve after legalisation.
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    set dx [expr {min([$cell xMax], [$box xMax]) - max([$cell xMin], [$box xMin])}]
+    set dy [expr {min([$cell yMax], [$box yMax]) - max([$cell yMin], [$box yMin])}]
+    if {$dx > 0 && $dy > 0} {
+      set used [expr {$used + double($dx) * $dy}]
+    }
+  }
+  set area [expr {double([$box dx]) * [$box dy]}]
+  puts $summary [format "ECO reserve at (%.1f, %.1f): %.0f um2, %.0f %% free" [expr {[$box xMin] / double($dbu)}] \
+    [expr {[$box yMin] / double($dbu)}] [expr {$area / $dbu / $dbu}] [expr {100.0 * (1.0 - $used / $area)}]]
+}
+close $summary
+
 report_design_area
-report_tns
-report_wns
-report_worst_slack -max
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
+  > $reports/3_3_place_paths.txt
 
 write_db $::env(FLOW_OUTPUT)
 write_def [file rootname $::env(FLOW_OUTPUT)].def

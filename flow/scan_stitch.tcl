@@ -78,9 +78,9 @@ foreach inst [$block getInsts] {
   lappend flops $inst
 }
 
-# SYNCHRONISER FIRST STAGES
-# A first stage takes its D from the other clock domain or is the synchronisers' meta register;
-# a chain must not end on one.
+# FIRST STAGES OF CROSSINGS
+# A first stage takes its D straight from the other clock domain (a synchroniser or a holding
+# register) or is a synchroniser's meta register. No chain ends on one.
 proc source_flop {net} {
   for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
     set driver [driver_of $net]
@@ -109,7 +109,7 @@ foreach flop $flops {
     dict set first_stage $name 1
   }
 }
-puts "Scan: [llength $flops] flops, [dict size $first_stage] synchroniser first stages"
+puts "Scan: [llength $flops] flops, [dict size $first_stage] first stages of crossings"
 
 # CHAINS BY LOCATION
 # Chains 0 to 14 take the core flops and chain 15 the fabric flops, as the constraints time
