@@ -1,6 +1,10 @@
 include = "signoff/vfe.limits.toml"
 design = "design.json"
 
+# A layout other than the final one is named with -D layout=build/vfe/3_3_place, for example.
+[vars]
+layout = "build/vfe/6_final"
+
 # MODES
 [[mode]]
 name = "func"
@@ -13,8 +17,8 @@ sdc = ["constraints/vfe_shift.sdc"]
 # VIEWS
 [files]
 synth = "build/vfe/1_synth.v"
-def = "build/vfe/6_final.def"
-gds = "build/vfe/6_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # MACROS
 [[macro]]
@@ -41,10 +45,38 @@ reason = "flops become scan flops after the floorplan and the chains are stitche
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-flop synchroniser in its own domain"
+reason = "each reset is an asynchronous input that reaches only two-flop synchronisers, one in each domain"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fabric_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronisers and the tester holds both resets released while the chains shift"
+scheme = "synchroniser"
+from = ["u_ahb_slave.request_toggle", "u_csr.acknowledge_toggle"]
+reason = "request and acknowledge toggles of the AHB handshake, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_address", "u_ahb_slave.request_write", "u_ahb_slave.request_data"]
+reason = "AHB request holding registers, stable while the request toggle crosses and taken by the core on its synchronised change"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.response_data", "u_csr.response_error"]
+reason = "response holding registers, stable while the acknowledge toggle crosses and taken by the slave on its synchronised change"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["host_req_header[39]", "host_req_header[38]", "host_req_header[37]", "host_req_header[36]",
+    "host_req_header[35]", "host_req_header[34]", "host_req_header[33]", "host_req_header[32]"]
+reason = "the header's byte enable fields; host_req_be gives the enabled bytes"
+
+[[allow]]
+what = "unread_input"
+names = ["host_req_header[10]", "host_req_header[11]", "host_req_header[14]", "host_req_header[15]",
+    "host_req_header[16]", "host_req_header[17]", "host_req_header[18]", "host_req_header[19]",
+    "host_req_header[23]", "host_req_header[96]", "host_req_header[97]"]
+reason = "header fields that the engine neither checks nor copies into a completion (AT, TD, EP, TH, LN, attr[2], T9 and the processing hint)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ, which the slave treats alike"
