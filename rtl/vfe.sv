@@ -55,12 +55,14 @@ module vfe #(
   assign scan_out = '0;
 
   // RESETS
-  logic core_port_reset;
-  logic core_reset;
-  logic fabric_port_reset;
-  logic fabric_reset;
+  logic       core_port_reset;
+  logic [7:0] core_reset;                 // one copy for each core-domain unit
+  logic       fabric_port_reset;
+  logic       fabric_reset;
 
-  vfe_reset_sync u_core_reset (
+  vfe_reset_sync #(
+    .COPIES (8)
+  ) u_core_reset (
     .clk         (core_clk),
     .reset_n     (core_rst_n),
     .test_mode   (test_mode),
@@ -204,7 +206,7 @@ module vfe #(
   vfe_intake u_intake (
     .clk              (core_clk),
     .port_reset       (core_port_reset),
-    .reset            (core_reset),
+    .reset            (core_reset[0]),
     .scan_en          (scan_en),
     .host_req_valid   (host_req_valid),
     .host_req_ready   (host_req_ready),
@@ -232,7 +234,7 @@ module vfe #(
 
   vfe_classifier u_classifier (
     .clk                 (core_clk),
-    .reset               (core_reset),
+    .reset               (core_reset[1]),
     .scan_en             (scan_en),
     .engine_enable       (engine_enable),
     .head_valid          (head_valid),
@@ -307,7 +309,7 @@ module vfe #(
 
   vfe_shadow u_shadow (
     .clk               (core_clk),
-    .reset             (core_reset),
+    .reset             (core_reset[2]),
     .scan_en           (scan_en),
     .issue_valid       (shadow_valid),
     .issue_fire        (unit_fire),
@@ -326,7 +328,7 @@ module vfe #(
 
   vfe_doorbell u_doorbell (
     .clk                (core_clk),
-    .reset              (core_reset),
+    .reset              (core_reset[3]),
     .scan_en            (scan_en),
     .issue_valid        (doorbell_valid),
     .issue_fire         (unit_fire),
@@ -354,7 +356,7 @@ module vfe #(
   vfe_mailbox u_mailbox (
     .clk            (core_clk),
     .port_reset     (core_port_reset),
-    .reset          (core_reset),
+    .reset          (core_reset[4]),
     .scan_en        (scan_en),
     .issue_fire     (message_fire),
     .issue_message  (message),
@@ -380,7 +382,7 @@ module vfe #(
     .DEPTH (TRACKER_DEPTH)
   ) u_tracker (
     .clk                (core_clk),
-    .reset              (core_reset),
+    .reset              (core_reset[5]),
     .clear_sequence     (both_in_reset),
     .scan_en            (scan_en),
     .free_valid         (free_valid),
@@ -419,7 +421,7 @@ module vfe #(
 
   vfe_completion u_completion (
     .clk             (core_clk),
-    .reset           (core_reset),
+    .reset           (core_reset[6]),
     .scan_en         (scan_en),
     .pipe_fire       (pipe_fire),
     .pipe_requester  (issue_requester),
@@ -455,7 +457,7 @@ module vfe #(
     .TRACKER_DEPTH (TRACKER_DEPTH)
   ) u_csr (
     .clk                (core_clk),
-    .reset              (core_reset),
+    .reset              (core_reset[7]),
     .scan_en            (scan_en),
     .fabric_rst_n       (fabric_rst_n),
     .both_in_reset      (both_in_reset),

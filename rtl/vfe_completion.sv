@@ -192,13 +192,25 @@ module vfe_completion (
       last_was_pipe       <= 1'b0;
       host_cpl_valid      <= 1'b0;
     end else begin
-      pipe_write_pointer  <= pipe_write_pointer + 2'(pipe_enqueue);
-      pipe_read_pointer   <= pipe_read_pointer + 2'(pipe_dequeue & (pipe_queued != 3'd0));
-      pipe_queued         <= pipe_queued + 3'(pipe_enqueue) - 3'(pipe_dequeue & (pipe_queued != 3'd0));
-      pipe_reserved       <= pipe_reserved + 3'(pipe_fire) - 3'(pipe_dequeue);
+      pipe_write_pointer <= pipe_write_pointer + 2'(pipe_enqueue);
+      if (pipe_dequeue && pipe_queued != 3'd0) begin
+        pipe_read_pointer <= pipe_read_pointer + 2'd1;
+        pipe_queued       <= pipe_queued + 3'(write_valid) - 3'd1;
+      end else begin
+        pipe_queued <= pipe_queued + 3'(pipe_enqueue);
+      end
+      case ({pipe_fire, pipe_dequeue})
+        2'b10:   pipe_reserved <= pipe_reserved + 3'd1;
+        2'b01:   pipe_reserved <= pipe_reserved - 3'd1;
+        default: ;
+      endcase
       reply_write_pointer <= reply_write_pointer + 2'(reply_valid);
-      reply_read_pointer  <= reply_read_pointer + 2'(reply_dequeue);
-      reply_queued        <= reply_queued + 3'(reply_valid) - 3'(reply_dequeue);
+      if (reply_dequeue) begin
+        reply_read_pointer <= reply_read_pointer + 2'd1;
+        reply_queued       <= reply_queued + 3'(reply_valid) - 3'd1;
+      end else begin
+        reply_queued <= reply_queued + 3'(reply_valid);
+      end
       if (port_load) begin
         last_was_pipe <= ~pick_reply;
       end

@@ -165,48 +165,78 @@ module vfe_csr #(
   end
 
   // TABLE DECODE
-  always_comb begin
-    table_queue = address[12:11];
-    table_data  = write_data;
-    table_write = write;
+  // Registered once the transfer is captured, so the pipeline sees settled fields.
+  logic table_clock;
+
+  assign table_data  = write_data;
+  assign table_write = write;
+
+  vfe_clock_gate u_table_gate (
+    .clk       (clk),
+    .enable    (state == STATE_EXECUTE),
+    .scan_en   (scan_en),
+    .gated_clk (table_clock)
+  );
+
+  always_ff @(posedge table_clock) begin
+    table_queue <= address[12:11];
     if (address[15]) begin
-      table_space = SPACE_BANK;
-      table_row   = address[14:7];
-      table_dword = address[6:2];
+      table_space <= SPACE_BANK;
+      table_row   <= address[14:7];
+      table_dword <= address[6:2];
     end else begin
-      table_row   = address[10:3];
-      table_dword = {4'b0, address[2]};
+      table_row   <= address[10:3];
+      table_dword <= {4'b0, address[2]};
       if (address[14]) begin
-        table_space = SPACE_QUEUE;
+        table_space <= SPACE_QUEUE;
       end else if (address[13]) begin
-        table_space = SPACE_CLEAR;
+        table_space <= SPACE_CLEAR;
       end else if (address[11]) begin
-        table_space = SPACE_WRITABLE;
+        table_space <= SPACE_WRITABLE;
       end else begin
-        table_space = SPACE_DESC;
+        table_space <= SPACE_DESC;
       end
     end
   end
 
   // CONTROL REGISTERS
-  logic csr_write;
+  logic        csr_write;
+  logic [3:0]  write_strobe;
+  logic [3:0]  control_clock;
+  logic [15:0] aperture_low;
+  logic [31:0] aperture_high;
 
-  assign csr_write = (state == STATE_EXECUTE) & csr_space & write;
+  assign csr_write    = (state == STATE_EXECUTE) & csr_space & write;
+  assign write_strobe = {csr_write & (address[7:0] == 8'h0C),
+                         csr_write & (address[7:0] == 8'h08),
+                         csr_write & (address[7:0] == 8'h04),
+                         csr_write & (address[7:0] == 8'h00)};
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      engine_enable  <= 1'b0;
-      aperture_base  <= '0;
-      timeout_cycles <= 23'h100000;
-    end else if (csr_write) begin
-      case (address[7:0])
-        8'h00:   engine_enable         <= write_data[0];
-        8'h04:   aperture_base[31:16]  <= write_data[31:16];
-        8'h08:   aperture_base[63:32]  <= write_data;
-        8'h0C:   timeout_cycles        <= write_data[22:0];
-        default: ;
-      endcase
-    end
+  for (genvar r = 0; r < 4; r++) begin : u_control_gate
+    vfe_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_strobe[r] | reset),
+      .scan_en   (scan_en),
+      .gated_clk (control_clock[r])
+    );
+  end
+
+  always_ff @(posedge control_clock[0]) begin
+    engine_enable <= reset ? 1'b0 : write_data[0];
+  end
+
+  always_ff @(posedge control_clock[1]) begin
+    aperture_low <= reset ? 16'd0 : write_data[31:16];
+  end
+
+  always_ff @(posedge control_clock[2]) begin
+    aperture_high <= reset ? 32'd0 : write_data;
+  end
+
+  assign aperture_base = {aperture_high, aperture_low};
+
+  always_ff @(posedge control_clock[3]) begin
+    timeout_cycles <= reset ? 23'h100000 : write_data[22:0];
   end
 
   // COUNTERS
@@ -237,7 +267,10 @@ module vfe_csr #(
       if (reset) begin
         count <= '0;
       end else begin
-        count <= count + 32'd1;
+        count[7:0] <= count[7:0] + 8'd1;
+        if (&count[7:0]) begin
+          count[31:8] <= count[31:8] + 24'd1;
+        end
       end
     end
 

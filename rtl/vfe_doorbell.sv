@@ -254,11 +254,21 @@ module vfe_doorbell (
       db_notify_valid <= 1'b0;
     end else begin
       write_pointer   <= write_pointer + 2'(post);
-      read_pointer    <= read_pointer + 2'(port_load);
-      queued          <= queued + 3'(post) - 3'(port_load);
-      reserved        <= reserved + 3'(reserve) - 3'(release_unposted) - 3'(port_load);
-      note_issued     <= note_issued + 8'(post);
-      note_taken      <= note_taken + 8'(taken);
+      if (port_load) begin
+        read_pointer <= read_pointer + 2'd1;
+        queued       <= queued + 3'(post) - 3'd1;
+      end else begin
+        queued <= queued + 3'(post);
+      end
+      case ({reserve, port_load})
+        2'b10:   reserved <= reserved - 3'(release_unposted) + 3'd1;
+        2'b01:   reserved <= reserved - 3'(release_unposted) - 3'd1;
+        default: reserved <= reserved - 3'(release_unposted);
+      endcase
+      note_issued <= note_issued + 8'(post);
+      if (taken) begin
+        note_taken <= note_taken + 8'd1;
+      end
       db_notify_valid <= port_load | (db_notify_valid & ~db_notify_ready);
     end
   end

@@ -151,18 +151,33 @@ module vfe_intake (
   assign head_attr       = header[13:12];
 
   // APERTURE DECODE
-  // The base is 64 KB aligned, so the window offset is the address itself and only the upper 48 bits
-  // are subtracted.
-  logic [48:0] difference;
-  logic        in_aperture;
-  logic [7:0]  row_difference;
+  // The base is 64 KB aligned, so the window offset is the address itself. The address lies in the
+  // 16 MB aperture when its bits 63:24 equal the base's with bits 23:16 at or above the base's, or equal
+  // the base's plus one with bits 23:16 below them, unless that sum wraps past the top of the address
+  // space. This avoids a 48-bit subtraction at the head.
+  logic [63:24] base_next;
+  logic         same_block;
+  logic         next_block;
+  logic         row_at_or_above;
+  logic         in_aperture;
+  logic [7:0]   row_difference;
 
-  assign difference     = {1'b0, address[63:16]} - {1'b0, aperture_base};
-  assign in_aperture    = ~difference[48] & (difference[47:8] == 40'd0);
-  assign row_difference = address[23:16] - aperture_base[23:16];
+  // The increment is formed in 10-bit pieces, each carried in by the pieces below being all ones.
+  always_ff @(posedge clk) begin
+    base_next[33:24] <= aperture_base[33:24] + 10'd1;
+    base_next[43:34] <= aperture_base[43:34] + 10'(&aperture_base[33:24]);
+    base_next[53:44] <= aperture_base[53:44] + 10'(&aperture_base[43:24]);
+    base_next[63:54] <= aperture_base[63:54] + 10'(&aperture_base[53:24]);
+  end
+
+  assign same_block      = address[63:24] == aperture_base[63:24];
+  assign next_block      = (address[63:24] == base_next) & ~(&aperture_base[63:24]);
+  assign row_at_or_above = address[23:16] >= aperture_base[23:16];
+  assign in_aperture     = (same_block & row_at_or_above) | (next_block & ~row_at_or_above);
+  assign row_difference  = address[23:16] - aperture_base[23:16];
 
   assign head_row      = config_kind ? header[87:80] : row_difference;
-  assign head_function = config_kind ? header[87:80] : ((memory_kind & in_aperture) ? difference[7:0] : 8'd0);
+  assign head_function = config_kind ? header[87:80] : ((memory_kind & in_aperture) ? row_difference : 8'd0);
   assign head_dword    = config_kind ? {4'b0, header[75:66]} : address[15:2];
 
   // SUPPORT

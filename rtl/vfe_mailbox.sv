@@ -95,24 +95,24 @@ module vfe_mailbox (
   logic [7:0]   out_tag;
   logic         out_taken;
   logic         out_load;
-  logic         out_from_skid;
+  logic         out_from_skid;                // copy of out_skid_valid for the 128-bit data mux
   logic         out_skid_load;
   logic [127:0] out_source;
   logic         out_skid_clock;
   logic         out_port_clock;
   logic [1:0]   out_held;
-  logic         out_full_next;
-  logic [7:0]   out_tag_next;
+  logic         out_source_ready;
+  logic         out_current_ready;
 
-  assign out_taken     = mbox_out_valid & mbox_out_ready;
-  assign out_held      = 2'(out_full) + 2'(out_skid_valid) + 2'(out_pending) - 2'(out_taken);
-  assign out_read      = (out_stored != 7'd0) & (out_held <= 2'd1);
-  assign out_load      = (out_skid_valid | out_pending) & (~out_full | out_taken);
-  assign out_from_skid = out_skid_valid;
-  assign out_source    = out_from_skid ? out_skid : out_read_data;
-  assign out_skid_load = out_pending & (out_skid_valid | ~out_load);
-  assign out_full_next = out_load | (out_full & ~out_taken);
-  assign out_tag_next  = out_load ? out_source[123:116] : out_tag;
+  // Ready arrives late in the cycle, so it only selects among values prepared from registers.
+  assign out_taken         = mbox_out_valid & mbox_out_ready;
+  assign out_held          = 2'(out_full) + 2'(out_skid_valid) + 2'(out_pending);
+  assign out_read          = (out_stored != 7'd0) & ((out_held <= 2'd1) | ((out_held == 2'd2) & out_taken));
+  assign out_load          = (out_skid_valid | out_pending) & (~out_full | out_taken);
+  assign out_source        = out_from_skid ? out_skid : out_read_data;
+  assign out_skid_load     = out_pending & (out_skid_valid | ~out_load);
+  assign out_source_ready  = out_source[123:116] == note_taken;
+  assign out_current_ready = out_tag == note_taken;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -122,21 +122,35 @@ module vfe_mailbox (
       out_outstanding   <= '0;
       out_pending       <= 1'b0;
       out_skid_valid    <= 1'b0;
+      out_from_skid     <= 1'b0;
       out_full          <= 1'b0;
       mbox_out_valid    <= 1'b0;
       message_issued    <= '0;
       message_taken     <= '0;
     end else begin
       out_write_pointer <= out_write_pointer + 6'(push_valid);
-      out_read_pointer  <= out_read_pointer + 6'(out_read);
-      out_stored        <= out_stored + 7'(push_valid) - 7'(out_read);
-      out_outstanding   <= out_outstanding + 7'(issue_fire) - 7'(out_taken);
-      out_pending       <= out_read;
-      out_skid_valid    <= out_skid_load | (out_skid_valid & ~out_load);
-      out_full          <= out_full_next;
-      mbox_out_valid    <= out_full_next & (out_tag_next == note_taken);
-      message_issued    <= message_issued + 8'(issue_fire);
-      message_taken     <= message_taken + 8'(out_taken);
+      if (out_read) begin
+        out_read_pointer <= out_read_pointer + 6'd1;
+      end
+      case ({push_valid, out_read})
+        2'b10:   out_stored <= out_stored + 7'd1;
+        2'b01:   out_stored <= out_stored - 7'd1;
+        default: ;
+      endcase
+      case ({issue_fire, out_taken})
+        2'b10:   out_outstanding <= out_outstanding + 7'd1;
+        2'b01:   out_outstanding <= out_outstanding - 7'd1;
+        default: ;
+      endcase
+      out_pending    <= out_read;
+      out_skid_valid <= out_skid_load | (out_skid_valid & ~out_load);
+      out_from_skid  <= out_skid_load | (out_skid_valid & ~out_load);
+      out_full       <= out_load | (out_full & ~out_taken);
+      mbox_out_valid <= out_load ? out_source_ready : (out_full & ~out_taken & out_current_ready);
+      message_issued <= message_issued + 8'(issue_fire);
+      if (out_taken) begin
+        message_taken <= message_taken + 8'd1;
+      end
     end
   end
 
@@ -172,16 +186,16 @@ module vfe_mailbox (
   logic         in_accept;
   logic         in_port_clock;
   logic [6:0]   in_occupancy;
-  logic [6:0]   in_occupancy_next;
 
-  assign in_accept         = mbox_in_valid & mbox_in_ready;
-  assign in_occupancy_next = in_occupancy + 7'(in_accept) - 7'(in_head_pop);
+  assign in_accept = mbox_in_valid & mbox_in_ready;
 
   always_ff @(posedge clk) begin
     if (port_reset | reset) begin
       mbox_in_ready <= 1'b0;
+    end else if (in_head_pop) begin
+      mbox_in_ready <= (in_occupancy + 7'(in_accept)) <= 7'(DEPTH);
     end else begin
-      mbox_in_ready <= in_occupancy_next < 7'(DEPTH);
+      mbox_in_ready <= (in_occupancy + 7'(in_accept)) < 7'(DEPTH);
     end
   end
 
@@ -218,6 +232,7 @@ module vfe_mailbox (
   // INBOUND: PREFETCH AND HEAD
   logic         in_pending;
   logic         in_skid_valid;
+  logic         in_from_skid;                 // copy of in_skid_valid for the 128-bit data mux
   logic [127:0] in_skid;
   logic         in_load;
   logic         in_skid_load;
@@ -225,8 +240,8 @@ module vfe_mailbox (
   logic         in_skid_clock;
   logic         in_head_clock;
 
-  assign in_held      = 2'(in_head_valid) + 2'(in_skid_valid) + 2'(in_pending) - 2'(in_head_pop);
-  assign in_read      = (in_stored != 7'd0) & (in_held <= 2'd1);
+  assign in_held      = 2'(in_head_valid) + 2'(in_skid_valid) + 2'(in_pending);
+  assign in_read      = (in_stored != 7'd0) & ((in_held <= 2'd1) | ((in_held == 2'd2) & in_head_pop));
   assign in_load      = (in_skid_valid | in_pending) & (~in_head_valid | in_head_pop);
   assign in_skid_load = in_pending & (in_skid_valid | ~in_load);
 
@@ -239,16 +254,28 @@ module vfe_mailbox (
       in_occupancy     <= '0;
       in_pending       <= 1'b0;
       in_skid_valid    <= 1'b0;
+      in_from_skid     <= 1'b0;
       in_head_valid    <= 1'b0;
     end else begin
       in_valid         <= in_accept;
       in_write_pointer <= in_write_pointer + 6'(in_valid);
-      in_read_pointer  <= in_read_pointer + 6'(in_read);
-      in_stored        <= in_stored + 7'(in_valid) - 7'(in_read);
-      in_occupancy     <= in_occupancy_next;
-      in_pending       <= in_read;
-      in_skid_valid    <= in_skid_load | (in_skid_valid & ~in_load);
-      in_head_valid    <= in_load | (in_head_valid & ~in_head_pop);
+      if (in_read) begin
+        in_read_pointer <= in_read_pointer + 6'd1;
+      end
+      case ({in_valid, in_read})
+        2'b10:   in_stored <= in_stored + 7'd1;
+        2'b01:   in_stored <= in_stored - 7'd1;
+        default: ;
+      endcase
+      case ({in_accept, in_head_pop})
+        2'b10:   in_occupancy <= in_occupancy + 7'd1;
+        2'b01:   in_occupancy <= in_occupancy - 7'd1;
+        default: ;
+      endcase
+      in_pending    <= in_read;
+      in_skid_valid <= in_skid_load | (in_skid_valid & ~in_load);
+      in_from_skid  <= in_skid_load | (in_skid_valid & ~in_load);
+      in_head_valid <= in_load | (in_head_valid & ~in_head_pop);
     end
   end
 
@@ -271,7 +298,7 @@ module vfe_mailbox (
   );
 
   always_ff @(posedge in_head_clock) begin
-    in_head_data <= in_skid_valid ? in_skid : in_read_data;
+    in_head_data <= in_from_skid ? in_skid : in_read_data;
   end
 
   assign in_fill = in_occupancy;

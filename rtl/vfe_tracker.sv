@@ -50,24 +50,21 @@ module vfe_tracker #(
 
   import vfe_pkg::STATUS_SC, vfe_pkg::STATUS_UR, vfe_pkg::STATUS_CRS, vfe_pkg::STATUS_CA;
 
-  localparam int INDEX = $clog2(DEPTH);
+  localparam int INDEX  = $clog2(DEPTH);
+  localparam int RECORD = 45;                 // requester, tag, function, kind, lower address, length, tc, attr
 
   // ENTRIES
-  logic [DEPTH-1:0] busy;
-  logic [15:0]      entry_requester [DEPTH];
-  logic [7:0]       entry_tag [DEPTH];
-  logic [7:0]       entry_function [DEPTH];
-  logic             entry_config [DEPTH];
-  logic             entry_write [DEPTH];
-  logic [4:0]       entry_lower [DEPTH];
-  logic             entry_double [DEPTH];
-  logic [2:0]       entry_tc [DEPTH];
-  logic [1:0]       entry_attr [DEPTH];
-  logic [7:0]       entry_sequence [DEPTH];
-  logic [23:0]      entry_deadline [DEPTH];
+  logic [DEPTH-1:0]  busy;
+  logic [7:0]        entry_function [DEPTH];
+  logic [7:0]        entry_sequence [DEPTH];
+  logic [23:0]       entry_deadline [DEPTH];
+  logic [RECORD-1:0] entry_record [DEPTH];
+  logic [RECORD-1:0] reply_entry;
+  logic [RECORD-1:0] timeout_entry;
 
   logic [23:0]      now;
-  logic [23:0]      deadline;
+  logic [23:0]      deadline;          // allocation time plus the timeout, one cycle ahead
+  logic [23:0]      timeout_next;      // the timeout plus one
 
   // FREE ENTRY
   always_comb begin
@@ -80,8 +77,6 @@ module vfe_tracker #(
       end
     end
   end
-
-  assign deadline = now + {1'b0, timeout_cycles};
 
   for (genvar i = 0; i < DEPTH; i++) begin : u_entry
     logic        entry_clock;
@@ -118,79 +113,168 @@ module vfe_tracker #(
       deadline_value  <= deadline;
     end
 
-    assign entry_requester[i] = requester;
-    assign entry_tag[i]       = tag;
     assign entry_function[i]  = function_number;
-    assign entry_config[i]    = config_request;
-    assign entry_write[i]     = write_request;
-    assign entry_lower[i]     = lower;
-    assign entry_double[i]    = double;
-    assign entry_tc[i]        = tc;
-    assign entry_attr[i]      = attr;
     assign entry_sequence[i]  = sequence_value;
     assign entry_deadline[i]  = deadline_value;
+    assign entry_record[i]    = {requester, tag, function_number, config_request, write_request, lower, double, tc, attr};
   end
 
   // REPLY MATCH
-  logic [5:0]  head_entry;
-  logic [7:0]  head_sequence;
-  logic [7:0]  head_function;
-  logic [1:0]  head_status;
-  logic        head_in_range;
+  // A matching reply moves from the inbound head to a reply register, from which its completion is
+  // queued. The head moves on whenever that register has room, so a reply that matches nothing is
+  // dropped there and the pop never waits for the match.
+  logic [5:0]       head_entry;
+  logic [7:0]       head_sequence;
+  logic [7:0]       head_function;
+  logic             head_in_range;
   logic [INDEX-1:0] match_index;
-  logic        match;
+  logic             head_match;
+  logic             match;
+  logic             reply_room;
+  logic             reply_take;
+  logic             reply_push;
+  logic             reply_held;
+  logic [INDEX-1:0] reply_index;
+  logic [1:0]       reply_code;
+  logic [63:0]      reply_payload;
+  logic             reply_clock;
+
+  // TIMEOUT STAGES
+  logic [INDEX-1:0] scan_index;
+  logic [INDEX-1:0] check_index;
+  logic             check_busy;
+  logic [23:0]      check_deadline;
+  logic             expired;
+  logic [INDEX-1:0] timeout_index;
+  logic             timeout_live;
+  logic             timeout_push;
+  logic             timeout_stall;
 
   assign head_entry    = head_data[69:64];
   assign head_sequence = head_data[77:70];
   assign head_function = head_data[85:78];
-  assign head_status   = head_data[87:86];
   assign head_in_range = head_entry < 6'(DEPTH);
   assign match_index   = head_in_range ? head_entry[INDEX-1:0] : '0;
 
-  assign match = head_valid & head_in_range & busy[match_index]
-               & (entry_sequence[match_index] == head_sequence)
-               & (entry_function[match_index] == head_function);
+  assign head_match = head_valid & head_in_range & busy[match_index]
+                    & (entry_sequence[match_index] == head_sequence)
+                    & (entry_function[match_index] == head_function)
+                    & ~(reply_held & (reply_index == match_index));
+
+  // A reply that meets the timeout of its entry in the same cycle loses and counts as a stray.
+  assign match      = head_match & ~(timeout_push & (timeout_index == match_index));
+  assign reply_push = reply_held & reply_ready & ~timeout_push;
+  assign reply_room = ~reply_held | reply_push;
+  assign reply_take = match & reply_room;
+  assign head_pop   = head_valid & reply_room;
+
+  vfe_clock_gate u_reply_gate (
+    .clk       (clk),
+    .enable    (reply_take),
+    .scan_en   (scan_en),
+    .gated_clk (reply_clock)
+  );
+
+  always_ff @(posedge reply_clock) begin
+    reply_index   <= match_index;
+    reply_code    <= head_data[87:86];
+    reply_payload <= head_data[63:0];
+    reply_entry   <= entry_record[match_index];
+  end
 
   // TIMEOUT SCAN
-  // One entry is examined per cycle. The pointer waits on an expired entry until the completion queue
-  // takes it, and an entry whose reply is at the inbound head is never timed out.
-  logic [INDEX-1:0] scan_index;
-  logic [23:0] overdue;
-  logic        expired;
-  logic        timeout_push;
-  logic        reply_push;
+  // The scan reads one entry per cycle into the check register, and an expired entry moves on to the
+  // timeout register. While that register waits for room in the completion queue the scan waits too,
+  // and the check register reads the same entry again. An entry that a reply holds, or that a
+  // matching reply at the inbound head names, never reaches the completion queue by timeout.
+  logic        borrow_low;
+  logic [11:0] difference_high;
+  logic [11:0] difference_high_borrow;
 
-  assign overdue = now - entry_deadline[scan_index];
-  assign expired = busy[scan_index] & ~overdue[23] & ~(match & (match_index == scan_index));
+  // Only the sign of the time past the deadline is needed, and it is formed in two halves.
+  assign borrow_low             = now[11:0] < check_deadline[11:0];
+  assign difference_high        = now[23:12] - check_deadline[23:12];
+  assign difference_high_borrow = now[23:12] - check_deadline[23:12] - 12'd1;
+  assign expired = check_busy & ~(borrow_low ? difference_high_borrow[11] : difference_high[11]);
 
-  assign timeout_push = expired & reply_ready;
-  assign reply_push   = match & reply_ready & ~timeout_push;
-  assign head_pop     = reply_push | (head_valid & ~match);
+  function automatic logic keeps(input logic [INDEX-1:0] index);
+    return ~((reply_push | reply_held) & (reply_index == index))
+         & ~(timeout_push & (timeout_index == index))
+         & ~(match & (match_index == index));
+  endfunction
+
+  assign timeout_push  = timeout_live & reply_ready;
+  assign timeout_stall = timeout_live & ~reply_ready;
+
+  // Deadline adder split at bit 12, so that neither half carries across the whole word.
+  logic [11:0] sum_low;
+  logic        carry_low;
+  logic [11:0] sum_high;
+  logic [11:0] sum_high_carry;
+
+  assign {carry_low, sum_low} = {1'b0, now[11:0]} + {1'b0, timeout_next[11:0]};
+  assign sum_high             = now[23:12] + timeout_next[23:12];
+  assign sum_high_carry       = now[23:12] + timeout_next[23:12] + 12'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      now           <= '0;
-      scan_index    <= '0;
-      busy          <= '0;
-      busy_count    <= '0;
-      timeout_event <= 1'b0;
-      stray_event   <= 1'b0;
+      now            <= '0;
+      deadline       <= '0;
+      timeout_next   <= '0;
+      scan_index     <= '0;
+      check_index    <= '0;
+      check_busy     <= 1'b0;
+      check_deadline <= '0;
+      timeout_index  <= '0;
+      timeout_live   <= 1'b0;
+      reply_held     <= 1'b0;
+      busy           <= '0;
+      busy_count     <= '0;
+      timeout_event  <= 1'b0;
+      stray_event    <= 1'b0;
     end else begin
-      now <= now + 24'd1;
-      if (!expired || timeout_push) begin
-        scan_index <= (scan_index == INDEX'(DEPTH - 1)) ? '0 : scan_index + INDEX'(1);
+      now            <= now + 24'd1;
+      timeout_next   <= {1'b0, timeout_cycles} + 24'd1;
+      deadline       <= {carry_low ? sum_high_carry : sum_high, sum_low};
+      check_index    <= scan_index;
+      check_busy     <= busy[scan_index] & keeps(scan_index);
+      check_deadline <= entry_deadline[scan_index];
+      if (timeout_stall) begin
+        timeout_live <= keeps(timeout_index);
+      end else begin
+        scan_index    <= (scan_index == INDEX'(DEPTH - 1)) ? '0 : scan_index + INDEX'(1);
+        timeout_index <= check_index;
+        timeout_live  <= expired & keeps(check_index);
       end
+      reply_held <= reply_take | (reply_held & ~reply_push);
       for (int i = 0; i < DEPTH; i++) begin
-        if ((allocate && free_index == 6'(i))) begin
+        if (allocate && free_index == 6'(i)) begin
           busy[i] <= 1'b1;
-        end else if ((timeout_push && scan_index == INDEX'(i)) || (reply_push && match_index == INDEX'(i))) begin
+        end else if ((timeout_push && timeout_index == INDEX'(i)) || (reply_push && reply_index == INDEX'(i))) begin
           busy[i] <= 1'b0;
         end
       end
-      busy_count    <= busy_count + 7'(allocate) - 7'(timeout_push | reply_push);
+      if (allocate) begin
+        busy_count <= busy_count - 7'(timeout_push | reply_push) + 7'd1;
+      end else begin
+        busy_count <= busy_count - 7'(timeout_push | reply_push);
+      end
       timeout_event <= timeout_push;
-      stray_event   <= head_valid & ~match;
+      stray_event   <= head_pop & ~match;
     end
+  end
+
+  logic timeout_clock;
+
+  vfe_clock_gate u_timeout_gate (
+    .clk       (clk),
+    .enable    (~timeout_stall),
+    .scan_en   (scan_en),
+    .gated_clk (timeout_clock)
+  );
+
+  always_ff @(posedge timeout_clock) begin
+    timeout_entry <= entry_record[check_index];
   end
 
   // The sequence counter survives a reset of either domain alone, so replies from before a core reset
@@ -204,36 +288,43 @@ module vfe_tracker #(
   end
 
   // COMPLETION RECORD
-  logic [INDEX-1:0] record_index;
-  logic       read_request;
+  // Both candidates are fetched from registered indexes, so the late choice between them is a plain mux.
+  logic [RECORD-1:0] record;
+  logic [15:0]       record_requester;
+  logic [7:0]        record_tag;
+  logic [7:0]        record_function;
+  logic              record_config;
+  logic              record_write;
+  logic [4:0]        record_lower;
+  logic              record_double;
+  logic [2:0]        record_tc;
+  logic [1:0]        record_attr;
 
-  assign record_index = timeout_push ? scan_index : match_index;
-  assign read_request = ~entry_write[record_index];
+  assign record = timeout_push ? timeout_entry : reply_entry;
+  assign {record_requester, record_tag, record_function, record_config, record_write, record_lower,
+          record_double, record_tc, record_attr} = record;
 
   always_comb begin
     reply_valid     = timeout_push | reply_push;
-    reply_requester = entry_requester[record_index];
-    reply_tag       = entry_tag[record_index];
-    reply_function  = entry_function[record_index];
-    reply_tc        = entry_tc[record_index];
-    reply_attr      = entry_attr[record_index];
-    reply_length    = entry_double[record_index] ? 2'd2 : 2'd1;
-    reply_lower     = entry_lower[record_index];
+    reply_requester = record_requester;
+    reply_tag       = record_tag;
+    reply_function  = record_function;
+    reply_tc        = record_tc;
+    reply_attr      = record_attr;
+    reply_length    = record_double ? 2'd2 : 2'd1;
+    reply_lower     = record_lower;
     reply_with_data = 1'b0;
-    reply_data      = '0;
+    reply_data      = record_config ? {32'b0, reply_payload[31:0]} : reply_payload;
     if (timeout_push) begin
-      reply_status = entry_config[record_index] ? STATUS_CRS : STATUS_CA;
+      reply_status = record_config ? STATUS_CRS : STATUS_CA;
     end else begin
-      case (head_status)
+      case (reply_code)
         2'd0:    reply_status = STATUS_SC;
         2'd1:    reply_status = STATUS_UR;
         2'd2:    reply_status = STATUS_CA;
         default: reply_status = STATUS_CRS;
       endcase
-      if (head_status == 2'd0 && read_request) begin
-        reply_with_data = 1'b1;
-        reply_data      = entry_config[record_index] ? {32'b0, head_data[31:0]} : head_data[63:0];
-      end
+      reply_with_data = (reply_code == 2'd0) & ~record_write;
     end
   end
 
