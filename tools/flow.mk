@@ -143,3 +143,10 @@ define equivalence
 	    if [ $$status -ne 0 ]; then echo "eq: FAILED (eqcheck exit $$status)"; exit 1; fi
 	@echo "eq: PASS"
 endef
+
+# $(call failing_case,SCRIPT,INPUT,SDC,REPORT): a check run that must fail; the caller reads the report.
+define failing_case
+	@mkdir -p $(dir $(4))
+	@if $(call layout_env,case,$(2),$(4)) SDC_FILE=$(3) laypnr -no_splash -threads $(THREADS) -exit $(1) \
+	    > $(basename $(4)).log 2>&1; then echo "$(1) passed a bad input"; exit 1; fi
+endef
