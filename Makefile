@@ -1,8 +1,9 @@
 include flow/config.mk
 include tools/flow.mk
 -include tools/sim.mk
+include checks/checks.mk
 
-.PHONY: all synth floorplan global_place scan_stitch place check-place cts route final signoff \
+.PHONY: all synth floorplan global_place scan_stitch place check-place check-place-case cts route final signoff \
     model eq early check-floorplan signoff-ci ci clean
 
 all: place
@@ -27,6 +28,14 @@ place: scan_stitch
 # Unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies.
 check-place: place
 	$(call layout_check,check_place,$(BUILD)/3_3_place.odb)
+
+# The placement check on a layout with two overlapping macros outside the rows, cells off the supplies, an
+# input without a delay, an output without one and a constraint that names a missing port.
+check-place-case:
+	$(call failing_case,flow/check_place.tcl,tests/cases/place_bad.def,tests/cases/place_bad.sdc,build/cases/place_bad.txt)
+	@for miss in constraint endpoint macro placement supply; do \
+	    grep -q "^MISS $$miss:" build/cases/place_bad.txt || { echo "check-place-case: no $$miss miss found"; exit 1; }; done
+	@echo "check-place-case: PASS, every planted miss was found"
 
 # CLOCK TREE AND ROUTING
 cts: place

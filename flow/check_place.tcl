@@ -1,5 +1,11 @@
-read_db $::env(FLOW_INPUT)
-source flow/setup.tcl
+# A DEF needs the kit's views first; a database holds its own.
+if {[string match *.def $::env(FLOW_INPUT)]} {
+    source flow/setup.tcl
+    read_def $::env(FLOW_INPUT)
+} else {
+    read_db $::env(FLOW_INPUT)
+    source flow/setup.tcl
+}
 
 set block [ord::get_db_block]
 set misses {}
