@@ -288,7 +288,22 @@ for index, flops, inverts, domains in chains:
         errors.append(f"chain {index} mixes the clocks {', '.join(domains)}")
     if not flops:
         errors.append(f"chain {index} holds no flop")
+
+
+def tied(bits):
+    if not bits:
+        return True
+    net = find(bits[0])
+    source = drivers.get(net)
+    return net.startswith("const:") or (source is not None and source[0] != "port"
+                                        and instances[source[0]][0].startswith("TIE"))
+
+
+# Spare flops of an ECO reserve have their data and scan inputs tied off and stay out of the chains.
 unchained = [n for n in scan_flops if n not in chained]
+spares = [n for n in unchained if tied(instances[n][1].get("D")) and tied(instances[n][1].get("SI"))]
+unchained = [n for n in unchained if n not in spares]
+print(f"{len(chained)} scan flops in chains, {len(spares)} spare scan flops with tied inputs left out")
 if unchained:
     errors.append(f"{len(unchained)} scan flops are in no chain, such as {unchained[0]}")
 
