@@ -109,7 +109,7 @@ EQ_WALL_S ?= 1800
 
 eq_netlist_cmd = EQ_DB=$(1) EQ_NETLIST=$(EQ_DIR)/in/net.v PLATFORM_DIR=$(PLATFORM_DIR) \
     laypnr -no_splash -exit tools/eq_netlist.tcl
-eq_reference_cmd = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+eq_reference_cmd = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
     --findings $(EQ_DIR)/in/ref_findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
 
 # $(call equivalence,DATABASE): proves the database's netlist equal to the RTL.
@@ -125,7 +125,7 @@ define equivalence
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(DESIGN)'"; \
 	  echo "verilog_design2_top: '$(DESIGN)'"; \
-	  echo "liberty_files: [$(shell echo $(EQ_LIBS) | sed 's/ /, /g')]"; \
+	  echo "liberty_files: [$(shell echo $(EQ_LIBS) $(MACRO_LIBS) | sed "s/ /, /g")]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
