@@ -79,7 +79,7 @@ check-xprop-synth: $(CHECKS_CELLS)
 # clock tree.
 FUNC_SDC ?= constraints/vfe_func.sdc
 FINAL_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(BUILD)/3_3_place.odb)
-CLOCK_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/4_cts.odb))
+CLOCK_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(BUILD)/4_cts.odb)
 FINAL_SPEF ?= $(wildcard $(BUILD)/6_final.spef)
 FINAL_DIR ?= $(CHECKS)/final/design
 

@@ -12,6 +12,7 @@ foreach flavour {LVT RVT SLVT} {
 foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
     read_liberty $libraries/$macro.lib
 }
+set ::clock_tree_built 1
 read_sdc $::env(CHECKS_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
