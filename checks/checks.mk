@@ -92,8 +92,7 @@ check-final:
 	    FLOW_INPUT=$$2 FLOW_OUTPUT=$(FINAL_DIR)/$$name.txt CHECKS_DB=$$2 CHECKS_SDC=$(FUNC_SDC) \
 	        CHECKS_SPEF=$(FINAL_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
 	        timeout $(CHECKS_TIMEOUT) $(CHECKS_LAYOUT_RUN) checks/$$1.tcl > $(FINAL_DIR)/$$name.log 2>&1 || status=1; \
-	    grep -E '^[a-z_]+ +(PASS|FAIL)  |^[A-Z]+ (PASS|FAIL)|^parasitics:' $(FINAL_DIR)/$$name.log; \
-	    sed -n '/^clock  /,/^CLOCKS/p' $(FINAL_DIR)/$$name.log | grep -v '^CLOCKS'; \
+	    awk '/^[a-z_]+ +(PASS|FAIL)  |^parasitics:/ {shown = 1} shown && !/^\[/' $(FINAL_DIR)/$$name.log; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "check-final: FAIL (logs in $(FINAL_DIR))"; exit 1; fi; \
 	echo "check-final: PASS"

@@ -41,9 +41,21 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Port registers: those that a data input reaches or that drive a data output.
+set port_registers [dict create]
+set data_inputs [lmap port [all_inputs] {
+    expr {[regexp {^(core_clk|fabric_clk|core_rst_n|fabric_rst_n|scan_en|test_mode|scan_in)} [get_name $port]] ? [continue] : $port}
+}]
+set data_outputs [lmap port [all_outputs] {expr {[string match scan_out* [get_name $port]] ? [continue] : $port}}]
+foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells -flat] \
+                  [get_fanin -to $data_outputs -startpoints_only -only_cells -flat]] {
+    dict set port_registers [get_full_name $cell] 1
+}
+
 # INSERTION DELAY AND SKEW
-# Rising arrivals at the sinks in ps, by clock and kind of sink: the earliest of the early arrivals,
-# and the mean and latest of the late ones. The spread is latest minus earliest.
+# Rising arrivals at the sinks in ps, by clock and kind of sink (port registers are counted among the
+# registers too): the earliest of the early arrivals, and the mean and latest of the late ones. The
+# spread is latest minus earliest.
 set unclocked {}
 set figures [dict create]
 dict for {name pin} $sinks {
@@ -56,14 +68,20 @@ dict for {name pin} $sinks {
     set kind [expr {[[[ord::get_db] findMaster $master] isBlock] ? "macro" : "register"}]
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
+    set kinds [list $kind]
+    if {$kind eq "register" && [dict exists $port_registers [get_full_name [get_property $pin instance]]]} {
+        lappend kinds port
+    }
     foreach clock $clocks {
-        set key [list [get_name $clock] $kind]
-        if {![dict exists $figures $key]} {
-            dict set figures $key [list 0 0.0 1e30 -1e30]
+        foreach kind $kinds {
+            set key [list [get_name $clock] $kind]
+            if {![dict exists $figures $key]} {
+                dict set figures $key [list 0 0.0 1e30 -1e30]
+            }
+            lassign [dict get $figures $key] count sum lowest highest
+            dict set figures $key [list [incr count] [expr {$sum + $late}] [expr {min($lowest, $early)}] \
+                [expr {max($highest, $late)}]]
         }
-        lassign [dict get $figures $key] count sum lowest highest
-        dict set figures $key [list [incr count] [expr {$sum + $late}] [expr {min($lowest, $early)}] \
-            [expr {max($highest, $late)}]]
     }
 }
 
