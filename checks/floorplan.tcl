@@ -552,7 +552,7 @@ foreach net [$block getNets] {
   }
 }
 set strap_summary [join [lmap {key count} [lsort -stride 2 $strap_layers] {format "%s %d" $key $count}] ", "]
-result supply [expr {![llength $supply_wrong] && [dict size $strap_layers] == 4}] \
+result supply [expr {![llength $supply_wrong] && [dict exists $strap_layers "VDD M9"] && [dict exists $strap_layers "VSS M9"]}] \
   "[llength $supply_wrong] supply wires off the rails and straps [lrange [lsort -unique $supply_wrong] 0 2]; straps $strap_summary"
 
 # Both nets' M9 straps must cross every macro within its supply stripes.

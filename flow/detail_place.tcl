@@ -33,19 +33,32 @@ set spare_cells {
   BUFx4_ASAP7_75t_L 2
 }
 
-proc unit_centre {pattern} {
+# The place of each change is the centre of the unit's cells that share a net with its anchor:
+# the queue macros for the doorbell update, the read-data register for the CSR read mux.
+proc unit_centre {pattern anchor} {
   set x 0.0
   set y 0.0
   set count 0
+  set seen [dict create]
   foreach inst [$::block getInsts] {
-    if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isCoreAutoPlaceable]} continue
-    set box [$inst getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-    incr count
+    if {![string match $anchor [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        set name [$cell getName]
+        if {[dict exists $seen $name] || ![string match $pattern $name] || [[$cell getMaster] isBlock]} continue
+        dict set seen $name 1
+        set box [$cell getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
+      }
+    }
   }
   if {$count == 0} {
-    error "no placed cells match $pattern"
+    error "no placed cells of $pattern share a net with $anchor"
   }
   return [list [expr {$x / $count / $::dbu}] [expr {$y / $count / $::dbu}] $count]
 }
@@ -105,8 +118,11 @@ proc reserve_box {x y side} {
   return [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
 }
 
-foreach {unit pattern} {doorbell *u_doorbell.* csr *u_csr.*} {
-  lassign [unit_centre $pattern] x y count
+foreach {unit pattern anchor} {
+  doorbell *u_doorbell.* *u_doorbell.u_queue*
+  csr_read_mux *u_csr.* *u_csr.response_data*
+} {
+  lassign [unit_centre $pattern $anchor] x y count
   set box [reserve_box $x $y $reserve_side]
   create_blockage -region $box -soft
   lassign $box x1 y1 x2 y2

@@ -148,25 +148,20 @@ foreach pair $pairs {
 }
 
 # POWER STRAPS
-# M9 straps come in VDD/VSS pairs. The FIFOs' current density allows at most 26.2 um between
-# VDD straps for 12 mV on M9; the pitch is the largest that divides the macro pair pitch below
-# that, so every macro of the band has a whole pair over it at the same place. The mailbox
-# macros are placed onto a pair.
+# M9 straps come in VDD/VSS pairs. Rail ends beside the macros are fed from one strap only, so
+# the drop grows with the square of the pitch; at 21.72 um it reached 2.8% before the clock
+# tree, and 15.8 um keeps it near half the limit. The pitch is the largest below that which
+# divides the macro pair pitch, so every macro of the band has a whole pair over it at the same
+# place. The mailbox macros are placed onto a pair.
 set strap_width 1.6
 set strap_spacing 2.0
 set strap_pair [expr {2.0 * $strap_width + $strap_spacing}]
-set ir_pitch_limit 26.2
+set ir_pitch_limit 15.8
 set pair_pitch [expr {$pair_width + $halo}]
 set strap_pitch [expr {$pair_pitch / ceil($pair_pitch / $ir_pitch_limit)}]
-set first_pair [expr {$core_left + 7.0}]
+set first_pair [expr {$core_left + 3.6}]
 set strap_offset [expr {$first_pair - $core_left + $strap_width / 2.0}]
 puts [format "M9 straps: %.1f um pairs at %.2f um pitch" $strap_pair $strap_pitch]
-
-# M8 straps run across the macros only. Over the rows a strap of one net would leave no room
-# for the other net's via stacks, and those rails would float. At half a bank's height, the
-# two pairs of each 256x128 macro line up with the one pair of each 256x64 macro.
-set m8_pitch [expr {$band_height / 2.0}]
-set m8_offset [expr {$m8_pitch / 2.0 - $strap_width - $strap_spacing / 2.0}]
 
 # SOUTH PINS
 # Neighbours' order, left to right; each bus in ascending bit order as declared.

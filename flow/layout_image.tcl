@@ -8,9 +8,9 @@ foreach master {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
 }
 read_def $::env(FLOW_INPUT)
 
-# Cells, macros, blockages and the M9 straps; the lower layers would hide the placement.
+# Cells, macros and blockages; the supply layers would hide the placement.
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 800 {*}$options $::env(FLOW_OUTPUT)
+save_image -width 1200 {*}$options $::env(FLOW_OUTPUT)

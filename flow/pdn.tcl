@@ -6,7 +6,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # STANDARD-CELL GRID
 # M9 straps come in VDD/VSS pairs, so one pitch puts both nets over a macro at once. The
-# block's supply pins are the M9 straps, where the chip's bumps land.
+# block's supply pins are the M9 straps, where the chip's bumps land. M8 carries no straps:
+# under an M8 strap of one net the stacks to the other net's rails and macro stripes are cut
+# off, which raised the worst drop from 2.1% to 4.0%.
 define_pdn_grid -name core_grid -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
@@ -22,10 +24,6 @@ add_pdn_connect -grid core_grid -layers {M2 M9} -cut_pitch 0.114
 # that the M9 straps run on unbroken over the macros and their channels.
 define_pdn_grid -name macro_grid -macro -cells $macro_masters -voltage_domains CORE \
   -halo {0 0 0 0} -grid_over_boundary
-add_pdn_stripe -grid macro_grid -layer M8 -width $strap_width -spacing $strap_spacing \
-  -pitch $m8_pitch -offset $m8_offset -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid macro_grid -layers {M4 M9} -cut_pitch 0.114
-add_pdn_connect -grid macro_grid -layers {M8 M9} -cut_pitch 0.114
 
-# Trimming would cut each macro's M8 straps back to its outermost M9 crossings.
-pdngen -skip_trim
+pdngen
