@@ -69,7 +69,7 @@ model:
 
 # Continuous integration: sources and bench, the flow to detailed placement with its checks, equivalence
 # of the placed netlist, early sign-off and the floorplan check.
-ci: signoff-ci check-place eq early check-floorplan
+ci: signoff-ci check-place check-place-case eq early check-floorplan
 
 clean:
 	rm -rf $(BUILD) $(SYNTH_DIR) build/eq build/signoff-ci build/signoff-early
