@@ -1,7 +1,7 @@
 read_db $::env(FLOW_INPUT)
 source [file dirname [info script]]/setup.tcl
 read_sdc $::env(SDC_FILE)
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
