@@ -35,11 +35,27 @@ foreach sdc [list $::env(SDC_FILE) constraints/vfe_shift.sdc] {
     # The functional constraints stay loaded for the endpoint check.
     if {$sdc eq $::env(SDC_FILE)} {
         utl::teeStringBegin
-        set clean [check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]
+        set clean [check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks]
         set text [utl::teeStringEnd]
         if {!$clean || [string trim $text] ne ""} {
             note endpoint "[lindex [split [string trim $text] "\n"] 0] (reports/check_place.txt lists them)"
             puts $report $text
+        }
+
+        # Paths from the asynchronous resets have no clock but are bounded by set_max_delay, so an endpoint
+        # counts as unconstrained only where no path to it is timed at all.
+        utl::teeStringBegin
+        check_setup -verbose -unconstrained_endpoints
+        set text [utl::teeStringEnd]
+        foreach line [lrange [split [string trim $text] "\n"] 1 end] {
+            set name [string trim $line]
+            set object [get_pins -quiet $name]
+            if {$object eq ""} {
+                set object [get_ports -quiet $name]
+            }
+            if {$object eq "" || ![llength [find_timing_paths -to $object -path_delay max]]} {
+                note endpoint "$name is unconstrained"
+            }
         }
 
         # The resets are asynchronous and bounded by set_max_delay alone; every other input has a delay.
