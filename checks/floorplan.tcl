@@ -75,7 +75,8 @@ foreach inst [$block getInsts] {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$inst getSourceType] in {NONE NETLIST} && ![is_tap $master] && ![$master isFiller]} {
+  } elseif {[$inst getSourceType] in {NONE NETLIST} && ![is_tap $master] && ![$master isFiller]
+            && [$master getType] ne "CORE_SPACER" && ![regexp {^(FILLER|DECAP)} [$master getName]]} {
     set start_area [expr {$start_area + $area}]
   } else {
     incr added
