@@ -4,7 +4,7 @@ include tools/flow.mk
 include checks/checks.mk
 
 .PHONY: all synth floorplan global_place scan_stitch place check-place check-place-case cts route final signoff \
-    model eq early check-floorplan signoff-ci ci clean
+    model eq early check-floorplan power-sources signoff-ci ci clean
 
 all: place
 
@@ -58,8 +58,14 @@ early: place
 check-floorplan: place
 	$(floorplan_check)
 
-signoff: final
-	signoff run signoff/vfe.toml --out build/signoff
+# The bumps' feed points follow the final straps.
+power-sources: final
+	python3 signoff/power_sources.py $(BUILD)/6_final.def > signoff/vfe_power.toml
+
+# The sign-off command and the project's own checks both run; either failing fails the target.
+signoff: final power-sources
+	@status=0; signoff run signoff/vfe.toml --out build/signoff || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; exit $$status
 
 signoff-ci:
 	signoff run signoff/vfe.toml --only lock,design,bench --out build/signoff-ci

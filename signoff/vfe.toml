@@ -1,4 +1,4 @@
-include = "signoff/vfe.limits.toml"
+include = ["signoff/vfe.limits.toml", "signoff/vfe_power.toml"]
 design = "design.json"
 
 # A layout other than the final one is named with -D layout=build/vfe/3_3_place, for example.
