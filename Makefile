@@ -64,8 +64,10 @@ power-sources: final
 
 # The sign-off command and the project's own checks both run; either failing fails the target.
 signoff: final power-sources
-	@status=0; signoff run signoff/vfe.toml --out build/signoff || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; exit $$status
+	@mkdir -p build
+	-signoff run signoff/vfe.toml --out build/signoff; echo $$? > build/signoff.status
+	$(MAKE) --no-print-directory checks
+	@test "$$(cat build/signoff.status)" = 0 || { echo "signoff: the sign-off command did not pass"; exit 1; }
 
 signoff-ci:
 	signoff run signoff/vfe.toml --only lock,design,bench --out build/signoff-ci
