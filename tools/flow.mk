@@ -150,3 +150,16 @@ define failing_case
 	@if $(call layout_env,case,$(2),$(4)) SDC_FILE=$(3) laypnr -no_splash -threads $(THREADS) -exit $(1) \
 	    > $(basename $(4)).log 2>&1; then echo "$(1) passed a bad input"; exit 1; fi
 endef
+
+# The equivalence job of make eq on a netlist with one AND2 turned into an OR2, which must fail.
+define equivalence_case
+	@test -f $(EQ_DIR)/job.yaml || { echo "eq-case: run make eq first"; exit 1; }
+	@rm -rf $(EQ_DIR)-case && cp -r $$(realpath $(EQ_DIR)) $(EQ_DIR)-case
+	@line=$$(grep -n -m1 'AND2x2_ASAP7_75t_L ' $(EQ_DIR)-case/in/net.v | cut -d: -f1); \
+	    sed -i "$${line}s/AND2x2_ASAP7_75t_L/OR2x2_ASAP7_75t_L/" $(EQ_DIR)-case/in/net.v; \
+	    echo "eq-case: net.v line $$line now an OR2"
+	@cd $$(realpath $(EQ_DIR)-case) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	    grep -m1 'Verdict' run.log; \
+	    if [ $$status -ne 1 ]; then echo "eq-case: FAIL, exit $$status where 1 (not equivalent) was due"; exit 1; fi
+	@echo "eq-case: PASS, the changed gate was found"
+endef
