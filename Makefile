@@ -4,7 +4,7 @@ include tools/flow.mk
 include checks/checks.mk
 
 .PHONY: all synth floorplan global_place scan_stitch place check-place check-place-case cts route final signoff \
-    model eq early check-floorplan power-sources signoff-ci ci clean
+    model eq eq-case early check-floorplan power-sources signoff-ci ci clean
 
 all: place
 
@@ -52,6 +52,9 @@ final: route
 eq: place
 	$(call equivalence,$(BUILD)/3_3_place.odb)
 
+eq-case: eq
+	$(equivalence_case)
+
 early: place
 	signoff run signoff/vfe.toml --early $(BUILD)/3_3_place.def --out build/signoff-early
 
@@ -77,7 +80,7 @@ model:
 
 # Continuous integration: sources and bench, the flow to detailed placement with its checks, equivalence
 # of the placed netlist, early sign-off and the floorplan check.
-ci: signoff-ci check-place check-place-case eq early check-floorplan
+ci: signoff-ci check-place check-place-case eq eq-case early check-floorplan
 
 clean:
 	rm -rf $(BUILD) $(SYNTH_DIR) build/eq build/signoff-ci build/signoff-early
