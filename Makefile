@@ -3,8 +3,13 @@ include tools/flow.mk
 -include tools/sim.mk
 include checks/checks.mk
 
+ifeq ($(wildcard tools/sim.mk),)
+bench:
+	@echo "bench: tools/sim.mk is missing"; exit 1
+endif
+
 .PHONY: all synth floorplan global_place scan_stitch place check-place check-place-case cts route final signoff \
-    model eq eq-case early check-floorplan power-sources signoff-ci ci clean
+    bench model eq eq-case early check-floorplan power-sources signoff-ci ci clean
 
 all: place
 
