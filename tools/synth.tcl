@@ -29,10 +29,6 @@ set_keep_registers
 read_rtl -top $top {*}$::env(RTL_FILES)
 link_design $top
 
-# The test-mode bypass of each reset synchroniser stays a gate of its own, so that test_mode at 0 cuts the
-# raw reset off from the flops and clock gates behind it in the functional checks.
-set_dont_touch [get_nets -hierarchical {*.port_reset *.logic_reset*}]
-
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
