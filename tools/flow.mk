@@ -20,9 +20,10 @@
 # Checks run the same way on 3_3_place.odb, write a report as FLOW_OUTPUT and exit non-zero on a miss:
 # flow/check_place.tcl (reports/check_place.txt) and checks/floorplan.tcl (reports/check_floorplan.txt).
 #
-# Other flow/*.tcl files are helpers that the stages source (flow/setup.tcl). A stage runs again only when the
-# content of its input, its script, the helpers, the constraints or flow/config.mk changes, or the tool's
-# version does; build/vfe/stamps holds the sha256 of what it last ran on.
+# Other flow/*.tcl files are helpers that the stages source (flow/setup.tcl), as are the router's own options
+# in tools/*.tcl. A stage runs again only when the content of its input, its script, the helpers, the
+# constraints or flow/config.mk changes, or the tool's version does; build/vfe/stamps holds the sha256 of
+# what it last ran on.
 
 THREADS ?= 8
 STAMPS := $(BUILD)/stamps
@@ -31,7 +32,8 @@ REPORTS := $(BUILD)/reports
 
 STAGE_SCRIPTS := flow/floorplan.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl \
     flow/cts.tcl flow/global_route.tcl flow/detail_route.tcl flow/final.tcl flow/check_place.tcl
-FLOW_HELPERS = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl))
+FLOW_HELPERS = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl)) \
+    $(filter-out tools/synth.tcl tools/eq_netlist.tcl,$(wildcard tools/*.tcl))
 
 # The sha256 of files' contents and of a tool's version, whatever the files' dates and names.
 content_sum = { cat $(1) | sha256sum; $(2); } | sha256sum | cut -d' ' -f1
