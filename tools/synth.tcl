@@ -26,6 +26,12 @@ set_register_policy keep
 set_keep_registers
 
 # RTL
+# SYNTH_PARAMETERS (name=value ...) serves the sizing trials of the tracker depth only.
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach parameter $::env(SYNTH_PARAMETERS) {
+        read_rtl -parameter $parameter
+    }
+}
 read_rtl -top $top {*}$::env(RTL_FILES)
 link_design $top
 
