@@ -251,30 +251,36 @@ module vfe_csr #(
 
   assign events = {notification_event, doorbell_event, stray_event, timeout_event, unsupported_event, accept_event};
 
+  // The upper 24 bits have a gate of their own, opened only when the lower byte wraps.
   for (genvar c = 0; c < 6; c++) begin : u_counter
-    logic counter_clock;
+    logic        low_clock;
+    logic        high_clock;
+    logic [7:0]  count_low;
+    logic [23:0] count_high;
 
-    vfe_clock_gate u_gate (
+    vfe_clock_gate u_low_gate (
       .clk       (clk),
       .enable    (events[c] | reset),
       .scan_en   (scan_en),
-      .gated_clk (counter_clock)
+      .gated_clk (low_clock)
     );
 
-    logic [31:0] count;
+    vfe_clock_gate u_high_gate (
+      .clk       (clk),
+      .enable    ((events[c] & (&count_low)) | reset),
+      .scan_en   (scan_en),
+      .gated_clk (high_clock)
+    );
 
-    always_ff @(posedge counter_clock) begin
-      if (reset) begin
-        count <= '0;
-      end else begin
-        count[7:0] <= count[7:0] + 8'd1;
-        if (&count[7:0]) begin
-          count[31:8] <= count[31:8] + 24'd1;
-        end
-      end
+    always_ff @(posedge low_clock) begin
+      count_low <= reset ? 8'd0 : count_low + 8'd1;
     end
 
-    assign counter[c] = count;
+    always_ff @(posedge high_clock) begin
+      count_high <= reset ? 24'd0 : count_high + 24'd1;
+    end
+
+    assign counter[c] = {count_high, count_low};
   end
 
   assign requests      = counter[0];

@@ -250,7 +250,6 @@ module vfe_doorbell (
       queued          <= '0;
       reserved        <= '0;
       note_issued     <= '0;
-      note_taken      <= '0;
       db_notify_valid <= 1'b0;
     end else begin
       write_pointer   <= write_pointer + 2'(post);
@@ -266,11 +265,21 @@ module vfe_doorbell (
         default: reserved <= reserved - 3'(release_unposted);
       endcase
       note_issued <= note_issued + 8'(post);
-      if (taken) begin
-        note_taken <= note_taken + 8'd1;
-      end
       db_notify_valid <= port_load | (db_notify_valid & ~db_notify_ready);
     end
+  end
+
+  logic taken_clock;
+
+  vfe_clock_gate u_taken_gate (
+    .clk       (clk),
+    .enable    (taken | reset),
+    .scan_en   (scan_en),
+    .gated_clk (taken_clock)
+  );
+
+  always_ff @(posedge taken_clock) begin
+    note_taken <= reset ? 8'd0 : note_taken + 8'd1;
   end
 
   // PORT REGISTER

@@ -161,6 +161,8 @@ module vfe_intake (
   logic         row_at_or_above;
   logic         in_aperture;
   logic [7:0]   row_difference;
+  logic [7:0]   row_three_dword;
+  logic [7:0]   row_four_dword;
 
   // The increment is formed in 10-bit pieces, each carried in by the pieces below being all ones.
   always_ff @(posedge clk) begin
@@ -174,7 +176,12 @@ module vfe_intake (
   assign next_block      = (address[63:24] == base_next) & ~(&aperture_base[63:24]);
   assign row_at_or_above = address[23:16] >= aperture_base[23:16];
   assign in_aperture     = (same_block & row_at_or_above) | (next_block & ~row_at_or_above);
-  assign row_difference  = address[23:16] - aperture_base[23:16];
+
+  // The descriptor row goes straight to the macro, so both header layouts are subtracted at once and the
+  // format only selects.
+  assign row_three_dword = header[87:80] - aperture_base[23:16];
+  assign row_four_dword  = header[119:112] - aperture_base[23:16];
+  assign row_difference  = four_dword ? row_four_dword : row_three_dword;
 
   assign head_row      = config_kind ? header[87:80] : row_difference;
   assign head_function = config_kind ? header[87:80] : ((memory_kind & in_aperture) ? row_difference : 8'd0);

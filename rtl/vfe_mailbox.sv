@@ -64,10 +64,13 @@ module vfe_mailbox (
 
   // OUTBOUND: FIFO
   // The tag in bits 123:116 counts the notifications issued before the message; the port shows zero there.
-  logic [5:0]   out_write_pointer;
-  logic [5:0]   out_read_pointer;
-  logic [6:0]   out_stored;
+  logic [6:0]   out_write_pointer;            // bit 6 tells a full FIFO from an empty one
+  logic [6:0]   out_read_pointer;
+  logic         out_stored;
   logic [6:0]   out_outstanding;
+  logic         out_count_clock;
+  logic         out_pointer_clock;
+  logic         out_taken_clock;
   logic         out_read;
   logic [127:0] out_row;
   logic [127:0] out_read_data;
@@ -78,10 +81,10 @@ module vfe_mailbox (
     vfe_rf_64x64 u_rf (
       .clk           (clk),
       .read_enable   (out_read),
-      .read_address  (out_read_pointer),
+      .read_address  (out_read_pointer[5:0]),
       .read_data     (out_read_data[64 * h +: 64]),
       .write_enable  (push_valid),
-      .write_address (out_write_pointer),
+      .write_address (out_write_pointer[5:0]),
       .write_data    (out_row[64 * h +: 64])
     );
   end
@@ -107,7 +110,8 @@ module vfe_mailbox (
   // Ready arrives late in the cycle, so it only selects among values prepared from registers.
   assign out_taken         = mbox_out_valid & mbox_out_ready;
   assign out_held          = 2'(out_full) + 2'(out_skid_valid) + 2'(out_pending);
-  assign out_read          = (out_stored != 7'd0) & ((out_held <= 2'd1) | ((out_held == 2'd2) & out_taken));
+  assign out_stored        = out_write_pointer != out_read_pointer;
+  assign out_read          = out_stored & ((out_held <= 2'd1) | ((out_held == 2'd2) & out_taken));
   assign out_load          = (out_skid_valid | out_pending) & (~out_full | out_taken);
   assign out_source        = out_from_skid ? out_skid : out_read_data;
   assign out_skid_load     = out_pending & (out_skid_valid | ~out_load);
@@ -117,41 +121,61 @@ module vfe_mailbox (
   always_ff @(posedge clk) begin
     if (reset) begin
       out_write_pointer <= '0;
-      out_read_pointer  <= '0;
-      out_stored        <= '0;
-      out_outstanding   <= '0;
       out_pending       <= 1'b0;
       out_skid_valid    <= 1'b0;
       out_from_skid     <= 1'b0;
       out_full          <= 1'b0;
       mbox_out_valid    <= 1'b0;
       message_issued    <= '0;
-      message_taken     <= '0;
     end else begin
-      out_write_pointer <= out_write_pointer + 6'(push_valid);
-      if (out_read) begin
-        out_read_pointer <= out_read_pointer + 6'd1;
-      end
-      case ({push_valid, out_read})
-        2'b10:   out_stored <= out_stored + 7'd1;
-        2'b01:   out_stored <= out_stored - 7'd1;
-        default: ;
-      endcase
-      case ({issue_fire, out_taken})
-        2'b10:   out_outstanding <= out_outstanding + 7'd1;
-        2'b01:   out_outstanding <= out_outstanding - 7'd1;
-        default: ;
-      endcase
-      out_pending    <= out_read;
-      out_skid_valid <= out_skid_load | (out_skid_valid & ~out_load);
-      out_from_skid  <= out_skid_load | (out_skid_valid & ~out_load);
-      out_full       <= out_load | (out_full & ~out_taken);
-      mbox_out_valid <= out_load ? out_source_ready : (out_full & ~out_taken & out_current_ready);
-      message_issued <= message_issued + 8'(issue_fire);
-      if (out_taken) begin
-        message_taken <= message_taken + 8'd1;
-      end
+      out_write_pointer <= out_write_pointer + 7'(push_valid);
+      out_pending       <= out_read;
+      out_skid_valid    <= out_skid_load | (out_skid_valid & ~out_load);
+      out_from_skid     <= out_skid_load | (out_skid_valid & ~out_load);
+      out_full          <= out_load | (out_full & ~out_taken);
+      mbox_out_valid    <= out_load ? out_source_ready : (out_full & ~out_taken & out_current_ready);
+      message_issued    <= message_issued + 8'(issue_fire);
     end
+  end
+
+  // OUTBOUND: COUNTS
+  vfe_clock_gate u_out_pointer_gate (
+    .clk       (clk),
+    .enable    (out_read | reset),
+    .scan_en   (scan_en),
+    .gated_clk (out_pointer_clock)
+  );
+
+  always_ff @(posedge out_pointer_clock) begin
+    out_read_pointer <= reset ? 7'd0 : out_read_pointer + 7'd1;
+  end
+
+  vfe_clock_gate u_out_count_gate (
+    .clk       (clk),
+    .enable    ((issue_fire ^ out_taken) | reset),
+    .scan_en   (scan_en),
+    .gated_clk (out_count_clock)
+  );
+
+  always_ff @(posedge out_count_clock) begin
+    if (reset) begin
+      out_outstanding <= '0;
+    end else if (issue_fire) begin
+      out_outstanding <= out_outstanding + 7'd1;
+    end else begin
+      out_outstanding <= out_outstanding - 7'd1;
+    end
+  end
+
+  vfe_clock_gate u_out_taken_gate (
+    .clk       (clk),
+    .enable    (out_taken | reset),
+    .scan_en   (scan_en),
+    .gated_clk (out_taken_clock)
+  );
+
+  always_ff @(posedge out_taken_clock) begin
+    message_taken <= reset ? 8'd0 : message_taken + 8'd1;
   end
 
   vfe_clock_gate u_out_skid_gate (
@@ -211,9 +235,11 @@ module vfe_mailbox (
   end
 
   // INBOUND: FIFO
-  logic [5:0]   in_write_pointer;
-  logic [5:0]   in_read_pointer;
-  logic [6:0]   in_stored;
+  logic [6:0]   in_write_pointer;
+  logic [6:0]   in_read_pointer;
+  logic         in_stored;
+  logic         in_pointer_clock;
+  logic         in_count_clock;
   logic         in_read;
   logic [127:0] in_read_data;
 
@@ -221,10 +247,10 @@ module vfe_mailbox (
     vfe_rf_64x64 u_rf (
       .clk           (clk),
       .read_enable   (in_read),
-      .read_address  (in_read_pointer),
+      .read_address  (in_read_pointer[5:0]),
       .read_data     (in_read_data[64 * h +: 64]),
       .write_enable  (in_valid),
-      .write_address (in_write_pointer),
+      .write_address (in_write_pointer[5:0]),
       .write_data    (in_data[64 * h +: 64])
     );
   end
@@ -241,7 +267,8 @@ module vfe_mailbox (
   logic         in_head_clock;
 
   assign in_held      = 2'(in_head_valid) + 2'(in_skid_valid) + 2'(in_pending);
-  assign in_read      = (in_stored != 7'd0) & ((in_held <= 2'd1) | ((in_held == 2'd2) & in_head_pop));
+  assign in_stored    = in_write_pointer != in_read_pointer;
+  assign in_read      = in_stored & ((in_held <= 2'd1) | ((in_held == 2'd2) & in_head_pop));
   assign in_load      = (in_skid_valid | in_pending) & (~in_head_valid | in_head_pop);
   assign in_skid_load = in_pending & (in_skid_valid | ~in_load);
 
@@ -249,33 +276,46 @@ module vfe_mailbox (
     if (reset) begin
       in_valid         <= 1'b0;
       in_write_pointer <= '0;
-      in_read_pointer  <= '0;
-      in_stored        <= '0;
-      in_occupancy     <= '0;
       in_pending       <= 1'b0;
       in_skid_valid    <= 1'b0;
       in_from_skid     <= 1'b0;
       in_head_valid    <= 1'b0;
     end else begin
       in_valid         <= in_accept;
-      in_write_pointer <= in_write_pointer + 6'(in_valid);
-      if (in_read) begin
-        in_read_pointer <= in_read_pointer + 6'd1;
-      end
-      case ({in_valid, in_read})
-        2'b10:   in_stored <= in_stored + 7'd1;
-        2'b01:   in_stored <= in_stored - 7'd1;
-        default: ;
-      endcase
-      case ({in_accept, in_head_pop})
-        2'b10:   in_occupancy <= in_occupancy + 7'd1;
-        2'b01:   in_occupancy <= in_occupancy - 7'd1;
-        default: ;
-      endcase
-      in_pending    <= in_read;
-      in_skid_valid <= in_skid_load | (in_skid_valid & ~in_load);
-      in_from_skid  <= in_skid_load | (in_skid_valid & ~in_load);
-      in_head_valid <= in_load | (in_head_valid & ~in_head_pop);
+      in_write_pointer <= in_write_pointer + 7'(in_valid);
+      in_pending       <= in_read;
+      in_skid_valid    <= in_skid_load | (in_skid_valid & ~in_load);
+      in_from_skid     <= in_skid_load | (in_skid_valid & ~in_load);
+      in_head_valid    <= in_load | (in_head_valid & ~in_head_pop);
+    end
+  end
+
+  // INBOUND: COUNTS
+  vfe_clock_gate u_in_pointer_gate (
+    .clk       (clk),
+    .enable    (in_read | reset),
+    .scan_en   (scan_en),
+    .gated_clk (in_pointer_clock)
+  );
+
+  always_ff @(posedge in_pointer_clock) begin
+    in_read_pointer <= reset ? 7'd0 : in_read_pointer + 7'd1;
+  end
+
+  vfe_clock_gate u_in_count_gate (
+    .clk       (clk),
+    .enable    ((in_accept ^ in_head_pop) | reset),
+    .scan_en   (scan_en),
+    .gated_clk (in_count_clock)
+  );
+
+  always_ff @(posedge in_count_clock) begin
+    if (reset) begin
+      in_occupancy <= '0;
+    end else if (in_accept) begin
+      in_occupancy <= in_occupancy + 7'd1;
+    end else begin
+      in_occupancy <= in_occupancy - 7'd1;
     end
   end
 

@@ -206,26 +206,30 @@ module vfe_tracker #(
   assign timeout_push  = timeout_live & reply_ready;
   assign timeout_stall = timeout_live & ~reply_ready;
 
-  // Deadline adder split at bit 12, so that neither half carries across the whole word.
-  logic [11:0] sum_low;
-  logic        carry_low;
-  logic [11:0] sum_high;
-  logic [11:0] sum_high_carry;
+  // Deadline adder in three 8-bit pieces whose carries only select, so no carry crosses the whole word.
+  logic [7:0] sum_low;
+  logic       carry_low;
+  logic [8:0] sum_middle;
+  logic [8:0] sum_middle_carry;
+  logic [7:0] sum_high;
+  logic [7:0] sum_high_carry;
+  logic       carry_middle;
 
-  assign {carry_low, sum_low} = {1'b0, now[11:0]} + {1'b0, timeout_next[11:0]};
-  assign sum_high             = now[23:12] + timeout_next[23:12];
-  assign sum_high_carry       = now[23:12] + timeout_next[23:12] + 12'd1;
+  assign {carry_low, sum_low} = {1'b0, now[7:0]} + {1'b0, timeout_next[7:0]};
+  assign sum_middle           = {1'b0, now[15:8]} + {1'b0, timeout_next[15:8]};
+  assign sum_middle_carry     = {1'b0, now[15:8]} + {1'b0, timeout_next[15:8]} + 9'd1;
+  assign sum_high             = now[23:16] + timeout_next[23:16];
+  assign sum_high_carry       = now[23:16] + timeout_next[23:16] + 8'd1;
+  assign carry_middle         = carry_low ? sum_middle_carry[8] : sum_middle[8];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       now            <= '0;
       deadline       <= '0;
       timeout_next   <= '0;
-      scan_index     <= '0;
       check_index    <= '0;
       check_busy     <= 1'b0;
       check_deadline <= '0;
-      timeout_index  <= '0;
       timeout_live   <= 1'b0;
       reply_held     <= 1'b0;
       busy           <= '0;
@@ -235,16 +239,16 @@ module vfe_tracker #(
     end else begin
       now            <= now + 24'd1;
       timeout_next   <= {1'b0, timeout_cycles} + 24'd1;
-      deadline       <= {carry_low ? sum_high_carry : sum_high, sum_low};
+      deadline       <= {carry_middle ? sum_high_carry : sum_high,
+                         carry_low ? sum_middle_carry[7:0] : sum_middle[7:0],
+                         sum_low};
       check_index    <= scan_index;
       check_busy     <= busy[scan_index] & keeps(scan_index);
       check_deadline <= entry_deadline[scan_index];
       if (timeout_stall) begin
         timeout_live <= keeps(timeout_index);
       end else begin
-        scan_index    <= (scan_index == INDEX'(DEPTH - 1)) ? '0 : scan_index + INDEX'(1);
-        timeout_index <= check_index;
-        timeout_live  <= expired & keeps(check_index);
+        timeout_live <= expired & keeps(check_index);
       end
       reply_held <= reply_take | (reply_held & ~reply_push);
       for (int i = 0; i < DEPTH; i++) begin
@@ -268,13 +272,20 @@ module vfe_tracker #(
 
   vfe_clock_gate u_timeout_gate (
     .clk       (clk),
-    .enable    (~timeout_stall),
+    .enable    (~timeout_stall | reset),
     .scan_en   (scan_en),
     .gated_clk (timeout_clock)
   );
 
   always_ff @(posedge timeout_clock) begin
     timeout_entry <= entry_record[check_index];
+    if (reset) begin
+      scan_index    <= '0;
+      timeout_index <= '0;
+    end else begin
+      scan_index    <= (scan_index == INDEX'(DEPTH - 1)) ? '0 : scan_index + INDEX'(1);
+      timeout_index <= check_index;
+    end
   end
 
   // The sequence counter survives a reset of either domain alone, so replies from before a core reset
