@@ -100,6 +100,8 @@ module vfe_completion (
   logic [1:0]        pipe_write_pointer;
   logic [1:0]        pipe_read_pointer;
   logic [2:0]        pipe_queued;
+  logic [2:0]        pipe_queued_next;
+  logic              pipe_nonempty;                 // pipe_queued is not zero
   logic [2:0]        pipe_reserved;
   logic              pipe_head_valid;
   logic [RECORD-1:0] pipe_head_record;
@@ -107,9 +109,9 @@ module vfe_completion (
   logic              pipe_enqueue;
   logic              pipe_dequeue;
 
-  assign pipe_head_valid  = (pipe_queued != 3'd0) | write_valid;
-  assign pipe_head_record = (pipe_queued != 3'd0) ? pipe_slot_record[pipe_read_pointer] : write_record;
-  assign pipe_head_data   = (pipe_queued != 3'd0) ? pipe_slot_data[pipe_read_pointer] : shadow_data;
+  assign pipe_head_valid  = pipe_nonempty | write_valid;
+  assign pipe_head_record = pipe_nonempty ? pipe_slot_record[pipe_read_pointer] : write_record;
+  assign pipe_head_data   = pipe_nonempty ? pipe_slot_data[pipe_read_pointer] : shadow_data;
 
   // REPLY QUEUE
   logic [RECORD-1:0] reply_slot_record [SLOTS];
@@ -117,11 +119,13 @@ module vfe_completion (
   logic [1:0]        reply_write_pointer;
   logic [1:0]        reply_read_pointer;
   logic [2:0]        reply_queued;
+  logic [2:0]        reply_queued_next;
+  logic              reply_nonempty;                // reply_queued is not zero
   logic              reply_head_valid;
   logic              reply_dequeue;
 
   assign reply_ready      = reply_queued < 3'(SLOTS);
-  assign reply_head_valid = reply_queued != 3'd0;
+  assign reply_head_valid = reply_nonempty;
 
   // PORT ARBITRATION
   // When both queues have a completion the port alternates between them.
@@ -133,7 +137,7 @@ module vfe_completion (
   assign pick_reply    = reply_head_valid & (~pipe_head_valid | last_was_pipe);
   assign pipe_dequeue  = port_load & ~pick_reply;
   assign reply_dequeue = port_load & pick_reply;
-  assign pipe_enqueue  = write_valid & ~(pipe_dequeue & (pipe_queued == 3'd0));
+  assign pipe_enqueue  = write_valid & ~(pipe_dequeue & ~pipe_nonempty);
   assign pipe_space    = pipe_reserved < 3'(SLOTS);
 
   for (genvar s = 0; s < SLOTS; s++) begin : u_pipe_slot
@@ -180,37 +184,46 @@ module vfe_completion (
     assign reply_slot_data[s]   = data;
   end
 
+  always_comb begin
+    if (pipe_dequeue && pipe_nonempty) begin
+      pipe_queued_next = pipe_queued + 3'(write_valid) - 3'd1;
+    end else begin
+      pipe_queued_next = pipe_queued + 3'(pipe_enqueue);
+    end
+    if (reply_dequeue) begin
+      reply_queued_next = reply_queued + 3'(reply_valid) - 3'd1;
+    end else begin
+      reply_queued_next = reply_queued + 3'(reply_valid);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       pipe_write_pointer  <= '0;
       pipe_read_pointer   <= '0;
       pipe_queued         <= '0;
+      pipe_nonempty       <= 1'b0;
       pipe_reserved       <= '0;
       reply_write_pointer <= '0;
       reply_read_pointer  <= '0;
       reply_queued        <= '0;
+      reply_nonempty      <= 1'b0;
       last_was_pipe       <= 1'b0;
       host_cpl_valid      <= 1'b0;
     end else begin
-      pipe_write_pointer <= pipe_write_pointer + 2'(pipe_enqueue);
-      if (pipe_dequeue && pipe_queued != 3'd0) begin
-        pipe_read_pointer <= pipe_read_pointer + 2'd1;
-        pipe_queued       <= pipe_queued + 3'(write_valid) - 3'd1;
-      end else begin
-        pipe_queued <= pipe_queued + 3'(pipe_enqueue);
-      end
+      pipe_write_pointer  <= pipe_write_pointer + 2'(pipe_enqueue);
+      pipe_read_pointer   <= pipe_read_pointer + 2'(pipe_dequeue & pipe_nonempty);
+      pipe_queued         <= pipe_queued_next;
+      pipe_nonempty       <= pipe_queued_next != 3'd0;
       case ({pipe_fire, pipe_dequeue})
         2'b10:   pipe_reserved <= pipe_reserved + 3'd1;
         2'b01:   pipe_reserved <= pipe_reserved - 3'd1;
         default: ;
       endcase
       reply_write_pointer <= reply_write_pointer + 2'(reply_valid);
-      if (reply_dequeue) begin
-        reply_read_pointer <= reply_read_pointer + 2'd1;
-        reply_queued       <= reply_queued + 3'(reply_valid) - 3'd1;
-      end else begin
-        reply_queued <= reply_queued + 3'(reply_valid);
-      end
+      reply_read_pointer  <= reply_read_pointer + 2'(reply_dequeue);
+      reply_queued        <= reply_queued_next;
+      reply_nonempty      <= reply_queued_next != 3'd0;
       if (port_load) begin
         last_was_pipe <= ~pick_reply;
       end

@@ -105,7 +105,6 @@ module vfe_intake (
   logic [127:0] header;
   logic [7:0]   kind_code;
   logic         four_dword;
-  logic [63:2]  address;
   logic         cfg_read;
   logic         cfg_write;
   logic         mem_read;
@@ -126,8 +125,6 @@ module vfe_intake (
   assign config_kind  = cfg_read | cfg_write;
   assign memory_kind  = mem_read | mem_write;
   assign message_kind = header[30] & (header[28:27] == 2'b10);
-
-  assign address = four_dword ? {header[95:64], header[127:98]} : {32'b0, header[95:66]};
 
   always_comb begin
     if (cfg_read) begin
@@ -154,45 +151,59 @@ module vfe_intake (
   // The base is 64 KB aligned, so the window offset is the address itself. The address lies in the
   // 16 MB aperture when its bits 63:24 equal the base's with bits 23:16 at or above the base's, or equal
   // the base's plus one with bits 23:16 below them, unless that sum wraps past the top of the address
-  // space. This avoids a 48-bit subtraction at the head.
+  // space. This avoids a 48-bit subtraction at the head. Both header layouts are decoded at once and the
+  // format bit only selects, because the descriptor row goes straight to the macro.
   logic [63:24] base_next;
-  logic         same_block;
-  logic         next_block;
-  logic         row_at_or_above;
+  logic         base_at_top;
+  logic [63:24] block [2];
+  logic [23:16] row [2];
+  logic [1:0]   in_aperture_by_format;
+  logic [7:0]   row_difference_by_format [2];
   logic         in_aperture;
   logic [7:0]   row_difference;
-  logic [7:0]   row_three_dword;
-  logic [7:0]   row_four_dword;
 
-  // The increment is formed in 10-bit pieces, each carried in by the pieces below being all ones.
+  // The increment is formed in 10-bit pieces, each carried in by a registered flag that the pieces below
+  // are all ones. The base changes only by a CSR write, and the sum settles two cycles later, long before
+  // the write's acknowledge has crossed back to the AHB side.
+  logic [2:0] base_ones;
+
   always_ff @(posedge clk) begin
+    base_ones        <= {&aperture_base[53:24], &aperture_base[43:24], &aperture_base[33:24]};
     base_next[33:24] <= aperture_base[33:24] + 10'd1;
-    base_next[43:34] <= aperture_base[43:34] + 10'(&aperture_base[33:24]);
-    base_next[53:44] <= aperture_base[53:44] + 10'(&aperture_base[43:24]);
-    base_next[63:54] <= aperture_base[63:54] + 10'(&aperture_base[53:24]);
+    base_next[43:34] <= aperture_base[43:34] + 10'(base_ones[0]);
+    base_next[53:44] <= aperture_base[53:44] + 10'(base_ones[1]);
+    base_next[63:54] <= aperture_base[63:54] + 10'(base_ones[2]);
   end
 
-  assign same_block      = address[63:24] == aperture_base[63:24];
-  assign next_block      = (address[63:24] == base_next) & ~(&aperture_base[63:24]);
-  assign row_at_or_above = address[23:16] >= aperture_base[23:16];
-  assign in_aperture     = (same_block & row_at_or_above) | (next_block & ~row_at_or_above);
+  assign base_at_top = &aperture_base[63:24];
+  assign block[0]    = {32'b0, header[95:88]};
+  assign row[0]      = header[87:80];
+  assign block[1]    = {header[95:64], header[127:120]};
+  assign row[1]      = header[119:112];
 
-  // The descriptor row goes straight to the macro, so both header layouts are subtracted at once and the
-  // format only selects.
-  assign row_three_dword = header[87:80] - aperture_base[23:16];
-  assign row_four_dword  = header[119:112] - aperture_base[23:16];
-  assign row_difference  = four_dword ? row_four_dword : row_three_dword;
+  for (genvar f = 0; f < 2; f++) begin : u_format
+    logic at_or_above;
+
+    assign at_or_above = row[f] >= aperture_base[23:16];
+    assign in_aperture_by_format[f] = ((block[f] == aperture_base[63:24]) & at_or_above)
+                                    | ((block[f] == base_next) & ~base_at_top & ~at_or_above);
+    assign row_difference_by_format[f] = row[f] - aperture_base[23:16];
+  end
+
+  assign in_aperture    = in_aperture_by_format[four_dword];
+  assign row_difference = row_difference_by_format[four_dword];
 
   assign head_row      = config_kind ? header[87:80] : row_difference;
   assign head_function = config_kind ? header[87:80] : ((memory_kind & in_aperture) ? row_difference : 8'd0);
-  assign head_dword    = config_kind ? {4'b0, header[75:66]} : address[15:2];
+  assign head_dword    = config_kind ? {4'b0, header[75:66]} : (four_dword ? header[111:98] : header[79:66]);
 
   // SUPPORT
   logic bad_config_length;
   logic bad_memory_length;
 
   assign bad_config_length = header[9:0] != 10'd1;
-  assign bad_memory_length = (header[9:0] == 10'd0) | (header[9:0] > 10'd2) | ((header[9:0] == 10'd2) & address[2]);
+  assign bad_memory_length = (header[9:0] == 10'd0) | (header[9:0] > 10'd2)
+                           | ((header[9:0] == 10'd2) & (four_dword ? header[98] : header[66]));
 
   assign head_unsupported = ~(config_kind | memory_kind)
                           | (config_kind & bad_config_length)

@@ -126,7 +126,6 @@ module vfe_mailbox (
       out_from_skid     <= 1'b0;
       out_full          <= 1'b0;
       mbox_out_valid    <= 1'b0;
-      message_issued    <= '0;
     end else begin
       out_write_pointer <= out_write_pointer + 7'(push_valid);
       out_pending       <= out_read;
@@ -134,7 +133,6 @@ module vfe_mailbox (
       out_from_skid     <= out_skid_load | (out_skid_valid & ~out_load);
       out_full          <= out_load | (out_full & ~out_taken);
       mbox_out_valid    <= out_load ? out_source_ready : (out_full & ~out_taken & out_current_ready);
-      message_issued    <= message_issued + 8'(issue_fire);
     end
   end
 
@@ -165,6 +163,19 @@ module vfe_mailbox (
     end else begin
       out_outstanding <= out_outstanding - 7'd1;
     end
+  end
+
+  logic issued_clock;
+
+  vfe_clock_gate u_issued_gate (
+    .clk       (clk),
+    .enable    (issue_fire | reset),
+    .scan_en   (scan_en),
+    .gated_clk (issued_clock)
+  );
+
+  always_ff @(posedge issued_clock) begin
+    message_issued <= reset ? 8'd0 : message_issued + 8'd1;
   end
 
   vfe_clock_gate u_out_taken_gate (

@@ -290,12 +290,17 @@ module vfe_tracker #(
 
   // The sequence counter survives a reset of either domain alone, so replies from before a core reset
   // cannot match the entries allocated after it.
-  always_ff @(posedge clk) begin
-    if (clear_sequence) begin
-      sequence_number <= '0;
-    end else begin
-      sequence_number <= sequence_number + 8'(allocate);
-    end
+  logic sequence_clock;
+
+  vfe_clock_gate u_sequence_gate (
+    .clk       (clk),
+    .enable    (allocate | clear_sequence),
+    .scan_en   (scan_en),
+    .gated_clk (sequence_clock)
+  );
+
+  always_ff @(posedge sequence_clock) begin
+    sequence_number <= clear_sequence ? 8'd0 : sequence_number + 8'd1;
   end
 
   // COMPLETION RECORD
