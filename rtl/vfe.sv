@@ -143,6 +143,8 @@ module vfe #(
   logic [7:0]    message_taken;
   logic [7:0]    note_issued;
   logic [7:0]    note_taken;
+  logic          message_take;
+  logic          note_take;
   logic          in_head_valid;
   logic [127:0]  in_head_data;
   logic          in_head_pop;
@@ -201,6 +203,9 @@ module vfe #(
   logic          acknowledge_toggle;
   logic [31:0]   response_data;
   logic          response_error;
+
+  assign message_take = mbox_out_valid & mbox_out_ready;
+  assign note_take    = db_notify_valid & db_notify_ready;
 
   // UNITS
   vfe_intake u_intake (
@@ -342,6 +347,7 @@ module vfe #(
     .note_space         (note_space),
     .message_issued     (message_issued),
     .message_taken      (message_taken),
+    .message_take       (message_take),
     .note_issued        (note_issued),
     .note_taken         (note_taken),
     .db_notify_valid    (db_notify_valid),
@@ -363,6 +369,7 @@ module vfe #(
     .out_space      (out_space),
     .note_issued    (note_issued),
     .note_taken     (note_taken),
+    .note_take      (note_take),
     .message_issued (message_issued),
     .message_taken  (message_taken),
     .mbox_out_valid (mbox_out_valid),

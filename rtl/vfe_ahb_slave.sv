@@ -1,8 +1,8 @@
 // AHB-Lite slave that hands each transfer to the core domain through a request and acknowledge toggle.
 module vfe_ahb_slave (
   input  logic         clk,
-  input  logic         port_reset,          // stops new transfers a cycle ahead of the reset
-  input  logic         reset,
+  input  logic         port_reset,          // the bus side: state, ready and response
+  input  logic         reset,               // a cycle later, for the toggle
   input  logic         scan_en,
   input  logic         core_rst_n,          // raw, for the core domain's reset as seen from here
 
@@ -76,7 +76,7 @@ module vfe_ahb_slave (
     end
   end
 
-  assign start   = ahb_hsel & ahb_hready & ahb_htrans[1] & ~port_reset & ((state == STATE_IDLE) | (state == STATE_ERROR2));
+  assign start   = ahb_hsel & ahb_hready & ahb_htrans[1] & ((state == STATE_IDLE) | (state == STATE_ERROR2));
   assign refused = (ahb_hsize != 3'b010) | (ahb_haddr[1:0] != 2'b00) | ~mapped | core_in_reset;
 
   vfe_clock_gate u_phase_gate (
@@ -139,8 +139,10 @@ module vfe_ahb_slave (
     endcase
   end
 
+  // The bus side follows the port reset alone, so it is back to OKAY and ready within three edges of the
+  // reset's fall and takes an address phase from the third edge after its rise.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (port_reset) begin
       state         <= STATE_IDLE;
       ahb_hreadyout <= 1'b1;
       ahb_hresp     <= 1'b0;

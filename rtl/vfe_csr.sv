@@ -156,8 +156,9 @@ module vfe_csr #(
     response_data <= csr_space ? csr_read : table_read_data;
   end
 
+  // A transfer taken as served without being performed answers ERROR if the fabric side still waits.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || ((state == STATE_IDLE) && fabric_in_reset && (request_synced != acknowledge_toggle))) begin
       response_error <= 1'b1;
     end else if (finish) begin
       response_error <= 1'b0;

@@ -19,6 +19,7 @@ module vfe_doorbell (
   // POSTED ORDER
   input  logic [7:0]   message_issued,
   input  logic [7:0]   message_taken,
+  input  logic         message_take,       // the fabric takes an outbound message at this edge
   output logic [7:0]   note_issued,
   output logic [7:0]   note_taken,
 
@@ -238,8 +239,10 @@ module vfe_doorbell (
     assign slot_tag[s]  = tag;
   end
 
-  // A notification waits for every outbound message that issued before it.
-  assign head_valid = (queued != 3'd0) & (slot_tag[read_pointer] == message_taken);
+  // A notification waits for every outbound message that issued before it, and may follow the last of
+  // them at the edge that takes it.
+  assign head_valid = (queued != 3'd0) & (message_take ? (slot_tag[read_pointer] == message_taken + 8'd1)
+                                                       : (slot_tag[read_pointer] == message_taken));
   assign taken      = db_notify_valid & db_notify_ready;
   assign port_load  = head_valid & (~db_notify_valid | db_notify_ready);
 

@@ -13,6 +13,7 @@ module vfe_mailbox (
   // POSTED ORDER
   input  logic [7:0]    note_issued,
   input  logic [7:0]    note_taken,
+  input  logic          note_take,          // the queue engine takes a notification at this edge
   output logic [7:0]    message_issued,
   output logic [7:0]    message_taken,
 
@@ -115,8 +116,10 @@ module vfe_mailbox (
   assign out_load          = (out_skid_valid | out_pending) & (~out_full | out_taken);
   assign out_source        = out_from_skid ? out_skid : out_read_data;
   assign out_skid_load     = out_pending & (out_skid_valid | ~out_load);
-  assign out_source_ready  = out_source[123:116] == note_taken;
-  assign out_current_ready = out_tag == note_taken;
+  // A message waits for every notification that issued before it, and may follow the last of them at the
+  // edge that takes it.
+  assign out_source_ready  = note_take ? (out_source[123:116] == note_taken + 8'd1) : (out_source[123:116] == note_taken);
+  assign out_current_ready = note_take ? (out_tag == note_taken + 8'd1) : (out_tag == note_taken);
 
   always_ff @(posedge clk) begin
     if (reset) begin
