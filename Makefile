@@ -8,7 +8,7 @@ bench:
 	@echo "bench: tools/sim.mk is missing"; exit 1
 endif
 
-.PHONY: all synth floorplan global_place scan_stitch place check-place check-place-case cts route final signoff \
+.PHONY: all synth floorplan global_place scan_stitch place check-place check-place-case cts route final routed-image signoff \
     bench model eq eq-case early check-floorplan power-sources signoff-ci ci clean
 
 all: place
@@ -52,6 +52,23 @@ route: cts
 
 final: route
 	$(call layout_stage,final,$(BUILD)/5_2_route.odb,$(BUILD)/6_final.odb)
+	$(call stamped,gds,$(BUILD)/6_final.def flow/gds_merge.py,$(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)',$(BUILD)/6_final.gds,$(gds_merge_cmd))
+
+# GDS
+# KLayout streams the final DEF with the kit's layer map and the cells' layouts as instances. The SRAM
+# macros have no layout in the kit and stay empty cells.
+PYTHON_EXE ?= python3
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+gds_merge_cmd = $(PYTHON_EXE) flow/gds_merge.py --def $(BUILD)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty 'fake.*' --top $(DESIGN) -o $(BUILD)/6_final.gds
+
+# Routed layout picture for the documents.
+routed-image: final
+	FLOW_INPUT=$(BUILD)/6_final.def FLOW_OUTPUT=doc/images/routed.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_image.tcl > $(LOGS)/routed_image.log 2>&1
 
 # CHECKS
 eq: place
@@ -73,8 +90,8 @@ power-sources: final
 # The sign-off command and the project's own checks both run; either failing fails the target.
 signoff: final power-sources
 	@mkdir -p build
-	-signoff run signoff/vfe.toml --out build/signoff; echo $$? > build/signoff.status
-	$(MAKE) --no-print-directory checks
+	-signoff run signoff/vfe.toml --out build/signoff/vfe; echo $$? > build/signoff.status
+	$(MAKE) --no-print-directory -k check-floorplan checks
 	@test "$$(cat build/signoff.status)" = 0 || { echo "signoff: the sign-off command did not pass"; exit 1; }
 
 signoff-ci:

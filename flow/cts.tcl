@@ -1,0 +1,158 @@
+read_db $::env(FLOW_INPUT)
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scenes.tcl
+source [file dirname [info script]]/stage_report.tcl
+source tools/layout_options.tcl
+read_constraints
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set halo 2.0
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# BAND AND BANKS
+set core_top [um [[$block getCoreArea] yMax]]
+set band_bottom 1e9
+set bank_left 1e9
+set bank_right 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[um [$box yMax]] > $core_top - 1.0} {
+    set band_bottom [expr {min($band_bottom, [um [$box yMin]])}]
+  }
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    set bank_left [expr {min($bank_left, [um [$box xMin]])}]
+    set bank_right [expr {max($bank_right, [um [$box xMax]])}]
+  }
+}
+
+# ROUTING ROOM UNDER THE BANKS
+# The bank read mux packed the rows under the band to 75 %, where the banks' data wires leave
+# their channels, and global routing overflowed there. The rows are a fifth full on the whole, so
+# the strip is capped at 40 % and the placement spread again to half the row area at most.
+set strip_depth 12.0
+set strip [create_blockage -max_density 40 \
+  -region [list $bank_left [expr {$band_bottom - $halo - $strip_depth}] $bank_right [expr {$band_bottom - $halo}]]]
+global_placement -incremental -timing_driven -routability_driven -density 0.50
+
+# The strip also covers fixed end caps, which legalisation would refuse.
+odb::dbBlockage_destroy $strip
+detailed_placement
+
+# SRAM CLOCK BUFFERS
+# Left on core_clk, the SRAM clock pins would get a tree of their own, balanced apart from the
+# registers. Each macro gets a buffer at the open end of its channel instead, up to 86 um from
+# its 25 fF pin; the tree builder takes the buffer for a gate and balances it with the registers.
+set macro_pins [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+      $iterm disconnect
+      dict lappend macro_pins [$inst getName] $iterm
+    }
+  }
+}
+
+set clock_net [[$block findBTerm core_clk] getNet]
+set sram_buffers {}
+set sram_nets {}
+dict for {name pins} $macro_pins {
+  set box [[[lindex $pins 0] getInst] getBBox]
+  set pin_box [[lindex $pins 0] getBBox]
+  set x [um [$pin_box xMin]]
+  if {[um [$box yMin]] > $band_bottom - 1.0} {
+    set y [expr {$band_bottom - $halo - 0.3}]
+  } else {
+    set y [expr {[um [$box yMax]] + $halo + 0.3}]
+  }
+  set index [llength $sram_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] "sram_clock_buffer_$index"]
+  $buffer setSourceType TIMING
+  $buffer setLocation [expr {round(($x - 0.6) * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  lappend sram_buffers $buffer
+  lappend sram_nets $net
+  puts [format "Clock tree: %s clocked from a buffer at (%.1f, %.1f)" $name $x $y]
+}
+
+# CLOCK TREE
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -apply_ndr none \
+  {*}$cts_own_options
+foreach buffer $sram_buffers {
+  set_dont_touch [$buffer getName]
+}
+
+# CLOCK ROUTING RULES
+# Trunk nets (no register among their loads) are kept on M5 to M7 at double width and spacing.
+# Leaf nets keep the default rule for pin access. The SRAM clock nets run the length of their
+# channel and get triple width for slew at the pin.
+create_ndr -name clock_double -width {M1:M4 *1 M5:M7 *2 M8:M9 *1} -spacing {M1:M4 *1 M5:M7 *2 M8:M9 *1}
+create_ndr -name clock_triple -width {M1:M4 *1 M5:M7 *3 M8:M9 *1} -spacing {M1:M4 *1 M5:M7 *2 M8:M9 *1}
+set ruled 0
+foreach port {core_clk fabric_clk} {
+  set pending [list [[$block findBTerm $port] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } else {
+        set leaf 1
+      }
+    }
+    if {!$leaf && [llength [$net getBTerms]] == 0} {
+      assign_ndr -ndr clock_double -net [$net getName]
+      incr ruled
+    }
+  }
+}
+foreach net $sram_nets {
+  assign_ndr -ndr clock_triple -net [$net getName]
+}
+puts "Clock tree: $ruled trunk nets on the double-width rule, [llength $sram_nets] SRAM clock nets on the triple-width rule"
+
+# PROPAGATED CLOCKS
+set ::clock_tree_built 1
+read_constraints
+
+# TIMING REPAIR
+# The hold margin comes on top of the 8 ps of uncertainty, for the wires still to come.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+
+# LEGALISATION
+global_connect
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_cts -out_file $::env(FLOW_REPORTS)/4_cts_tree.txt
+stage_summary 4_cts
+
+write_db $::env(FLOW_OUTPUT)

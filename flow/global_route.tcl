@@ -1,0 +1,90 @@
+read_db $::env(FLOW_INPUT)
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scenes.tcl
+source [file dirname [info script]]/stage_report.tcl
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal M2-M7 -clock M5-M7
+set reports $::env(FLOW_REPORTS)
+
+# LAYER ADJUSTMENTS
+# M2 and M3 are a tenth used and keep nothing in hand: any reserve left a track of overflow at a
+# few gcells under the strap via stacks, wherever the cells moved, and the detailed router finds
+# room there. The layers above are at most a quarter used and keep a twentieth for the router.
+set_global_routing_layer_adjustment M2-M3 0.0
+set_global_routing_layer_adjustment M4-M7 0.05
+
+# ROUTES WITHOUT OVERFLOW
+# Overflow that is left sits in single gcells under the M9 straps, whose via stacks to the rails
+# cut the vertical tracks at every row. The cells in such a gcell are moved a micron
+# past its east side and legalised there, and the design is routed anew. Overflow after the last
+# round stops the stage, after its congestion map is written.
+proc overflow_boxes {report} {
+  set boxes {}
+  if {[file exists $report]} {
+    set pattern {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)}
+    foreach {match x1 y1 x2 y2} [regexp -all -inline $pattern [exec cat $report]] {
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    }
+  }
+  return $boxes
+}
+
+proc route_without_overflow {name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rounds 5
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set report $::reports/5_1_congestion_$name.rpt
+    file delete $report
+    utl::teeStringBegin
+    global_route -congestion_report_file $report -verbose
+    set log [utl::teeStringEnd]
+
+    # The last column of the final congestion table counts each layer's overflowing edges; the
+    # map may still hold an edge of an earlier iteration.
+    set overflow 0
+    set table [string range $log [string first "Final congestion report" $log] end]
+    foreach {line layer total} [regexp -all -inline -line {^(M\d+)\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)\s*$} $table] {
+      incr overflow $total
+    }
+    puts "Global routing ($name, round $round): $overflow gcell edges over capacity"
+    if {$overflow == 0} {
+      return
+    }
+    set boxes [overflow_boxes $report]
+    if {$round == $rounds} {
+      error "global routing left overflow on $overflow gcell edges, see $report"
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+      set cell [$inst getBBox]
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {[$cell xMax] > $x1 * $dbu && [$cell xMin] < $x2 * $dbu && [$cell yMax] > $y1 * $dbu && [$cell yMin] < $y2 * $dbu} {
+          $inst setLocation [expr {round(($x2 + 1.0) * $dbu)}] [$cell yMin]
+          incr moved
+          break
+        }
+      }
+    }
+    detailed_placement
+    puts "Global routing ($name, round $round): $moved cells moved out of the crowded gcells"
+  }
+}
+route_without_overflow first
+
+# TIMING REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 3 -max_buffer_percent 40
+detailed_placement
+check_placement
+route_without_overflow final
+
+estimate_parasitics -global_routing
+stage_summary 5_1_grt
+
+write_db $::env(FLOW_OUTPUT)
