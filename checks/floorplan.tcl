@@ -355,9 +355,9 @@ proc clock_root {net} {
   return $root
 }
 
-# Repair may have put buffers or inverters into a chain's nets, so the next scan input is searched
-# through them.
-proc next_scan_input {net {depth 4}} {
+# Repair and hold fixing put buffers or inverters into a chain's nets (five in a row seen after the
+# tree), so the next scan input is searched through up to 16 of them.
+proc next_scan_input {net {depth 16}} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
       return $iterm
@@ -441,7 +441,7 @@ for {set index 0} {$index < 16} {incr index} {
   }
   incr chained $length
   set clocks [lsort -unique $clocks]
-  if {$length == 0 || $net eq "NULL" || ![reaches_port $net "scan_out\[$index\]" 3]} {
+  if {$length == 0 || $net eq "NULL" || ![reaches_port $net "scan_out\[$index\]" 16]} {
     lappend chain_misses "chain $index ($length flops) does not reach scan_out\[$index\]"
   }
   if {[llength $clocks] != 1 || [lindex $clocks 0] ni {core_clk fabric_clk}} {
