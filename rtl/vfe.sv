@@ -103,6 +103,7 @@ module vfe #(
 
   // TABLE ACCESS
   logic          table_valid;
+  logic          table_select;
   logic [2:0]    table_space;
   logic          table_write;
   logic [7:0]    table_row;
@@ -125,12 +126,17 @@ module vfe #(
   logic [7:0]    shadow_attr_row;
   logic [3:0]    shadow_byte_enable;
   logic          shadow_hold;
+  logic          shadow_host_hold;
+  logic          shadow_host_valid;
+  logic          shadow_host_write;
   logic          shadow_table_done;
   logic [31:0]   shadow_result;
   logic          doorbell_valid;
   logic [1:0]    doorbell_queue;
   logic          doorbell_half;
   logic          doorbell_hold;
+  logic          doorbell_host_hold;
+  logic          doorbell_host_valid;
   logic          note_space;
   logic          doorbell_table_done;
   logic [31:0]   doorbell_result;
@@ -174,6 +180,7 @@ module vfe #(
   logic [2:0]    issue_tc;
   logic [1:0]    issue_attr;
   logic [9:0]    issue_length;
+  logic [2:0]    issue_dword_low;
   logic          reply_valid;
   logic          reply_ready;
   logic [15:0]   reply_requester;
@@ -258,6 +265,7 @@ module vfe #(
     .head_data           (head_data),
     .head_be             (head_be),
     .table_valid         (table_valid),
+    .table_select        (table_select),
     .table_space         (table_space),
     .table_write         (table_write),
     .table_row           (table_row),
@@ -278,12 +286,17 @@ module vfe #(
     .shadow_attr_row     (shadow_attr_row),
     .shadow_byte_enable  (shadow_byte_enable),
     .shadow_hold         (shadow_hold),
+    .shadow_host_hold    (shadow_host_hold),
     .shadow_table_done   (shadow_table_done),
     .shadow_result       (shadow_result),
     .doorbell_valid      (doorbell_valid),
     .doorbell_queue      (doorbell_queue),
     .doorbell_half       (doorbell_half),
+    .shadow_host_valid   (shadow_host_valid),
+    .shadow_host_write   (shadow_host_write),
+    .doorbell_host_valid (doorbell_host_valid),
     .doorbell_hold       (doorbell_hold),
+    .doorbell_host_hold  (doorbell_host_hold),
     .note_space          (note_space),
     .doorbell_table_done (doorbell_table_done),
     .doorbell_result     (doorbell_result),
@@ -309,6 +322,7 @@ module vfe #(
     .issue_tc            (issue_tc),
     .issue_attr          (issue_attr),
     .issue_length        (issue_length),
+    .issue_dword_low     (issue_dword_low),
     .unsupported_event   (unsupported_event)
   );
 
@@ -327,6 +341,11 @@ module vfe #(
     .issue_data        (unit_data),
     .issue_byte_enable (shadow_byte_enable),
     .hold              (shadow_hold),
+    .host_valid        (shadow_host_valid),
+    .host_write        (shadow_host_write),
+    .host_function     (issue_function),
+    .host_bank         (issue_dword_low[2:0]),
+    .host_hold         (shadow_host_hold),
     .result_data       (shadow_result),
     .table_done        (shadow_table_done)
   );
@@ -344,6 +363,10 @@ module vfe #(
     .issue_half         (doorbell_half),
     .issue_data         (unit_data),
     .hold               (doorbell_hold),
+    .host_valid         (doorbell_host_valid),
+    .host_function      (issue_function),
+    .host_queue         (issue_dword_low[2:1]),
+    .host_hold          (doorbell_host_hold),
     .note_space         (note_space),
     .message_issued     (message_issued),
     .message_taken      (message_taken),
@@ -479,6 +502,7 @@ module vfe #(
     .aperture_base      (aperture_base),
     .timeout_cycles     (timeout_cycles),
     .table_valid        (table_valid),
+    .table_select       (table_select),
     .table_space        (table_space),
     .table_write        (table_write),
     .table_row          (table_row),

@@ -24,6 +24,7 @@ module vfe_classifier (
 
   // TABLE ACCESS FROM THE CSR BLOCK
   input  logic          table_valid,
+  input  logic          table_select,       // the same, for the candidate muxes
   input  logic [2:0]    table_space,
   input  logic          table_write,
   input  logic [7:0]    table_row,
@@ -46,12 +47,17 @@ module vfe_classifier (
   output logic [7:0]    shadow_attr_row,
   output logic [3:0]    shadow_byte_enable,
   input  logic          shadow_hold,
+  input  logic          shadow_host_hold,
   input  logic          shadow_table_done,
   input  logic [31:0]   shadow_result,
   output logic          doorbell_valid,
   output logic [1:0]    doorbell_queue,
   output logic          doorbell_half,
+  output logic          shadow_host_valid,
+  output logic          shadow_host_write,
+  output logic          doorbell_host_valid,
   input  logic          doorbell_hold,
+  input  logic          doorbell_host_hold,
   input  logic          note_space,
   input  logic          doorbell_table_done,
   input  logic [31:0]   doorbell_result,
@@ -85,6 +91,7 @@ module vfe_classifier (
   output logic [2:0]    issue_tc,
   output logic [1:0]    issue_attr,
   output logic [9:0]    issue_length,
+  output logic [2:0]    issue_dword_low,    // bank of a config request, queue of a doorbell in bits 2:1
 
   output logic          unsupported_event
 );
@@ -269,8 +276,8 @@ module vfe_classifier (
   assign issue_memory = (issue_kind == KIND_MEM_READ) | (issue_kind == KIND_MEM_WRITE);
   assign issue_writes = (issue_kind == KIND_CFG_WRITE) | (issue_kind == KIND_MEM_WRITE);
 
-  assign path_ready = (issue_shadow & pipe_space & ~shadow_hold)
-                    | (issue_doorbell & note_space & ~doorbell_hold)
+  assign path_ready = (issue_shadow & pipe_space & ~shadow_host_hold)
+                    | (issue_doorbell & note_space & ~doorbell_host_hold)
                     | (issue_mailbox & out_space & (~issue_non_posted | free_valid))
                     | (issue_local & (~issue_non_posted | pipe_space));
 
@@ -303,20 +310,25 @@ module vfe_classifier (
 
   // Shared candidate: the table access when one waits, else the request in ISSUE.
   assign unit_fire          = table_fire | host_fire;
-  assign unit_table         = table_valid;
-  assign unit_write         = table_valid ? table_write : issue_writes;
-  assign unit_function      = table_valid ? table_row : issue_function;
-  assign unit_data          = table_valid ? table_data : issue_data[31:0];
-  assign shadow_valid       = table_valid ? ((table_space == SPACE_BANK) | (table_space == SPACE_WRITABLE)
+  assign unit_table         = table_select;
+  assign unit_write         = table_select ? table_write : issue_writes;
+  assign unit_function      = table_select ? table_row : issue_function;
+  assign unit_data          = table_select ? table_data : issue_data[31:0];
+  assign shadow_valid       = table_select ? ((table_space == SPACE_BANK) | (table_space == SPACE_WRITABLE)
                                              | (table_space == SPACE_CLEAR))
                                           : (issue_valid & issue_shadow);
-  assign shadow_space       = table_valid ? table_space : SPACE_BANK;
-  assign shadow_dword       = table_valid ? table_dword : issue_dword[4:0];
-  assign shadow_attr_row    = table_valid ? table_row : issue_attr_row;
-  assign shadow_byte_enable = table_valid ? 4'hf : issue_be[3:0];
-  assign doorbell_valid     = table_valid ? (table_space == SPACE_QUEUE) : (issue_valid & issue_doorbell);
-  assign doorbell_queue     = table_valid ? table_queue : issue_dword[2:1];
+  assign shadow_space       = table_select ? table_space : SPACE_BANK;
+  assign shadow_dword       = table_select ? table_dword : issue_dword[4:0];
+  assign shadow_attr_row    = table_select ? table_row : issue_attr_row;
+  assign shadow_byte_enable = table_select ? 4'hf : issue_be[3:0];
+  assign doorbell_valid     = table_select ? (table_space == SPACE_QUEUE) : (issue_valid & issue_doorbell);
+  assign doorbell_queue     = table_select ? table_queue : issue_dword[2:1];
   assign doorbell_half      = table_dword[0];
+
+  assign issue_dword_low     = issue_dword[2:0];
+  assign shadow_host_valid   = issue_valid & issue_shadow;
+  assign shadow_host_write   = issue_kind == KIND_CFG_WRITE;
+  assign doorbell_host_valid = issue_valid & issue_doorbell;
 
   // DESCRIPTOR MACRO
   logic        desc_table_fire;

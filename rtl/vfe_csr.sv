@@ -24,6 +24,7 @@ module vfe_csr #(
 
   // TABLE ACCESS
   output logic         table_valid,
+  output logic         table_select,        // copy of table_valid for the candidate muxes
   output logic [2:0]   table_space,
   output logic         table_write,
   output logic [7:0]   table_row,
@@ -109,6 +110,7 @@ module vfe_csr #(
     if (reset) begin
       state              <= STATE_IDLE;
       table_valid        <= 1'b0;
+      table_select       <= 1'b0;
       acknowledge_toggle <= request_synced;
     end else begin
       case (state)
@@ -122,12 +124,14 @@ module vfe_csr #(
             state <= STATE_IDLE;
           end else begin
             state       <= STATE_TABLE;
-            table_valid <= 1'b1;
+            table_valid  <= 1'b1;
+            table_select <= 1'b1;
           end
         end
         default: begin
           if (table_fire) begin
-            table_valid <= 1'b0;
+            table_valid  <= 1'b0;
+            table_select <= 1'b0;
           end
           if (table_done) begin
             state <= STATE_IDLE;

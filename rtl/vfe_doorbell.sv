@@ -16,6 +16,13 @@ module vfe_doorbell (
   output logic         hold,
   output logic         note_space,         // a notification slot can be reserved
 
+  // HOST DOORBELL IN ISSUE
+  // The same hold, formed for the host request alone, so that its issue decision needs no candidate mux.
+  input  logic         host_valid,
+  input  logic [7:0]   host_function,
+  input  logic [1:0]   host_queue,
+  output logic         host_hold,
+
   // POSTED ORDER
   input  logic [7:0]   message_issued,
   input  logic [7:0]   message_taken,
@@ -88,6 +95,8 @@ module vfe_doorbell (
 
   // A different row of the queue macro being written at this edge waits a cycle.
   assign hold = issue_valid & rmw_write & (rmw_queue == issue_queue) & ~same_row;
+
+  assign host_hold = host_valid & rmw_write & (rmw_queue == host_queue) & (rmw_function != host_function);
 
   always_comb begin
     issue_queue_onehot = '0;

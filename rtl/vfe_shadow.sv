@@ -19,6 +19,14 @@ module vfe_shadow
   input  logic [3:0]   issue_byte_enable,
   output logic         hold,
 
+  // HOST REQUEST IN ISSUE
+  // The same hold, formed for the host request alone, so that its issue decision needs no candidate mux.
+  input  logic         host_valid,
+  input  logic         host_write,
+  input  logic [7:0]   host_function,
+  input  logic [2:0]   host_bank,
+  output logic         host_hold,
+
   // RESULT
   output logic [31:0]  result_data,
   output logic         table_done
@@ -83,6 +91,10 @@ module vfe_shadow
   // A different row of the macro being written at this edge would need a second port, so it waits a cycle.
   assign hold = (candidate_bank & rmw_bank_write & (rmw_bank == issue_dword[2:0]) & ~same_word)
               | (candidate_attr & rmw_attr_write);
+
+  assign host_hold = host_valid
+                   & ((rmw_bank_write & (rmw_bank == host_bank) & (rmw_function != host_function))
+                      | (host_write & rmw_attr_write));
 
   always_comb begin
     issue_bank_onehot = '0;
