@@ -125,7 +125,7 @@ module vfe #(
   logic [4:0]    shadow_dword;
   logic [7:0]    shadow_attr_row;
   logic [3:0]    shadow_byte_enable;
-  logic          shadow_hold;
+  logic          shadow_table_hold;
   logic          shadow_host_hold;
   logic          shadow_host_valid;
   logic          shadow_host_write;
@@ -134,7 +134,7 @@ module vfe #(
   logic          doorbell_valid;
   logic [1:0]    doorbell_queue;
   logic          doorbell_half;
-  logic          doorbell_hold;
+  logic          doorbell_table_hold;
   logic          doorbell_host_hold;
   logic          doorbell_host_valid;
   logic          note_space;
@@ -285,8 +285,8 @@ module vfe #(
     .shadow_dword        (shadow_dword),
     .shadow_attr_row     (shadow_attr_row),
     .shadow_byte_enable  (shadow_byte_enable),
-    .shadow_hold         (shadow_hold),
     .shadow_host_hold    (shadow_host_hold),
+    .shadow_table_hold   (shadow_table_hold),
     .shadow_table_done   (shadow_table_done),
     .shadow_result       (shadow_result),
     .doorbell_valid      (doorbell_valid),
@@ -295,8 +295,8 @@ module vfe #(
     .shadow_host_valid   (shadow_host_valid),
     .shadow_host_write   (shadow_host_write),
     .doorbell_host_valid (doorbell_host_valid),
-    .doorbell_hold       (doorbell_hold),
     .doorbell_host_hold  (doorbell_host_hold),
+    .doorbell_table_hold (doorbell_table_hold),
     .note_space          (note_space),
     .doorbell_table_done (doorbell_table_done),
     .doorbell_result     (doorbell_result),
@@ -340,12 +340,16 @@ module vfe #(
     .issue_attr_row    (shadow_attr_row),
     .issue_data        (unit_data),
     .issue_byte_enable (shadow_byte_enable),
-    .hold              (shadow_hold),
     .host_valid        (shadow_host_valid),
     .host_write        (shadow_host_write),
     .host_function     (issue_function),
     .host_bank         (issue_dword_low[2:0]),
     .host_hold         (shadow_host_hold),
+    .table_valid       (table_valid),
+    .table_space       (table_space),
+    .table_function    (table_row),
+    .table_bank        (table_dword[2:0]),
+    .table_hold        (shadow_table_hold),
     .result_data       (shadow_result),
     .table_done        (shadow_table_done)
   );
@@ -362,11 +366,14 @@ module vfe #(
     .issue_queue        (doorbell_queue),
     .issue_half         (doorbell_half),
     .issue_data         (unit_data),
-    .hold               (doorbell_hold),
     .host_valid         (doorbell_host_valid),
     .host_function      (issue_function),
     .host_queue         (issue_dword_low[2:1]),
     .host_hold          (doorbell_host_hold),
+    .table_valid        (table_valid),
+    .table_function     (table_row),
+    .table_queue        (table_queue),
+    .table_hold         (doorbell_table_hold),
     .note_space         (note_space),
     .message_issued     (message_issued),
     .message_taken      (message_taken),

@@ -46,8 +46,8 @@ module vfe_classifier (
   output logic [4:0]    shadow_dword,
   output logic [7:0]    shadow_attr_row,
   output logic [3:0]    shadow_byte_enable,
-  input  logic          shadow_hold,
   input  logic          shadow_host_hold,
+  input  logic          shadow_table_hold,
   input  logic          shadow_table_done,
   input  logic [31:0]   shadow_result,
   output logic          doorbell_valid,
@@ -56,8 +56,8 @@ module vfe_classifier (
   output logic          shadow_host_valid,
   output logic          shadow_host_write,
   output logic          doorbell_host_valid,
-  input  logic          doorbell_hold,
   input  logic          doorbell_host_hold,
+  input  logic          doorbell_table_hold,
   input  logic          note_space,
   input  logic          doorbell_table_done,
   input  logic [31:0]   doorbell_result,
@@ -302,8 +302,8 @@ module vfe_classifier (
   always_comb begin
     case (table_space)
       SPACE_DESC:  table_fire = 1'b1;
-      SPACE_QUEUE: table_fire = ~doorbell_hold & (~table_write | note_space);
-      default:     table_fire = ~shadow_hold;
+      SPACE_QUEUE: table_fire = ~doorbell_table_hold & (~table_write | note_space);
+      default:     table_fire = ~shadow_table_hold;
     endcase
     table_fire = table_fire & table_valid & (mode == MODE_NORMAL);
   end
@@ -379,19 +379,16 @@ module vfe_classifier (
     rmw_data <= table_data;
   end
 
-  always_comb begin
-    if (rmw_write) begin
-      macro_address = rmw_row;
-    end else if (desc_table_fire) begin
-      macro_address = table_row;
-    end else if (mode == MODE_ISSUE) begin
-      macro_address = issue_row;
-    end else if (mode == MODE_DESC) begin
-      macro_address = desc_row;
-    end else begin
-      macro_address = head_row;
-    end
-  end
+  // The sources are exclusive by mode, so the head's row, which arrives last, passes a single AND-OR.
+  logic use_head;
+
+  assign use_head = ~rmw_write & ~desc_table_fire & (mode != MODE_ISSUE) & (mode != MODE_DESC);
+
+  assign macro_address = (rmw_row & {8{rmw_write}})
+                       | (table_row & {8{desc_table_fire}})
+                       | (issue_row & {8{mode == MODE_ISSUE}})
+                       | (desc_row & {8{mode == MODE_DESC}})
+                       | (head_row & {8{use_head}});
 
   assign macro_select     = rmw_write | desc_table_fire | refresh_issue | refresh_desc | speculative;
   assign macro_write      = rmw_write;

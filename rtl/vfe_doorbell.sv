@@ -13,15 +13,22 @@ module vfe_doorbell (
   input  logic [1:0]   issue_queue,
   input  logic         issue_half,
   input  logic [31:0]  issue_data,         // a doorbell's producer index in bits 15:0
-  output logic         hold,
   output logic         note_space,         // a notification slot can be reserved
 
   // HOST DOORBELL IN ISSUE
-  // The same hold, formed for the host request alone, so that its issue decision needs no candidate mux.
+  // A different row of the queue macro being written at this edge waits a cycle. The hold is formed apart
+  // for the host doorbell and the table access, so that neither issue decision waits for the mux between
+  // them.
   input  logic         host_valid,
   input  logic [7:0]   host_function,
   input  logic [1:0]   host_queue,
   output logic         host_hold,
+
+  // TABLE ACCESS WAITING
+  input  logic         table_valid,        // a queue row access waits
+  input  logic [7:0]   table_function,
+  input  logic [1:0]   table_queue,
+  output logic         table_hold,
 
   // POSTED ORDER
   input  logic [7:0]   message_issued,
@@ -93,10 +100,9 @@ module vfe_doorbell (
   assign same_row   = (rmw_queue == issue_queue) & (rmw_function == issue_function);
   assign bypass_now = issue_valid & rmw_valid & same_row;
 
-  // A different row of the queue macro being written at this edge waits a cycle.
-  assign hold = issue_valid & rmw_write & (rmw_queue == issue_queue) & ~same_row;
-
   assign host_hold = host_valid & rmw_write & (rmw_queue == host_queue) & (rmw_function != host_function);
+
+  assign table_hold = table_valid & rmw_write & (rmw_queue == table_queue) & (rmw_function != table_function);
 
   always_comb begin
     issue_queue_onehot = '0;

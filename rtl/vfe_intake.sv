@@ -187,7 +187,15 @@ module vfe_intake (
     assign at_or_above = row[f] >= aperture_base[23:16];
     assign in_aperture_by_format[f] = ((block[f] == aperture_base[63:24]) & at_or_above)
                                     | ((block[f] == base_next) & ~base_at_top & ~at_or_above);
-    assign row_difference_by_format[f] = row[f] - aperture_base[23:16];
+    // Subtraction with the upper half carried by selection, since the row feeds the macro address.
+    logic [4:0] low;
+    logic [3:0] high;
+    logic [3:0] high_carry;
+
+    assign low        = {1'b0, row[f][19:16]} + {1'b0, ~aperture_base[19:16]} + 5'd1;
+    assign high       = row[f][23:20] + ~aperture_base[23:20];
+    assign high_carry = row[f][23:20] + ~aperture_base[23:20] + 4'd1;
+    assign row_difference_by_format[f] = {low[4] ? high_carry : high, low[3:0]};
   end
 
   assign in_aperture    = in_aperture_by_format[four_dword];

@@ -17,15 +17,23 @@ module vfe_shadow
   input  logic [7:0]   issue_attr_row,
   input  logic [31:0]  issue_data,
   input  logic [3:0]   issue_byte_enable,
-  output logic         hold,
 
   // HOST REQUEST IN ISSUE
-  // The same hold, formed for the host request alone, so that its issue decision needs no candidate mux.
+  // A different row of the macro being written at this edge would need a second port, so it waits a
+  // cycle. The hold is formed apart for the host request and the table access, so that neither issue
+  // decision waits for the mux between them.
   input  logic         host_valid,
   input  logic         host_write,
   input  logic [7:0]   host_function,
   input  logic [2:0]   host_bank,
   output logic         host_hold,
+
+  // TABLE ACCESS WAITING
+  input  logic         table_valid,        // a bank or attribute access waits
+  input  logic [2:0]   table_space,
+  input  logic [7:0]   table_function,
+  input  logic [2:0]   table_bank,
+  output logic         table_hold,
 
   // RESULT
   output logic [31:0]  result_data,
@@ -34,7 +42,6 @@ module vfe_shadow
 
   logic         start;
   logic         candidate_bank;
-  logic         candidate_attr;
   logic         same_word;
   logic         bypass_now;
   logic [7:0]   issue_bank_onehot;
@@ -84,17 +91,17 @@ module vfe_shadow
   // CANDIDATE AGAINST THE READ-MODIFY-WRITE STAGE
   assign start          = issue_fire & issue_valid;
   assign candidate_bank = issue_valid & (issue_space == SPACE_BANK);
-  assign candidate_attr = issue_valid & ((issue_space != SPACE_BANK) | (issue_write & ~issue_table));
   assign same_word      = (rmw_bank == issue_dword[2:0]) & (rmw_function == issue_function);
   assign bypass_now     = candidate_bank & rmw_bank_access & same_word;
-
-  // A different row of the macro being written at this edge would need a second port, so it waits a cycle.
-  assign hold = (candidate_bank & rmw_bank_write & (rmw_bank == issue_dword[2:0]) & ~same_word)
-              | (candidate_attr & rmw_attr_write);
 
   assign host_hold = host_valid
                    & ((rmw_bank_write & (rmw_bank == host_bank) & (rmw_function != host_function))
                       | (host_write & rmw_attr_write));
+
+  assign table_hold = table_valid
+                    & (((table_space == SPACE_BANK) & rmw_bank_write & (rmw_bank == table_bank)
+                        & (rmw_function != table_function))
+                       | ((table_space != SPACE_BANK) & rmw_attr_write));
 
   always_comb begin
     issue_bank_onehot = '0;
