@@ -1,0 +1,57 @@
+# Simulator commands of the top-level testbench. `make bench` builds the bench of design.json in
+# Verilator as the sign-off does (--binary --timing, +period_ns of the first clock added last) and
+# runs each of its runs there and in Poppy, which keeps four-state values. A run passes when the last
+# line it prints, past the simulators' own report lines, is BENCH PASS.
+
+BENCH_DIR := build/tb
+BENCH_THREADS ?= 4
+BENCH_DESIGN = python3 -c "import json,sys; d=json.load(open('design.json')); print($(1))"
+BENCH_RTL := $(shell $(call BENCH_DESIGN,' '.join(d['files'])))
+BENCH_FILES := $(shell $(call BENCH_DESIGN,' '.join(d['bench']['files'])))
+BENCH_INC := $(addprefix -I,$(shell $(call BENCH_DESIGN,' '.join(d['bench']['inc']))))
+BENCH_TOP := $(shell $(call BENCH_DESIGN,d['bench']['top']))
+BENCH_PERIOD := $(shell $(call BENCH_DESIGN,d['clocks'][0]['period_ns']))
+BENCH_RUNS = $(call BENCH_DESIGN,'\n'.join(d['bench']['plusargs']))
+
+# Macro models, and the kit's clock-gating cell as the scan check models it.
+BENCH_MODELS := sim/fakeram_256x128.v sim/fakeram_256x64.v sim/fakeregfile_64x64.v checks/scan/seq_cells.v
+BENCH_SOURCES = $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES)
+BENCH_DEPENDS = $(BENCH_SOURCES) $(wildcard tb/*.svh) design.json
+
+BENCH_VERILATOR := $(BENCH_DIR)/verilator/$(BENCH_TOP)
+
+.PHONY: bench bench-verilator bench-poppy bench-demo
+
+bench: bench-verilator bench-poppy
+
+$(BENCH_DIR)/files.f: $(BENCH_DEPENDS)
+	@mkdir -p $(BENCH_DIR)
+	printf '%s\n' $(BENCH_SOURCES) > $@
+
+$(BENCH_VERILATOR): $(BENCH_DIR)/files.f
+	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
+	    $(BENCH_INC) --Mdir $(BENCH_DIR)/verilator -f $< -o $(BENCH_TOP) > $(BENCH_DIR)/verilator.log 2>&1 \
+	    || { tail -n 30 $(BENCH_DIR)/verilator.log; exit 1; }
+
+# One log per run, named after its plusargs, and a summary line each.
+bench_run_all = echo "$(1):"; $(BENCH_RUNS) | { failed=0; while IFS= read -r args; do \
+	    name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); log=$(BENCH_DIR)/$(1)/$$name.log; mkdir -p $(BENCH_DIR)/$(1); \
+	    start=$$(date +%s.%N); $(2) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    seconds=$$(awk "BEGIN {print $$(date +%s.%N) - $$start}"); \
+	    last=$$(grep -v '^- \|^\[' $$log | grep -v '^$$' | tail -n 1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then result=pass; else result=FAIL; failed=1; fi; \
+	    printf '%-5s %-26s %6.2f s  %s\n' $$result "$$name" $$seconds "$$(grep -h '^FIGURE' $$log | tr '\n' ' ')"; \
+	    done; exit $$failed; }
+
+bench-verilator: $(BENCH_VERILATOR)
+	@$(call bench_run_all,verilator,$(BENCH_VERILATOR))
+
+bench-poppy: $(BENCH_DIR)/files.f
+	@$(call bench_run_all,poppy,poppy sim -f $(BENCH_DIR)/files.f $(BENCH_INC) --top $(BENCH_TOP) --seed 1 --threads 1 --cache $(BENCH_DIR)/poppy-cache)
+
+# The scoreboard must fail on a wrong expectation: +demo_bad_expect flips one bit of the first
+# completion before it is compared. The target passes only when that run fails.
+bench-demo: $(BENCH_VERILATOR)
+	@$(BENCH_VERILATOR) +test=registers +demo_bad_expect +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/demo_bad_expect.log 2>&1; \
+	if grep -q 'BENCH FAIL' $(BENCH_DIR)/demo_bad_expect.log; then grep 'BENCH FAIL' $(BENCH_DIR)/demo_bad_expect.log; \
+	else echo "bench-demo: the wrong expectation was not caught"; exit 1; fi
