@@ -1,6 +1,6 @@
 // Norquay-VFE top: virtual-function emulation engine for one host PCIe port.
 module vfe #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 40
 ) (
   input  logic          core_clk,
   input  logic          core_rst_n,

@@ -12,6 +12,8 @@ module vfe_reset_sync #(
   logic              meta;
   logic              synced;
   logic [COPIES-1:0] delayed;
+  logic              raw_reset;
+  logic              functional;
 
   // SYNCHRONISER
   // The last stage is copied, one flop for each unit, to split the reset's fan-out.
@@ -21,8 +23,36 @@ module vfe_reset_sync #(
     delayed <= {COPIES{synced}};
   end
 
-  // Scan capture takes the reset straight from its pin so that test patterns control it.
-  assign port_reset  = test_mode ? ~reset_n : synced;
-  assign logic_reset = test_mode ? {COPIES{~reset_n}} : delayed;
+  // TEST BYPASS
+  // Scan capture takes the reset straight from its pin so that test patterns control it. The bypass is
+  // built from kit cells because synthesis otherwise adds the hazard-free consensus term of the mux,
+  // which keeps a path from the raw reset into the logic that test_mode = 0 does not cut.
+  INVx1_ASAP7_75t_L u_raw_inverter (
+    .A (reset_n),
+    .Y (raw_reset)
+  );
+
+  INVx1_ASAP7_75t_L u_mode_inverter (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_L u_port_select (
+    .A1 (test_mode),
+    .A2 (raw_reset),
+    .B1 (functional),
+    .B2 (synced),
+    .Y  (port_reset)
+  );
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_logic_select
+    AO22x1_ASAP7_75t_L u_logic_select (
+      .A1 (test_mode),
+      .A2 (raw_reset),
+      .B1 (functional),
+      .B2 (delayed[copy]),
+      .Y  (logic_reset[copy])
+    );
+  end
 
 endmodule
