@@ -14,7 +14,7 @@ BENCH_PERIOD := $(shell $(call BENCH_DESIGN,d['clocks'][0]['period_ns']))
 BENCH_RUNS = $(call BENCH_DESIGN,'\n'.join(d['bench']['plusargs']))
 
 # Macro models, and the kit's clock-gating cell as the scan check models it.
-BENCH_MODELS := sim/fakeram_256x128.v sim/fakeram_256x64.v sim/fakeregfile_64x64.v checks/scan/seq_cells.v
+BENCH_MODELS := sim/fakeram_256x128.v sim/fakeram_256x64.v sim/fakeregfile_64x64.v sim/kit_cells.v checks/scan/seq_cells.v
 BENCH_SOURCES = $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES)
 BENCH_DEPENDS = $(BENCH_SOURCES) $(wildcard tb/*.svh) design.json
 
