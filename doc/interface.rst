@@ -165,7 +165,7 @@ Answers that take no table beyond the descriptor:
 =====================================  ============================================================
 Case                                   Outcome
 =====================================  ============================================================
-engine disabled, config request        completion with status CRS; no table is read
+engine disabled, config request        completion with status CRS, whatever its length; no table is read
 engine disabled, other non-posted      completion with status UR; no table is read
 engine disabled, posted                dropped; no table is read
 unsupported, non-posted                completion with status UR
@@ -233,7 +233,8 @@ function, kind, lower address, length, TC, attr, a sequence number and a deadlin
   with CRS, memory reads with CA. The TIMEOUTS counter increments.
 - Reply match. An inbound message completes an entry only when its entry index is below
   ``TRACKER_DEPTH``, the entry is busy, and its sequence number and function equal the entry's. Once a
-  matching reply is at the head of the inbound FIFO, the entry can no longer time out. A reply that matches
+  matching reply has been at the head of the inbound FIFO for one cycle, the entry can no longer time
+  out. A reply that reaches the head in the cycle in which its entry times out is a stray. A reply that matches
   nothing (late, stray or from before a core reset) is dropped and increments the STRAY_REPLIES counter.
 - An entry is freed when its completion has been queued. It may be allocated again in the next cycle.
 
@@ -373,9 +374,11 @@ Posted order across the two outbound paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Notifications and outbound messages keep their issue order with respect to each other. A notification is
-not presented until every outbound message issued before it has been taken by the mailbox fabric. An
-outbound message is not presented until every notification issued before it has been taken by the queue
-engine. Issue order is acceptance order for host requests. A re-arm notification takes the place of its
+never taken before every outbound message issued before it has been taken by the mailbox fabric, and an
+outbound message is never taken before every notification issued before it has been taken by the queue
+engine. The two may be taken at the same edge, so a notification can be presented in the cycle in which
+the last earlier message is taken, and the reverse. Doorbells that alternate with posted mailbox writes
+therefore still run at one per cycle while both consumers are ready. Issue order is acceptance order for host requests. A re-arm notification takes the place of its
 AHB write in that order. The two consumers must take their heads independently of each other.
 
 AHB-Lite slave
@@ -464,7 +467,8 @@ acknowledge.
 - A fabric reset keeps the request toggle and the holding registers. While the core domain sees the fabric
   domain in reset (through its synchroniser of ``fabric_rst_n``), it starts no transfer and its
   acknowledge follows the synchronised request. A transfer that the core had already started is
-  finished. So a pending transfer takes effect at most once, and none is replayed.
+  finished. So a pending transfer takes effect at most once, and none is replayed. If the fabric side is
+  still waiting for a transfer that the core took as served without performing it, it returns ERROR.
 - The request toggle is cleared only while the fabric domain is in reset and also sees the core domain in
   reset. The acknowledge then follows it, so both toggles come out of a reset of both domains equal to 0.
 - Only the request toggle moves on its own. The acknowledge only ever follows it or flips once per
@@ -529,9 +533,10 @@ Pipeline completion against reply or timeout completion    order free; alternati
 Two AHB transfers                                          one at a time, in bus order
 =========================================================  ==========================================
 
-Issue order against AHB. An AHB access to a bank or queue row takes one ISSUE slot. It may overtake a
-host request that is waiting in ISSUE for a tracker entry, FIFO space or an output slot, so table loads
-never wait behind the mailbox. An AHB read or write of ``u_desc`` or an attribute macro is serialising: intake
+Issue order against AHB. An AHB access to a bank or queue row takes the next ISSUE slot, ahead of any
+host request, including one that is waiting in ISSUE for a tracker entry, FIFO space or an output slot,
+so table loads never wait behind the mailbox. An AHB write to a queue row needs a free notification slot,
+because it may post a re-arm notification, and holds ISSUE until it has one. An AHB read or write of ``u_desc`` or an attribute macro is serialising: intake
 stops, the stages past ISSUE drain, the write is performed, every request still in DESC or ISSUE reads
 its descriptor again, and intake resumes. CSR accesses do not use the pipeline.
 
@@ -542,8 +547,9 @@ What the host sees of an AHB table write:
   write's address phase sees the old contents.
 - A host request between the two may see either, and sees one of them whole.
 
-CSR changes during traffic. A host request uses the engine-enable bit, the aperture base and the
-TIMEOUT value as they stand when it issues. The rule for table writes above applies to CSR writes too,
+CSR changes during traffic. A host request uses the engine-enable bit as it stands when the request
+enters DESC, the aperture base as it stands at the head of the intake queue, and the TIMEOUT value as it
+stands when the request issues. The rule for table writes above applies to CSR writes too,
 with "contents" read as the CSR value.
 
 Throughput and latency
@@ -554,3 +560,5 @@ Throughput and latency
   alternate between banks or queues run at one per cycle.
 - A shadow read's completion is presented 5 cycles after the edge that accepted it, and a doorbell's
   notification 5 cycles after it, when nothing else is queued. The bound is 8 cycles.
+- The pipeline's completion queue, the reply and timeout queue and the notification queue have four
+  slots each.
