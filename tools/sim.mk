@@ -20,9 +20,9 @@ BENCH_DEPENDS = $(BENCH_SOURCES) $(wildcard tb/*.svh) design.json
 
 BENCH_VERILATOR := $(BENCH_DIR)/verilator/$(BENCH_TOP)
 
-.PHONY: bench bench-verilator bench-poppy bench-demo
+.PHONY: bench bench-verilator bench-four-state bench-demo
 
-bench: bench-verilator bench-poppy
+bench: bench-verilator bench-four-state
 
 $(BENCH_DIR)/files.f: $(BENCH_DEPENDS)
 	@mkdir -p $(BENCH_DIR)
@@ -46,7 +46,7 @@ bench_run_all = echo "$(1):"; $(BENCH_RUNS) | { failed=0; while IFS= read -r arg
 bench-verilator: $(BENCH_VERILATOR)
 	@$(call bench_run_all,verilator,$(BENCH_VERILATOR))
 
-bench-poppy: $(BENCH_DIR)/files.f
+bench-four-state: $(BENCH_DIR)/files.f
 	@$(call bench_run_all,poppy,poppy sim -f $(BENCH_DIR)/files.f $(BENCH_INC) --top $(BENCH_TOP) --seed 1 --threads 1 --cache $(BENCH_DIR)/poppy-cache)
 
 # The scoreboard must fail on a wrong expectation: +demo_bad_expect flips one bit of the first
