@@ -8,17 +8,16 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 set reports $::env(FLOW_REPORTS)
 
 # LAYER ADJUSTMENTS
-# M2 and M3 are a tenth used and keep nothing in hand: any reserve left a track of overflow at a
-# few gcells under the strap via stacks, wherever the cells moved, and the detailed router finds
-# room there. The layers above are at most a quarter used and keep a twentieth for the router.
-set_global_routing_layer_adjustment M2-M3 0.0
-set_global_routing_layer_adjustment M4-M7 0.05
+# No layer is more than a fifth used. Every reserve tried left a track of overflow at a few gcells
+# (M2 and M3 under the strap via stacks, M6 on the double-width clock trunks), which moved when
+# the cells moved, and the detailed router cleared them all. No reserve is kept, so overflow
+# counts the tracks themselves.
+set_global_routing_layer_adjustment M2-M7 0.0
 
 # ROUTES WITHOUT OVERFLOW
-# Overflow that is left sits in single gcells under the M9 straps, whose via stacks to the rails
-# cut the vertical tracks at every row. The cells in such a gcell are moved a micron
-# past its east side and legalised there, and the design is routed anew. Overflow after the last
-# round stops the stage, after its congestion map is written.
+# The cells in a gcell whose edge is over its tracks are moved a micron past its east side and
+# legalised there, and the design is routed anew. Overflow after the last round stops the stage,
+# after its congestion map is written.
 proc overflow_boxes {report} {
   set boxes {}
   if {[file exists $report]} {

@@ -25,8 +25,8 @@ proc clock_arrivals {} {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getName] in {clk wclk rclk} && [$iterm getNet] ne "NULL"} {
-        set name [$inst getName]/[[$iterm getMTerm] getName]
-        dict set pins $name [get_pins $name]
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        dict set pins [get_full_name $pin] $pin
       }
     }
   }
