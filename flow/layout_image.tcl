@@ -8,9 +8,14 @@ foreach master {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
 }
 read_def $::env(FLOW_INPUT)
 
-# Cells, macros and blockages; the supply layers would hide the placement.
+# Cells, macros and blockages; the supply layers would hide the placement. A routed picture
+# names the signal layers to show in IMAGE_LAYERS.
+set shown [expr {[info exists ::env(IMAGE_LAYERS)] ? $::env(IMAGE_LAYERS) : {}}]
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200}]
 set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
-  lappend options -display_option [list Layers/$layer false]
+  if {$layer ni $shown} {
+    lappend options -display_option [list Layers/$layer false]
+  }
 }
-save_image -width 1200 {*}$options $::env(FLOW_OUTPUT)
+save_image -width $width {*}$options $::env(FLOW_OUTPUT)
