@@ -15,7 +15,8 @@
 #   cts           flow/cts.tcl            3_3_place.odb     4_cts.odb
 #   global_route  flow/global_route.tcl   4_cts.odb         5_1_grt.odb
 #   detail_route  flow/detail_route.tcl   5_1_grt.odb       5_2_route.odb
-#   final         flow/final.tcl          5_2_route.odb     6_final.odb, .def and .gds
+#   final         flow/final.tcl          5_2_route.odb     6_final.odb, .def, .v (netlist) and .spef
+#   (gds)         flow/gds_merge.py       6_final.def       6_final.gds, streamed by KLayout
 #
 # Checks run the same way on 3_3_place.odb, write a report as FLOW_OUTPUT and exit non-zero on a miss:
 # flow/check_place.tcl (reports/check_place.txt) and checks/floorplan.tcl (reports/check_floorplan.txt).
