@@ -1,0 +1,83 @@
+BUILD := $(abspath $(CURDIR)/../build/model)
+RUMUR := rumur
+CC := gcc
+CFLAGS := -O2 -mcx16 -w
+THREADS := 4
+LIMIT := 300
+
+MODELS := messages-replies messages-handshake
+FLIPS := flip-seq-keep flip-cores-flush flip-alias-strict flip-toggle-keep flip-sync-keep \
+         flip-clear-idle flip-follow-guard flip-pin-seen-first flip-ahb-overtake flip-pending-hw \
+         flip-rearm-error flip-posted-order
+
+.PHONY: all models flips tool clean $(MODELS) $(FLIPS)
+
+all: models flips
+
+models: $(MODELS)
+
+flips: $(FLIPS)
+
+tool:
+	@command -v $(RUMUR) > /dev/null || { echo "rumur not found (apt-get install -y rumur)"; exit 1; }
+
+# $(1) model file, $(2) run name, $(3) sed script, $(4) error text the run must stop with
+define check
+	@mkdir -p $(BUILD)
+	@sed $(3) $(1).m > $(BUILD)/$(2).m
+	@$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection stuck --output $(BUILD)/$(2).c $(BUILD)/$(2).m
+	@$(CC) $(CFLAGS) -o $(BUILD)/$(2) $(BUILD)/$(2).c -lpthread
+	@sh run.sh $(BUILD)/$(2) $(LIMIT) "$(4)"
+endef
+
+CONFIG2 := -e 's/^  CONFIG: 1;/  CONFIG: 2;/'
+
+# MODELS
+
+messages-replies: tool
+	$(call check,messages,$@,-e '',)
+
+messages-handshake: tool
+	$(call check,messages,$@,$(CONFIG2),)
+
+# SWITCH FLIPS
+# Each removes one mechanism of the design and must make its property fail.
+
+flip-seq-keep: tool
+	$(call check,messages,$@,-e 's/^  SEQ_KEEP: 1;/  SEQ_KEEP: 0;/',before the sequence number wrapped)
+
+flip-cores-flush: tool
+	$(call check,messages,$@,-e 's/^  CORES_FLUSH: 1;/  CORES_FLUSH: 0;/',before the sequence number wrapped)
+
+flip-alias-strict: tool
+	$(call check,messages,$@,-e 's/^  ALIAS_STRICT: 0;/  ALIAS_STRICT: 1;/',stale reply matched a tracker entry)
+
+flip-toggle-keep: tool
+	$(call check,messages,$@,$(CONFIG2) -e 's/^  TOGGLE_KEEP: 1;/  TOGGLE_KEEP: 0;/',AHB transfer lost or repeated)
+
+flip-sync-keep: tool
+	$(call check,messages,$@,$(CONFIG2) -e 's/^  SYNC_KEEP: 1;/  SYNC_KEEP: 0;/',acknowledge arrived with no transfer pending)
+
+flip-clear-idle: tool
+	$(call check,messages,$@,$(CONFIG2) -e 's/^  CLEAR_IDLE: 1;/  CLEAR_IDLE: 0;/',acknowledge arrived with no transfer pending)
+
+flip-follow-guard: tool
+	$(call check,messages,$@,$(CONFIG2) -e 's/^  FOLLOW_GUARD: 1;/  FOLLOW_GUARD: 0;/',AHB transfer performed twice)
+
+flip-pin-seen-first: tool
+	$(call check,messages,$@,$(CONFIG2) -e 's/^  PIN_SEEN_FIRST: 1;/  PIN_SEEN_FIRST: 0;/',AHB transfer performed twice)
+
+flip-ahb-overtake: tool
+	$(call check,messages,$@,$(CONFIG2) -e 's/^  AHB_OVERTAKE: 1;/  AHB_OVERTAKE: 0;/',deadlock)
+
+flip-pending-hw: tool
+	$(call check,messages,$@,$(CONFIG2) -e 's/^  PENDING_HW: 1;/  PENDING_HW: 0;/',suppressed doorbell stays pending)
+
+flip-rearm-error: tool
+	$(call check,messages,$@,$(CONFIG2) -e 's/^  REARM_ERROR: 1;/  REARM_ERROR: 0;/',AHB transfer completes)
+
+flip-posted-order: tool
+	$(call check,messages,$@,$(CONFIG2) -e 's/^  POSTED_ORDER: 1;/  POSTED_ORDER: 0;/',posted order)
+
+clean:
+	rm -rf $(BUILD)
