@@ -1,8 +1,3 @@
-# Simulator commands of the top-level testbench. `make bench` builds the bench of design.json in
-# Verilator as the sign-off does (--binary --timing, +period_ns of the first clock added last) and
-# runs each of its runs there and in Poppy, which keeps four-state values. A run passes when the last
-# line it prints, past the simulators' own report lines, is BENCH PASS.
-
 BENCH_DIR := build/tb
 BENCH_THREADS ?= 4
 BENCH_DESIGN = python3 -c "import json,sys; d=json.load(open('design.json')); print($(1))"
@@ -22,6 +17,7 @@ BENCH_VERILATOR := $(BENCH_DIR)/verilator/$(BENCH_TOP)
 
 .PHONY: bench bench-verilator bench-four-state bench-demo
 
+# BUILD AND RUNS
 bench: bench-verilator bench-four-state
 
 $(BENCH_DIR)/files.f: $(BENCH_DEPENDS)
@@ -33,7 +29,8 @@ $(BENCH_VERILATOR): $(BENCH_DIR)/files.f
 	    $(BENCH_INC) --Mdir $(BENCH_DIR)/verilator -f $< -o $(BENCH_TOP) > $(BENCH_DIR)/verilator.log 2>&1 \
 	    || { tail -n 30 $(BENCH_DIR)/verilator.log; exit 1; }
 
-# One log per run, named after its plusargs, and a summary line each.
+# One log per run, named after its plusargs. Each run gets +period_ns of the first clock last, as in the
+# sign-off, and passes when its last line past the simulator's own report is BENCH PASS.
 bench_run_all = echo "$(1):"; $(BENCH_RUNS) | { failed=0; while IFS= read -r args; do \
 	    name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); log=$(BENCH_DIR)/$(1)/$$name.log; mkdir -p $(BENCH_DIR)/$(1); \
 	    start=$$(date +%s.%N); $(2) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
