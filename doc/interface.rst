@@ -119,7 +119,7 @@ Request kinds, from ``header[31:24]``:
 0x44            CfgWr0      non-posted
 0x00, 0x20      MRd         non-posted
 0x40, 0x60      MWr         posted
-other           unknown     posted if fmt[1] = 1 and type[4:3] = 2'b10 (a message), else non-posted
+other           unknown     posted if type[4:3] = 2'b10 (a message, with or without data), else non-posted
 ==============  ==========  ===========================================
 
 A request is unsupported if any of these holds:
@@ -207,7 +207,8 @@ write once it has caught up, so a suppressed doorbell is announced at the re-arm
 increments the DOORBELLS counter and every posted notification the NOTIFICATIONS counter.
 
 The producer index is stored as written. The frozen design checks neither its direction nor the queue
-size. The consumer index is written only over AHB.
+size. The consumer index is written only over AHB. Firmware must load a queue row's upper half before its
+lower half, because a write of either half can post a re-arm notification from whatever the row holds.
 
 Mailbox path
 ~~~~~~~~~~~~
@@ -223,8 +224,8 @@ The tracker has ``TRACKER_DEPTH`` entries (parameter, 16 to 40, 32 by default). 
 request waits in ISSUE while every entry is busy. The entry records the request's requester ID, tag,
 function, kind, lower address, length, TC, attr, a sequence number and a deadline.
 
-- Sequence number. An 8-bit counter in the core domain increments at every allocation, and the entry
-  takes its value. The counter keeps its value across a reset of either domain alone, so replies to
+- Sequence number. An 8-bit counter in the core domain is 0 after a reset of both domains. Each
+  allocation takes the counter's value, and the counter then increments. The counter keeps its value across a reset of either domain alone, so replies to
   requests from before a core reset carry sequence numbers that the new entries do not reuse soon. A stale
   reply can match a new request only if it arrives after a multiple of 256 allocations and names the same
   entry and function.
@@ -239,8 +240,9 @@ function, kind, lower address, length, TC, attr, a sequence number and a deadlin
 - An entry is freed when its completion has been queued. It may be allocated again in the next cycle.
 
 Timing of a timeout. With no back-pressure on ``host_cpl_ready``, the timeout completion is presented no
-earlier than TIMEOUT cycles after the request is accepted and no later than TIMEOUT +
-2 x ``TRACKER_DEPTH`` + 24 cycles after it. A reply that arrives before the entry times out completes
+earlier than TIMEOUT cycles after the request takes its entry and no later than TIMEOUT +
+2 x ``TRACKER_DEPTH`` + 24 cycles after it. A request that waited for an entry takes it in the cycle
+before its outbound message can first be presented. A reply that arrives before the entry times out completes
 it. When the reply and the timeout meet in the same cycles, the order is free, but the entry produces
 exactly one completion, and the other party is dropped (a late reply counts as a stray).
 
@@ -341,8 +343,8 @@ Outbound message:
 ==============  ==================================================================
 Bits            Field
 ==============  ==================================================================
-``[63:0]``      write data (0 for reads)
-``[71:64]``     byte enables (0 for reads)
+``[63:0]``      write data as the host gave it, all 64 bits, also for a config write (0 for reads)
+``[71:64]``     byte enables as the host gave them (0 for reads)
 ``[79:72]``     function
 ``[81:80]``     kind: 0 config read, 1 config write, 2 memory read, 3 memory write
 ``[95:82]``     dword offset: config dword number, or window offset ``[15:2]``
@@ -438,8 +440,9 @@ Address     Name               Access  Reset        Fields
 0x004       APERTURE_LO        RW      0            [31:16] aperture base [31:16]; [15:0] read 0
 0x008       APERTURE_HI        RW      0            aperture base [63:32]
 0x00C       TIMEOUT            RW      0x100000     [22:0] completion timeout in core cycles
-0x010       STATUS             RO      0            [6:0] busy tracker entries; [14:8] outbound FIFO
-                                                    fill; [22:16] inbound FIFO fill
+0x010       STATUS             RO      0            [6:0] busy tracker entries; [14:8] outbound
+                                                    messages issued and not yet taken, the one at
+                                                    the port included; [22:16] inbound FIFO fill
 0x018       CONFIG             RO      —            [5:0] ``TRACKER_DEPTH``
 0x020       REQUESTS           RO      0            host requests accepted
 0x024       UNSUPPORTED        RO      0            UR completions and dropped requests

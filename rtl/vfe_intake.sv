@@ -124,7 +124,7 @@ module vfe_intake (
   assign mem_write    = (kind_code == 8'h40) | (kind_code == 8'h60);
   assign config_kind  = cfg_read | cfg_write;
   assign memory_kind  = mem_read | mem_write;
-  assign message_kind = header[30] & (header[28:27] == 2'b10);
+  assign message_kind = header[28:27] == 2'b10;
 
   always_comb begin
     if (cfg_read) begin
