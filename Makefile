@@ -90,7 +90,7 @@ power-sources: final
 # The sign-off command and the project's own checks both run; either failing fails the target.
 signoff: final power-sources
 	@mkdir -p build
-	-signoff run signoff/vfe.toml -j $(THREADS) --out build/signoff/vfe; echo $$? > build/signoff.status
+	-signoff run signoff/vfe.toml -j $(THREADS) --record --out build/signoff/vfe; echo $$? > build/signoff.status
 	$(MAKE) --no-print-directory -k check-floorplan checks
 	@test "$$(cat build/signoff.status)" = 0 || { echo "signoff: the sign-off command did not pass"; exit 1; }
 
