@@ -75,10 +75,11 @@ proc route_without_overflow {name} {
 route_without_overflow first
 
 # TIMING REPAIR ON GLOBAL ROUTES
+# The flow's extracted hold read 2.7 ps better than sign-off's, so hold keeps 6 ps in hand here.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 3 -max_buffer_percent 40
+repair_timing -hold -hold_margin 6 -max_buffer_percent 40
 detailed_placement
 check_placement
 route_without_overflow final
