@@ -1,0 +1,10 @@
+run,date,commit,stage reached,core WNS ps,core TNS ps,worst hold ps,overflow,DRC count,cell area um2,notes
+cts_taps_after_tree,2026-12-20,4efd794,clock tree,29.1,0,1.7,,,4367.5,trial flow/cts.tcl; SRAM clock buffers tapped from the built tree; SRAM arrivals 267 to 357 ps; see cts_sram_clocks.rst
+cts_buffers_before_tree,2026-12-20,4efd794,clock tree,99.2,0,5.1,,,4323.6,trial flow/cts.tcl; one buffer per SRAM before the tree; SRAM arrivals 321 to 347 ps; see cts_sram_clocks.rst
+grt_as_placed,2026-12-20,4efd794,global route,,,,316,,,trial; 25% reserve on M2 to M7; overflow at the mouth of the bank 2 and 3 channel; see grt_bank_band.rst
+grt_strip_density,2026-12-20,4efd794,global route,152.9,0,6.1,9,,,trial; strip under the banks at 40% and target density 0.5; M2 0.2 M3 0.15 above 0.1; see grt_bank_band.rst
+route_1,2026-12-20,e01c207,GDS,117.3,0,5.9,0,0,4529.0,working-tree netlist of 17376 cells; sign-off slack electrical clocks passed; DRC count is the detailed router's; see route_1.rst
+signoff_1,2026-12-20,7ddb2e6,sign-off,107.1,0,2.5,0,1965,4582.1,clean checkout; SIGNOFF FAIL; drc fails on M7.W.2 at the grid's via stacks; see signoff_1.rst
+pdn_split_cuts,2026-12-20,04893cc,detailed route,,,,0,179175,,trial flow/pdn.tcl with -split_cuts {M7 0.114}; router check found end-of-line faults on the grid's M6 pieces; see pdn_via_stacks.rst
+pdn_columns_5,2026-12-20,04893cc,sign-off layout checks,,,,0,3709,,trial flow/pdn.tcl with -max_columns 5; M7.W.2 gone; M5.W.3 markers; see pdn_via_stacks.rst
+pdn_columns_6,2026-12-20,04893cc,sign-off layout checks,106.4,0,3.3,0,0,5063.0,trial flow/pdn.tcl with -max_columns 6; drc lvs grid routing passed; timing is the flow's own; IR not run; see pdn_via_stacks.rst
