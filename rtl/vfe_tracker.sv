@@ -149,6 +149,13 @@ module vfe_tracker #(
   logic             timeout_live;
   logic             timeout_push;
   logic             timeout_stall;
+  logic             scan_in_range;
+  logic             check_in_range;
+
+  // With a depth that is no power of two, an index past the last entry exists only before the first
+  // reset. It must read no unknown value there, or the equivalence proof finds no match for the registers.
+  assign scan_in_range  = {1'b0, scan_index} < (INDEX + 1)'(DEPTH);
+  assign check_in_range = {1'b0, check_index} < (INDEX + 1)'(DEPTH);
 
   assign head_entry    = head_data[69:64];
   assign head_sequence = head_data[77:70];
@@ -243,8 +250,8 @@ module vfe_tracker #(
                          carry_low ? sum_middle_carry[7:0] : sum_middle[7:0],
                          sum_low};
       check_index    <= scan_index;
-      check_busy     <= busy[scan_index] & keeps(scan_index);
-      check_deadline <= entry_deadline[scan_index];
+      check_busy     <= scan_in_range & busy[scan_index] & keeps(scan_index);
+      check_deadline <= scan_in_range ? entry_deadline[scan_index] : '0;
       if (timeout_stall) begin
         timeout_live <= keeps(timeout_index);
       end else begin
@@ -278,12 +285,12 @@ module vfe_tracker #(
   );
 
   always_ff @(posedge timeout_clock) begin
-    timeout_entry <= entry_record[check_index];
+    timeout_entry <= check_in_range ? entry_record[check_index] : '0;
     if (reset) begin
       scan_index    <= '0;
       timeout_index <= '0;
     end else begin
-      scan_index    <= (scan_index == INDEX'(DEPTH - 1)) ? '0 : scan_index + INDEX'(1);
+      scan_index    <= (scan_index >= INDEX'(DEPTH - 1)) ? '0 : scan_index + INDEX'(1);
       timeout_index <= check_index;
     end
   end
