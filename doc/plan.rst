@@ -272,9 +272,12 @@ the band. Reaching that case means the outline is derived again before RTL freez
 Power grid
 ----------
 
-Standard-cell rails are M1 and M2 followpins. Straps run on M9 (vertical) over the whole core and on M8
-(horizontal) across the macro band, where they tie the M9 straps together. Via stacks under the M9 straps
-reach the rails and the macros' M4 supply stripes. No supply wire uses M3 to M7. The block is fed from
+Standard-cell rails are M1 and M2 followpins. Straps run on M9 (vertical) over the whole core, in
+VDD/VSS pairs. Via stacks under the M9 straps reach the rails and the macros' M4 supply stripes, and M8
+carries only their landing pads. No supply wire uses M3 to M7 outside the stacks. We dropped the M8 straps
+of the first plan: under an M8 strap of one net the stacks to the other net's rails and macro stripes are
+cut off, and the grid analysis of the placed design then read 4.0% of drop against 2.1% without them
+(placement runs of commit 09c15ba). The block is fed from
 the chip's flip-chip bumps, which we take as VDD and VSS feed points every 40 um along each M9 strap.
 These points are the sources of the IR analysis.
 
@@ -303,10 +306,14 @@ Cells                          2.4                         102
 =============================  ==========================  ====================================
 
 A VDD and a VSS strap must also cross every macro. With 1.6 um straps 2 um apart a pair is 5.2 um wide.
-We take a pair pitch of 21.72 um on M9, half the 43.44 um at which the macro pairs repeat, so every macro
-of the band has a whole pair over it at the same place, and the pitch is below the FIFOs' 26.2 um. The
-macro script places each FIFO on the same grid so that a pair crosses it. The M8 straps cross the band at
-the 43.44 um pair pitch.
+The hand estimate allows a pair pitch of 21.72 um on M9, half the 43.44 um at which the macro pairs
+repeat. The grid analysis of the placed design read 2.82% at that pitch, because rail ends beside the
+macros are fed from one strap only, which the estimate does not model. We therefore take 14.48 um, one
+third of the pair pitch, which read 1.34% on VDD and 1.21% on VSS in the same analysis (0.63 V, 44 mW of
+macros, about 10 mW of cells at an input activity of 0.2, feed points every 40 um, no clock tree). Every
+macro of the band still has a whole pair over it at the same place, and the macro script places each
+FIFO on the grid so that a pair crosses it. The sign-off's drop figure, from the workload's activity,
+replaces these once it is recorded.
 
 ===============================================  ===========  ================
 Share of the drop per rail                       Budget (mV)  Estimate (mV)
