@@ -95,14 +95,14 @@ signoff: final power-sources
 	@test "$$(cat build/signoff.status)" = 0 || { echo "signoff: the sign-off command did not pass"; exit 1; }
 
 signoff-ci:
-	signoff run signoff/vfe.toml --only lock,design,bench --out build/signoff-ci
+	signoff run signoff/vfe.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 model:
 	$(MAKE) -C model
 
 # Continuous integration: sources and bench, the flow to detailed placement with its checks, equivalence
 # of the placed netlist, early sign-off and the floorplan check.
-ci: signoff-ci check-place check-place-case eq eq-case early check-floorplan
+ci: signoff-ci bench-demo check-place check-place-case eq eq-case early check-floorplan check-floorplan-case
 
 clean:
 	rm -rf $(BUILD) $(SYNTH_DIR) build/eq build/signoff-ci build/signoff-early
