@@ -5,8 +5,9 @@ CFLAGS := -O2 -mcx16 -w
 THREADS := 4
 LIMIT := 300
 
-MODELS := messages-replies messages-handshake
-FLIPS := flip-seq-keep flip-cores-flush flip-alias-strict flip-toggle-keep flip-sync-keep \
+MODELS := messages-replies messages-handshake pipeline-banks pipeline-serial
+FLIPS := flip-compare-bank flip-drain-issue flip-alloc-free flip-hold-none flip-hold-distance-two flip-bypass flip-bypass-queue flip-reread flip-intake-stop \
+         flip-seq-keep flip-cores-flush flip-alias-strict flip-toggle-keep flip-sync-keep \
          flip-clear-idle flip-follow-guard flip-pin-seen-first flip-ahb-overtake flip-pending-hw \
          flip-rearm-error flip-posted-order
 
@@ -25,12 +26,16 @@ tool:
 define check
 	@mkdir -p $(BUILD)
 	@sed $(3) $(1).m > $(BUILD)/$(2).m
-	@$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection stuck --output $(BUILD)/$(2).c $(BUILD)/$(2).m
+	@$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection $(DEADLOCK) --output $(BUILD)/$(2).c $(BUILD)/$(2).m
 	@$(CC) $(CFLAGS) -o $(BUILD)/$(2) $(BUILD)/$(2).c -lpthread
 	@sh run.sh $(BUILD)/$(2) $(LIMIT) "$(4)"
 endef
 
 CONFIG2 := -e 's/^  CONFIG: 1;/  CONFIG: 2;/'
+
+# The pipeline model has a clock rule that is always enabled, so its deadlock
+# check is the liveness property, not a stuck state.
+DEADLOCK = $(if $(findstring pipeline,$@),off,stuck)
 
 # MODELS
 
@@ -40,8 +45,42 @@ messages-replies: tool
 messages-handshake: tool
 	$(call check,messages,$@,$(CONFIG2),)
 
+pipeline-banks: tool
+	$(call check,pipeline,$@,-e '',)
+
+pipeline-serial: tool
+	$(call check,pipeline,$@,$(CONFIG2),)
+
 # SWITCH FLIPS
 # Each removes one mechanism of the design and must make its property fail.
+
+flip-compare-bank: tool
+	$(call check,pipeline,pipeline-$@,-e 's/^  COMPARE_BANK: 1;/  COMPARE_BANK: 0;/',bank word differs from acceptance order)
+
+flip-drain-issue: tool
+	$(call check,pipeline,pipeline-$@,$(CONFIG2) -e 's/^  DRAIN_PAST_ISSUE: 1;/  DRAIN_PAST_ISSUE: 0;/',pipeline drains)
+
+flip-alloc-free: tool
+	$(call check,messages,$@,-e 's/^  ALLOC_FREE: 1;/  ALLOC_FREE: 0;/',one owner per tracker entry)
+
+flip-hold-none: tool
+	$(call check,pipeline,pipeline-$@,-e 's/^  HOLD_DISTANCE: 1;/  HOLD_DISTANCE: 0;/',bank read and written at one edge)
+
+# The one-cycle hold check is taken out so that the R2 check is the one seen to fail.
+flip-hold-distance-two: tool
+	$(call check,pipeline,pipeline-$@,-e 's/^  HOLD_DISTANCE: 1;/  HOLD_DISTANCE: 2;/' -e '/hold for more than one cycle/d',after a write to another macro was held)
+
+flip-bypass: tool
+	$(call check,pipeline,pipeline-$@,-e 's/^  BYPASS: 1;/  BYPASS: 0;/',bank read and written at one edge)
+
+flip-bypass-queue: tool
+	$(call check,pipeline,pipeline-$@,$(CONFIG2) -e 's/^  BYPASS: 1;/  BYPASS: 0;/',queue macro read and written at one edge)
+
+flip-reread: tool
+	$(call check,pipeline,pipeline-$@,$(CONFIG2) -e 's/^  REREAD: 1;/  REREAD: 0;/',request issued with a stale descriptor)
+
+flip-intake-stop: tool
+	$(call check,pipeline,pipeline-$@,$(CONFIG2) -e 's/^  INTAKE_STOP: 1;/  INTAKE_STOP: 0;/',descriptor macro used twice at one edge)
 
 flip-seq-keep: tool
 	$(call check,messages,$@,-e 's/^  SEQ_KEEP: 1;/  SEQ_KEEP: 0;/',before the sequence number wrapped)

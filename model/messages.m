@@ -30,13 +30,14 @@ const
   SYNC_KEEP: 1;          -- the toggles' synchronisers survive it too
   CLEAR_IDLE: 1;         -- the fabric clears the request toggle only with no transfer pending
   FOLLOW_GUARD: 1;       -- the core keeps following the request for a while after a reset
-  PIN_SEEN_FIRST: 1;     -- the core sees fabric_rst_n fall before the fabric logic is reset
+  PIN_SEEN_FIRST: 1;     -- the core sees fabric_rst_n fall before the fabric acts on it
   AHB_OVERTAKE: 1;       -- AHB table access takes ISSUE ahead of a host access
   PENDING_HW: 1;         -- the pending bit is kept by AHB writes to a queue row
   REARM_ERROR: 1;        -- a queue-row write that would post a notification and finds no
                          -- slot ends with ERROR, instead of holding ISSUE for a slot
   POSTED_ORDER: 1;       -- notifications and outbound messages keep issue order
   CORES_FLUSH: 1;        -- a reset of both domains also clears what the cores hold
+  ALLOC_FREE: 1;         -- ISSUE allocates a free tracker entry only
   ALIAS_STRICT: 0;       -- 1 flags every stale reply that matches, even after a full wrap
 
 type
@@ -351,7 +352,7 @@ end;
 ruleset e: entry_t do
   rule "issue host access"
     !c_reset & issue_valid & issue_resources_free()
-    & ((issue_kind != CFG & issue_kind != MEMRD) | !enable | !tracker[e].busy)
+    & ((issue_kind != CFG & issue_kind != MEMRD) | !enable | !tracker[e].busy | ALLOC_FREE = 0)
   ==>
   var m: message_t;
   begin
@@ -721,9 +722,10 @@ begin
   if FOLLOW_GUARD = 1 then c_guard := true; endif;
 end;
 
--- The core's synchroniser takes the fabric_rst_n pin, two core cycles, while
--- the fabric logic waits for its own two fabric cycles, so no effect of a
--- fabric reset reaches the core before the core sees the reset.
+-- The core synchronises the fabric_rst_n pin (three core cycles at most) and
+-- the fabric clears its request toggle no earlier than four fabric cycles into
+-- its reset, so no effect of a fabric reset reaches the core before the core
+-- sees the reset.
 rule "fabric reset asserted"
   CONFIG = 2 & !stalled & !f_reset
 ==>
