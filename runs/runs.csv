@@ -8,3 +8,4 @@ signoff_1,2026-12-20,7ddb2e6,sign-off,107.1,0,2.5,0,1965,4582.1,clean checkout; 
 pdn_split_cuts,2026-12-20,04893cc,detailed route,,,,0,179175,,trial flow/pdn.tcl with -split_cuts {M7 0.114}; router check found end-of-line faults on the grid's M6 pieces; see pdn_via_stacks.rst
 pdn_columns_5,2026-12-20,04893cc,sign-off layout checks,,,,0,3709,,trial flow/pdn.tcl with -max_columns 5; M7.W.2 gone; M5.W.3 markers; see pdn_via_stacks.rst
 pdn_columns_6,2026-12-20,04893cc,sign-off layout checks,106.4,0,3.3,0,0,5063.0,trial flow/pdn.tcl with -max_columns 6; drc lvs grid routing passed; timing is the flow's own; IR not run; see pdn_via_stacks.rst
+signoff_2,2026-12-20,dd1dfec,sign-off,120.6,0,5.4,0,2031,4988.5,clean checkout with the bench; SIGNOFF FAIL on drc (grid via stacks) ir (VSS 3.19%) and a stale pending row; see signoff_2.rst
