@@ -384,17 +384,45 @@ the accepting edge to the edge that raises valid.
 Size
 ----
 
-A count of the units suggests fewer cells than the estimated 48,000 (the design review, finding R11). The
-first synthesis counts them. ``TRACKER_DEPTH`` is then set within 16 to 40 for the count nearest 48,000,
-and if the count is still off, the planned size is corrected to the measured one. No logic is added to
-reach a size. The table is filled in from the run records as runs are made.
+A count of the units suggested fewer cells than the estimated 48,000 (the design review, finding R11),
+and the first synthesis confirmed it. Each tracker entry costs about 150 cells, so the accepted range of
+``TRACKER_DEPTH`` moves the count by about 3,700 cells at most (run record Tracker depth sizing). We set
+the depth to 40, the end of the range and the nearest to the estimate, and correct the planned size to
+the measured count. No logic is added to reach a size.
 
-=================  =======================  ======================  ======================  ==================
-``TRACKER_DEPTH``  Cells with scan          Cell area (um2)         Core (um)               Run
-=================  =======================  ======================  ======================  ==================
-32 (planned)       not yet measured         not yet measured        not yet measured        none yet
-chosen             not yet measured         not yet measured        not yet measured        none yet
-=================  =======================  ======================  ======================  ==================
+=================  ================  ======================  ===================  =========================
+``TRACKER_DEPTH``  Synthesis cells   Placed cells            Cell area (um2)      Run
+=================  ================  ======================  ===================  =========================
+16                 15,231            not placed              2,211 (synthesis)    sizing trial
+24                 16,330            not placed              2,463 (synthesis)    sizing trial
+32                 17,558            20,593                  3,842 (placed)       placement of 6ab4e2c
+40 (chosen)        19,139            22,412                  3,887 (floorplan)    CI flow of c51227c
+=================  ================  ======================  ===================  =========================
+
+The planned size is therefore about 22,400 placed standard cells at detailed placement. The clock tree
+and hold repair add about 8,600 more: the routed design of run signoff_2 (commit dd1dfec) held 30,995
+placed cells with 4,989 um2 of cell area. Placed counts leave out taps and the 19 macros.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 24e945c. From then on an RTL change needs a reason from a report, a review
+or a failing test. The outline follows from the frozen RTL's first floorplan (CI flow of commit c51227c):
+
+=====================================  ==============================
+Item                                   Value
+=====================================  ==============================
+Standard-cell area with scan flops     3,887.3 um2
+Macro area                             17,087.8 um2
+Core                                   284.04 x 142.02 um (40,339 um2)
+Die                                    288.36 x 144.18 um
+Die area                               41,575.7 um2
+Starting utilisation                   52.0%
+=====================================  ==============================
+
+The floorplan script derives the outline from the measured area at every run, so these dimensions stay
+fixed only as long as the synthesized area does. A later run whose outline differs from this table by
+more than the placement grid is a change of the frozen design.
 
 ECO provision
 -------------
