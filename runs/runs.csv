@@ -1,4 +1,6 @@
 run,date,commit,stage reached,core WNS ps,core TNS ps,worst hold ps,overflow,DRC count,cell area um2,notes
+place_depth32,2026-12-20,6ab4e2c,detailed placement,49.3,0,,190,,3842.0,first placement of the full RTL at tracker depth 32; 20593 placed cells; trial global route 190 tracks of overflow under the bank band
+sizing_trials,2026-12-20,6ab4e2c,synthesis,,,,,,,tracker depth 16 24 32 40 give 15231 16330 17558 18941 cells; depth 40 chosen; see sizing.rst
 cts_taps_after_tree,2026-12-20,4efd794,clock tree,29.1,0,1.7,,,4367.5,trial flow/cts.tcl; SRAM clock buffers tapped from the built tree; SRAM arrivals 267 to 357 ps; see cts_sram_clocks.rst
 cts_buffers_before_tree,2026-12-20,4efd794,clock tree,99.2,0,5.1,,,4323.6,trial flow/cts.tcl; one buffer per SRAM before the tree; SRAM arrivals 321 to 347 ps; see cts_sram_clocks.rst
 grt_as_placed,2026-12-20,4efd794,global route,,,,316,,,trial; 25% reserve on M2 to M7; overflow at the mouth of the bank 2 and 3 channel; see grt_bank_band.rst
@@ -9,3 +11,4 @@ pdn_split_cuts,2026-12-20,04893cc,detailed route,,,,0,179175,,trial flow/pdn.tcl
 pdn_columns_5,2026-12-20,04893cc,sign-off layout checks,,,,0,3709,,trial flow/pdn.tcl with -max_columns 5; M7.W.2 gone; M5.W.3 markers; see pdn_via_stacks.rst
 pdn_columns_6,2026-12-20,04893cc,sign-off layout checks,106.4,0,3.3,0,0,5063.0,trial flow/pdn.tcl with -max_columns 6; drc lvs grid routing passed; timing is the flow's own; IR not run; see pdn_via_stacks.rst
 signoff_2,2026-12-20,dd1dfec,sign-off,120.6,0,5.4,0,2031,4988.5,clean checkout with the bench; SIGNOFF FAIL on drc (grid via stacks) ir (VSS 3.19%) and a stale pending row; see signoff_2.rst
+ci_c51227c,2026-12-20,c51227c,detailed placement,9.0,0,,,,3887.3,CI from a clean clone at depth 40; 22412 placed cells; equivalence pass; early sign-off PARTIAL with sdc constrained exceptions placement passing; see eq_depth40.rst
