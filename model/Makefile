@@ -5,8 +5,11 @@ CFLAGS := -O2 -mcx16 -w
 THREADS := 4
 LIMIT := 300
 
-MODELS := messages-replies messages-handshake pipeline-banks pipeline-serial
-FLIPS := flip-compare-bank flip-drain-issue flip-alloc-free flip-hold-none flip-hold-distance-two flip-bypass flip-bypass-queue flip-reread flip-intake-stop \
+MODELS := messages-replies messages-handshake messages-replies-drain messages-handshake-drain \
+          pipeline-banks pipeline-serial
+FLIPS := flip-compare-bank flip-compare-queue flip-write-back flip-issue-stop flip-issue-stop-attr flip-drain-issue \
+         flip-alloc-free flip-entry-seq flip-stray-drop flip-fabric-waits flip-follow-error flip-resp-okay flip-order-by-issue \
+         flip-hold-none flip-hold-distance-two flip-bypass flip-bypass-queue flip-reread flip-intake-stop \
          flip-seq-keep flip-cores-flush flip-alias-strict flip-toggle-keep flip-sync-keep \
          flip-clear-idle flip-follow-guard flip-pin-seen-first flip-ahb-overtake flip-pending-hw \
          flip-rearm-error flip-posted-order
@@ -34,8 +37,9 @@ endef
 CONFIG2 := -e 's/^  CONFIG: 1;/  CONFIG: 2;/'
 
 # The pipeline model has a clock rule that is always enabled, so its deadlock
-# check is the liveness property, not a stuck state.
-DEADLOCK = $(if $(findstring pipeline,$@),off,stuck)
+# check is the liveness property, not a stuck state. The order-by-issue variant
+# runs without it so that the liveness property is the one seen to fail.
+DEADLOCK = $(if $(filter pipeline% flip-order-by-issue,$@),off,stuck)
 
 # MODELS
 
@@ -44,6 +48,14 @@ messages-replies: tool
 
 messages-handshake: tool
 	$(call check,messages,$@,$(CONFIG2),)
+
+NORESET := -e 's/^  RESETS: 1;/  RESETS: 0;/'
+
+messages-replies-drain: tool
+	$(call check,messages,$@,$(NORESET),)
+
+messages-handshake-drain: tool
+	$(call check,messages,$@,$(CONFIG2) $(NORESET),)
 
 pipeline-banks: tool
 	$(call check,pipeline,$@,-e '',)
@@ -55,13 +67,45 @@ pipeline-serial: tool
 # Each removes one mechanism of the design and must make its property fail.
 
 flip-compare-bank: tool
-	$(call check,pipeline,pipeline-$@,-e 's/^  COMPARE_BANK: 1;/  COMPARE_BANK: 0;/',bank word differs from acceptance order)
+	$(call check,pipeline,pipeline-$@,-e 's/^  COMPARE_FULL: 1;/  COMPARE_FULL: 0;/',bank word differs from acceptance order)
+
+flip-compare-queue: tool
+	$(call check,pipeline,pipeline-$@,$(CONFIG2) -e 's/^  COMPARE_FULL: 1;/  COMPARE_FULL: 0;/',queue row differs from acceptance order)
+
+flip-write-back: tool
+	$(call check,pipeline,pipeline-$@,-e 's/^  WRITE_BACK: 1;/  WRITE_BACK: 0;/',tables match the reference)
+
+flip-issue-stop: tool
+	$(call check,pipeline,pipeline-$@,$(CONFIG2) -e 's/^  ISSUE_STOP: 1;/  ISSUE_STOP: 0;/',request issued with a stale descriptor)
+
+# With descriptor writes taken out, the attribute port is what breaks.
+flip-issue-stop-attr: tool
+	$(call check,pipeline,pipeline-$@,$(CONFIG2) -e 's/^  ISSUE_STOP: 1;/  ISSUE_STOP: 0;/' -e 's/table_allowed(AHB_DESC_WRITE)/false/',attribute macro read and written)
 
 flip-drain-issue: tool
 	$(call check,pipeline,pipeline-$@,$(CONFIG2) -e 's/^  DRAIN_PAST_ISSUE: 1;/  DRAIN_PAST_ISSUE: 0;/',pipeline drains)
 
 flip-alloc-free: tool
 	$(call check,messages,$@,-e 's/^  ALLOC_FREE: 1;/  ALLOC_FREE: 0;/',one owner per tracker entry)
+
+flip-entry-seq: tool
+	$(call check,messages,$@,-e 's/^  ENTRY_SEQ: 1;/  ENTRY_SEQ: 0;/',live request matches its entry)
+
+flip-stray-drop: tool
+	$(call check,messages,$@,$(NORESET) -e 's/^  STRAY_DROP: 1;/  STRAY_DROP: 0;/',deadlock)
+
+# The fabric's own checks are taken out so that the core's check is the one seen to fail.
+flip-fabric-waits: tool
+	$(call check,messages,$@,$(CONFIG2) -e 's/^  FABRIC_WAITS: 1;/  FABRIC_WAITS: 0;/' -e '/lost or repeated before the next one/d' -e '/acknowledge arrived with no transfer pending/d' -e '/neither refused nor hit/d' -e '/not performed exactly once/d',request toggle changed again)
+
+flip-follow-error: tool
+	$(call check,messages,$@,$(CONFIG2) -e 's/^  FOLLOW_ERROR: 1;/  FOLLOW_ERROR: 0;/',OKAY for a transfer not performed)
+
+flip-resp-okay: tool
+	$(call check,messages,$@,$(CONFIG2) -e 's/^  RESP_OKAY: 1;/  RESP_OKAY: 0;/',ERROR for a transfer that was neither)
+
+flip-order-by-issue: tool
+	$(call check,messages,$@,$(CONFIG2) $(NORESET) -e 's/^  ORDER_BY_ISSUE: 1;/  ORDER_BY_ISSUE: 0;/',traffic drains)
 
 flip-hold-none: tool
 	$(call check,pipeline,pipeline-$@,-e 's/^  HOLD_DISTANCE: 1;/  HOLD_DISTANCE: 0;/',bank read and written at one edge)

@@ -26,8 +26,10 @@ const
                          -- (0: no hold, 2: against WRITE too, as at distance two)
   BYPASS: 1;             -- next access to the same word takes the merged word
   REREAD: 1;             -- after a descriptor write, ISSUE and DESC read their rows again
-  INTAKE_STOP: 1;        -- a pending serialising access stops intake and host issue
-  COMPARE_BANK: 1;       -- the bypass compare includes the bank, all 11 bits
+  INTAKE_STOP: 1;        -- a pending serialising access stops intake
+  ISSUE_STOP: 1;         -- and host issue, until its re-read has ended
+  COMPARE_FULL: 1;       -- the bypass compare takes every address bit (bank and row, queue row)
+  WRITE_BACK: 1;         -- the merged word is written at the edge after the read
   DRAIN_PAST_ISSUE: 1;   -- a serialising access waits for the stages past ISSUE only
 
 type
@@ -141,7 +143,10 @@ end;
 
 function same_word(a: access_t; p: issued_t): boolean;
 begin
-  if COMPARE_BANK = 0 & macro_of(a) = M_BANK & p.macro = M_BANK then return a.row = p.row; endif;
+  if COMPARE_FULL = 0 then
+    if macro_of(a) = M_BANK & p.macro = M_BANK then return a.row = p.row; endif;
+    return same_macro(a, p);
+  endif;
   return same_macro(a, p) & a.row = p.row;
 end;
 
@@ -418,7 +423,7 @@ ruleset resource_hold: boolean do
     if write_valid then prior_write := write_stage; endif;
 
     -- WRITE: the access in RMW writes its macro
-    if rmw_valid & rmw_stage.writes then
+    if rmw_valid & rmw_stage.writes & WRITE_BACK = 1 then
       if rmw_stage.macro = M_BANK then
         bank[rmw_stage.bank][rmw_stage.row] := rmw_stage.merged;
         bank_write[rmw_stage.bank] := true;
@@ -471,12 +476,12 @@ ruleset resource_hold: boolean do
     held_conflict := false;
     candidate_valid := false;
     from_table := false;
-    if prior_mode = NORMAL then
-      if table_valid & !is_serial(table) then
+    if prior_mode = NORMAL | ISSUE_STOP = 0 then
+      if table_valid & !is_serial(table) & prior_mode = NORMAL then
         candidate := table;
         candidate_valid := true;
         from_table := true;
-      elsif issue_valid & !(serial_pending & INTAKE_STOP = 1) & !resource_hold then
+      elsif issue_valid & !(serial_pending & ISSUE_STOP = 1) & !resource_hold then
         candidate := issue_stage;
         candidate_valid := true;
       endif;

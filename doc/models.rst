@@ -1,0 +1,332 @@
+Protocol models
+===============
+
+Two Murphi models check the protocols of Norquay-VFE at the smallest size at which requests collide. The
+message model (``model/messages.m``) follows host accesses, tracker entries, mailbox messages,
+notifications and AHB transfers between the block and its neighbours, and treats a message that a state
+does not expect as an error. The pipeline model (``model/pipeline.m``) follows the core pipeline edge by
+edge with all its tables. Both check ownership, data, order and deadlock.
+
+``make model`` runs them through ``model/Makefile``. Rumur generates C, which is compiled with
+``gcc -O2 -mcx16`` and run on 4 threads. A run fails if it reports an error, if it does not print
+Rumur's own "No error found", or if it takes longer than 300 s. The models run outside CI. Rumur is
+the Debian package ``rumur``, and the Makefile stops with a message if it is missing.
+
+Message model
+-------------
+
+The model holds one ISSUE slot fed by the host, the tracker with its sequence counter, the outbound and
+inbound FIFOs, the cores, the two completion queues with their arbiter, the notification queue, one
+moderated queue row and one unmoderated queue, and the AHB slave with both halves of the toggle
+handshake. Idle slots and messages are undefined. The cores answer in order, and they can also keep one
+request whose entry has already ended and answer it at any later time, which is how late replies and
+replies from before a reset reach the block.
+
+==========================  ======================================================================
+Size                        Value
+==========================  ======================================================================
+tracker entries             2 (symmetric)
+sequence number             2 bits
+functions                   2 (symmetric)
+outbound FIFO               1 message (replies), 2 (handshake)
+notification queue          1 (replies), 2 (handshake)
+inbound FIFO                1
+completion queues           1 each
+cores' work queue           1, plus one late request
+synchronisers               one stage per direction, any delay
+==========================  ======================================================================
+
+Checked:
+
+- one owner per tracker entry: a busy entry has exactly one live request in flight, a free one none,
+  and every live request carries its entry's sequence number and function;
+- data: a reply completes an entry only if it answers that entry's own request, or if the sequence
+  counter has come back to the reply's number since its request was allocated (aliasing, below);
+- AHB data: a transfer is performed at most once, OKAY only for a transfer performed exactly once,
+  ERROR only for one that a reset reached before the core acknowledged it or that was refused, and no
+  transfer is lost before the next;
+- unexpected messages: a request toggle that changes again before it was acknowledged, and an
+  acknowledge that arrives while no transfer is pending;
+- order: no notification is taken before an outbound message issued earlier, and the reverse;
+- moderation: a suppressed doorbell leaves the row's pending bit set until a notification is posted;
+- deadlock: no state without a move, and from every state the AHB transfer can complete and the
+  traffic can drain. A reset clears everything, so these two are checked in runs without resets. In one
+  start state the mailbox fabric, the cores and the endpoint never act, no timeout fires and no reset
+  comes. Only the queue engine keeps taking. There the AHB transfer must complete by itself, with host
+  traffic stalled behind a full tracker, a full outbound FIFO or full completion queues (R8).
+
+Both halves of the model do not fit into five minutes together, so it runs in two configurations that
+share every rule, each once with resets and once without. Replies has shadow accesses, config reads and
+memory reads, timeouts, late replies, core resets and resets of both domains. The firmware there only
+sets engine enable, and each reset is one step, since nothing but replies waiting in the cores happens
+while it lasts. Handshake has AHB transfers of every kind, each reset alone and both together with their
+synchronisers, shadow accesses, doorbells with moderation, posted mailbox writes, and non-posted
+requests in the stalled start state.
+
+Aliasing. A stale reply can complete another request only when it names the same entry and function and
+the sequence counter has made a whole number of turns since its own allocation, at least one. With the
+specification's 8-bit counter that is after 256, 512, ... allocations. The replies configuration uses a
+2-bit counter. With the strict check (no stale match at all) it fails after exactly 4 allocations, in a
+trace where the reply is held by a core across two core resets, so the bound is reached and is not
+pessimistic.
+
+Pipeline model
+--------------
+
+One rule is one rising edge of ``core_clk``. IN, DESC, ISSUE, RMW and WRITE move from the values before
+the edge, and OUT is not modelled because nothing is read back from it. ISSUE is the only stall point.
+``resource_hold`` stands for a tracker entry, FIFO space or an output slot that is not free in a cycle,
+and an AHB table access waiting in the core takes ISSUE ahead of the host. A bank or queue macro is read
+at the edge that issues an access and written at the next one. The next access to the same word takes
+the merged word instead of reading, and the next access to the same macro with another word is held one
+cycle. A serialising descriptor or attribute write stops intake and host issue, waits until RMW is
+empty, reads its row, writes it at the next edge, and after a descriptor write the requests in ISSUE and
+then DESC read their rows again.
+
+==========================  ======================================================================
+Table                       Size
+==========================  ======================================================================
+shadow banks                2 banks of 2 rows, words of two one-bit lanes (banks configuration)
+queue macro                 1 macro of 2 rows, one bit
+descriptor                  2 rows, forward bit
+attributes                  one row per bank, read-write or write-one-to-clear
+==========================  ======================================================================
+
+Checked:
+
+- data: every bank word and queue row that an access reads, from the macro or through the bypass,
+  equals the reference tables updated in issue order, which is acceptance order for host accesses,
+  and every request issues with its row's current descriptor;
+- ownership: no single-port macro is read and written, or read twice, at one edge;
+- R2: an access that follows a write to another macro is never held, and a port-conflict hold never
+  lasts more than one cycle;
+- deadlock: from every state the pipeline can drain.
+
+It runs in two configurations. Banks has two banks with data, host reads and writes with every byte
+enable, AHB bank reads and half writes, and fixed attributes of either kind per bank. Requests enter
+ISSUE straight from the port there, which gives every arrival pattern DESC could give. Serial has IN,
+DESC and ISSUE, descriptor and attribute writes, one bank without data, and the queue macro with
+doorbells and AHB queue writes.
+
+Results
+-------
+
+From ``make model`` at the commit that adds this document, on 4 threads of a shared machine, so the
+times vary by a factor of two or so. The whole target, with the variants below, took 8.6 minutes:
+
+=========================  =============  ===============  ========
+Run                        States         Rules fired      Time
+=========================  =============  ===============  ========
+messages-replies           9,510,848      54,037,344       68 s
+messages-handshake         1,017,550      4,771,549        13 s
+messages-replies-drain     5,091,360      18,589,688       104 s
+messages-handshake-drain   714,902        2,449,597        6 s
+pipeline-banks             662,387        2,576,374        18 s
+pipeline-serial            1,580,952      4,867,480        33 s
+=========================  =============  ===============  ========
+
+Every check is seen to fail once. Each model has design switches, one per rule of the design, and the
+Makefile builds a variant with one rule changed and requires it to stop with the matching error. Where
+an earlier check of the same case would stop it first, the variant also takes that check out, so that
+the one named is the one seen to fail.
+
+=======================  ==============================================================  =====================================
+Variant                  Rule changed                                                    Stops with
+=======================  ==============================================================  =====================================
+flip-alloc-free          ISSUE allocates a free entry only                               one owner per tracker entry
+flip-entry-seq           the entry keeps the sequence number its message carries         live request matches its entry
+flip-seq-keep            sequence counter survives a core reset                          stale reply matched before the wrap
+flip-cores-flush         no reply from before a reset of both domains                    stale reply matched before the wrap
+flip-alias-strict        (stricter check: no stale match at all)                         stale reply matched a tracker entry
+flip-stray-drop          a reply that matches nothing is dropped                         deadlock (no move)
+flip-posted-order        posted order both ways                                          posted order
+flip-order-by-issue      wait for items issued before, not for the other path to empty   traffic drains
+flip-toggle-keep         toggles survive a one-domain reset                              AHB transfer lost or repeated
+flip-sync-keep           toggle synchronisers survive it                                 acknowledge with no transfer pending
+flip-clear-idle          request toggle cleared only with no transfer pending            acknowledge with no transfer pending
+flip-follow-guard        core follows the request for a while after a reset              AHB transfer performed twice
+flip-pin-seen-first      core sees ``fabric_rst_n`` before the fabric acts on it         AHB transfer performed twice
+flip-fabric-waits        fabric waits for the acknowledge after its reset                request toggle changed again
+flip-follow-error        an acknowledge made by following carries ERROR                  OKAY for a transfer not performed
+flip-resp-okay           a performed transfer writes OKAY into the response register     ERROR for a transfer neither refused
+flip-ahb-overtake        AHB table access takes ISSUE ahead of the host                  deadlock (no move)
+flip-rearm-error         queue-row write refused instead of holding ISSUE                AHB transfer completes
+flip-pending-hw          AHB writes keep the pending bit                                 suppressed doorbell stays pending
+flip-hold-none           port-conflict hold                                              bank read and written at one edge
+flip-hold-distance-two   compare against RMW only (variant: WRITE as well)               after a write to another macro held
+flip-bypass              bypass of the merged word                                       bank read and written at one edge
+flip-bypass-queue        the same for the queue macro                                    queue macro read and written
+flip-compare-bank        bypass compare takes the bank as well as the row                bank word differs from acceptance order
+flip-compare-queue       bypass compare takes the queue row                              queue row differs from acceptance order
+flip-write-back          merged word written at the edge after the read                  tables match the reference
+flip-reread              re-read of the descriptor after a descriptor write              request issued with a stale descriptor
+flip-intake-stop         intake stops for a waiting serialising access                   descriptor macro used twice
+flip-issue-stop          host issue stops until the re-read has ended                    request issued with a stale descriptor
+flip-issue-stop-attr     the same, with attribute writes only                            attribute macro read and written
+flip-drain-issue         serialising access waits for the stages past ISSUE only         pipeline drains
+=======================  ==============================================================  =====================================
+
+What the models found
+---------------------
+
+The message model found five faults in the interface specification as it stood, all in resets and in
+AHB writes to queue rows. The pipeline model found none in the pipeline as planned. Each fault has a
+testbench test below.
+
+- Toggle cleared while an acknowledge is crossing. The request toggle is cleared while the fabric is in
+  reset and sees the core in reset. If a transfer was pending, the core reset has just made the
+  acknowledge follow the request, and that acknowledge is still in the fabric's synchroniser when the
+  toggle is cleared. It then arrives with no transfer pending. If the fabric leaves reset in that window
+  and starts a transfer, the old acknowledge completes it without the core performing it. Fix: clear the
+  request toggle only while it equals the synchronised acknowledge.
+- Cleared toggle reaching a core that has left reset. Near the end of a core reset the fabric can still
+  see the core in reset and clear its toggle. The change reaches the core after its reset has ended,
+  and the core takes it as a new request and performs the previous transfer again from the holding
+  registers. Fix: after its reset ends, and after it stops seeing the fabric in reset, the core keeps
+  its acknowledge following the synchronised request, without performing, for a guard time that covers
+  the fabric's synchroniser of the core reset (three fabric cycles at most), the clearing edge (one
+  fabric cycle) and the request synchroniser (three core cycles at most), 11.5 ns, so 10 core cycles.
+- Fabric reset that the core has not seen yet. If the fabric reset begins just after a core reset ends,
+  the fabric can clear the toggle before the core sees the fabric reset, with the same replay. The two
+  reset synchronisers alone give no margin, since the fabric's can act after about 2 ns and the core's
+  can take 3.5 ns. Fix: the core synchronises the ``fabric_rst_n`` pin, and the fabric clears its
+  request toggle no earlier than four fabric cycles (8 ns) into its reset, well inside the 16 ns
+  minimum.
+- AHB queue-row writes behind the mailbox (R8). An AHB write to a queue row holds ISSUE until a
+  notification slot is free. With the mailbox fabric not taking, a posted mailbox write stays in the
+  outbound FIFO, the notifications of later doorbells wait behind it by posted order and fill the
+  notification queue, and the AHB write then never completes, while host traffic waits behind it in
+  ISSUE too. Fix, as modelled: a queue-row write needs a notification slot only if it posts a re-arm
+  notification. If it would and no slot is free, it is not performed and ends with ERROR, and the
+  firmware repeats it later. Deciding it needs the stored pending bit, so the decision is taken in RMW
+  against the slots that ISSUE has not already reserved. ISSUE can instead refuse every upper-half write
+  with ``mod_en`` and ``armed`` set while no slot is free, which is coarser but equally safe.
+- Pending bit written by AHB. AHB writes store the addressed 32 bits as given, ``pending`` included. The
+  firmware reads the row with ``pending`` clear, a doorbell arrives while the queue is not armed and sets
+  ``pending``, and the firmware writes the upper half back with ``armed`` set and the ``pending`` it read.
+  The row is then armed with ``pending`` clear, no re-arm notification is posted, and the suppressed
+  doorbell is lost until the next one. Fix: AHB writes do not change ``pending``. The stored bit is kept,
+  and the re-arm rule of the specification then posts exactly the notifications that were held back.
+
+A sixth point is an assumption the specification must state rather than a fault. The sequence counter
+is cleared when both domains are in reset. A reply to a request from before such a reset, still held by
+a core, then matches an allocation of its entry and function after as few as one allocation instead of
+256. The bound in section Tracker holds only if the cores and the mailbox fabric hold no request from
+before a reset of both domains, which is true when they are reset with the block. Without that
+assumption the model stops with the aliasing error (flip-cores-flush).
+
+What we decided
+---------------
+
+Beyond the fixes above, the models rest on these choices, which the specification does not spell out:
+
+- The acknowledge is loaded from the synchronised request in every cycle of a core reset, and the first
+  load is at the assertion. The reset is held for 16 ns, so at least one load happens.
+- The response holding register is written when the core performs a transfer (OKAY and read data) and
+  when the acknowledge follows the request without performing it (ERROR). A reset does not clear it.
+  The fabric reads it only after it has seen the acknowledge, so it is stable when read.
+- The four synchroniser flops of the two toggles are not reset by their own domain's reset alone. If
+  they were, a core reset would make the acknowledge follow a cleared copy of the request, and the fabric
+  would see an acknowledge with no transfer pending (flip-sync-keep).
+- Each reset is held until the other domain has seen it, which is what the 16 ns minimum gives.
+- A serialising access starts once RMW is empty, reads its row at that edge and writes it at the next.
+  The re-read takes one edge for ISSUE and then one for DESC, as in the RTL. Host issue and intake stay
+  stopped from the moment the access is waiting until the re-read ends.
+- An AHB table access waiting in the core keeps the host out of ISSUE until it has issued, also when the
+  host request has its resources.
+- Posted order is kept by a count in each notification of the outbound messages issued before it and not
+  yet taken, and the reverse in each outbound message. Waiting for the other path to be empty instead
+  deadlocks (flip-order-by-issue).
+
+What the models leave out
+-------------------------
+
+- The product of the two message configurations: tracker traffic and late replies are not combined with
+  AHB transfers, fabric resets, doorbells and posted writes, except in the stalled start state. The two
+  share only the core reset and ISSUE.
+- The handshake runs with one synchroniser stage per direction and arbitrary delays. Cycle timing, and
+  with it the 16 ns reset length and the 10-cycle guard, are stated as orderings, not counted.
+- Config writes to the mailbox path, unsupported and disabled-function requests, completion formats and
+  statuses beyond CRS and CA at the timeout, counters, the engine-enable timing of section CSR changes
+  during traffic, and the reply-at-head cycle rule, which the model replaces by "a matched reply at the
+  head cannot time out".
+- Sizes: the queues have one or two slots against four, the tracker two entries against 40, one queue
+  row carries moderation, and the completion arbiter is checked only for deadlock, not for its
+  alternation.
+- In the pipeline model: the two-entry intake queue and ``host_req_ready`` timing, OUT and the output
+  ports, profiles (one attribute row per bank), lane selection inside a 128-bit word (a word has two
+  lanes of one bit, and host writes write ones into their enabled lanes), the doorbell window decode,
+  moderation bits in the queue row (a doorbell toggles the row, so its result depends on the one
+  before), and AHB reads of the descriptor and attribute tables. The serial configuration has one bank
+  and no bank data, so attribute writes are checked for ports and order of issue, not for merged values.
+
+Testbench tests
+---------------
+
+Each counterexample is a test. The name of the testbench run it belongs to is given first.
+
+fabric_reset: acknowledge crossing when the toggle is cleared
+   After an even number of transfers since the last reset of both domains, start AHB write W1 to a
+   shadow dword and assert ``core_rst_n`` before its ``hreadyout``. While the core is in reset, assert
+   ``fabric_rst_n`` at each offset of 0 to 12 fabric cycles after the core reset in turn, hold both for
+   16 ns, and release the core reset first, then the fabric reset, and the reverse. Offer AHB write W2
+   to another dword in the first cycle after the fabric reset ends. Expected: W2 returns OKAY and its
+   dword reads back with W2's value if the fabric no longer sees the core in reset when W2 is offered,
+   ERROR and no effect otherwise, and W1 has taken effect at most once. An OKAY for W2 with the old
+   value read back is the failing case.
+
+core_reset: no replay after a core reset ends
+   As the odd-numbered transfer since the last reset of both domains, so that the request toggle is 1,
+   complete AHB write W1 (dword X := A) with OKAY. Then write X := B with a host CfgWr0 and wait for its
+   completion. Hold ``core_rst_n`` low for 16 ns. Assert ``fabric_rst_n`` at 0 to 12 core cycles after
+   ``core_rst_n`` rises, in turn, and hold it for 16 ns. Expected: X reads back B over AHB and from the
+   host after both resets. A replay of W1 would make it A.
+
+backpressure: AHB queue-row write with the mailbox stalled
+   Hold ``mbox_out_ready`` low, keep ``db_notify_ready`` high. Send one posted mailbox write, then
+   doorbells to a queue without moderation until the notification queue is full and a doorbell waits in
+   ISSUE. Issue an AHB write to the upper half of a queue row of another function, once with ``mod_en``,
+   ``armed`` and ``pending`` of the row such that it re-arms and once such that it does not. Expected:
+   ``hreadyout`` rises within a bounded time, OKAY for the write that does not re-arm (row written) and
+   ERROR for the one that would (row unchanged). Then raise ``mbox_out_ready``: the mailbox write, the
+   notifications and the waiting doorbell follow in issue order, and repeating the re-arm write posts
+   the re-arm notification. Under the specification as it stood the AHB write never completes.
+
+ahb_tables: pending bit across a firmware read-modify-write
+   Queue q of function f with ``mod_en`` = 1, ``armed`` = 0, ``pending`` = 0. Read the upper half over
+   AHB (``pending`` reads 0). Ring a doorbell on q with producer index 5: no notification. Write the
+   upper half with ``armed`` = 1 and the ``pending`` value read (0). Expected: a re-arm notification
+   with producer index 5 and bit 42 set, and the row then reads ``armed`` = 0, ``pending`` = 0. Under
+   the specification as it stood no notification follows.
+
+forwarding: reply held across a reset of both domains
+   Issue a CfgRd0 R to function f as the first allocation after a reset of both domains (sequence 0,
+   entry e). Keep its reply in the emulated core. Reset both domains together for 16 ns, enable the
+   engine, and issue CfgRd0 S to f so that it takes entry e with sequence 0. Send R's reply. With the
+   assumption above the emulated cores drop R at the reset and S is answered by its own reply. The test
+   with R's reply sent shows the failing case: S completes with R's data.
+
+forwarding: aliasing bound
+   Hold a reply to request R (entry e, function f). Make 255 further allocations, with timeouts or
+   replies, so that R's entry is reused with other sequence numbers, then send R's reply: it is a stray
+   and STRAY_REPLIES increments. After the 256th allocation since R, at entry e and function f, R's
+   reply completes that request, which is the specified limit.
+
+The pipeline model found no fault in the planned pipeline. The cases its design switches exposed are
+cheap tests of the same mechanisms:
+
+hazards: bypass compare with another bank
+   CfgWr0 to dword 0 (bank 0) of function f with some bytes enabled, followed in the next cycle by CfgRd0
+   of dword 1 (bank 1) of the same function. Expected: the read returns bank 1's dword, not the word just
+   merged in bank 0.
+
+hazards: alternating and same-macro writes
+   Writes alternating between banks 4 and 5 and doorbells alternating between queues 0 and 1 issue every
+   cycle. Writes to two rows of one bank issue every second cycle, each held exactly one cycle. A read
+   of another row of the bank just written is held one cycle and returns that row's value.
+
+ahb_tables: descriptor write with requests in DESC and ISSUE
+   Hold ISSUE with a request to function f whose dword is forwarded (tracker full), put a second request
+   to f in DESC, and write the descriptor of f over AHB to clear the forward bit. Expected: both requests
+   take the shadow path with the new descriptor once ISSUE frees, and requests accepted after
+   ``hreadyout`` rose see the new row.
