@@ -16,6 +16,9 @@ FLIPS := flip-compare-bank flip-compare-queue flip-write-back flip-issue-stop fl
 
 .PHONY: all models flips tool clean $(MODELS) $(FLIPS)
 
+# Each verifier runs on $(THREADS) threads, so one at a time.
+.NOTPARALLEL:
+
 all: models flips
 
 models: $(MODELS)
