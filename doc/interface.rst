@@ -46,7 +46,7 @@ Core domain reset
 - The tables (descriptors, attributes, shadow banks and queue state) keep their contents.
 - The tracker's sequence counter keeps its value. It is cleared only when both domains are in reset
   together.
-- The AHB handshake is brought back into step (section AHB-Lite and the two resets).
+- The AHB handshake recovers as section AHB-Lite and the two resets describes.
 
 The first request offered in the first cycle in which ``host_req_ready`` is high again is accepted and
 handled normally.
@@ -63,9 +63,9 @@ Fabric domain reset
 Reset of both domains
 ~~~~~~~~~~~~~~~~~~~~~
 
-As for each domain alone. In addition the sequence counter and the handshake toggles are cleared.
-The core domain takes "both domains in reset" from its own reset and its synchroniser of
-``fabric_rst_n``, and clears the sequence counter while both are seen asserted.
+As for each domain alone. In addition the sequence counter is cleared. The core domain takes "both
+domains in reset" from its own reset and its synchroniser of ``fabric_rst_n``, and clears the counter
+while both are seen asserted.
 
 Host request port
 -----------------
@@ -200,9 +200,11 @@ Table rows). A doorbell is posted, so it has no completion. It stores the produc
 - with moderation enabled and ``armed`` = 1, posts a notification and clears ``armed`` and ``pending``;
 - with moderation enabled and ``armed`` = 0, posts nothing and sets ``pending``.
 
-A notification that moderation held back is never lost. When an AHB write leaves a queue row with
-``mod_en``, ``armed`` and ``pending`` all 1, the block posts a notification with that row's producer index
-and stores the row with ``armed`` and ``pending`` cleared. The queue engine re-arms a queue by such a
+A notification that moderation held back is never lost. AHB writes leave the stored ``pending`` bit
+unchanged, so a doorbell that arrives between firmware's read and write of a row is not undone. When an
+AHB write leaves a queue row with ``mod_en``, ``armed`` and ``pending`` all 1, the block posts a
+notification with that row's producer index and stores the row with ``armed`` and ``pending`` cleared.
+If no notification slot is free at that moment, the write is not performed and ends with ERROR. The queue engine re-arms a queue by such a
 write once it has caught up, so a suppressed doorbell is announced at the re-arm. Every applied doorbell
 increments the DOORBELLS counter and every posted notification the NOTIFICATIONS counter.
 
@@ -228,7 +230,8 @@ function, kind, lower address, length, TC, attr, a sequence number and a deadlin
   allocation takes the counter's value, and the counter then increments. The counter keeps its value across a reset of either domain alone, so replies to
   requests from before a core reset carry sequence numbers that the new entries do not reuse soon. A stale
   reply can match a new request only if it arrives after a multiple of 256 allocations and names the same
-  entry and function.
+  entry and function. This bound assumes that the cores and the mailbox fabric hold no request from
+  before a reset of both domains, which clears the counter.
 - Deadline. A free-running 24-bit cycle counter gives the time. The deadline is the time of allocation
   plus the TIMEOUT CSR (23 bits). An entry whose deadline has passed is timed out: config requests complete
   with CRS, memory reads with CA. The TIMEOUTS counter increments.
@@ -459,23 +462,29 @@ domain, and a core reset returns them to their reset values.
 AHB-Lite and the two resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A transfer crosses as a request toggle from the fabric domain and an acknowledge toggle back, while the
-address, data and direction stay in holding registers. The core side sees a new request when the
-synchronised request differs from its acknowledge. It performs the request and then flips its
-acknowledge. The fabric side counts a transfer as pending while its request differs from the synchronised
-acknowledge.
+A transfer crosses by a four-phase handshake of two levels, a request from the fabric domain and an
+acknowledge from the core domain, while the address, data and direction stay in holding registers in the
+fabric domain and the read data and response in a holding register in the core domain.
 
-- While the core domain is in reset, its acknowledge follows the synchronised request, so a request that
-  was pending is taken as served and is never performed afterwards. The fabric returns ERROR for it.
-- A fabric reset keeps the request toggle and the holding registers. While the core domain sees the fabric
-  domain in reset (through its synchroniser of ``fabric_rst_n``), it starts no transfer and its
-  acknowledge follows the synchronised request. A transfer that the core had already started is
-  finished. So a pending transfer takes effect at most once, and none is replayed. If the fabric side is
-  still waiting for a transfer that the core took as served without performing it, it returns ERROR.
-- The request toggle is cleared only while the fabric domain is in reset and also sees the core domain in
-  reset. The acknowledge then follows it, so both toggles come out of a reset of both domains equal to 0.
-- Only the request toggle moves on its own. The acknowledge only ever follows it or flips once per
-  performed transfer, so the two sides cannot chase each other.
+1. The fabric side raises its request.
+2. The core side, seeing the synchronised request high while it is armed, performs the transfer, writes
+   the read data and response, and raises its acknowledge.
+3. The fabric side, seeing the synchronised acknowledge high, ends the AHB transfer and lowers its
+   request.
+4. The core side, seeing the synchronised request low, lowers its acknowledge and is armed again.
+
+The fabric side starts a transfer only while its request and the synchronised acknowledge are both low.
+Nothing is toggled, so no reset has to bring two toggles back into step.
+
+- A core reset lowers the acknowledge and disarms the core side. The core side is armed only once it has
+  seen the synchronised request low, so a request that was raised before or during a core reset is never
+  performed after it. The fabric side ends a waiting transfer with ERROR as soon as it sees the core
+  domain in reset through its synchroniser, and lowers its request.
+- A fabric reset lowers the request. A transfer that the core side had already started is finished, and
+  its acknowledge falls once it sees the request low. After its reset the fabric side starts no transfer
+  until the synchronised acknowledge is low. So a pending transfer takes effect at most once, and none is
+  replayed.
+- A reset of both domains clears both levels.
 
 A transfer offered in the first cycle after either reset ends is handled normally (with ERROR while the
 core domain is still seen in reset).
@@ -510,7 +519,7 @@ Bits            Field        Meaning
 ``[47:32]``     size         queue size in entries
 ``[48]``        mod_en       moderation enabled
 ``[49]``        armed        the next doorbell posts a notification
-``[50]``        pending      a doorbell was held back while not armed
+``[50]``        pending      a doorbell was held back while not armed; written by hardware only
 ``[63:51]``     —            stored, not used
 ==============  ===========  ==================================================================
 
@@ -538,8 +547,10 @@ Two AHB transfers                                          one at a time, in bus
 
 Issue order against AHB. An AHB access to a bank or queue row takes the next ISSUE slot, ahead of any
 host request, including one that is waiting in ISSUE for a tracker entry, FIFO space or an output slot,
-so table loads never wait behind the mailbox. An AHB write to a queue row needs a free notification slot,
-because it may post a re-arm notification, and holds ISSUE until it has one. An AHB read or write of ``u_desc`` or an attribute macro is serialising: intake
+so table loads never wait behind the mailbox. An AHB write to a queue row never waits for a
+notification slot, since notifications can wait behind the mailbox by posted order. If the write would
+post a re-arm notification while no notification slot is free, it is not performed and ends with ERROR,
+and firmware retries it. An AHB read or write of ``u_desc`` or an attribute macro is serialising: intake
 stops, the stages past ISSUE drain, the write is performed, every request still in DESC or ISSUE reads
 its descriptor again, and intake resumes. CSR accesses do not use the pipeline.
 
