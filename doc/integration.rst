@@ -49,8 +49,9 @@ must meet these requirements:
 
 - each clock runs while its reset is asserted, because the block synchronises both the assertion and the
   release of each reset in its own domain
-- each reset is held for at least four cycles of its own clock
-- at power-up both resets are asserted together, for at least four cycles of ``fabric_clk``
+- each reset is held for at least eight cycles of ``fabric_clk`` (16 ns), so that the other domain sees it
+  through its own synchroniser
+- at power-up both resets are asserted together for at least that time
 - the endpoint, the queue engine and the mailbox fabric clock their port registers from the block's
   ``core_clk``, with their skew to the block counted in the budgets above.
 
@@ -77,6 +78,17 @@ transfers only. The map of tables and CSRs is given in the interface specificati
 and CSRs. Firmware loads the tables and then sets the engine-enable bit, and until then the block answers
 host requests without reading a table. Every core reset clears the bit while the tables keep their
 contents, so firmware sets it again after one.
+
+Firmware must follow three rules of the interface specification:
+
+- load a queue row's upper half before its lower half, since a write of either half can post a re-arm
+  notification from whatever the row holds
+- retry an AHB write to a queue row that ends with ERROR: it would have posted a re-arm notification
+  while no notification slot was free, and it was not performed
+- treat an AHB transfer that ends with ERROR during a core reset as possibly performed.
+
+The sequence numbers of forwarded requests can alias only after 256 allocations, provided that the cores
+and the mailbox fabric drop every request they hold when both domains of the block are reset together.
 
 Hand-off views
 --------------
