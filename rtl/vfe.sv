@@ -203,11 +203,11 @@ module vfe #(
   logic          notification_event;
 
   // AHB CROSSING
-  logic          request_toggle;
+  logic          request_level;
   logic [15:0]   request_address;
   logic          request_write;
   logic [31:0]   request_data;
-  logic          acknowledge_toggle;
+  logic          acknowledge_level;
   logic [31:0]   response_data;
   logic          response_error;
 
@@ -498,11 +498,11 @@ module vfe #(
     .scan_en            (scan_en),
     .fabric_rst_n       (fabric_rst_n),
     .both_in_reset      (both_in_reset),
-    .request_toggle     (request_toggle),
+    .request_level      (request_level),
     .request_address    (request_address),
     .request_write      (request_write),
     .request_data       (request_data),
-    .acknowledge_toggle (acknowledge_toggle),
+    .acknowledge_level  (acknowledge_level),
     .response_data      (response_data),
     .response_error     (response_error),
     .engine_enable      (engine_enable),
@@ -546,11 +546,11 @@ module vfe #(
     .ahb_hrdata         (ahb_hrdata),
     .ahb_hreadyout      (ahb_hreadyout),
     .ahb_hresp          (ahb_hresp),
-    .request_toggle     (request_toggle),
+    .request_level      (request_level),
     .request_address    (request_address),
     .request_write      (request_write),
     .request_data       (request_data),
-    .acknowledge_toggle (acknowledge_toggle),
+    .acknowledge_level  (acknowledge_level),
     .response_data      (response_data),
     .response_error     (response_error)
   );

@@ -1,8 +1,8 @@
-// AHB-Lite slave that hands each transfer to the core domain through a request and acknowledge toggle.
+// AHB-Lite slave that hands each transfer to the core domain through a four-phase level handshake.
 module vfe_ahb_slave (
   input  logic         clk,
   input  logic         port_reset,          // the bus side: state, ready and response
-  input  logic         reset,               // a cycle later, for the toggle
+  input  logic         reset,               // a cycle later, for the request level
   input  logic         scan_en,
   input  logic         core_rst_n,          // raw, for the core domain's reset as seen from here
 
@@ -19,18 +19,18 @@ module vfe_ahb_slave (
   output logic         ahb_hresp,
 
   // CROSSING TO THE CORE DOMAIN
-  output logic         request_toggle,
+  output logic         request_level,
   output logic [15:0]  request_address,
   output logic         request_write,
   output logic [31:0]  request_data,
-  input  logic         acknowledge_toggle,
+  input  logic         acknowledge_level,
   input  logic [31:0]  response_data,
   input  logic         response_error
 );
 
   localparam logic [2:0] STATE_IDLE   = 3'd0;
   localparam logic [2:0] STATE_DATA   = 3'd1;   // first data-phase cycle
-  localparam logic [2:0] STATE_WAIT   = 3'd2;   // an earlier transfer is still in the core domain
+  localparam logic [2:0] STATE_WAIT   = 3'd2;   // the acknowledge of an earlier transfer is still high
   localparam logic [2:0] STATE_BUSY   = 3'd3;
   localparam logic [2:0] STATE_ERROR1 = 3'd4;
   localparam logic [2:0] STATE_ERROR2 = 3'd5;
@@ -46,7 +46,7 @@ module vfe_ahb_slave (
 
   vfe_sync u_acknowledge_sync (
     .clk      (clk),
-    .async_in (acknowledge_toggle),
+    .async_in (acknowledge_level),
     .sync_out (acknowledge_synced)
   );
 
@@ -92,17 +92,19 @@ module vfe_ahb_slave (
   end
 
   // TRANSFER CONTROL
-  // A transfer is pending while the request toggle differs from the synchronised acknowledge, also
-  // across a reset of this domain, so a transfer left in the core domain is never repeated.
-  logic pending;
+  // A transfer starts only while both levels are low. After a reset of this domain that holds back a new
+  // transfer until the core domain has dropped the acknowledge of one that it was still finishing.
+  logic handshake_idle;
   logic issue;
+  logic withdraw;
   logic complete;
 
-  assign pending = request_toggle != acknowledge_synced;
+  assign handshake_idle = ~request_level & ~acknowledge_synced;
 
   always_comb begin
     state_next = state;
     issue      = 1'b0;
+    withdraw   = 1'b0;
     complete   = 1'b0;
     case (state)
       STATE_IDLE, STATE_ERROR2: begin
@@ -115,7 +117,7 @@ module vfe_ahb_slave (
       STATE_DATA, STATE_WAIT: begin
         if (core_in_reset) begin
           state_next = STATE_ERROR1;
-        end else if (!pending) begin
+        end else if (handshake_idle) begin
           state_next = STATE_BUSY;
           issue      = 1'b1;
         end else begin
@@ -125,8 +127,10 @@ module vfe_ahb_slave (
       STATE_BUSY: begin
         if (core_in_reset) begin
           state_next = STATE_ERROR1;
-        end else if (!pending) begin
+          withdraw   = 1'b1;
+        end else if (acknowledge_synced) begin
           state_next = response_error ? STATE_ERROR1 : STATE_IDLE;
+          withdraw   = 1'b1;
           complete   = ~response_error;
         end
       end
@@ -153,18 +157,20 @@ module vfe_ahb_slave (
     end
   end
 
-  // The toggle keeps its value through a reset of this domain alone and is cleared only when the core
-  // domain is in reset as well.
+  // A transfer that was waiting when the core domain went into reset ends with ERROR here, and the
+  // request falls so that the core side can arm again.
   always_ff @(posedge clk) begin
-    if (reset & core_in_reset) begin
-      request_toggle <= 1'b0;
-    end else begin
-      request_toggle <= request_toggle ^ issue;
+    if (reset) begin
+      request_level <= 1'b0;
+    end else if (issue) begin
+      request_level <= 1'b1;
+    end else if (withdraw) begin
+      request_level <= 1'b0;
     end
   end
 
   // HOLDING REGISTERS
-  // They change only with the toggle and stay still until the core domain has acknowledged.
+  // They load only as the request rises, and stay still while it is high.
   logic hold_clock;
   logic read_clock;
 

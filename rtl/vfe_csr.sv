@@ -9,11 +9,11 @@ module vfe_csr #(
   output logic         both_in_reset,
 
   // CROSSING FROM THE FABRIC DOMAIN
-  input  logic         request_toggle,
+  input  logic         request_level,
   input  logic [15:0]  request_address,
   input  logic         request_write,
   input  logic [31:0]  request_data,
-  output logic         acknowledge_toggle,
+  output logic         acknowledge_level,
   output logic [31:0]  response_data,
   output logic         response_error,
 
@@ -64,7 +64,7 @@ module vfe_csr #(
 
   vfe_sync u_request_sync (
     .clk      (clk),
-    .async_in (request_toggle),
+    .async_in (request_level),
     .sync_out (request_synced)
   );
 
@@ -76,6 +76,7 @@ module vfe_csr #(
   localparam logic [1:0] STATE_TABLE   = 2'd2;
 
   logic [1:0]  state;
+  logic        armed;                      // the request was seen low after the last transfer or reset
   logic        new_request;
   logic [15:0] address;
   logic        write;
@@ -85,9 +86,12 @@ module vfe_csr #(
   logic        finish;
   logic [31:0] csr_read;
 
-  assign new_request = (state == STATE_IDLE) & ~fabric_in_reset & (request_synced != acknowledge_toggle);
+  // No transfer starts while the fabric domain is seen in reset. A request raised there after fabric_rst_n
+  // fell may carry write data from a master already in reset, and the pin reaches its synchroniser here
+  // no later than such a request reaches its own.
+  assign new_request = (state == STATE_IDLE) & armed & request_synced & ~fabric_in_reset;
 
-  // The holding registers on the fabric side are still while the toggles differ.
+  // The holding registers on the fabric side are still while the request is high.
   vfe_clock_gate u_capture_gate (
     .clk       (clk),
     .enable    (new_request),
@@ -104,14 +108,16 @@ module vfe_csr #(
   assign csr_space = address[15:8] == 8'h00;
   assign finish    = ((state == STATE_EXECUTE) & csr_space) | ((state == STATE_TABLE) & table_done);
 
-  // While either domain is in reset the acknowledge follows the request, so a pending transfer is taken
-  // as served and never performed later. A transfer already started here is finished first.
+  // A reset leaves the core side disarmed, so a request raised before or during it is never performed.
+  // A fabric reset can drop the request while a transfer is still running here. The transfer is then
+  // finished without an acknowledge, because the request may already be high again for the next one.
   always_ff @(posedge clk) begin
     if (reset) begin
-      state              <= STATE_IDLE;
-      table_valid        <= 1'b0;
-      table_select       <= 1'b0;
-      acknowledge_toggle <= request_synced;
+      state             <= STATE_IDLE;
+      table_valid       <= 1'b0;
+      table_select      <= 1'b0;
+      armed             <= 1'b0;
+      acknowledge_level <= 1'b0;
     end else begin
       case (state)
         STATE_IDLE: begin
@@ -138,15 +144,20 @@ module vfe_csr #(
           end
         end
       endcase
-      if ((state == STATE_IDLE) && fabric_in_reset) begin
-        acknowledge_toggle <= request_synced;
-      end else begin
-        acknowledge_toggle <= acknowledge_toggle ^ finish;
+      if (!request_synced) begin
+        armed             <= 1'b1;
+        acknowledge_level <= 1'b0;
+      end else if (new_request) begin
+        armed <= 1'b0;
+      end else if (finish && !armed) begin
+        acknowledge_level <= 1'b1;
       end
     end
   end
 
   // RESPONSE
+  // Written at the end of a transfer while the acknowledge is low, so it is still whenever the fabric side
+  // reads it.
   logic response_clock;
 
   vfe_clock_gate u_response_gate (
@@ -157,16 +168,8 @@ module vfe_csr #(
   );
 
   always_ff @(posedge response_clock) begin
-    response_data <= csr_space ? csr_read : table_read_data;
-  end
-
-  // A transfer taken as served without being performed answers ERROR if the fabric side still waits.
-  always_ff @(posedge clk) begin
-    if (reset || ((state == STATE_IDLE) && fabric_in_reset && (request_synced != acknowledge_toggle))) begin
-      response_error <= 1'b1;
-    end else if (finish) begin
-      response_error <= 1'b0;
-    end
+    response_data  <= csr_space ? csr_read : table_read_data;
+    response_error <= 1'b0;
   end
 
   // TABLE DECODE

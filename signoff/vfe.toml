@@ -49,7 +49,7 @@ reason = "each reset is an asynchronous input that reaches only two-flop synchro
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_slave.request_toggle", "u_csr.acknowledge_toggle"]
+from = ["u_ahb_slave.request_level", "u_csr.acknowledge_level"]
 reason = "request and acknowledge toggles of the AHB handshake, each through a two-flop synchroniser"
 
 [[crossing]]
