@@ -168,7 +168,10 @@ module vfe_doorbell (
     end
   end
 
-  assign written_row = rmw_half ? {rmw_data, old_row[31:0]} : {old_row[63:32], rmw_data};
+  // AHB writes keep the stored pending bit, so a doorbell between firmware's read and write of the row is
+  // not undone.
+  assign written_row = rmw_half ? {rmw_data[31:19], old_row[50], rmw_data[17:0], old_row[31:0]}
+                                : {old_row[63:32], rmw_data};
 
   // An AHB write that leaves moderation, armed and pending all set re-arms the queue at once.
   assign rearm = rmw_table & rmw_write & written_row[48] & written_row[49] & written_row[50];
