@@ -113,6 +113,7 @@ module vfe #(
   logic          table_fire;
   logic          table_done;
   logic [31:0]   table_read_data;
+  logic          table_error;
 
   // UNIT CANDIDATE
   logic          unit_fire;
@@ -385,6 +386,7 @@ module vfe #(
     .db_notify_data     (db_notify_data),
     .result_data        (doorbell_result),
     .table_done         (doorbell_table_done),
+    .table_error        (table_error),
     .doorbell_event     (doorbell_event),
     .notification_event (notification_event)
   );
@@ -519,6 +521,7 @@ module vfe #(
     .table_fire         (table_fire),
     .table_done         (table_done),
     .table_read_data    (table_read_data),
+    .table_error        (table_error),
     .busy_count         (busy_count),
     .out_fill           (out_fill),
     .in_fill            (in_fill),

@@ -302,7 +302,7 @@ module vfe_classifier (
   always_comb begin
     case (table_space)
       SPACE_DESC:  table_fire = 1'b1;
-      SPACE_QUEUE: table_fire = ~doorbell_table_hold & (~table_write | note_space);
+      SPACE_QUEUE: table_fire = ~doorbell_table_hold;
       default:     table_fire = ~shadow_table_hold;
     endcase
     table_fire = table_fire & table_valid & (mode == MODE_NORMAL);

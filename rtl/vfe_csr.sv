@@ -34,6 +34,7 @@ module vfe_csr #(
   input  logic         table_fire,
   input  logic         table_done,
   input  logic [31:0]  table_read_data,
+  input  logic         table_error,         // a queue-row write refused for want of a notification slot
 
   // STATUS
   input  logic [6:0]   busy_count,
@@ -169,7 +170,7 @@ module vfe_csr #(
 
   always_ff @(posedge response_clock) begin
     response_data  <= csr_space ? csr_read : table_read_data;
-    response_error <= 1'b0;
+    response_error <= ~csr_space & table_error;
   end
 
   // TABLE DECODE

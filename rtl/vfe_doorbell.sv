@@ -13,7 +13,7 @@ module vfe_doorbell (
   input  logic [1:0]   issue_queue,
   input  logic         issue_half,
   input  logic [31:0]  issue_data,         // a doorbell's producer index in bits 15:0
-  output logic         note_space,         // a notification slot can be reserved
+  output logic         note_space,         // a host doorbell can reserve a notification slot
 
   // HOST DOORBELL IN ISSUE
   // A different row of the queue macro being written at this edge waits a cycle. The hold is formed apart
@@ -45,6 +45,7 @@ module vfe_doorbell (
   // RESULT AND EVENTS
   output logic [31:0]  result_data,
   output logic         table_done,
+  output logic         table_error,        // the queue-row write was refused for want of a slot
   output logic         doorbell_event,
   output logic         notification_event
 );
@@ -61,6 +62,8 @@ module vfe_doorbell (
   logic         rmw_write;
   logic         rmw_doorbell;
   logic         rmw_table;
+  logic         rmw_upper_arming;   // AHB write of the upper half with mod_en and armed set
+  logic         rmw_lower_write;    // AHB write of the lower half
   logic         rmw_read;
   logic         rmw_bypass;
   logic [3:0]   rmw_queue_onehot;
@@ -75,8 +78,14 @@ module vfe_doorbell (
   logic [63:0]  written_row;
   logic [63:0]  stored_row;
   logic [63:0]  last_row;
-  logic         post;
+  logic         table_write;
+  logic         slot_free;
+  logic         rearm_due;
   logic         rearm;
+  logic         refuse_upper;
+  logic         refuse_lower;
+  logic         refuse;
+  logic         post;
   logic [47:0]  notification;
 
   logic [47:0]  slot_data [SLOTS];
@@ -85,6 +94,7 @@ module vfe_doorbell (
   logic [1:0]   read_pointer;
   logic [2:0]   queued;
   logic [2:0]   reserved;
+  logic [2:0]   reserved_settled;
   logic         head_valid;
   logic         port_load;
   logic         taken;
@@ -112,15 +122,19 @@ module vfe_doorbell (
   // READ-MODIFY-WRITE STAGE
   always_ff @(posedge clk) begin
     if (reset) begin
-      rmw_valid    <= 1'b0;
-      rmw_write    <= 1'b0;
-      rmw_doorbell <= 1'b0;
-      rmw_table    <= 1'b0;
+      rmw_valid        <= 1'b0;
+      rmw_write        <= 1'b0;
+      rmw_doorbell     <= 1'b0;
+      rmw_table        <= 1'b0;
+      rmw_upper_arming <= 1'b0;
+      rmw_lower_write  <= 1'b0;
     end else begin
-      rmw_valid    <= start;
-      rmw_write    <= start & issue_write;
-      rmw_doorbell <= start & issue_write & ~issue_table;
-      rmw_table    <= start & issue_table;
+      rmw_valid        <= start;
+      rmw_write        <= start & issue_write;
+      rmw_doorbell     <= start & issue_write & ~issue_table;
+      rmw_table        <= start & issue_table;
+      rmw_upper_arming <= start & issue_table & issue_write & issue_half & issue_data[16] & issue_data[17];
+      rmw_lower_write  <= start & issue_table & issue_write & ~issue_half;
     end
   end
 
@@ -173,9 +187,17 @@ module vfe_doorbell (
   assign written_row = rmw_half ? {rmw_data[31:19], old_row[50], rmw_data[17:0], old_row[31:0]}
                                 : {old_row[63:32], rmw_data};
 
-  // An AHB write that leaves moderation, armed and pending all set re-arms the queue at once.
-  assign rearm = rmw_table & rmw_write & written_row[48] & written_row[49] & written_row[50];
-  assign post  = (rmw_doorbell & (~old_row[48] | old_row[49])) | rearm;
+  // An AHB write that leaves moderation, armed and pending all set re-arms the queue at once. Without a
+  // free notification slot it is refused instead, and the written half keeps its old contents. The
+  // write's own mod_en and armed bits were decoded at issue, so only the bits read from the row arrive late.
+  assign table_write  = rmw_table & rmw_write;
+  assign slot_free    = reserved < 3'(SLOTS);
+  assign rearm_due    = old_row[50] & (rmw_upper_arming | (rmw_lower_write & old_row[48] & old_row[49]));
+  assign rearm        = rearm_due & slot_free;
+  assign refuse_upper = rmw_upper_arming & ~slot_free & old_row[50];
+  assign refuse_lower = rmw_lower_write & ~slot_free & old_row[48] & old_row[49] & old_row[50];
+  assign refuse       = refuse_upper | refuse_lower;
+  assign post         = (rmw_doorbell & (~old_row[48] | old_row[49])) | rearm;
 
   always_comb begin
     stored_row = old_row;
@@ -183,10 +205,16 @@ module vfe_doorbell (
       stored_row[15:0] = rmw_data[15:0];
       stored_row[49]   = old_row[49] & ~old_row[48];
       stored_row[50]   = old_row[48] ? ~old_row[49] : old_row[50];
-    end else if (rmw_table & rmw_write) begin
-      stored_row     = written_row;
-      stored_row[49] = written_row[49] & ~rearm;
-      stored_row[50] = written_row[50] & ~rearm;
+    end else if (table_write) begin
+      stored_row       = written_row;
+      stored_row[49]   = written_row[49] & ~rearm;
+      stored_row[50]   = written_row[50] & ~rearm;
+      if (refuse_upper) begin
+        stored_row[63:32] = old_row[63:32];
+      end
+      if (refuse_lower) begin
+        stored_row[31:0] = old_row[31:0];
+      end
     end
   end
 
@@ -219,21 +247,24 @@ module vfe_doorbell (
   always_ff @(posedge clk) begin
     if (reset) begin
       table_done         <= 1'b0;
+      table_error        <= 1'b0;
       doorbell_event     <= 1'b0;
       notification_event <= 1'b0;
     end else begin
       table_done         <= rmw_table;
+      table_error        <= refuse;
       doorbell_event     <= rmw_doorbell;
       notification_event <= post;
     end
   end
 
   // NOTIFICATION SLOTS
-  // A slot is reserved when a doorbell or queue write issues, and given back once its notification
-  // reaches the port or the update posts nothing.
-  assign reserve          = start & issue_write;
-  assign release_unposted = rmw_write & ~post;
-  assign note_space       = reserved < 3'(SLOTS);
+  // A host doorbell reserves a slot when it issues and gives it back in RMW if it posts nothing. A queue-row
+  // write takes a slot in RMW only when it re-arms, so a doorbell issuing beside it leaves one slot over.
+  assign reserve          = start & issue_write & ~issue_table;
+  assign release_unposted = rmw_doorbell & ~post;
+  assign note_space       = reserved < (table_write ? 3'(SLOTS - 1) : 3'(SLOTS));
+  assign reserved_settled = reserved + 3'(rearm) - 3'(release_unposted);
 
   for (genvar s = 0; s < SLOTS; s++) begin : u_slot
     logic slot_clock;
@@ -281,9 +312,9 @@ module vfe_doorbell (
         queued <= queued + 3'(post);
       end
       case ({reserve, port_load})
-        2'b10:   reserved <= reserved - 3'(release_unposted) + 3'd1;
-        2'b01:   reserved <= reserved - 3'(release_unposted) - 3'd1;
-        default: reserved <= reserved - 3'(release_unposted);
+        2'b10:   reserved <= reserved_settled + 3'd1;
+        2'b01:   reserved <= reserved_settled - 3'd1;
+        default: reserved <= reserved_settled;
       endcase
       note_issued <= note_issued + 8'(post);
       db_notify_valid <= port_load | (db_notify_valid & ~db_notify_ready);
