@@ -106,11 +106,11 @@ set_output_delay {*}$fabric -min 0 [get_ports scan_out[15]]
 
 # CROSSINGS
 # core_clk and fabric_clk are asynchronous. Every path between them ends on a two-flop synchroniser or on a
-# holding register whose load follows a synchronised toggle, so the path is bounded to 1 ns and not held.
+# holding register whose load follows a synchronised handshake level, so the path is bounded to 1 ns and not held.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 # Hold between asynchronous clocks has no meaning; the bound above keeps the setup side.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
-# The same bound in the other direction, for the AHB request toggle and holding registers.
+# The same bound in the other direction, for the AHB request level and holding registers.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # Hold between asynchronous clocks has no meaning; the bound above keeps the setup side.
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]

@@ -84,9 +84,12 @@ the run that gave them: the CI run of commit c51227c and the clean-checkout sign
        core sees a change and replays the previous write, which reverts a dword. A core reset can clear
        the acknowledge a cycle after it flipped, and the fabric returns OKAY with cleared data.
      - serious
-     - Handshake state is brought back into step instead of cleared. On leaving its reset the core takes
-       the synchronised request as served, and the fabric counts a transfer as pending only while its
-       request differs from the synchronised acknowledge.
+     - The toggles are replaced by a four-phase handshake of levels. A core reset disarms the core side
+       until it has seen the request low, so a pending request is never performed after the reset, and
+       the fabric answers ERROR once it sees the core in reset. A fabric reset lowers the request, and the
+       fabric starts no transfer until the acknowledge is low. (A first fix kept the toggles and brought
+       them back into step. The message model found three orders of resets and synchroniser delays in
+       which that fix still replayed or lost a transfer.)
      - message model, core_reset, fabric_reset
      - bench passes (CI of c51227c, twelve runs); message model: not yet run
    * - R8

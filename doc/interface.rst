@@ -201,7 +201,10 @@ Table rows). A doorbell is posted, so it has no completion. It stores the produc
 - with moderation enabled and ``armed`` = 0, posts nothing and sets ``pending``.
 
 A notification that moderation held back is never lost. AHB writes leave the stored ``pending`` bit
-unchanged, so a doorbell that arrives between firmware's read and write of a row is not undone. When an
+unchanged, so a doorbell that arrives between firmware's read and write of a row is not undone. Since
+firmware cannot clear it, a row can hold a ``pending`` bit from power-up, and the first re-arm of such a
+row posts a notification for a producer index that the queue engine may already have handled. The queue
+engine must accept such a notification. When an
 AHB write leaves a queue row with ``mod_en``, ``armed`` and ``pending`` all 1, the block posts a
 notification with that row's producer index and stores the row with ``armed`` and ``pending`` cleared.
 If no notification slot is free at that moment, the write is not performed and ends with ERROR. The queue engine re-arms a queue by such a
@@ -480,8 +483,9 @@ Nothing is toggled, so no reset has to bring two toggles back into step.
   seen the synchronised request low, so a request that was raised before or during a core reset is never
   performed after it. The fabric side ends a waiting transfer with ERROR as soon as it sees the core
   domain in reset through its synchroniser, and lowers its request.
-- A fabric reset lowers the request. A transfer that the core side had already started is finished, and
-  its acknowledge falls once it sees the request low. After its reset the fabric side starts no transfer
+- A fabric reset lowers the request. While the core side sees the fabric domain in reset through its
+  synchroniser of ``fabric_rst_n``, it starts no transfer. A transfer that it had already started is
+  finished, without raising the acknowledge if the request is already low. After its reset the fabric side starts no transfer
   until the synchronised acknowledge is low. So a pending transfer takes effect at most once, and none is
   replayed.
 - A reset of both domains clears both levels.

@@ -55,12 +55,15 @@ routed on M5 to M7 at double width and double spacing. Every clock gate is an IC
 ``vfe_clock_gate``.
 
 Crossings. The only traffic between the domains is the AHB transfer and the two resets. The fabric side
-captures a transfer in holding registers and flips a request toggle, which reaches the core through
-``vfe_sync``. The core performs the transfer, captures read data in a holding register and flips an
-acknowledge toggle back. The holding registers stay stable while their toggle crosses. Every path between
-the domains, and every path from a reset pin to its synchroniser, has a ``set_max_delay`` of 1 ns and no
-false path. The bound is safe because a toggle is seen one full destination cycle after it arrives at the
-earliest, and both periods are longer than 1 ns, so the data has settled when the toggle is acted on.
+captures a transfer in holding registers and raises a request level, which reaches the core through
+``vfe_sync``. The core performs the transfer, captures read data and response in a holding register and
+raises an acknowledge level, and both levels fall again in turn (a four-phase handshake). The holding
+registers stay stable while their level crosses. Every path between the domains, and every path from a
+reset pin to its synchroniser, has a ``set_max_delay`` of 1 ns and no false path. The bound is safe
+because a level is seen one full destination cycle after it arrives at the earliest, and both periods are
+longer than 1 ns, so the data has settled when the level is acted on. We first planned toggles, and the
+message model showed that a reset of one domain could then replay or lose a transfer (see the protocol
+models' notes).
 
 Resets
 ------
@@ -90,9 +93,10 @@ slave idle (``ahb_hreadyout`` high, OKAY) and accepting nothing. Each domain als
 through a synchroniser. The fabric side answers transfers that need the core with ERROR while it sees the
 core in reset. The core side clears the tracker's sequence counter only when its own synchronised reset
 and its synchronised copy of ``fabric_rst_n`` are both asserted at one edge, so the counter survives a
-reset of either domain alone. The handshake toggles are brought back into step as the interface
-specification, section AHB-Lite and the two resets, states. At power-up both resets are asserted
-together, which clears the counter and the toggles. The tables in the macros keep their contents across
+reset of either domain alone. The handshake recovers from each reset as the interface specification,
+section AHB-Lite and the two resets, states: a core reset disarms the core side until it has seen the
+request low, and a fabric reset lowers the request. At power-up both resets are asserted together, which
+clears the counter and both levels. The tables in the macros keep their contents across
 every reset.
 
 Pipeline
@@ -158,7 +162,7 @@ Module                    Role
 ``vfe_mailbox``           Outbound and inbound FIFOs, message formats, posted-order hold
 ``vfe_tracker``           ``TRACKER_DEPTH`` entries, sequence counter, timeout scan, reply match
 ``vfe_completion``        Completion builder, the two completion queues and their alternation
-``vfe_ahb_slave``         AHB-Lite protocol in the fabric domain, holding registers, toggles
+``vfe_ahb_slave``         AHB-Lite protocol in the fabric domain, holding registers, handshake
 ``vfe_csr``               CSRs, counters and table access in the core domain
 ``vfe_sync``              Two-flop synchroniser
 ``vfe_reset_sync``        Reset synchroniser with test bypass

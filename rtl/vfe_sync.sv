@@ -1,4 +1,4 @@
-// Two-flop synchroniser for a level or toggle from another clock domain.
+// Two-flop synchroniser for a level from another clock domain.
 module vfe_sync #(
   parameter int WIDTH = 1
 ) (

@@ -50,17 +50,17 @@ reason = "each reset is an asynchronous input that reaches only two-flop synchro
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_slave.request_level", "u_csr.acknowledge_level"]
-reason = "request and acknowledge toggles of the AHB handshake, each through a two-flop synchroniser"
+reason = "request and acknowledge levels of the four-phase AHB handshake, each through a two-flop synchroniser"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.request_address", "u_ahb_slave.request_write", "u_ahb_slave.request_data"]
-reason = "AHB request holding registers, stable while the request toggle crosses and taken by the core on its synchronised change"
+reason = "AHB request holding registers, stable while the request level crosses and taken by the core once it sees the synchronised request high"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.response_data", "u_csr.response_error"]
-reason = "response holding registers, stable while the acknowledge toggle crosses and taken by the slave on its synchronised change"
+reason = "response holding registers, stable while the acknowledge level crosses and taken by the slave once it sees the synchronised acknowledge high"
 
 # UNREAD INPUTS
 [[allow]]
