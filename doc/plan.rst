@@ -424,9 +424,22 @@ Die area                               41,575.7 um2
 Starting utilisation                   52.0%
 =====================================  ==============================
 
-The floorplan script derives the outline from the measured area at every run, so these dimensions stay
-fixed only as long as the synthesized area does. A later run whose outline differs from this table by
-more than the placement grid is a change of the frozen design.
+The floorplan script keeps this outline (526 rows) and prints the count that the current netlist would
+give. The placed-design check holds the starting utilisation to 52% within one point.
+
+Changes since the freeze, each with its reason:
+
+=========  ====================================================  ===========================================
+Commit     Change                                                Reason
+=========  ====================================================  ===========================================
+758581e    AHB crossing by a four-phase level handshake          message model: replay or loss of a transfer
+                                                                 at three orders of resets and synchroniser
+                                                                 delays with the toggle handshake
+2fb8a60    AHB writes keep a queue row's pending bit             message model: a doorbell lost through a
+                                                                 firmware read-modify-write of the row
+af249a6    queue-row writes never wait for a notification slot   message model: deadlock of AHB behind a
+                                                                 stalled mailbox (finding R8)
+=========  ====================================================  ===========================================
 
 ECO provision
 -------------
