@@ -7,21 +7,23 @@ LIMIT := 300
 
 MODELS := messages-replies messages-handshake messages-replies-drain messages-handshake-drain \
           pipeline-banks pipeline-serial
+ANSWERS := messages-handshake-kept messages-handshake-outlasts
 FLIPS := flip-compare-bank flip-compare-queue flip-write-back flip-issue-stop flip-issue-stop-attr flip-drain-issue \
-         flip-alloc-free flip-entry-seq flip-stray-drop flip-fabric-waits flip-follow-error flip-resp-okay flip-order-by-issue \
+         flip-alloc-free flip-entry-seq flip-stray-drop flip-fabric-waits flip-resp-okay flip-order-by-issue \
          flip-hold-none flip-hold-distance-two flip-bypass flip-bypass-queue flip-reread flip-intake-stop \
-         flip-seq-keep flip-cores-flush flip-alias-strict flip-toggle-keep flip-sync-keep \
-         flip-clear-idle flip-follow-guard flip-pin-seen-first flip-ahb-overtake flip-pending-hw \
-         flip-rearm-error flip-posted-order
+         flip-seq-keep flip-cores-flush flip-alias-strict flip-arm-after-transfer flip-arm-after-reset \
+         flip-error-at-reset flip-ahb-overtake flip-pending-hw flip-rearm-error flip-posted-order
 
-.PHONY: all models flips tool clean $(MODELS) $(FLIPS)
+.PHONY: all models answers flips tool clean $(MODELS) $(ANSWERS) $(FLIPS)
 
 # Each verifier runs on $(THREADS) threads, so one at a time.
 .NOTPARALLEL:
 
-all: models flips
+all: models answers flips
 
 models: $(MODELS)
+
+answers: $(ANSWERS)
 
 flips: $(FLIPS)
 
@@ -66,6 +68,18 @@ pipeline-banks: tool
 pipeline-serial: tool
 	$(call check,pipeline,$@,$(CONFIG2),)
 
+# ANSWERS
+# The handshake configuration with either answer to its trace. The flips of
+# that configuration start from the first.
+
+KEPT := -e 's/^  REQ_KEPT: 0;/  REQ_KEPT: 1;/'
+
+messages-handshake-kept: tool
+	$(call check,messages,$@,$(CONFIG2) $(KEPT),)
+
+messages-handshake-outlasts: tool
+	$(call check,messages,$@,$(CONFIG2) -e 's/^  RESET_OUTLASTS: 0;/  RESET_OUTLASTS: 1;/',)
+
 # SWITCH FLIPS
 # Each removes one mechanism of the design and must make its property fail.
 
@@ -97,18 +111,14 @@ flip-entry-seq: tool
 flip-stray-drop: tool
 	$(call check,messages,$@,$(NORESET) -e 's/^  STRAY_DROP: 1;/  STRAY_DROP: 0;/',deadlock)
 
-# The fabric's own checks are taken out so that the core's check is the one seen to fail.
 flip-fabric-waits: tool
-	$(call check,messages,$@,$(CONFIG2) -e 's/^  FABRIC_WAITS: 1;/  FABRIC_WAITS: 0;/' -e '/lost or repeated before the next one/d' -e '/acknowledge arrived with no transfer pending/d' -e '/neither refused nor hit/d' -e '/not performed exactly once/d',request toggle changed again)
-
-flip-follow-error: tool
-	$(call check,messages,$@,$(CONFIG2) -e 's/^  FOLLOW_ERROR: 1;/  FOLLOW_ERROR: 0;/',OKAY for a transfer not performed)
+	$(call check,messages,$@,$(CONFIG2) $(KEPT) -e 's/^  FABRIC_WAITS: 1;/  FABRIC_WAITS: 0;/',OKAY for a transfer not performed)
 
 flip-resp-okay: tool
-	$(call check,messages,$@,$(CONFIG2) -e 's/^  RESP_OKAY: 1;/  RESP_OKAY: 0;/',ERROR for a transfer that was neither)
+	$(call check,messages,$@,$(CONFIG2) $(KEPT) -e 's/^  RESP_OKAY: 1;/  RESP_OKAY: 0;/',ERROR for a transfer that the core did not refuse)
 
 flip-order-by-issue: tool
-	$(call check,messages,$@,$(CONFIG2) $(NORESET) -e 's/^  ORDER_BY_ISSUE: 1;/  ORDER_BY_ISSUE: 0;/',traffic drains)
+	$(call check,messages,$@,$(CONFIG2) $(KEPT) $(NORESET) -e 's/^  ORDER_BY_ISSUE: 1;/  ORDER_BY_ISSUE: 0;/',traffic drains)
 
 flip-hold-none: tool
 	$(call check,pipeline,pipeline-$@,-e 's/^  HOLD_DISTANCE: 1;/  HOLD_DISTANCE: 0;/',bank read and written at one edge)
@@ -138,32 +148,26 @@ flip-cores-flush: tool
 flip-alias-strict: tool
 	$(call check,messages,$@,-e 's/^  ALIAS_STRICT: 0;/  ALIAS_STRICT: 1;/',stale reply matched a tracker entry)
 
-flip-toggle-keep: tool
-	$(call check,messages,$@,$(CONFIG2) -e 's/^  TOGGLE_KEEP: 1;/  TOGGLE_KEEP: 0;/',AHB transfer lost or repeated)
+flip-arm-after-transfer: tool
+	$(call check,messages,$@,$(CONFIG2) $(KEPT) -e 's/^  ARM_AFTER_TRANSFER: 1;/  ARM_AFTER_TRANSFER: 0;/',AHB transfer performed twice)
 
-flip-sync-keep: tool
-	$(call check,messages,$@,$(CONFIG2) -e 's/^  SYNC_KEEP: 1;/  SYNC_KEEP: 0;/',acknowledge arrived with no transfer pending)
+flip-arm-after-reset: tool
+	$(call check,messages,$@,$(CONFIG2) $(KEPT) -e 's/^  ARM_AFTER_RESET: 1;/  ARM_AFTER_RESET: 0;/',performed after a core reset)
 
-flip-clear-idle: tool
-	$(call check,messages,$@,$(CONFIG2) -e 's/^  CLEAR_IDLE: 1;/  CLEAR_IDLE: 0;/',acknowledge arrived with no transfer pending)
-
-flip-follow-guard: tool
-	$(call check,messages,$@,$(CONFIG2) -e 's/^  FOLLOW_GUARD: 1;/  FOLLOW_GUARD: 0;/',AHB transfer performed twice)
-
-flip-pin-seen-first: tool
-	$(call check,messages,$@,$(CONFIG2) -e 's/^  PIN_SEEN_FIRST: 1;/  PIN_SEEN_FIRST: 0;/',AHB transfer performed twice)
+flip-error-at-reset: tool
+	$(call check,messages,$@,$(CONFIG2) $(KEPT) -e 's/^  ERROR_AT_RESET: 1;/  ERROR_AT_RESET: 0;/',performed after a core reset)
 
 flip-ahb-overtake: tool
-	$(call check,messages,$@,$(CONFIG2) -e 's/^  AHB_OVERTAKE: 1;/  AHB_OVERTAKE: 0;/',deadlock)
+	$(call check,messages,$@,$(CONFIG2) $(KEPT) -e 's/^  AHB_OVERTAKE: 1;/  AHB_OVERTAKE: 0;/',deadlock)
 
 flip-pending-hw: tool
-	$(call check,messages,$@,$(CONFIG2) -e 's/^  PENDING_HW: 1;/  PENDING_HW: 0;/',suppressed doorbell stays pending)
+	$(call check,messages,$@,$(CONFIG2) $(KEPT) -e 's/^  PENDING_HW: 1;/  PENDING_HW: 0;/',suppressed doorbell stays pending)
 
 flip-rearm-error: tool
-	$(call check,messages,$@,$(CONFIG2) -e 's/^  REARM_ERROR: 1;/  REARM_ERROR: 0;/',AHB transfer completes)
+	$(call check,messages,$@,$(CONFIG2) $(KEPT) -e 's/^  REARM_ERROR: 1;/  REARM_ERROR: 0;/',AHB transfer completes)
 
 flip-posted-order: tool
-	$(call check,messages,$@,$(CONFIG2) -e 's/^  POSTED_ORDER: 1;/  POSTED_ORDER: 0;/',posted order)
+	$(call check,messages,$@,$(CONFIG2) $(KEPT) -e 's/^  POSTED_ORDER: 1;/  POSTED_ORDER: 0;/',posted order)
 
 clean:
 	rm -rf $(BUILD)

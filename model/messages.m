@@ -27,11 +27,11 @@ const
 -- show that the property guarding it fails without it.
 const
   SEQ_KEEP: 1;           -- sequence counter survives a core reset
-  TOGGLE_KEEP: 1;        -- request and acknowledge toggles survive a one-domain reset
-  SYNC_KEEP: 1;          -- the toggles' synchronisers survive it too
-  CLEAR_IDLE: 1;         -- the fabric clears the request toggle only with no transfer pending
-  FOLLOW_GUARD: 1;       -- the core keeps following the request for a while after a reset
-  PIN_SEEN_FIRST: 1;     -- the core sees fabric_rst_n fall before the fabric acts on it
+  ARM_AFTER_TRANSFER: 1; -- after a transfer the core side arms only on a low synchronised request
+  ARM_AFTER_RESET: 1;    -- and after a core reset
+  FABRIC_WAITS: 1;       -- the fabric starts only while the synchronised acknowledge is low
+  ERROR_AT_RESET: 1;     -- the fabric ends a waiting transfer with ERROR when it sees the core in
+                         -- reset, and lowers its request
   AHB_OVERTAKE: 1;       -- AHB table access takes ISSUE ahead of a host access
   PENDING_HW: 1;         -- the pending bit is kept by AHB writes to a queue row
   REARM_ERROR: 1;        -- a queue-row write that would post a notification and finds no
@@ -42,10 +42,17 @@ const
   ALLOC_FREE: 1;         -- ISSUE allocates a free tracker entry only
   ENTRY_SEQ: 1;          -- the entry keeps the sequence number its message carries
   STRAY_DROP: 1;         -- a reply that matches no entry is dropped
-  FABRIC_WAITS: 1;       -- after its reset the fabric waits for the acknowledge
-  FOLLOW_ERROR: 1;       -- an acknowledge made by following the request carries ERROR
   RESP_OKAY: 1;          -- a performed transfer writes OKAY into the response register
   ALIAS_STRICT: 0;       -- 1 flags every stale reply that matches, even after a full wrap
+
+-- ANSWERS
+-- Either closes the handshake trace of a fabric reset that meets a transfer
+-- under way in the core. Both are 0 in the design as specified.
+const
+  REQ_KEPT: 0;           -- a fabric reset leaves a raised request up until the acknowledge or
+                         -- the core reset is seen
+  RESET_OUTLASTS: 0;     -- a fabric reset lasts until the core has finished its transfer and
+                         -- the fabric has seen the acknowledge low
 
 type
   entry_t: scalarset(ENTRIES);
@@ -133,7 +140,7 @@ var
   c_reset: boolean;
   c_req_seen: bit_t;                 -- request through its synchroniser
   c_fdown_seen: boolean;             -- fabric reset through the core's synchroniser
-  c_guard: boolean;                  -- still follows the request after a reset ended
+  c_armed: boolean;
   c_ack: bit_t;
   c_busy: boolean;
   c_issue: boolean;                  -- waits for an ISSUE slot
@@ -142,12 +149,15 @@ var
   c_err: boolean;                    -- response holding register
   c_rdata: boolean;
 
-  -- AHB ghost
-  g_done: 0..1;                      -- times the transfer in the holding registers was performed
-  g_excused: boolean;                -- a core reset or a refusal ended it, so ERROR is allowed
+  -- AHB ghost, of the transfer in the holding registers
+  g_done: 0..1;                      -- times it was performed
+  g_refused: boolean;                -- the core ended it with ERROR
+  g_hit: boolean;                    -- raised before or during a core reset
+  g_old: boolean;                    -- the core works on an earlier transfer
 
   -- environment
   stalled: boolean;                  -- mailbox fabric, cores, endpoint, timeouts and resets never act
+  resets_over: boolean;              -- no further reset comes
 
 -- HELPERS
 
@@ -323,11 +333,16 @@ begin
        & in_fifo[0].seq = tracker[e].seq & in_fifo[0].func = tracker[e].func;
 end;
 
+-- All four levels low and both sides idle
+function ahb_rest(): boolean;
+begin
+  return !f_wait & f_req = 0 & f_ack_seen = 0 & c_req_seen = 0 & c_ack = 0 & !c_busy;
+end;
+
 function quiet(): boolean;
 begin
   return !issue_valid & out_count = 0 & in_count = 0 & held_count = 0 & !late_valid & note_count = 0
-       & pipe_cpl = 0 & reply_cpl = 0 & (forall e: entry_t do !tracker[e].busy end)
-       & !f_wait & f_req = f_ack_seen & !c_busy;
+       & pipe_cpl = 0 & reply_cpl = 0 & (forall e: entry_t do !tracker[e].busy end) & ahb_rest();
 end;
 
 -- HOST REQUESTS
@@ -555,91 +570,119 @@ end;
 -- crosses, so only the case where it crosses is a rule.
 ruleset k: ahb_kind_t do
   rule "ahb transfer starts"
-    !f_reset & !f_wait & (f_req = f_ack_seen | FABRIC_WAITS = 0) & !f_down_seen
+    CONFIG = 2 & !f_reset & !f_wait & f_req = 0 & (f_ack_seen = 0 | FABRIC_WAITS = 0) & !f_down_seen
     & (k = QREAD -> PENDING_HW = 0)
-    & CONFIG = 2
     & (k = REARM -> (PENDING_HW = 1 | !isundefined(fw_pending)))
   ==>
   begin
-    assert g_done = 1 | g_excused "AHB transfer lost or repeated before the next one";
     hold_kind := k;
     if k = REARM & PENDING_HW = 0 then hold_pending := fw_pending; else undefine hold_pending; endif;
     g_done := 0;
-    g_excused := false;
-    f_req := 1 - f_req;
+    g_refused := false;
+    g_hit := c_reset;
+    if c_busy then g_old := true; endif;
+    f_req := 1;
     f_wait := true;
   end;
 end;
 
-rule "fabric ack synchroniser"
+rule "fabric acknowledge synchroniser"
   f_ack_seen != c_ack
 ==>
 begin
-  if f_req = f_ack_seen then
-    error "acknowledge arrived with no transfer pending";
-  endif;
   f_ack_seen := c_ack;
-  if f_wait then
-    if c_err then
-      assert g_excused "ERROR for a transfer that was neither refused nor hit by a core reset";
-    else
-      assert g_done = 1 "OKAY for a transfer not performed exactly once";
-      if hold_kind = QREAD then fw_pending := c_rdata; endif;
-    endif;
-    f_wait := false;
-  endif;
 end;
 
+rule "fabric sees acknowledge"
+  f_req = 1 & f_ack_seen = 1
+==>
+begin
+  if !f_wait then
+    -- after a fabric reset that kept the request
+  elsif c_err then
+    assert g_refused "ERROR for a transfer that the core did not refuse";
+  else
+    assert g_done = 1 "OKAY for a transfer not performed exactly once";
+    if hold_kind = QREAD then fw_pending := c_rdata; endif;
+  endif;
+  f_wait := false;
+  f_req := 0;
+end;
+
+-- A waiting transfer ends with ERROR in the cycle in which the core is first
+-- seen in reset. The request stays low from then until the core is seen out
+-- of reset, at least 10 ns, so the core sees it low first.
 rule "fabric core-reset synchroniser"
-  f_down_seen != c_reset
+  f_down_seen != c_reset & (c_reset | c_req_seen = f_req)
 ==>
 begin
   f_down_seen := c_reset;
+  if ERROR_AT_RESET = 1 & f_down_seen then
+    f_wait := false;
+    f_req := 0;
+  endif;
 end;
 
 -- AHB CORE SIDE
+
+-- The core acts on a low synchronised request in the next cycle, well before
+-- the fabric can raise it again, so that step is taken with the change. The
+-- acknowledge of a transfer that ends after the request was seen low is a
+-- pulse of any length (rule "core arms").
+procedure arm_if_low();
+begin
+  if !c_reset & !c_busy & c_req_seen = 0 then
+    c_ack := 0;
+    c_armed := true;
+  endif;
+end;
 
 rule "core request synchroniser"
   c_req_seen != f_req
 ==>
 begin
-  if !c_reset & !c_fdown_seen & !c_guard & c_req_seen != c_ack then
-    error "request toggle changed again before the core acknowledged it";
-  endif;
   c_req_seen := f_req;
+  arm_if_low();
 end;
 
 rule "core fabric-reset synchroniser"
   c_fdown_seen != f_reset
 ==>
 begin
-  if c_fdown_seen & FOLLOW_GUARD = 1 then c_guard := true; endif;
   c_fdown_seen := f_reset;
 end;
 
--- The guard is a count of core cycles in the RTL. It must outlast the time in
--- which the fabric can still clear the request toggle and the change can
--- cross, which the model states as its end condition.
-rule "core guard ends"
-  c_guard & !(f_reset & f_down_seen) & c_req_seen = f_req & c_ack = c_req_seen
+rule "core arms"
+  !c_reset & !c_busy & c_req_seen = 0 & (!c_armed | c_ack = 1)
 ==>
 begin
-  c_guard := false;
+  arm_if_low();
 end;
 
+procedure perform();
+begin
+  if RESP_OKAY = 1 then c_err := false; endif;
+  if !g_old then
+    assert !g_hit "AHB transfer performed after a core reset that it was raised before";
+    assert g_done = 0 "AHB transfer performed twice";
+    g_done := g_done + 1;
+  endif;
+end;
+
+-- The core takes the holding registers into its own flops here.
 rule "core accepts AHB transfer"
-  !c_reset & !c_fdown_seen & !c_guard & !c_busy & c_req_seen != c_ack
+  !c_reset & c_armed & !c_busy & c_req_seen = 1
 ==>
 begin
+  c_armed := false;
   c_busy := true;
+  g_old := false;
   c_kind := hold_kind;
   if hold_kind = REARM & PENDING_HW = 0 then c_pending := hold_pending; endif;
   if hold_kind = CSR then
     -- CSRs do not use the pipeline: the only CSR write modelled is engine enable
-    assert g_done = 0 "AHB transfer performed twice";
-    g_done := g_done + 1;
+    perform();
     enable := true;
-    if RESP_OKAY = 1 then c_err := false; endif;
   else
     c_issue := true;
   endif;
@@ -653,7 +696,6 @@ rule "AHB access takes ISSUE"
 var performed: boolean;
 begin
   performed := true;
-  if RESP_OKAY = 1 then c_err := false; endif;
   switch c_kind
   case TABLE:
   case QREAD:
@@ -662,13 +704,13 @@ begin
     rearm_write(c_pending, performed);
   endswitch;
   if performed then
-    assert g_done = 0 "AHB transfer performed twice";
-    g_done := g_done + 1;
+    perform();
     c_issue := false;
   elsif REARM_ERROR = 1 then
-    -- refused, ERROR
     c_err := true;
-    g_excused := true;
+    if !g_old then
+      g_refused := true;
+    endif;
     c_issue := false;
   endif;
 end;
@@ -677,46 +719,36 @@ rule "core acknowledges AHB transfer"
   !c_reset & c_busy & !c_issue
 ==>
 begin
-  c_ack := 1 - c_ack;
+  c_ack := 1;
   c_busy := false;
+  if ARM_AFTER_TRANSFER = 0 then c_armed := true; endif;
+  g_old := false;
   undefine c_kind;
   undefine c_pending;
 end;
 
--- While the core is in reset or sees the fabric in reset, the acknowledge
--- loads the synchronised request in every cycle, with ERROR in the response
--- register, so a request that was pending or crosses then is taken as served
--- and never performed afterwards. A transfer already started is finished
--- first. The first load of a core reset is at its assertion.
-rule "core follows request"
-  (c_reset | ((c_fdown_seen | c_guard) & !c_busy)) & TOGGLE_KEEP = 1 & c_req_seen != c_ack
-==>
-begin
-  c_ack := c_req_seen;
-  if FOLLOW_ERROR = 1 then c_err := true; endif;
-  g_excused := true;
-end;
-
 -- RESETS
 
-rule "core reset asserted"
-  RESETS = 1 & CONFIG = 2 & !stalled & !c_reset
+rule "resets stop"
+  CONFIG = 2 & !resets_over
 ==>
 begin
-  if f_req != c_ack then g_excused := true; endif;
+  resets_over := true;
+end;
+
+-- A core reset abandons the transfer the core works on, lowers the
+-- acknowledge and disarms. The response register is not reset.
+rule "core reset asserted"
+  CONFIG = 2 & !resets_over & !c_reset
+==>
+begin
   clear_core();
   c_reset := true;
   if SEQ_KEEP = 0 then seq_counter := 0; endif;
-  if SYNC_KEEP = 0 then c_req_seen := 0; endif;
-  if TOGGLE_KEEP = 1 & c_req_seen != c_ack then
-    c_ack := c_req_seen;
-    if FOLLOW_ERROR = 1 then c_err := true; endif;
-  endif;
-  if TOGGLE_KEEP = 0 then
-    c_ack := 0;
-    c_err := false;
-    undefine c_rdata;
-  endif;
+  c_ack := 0;
+  c_armed := false;
+  g_old := false;
+  g_hit := true;
 end;
 
 -- Each reset is held until the other domain has seen it.
@@ -725,42 +757,32 @@ rule "core reset released"
 ==>
 begin
   c_reset := false;
-  if FOLLOW_GUARD = 1 then c_guard := true; endif;
+  if ARM_AFTER_RESET = 0 then c_armed := true; endif;
+  arm_if_low();
 end;
 
--- The core synchronises the fabric_rst_n pin (three core cycles at most) and
--- the fabric clears its request toggle no earlier than four fabric cycles into
--- its reset, so no effect of a fabric reset reaches the core before the core
--- sees the reset.
 rule "fabric reset asserted"
-  RESETS = 1 & CONFIG = 2 & !stalled & !f_reset
+  CONFIG = 2 & !resets_over & !f_reset
 ==>
 begin
   f_reset := true;
-  if PIN_SEEN_FIRST = 1 then c_fdown_seen := true; endif;
   f_wait := false;
+  if REQ_KEPT = 0 then f_req := 0; endif;
   undefine fw_pending;
-  if TOGGLE_KEEP = 0 then f_req := 0; endif;
-  if SYNC_KEEP = 0 then f_ack_seen := 0; endif;
 end;
 
+-- The request that a fabric reset lowers stays low for at least 10 ns of the
+-- reset, so the core sees it low before the reset ends.
 rule "fabric reset released"
-  f_reset & c_fdown_seen
+  f_reset & c_fdown_seen & c_req_seen = f_req
+  & (RESET_OUTLASTS = 0 | (!c_busy & c_ack = 0 & f_ack_seen = 0))
 ==>
 begin
   f_reset := false;
 end;
 
--- A reset of both domains: the fabric clears the request toggle while it
--- sees the core in reset too, the acknowledge follows, and the core clears the
--- sequence counter while it sees the fabric in reset too.
-rule "fabric clears request toggle"
-  TOGGLE_KEEP = 1 & f_reset & f_down_seen & f_req != 0 & (CLEAR_IDLE = 0 | f_req = f_ack_seen)
-==>
-begin
-  f_req := 0;
-end;
-
+-- A reset of both domains: the core clears the sequence counter while it sees
+-- the fabric in reset too.
 rule "core clears sequence counter"
   c_reset & c_fdown_seen & seq_counter != 0
 ==>
@@ -834,7 +856,7 @@ begin
   c_reset := false;
   c_req_seen := 0;
   c_fdown_seen := false;
-  c_guard := false;
+  c_armed := true;
   c_ack := 0;
   c_busy := false;
   c_issue := false;
@@ -843,8 +865,11 @@ begin
   c_err := false;
   undefine c_rdata;
   g_done := 1;
-  g_excused := false;
+  g_refused := false;
+  g_hit := false;
+  g_old := false;
   stalled := may_stall;
+  resets_over := RESETS = 0 | CONFIG = 1 | may_stall;
 end;
 
 startstate "consumers act"
@@ -904,10 +929,11 @@ invariant "live request matches its entry"
 invariant "suppressed doorbell stays pending"
   held_back -> pending;
 
+-- Both are judged once resets have stopped, since a reset can always end a
+-- transfer or clear the traffic. In configuration 1 a reset is one step and
+-- draining is checked in the runs without resets.
 liveness "AHB transfer completes"
-  !f_wait & f_req = f_ack_seen & !c_busy;
+  resets_over & ahb_rest();
 
--- A reset clears everything, so draining is checked in the runs without
--- resets.
 liveness "traffic drains"
-  RESETS = 1 | stalled | quiet();
+  (CONFIG = 1 & RESETS = 1) | stalled | (resets_over & quiet());
