@@ -10,14 +10,16 @@ edge with all its tables. Both check ownership, data, order and deadlock.
 ``make model`` runs them through ``model/Makefile``. Rumur generates C, which is compiled with
 ``gcc -O2 -mcx16`` and run on 4 threads. A run fails if it reports an error, if it does not print
 Rumur's own "No error found", or if it takes longer than 300 s. The models run outside CI. Rumur is
-the Debian package ``rumur``, and the Makefile stops with a message if it is missing.
+the Debian package ``rumur``, and the Makefile stops with a message if it is missing. The handshake
+run of the message model fails against the specification as it stands (section What the models
+found), so ``make -k model`` is needed to run the rest.
 
 Message model
 -------------
 
 The model holds one ISSUE slot fed by the host, the tracker with its sequence counter, the outbound and
 inbound FIFOs, the cores, the two completion queues with their arbiter, the notification queue, one
-moderated queue row and one unmoderated queue, and the AHB slave with both halves of the toggle
+moderated queue row and one unmoderated queue, and the AHB slave with both sides of the four-phase
 handshake. Idle slots and messages are undefined. The cores answer in order, and they can also keep one
 request whose entry has already ended and answer it at any later time, which is how late replies and
 replies from before a reset reach the block.
@@ -36,32 +38,42 @@ cores' work queue           1, plus one late request
 synchronisers               one stage per direction, any delay
 ==========================  ======================================================================
 
+The handshake follows the specification's four phases. The fabric side raises its request only while
+its request and the synchronised acknowledge are both low and it does not see the core in reset. It
+lowers the request when it sees the acknowledge high, when it first sees the core in reset (ending a
+waiting transfer with ERROR) and at its own reset. The core side accepts a transfer only while it is
+armed and sees the request high, performs it, writes the response register and raises the acknowledge.
+On a low synchronised request it lowers the acknowledge and is armed. A core reset abandons the
+transfer under way, lowers the acknowledge and disarms.
+
 Checked:
 
 - one owner per tracker entry: a busy entry has exactly one live request in flight, a free one none,
   and every live request carries its entry's sequence number and function;
 - data: a reply completes an entry only if it answers that entry's own request, or if the sequence
   counter has come back to the reply's number since its request was allocated (aliasing, below);
-- AHB data: a transfer is performed at most once, OKAY only for a transfer performed exactly once,
-  ERROR only for one that a reset reached before the core acknowledged it or that was refused, and no
-  transfer is lost before the next;
-- unexpected messages: a request toggle that changes again before it was acknowledged, and an
-  acknowledge that arrives while no transfer is pending;
+- AHB data: a transfer is performed at most once and never after a core reset that came while its
+  request was up, OKAY is returned only for a transfer performed exactly once, and an ERROR that comes
+  with the acknowledge only for a transfer that the core refused. The ERROR that the fabric side gives
+  by itself at a core reset is always allowed;
 - order: no notification is taken before an outbound message issued earlier, and the reverse;
 - moderation: a suppressed doorbell leaves the row's pending bit set until a notification is posted;
-- deadlock: no state without a move, and from every state the AHB transfer can complete and the
-  traffic can drain. A reset clears everything, so these two are checked in runs without resets. In one
-  start state the mailbox fabric, the cores and the endpoint never act, no timeout fires and no reset
-  comes. Only the queue engine keeps taking. There the AHB transfer must complete by itself, with host
-  traffic stalled behind a full tracker, a full outbound FIFO or full completion queues (R8).
+- deadlock: no state without a move, and from every state the AHB handshake can come back to rest
+  (all four levels low, both sides idle) and the traffic can drain. A reset can always end a transfer,
+  so in the handshake configuration both are judged after a step from which no further reset comes.
+  The replies configuration checks draining in runs without resets. In one start state the mailbox
+  fabric, the cores and the endpoint never act, no timeout fires and no reset comes. Only the queue
+  engine keeps taking. There the AHB transfer must complete by itself, with host traffic stalled behind
+  a full tracker, a full outbound FIFO or full completion queues (R8).
 
 Both halves of the model do not fit into five minutes together, so it runs in two configurations that
 share every rule, each once with resets and once without. Replies has shadow accesses, config reads and
 memory reads, timeouts, late replies, core resets and resets of both domains. The firmware there only
 sets engine enable, and each reset is one step, since nothing but replies waiting in the cores happens
-while it lasts. Handshake has AHB transfers of every kind, each reset alone and both together with their
-synchronisers, shadow accesses, doorbells with moderation, posted mailbox writes, and non-posted
-requests in the stalled start state.
+while it lasts. Handshake has AHB transfers of every kind, resets of each domain alone and of both at
+any time, with their synchronisers, shadow accesses, doorbells with moderation, posted mailbox writes,
+and non-posted requests in the stalled start state. Two more runs of the handshake configuration each
+add one answer to the fault found below.
 
 Aliasing. A stale reply can complete another request only when it names the same entry and function and
 the sequence counter has made a whole number of turns since its own allocation, at least one. With the
@@ -111,124 +123,164 @@ doorbells and AHB queue writes.
 Results
 -------
 
-From ``make model`` at the commit that adds this document, on 4 threads of a shared machine, so the
-times vary by a factor of two or so. The whole target, with the variants below, took 8.6 minutes:
+From ``make -k model`` on the model files of commit b0c760c, on 4 threads of a shared machine, so the
+times vary by a factor of two or so. The whole target, with the variants below, took 8.9 minutes:
 
-=========================  =============  ===============  ========
-Run                        States         Rules fired      Time
-=========================  =============  ===============  ========
-messages-replies           9,510,848      54,037,344       68 s
-messages-handshake         1,017,550      4,771,549        13 s
-messages-replies-drain     5,091,360      18,589,688       104 s
-messages-handshake-drain   714,902        2,449,597        6 s
-pipeline-banks             662,387        2,576,374        18 s
-pipeline-serial            1,580,952      4,867,480        33 s
-=========================  =============  ===============  ========
+===========================  ===================  ===============  ========
+Run                          States               Rules fired      Time
+===========================  ===================  ===============  ========
+messages-replies             9,510,848            54,037,344       61 s
+messages-handshake           fails at 53,907      163,916          0 s
+messages-replies-drain       5,091,360            18,589,688       101 s
+messages-handshake-drain     506,566              1,695,513        4 s
+pipeline-banks               662,387              2,576,374        18 s
+pipeline-serial              1,580,952            4,867,480        31 s
+messages-handshake-kept      686,500              2,947,948        10 s
+messages-handshake-outlasts  678,284              2,912,088        10 s
+===========================  ===================  ===============  ========
+
+messages-handshake stops with "OKAY for a transfer not performed exactly once", the fault below. The
+state count at which it stops varies from run to run with the threads. messages-handshake-drain has no
+resets, so it does not reach that fault.
 
 Every check is seen to fail once. Each model has design switches, one per rule of the design, and the
 Makefile builds a variant with one rule changed and requires it to stop with the matching error. Where
 an earlier check of the same case would stop it first, the variant also takes that check out, so that
-the one named is the one seen to fail.
+the one named is the one seen to fail. Since the handshake as specified already fails, the variants of
+the handshake configuration start from messages-handshake-kept. The rule that a fabric reset lowers the
+request has no variant of its own, because messages-handshake is that case.
 
-=======================  ==============================================================  =====================================
-Variant                  Rule changed                                                    Stops with
-=======================  ==============================================================  =====================================
-flip-alloc-free          ISSUE allocates a free entry only                               one owner per tracker entry
-flip-entry-seq           the entry keeps the sequence number its message carries         live request matches its entry
-flip-seq-keep            sequence counter survives a core reset                          stale reply matched before the wrap
-flip-cores-flush         no reply from before a reset of both domains                    stale reply matched before the wrap
-flip-alias-strict        (stricter check: no stale match at all)                         stale reply matched a tracker entry
-flip-stray-drop          a reply that matches nothing is dropped                         deadlock (no move)
-flip-posted-order        posted order both ways                                          posted order
-flip-order-by-issue      wait for items issued before, not for the other path to empty   traffic drains
-flip-toggle-keep         toggles survive a one-domain reset                              AHB transfer lost or repeated
-flip-sync-keep           toggle synchronisers survive it                                 acknowledge with no transfer pending
-flip-clear-idle          request toggle cleared only with no transfer pending            acknowledge with no transfer pending
-flip-follow-guard        core follows the request for a while after a reset              AHB transfer performed twice
-flip-pin-seen-first      core sees ``fabric_rst_n`` before the fabric acts on it         AHB transfer performed twice
-flip-fabric-waits        fabric waits for the acknowledge after its reset                request toggle changed again
-flip-follow-error        an acknowledge made by following carries ERROR                  OKAY for a transfer not performed
-flip-resp-okay           a performed transfer writes OKAY into the response register     ERROR for a transfer neither refused
-flip-ahb-overtake        AHB table access takes ISSUE ahead of the host                  deadlock (no move)
-flip-rearm-error         queue-row write refused instead of holding ISSUE                AHB transfer completes
-flip-pending-hw          AHB writes keep the pending bit                                 suppressed doorbell stays pending
-flip-hold-none           port-conflict hold                                              bank read and written at one edge
-flip-hold-distance-two   compare against RMW only (variant: WRITE as well)               after a write to another macro held
-flip-bypass              bypass of the merged word                                       bank read and written at one edge
-flip-bypass-queue        the same for the queue macro                                    queue macro read and written
-flip-compare-bank        bypass compare takes the bank as well as the row                bank word differs from acceptance order
-flip-compare-queue       bypass compare takes the queue row                              queue row differs from acceptance order
-flip-write-back          merged word written at the edge after the read                  tables match the reference
-flip-reread              re-read of the descriptor after a descriptor write              request issued with a stale descriptor
-flip-intake-stop         intake stops for a waiting serialising access                   descriptor macro used twice
-flip-issue-stop          host issue stops until the re-read has ended                    request issued with a stale descriptor
-flip-issue-stop-attr     the same, with attribute writes only                            attribute macro read and written
-flip-drain-issue         serialising access waits for the stages past ISSUE only         pipeline drains
-=======================  ==============================================================  =====================================
+=========================  ================================================================  =======================================
+Variant                    Rule changed                                                      Stops with
+=========================  ================================================================  =======================================
+flip-alloc-free            ISSUE allocates a free entry only                                 one owner per tracker entry
+flip-entry-seq             the entry keeps the sequence number its message carries           live request matches its entry
+flip-seq-keep              sequence counter survives a core reset                            stale reply matched before the wrap
+flip-cores-flush           no reply from before a reset of both domains                      stale reply matched before the wrap
+flip-alias-strict          (stricter check: no stale match at all)                           stale reply matched a tracker entry
+flip-stray-drop            a reply that matches nothing is dropped                           deadlock (no move)
+flip-posted-order          posted order both ways                                            posted order
+flip-order-by-issue        wait for items issued before, not for the other path to empty     traffic drains
+flip-arm-after-transfer    core armed again only on a low request after a transfer           AHB transfer performed twice
+flip-arm-after-reset       the same after a core reset (variant: armed as reset ends)        performed after a core reset
+flip-fabric-waits          fabric starts only while the synchronised acknowledge is low      OKAY for a transfer not performed
+flip-error-at-reset        fabric ends a waiting transfer and lowers its request when        performed after a core reset
+                           it sees the core in reset
+flip-resp-okay             a performed transfer writes OKAY into the response register       ERROR for a transfer not refused
+flip-ahb-overtake          AHB table access takes ISSUE ahead of the host                    deadlock (no move)
+flip-rearm-error           queue-row write never waits for a slot (variant: it waits)        AHB transfer completes
+flip-pending-hw            AHB writes keep the pending bit                                   suppressed doorbell stays pending
+flip-hold-none             port-conflict hold                                                bank read and written at one edge
+flip-hold-distance-two     compare against RMW only (variant: WRITE as well)                 after a write to another macro held
+flip-bypass                bypass of the merged word                                         bank read and written at one edge
+flip-bypass-queue          the same for the queue macro                                      queue macro read and written
+flip-compare-bank          bypass compare takes the bank as well as the row                  bank word differs from acceptance order
+flip-compare-queue         bypass compare takes the queue row                                queue row differs from acceptance order
+flip-write-back            merged word written at the edge after the read                    tables match the reference
+flip-reread                re-read of the descriptor after a descriptor write                request issued with a stale descriptor
+flip-intake-stop           intake stops for a waiting serialising access                     descriptor macro used twice
+flip-issue-stop            host issue stops until the re-read has ended                      request issued with a stale descriptor
+flip-issue-stop-attr       the same, with attribute writes only                              attribute macro read and written
+flip-drain-issue           serialising access waits for the stages past ISSUE only           pipeline drains
+=========================  ================================================================  =======================================
+
+Two rules of the handshake have no variant: a core reset lowering the acknowledge, and a reset of both
+domains clearing both levels, which each reset does for its own level.
 
 What the models found
 ---------------------
 
-The message model found five faults in the interface specification as it stood, all in resets and in
-AHB writes to queue rows. The pipeline model found none in the pipeline as planned. Each fault has a
-testbench test below.
+Fabric reset during a transfer under way in the core
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Toggle cleared while an acknowledge is crossing. The request toggle is cleared while the fabric is in
-  reset and sees the core in reset. If a transfer was pending, the core reset has just made the
-  acknowledge follow the request, and that acknowledge is still in the fabric's synchroniser when the
-  toggle is cleared. It then arrives with no transfer pending. If the fabric leaves reset in that window
-  and starts a transfer, the old acknowledge completes it without the core performing it. Fix: clear the
-  request toggle only while it equals the synchronised acknowledge.
-- Cleared toggle reaching a core that has left reset. Near the end of a core reset the fabric can still
-  see the core in reset and clear its toggle. The change reaches the core after its reset has ended,
-  and the core takes it as a new request and performs the previous transfer again from the holding
-  registers. Fix: after its reset ends, and after it stops seeing the fabric in reset, the core keeps
-  its acknowledge following the synchronised request, without performing, for a guard time that covers
-  the fabric's synchroniser of the core reset (three fabric cycles at most), the clearing edge (one
-  fabric cycle) and the request synchroniser (three core cycles at most), 11.5 ns, so 10 core cycles.
-- Fabric reset that the core has not seen yet. If the fabric reset begins just after a core reset ends,
-  the fabric can clear the toggle before the core sees the fabric reset, with the same replay. The two
-  reset synchronisers alone give no margin, since the fabric's can act after about 2 ns and the core's
-  can take 3.5 ns. Fix: the core synchronises the ``fabric_rst_n`` pin, and the fabric clears its
-  request toggle no earlier than four fabric cycles (8 ns) into its reset, well inside the 16 ns
-  minimum.
-- AHB queue-row writes behind the mailbox (R8). An AHB write to a queue row holds ISSUE until a
-  notification slot is free. With the mailbox fabric not taking, a posted mailbox write stays in the
-  outbound FIFO, the notifications of later doorbells wait behind it by posted order and fill the
-  notification queue, and the AHB write then never completes, while host traffic waits behind it in
-  ISSUE too. Fix, as modelled: a queue-row write needs a notification slot only if it posts a re-arm
-  notification. If it would and no slot is free, it is not performed and ends with ERROR, and the
-  firmware repeats it later. Deciding it needs the stored pending bit, so the decision is taken in RMW
-  against the slots that ISSUE has not already reserved. ISSUE can instead refuse every upper-half write
-  with ``mod_en`` and ``armed`` set while no slot is free, which is coarser but equally safe.
-- Pending bit written by AHB. AHB writes store the addressed 32 bits as given, ``pending`` included. The
-  firmware reads the row with ``pending`` clear, a doorbell arrives while the queue is not armed and sets
-  ``pending``, and the firmware writes the upper half back with ``armed`` set and the ``pending`` it read.
-  The row is then armed with ``pending`` clear, no re-arm notification is posted, and the suppressed
-  doorbell is lost until the next one. Fix: AHB writes do not change ``pending``. The stored bit is kept,
-  and the re-arm rule of the specification then posts exactly the notifications that were held back.
+Against the specification as it stands the message model finds one fault, in the four-phase
+handshake. A fabric reset lowers the request while the core is still performing the transfer it
+accepted. The core sees the request low but finishes the transfer and raises its acknowledge. If that
+acknowledge has not reached the fabric's synchroniser when the fabric leaves reset, the fabric sees
+both levels low and starts the next transfer, and the late acknowledge then ends the new transfer with
+OKAY although the core never performed it. The trace of messages-handshake, with W1 and W2 CSR writes:
 
-A sixth point is an assumption the specification must state rather than a fault. The sequence counter
-is cleared when both domains are in reset. A reply to a request from before such a reset, still held by
-a core, then matches an allocation of its entry and function after as few as one allocation instead of
-256. The bound in section Tracker holds only if the cores and the mailbox fabric hold no request from
-before a reset of both domains, which is true when they are reset with the block. Without that
-assumption the model stops with the aliasing error (flip-cores-flush).
+====  =============================================  =============================================
+Step  Fabric domain                                  Core domain
+====  =============================================  =============================================
+1     W1 starts, request high
+2                                                    sees the request high, accepts and performs W1
+3     reset asserted: W1 ends unanswered, request
+      low
+4                                                    sees the request low, then the fabric reset
+5                                                    W1 finished, acknowledge high
+6     reset released, acknowledge still seen low
+7     W2 starts, request high
+8     sees the acknowledge high: W2 ends with OKAY
+====  =============================================  =============================================
+
+The 16 ns minimum does not exclude it. The request falls at most 4 ns after ``fabric_rst_n`` falls,
+and the core can accept W1 until it sees the request low, 3.5 ns later. The fabric can start W2 about
+18 ns after the reset began, and its synchroniser takes up to 6 ns to show the acknowledge. So the
+trace needs the core to take more than about 4.5 ns (four core cycles) from accepting W1 to raising its
+acknowledge. The specification gives no bound on that time, and a table access through ISSUE,
+certainly a serialising one that waits for the pipeline to drain, can take longer.
+
+Either of two answers closes it, and each has its own run, which passes every check:
+
+- The request outlives the fabric reset (messages-handshake-kept). A fabric reset ends the AHB
+  transfer without a response but leaves the request up, and the fabric side lowers it only when it
+  sees the acknowledge high or the core in reset. The handshake then always runs its four phases, and
+  the transfer still takes effect at most once. No timing is needed.
+- A bound (messages-handshake-outlasts). The specification bounds the time from acceptance to
+  acknowledge, so that the fabric reset lasts until the core has finished and the fabric has seen the
+  acknowledge low again. With the 16 ns minimum that bound is about four core cycles for every kind of
+  transfer, or the minimum must be longer.
+
+Earlier faults
+~~~~~~~~~~~~~~
+
+Against the specification's earlier toggle handshake, the message model found five faults, all in
+resets and in AHB writes to queue rows. The specification now answers each of them:
+
+- Toggle cleared while an acknowledge was crossing, so that a stale acknowledge completed a later
+  transfer. Answered by the four-phase handshake, which has no toggles to clear.
+- Cleared toggle reaching a core that had left reset, which performed the previous transfer again.
+  Answered by a core side that arms only on a low request.
+- Fabric reset that the core had not seen yet, with the same replay. Answered in the same way.
+- AHB queue-row writes behind the mailbox (R8). A queue-row write held ISSUE until a notification slot
+  was free, and with the mailbox fabric not taking it never completed. Answered by queue-row writes that
+  never wait, and end with ERROR if they would post a re-arm with no slot free.
+- Pending bit written by AHB, so that a firmware read-modify-write of a row dropped a suppressed
+  doorbell. Answered by AHB writes that leave ``pending`` unchanged.
+
+A sixth point was an assumption that the specification did not state. The sequence counter is cleared
+when both domains are in reset, so a reply held by a core across such a reset matches an allocation of
+its entry and function after as few as one allocation instead of 256. The section Tracker now states
+that its bound assumes that the cores and the mailbox fabric hold no request from before a reset of
+both domains (flip-cores-flush shows the case without it).
+
+The pipeline model found no fault in the pipeline as planned.
 
 What we decided
 ---------------
 
-Beyond the fixes above, the models rest on these choices, which the specification does not spell out:
+The models rest on these choices, which the specification does not spell out:
 
-- The acknowledge is loaded from the synchronised request in every cycle of a core reset, and the first
-  load is at the assertion. The reset is held for 16 ns, so at least one load happens.
-- The response holding register is written when the core performs a transfer (OKAY and read data) and
-  when the acknowledge follows the request without performing it (ERROR). A reset does not clear it.
-  The fabric reads it only after it has seen the acknowledge, so it is stable when read.
-- The four synchroniser flops of the two toggles are not reset by their own domain's reset alone. If
-  they were, a core reset would make the acknowledge follow a cleared copy of the request, and the fabric
-  would see an acknowledge with no transfer pending (flip-sync-keep).
-- Each reset is held until the other domain has seen it, which is what the 16 ns minimum gives.
+- Each reset is held until the other domain has seen it, which is what the 16 ns minimum gives. Two
+  more orderings follow from the minimum and the two-flop synchronisers. The request that a fabric reset
+  lowers stays low for at least 12 ns of the reset, so the core sees it low before the reset ends. The
+  request that the fabric lowers on first seeing a core reset stays low until the fabric sees the core
+  out of reset, at least 10 ns, so the core sees it low first. Without the second, a core that missed
+  the low request would stay disarmed and the next transfer would wait for ever.
+- The core acts on a low synchronised request in the same step, since one core cycle is far shorter
+  than any round trip through the fabric. The acknowledge of a transfer that ends after the request was
+  seen low is a pulse of any length.
+- The fabric ends a waiting transfer with ERROR in the cycle in which its synchroniser first shows the
+  core in reset.
+- The core takes the address, data and direction from the holding registers into its own flops when it
+  accepts a transfer. A fabric reset does not clear the holding registers.
+- The response register is written when the core performs a transfer (OKAY and read data) and when it
+  refuses a queue-row write (ERROR). A reset does not clear it. The fabric reads it only after it has
+  seen the acknowledge, so it is stable when read.
+- The synchronisers of the request and the acknowledge are not reset.
+- Whether a queue-row write would post a re-arm needs the stored pending bit, so the RTL decides it in
+  RMW against the slots that ISSUE has not already reserved. The model takes the decision in one step.
 - A serialising access starts once RMW is empty, reads its row at that edge and writes it at the next.
   The re-read takes one edge for ISSUE and then one for DESC, as in the RTL. Host issue and intake stay
   stopped from the moment the access is waiting until the re-read ends.
@@ -245,7 +297,7 @@ What the models leave out
   AHB transfers, fabric resets, doorbells and posted writes, except in the stalled start state. The two
   share only the core reset and ISSUE.
 - The handshake runs with one synchroniser stage per direction and arbitrary delays. Cycle timing, and
-  with it the 16 ns reset length and the 10-cycle guard, are stated as orderings, not counted.
+  with it the 16 ns reset length, is stated as the orderings above, not counted.
 - Config writes to the mailbox path, unsupported and disabled-function requests, completion formats and
   statuses beyond CRS and CA at the timeout, counters, the engine-enable timing of section CSR changes
   during traffic, and the reply-at-head cycle rule, which the model replaces by "a matched reply at the
@@ -263,26 +315,33 @@ What the models leave out
 Testbench tests
 ---------------
 
-Each counterexample is a test. The name of the testbench run it belongs to is given first.
+Each counterexample is a test. The name of the testbench run it belongs to is given first. The first
+test is open, and the specification answers the others, which stay as regression tests.
 
-fabric_reset: acknowledge crossing when the toggle is cleared
-   After an even number of transfers since the last reset of both domains, start AHB write W1 to a
-   shadow dword and assert ``core_rst_n`` before its ``hreadyout``. While the core is in reset, assert
-   ``fabric_rst_n`` at each offset of 0 to 12 fabric cycles after the core reset in turn, hold both for
-   16 ns, and release the core reset first, then the fabric reset, and the reverse. Offer AHB write W2
-   to another dword in the first cycle after the fabric reset ends. Expected: W2 returns OKAY and its
-   dword reads back with W2's value if the fabric no longer sees the core in reset when W2 is offered,
-   ERROR and no effect otherwise, and W1 has taken effect at most once. An OKAY for W2 with the old
-   value read back is the failing case.
+fabric_reset: fabric reset during a transfer under way in the core (open)
+   Put host writes in the pipeline and start AHB write W1 to a descriptor row, so that W1 waits in the
+   core for the pipeline to drain. Assert ``fabric_rst_n`` at each offset of 0 to 8 fabric cycles after
+   W1's address phase in turn, hold it for 16 ns, and offer AHB write W2 (shadow dword X := B) in the
+   first cycle after the fabric reset ends. Expected: W2 returns OKAY only if X then reads back B over
+   AHB and from the host, and W1 takes effect at most once. An OKAY for W2 with X unchanged is the
+   failing case.
 
-core_reset: no replay after a core reset ends
-   As the odd-numbered transfer since the last reset of both domains, so that the request toggle is 1,
-   complete AHB write W1 (dword X := A) with OKAY. Then write X := B with a host CfgWr0 and wait for its
+fabric_reset: transfers around a reset of both domains (answered)
+   Start AHB write W1 to a shadow dword and assert ``core_rst_n`` before its ``hreadyout``. While the
+   core is in reset, assert ``fabric_rst_n`` at each offset of 0 to 12 fabric cycles after the core
+   reset in turn, hold both for 16 ns, and release the core reset first, then the fabric reset, and the
+   reverse. Offer AHB write W2 to another dword in the first cycle after the fabric reset ends.
+   Expected: W2 returns OKAY and its dword reads back with W2's value if the fabric no longer sees the
+   core in reset when W2 is offered, ERROR and no effect otherwise, and W1 has taken effect at most
+   once. An OKAY for W2 with the old value read back is the failing case.
+
+core_reset: no replay after a core reset ends (answered)
+   Complete AHB write W1 (dword X := A) with OKAY. Then write X := B with a host CfgWr0 and wait for its
    completion. Hold ``core_rst_n`` low for 16 ns. Assert ``fabric_rst_n`` at 0 to 12 core cycles after
    ``core_rst_n`` rises, in turn, and hold it for 16 ns. Expected: X reads back B over AHB and from the
    host after both resets. A replay of W1 would make it A.
 
-backpressure: AHB queue-row write with the mailbox stalled
+backpressure: AHB queue-row write with the mailbox stalled (answered)
    Hold ``mbox_out_ready`` low, keep ``db_notify_ready`` high. Send one posted mailbox write, then
    doorbells to a queue without moderation until the notification queue is full and a doorbell waits in
    ISSUE. Issue an AHB write to the upper half of a queue row of another function, once with ``mod_en``,
@@ -290,20 +349,20 @@ backpressure: AHB queue-row write with the mailbox stalled
    ``hreadyout`` rises within a bounded time, OKAY for the write that does not re-arm (row written) and
    ERROR for the one that would (row unchanged). Then raise ``mbox_out_ready``: the mailbox write, the
    notifications and the waiting doorbell follow in issue order, and repeating the re-arm write posts
-   the re-arm notification. Under the specification as it stood the AHB write never completes.
+   the re-arm notification. Under the earlier specification the AHB write never completed.
 
-ahb_tables: pending bit across a firmware read-modify-write
+ahb_tables: pending bit across a firmware read-modify-write (answered)
    Queue q of function f with ``mod_en`` = 1, ``armed`` = 0, ``pending`` = 0. Read the upper half over
    AHB (``pending`` reads 0). Ring a doorbell on q with producer index 5: no notification. Write the
    upper half with ``armed`` = 1 and the ``pending`` value read (0). Expected: a re-arm notification
    with producer index 5 and bit 42 set, and the row then reads ``armed`` = 0, ``pending`` = 0. Under
-   the specification as it stood no notification follows.
+   the earlier specification no notification followed.
 
-forwarding: reply held across a reset of both domains
+forwarding: reply held across a reset of both domains (answered by the stated assumption)
    Issue a CfgRd0 R to function f as the first allocation after a reset of both domains (sequence 0,
    entry e). Keep its reply in the emulated core. Reset both domains together for 16 ns, enable the
    engine, and issue CfgRd0 S to f so that it takes entry e with sequence 0. Send R's reply. With the
-   assumption above the emulated cores drop R at the reset and S is answered by its own reply. The test
+   assumption the emulated cores drop R at the reset and S is answered by its own reply. The test
    with R's reply sent shows the failing case: S completes with R's data.
 
 forwarding: aliasing bound
