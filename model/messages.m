@@ -32,6 +32,8 @@ const
   FABRIC_WAITS: 1;       -- the fabric starts only while the synchronised acknowledge is low
   ERROR_AT_RESET: 1;     -- the fabric ends a waiting transfer with ERROR when it sees the core in
                          -- reset, and lowers its request
+  HOLD_IN_RESET: 1;      -- the core starts no transfer while it sees the fabric in reset
+  QUIET_FINISH: 1;       -- a transfer that ends while the request is seen low raises no acknowledge
   AHB_OVERTAKE: 1;       -- AHB table access takes ISSUE ahead of a host access
   PENDING_HW: 1;         -- the pending bit is kept by AHB writes to a queue row
   REARM_ERROR: 1;        -- a queue-row write that would post a notification and finds no
@@ -46,9 +48,11 @@ const
   ALIAS_STRICT: 0;       -- 1 flags every stale reply that matches, even after a full wrap
 
 -- ANSWERS
--- Either closes the handshake trace of a fabric reset that meets a transfer
--- under way in the core. Both are 0 in the design as specified.
+-- Each closes the handshake trace of a fabric reset that meets a transfer
+-- under way in the core. All are 0 in the design as specified.
 const
+  LOW_LATCHED: 0;        -- the core finishes without an acknowledge if it has seen the request low
+                         -- at any time since it accepted the transfer
   REQ_KEPT: 0;           -- a fabric reset leaves a raised request up until the acknowledge or
                          -- the core reset is seen
   RESET_OUTLASTS: 0;     -- a fabric reset lasts until the core has finished its transfer and
@@ -141,6 +145,7 @@ var
   c_req_seen: bit_t;                 -- request through its synchroniser
   c_fdown_seen: boolean;             -- fabric reset through the core's synchroniser
   c_armed: boolean;
+  c_low_seen: boolean;               -- request seen low since the transfer was accepted
   c_ack: bit_t;
   c_busy: boolean;
   c_issue: boolean;                  -- waits for an ISSUE slot
@@ -626,9 +631,9 @@ end;
 -- AHB CORE SIDE
 
 -- The core acts on a low synchronised request in the next cycle, well before
--- the fabric can raise it again, so that step is taken with the change. The
--- acknowledge of a transfer that ends after the request was seen low is a
--- pulse of any length (rule "core arms").
+-- the fabric can raise it again, so that step is taken with the change.
+-- Without QUIET_FINISH the acknowledge of a transfer that ends after the
+-- request was seen low is a pulse of any length (rule "core arms").
 procedure arm_if_low();
 begin
   if !c_reset & !c_busy & c_req_seen = 0 then
@@ -642,6 +647,7 @@ rule "core request synchroniser"
 ==>
 begin
   c_req_seen := f_req;
+  if LOW_LATCHED = 1 & c_busy & f_req = 0 then c_low_seen := true; endif;
   arm_if_low();
 end;
 
@@ -671,7 +677,7 @@ end;
 
 -- The core takes the holding registers into its own flops here.
 rule "core accepts AHB transfer"
-  !c_reset & c_armed & !c_busy & c_req_seen = 1
+  !c_reset & c_armed & !c_busy & c_req_seen = 1 & (!c_fdown_seen | HOLD_IN_RESET = 0)
 ==>
 begin
   c_armed := false;
@@ -715,16 +721,19 @@ begin
   endif;
 end;
 
-rule "core acknowledges AHB transfer"
+rule "core finishes AHB transfer"
   !c_reset & c_busy & !c_issue
 ==>
 begin
-  c_ack := 1;
+  if QUIET_FINISH = 0 | (c_req_seen = 1 & !c_low_seen) then c_ack := 1; endif;
+  if QUIET_FINISH = 1 & c_low_seen then c_armed := true; endif;
+  c_low_seen := false;
   c_busy := false;
   if ARM_AFTER_TRANSFER = 0 then c_armed := true; endif;
   g_old := false;
   undefine c_kind;
   undefine c_pending;
+  if QUIET_FINISH = 1 then arm_if_low(); endif;
 end;
 
 -- RESETS
@@ -743,6 +752,7 @@ rule "core reset asserted"
 ==>
 begin
   clear_core();
+  c_low_seen := false;
   c_reset := true;
   if SEQ_KEEP = 0 then seq_counter := 0; endif;
   c_ack := 0;
@@ -857,6 +867,7 @@ begin
   c_req_seen := 0;
   c_fdown_seen := false;
   c_armed := true;
+  c_low_seen := false;
   c_ack := 0;
   c_busy := false;
   c_issue := false;
