@@ -158,8 +158,10 @@ foreach pair $pairs {
 # tree, and 15.8 um keeps it near half the limit. The pitch is the largest below that which
 # divides the macro pair pitch, so every macro of the band has a whole pair over it at the same
 # place. The mailbox macros are placed onto a pair.
-set strap_width 1.6
-set strap_spacing 2.0
+# The straps are 2 um wide, the deck's largest M9 width, because a FIFO's whole current runs along
+# one strap of each net to the feed points; the pair keeps its 5.2 um.
+set strap_width 2.0
+set strap_spacing 1.2
 set strap_pair [expr {2.0 * $strap_width + $strap_spacing}]
 set ir_pitch_limit 15.8
 set pair_pitch [expr {$pair_width + $halo}]
@@ -271,20 +273,24 @@ foreach pin $west_pins {
 puts [format "West pins: %d on M4, %.3f um apart" [llength $west_pins] $west_pitch]
 
 # MAILBOX FIFOS
-# Two facing pairs behind their own pins, lifted clear of the port band. Each macro is moved
-# east onto the nearest place where a whole strap pair crosses its supply stripes, which end
-# 0.1 um inside its edges.
-proc onto_strap_pair {x width} {
+# Two facing pairs behind their own pins, lifted clear of the port band. Sign-off's drop analysis
+# feeds each macro at the middle of its M4 stripes, so the stripe from the middle to the nearest
+# strap of each net counts. The FIFOs of a pair stand 16.36 um apart, more than the strap pitch,
+# so each facing pair is centred between two neighbouring strap pairs: both FIFOs then stand
+# 0.94 um off the centre of their own pair, and both nets' straps stay near the middle.
+proc strap_midpoint {x} {
+  set centre [expr {$::first_pair + $::strap_pair / 2.0}]
+  set k [expr {round(($x - $centre) / $::strap_pitch - 0.5)}]
+  return [expr {$centre + ($k + 0.5) * $::strap_pitch}]
+}
+
+# The supply stripes end 0.1 um inside the macro's edges.
+proc check_strap_pair {name x width} {
   set low 0.15
-  set high [expr {$width - $low - $::strap_pair}]
-  set start $::first_pair
-  set k [expr {floor(($x - $start) / $::strap_pitch) - 1}]
-  while {1} {
-    set strap [expr {$start + $k * $::strap_pitch}]
-    if {$strap - $low >= $x} {
-      return [expr {max($x, $strap - $high)}]
-    }
-    set k [expr {$k + 1}]
+  set k [expr {round(($x + $width / 2.0 - $::first_pair - $::strap_pair / 2.0) / $::strap_pitch)}]
+  set left [expr {$::first_pair + $k * $::strap_pitch}]
+  if {$left < $x + $low || $left + $::strap_pair > $x + $width - $low} {
+    error [format "no whole strap pair crosses %s at x %.3f um" $name $x]
   }
 }
 
@@ -294,8 +300,11 @@ set fifo_bottom [expr {$core_bottom + ceil(($port_band + $halo) / $row_height) *
 set fifo_top [expr {$fifo_bottom + $fifo_height}]
 foreach group {mbox_out_ mbox_in_} pair [list $mbox_out $mbox_in] {
   lassign [dict get $group_spans $group] left right
-  set west_x [onto_strap_pair [expr {($left + $right) / 2.0 - $fifo_width - $channel / 2.0}] $fifo_width]
-  set east_x [onto_strap_pair [expr {$west_x + $fifo_width + $channel}] $fifo_width]
+  set middle [strap_midpoint [expr {($left + $right) / 2.0}]]
+  set west_x [expr {$middle - $channel / 2.0 - $fifo_width}]
+  set east_x [expr {$middle + $channel / 2.0}]
+  check_strap_pair [[lindex $pair 0] getName] $west_x $fifo_width
+  check_strap_pair [[lindex $pair 1] getName] $east_x $fifo_width
   place_macro -macro_name [[lindex $pair 0] getName] -location [list $west_x $fifo_bottom] -orientation MY
   place_macro -macro_name [[lindex $pair 1] getName] -location [list $east_x $fifo_bottom] -orientation R0
   lappend channels [list [expr {$west_x + $fifo_width}] $fifo_bottom $east_x $fifo_top]

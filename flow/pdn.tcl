@@ -16,14 +16,19 @@ add_pdn_stripe -grid core_grid -layer M9 -width $strap_width -spacing $strap_spa
   -pitch $strap_pitch -offset $strap_offset -starts_with POWER
 add_pdn_connect -grid core_grid -layers {M1 M2}
 
-# Cuts closer than this break the V6 spacing rule and the V8 rule in the stacks.
-add_pdn_connect -grid core_grid -layers {M2 M9} -cut_pitch 0.114
+# VIA STACKS
+# Cuts closer than 0.114 um break the V6 spacing rule and the V8 rule in the stacks. Six columns
+# keep the wrong-way pads on M3, M5 and M7 near 0.6 um, under M7's 0.64 um limit and no even
+# multiple of a least width. The generated M5-M6 via rule allows one cut only, which made V5 the
+# stacks' largest resistance, so V5 is arrayed from the technology's fixed via instead.
+set stack_options {-cut_pitch 0.114 -max_columns 6 -dont_use_vias M6_M5}
+add_pdn_connect -grid core_grid -layers {M2 M9} {*}$stack_options
 
 # MACRO GRID
 # Each macro's M4 supply stripes take via stacks from the M9 straps that cross it. No halo, so
 # that the M9 straps run on unbroken over the macros and their channels.
 define_pdn_grid -name macro_grid -macro -cells $macro_masters -voltage_domains CORE \
   -halo {0 0 0 0} -grid_over_boundary
-add_pdn_connect -grid macro_grid -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid macro_grid -layers {M4 M9} {*}$stack_options
 
 pdngen
