@@ -485,7 +485,8 @@ Nothing is toggled, so no reset has to bring two toggles back into step.
   domain in reset through its synchroniser, and lowers its request.
 - A fabric reset lowers the request. While the core side sees the fabric domain in reset through its
   synchroniser of ``fabric_rst_n``, it starts no transfer. A transfer that it had already started is
-  finished, without raising the acknowledge if the request is already low. After its reset the fabric side starts no transfer
+  finished, and it raises no acknowledge for it if it has seen the request low at any time since it took
+  the transfer. It is then armed, so the fabric's next request is performed and answered on its own. After its reset the fabric side starts no transfer
   until the synchronised acknowledge is low. So a pending transfer takes effect at most once, and none is
   replayed.
 - A reset of both domains clears both levels.
