@@ -43,8 +43,9 @@ its request and the synchronised acknowledge are both low and it does not see th
 lowers the request when it sees the acknowledge high, when it first sees the core in reset (ending a
 waiting transfer with ERROR) and at its own reset. The core side accepts a transfer only while it is
 armed and sees the request high, performs it, writes the response register and raises the acknowledge.
-On a low synchronised request it lowers the acknowledge and is armed. A core reset abandons the
-transfer under way, lowers the acknowledge and disarms.
+On a low synchronised request it lowers the acknowledge and is armed. While it sees the fabric in
+reset it starts no transfer, and a transfer that it finishes while it sees the request low raises no
+acknowledge. A core reset abandons the transfer under way, lowers the acknowledge and disarms.
 
 Checked:
 
@@ -72,7 +73,7 @@ memory reads, timeouts, late replies, core resets and resets of both domains. Th
 sets engine enable, and each reset is one step, since nothing but replies waiting in the cores happens
 while it lasts. Handshake has AHB transfers of every kind, resets of each domain alone and of both at
 any time, with their synchronisers, shadow accesses, doorbells with moderation, posted mailbox writes,
-and non-posted requests in the stalled start state. Two more runs of the handshake configuration each
+and non-posted requests in the stalled start state. Three more runs of the handshake configuration each
 add one answer to the fault found below.
 
 Aliasing. A stale reply can complete another request only when it names the same entry and function and
@@ -123,20 +124,21 @@ doorbells and AHB queue writes.
 Results
 -------
 
-From ``make -k model`` on the model files of commit b0c760c, on 4 threads of a shared machine, so the
-times vary by a factor of two or so. The whole target, with the variants below, took 8.9 minutes:
+From ``make -k model`` on the model files of commit bdfa35d, on 4 threads of a shared machine, so the
+times vary by a factor of two or so. The whole target, with the variants below, took 9.3 minutes:
 
 ===========================  ===================  ===============  ========
 Run                          States               Rules fired      Time
 ===========================  ===================  ===============  ========
 messages-replies             9,510,848            54,037,344       61 s
-messages-handshake           fails at 53,907      163,916          0 s
-messages-replies-drain       5,091,360            18,589,688       101 s
+messages-handshake           fails at 78,714      242,776          0 s
+messages-replies-drain       5,091,360            18,589,688       100 s
 messages-handshake-drain     506,566              1,695,513        4 s
 pipeline-banks               662,387              2,576,374        18 s
-pipeline-serial              1,580,952            4,867,480        31 s
-messages-handshake-kept      686,500              2,947,948        10 s
-messages-handshake-outlasts  678,284              2,912,088        10 s
+pipeline-serial              1,580,952            4,867,480        35 s
+messages-handshake-latched   874,964              4,485,088        17 s
+messages-handshake-kept      671,240              2,821,608        10 s
+messages-handshake-outlasts  638,224              2,617,208        9 s
 ===========================  ===================  ===============  ========
 
 messages-handshake stops with "OKAY for a transfer not performed exactly once", the fault below. The
@@ -147,8 +149,8 @@ Every check is seen to fail once. Each model has design switches, one per rule o
 Makefile builds a variant with one rule changed and requires it to stop with the matching error. Where
 an earlier check of the same case would stop it first, the variant also takes that check out, so that
 the one named is the one seen to fail. Since the handshake as specified already fails, the variants of
-the handshake configuration start from messages-handshake-kept. The rule that a fabric reset lowers the
-request has no variant of its own, because messages-handshake is that case.
+the handshake configuration start from messages-handshake-latched, the answer closest to the
+specification.
 
 =========================  ================================================================  =======================================
 Variant                    Rule changed                                                      Stops with
@@ -166,6 +168,7 @@ flip-arm-after-reset       the same after a core reset (variant: armed as reset 
 flip-fabric-waits          fabric starts only while the synchronised acknowledge is low      OKAY for a transfer not performed
 flip-error-at-reset        fabric ends a waiting transfer and lowers its request when        performed after a core reset
                            it sees the core in reset
+flip-quiet-finish          no acknowledge for a transfer finished with the request seen low  OKAY for a transfer not performed
 flip-resp-okay             a performed transfer writes OKAY into the response register       ERROR for a transfer not refused
 flip-ahb-overtake          AHB table access takes ISSUE ahead of the host                    deadlock (no move)
 flip-rearm-error           queue-row write never waits for a slot (variant: it waits)        AHB transfer completes
@@ -184,8 +187,9 @@ flip-issue-stop-attr       the same, with attribute writes only                 
 flip-drain-issue           serialising access waits for the stages past ISSUE only           pipeline drains
 =========================  ================================================================  =======================================
 
-Two rules of the handshake have no variant: a core reset lowering the acknowledge, and a reset of both
-domains clearing both levels, which each reset does for its own level.
+Three rules of the handshake have no variant: a core reset lowering the acknowledge, the core starting
+no transfer while it sees the fabric in reset, and a reset of both domains clearing both levels, which
+each reset does for its own level.
 
 What the models found
 ---------------------
@@ -194,11 +198,11 @@ Fabric reset during a transfer under way in the core
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Against the specification as it stands the message model finds one fault, in the four-phase
-handshake. A fabric reset lowers the request while the core is still performing the transfer it
-accepted. The core sees the request low but finishes the transfer and raises its acknowledge. If that
-acknowledge has not reached the fabric's synchroniser when the fabric leaves reset, the fabric sees
-both levels low and starts the next transfer, and the late acknowledge then ends the new transfer with
-OKAY although the core never performed it. The trace of messages-handshake, with W1 and W2 CSR writes:
+handshake. A fabric reset lowers the request while the core is still performing the transfer W1 that
+it accepted. The core sees the request low, but the fabric leaves reset, sees both levels low and raises
+its request for W2 before the core has finished W1. The core then finishes W1 while it sees the request
+high, so it raises the acknowledge, and the fabric ends W2 with OKAY although the core never performed
+it. The trace of messages-handshake, with W1 and W2 CSR writes:
 
 ====  =============================================  =============================================
 Step  Fabric domain                                  Core domain
@@ -208,28 +212,37 @@ Step  Fabric domain                                  Core domain
 3     reset asserted: W1 ends unanswered, request
       low
 4                                                    sees the request low, then the fabric reset
-5                                                    W1 finished, acknowledge high
-6     reset released, acknowledge still seen low
-7     W2 starts, request high
+5     reset released, acknowledge seen low
+6     W2 starts, request high
+7                                                    sees the request high, finishes W1 and raises
+                                                     the acknowledge
 8     sees the acknowledge high: W2 ends with OKAY
 ====  =============================================  =============================================
 
-The 16 ns minimum does not exclude it. The request falls at most 4 ns after ``fabric_rst_n`` falls,
-and the core can accept W1 until it sees the request low, 3.5 ns later. The fabric can start W2 about
-18 ns after the reset began, and its synchroniser takes up to 6 ns to show the acknowledge. So the
-trace needs the core to take more than about 4.5 ns (four core cycles) from accepting W1 to raising its
-acknowledge. The specification gives no bound on that time, and a table access through ISSUE,
-certainly a serialising one that waits for the pipeline to drain, can take longer.
+The 16 ns minimum does not exclude it. The request falls at most 4 ns after ``fabric_rst_n`` falls, and
+the core can accept W1 until it sees the request low, 3.5 ns later. The fabric can raise its request for
+W2 about 18 ns after the reset began, and the core can see it one core cycle later. So the trace needs
+the core to take more than about 11.5 ns (ten core cycles) from accepting W1 to finishing it. The
+specification gives no bound on that time.
 
-Either of two answers closes it, and each has its own run, which passes every check:
+The specification's rule that a transfer finished while the request is low raises no acknowledge
+narrows the trace. Without it (flip-quiet-finish) the core raises the acknowledge after step 4 in any case, the fabric's synchroniser
+shows it only after W2 has started, and the trace needs the core to take only more than about 4.5 ns
+(four core cycles), which a table access through ISSUE can.
 
-- The request outlives the fabric reset (messages-handshake-kept). A fabric reset ends the AHB
-  transfer without a response but leaves the request up, and the fabric side lowers it only when it
-  sees the acknowledge high or the core in reset. The handshake then always runs its four phases, and
-  the transfer still takes effect at most once. No timing is needed.
-- A bound (messages-handshake-outlasts). The specification bounds the time from acceptance to
-  acknowledge, so that the fabric reset lasts until the core has finished and the fabric has seen the
-  acknowledge low again. With the 16 ns minimum that bound is about four core cycles for every kind of
+Each of three answers closes it, and each has its own run, which passes every check:
+
+- The low request is latched (messages-handshake-latched). The core finishes a transfer without an
+  acknowledge if it has seen the request low at any time since it accepted the transfer, and is then
+  armed. This is the specification's rule with "already low" read as "seen low since acceptance", and
+  needs no timing.
+- The request outlives the fabric reset (messages-handshake-kept). A fabric reset ends the AHB transfer
+  without a response but leaves the request up, and the fabric side lowers it only when it sees the
+  acknowledge high or the core in reset. The handshake then always runs its four phases, and the
+  transfer still takes effect at most once. No timing is needed.
+- A bound (messages-handshake-outlasts). The specification bounds the time from acceptance to the end
+  of a transfer, so that the fabric reset lasts until the core has finished and the fabric sees the
+  acknowledge low. With the 16 ns minimum that bound is about ten core cycles for every kind of
   transfer, or the minimum must be longer.
 
 Earlier faults
@@ -279,6 +292,8 @@ The models rest on these choices, which the specification does not spell out:
   refuses a queue-row write (ERROR). A reset does not clear it. The fabric reads it only after it has
   seen the acknowledge, so it is stable when read.
 - The synchronisers of the request and the acknowledge are not reset.
+- "Without raising the acknowledge if the request is already low" is read as the synchronised request
+  at the end of the transfer. The latched reading is one of the answers above.
 - Whether a queue-row write would post a re-arm needs the stored pending bit, so the RTL decides it in
   RMW against the slots that ISSUE has not already reserved. The model takes the decision in one step.
 - A serialising access starts once RMW is empty, reads its row at that edge and writes it at the next.
@@ -324,7 +339,8 @@ fabric_reset: fabric reset during a transfer under way in the core (open)
    W1's address phase in turn, hold it for 16 ns, and offer AHB write W2 (shadow dword X := B) in the
    first cycle after the fabric reset ends. Expected: W2 returns OKAY only if X then reads back B over
    AHB and from the host, and W1 takes effect at most once. An OKAY for W2 with X unchanged is the
-   failing case.
+   failing case. It needs W1 to take the core about ten cycles, so W1 should be the slowest transfer
+   the RTL has.
 
 fabric_reset: transfers around a reset of both domains (answered)
    Start AHB write W1 to a shadow dword and assert ``core_rst_n`` before its ``hreadyout``. While the
