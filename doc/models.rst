@@ -282,8 +282,8 @@ The models rest on these choices, which the specification does not spell out:
   out of reset, at least 10 ns, so the core sees it low first. Without the second, a core that missed
   the low request would stay disarmed and the next transfer would wait for ever.
 - The core acts on a low synchronised request in the same step, since one core cycle is far shorter
-  than any round trip through the fabric. The acknowledge of a transfer that ends after the request was
-  seen low is a pulse of any length.
+  than any round trip through the fabric. In flip-quiet-finish the acknowledge of a transfer that ends
+  after the request was seen low is a pulse of any length.
 - The fabric ends a waiting transfer with ERROR in the cycle in which its synchroniser first shows the
   core in reset.
 - The core takes the address, data and direction from the holding registers into its own flops when it
@@ -294,8 +294,8 @@ The models rest on these choices, which the specification does not spell out:
 - The synchronisers of the request and the acknowledge are not reset.
 - "Without raising the acknowledge if the request is already low" is read as the synchronised request
   at the end of the transfer. The latched reading is one of the answers above.
-- Whether a queue-row write would post a re-arm needs the stored pending bit, so the RTL decides it in
-  RMW against the slots that ISSUE has not already reserved. The model takes the decision in one step.
+- Whether a queue-row write would post a re-arm needs the stored pending bit, so the decision is taken
+  in RMW against the slots that ISSUE has not already reserved. The model takes it in one step.
 - A serialising access starts once RMW is empty, reads its row at that edge and writes it at the next.
   The re-read takes one edge for ISSUE and then one for DESC, as in the RTL. Host issue and intake stay
   stopped from the moment the access is waiting until the re-read ends.
