@@ -7,23 +7,20 @@ LIMIT := 300
 
 MODELS := messages-replies messages-handshake messages-replies-drain messages-handshake-drain \
           pipeline-banks pipeline-serial
-ANSWERS := messages-handshake-latched messages-handshake-kept messages-handshake-outlasts
 FLIPS := flip-compare-bank flip-compare-queue flip-write-back flip-issue-stop flip-issue-stop-attr flip-drain-issue \
          flip-alloc-free flip-entry-seq flip-stray-drop flip-fabric-waits flip-resp-okay flip-order-by-issue \
          flip-hold-none flip-hold-distance-two flip-bypass flip-bypass-queue flip-reread flip-intake-stop \
          flip-seq-keep flip-cores-flush flip-alias-strict flip-arm-after-transfer flip-arm-after-reset \
-         flip-error-at-reset flip-quiet-finish flip-ahb-overtake flip-pending-hw flip-rearm-error flip-posted-order
+         flip-error-at-reset flip-quiet-finish flip-quiet-level flip-ahb-overtake flip-pending-hw flip-rearm-error flip-posted-order
 
-.PHONY: all models answers flips tool clean $(MODELS) $(ANSWERS) $(FLIPS)
+.PHONY: all models flips tool clean $(MODELS) $(FLIPS)
 
 # Each verifier runs on $(THREADS) threads, so one at a time.
 .NOTPARALLEL:
 
-all: models answers flips
+all: models flips
 
 models: $(MODELS)
-
-answers: $(ANSWERS)
 
 flips: $(FLIPS)
 
@@ -68,21 +65,6 @@ pipeline-banks: tool
 pipeline-serial: tool
 	$(call check,pipeline,$@,$(CONFIG2),)
 
-# ANSWERS
-# The handshake configuration with each answer to its trace. The flips of
-# that configuration start from the first.
-
-LATCHED := -e 's/^  LOW_LATCHED: 0;/  LOW_LATCHED: 1;/'
-
-messages-handshake-latched: tool
-	$(call check,messages,$@,$(CONFIG2) $(LATCHED),)
-
-messages-handshake-kept: tool
-	$(call check,messages,$@,$(CONFIG2) -e 's/^  REQ_KEPT: 0;/  REQ_KEPT: 1;/',)
-
-messages-handshake-outlasts: tool
-	$(call check,messages,$@,$(CONFIG2) -e 's/^  RESET_OUTLASTS: 0;/  RESET_OUTLASTS: 1;/',)
-
 # SWITCH FLIPS
 # Each removes one mechanism of the design and must make its property fail.
 
@@ -115,13 +97,13 @@ flip-stray-drop: tool
 	$(call check,messages,$@,$(NORESET) -e 's/^  STRAY_DROP: 1;/  STRAY_DROP: 0;/',deadlock)
 
 flip-fabric-waits: tool
-	$(call check,messages,$@,$(CONFIG2) $(LATCHED) -e 's/^  FABRIC_WAITS: 1;/  FABRIC_WAITS: 0;/',OKAY for a transfer not performed)
+	$(call check,messages,$@,$(CONFIG2) -e 's/^  FABRIC_WAITS: 1;/  FABRIC_WAITS: 0;/',OKAY for a transfer not performed)
 
 flip-resp-okay: tool
-	$(call check,messages,$@,$(CONFIG2) $(LATCHED) -e 's/^  RESP_OKAY: 1;/  RESP_OKAY: 0;/',ERROR for a transfer that the core did not refuse)
+	$(call check,messages,$@,$(CONFIG2) -e 's/^  RESP_OKAY: 1;/  RESP_OKAY: 0;/',ERROR for a transfer that the core did not refuse)
 
 flip-order-by-issue: tool
-	$(call check,messages,$@,$(CONFIG2) $(LATCHED) $(NORESET) -e 's/^  ORDER_BY_ISSUE: 1;/  ORDER_BY_ISSUE: 0;/',traffic drains)
+	$(call check,messages,$@,$(CONFIG2) $(NORESET) -e 's/^  ORDER_BY_ISSUE: 1;/  ORDER_BY_ISSUE: 0;/',traffic drains)
 
 flip-hold-none: tool
 	$(call check,pipeline,pipeline-$@,-e 's/^  HOLD_DISTANCE: 1;/  HOLD_DISTANCE: 0;/',bank read and written at one edge)
@@ -152,28 +134,31 @@ flip-alias-strict: tool
 	$(call check,messages,$@,-e 's/^  ALIAS_STRICT: 0;/  ALIAS_STRICT: 1;/',stale reply matched a tracker entry)
 
 flip-arm-after-transfer: tool
-	$(call check,messages,$@,$(CONFIG2) $(LATCHED) -e 's/^  ARM_AFTER_TRANSFER: 1;/  ARM_AFTER_TRANSFER: 0;/',AHB transfer performed twice)
+	$(call check,messages,$@,$(CONFIG2) -e 's/^  ARM_AFTER_TRANSFER: 1;/  ARM_AFTER_TRANSFER: 0;/',AHB transfer performed twice)
 
 flip-arm-after-reset: tool
-	$(call check,messages,$@,$(CONFIG2) $(LATCHED) -e 's/^  ARM_AFTER_RESET: 1;/  ARM_AFTER_RESET: 0;/',performed after a core reset)
+	$(call check,messages,$@,$(CONFIG2) -e 's/^  ARM_AFTER_RESET: 1;/  ARM_AFTER_RESET: 0;/',performed after a core reset)
 
 flip-error-at-reset: tool
-	$(call check,messages,$@,$(CONFIG2) $(LATCHED) -e 's/^  ERROR_AT_RESET: 1;/  ERROR_AT_RESET: 0;/',performed after a core reset)
+	$(call check,messages,$@,$(CONFIG2) -e 's/^  ERROR_AT_RESET: 1;/  ERROR_AT_RESET: 0;/',performed after a core reset)
 
 flip-quiet-finish: tool
-	$(call check,messages,$@,$(CONFIG2) $(LATCHED) -e 's/^  QUIET_FINISH: 1;/  QUIET_FINISH: 0;/',OKAY for a transfer not performed)
+	$(call check,messages,$@,$(CONFIG2) -e 's/^  QUIET_FINISH: 1;/  QUIET_FINISH: 0;/',OKAY for a transfer not performed)
+
+flip-quiet-level: tool
+	$(call check,messages,$@,$(CONFIG2) -e 's/^  QUIET_FINISH: 1;/  QUIET_FINISH: 2;/',OKAY for a transfer not performed)
 
 flip-ahb-overtake: tool
-	$(call check,messages,$@,$(CONFIG2) $(LATCHED) -e 's/^  AHB_OVERTAKE: 1;/  AHB_OVERTAKE: 0;/',deadlock)
+	$(call check,messages,$@,$(CONFIG2) -e 's/^  AHB_OVERTAKE: 1;/  AHB_OVERTAKE: 0;/',deadlock)
 
 flip-pending-hw: tool
-	$(call check,messages,$@,$(CONFIG2) $(LATCHED) -e 's/^  PENDING_HW: 1;/  PENDING_HW: 0;/',suppressed doorbell stays pending)
+	$(call check,messages,$@,$(CONFIG2) -e 's/^  PENDING_HW: 1;/  PENDING_HW: 0;/',suppressed doorbell stays pending)
 
 flip-rearm-error: tool
-	$(call check,messages,$@,$(CONFIG2) $(LATCHED) -e 's/^  REARM_ERROR: 1;/  REARM_ERROR: 0;/',AHB transfer completes)
+	$(call check,messages,$@,$(CONFIG2) -e 's/^  REARM_ERROR: 1;/  REARM_ERROR: 0;/',AHB transfer completes)
 
 flip-posted-order: tool
-	$(call check,messages,$@,$(CONFIG2) $(LATCHED) -e 's/^  POSTED_ORDER: 1;/  POSTED_ORDER: 0;/',posted order)
+	$(call check,messages,$@,$(CONFIG2) -e 's/^  POSTED_ORDER: 1;/  POSTED_ORDER: 0;/',posted order)
 
 clean:
 	rm -rf $(BUILD)

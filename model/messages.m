@@ -33,7 +33,8 @@ const
   ERROR_AT_RESET: 1;     -- the fabric ends a waiting transfer with ERROR when it sees the core in
                          -- reset, and lowers its request
   HOLD_IN_RESET: 1;      -- the core starts no transfer while it sees the fabric in reset
-  QUIET_FINISH: 1;       -- a transfer that ends while the request is seen low raises no acknowledge
+  QUIET_FINISH: 1;       -- no acknowledge for a transfer if the request was seen low since it was
+                         -- taken (0: always one, 2: none only if the request is low at the end)
   AHB_OVERTAKE: 1;       -- AHB table access takes ISSUE ahead of a host access
   PENDING_HW: 1;         -- the pending bit is kept by AHB writes to a queue row
   REARM_ERROR: 1;        -- a queue-row write that would post a notification and finds no
@@ -46,17 +47,6 @@ const
   STRAY_DROP: 1;         -- a reply that matches no entry is dropped
   RESP_OKAY: 1;          -- a performed transfer writes OKAY into the response register
   ALIAS_STRICT: 0;       -- 1 flags every stale reply that matches, even after a full wrap
-
--- ANSWERS
--- Each closes the handshake trace of a fabric reset that meets a transfer
--- under way in the core. All are 0 in the design as specified.
-const
-  LOW_LATCHED: 0;        -- the core finishes without an acknowledge if it has seen the request low
-                         -- at any time since it accepted the transfer
-  REQ_KEPT: 0;           -- a fabric reset leaves a raised request up until the acknowledge or
-                         -- the core reset is seen
-  RESET_OUTLASTS: 0;     -- a fabric reset lasts until the core has finished its transfer and
-                         -- the fabric has seen the acknowledge low
 
 type
   entry_t: scalarset(ENTRIES);
@@ -599,12 +589,10 @@ begin
 end;
 
 rule "fabric sees acknowledge"
-  f_req = 1 & f_ack_seen = 1
+  f_wait & f_ack_seen = 1
 ==>
 begin
-  if !f_wait then
-    -- after a fabric reset that kept the request
-  elsif c_err then
+  if c_err then
     assert g_refused "ERROR for a transfer that the core did not refuse";
   else
     assert g_done = 1 "OKAY for a transfer not performed exactly once";
@@ -647,7 +635,7 @@ rule "core request synchroniser"
 ==>
 begin
   c_req_seen := f_req;
-  if LOW_LATCHED = 1 & c_busy & f_req = 0 then c_low_seen := true; endif;
+  if c_busy & f_req = 0 then c_low_seen := true; endif;
   arm_if_low();
 end;
 
@@ -725,15 +713,17 @@ rule "core finishes AHB transfer"
   !c_reset & c_busy & !c_issue
 ==>
 begin
-  if QUIET_FINISH = 0 | (c_req_seen = 1 & !c_low_seen) then c_ack := 1; endif;
-  if QUIET_FINISH = 1 & c_low_seen then c_armed := true; endif;
+  if QUIET_FINISH = 0 | (QUIET_FINISH = 1 & !c_low_seen) | (QUIET_FINISH = 2 & c_req_seen = 1) then
+    c_ack := 1;
+  elsif c_low_seen then
+    c_armed := true;
+  endif;
   c_low_seen := false;
   c_busy := false;
   if ARM_AFTER_TRANSFER = 0 then c_armed := true; endif;
   g_old := false;
   undefine c_kind;
   undefine c_pending;
-  if QUIET_FINISH = 1 then arm_if_low(); endif;
 end;
 
 -- RESETS
@@ -777,7 +767,7 @@ rule "fabric reset asserted"
 begin
   f_reset := true;
   f_wait := false;
-  if REQ_KEPT = 0 then f_req := 0; endif;
+  f_req := 0;
   undefine fw_pending;
 end;
 
@@ -785,7 +775,6 @@ end;
 -- reset, so the core sees it low before the reset ends.
 rule "fabric reset released"
   f_reset & c_fdown_seen & c_req_seen = f_req
-  & (RESET_OUTLASTS = 0 | (!c_busy & c_ack = 0 & f_ack_seen = 0))
 ==>
 begin
   f_reset := false;
