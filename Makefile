@@ -8,7 +8,7 @@ bench:
 	@echo "bench: tools/sim.mk is missing"; exit 1
 endif
 
-.PHONY: all synth floorplan global_place scan_stitch place check-place check-place-case cts route final routed-image signoff \
+.PHONY: all synth floorplan global_place scan_stitch place check-place check-place-case cts route final routed-image views signoff \
     bench model eq eq-case early check-floorplan power-sources signoff-ci ci clean
 
 all: place
@@ -69,6 +69,22 @@ gds_merge_cmd = $(PYTHON_EXE) flow/gds_merge.py --def $(BUILD)/6_final.def --tec
 routed-image: final
 	FLOW_INPUT=$(BUILD)/6_final.def FLOW_OUTPUT=doc/images/routed.png PLATFORM_DIR=$(PLATFORM_DIR) \
 	    IMAGE_LAYERS="M2 M3 M4 M5 M6 M7 V2 V3 V4 V5 V6" IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_image.tcl > $(LOGS)/routed_image.log 2>&1
+
+# HAND-OFF VIEWS
+# Abstract, Liberty models at the slow and the fast corner, netlist, SPEF per corner, constraints and
+# the south pin order. The models' constraints drop set_driving_cell, which the model would count
+# into every arc.
+VIEWS := $(BUILD)/views
+views: final
+	@rm -rf $(VIEWS) && mkdir -p $(VIEWS) $(LOGS)
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
+	cp $(BUILD)/6_final.v $(VIEWS)/$(DESIGN).v
+	sed '/^ *set_driving_cell/d' $(FUNC_SDC) > $(VIEWS)/$(DESIGN)_func_model.sdc
+	$(call view_session,slow)
+	$(call view_session,fast)
+	@for view in $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_slow.spef $(DESIGN)_fast.spef \
+	    $(DESIGN)_south_pins.txt; do test -s $(VIEWS)/$$view || { echo "views: no $$view written"; exit 1; }; done
+	@ls $(VIEWS)
 
 # CHECKS
 eq: place
