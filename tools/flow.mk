@@ -32,7 +32,7 @@ LOGS := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 
 STAGE_SCRIPTS := flow/floorplan.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl \
-    flow/cts.tcl flow/global_route.tcl flow/detail_route.tcl flow/final.tcl flow/check_place.tcl
+    flow/cts.tcl flow/global_route.tcl flow/detail_route.tcl flow/final.tcl flow/check_place.tcl flow/views.tcl
 FLOW_HELPERS = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl)) \
     $(filter-out tools/synth.tcl tools/eq_netlist.tcl,$(wildcard tools/*.tcl))
 
@@ -85,6 +85,16 @@ define layout_check
 	@test -f flow/$(1).tcl || { echo "$(1): flow/$(1).tcl is missing"; exit 1; }
 	$(call stamped,$(1),$(2) flow/$(1).tcl $(FLOW_HELPERS) $(FUNC_SDC) $(SHIFT_SDC) flow/config.mk,laypnr --version,$(REPORTS)/$(1).txt,$(call layout_env,$(1),$(2),$(REPORTS)/$(1).txt) laypnr -no_splash -threads $(THREADS) -exit flow/$(1).tcl)
 	@cat $(REPORTS)/$(1).txt
+endef
+
+# HAND-OFF VIEWS
+# $(call view_session,CORNER): flow/views.tcl on the final database with that corner's Liberty
+# alone, writing into $(VIEWS) from the model constraints there.
+define view_session
+	@echo "views: $(1) corner, log in $(LOGS)/views_$(1).log"
+	@$(call layout_env,views,$(BUILD)/6_final.odb,$(VIEWS)) SDC_FILE=$(VIEWS)/$(DESIGN)_func_model.sdc VIEW_CORNER=$(1) \
+	    laypnr -no_splash -threads $(THREADS) -exit flow/views.tcl > $(LOGS)/views_$(1).log 2>&1 \
+	    || { tail -n 40 $(LOGS)/views_$(1).log; echo "views: FAILED"; exit 1; }
 endef
 
 # FLOORPLAN CHECK
