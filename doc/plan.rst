@@ -278,11 +278,12 @@ Power grid
 
 Standard-cell rails are M1 and M2 followpins. Straps run on M9 (vertical) over the whole core, in
 VDD/VSS pairs. Via stacks under the M9 straps reach the rails and the macros' M4 supply stripes, and M8
-carries only their landing pads. No supply wire uses M3 to M7 outside the stacks. We dropped the M8 straps
-of the first plan: under an M8 strap of one net the stacks to the other net's rails and macro stripes are
-cut off, and the grid analysis of the placed design then read 4.0% of drop against 2.1% without them
-(placement runs of commit 09c15ba). The block is fed from
-the chip's flip-chip bumps, which we take as VDD and VSS feed points every 40 um along each M9 strap.
+carries only their landing pads. No supply wire uses M3 to M7 outside the stacks. A stack has six columns
+of cuts on every level, so that its wrong-way pads on M3, M5 and M7 stay near 0.6 um, under M7's largest
+width of 0.64 um. We dropped the M8 straps of the first plan: under an M8 strap of one net the stacks to
+the other net's rails and macro stripes are cut off, and the grid analysis of the placed design then read
+4.0% of drop against 2.1% without them (placement runs of commit 09c15ba). The block is fed from the
+chip's flip-chip bumps, which we take as VDD and VSS feed points every 40 um along each M9 strap.
 These points are the sources of the IR analysis.
 
 The pitch below is an estimate. Static drop is judged at the typical corner (0.7 V), so 3% is 21 mV per
@@ -309,7 +310,8 @@ fakeram_256x128                3.1                         78.7
 Cells                          2.4                         102
 =============================  ==========================  ====================================
 
-A VDD and a VSS strap must also cross every macro. With 1.6 um straps 2 um apart a pair is 5.2 um wide.
+A VDD and a VSS strap must also cross every macro. With 1.6 um straps 2 um apart a pair is 5.2 um wide
+(the straps are now 2 um wide and 1.2 um apart, see below).
 The hand estimate allows a pair pitch of 21.72 um on M9, half the 43.44 um at which the macro pairs
 repeat. The grid analysis of the placed design read 2.82% at that pitch, because rail ends beside the
 macros are fed from one strap only, which the estimate does not model. We therefore take 14.48 um, one
@@ -319,18 +321,34 @@ macro of the band still has a whole pair over it at the same place, and the macr
 FIFO on the grid so that a pair crosses it. The sign-off's drop figure, from the workload's activity,
 replaces these once it is recorded.
 
-===============================================  ===========  ================
-Share of the drop per rail                       Budget (mV)  Estimate (mV)
-===============================================  ===========  ================
-M9 strap between feed points                     12           10 (FIFOs)
-Via stacks to the macros' M4 stripes             4            1.3
-Macro M4 stripes and cell rails                  5            3.8
-Total                                            21           15
-===============================================  ===========  ================
+Sign-off counts 99 mW in the SRAMs (Liberty internal power and the specification's ``macro_mw``), not
+44 mW, so a FIFO draws about 8.9 mA, four times the estimate. The first sign-off with the workload read
+3.19% on VSS at ``u_mailbox.u_mbox_out[0]`` (run signoff_2). The analysis feeds a macro at the middle of
+its M4 stripes, and its currents put 10.3 mV of the 22.4 mV on the M9 strap, 7.0 mV in the via stacks and
+5.1 mV on the M4 stripes (run pdn_ir_fifo). Three changes brought the worst drop to 2.26% on VDD and
+2.05% on VSS in the same run:
 
-The via figure assumes at least four cuts a level on a FIFO stripe. The cell rails drop about 2.1 mV over
-half the strap pitch and a macro's M4 stripes about 1.7 mV. The block's own drop adds to the chip's drop
-up to the feed points (see the integration notes, section Power).
+- V5 is an array of the technology's fixed via. The generated M5-M6 via rule allows one cut only, and that
+  cut of 11.8 ohm was two thirds of a stack's resistance. A FIFO stripe's stack now has 8.8 ohm, not 17.5.
+- The M9 straps are 2 um wide, the deck's largest width, and 1.2 um apart, so a pair stays 5.2 um wide.
+  The feed points keep their count and rows and move with the straps' centres.
+- The two FIFOs of a facing pair stand 16.36 um apart, more than the strap pitch, so each facing pair is
+  centred between two strap pairs. Both nets' straps then lie 2.5 um from each FIFO's middle, where one
+  of them lay at the FIFO's far edge before.
+
+===============================================  ===========  ================  ==================
+Share of the drop per rail                       Budget (mV)  Estimate (mV)     pdn_ir_fifo (mV)
+===============================================  ===========  ================  ==================
+M9 strap between feed points                     12           10 (FIFOs)        6.5
+Via stacks to the macros' M4 stripes             4            1.3               3.5
+Macro M4 stripes and cell rails                  5            3.8               4.5
+Total                                            21           15                14.4
+===============================================  ===========  ================  ==================
+
+The last column is the worst VSS drop of run pdn_ir_fifo, at ``u_mailbox.u_mbox_in[0]``, on its middle
+stripe. The via figure assumes at least four cuts a level on a FIFO stripe. The cell rails drop about
+2.1 mV over half the strap pitch and a macro's M4 stripes about 1.7 mV. The block's own drop adds to the
+chip's drop up to the feed points (see the integration notes, section Power).
 
 Timing budgets
 --------------

@@ -12,3 +12,5 @@ pdn_columns_5,2026-12-20,04893cc,sign-off layout checks,,,,0,3709,,trial flow/pd
 pdn_columns_6,2026-12-20,04893cc,sign-off layout checks,106.4,0,3.3,0,0,5063.0,trial flow/pdn.tcl with -max_columns 6; drc lvs grid routing passed; timing is the flow's own; IR not run; see pdn_via_stacks.rst
 signoff_2,2026-12-20,dd1dfec,sign-off,120.6,0,5.4,0,2031,4988.5,clean checkout with the bench; SIGNOFF FAIL on drc (grid via stacks) ir (VSS 3.19%) and a stale pending row; see signoff_2.rst
 ci_c51227c,2026-12-20,c51227c,detailed placement,9.0,0,,,,3887.3,CI from a clean clone at depth 40; 22412 placed cells; equivalence pass; early sign-off PARTIAL with sdc constrained exceptions placement passing; see eq_depth40.rst
+pdn_ir_fifo_a650db9,2026-12-20,5a18580,sign-off layout and timing checks,82.0,0,4.2,0,0,5067.5,grid change of 5a18580 in a clone of a650db9; VDD 2.26% VSS 2.05%; drc lvs grid ir power routing placement macros slack clocks electrical passed but for two stale pending rows; see pdn_ir_fifo.rst
+pdn_ir_fifo,2026-12-20,5a18580,sign-off layout and timing checks,109.8,0,4.9,0,0,5010.8,grid change of 5a18580 on 194a4d0; VDD 2.26% VSS 2.05%; drc lvs grid ir power routing placement macros slack clocks electrical passed; see pdn_ir_fifo.rst
