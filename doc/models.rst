@@ -10,9 +10,7 @@ edge with all its tables. Both check ownership, data, order and deadlock.
 ``make model`` runs them through ``model/Makefile``. Rumur generates C, which is compiled with
 ``gcc -O2 -mcx16`` and run on 4 threads. A run fails if it reports an error, if it does not print
 Rumur's own "No error found", or if it takes longer than 300 s. The models run outside CI. Rumur is
-the Debian package ``rumur``, and the Makefile stops with a message if it is missing. The handshake
-run of the message model fails against the specification as it stands (section What the models
-found), so ``make -k model`` is needed to run the rest.
+the Debian package ``rumur``, and the Makefile stops with a message if it is missing.
 
 Message model
 -------------
@@ -44,8 +42,9 @@ lowers the request when it sees the acknowledge high, when it first sees the cor
 waiting transfer with ERROR) and at its own reset. The core side accepts a transfer only while it is
 armed and sees the request high, performs it, writes the response register and raises the acknowledge.
 On a low synchronised request it lowers the acknowledge and is armed. While it sees the fabric in
-reset it starts no transfer, and a transfer that it finishes while it sees the request low raises no
-acknowledge. A core reset abandons the transfer under way, lowers the acknowledge and disarms.
+reset it starts no transfer. It finishes a transfer without an acknowledge, and is armed, if it has
+seen the request low at any time since it took the transfer. A core reset abandons the transfer under
+way, lowers the acknowledge and disarms.
 
 Checked:
 
@@ -73,8 +72,7 @@ memory reads, timeouts, late replies, core resets and resets of both domains. Th
 sets engine enable, and each reset is one step, since nothing but replies waiting in the cores happens
 while it lasts. Handshake has AHB transfers of every kind, resets of each domain alone and of both at
 any time, with their synchronisers, shadow accesses, doorbells with moderation, posted mailbox writes,
-and non-posted requests in the stalled start state. Three more runs of the handshake configuration each
-add one answer to the fault found below.
+and non-posted requests in the stalled start state.
 
 Aliasing. A stale reply can complete another request only when it names the same entry and function and
 the sequence counter has made a whole number of turns since its own allocation, at least one. With the
@@ -124,33 +122,24 @@ doorbells and AHB queue writes.
 Results
 -------
 
-From ``make -k model`` on the model files of commit bdfa35d, on 4 threads of a shared machine, so the
-times vary by a factor of two or so. The whole target, with the variants below, took 9.3 minutes:
+From ``make model`` on the model files of commit 5f2b63f, on 4 threads of a shared machine, so the
+times vary by a factor of two or so. The whole target, with the variants below, took 8.5 minutes:
 
-===========================  ===================  ===============  ========
-Run                          States               Rules fired      Time
-===========================  ===================  ===============  ========
-messages-replies             9,510,848            54,037,344       61 s
-messages-handshake           fails at 78,714      242,776          0 s
-messages-replies-drain       5,091,360            18,589,688       100 s
-messages-handshake-drain     506,566              1,695,513        4 s
-pipeline-banks               662,387              2,576,374        18 s
-pipeline-serial              1,580,952            4,867,480        35 s
-messages-handshake-latched   874,964              4,485,088        17 s
-messages-handshake-kept      671,240              2,821,608        10 s
-messages-handshake-outlasts  638,224              2,617,208        9 s
-===========================  ===================  ===============  ========
-
-messages-handshake stops with "OKAY for a transfer not performed exactly once", the fault below. The
-state count at which it stops varies from run to run with the threads. messages-handshake-drain has no
-resets, so it does not reach that fault.
+=========================  =============  ===============  ========
+Run                        States         Rules fired      Time
+=========================  =============  ===============  ========
+messages-replies           9,510,848      54,037,344       65 s
+messages-handshake         874,964        4,485,088        16 s
+messages-replies-drain     5,091,360      18,589,688       94 s
+messages-handshake-drain   506,566        1,695,513        4 s
+pipeline-banks             662,387        2,576,374        18 s
+pipeline-serial            1,580,952      4,867,480        32 s
+=========================  =============  ===============  ========
 
 Every check is seen to fail once. Each model has design switches, one per rule of the design, and the
 Makefile builds a variant with one rule changed and requires it to stop with the matching error. Where
 an earlier check of the same case would stop it first, the variant also takes that check out, so that
-the one named is the one seen to fail. Since the handshake as specified already fails, the variants of
-the handshake configuration start from messages-handshake-latched, the answer closest to the
-specification.
+the one named is the one seen to fail.
 
 =========================  ================================================================  =======================================
 Variant                    Rule changed                                                      Stops with
@@ -168,7 +157,9 @@ flip-arm-after-reset       the same after a core reset (variant: armed as reset 
 flip-fabric-waits          fabric starts only while the synchronised acknowledge is low      OKAY for a transfer not performed
 flip-error-at-reset        fabric ends a waiting transfer and lowers its request when        performed after a core reset
                            it sees the core in reset
-flip-quiet-finish          no acknowledge for a transfer finished with the request seen low  OKAY for a transfer not performed
+flip-quiet-finish          no acknowledge for a transfer whose request was seen low since it  OKAY for a transfer not performed
+                           was taken (variant: always one)
+flip-quiet-level           the same (variant: none only if the request is low at the end)    OKAY for a transfer not performed
 flip-resp-okay             a performed transfer writes OKAY into the response register       ERROR for a transfer not refused
 flip-ahb-overtake          AHB table access takes ISSUE ahead of the host                    deadlock (no move)
 flip-rearm-error           queue-row write never waits for a slot (variant: it waits)        AHB transfer completes
@@ -197,53 +188,38 @@ What the models found
 Fabric reset during a transfer under way in the core
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Against the specification as it stands the message model finds one fault, in the four-phase
-handshake. A fabric reset lowers the request while the core is still performing the transfer W1 that
-it accepted. The core sees the request low, but the fabric leaves reset, sees both levels low and raises
-its request for W2 before the core has finished W1. The core then finishes W1 while it sees the request
-high, so it raises the acknowledge, and the fabric ends W2 with OKAY although the core never performed
-it. The trace of messages-handshake, with W1 and W2 CSR writes:
+Against the four-phase handshake as first specified the message model found one fault. A fabric reset
+lowers the request while the core is still performing the transfer W1 that it took. The core finishes
+W1 and raises its acknowledge. If that acknowledge has not reached the fabric's synchroniser when the
+fabric leaves reset, the fabric sees both levels low and starts W2, and the late acknowledge ends W2 with
+OKAY although the core never performed it. The trace, with W1 and W2 CSR writes (flip-quiet-finish):
 
 ====  =============================================  =============================================
 Step  Fabric domain                                  Core domain
 ====  =============================================  =============================================
 1     W1 starts, request high
-2                                                    sees the request high, accepts and performs W1
+2                                                    sees the request high, takes and performs W1
 3     reset asserted: W1 ends unanswered, request
       low
 4                                                    sees the request low, then the fabric reset
-5     reset released, acknowledge seen low
-6     W2 starts, request high
-7                                                    sees the request high, finishes W1 and raises
-                                                     the acknowledge
+5                                                    W1 finished, acknowledge high
+6     reset released, acknowledge still seen low
+7     W2 starts, request high
 8     sees the acknowledge high: W2 ends with OKAY
 ====  =============================================  =============================================
 
 The 16 ns minimum does not exclude it. The request falls at most 4 ns after ``fabric_rst_n`` falls, and
-the core can accept W1 until it sees the request low, 3.5 ns later. The fabric can raise its request for
-W2 about 18 ns after the reset began, and the core can see it one core cycle later. So the trace needs
-the core to take more than about 11.5 ns (ten core cycles) from accepting W1 to finishing it. The
-specification gives no bound on that time.
+the core can take W1 until it sees the request low, 3.5 ns later. The fabric can start W2 about 18 ns
+after the reset began, and its synchroniser takes up to 6 ns to show the acknowledge. So the trace needs
+the core to take more than about 4.5 ns (four core cycles) from taking W1 to raising its acknowledge,
+which a table access through ISSUE can.
 
-The specification's rule that a transfer finished while the request is low raises no acknowledge
-narrows the trace. Without it (flip-quiet-finish) the core raises the acknowledge after step 4 in any case, the fabric's synchroniser
-shows it only after W2 has started, and the trace needs the core to take only more than about 4.5 ns
-(four core cycles), which a table access through ISSUE can.
-
-Each of three answers closes it, and each has its own run, which passes every check:
-
-- The low request is latched (messages-handshake-latched). The core finishes a transfer without an
-  acknowledge if it has seen the request low at any time since it accepted the transfer, and is then
-  armed. This is the specification's rule with "already low" read as "seen low since acceptance", and
-  needs no timing.
-- The request outlives the fabric reset (messages-handshake-kept). A fabric reset ends the AHB transfer
-  without a response but leaves the request up, and the fabric side lowers it only when it sees the
-  acknowledge high or the core in reset. The handshake then always runs its four phases, and the
-  transfer still takes effect at most once. No timing is needed.
-- A bound (messages-handshake-outlasts). The specification bounds the time from acceptance to the end
-  of a transfer, so that the fabric reset lasts until the core has finished and the fabric sees the
-  acknowledge low. With the 16 ns minimum that bound is about ten core cycles for every kind of
-  transfer, or the minimum must be longer.
+The specification now answers it. While the core sees the fabric in reset it starts no transfer, and it
+raises no acknowledge for a transfer if it has seen the request low at any time since it took it. Read
+as the request at the end of the transfer instead (flip-quiet-level), the rule leaves a narrower trace.
+The fabric leaves reset and raises its request for W2 while the core is still performing W1, the core
+sees the request high again when it finishes W1, and it raises the acknowledge, which ends W2 with OKAY.
+That needs W1 to take the core more than about 11.5 ns (ten core cycles).
 
 Earlier faults
 ~~~~~~~~~~~~~~
@@ -292,8 +268,6 @@ The models rest on these choices, which the specification does not spell out:
   refuses a queue-row write (ERROR). A reset does not clear it. The fabric reads it only after it has
   seen the acknowledge, so it is stable when read.
 - The synchronisers of the request and the acknowledge are not reset.
-- "Without raising the acknowledge if the request is already low" is read as the synchronised request
-  at the end of the transfer. The latched reading is one of the answers above.
 - Whether a queue-row write would post a re-arm needs the stored pending bit, so the decision is taken
   in RMW against the slots that ISSUE has not already reserved. The model takes it in one step.
 - A serialising access starts once RMW is empty, reads its row at that edge and writes it at the next.
@@ -330,17 +304,18 @@ What the models leave out
 Testbench tests
 ---------------
 
-Each counterexample is a test. The name of the testbench run it belongs to is given first. The first
-test is open, and the specification answers the others, which stay as regression tests.
+Each counterexample is a test. The name of the testbench run it belongs to is given first. The
+specification now answers every one of them but the aliasing bound, which tests its stated limit, and
+they stay as regression tests.
 
-fabric_reset: fabric reset during a transfer under way in the core (open)
+fabric_reset: fabric reset during a transfer under way in the core (answered)
    Put host writes in the pipeline and start AHB write W1 to a descriptor row, so that W1 waits in the
    core for the pipeline to drain. Assert ``fabric_rst_n`` at each offset of 0 to 8 fabric cycles after
    W1's address phase in turn, hold it for 16 ns, and offer AHB write W2 (shadow dword X := B) in the
    first cycle after the fabric reset ends. Expected: W2 returns OKAY only if X then reads back B over
    AHB and from the host, and W1 takes effect at most once. An OKAY for W2 with X unchanged is the
-   failing case. It needs W1 to take the core about ten cycles, so W1 should be the slowest transfer
-   the RTL has.
+   failing case. W1 should be the slowest transfer the RTL has, since the trace needs the core to take
+   longer over it than the fabric reset lasts.
 
 fabric_reset: transfers around a reset of both domains (answered)
    Start AHB write W1 to a shadow dword and assert ``core_rst_n`` before its ``hreadyout``. While the
