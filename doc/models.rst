@@ -157,8 +157,8 @@ flip-arm-after-reset       the same after a core reset (variant: armed as reset 
 flip-fabric-waits          fabric starts only while the synchronised acknowledge is low      OKAY for a transfer not performed
 flip-error-at-reset        fabric ends a waiting transfer and lowers its request when        performed after a core reset
                            it sees the core in reset
-flip-quiet-finish          no acknowledge for a transfer whose request was seen low since it  OKAY for a transfer not performed
-                           was taken (variant: always one)
+flip-quiet-finish          no acknowledge once the request was seen low during the transfer  OKAY for a transfer not performed
+                           (variant: always one)
 flip-quiet-level           the same (variant: none only if the request is low at the end)    OKAY for a transfer not performed
 flip-resp-okay             a performed transfer writes OKAY into the response register       ERROR for a transfer not refused
 flip-ahb-overtake          AHB table access takes ISSUE ahead of the host                    deadlock (no move)
