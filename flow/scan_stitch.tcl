@@ -165,6 +165,76 @@ set chains [concat \
   [split_into_chains [dict get $by_domain core_clk] $core_chains] \
   [split_into_chains [dict get $by_domain fabric_clk] $fabric_chains]]
 
+# CLOCK-GATE BRANCHES
+# Neighbours under different clock gates part near the root of the tree, where the derates act on
+# most of its delay, and hold repair then buffers their scan paths. Each chain keeps its flops but
+# takes them gate by gate, the gates in the order of their flops' mean place along the chain, and
+# each gate's flops in their order along it.
+proc gate_of {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc order_by_gate {chain} {
+  set members [dict create]
+  set position 0
+  foreach flop $chain {
+    dict lappend members [gate_of $flop] [list $position $flop]
+    incr position
+  }
+  set gates {}
+  dict for {gate entries} $members {
+    set sum 0
+    foreach entry $entries {
+      incr sum [lindex $entry 0]
+    }
+    lappend gates [list [expr {double($sum) / [llength $entries]}] $entries]
+  }
+  set ordered {}
+  foreach gate [lsort -real -index 0 $gates] {
+    foreach entry [lindex $gate 1] {
+      lappend ordered [lindex $entry 1]
+    }
+  }
+  return $ordered
+}
+
+proc gate_changes {chain} {
+  set changes 0
+  set previous [gate_of [lindex $chain 0]]
+  foreach flop [lrange $chain 1 end] {
+    set gate [gate_of $flop]
+    if {$gate ne $previous} {
+      incr changes
+    }
+    set previous $gate
+  }
+  return $changes
+}
+
+set before 0
+set after 0
+set grouped {}
+foreach chain $chains {
+  incr before [gate_changes $chain]
+  set chain [order_by_gate $chain]
+  incr after [gate_changes $chain]
+  lappend grouped $chain
+}
+set chains $grouped
+puts "Scan: neighbours under different clock gates, $before by location alone, $after by gate"
+
 # A chain that would end on a first stage ends on its last other flop instead.
 set reordered {}
 foreach chain $chains {
