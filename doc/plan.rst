@@ -481,8 +481,10 @@ Test
 ----
 
 The block has full scan. Plain flops become scan flops (SDFH) after the floorplan, and 16 chains are
-stitched by location after global placement. Core and fabric flops are kept in separate chains, and no
-chain ends on a synchroniser's first stage. ASAP7's scan flops have no asynchronous reset, and the block
+stitched by location after global placement. Within its band a chain takes its flops clock gate by clock
+gate, so that neighbours share a branch of the clock tree, which cut the hold buffers from 8,377 to
+4,855 (run scan_gate_order). Core and fabric flops are kept in separate chains, and no chain ends on a
+synchroniser's first stage. ASAP7's scan flops have no asynchronous reset, and the block
 needs none. Every clock gate is an ICG with its SE pin on ``scan_en``.
 
 ======  ===========  =============  ============================================
