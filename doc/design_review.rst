@@ -9,8 +9,8 @@ review. Cases C1 to C5 were found later by reading the revised plan, with nothin
 in the same way because they change the architecture.
 
 Each fix is now part of the plan and of the interface specification. No target was eased. Results name
-the run that gave them: the CI run of commit c51227c and the clean-checkout sign-off run signoff_2
-(commit dd1dfec).
+the run that gave them: the clean-checkout sign-off run signoff_3 (commit 5a18580, SIGNOFF PASS) and
+the protocol models at commit 5f2b63f.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ the run that gave them: the CI run of commit c51227c and the clean-checkout sign
        ready input of each output group drives the group's output-register load enable and its queue read
        in the same cycle, within the port budgets of the plan, section Timing budgets.
      - backpressure, workload
-     - bench passes (CI of c51227c, twelve runs); access rate 100%
+     - bench passes (run signoff_3, twelve runs); access rate 100%
    * - R2
      - With the write two edges after the read, doorbells alternating between queues 0 and 1, or writes
        alternating between banks 4 and 5, issue in slots 0, 1, 3, 4, 6, 7. That is 67%, although no two
@@ -42,7 +42,7 @@ the run that gave them: the CI run of commit c51227c and the clean-checkout sign
        the same word takes the merged word through the one-cycle bypass, and only the next access to the
        same macro with another word is held.
      - pipeline model, hazards, workload
-     - bench passes (CI of c51227c, twelve runs); alternating banks and queues 100%, one bank 50%; pipeline model: not yet run
+     - bench passes (run signoff_3, twelve runs); alternating banks and queues 100%, one bank 50%; pipeline model: passes, every main run and 30 failing variants (make model at 5f2b63f)
    * - R3
      - An AHB write to descriptor row 7 reads and writes ``u_desc`` at edges where host accesses in IN
        read it. A host access is then classified from the wrong row, or another row's data is written into
@@ -51,7 +51,7 @@ the run that gave them: the CI run of commit c51227c and the clean-checkout sign
      - AHB accesses to ``u_desc`` and the attribute macros are serialising. The interface specification,
        section Ordering where requests meet, states which host requests see the new row.
      - ahb_tables, random
-     - bench passes (CI of c51227c, twelve runs); 
+     - bench passes (run signoff_3, twelve runs); 
    * - R4
      - The 256 windows of 64 KB are aligned only to 64 KB. With the aperture at 0x9001_0000, function 0's
        doorbell at 0x9001_0040 decodes as function 1, and function 255's window as function 0.
@@ -59,7 +59,7 @@ the run that gave them: the CI run of commit c51227c and the clean-checkout sign
      - An aperture base CSR is added. The function is the address less the base, divided by 64 KB, and an
        address outside the 256 windows is unsupported.
      - registers, forwarding
-     - bench passes (CI of c51227c, twelve runs); 
+     - bench passes (run signoff_3, twelve runs); 
    * - R5
      - A driver writes a forwarded queue set-up register (posted) and then rings the doorbell. With
        ``mbox_out_ready`` low and 40 messages queued, the notification leaves at once, and the queue engine
@@ -68,7 +68,7 @@ the run that gave them: the CI run of commit c51227c and the clean-checkout sign
      - A notification waits until every outbound message issued before it has been taken by the fabric.
        C3 extends the hold to the other direction.
      - ordering
-     - bench passes (CI of c51227c, twelve runs); 
+     - bench passes (run signoff_3, twelve runs); 
    * - R6
      - Read A takes entry 0 with generation 1, times out and gets CA. B takes entry 0 with generation 0, C
        takes it with generation 1, and A's late reply completes C with A's data. After a core reset alone
@@ -78,7 +78,7 @@ the run that gave them: the CI run of commit c51227c and the clean-checkout sign
        reset of either domain alone, so a stale reply can match only after a multiple of 256 allocations
        (the interface specification, section Tracker).
      - message model, forwarding, core_reset
-     - bench passes (CI of c51227c, twelve runs); message model: not yet run
+     - bench passes (run signoff_3, twelve runs); message model: passes, every main run and 30 failing variants (make model at 5f2b63f)
    * - R7
      - After an odd number of transfers both toggles are 1. A fabric reset clears the request toggle, the
        core sees a change and replays the previous write, which reverts a dword. A core reset can clear
@@ -91,7 +91,7 @@ the run that gave them: the CI run of commit c51227c and the clean-checkout sign
        them back into step. The message model found three orders of resets and synchroniser delays in
        which that fix still replayed or lost a transfer.)
      - message model, core_reset, fabric_reset
-     - bench passes (CI of c51227c, twelve runs); message model: not yet run
+     - bench passes (run signoff_3, twelve runs); message model: passes, every main run and 30 failing variants (make model at 5f2b63f)
    * - R8
      - Core 2's inbox is full, 64 posted writes fill the outbound FIFO and the next mailbox access stalls
        in ISSUE. Core 2 then reads a CSR over AHB, which needs an ISSUE slot, so ``ahb_hreadyout`` stays
@@ -100,7 +100,7 @@ the run that gave them: the CI run of commit c51227c and the clean-checkout sign
      - CSR accesses do not use the pipeline. An AHB table access may take ISSUE ahead of a host access
        that waits for a tracker entry, FIFO space or an output slot.
      - message model, backpressure, forwarding, ahb_tables
-     - bench passes (CI of c51227c, twelve runs); message model: not yet run
+     - bench passes (run signoff_3, twelve runs); message model: passes, every main run and 30 failing variants (make model at 5f2b63f)
    * - R9
      - ``host_req_ready`` rises when the core reset ends, but the tables hold random data until firmware
        has loaded them. A config read returns a random value, a BAR write posts a notification from random
@@ -109,7 +109,7 @@ the run that gave them: the CI run of commit c51227c and the clean-checkout sign
      - An engine-enable CSR bit is cleared by a core reset. While it is clear no table is read, config
        requests complete with CRS, other non-posted requests with UR, and posted ones are dropped.
      - registers, core_reset, four-state simulation
-     - bench passes (CI of c51227c, twelve runs); four-state check passes on RTL and netlist (signoff_2)
+     - bench passes (run signoff_3, twelve runs); four-state check passes on RTL and netlist (signoff_3)
    * - R10
      - Six facing pairs at 48.44 um make a band of 290.6 um, while the outline at 52% is 288 to 311 um
        wide. The joints between pairs would be channels narrower than the 14 um that taps need.
@@ -118,7 +118,7 @@ the run that gave them: the CI run of commit c51227c and the clean-checkout sign
        least 14 um wide. The band is now 258.6 um. The outline is derived from the first synthesis, and the
        queue pair leaves the band if it does not fit with a 14 um end channel.
      - floorplan check, placement
-     - floorplan check passes: band and channels fit, 51.94% (signoff_2, CI of c51227c)
+     - floorplan check passes: band and channels fit, 51.94% (signoff_3)
    * - R11
      - A count of the units gives about 6,200 flops and 7,000 logic cells, roughly 20,000 to 28,000 placed
        cells. One tracker entry is about 200 cells, so depths of 16 to 40 move the count by only 3,000 to
@@ -134,7 +134,7 @@ the run that gave them: the CI run of commit c51227c and the clean-checkout sign
      - minor
      - Counts corrected. The pin scripts take the lists from the port declarations.
      - floorplan check
-     - 674 south and 128 west pins, in order (signoff_2)
+     - 674 south and 128 west pins, in order (signoff_3)
    * - R13
      - The macros' supply pins are M4 stripes across the whole macro, not pins on the west edge. With via
        stacks only under the M9 straps, a FIFO 8.36 um wide can miss one of the two nets.
@@ -142,7 +142,7 @@ the run that gave them: the CI run of commit c51227c and the clean-checkout sign
      - The M9 pitch and offsets are chosen so that a VDD and a VSS strap cross every macro (the plan,
        section Power grid).
      - sign-off grid and macros checks
-     - grid and macros pass (signoff_2)
+     - grid and macros pass (signoff_3)
    * - C1
      - Reset assertion reached synchronous logic asynchronously. A config write moving from ISSUE to RMW
        when ``core_rst_n`` falls can capture write-valid as 1 while its row and bank selects capture 0, and
@@ -152,7 +152,7 @@ the run that gave them: the CI run of commit c51227c and the clean-checkout sign
      - Assertion is synchronised as well as release, in both domains. The ready flops are lowered by the
        synchronised reset, and the datapath reset follows one cycle later as an ordinary synchronous signal.
      - core_reset, fabric_reset, random, four-state simulation, sign-off crossings
-     - bench passes (CI of c51227c, twelve runs); crossings pass once the test bypass was built from kit cells (signoff_2)
+     - bench passes (run signoff_3, twelve runs); crossings pass since the test bypass is built from kit cells (signoff_3)
    * - C2
      - A serialising descriptor write during an ISSUE stall changes ``u_desc``'s output under a request
        waiting in DESC, which is then classified with another function's descriptor. AHB writes also
@@ -161,7 +161,7 @@ the run that gave them: the CI run of commit c51227c and the clean-checkout sign
      - After every serialising access to ``u_desc`` or an attribute macro, each request in DESC or ISSUE
        reads its descriptor again and is classified again before it issues.
      - pipeline model, ahb_tables
-     - bench passes (CI of c51227c, twelve runs); pipeline model: not yet run
+     - bench passes (run signoff_3, twelve runs); pipeline model: passes, every main run and 30 failing variants (make model at 5f2b63f)
    * - C3
      - The posted-order hold worked one way only. A doorbell followed by a forwarded posted write, with
        ``db_notify_ready`` low, lets the mailbox message overtake the earlier notification.
@@ -169,7 +169,7 @@ the run that gave them: the CI run of commit c51227c and the clean-checkout sign
      - The hold works both ways. Each outbound message waits for every notification issued before it, and
        each notification for every outbound message issued before it.
      - ordering
-     - bench passes (CI of c51227c, twelve runs); 
+     - bench passes (run signoff_3, twelve runs); 
    * - C4
      - With fixed completion priority (pipeline, then replies, then timeouts), sustained shadow reads
        starve replies and timeouts. Entries could then time out although the core had answered.
@@ -178,7 +178,7 @@ the run that gave them: the CI run of commit c51227c and the clean-checkout sign
        alternately when both wait. An entry whose matching reply is at the head of the inbound FIFO can no
        longer time out.
      - forwarding, backpressure
-     - bench passes (CI of c51227c, twelve runs); reply completed and no timeout under sustained reads
+     - bench passes (run signoff_3, twelve runs); reply completed and no timeout under sustained reads
    * - C5
      - No rule sent the notification of a doorbell that moderation suppressed. The queue engine re-arms the
        queue once it has caught up, no notification follows, and the queue stalls with work in it.
@@ -186,4 +186,4 @@ the run that gave them: the CI run of commit c51227c and the clean-checkout sign
      - One notification is posted per arm. A suppressed doorbell sets the row's pending bit, and the AHB
        write that re-arms the queue posts the pending notification.
      - ahb_tables, ordering
-     - bench passes (CI of c51227c, twelve runs); 
+     - bench passes (run signoff_3, twelve runs); 
