@@ -51,7 +51,7 @@ the protocol models at commit 5f2b63f.
      - AHB accesses to ``u_desc`` and the attribute macros are serialising. The interface specification,
        section Ordering where requests meet, states which host requests see the new row.
      - ahb_tables, random
-     - bench passes (run signoff_3, twelve runs); 
+     - bench passes (run signoff_3, twelve runs)
    * - R4
      - The 256 windows of 64 KB are aligned only to 64 KB. With the aperture at 0x9001_0000, function 0's
        doorbell at 0x9001_0040 decodes as function 1, and function 255's window as function 0.
@@ -59,7 +59,7 @@ the protocol models at commit 5f2b63f.
      - An aperture base CSR is added. The function is the address less the base, divided by 64 KB, and an
        address outside the 256 windows is unsupported.
      - registers, forwarding
-     - bench passes (run signoff_3, twelve runs); 
+     - bench passes (run signoff_3, twelve runs)
    * - R5
      - A driver writes a forwarded queue set-up register (posted) and then rings the doorbell. With
        ``mbox_out_ready`` low and 40 messages queued, the notification leaves at once, and the queue engine
@@ -68,7 +68,7 @@ the protocol models at commit 5f2b63f.
      - A notification waits until every outbound message issued before it has been taken by the fabric.
        C3 extends the hold to the other direction.
      - ordering
-     - bench passes (run signoff_3, twelve runs); 
+     - bench passes (run signoff_3, twelve runs)
    * - R6
      - Read A takes entry 0 with generation 1, times out and gets CA. B takes entry 0 with generation 0, C
        takes it with generation 1, and A's late reply completes C with A's data. After a core reset alone
@@ -169,7 +169,7 @@ the protocol models at commit 5f2b63f.
      - The hold works both ways. Each outbound message waits for every notification issued before it, and
        each notification for every outbound message issued before it.
      - ordering
-     - bench passes (run signoff_3, twelve runs); 
+     - bench passes (run signoff_3, twelve runs)
    * - C4
      - With fixed completion priority (pipeline, then replies, then timeouts), sustained shadow reads
        starve replies and timeouts. Entries could then time out although the core had answered.
@@ -186,4 +186,4 @@ the protocol models at commit 5f2b63f.
      - One notification is posted per arm. A suppressed doorbell sets the row's pending bit, and the AHB
        write that re-arms the queue posts the pending notification.
      - ahb_tables, ordering
-     - bench passes (run signoff_3, twelve runs); 
+     - bench passes (run signoff_3, twelve runs)
