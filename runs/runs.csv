@@ -15,4 +15,5 @@ ci_c51227c,2026-12-20,c51227c,detailed placement,9.0,0,,,,3887.3,CI from a clean
 pdn_ir_fifo_a650db9,2026-12-20,5a18580,sign-off layout and timing checks,82.0,0,4.2,0,0,5067.5,grid change of 5a18580 in a clone of a650db9; VDD 2.26% VSS 2.05%; drc lvs grid ir power routing placement macros slack clocks electrical passed but for two stale pending rows; see pdn_ir_fifo.rst
 pdn_ir_fifo,2026-12-20,5a18580,sign-off layout and timing checks,109.8,0,4.9,0,0,5010.8,grid change of 5a18580 on 194a4d0; VDD 2.26% VSS 2.05%; drc lvs grid ir power routing placement macros slack clocks electrical passed; see pdn_ir_fifo.rst
 scan_gate_order,2026-12-20,6520458,sign-off layout and timing checks,81.1,0,6.1,0,0,4722.0,flow/scan_stitch.tcl orders each chain by clock gate on 194a4d0 with the grid of 5a18580; hold buffers 8377 to 4855; 28286 placed cells; twelve sign-off checks and the project's scan floorplan and final checks passed; see scan_gate_order.rst
-signoff_3,2026-12-20,2b2976d,sign-off,81.1,0,6.1,0,0,4722.0,clean checkout; SIGNOFF PASS with 27 checks passed; grid of pdn_ir_fifo and scan order of scan_gate_order; VDD 2.25% VSS 2.05%; project checks passed; see signoff_3.rst
+signoff_3,2026-12-20,5a18580,sign-off,109.8,0,4.9,0,0,5010.8,clean checkout; SIGNOFF PASS; IR 2.26%; project checks all pass; see signoff_3.rst
+signoff_4,2026-12-20,2b2976d,sign-off,81.1,0,6.1,0,0,4722.0,clean checkout; SIGNOFF PASS with 27 checks passed; scan order of scan_gate_order on the design of signoff_3; VDD 2.25% VSS 2.05%; project checks passed; see signoff_4.rst
