@@ -40,11 +40,9 @@ check-scan: $(SCAN_NETLIST) $(CHECKS_CELLS)
 	@echo "check-scan: $(SCAN_NETLIST)"
 	@timeout $(CHECKS_TIMEOUT) python3 checks/scan/trace_chains.py $(SCAN_NETLIST) --lef $(CHECKS_LEFS) --include $(SCAN_DIR)/chains.svh \
 	    > $(SCAN_DIR)/chains.txt; status=$$?; cat $(SCAN_DIR)/chains.txt; exit $$status
-	@timeout $(CHECKS_TIMEOUT) iverilog -g2012 -o $(SCAN_DIR)/shift.vvp -I $(SCAN_DIR) checks/scan/scan_tb.sv \
-	    $(SCAN_NETLIST) $(CHECKS_CELLS) $(CHECKS_MACRO_MODELS) > $(SCAN_DIR)/compile.log 2>&1 \
-	    || { grep -v timescale $(SCAN_DIR)/compile.log | tail -n 20; echo "check-scan: FAIL (compile)"; exit 1; }
-	@timeout $(CHECKS_TIMEOUT) vvp -n $(SCAN_DIR)/shift.vvp > $(SCAN_DIR)/shift.log 2>&1; status=$$?; \
-	    grep -v '^VCD\|finish called' $(SCAN_DIR)/shift.log | tail -n 20; \
+	@timeout $(CHECKS_TIMEOUT) $(CHECKS_SIM_SHIFT) -I $(SCAN_DIR) --top scan_tb checks/scan/scan_tb.sv \
+	    $(SCAN_NETLIST) $(CHECKS_CELLS) $(CHECKS_MACRO_MODELS) > $(SCAN_DIR)/shift.log 2>&1; status=$$?; \
+	    tail -n 20 $(SCAN_DIR)/shift.log; \
 	    if [ $$status -ne 0 ] || ! grep -q '^SCAN PASS' $(SCAN_DIR)/shift.log || grep -q '^SCAN FAIL' $(SCAN_DIR)/shift.log; then \
 	        echo "check-scan: FAIL (exit $$status, log $(SCAN_DIR)/shift.log)"; exit 1; fi
 
