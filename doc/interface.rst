@@ -581,3 +581,87 @@ Throughput and latency
   notification 5 cycles after it, when nothing else is queued. The bound is 8 cycles.
 - The pipeline's completion queue, the reply and timeout queue and the notification queue have four
   slots each.
+
+ECO: doorbell index check
+-------------------------
+
+This section is the late change taken as an ECO on the signed-off database. It applies to the ECO
+design only. The frozen design stores every producer index as written (section Doorbell path) and reads
+zero at CSR 0x040.
+
+Rule
+~~~~
+
+A doorbell is checked against its queue row as the read-modify-write stage reads it, which is after
+every earlier host or AHB access to that row in issue order. With ``P`` the doorbell's producer index,
+and ``S``, ``C`` and ``N`` the row's stored producer index, consumer index and size, the doorbell is
+applied when both hold:
+
+- ``P < N``
+- ``P`` lies no closer to ``C`` than ``S`` along the ring: with ``wrap(x)`` = (``x < C``), either
+  ``wrap(P) = wrap(S)`` and ``P >= S``, or ``wrap(P)`` = 1 and ``wrap(S)`` = 0.
+
+Otherwise it is dropped. All comparisons are unsigned, 16 bits wide, on the values as stored.
+
+For a row whose stored indices are below its size, the second condition reads ``(P - C) mod N >=
+(S - C) mod N``: the producer may only advance, and by at most the free entries ``N - 1 - ((S - C) mod
+N)``, so the ring never holds more than ``N - 1`` entries. A producer index at or above the size is past
+it (with ``N`` = 0 every doorbell is dropped), and one that would bring the ring's fill below its stored
+fill has moved backward. On an empty ring (``S = C``) every index below the size is applied, including
+``S - 1``, which cannot be told from filling the ring to ``N - 1`` entries. Where firmware has stored an
+index at or above the size, the rule is applied to the stored values as given.
+
+Examples with ``N`` = 8, ``C`` = 2 and ``S`` = 5:
+
+=====  =========  ===================================================
+``P``  Outcome    Reason
+=====  =========  ===================================================
+5      applied    equal to the stored index, advance 0
+4      dropped    one behind the stored index
+7      applied    advance 2
+0      applied    across the wrap, fill 6
+1      applied    across the wrap, fill 7 = ``N - 1``
+2      dropped    equal to ``C``: fill 0, below the stored fill 3
+8      dropped    at the size
+=====  =========  ===================================================
+
+A dropped doorbell
+~~~~~~~~~~~~~~~~~~
+
+- leaves the queue row as it was: ``pi``, ``armed`` and ``pending`` are unchanged
+- posts no notification, and the notification slot that it reserved at issue is free again
+- does not count in DOORBELLS (applied doorbells only) or NOTIFICATIONS
+- increments DROPPED_DOORBELLS.
+
+It keeps its place in issue order, so its timing against other accesses is that of an applied doorbell.
+A doorbell to the same queue macro in the next cycle still waits one cycle. An AHB write of the row that
+issues after the dropped doorbell finds the row as it was before the doorbell, and a doorbell that issues
+after an AHB write of the row is checked against the written values. A re-arm by an AHB write is not
+affected by earlier dropped doorbells, because they leave ``pending`` unchanged.
+
+DROPPED_DOORBELLS
+~~~~~~~~~~~~~~~~~
+
+==========  ==================  ======  =====  ====================================================
+Address     Name                Access  Reset  Fields
+==========  ==================  ======  =====  ====================================================
+0x040       DROPPED_DOORBELLS   RW      0      [15:0] dropped doorbells, saturating at 0xFFFF;
+                                               [31:16] read 0. A write clears the count, whatever
+                                               its data.
+==========  ==================  ======  =====  ====================================================
+
+The count follows a dropped doorbell at the same time as DOORBELLS follows an applied one: two core cycles
+after the doorbell's read-modify-write stage. It stops at 0xFFFF until firmware clears it. A drop in the
+cycle in which a clearing write is performed counts after the clear, so the count then reads 1 and no drop
+is lost.
+
+The counter is in the core domain. A core reset clears it, and a transfer offered in the first cycle after
+the core reset ends is handled as section AHB-Lite and the two resets gives, after which the counter reads
+0. A fabric reset alone leaves it unchanged, and a read in the first cycle after the fabric reset ends
+returns the count as it stood.
+
+What does not change
+~~~~~~~~~~~~~~~~~~~~
+
+Ports, pins, clocks, latency and throughput are those of the frozen design. An applied doorbell behaves
+as in section Doorbell path, and the CSRs other than 0x040 are unchanged.
