@@ -2,6 +2,7 @@ include flow/config.mk
 include tools/flow.mk
 -include tools/sim.mk
 include checks/checks.mk
+include eco/eco.mk
 
 ifeq ($(wildcard tools/sim.mk),)
 bench:
