@@ -34,7 +34,7 @@ REPORTS := $(BUILD)/reports
 STAGE_SCRIPTS := flow/floorplan.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl \
     flow/cts.tcl flow/global_route.tcl flow/detail_route.tcl flow/final.tcl flow/check_place.tcl flow/views.tcl
 FLOW_HELPERS = $(filter-out $(STAGE_SCRIPTS),$(wildcard flow/*.tcl)) \
-    $(filter-out tools/synth.tcl tools/eq_netlist.tcl,$(wildcard tools/*.tcl))
+    $(filter-out tools/synth.tcl tools/eq_netlist.tcl tools/eco_insert.tcl,$(wildcard tools/*.tcl))
 
 # The sha256 of files' contents and of a tool's version, whatever the files' dates and names.
 content_sum = { cat $(1) | sha256sum; $(2); } | sha256sum | cut -d' ' -f1

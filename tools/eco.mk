@@ -1,0 +1,91 @@
+# ECO STAGES
+# The late doorbell change runs on the frozen final database in $(BUILD) and writes the ECO design into
+# $(ECO_BUILD) under the frozen design's file names. Stages rerun by content, as in flow.mk.
+#
+#   stage        tool     script                     output
+#   eco-synth    gatesyn  tools/synth.tcl (copy)     the patched RTL's netlist, for the proofs and names
+#   eco-taps     python   eco/find_taps.py           taps.tcl and taps.svh: the frozen nets that the change reads
+#   eco-insert   gatesyn  tools/eco_insert.tcl       insert.v and insert.tcl: the inserted logic
+#   eco-layout   laypnr   eco/eco_layout.tcl         5_2_route.odb: inserted, placed and routed
+#   eco-final    laypnr   flow/final.tcl             6_final.odb, .def, .v, .spef, and the GDS
+#   eco-eq       eqcheck                             the ECO netlist against the patched RTL
+
+ECO_REPORTS := $(ECO_BUILD)/reports
+ECO_PATCHED_NETLIST := $(ECO_COPY)/build/vfe/1_synth.v
+ECO_PATCHED_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("build/eco/design.json"))["files"]))' 2>/dev/null)
+
+.PHONY: eco eco-synth eco-taps eco-insert eco-layout eco-final eco-eq eco-eq-case
+
+eco: eco-final
+
+eco-synth: eco-src
+	@$(MAKE) --no-print-directory -C $(ECO_COPY) synth THREADS=$(THREADS)
+	@mkdir -p $(ECO_BUILD) && cp $(ECO_PATCHED_NETLIST) $(ECO_BUILD)/1_synth.v
+
+eco_taps_cmd = python3 eco/find_taps.py $(BUILD)/6_final.v --lib $(SYNTH_LIBS) \
+    --tcl $(ECO_BUILD)/taps.tcl --include $(ECO_BUILD)/taps.svh
+
+eco-taps: final
+	@mkdir -p $(ECO_BUILD)
+	$(call stamped,eco_taps,$(BUILD)/6_final.v eco/find_taps.py eco/netlist.py,python3 --version,$(ECO_BUILD)/taps.tcl,$(eco_taps_cmd))
+
+eco_insert_cmd = SYNTH_LIBS="$(SYNTH_LIBS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" THREADS=$(THREADS) \
+    ECO_INCLUDE=$(ECO_BUILD) ECO_INSERT_RTL=eco/vfe_eco_insert.sv ECO_INSERT_SDC=constraints/vfe_eco_insert.sdc \
+    ECO_INSERT_NETLIST=$(ECO_BUILD)/insert.v gatesyn tools/eco_insert.tcl \
+    && python3 eco/insert_table.py $(ECO_BUILD)/insert.v --patched $(ECO_BUILD)/1_synth.v -o $(ECO_BUILD)/insert.tcl
+
+eco-insert: eco-taps eco-synth
+	$(call stamped,eco_insert,eco/vfe_eco_insert.sv constraints/vfe_eco_insert.sdc tools/eco_insert.tcl eco/insert_table.py \
+	    $(ECO_BUILD)/taps.svh $(ECO_BUILD)/1_synth.v,gatesyn --version,$(ECO_BUILD)/insert.tcl,$(eco_insert_cmd))
+
+eco_layout_env = FLOW_INPUT=$(1) FLOW_OUTPUT=$(2) FLOW_REPORTS=$(ECO_REPORTS) SDC_FILE=$(FUNC_SDC) \
+    PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(DESIGN) ECO_TAPS=$(ECO_BUILD)/taps.tcl ECO_CELLS=$(ECO_BUILD)/insert.tcl
+
+eco-layout: eco-insert
+	@mkdir -p $(ECO_REPORTS)
+	$(call stamped,eco_layout,$(BUILD)/6_final.odb eco/eco_layout.tcl $(ECO_BUILD)/taps.tcl $(ECO_BUILD)/insert.tcl \
+	    $(FLOW_HELPERS) $(FUNC_SDC) flow/config.mk,laypnr --version,$(ECO_BUILD)/5_2_route.odb,\
+	    $(call eco_layout_env,$(BUILD)/6_final.odb,$(ECO_BUILD)/5_2_route.odb) laypnr -no_splash -threads $(THREADS) -exit eco/eco_layout.tcl)
+
+eco_gds_cmd = $(PYTHON_EXE) flow/gds_merge.py --def $(ECO_BUILD)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+    --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty 'fake.*' --top $(DESIGN) -o $(ECO_BUILD)/6_final.gds
+
+eco-final: eco-layout
+	$(call stamped,eco_final,$(ECO_BUILD)/5_2_route.odb flow/final.tcl $(FLOW_HELPERS) $(FUNC_SDC) flow/config.mk,laypnr --version,\
+	    $(ECO_BUILD)/6_final.odb,$(call eco_layout_env,$(ECO_BUILD)/5_2_route.odb,$(ECO_BUILD)/6_final.odb) \
+	    laypnr -no_splash -threads $(THREADS) -exit flow/final.tcl)
+	$(call stamped,eco_gds,$(ECO_BUILD)/6_final.def flow/gds_merge.py,$(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)',$(ECO_BUILD)/6_final.gds,$(eco_gds_cmd))
+
+# ECO EQUIVALENCE
+# The ECO netlist against the patched RTL, as make eq does for the frozen design.
+ECO_EQ_DIR := build/eco/eq
+eco_eq_reference_cmd = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+    --findings $(ECO_EQ_DIR)/in/ref_findings.txt -o $(ECO_EQ_DIR)/in/ref.v $(ECO_PATCHED_RTL)
+
+eco-eq: eco-final
+	@rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR)/in $(LOGS)
+	@EQ_DB=$(ECO_BUILD)/6_final.odb EQ_NETLIST=$(ECO_EQ_DIR)/in/net.v PLATFORM_DIR=$(PLATFORM_DIR) \
+	    laypnr -no_splash -exit tools/eq_netlist.tcl > $(LOGS)/eco_eq_netlist.log 2>&1 || { tail -n 20 $(LOGS)/eco_eq_netlist.log; exit 1; }
+	@test -n "$(strip $(ECO_PATCHED_RTL))" || { echo "eco-eq: no patched RTL, run make eco-src"; exit 1; }
+	@$(eco_eq_reference_cmd) > $(LOGS)/eco_eq_reference.log 2>&1 || { tail -n 20 $(LOGS)/eco_eq_reference.log; exit 1; }
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$(shell echo $(EQ_LIBS) $(MACRO_LIBS) | sed "s/ /, /g")]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [core_clk, fabric_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQ_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; } > $(ECO_EQ_DIR)/job.yaml
+	@echo "eco-eq: eqcheck, log in $(ECO_EQ_DIR)/eqcheck.log"
+	@cd $$(realpath $(ECO_EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	    tail -n 15 run.log; \
+	    if [ $$status -ne 0 ]; then echo "eco-eq: FAILED (eqcheck exit $$status)"; exit 1; fi
+	@echo "eco-eq: PASS"
