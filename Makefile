@@ -3,6 +3,7 @@ include tools/flow.mk
 -include tools/sim.mk
 include checks/checks.mk
 include eco/eco.mk
+include tools/eco.mk
 
 ifeq ($(wildcard tools/sim.mk),)
 bench:

@@ -79,7 +79,7 @@ index 08e7930..676b0ed 100644
      endcase
    end
 diff --git a/rtl/vfe_doorbell.sv b/rtl/vfe_doorbell.sv
-index 2e4a622..3170b87 100644
+index 2e4a622..0d91d2c 100644
 --- a/rtl/vfe_doorbell.sv
 +++ b/rtl/vfe_doorbell.sv
 @@ -47,7 +47,8 @@ module vfe_doorbell (
@@ -128,7 +128,7 @@ index 2e4a622..3170b87 100644
        stored_row[15:0] = rmw_data[15:0];
        stored_row[49]   = old_row[49] & ~old_row[48];
        stored_row[50]   = old_row[48] ? ~old_row[49] : old_row[50];
-@@ -250,19 +266,21 @@ module vfe_doorbell (
+@@ -250,16 +266,18 @@ module vfe_doorbell (
        table_error        <= 1'b0;
        doorbell_event     <= 1'b0;
        notification_event <= 1'b0;
@@ -148,8 +148,4 @@ index 2e4a622..3170b87 100644
 +  // A host doorbell reserves a slot when it issues and gives it back in RMW if it posts nothing or is dropped. A queue-row
    // write takes a slot in RMW only when it re-arms, so a doorbell issuing beside it leaves one slot over.
    assign reserve          = start & issue_write & ~issue_table;
--  assign release_unposted = rmw_doorbell & ~post;
-+  assign release_unposted = (applied & ~post) | dropped;
-   assign note_space       = reserved < (table_write ? 3'(SLOTS - 1) : 3'(SLOTS));
-   assign reserved_settled = reserved + 3'(rearm) - 3'(release_unposted);
- 
+   assign release_unposted = rmw_doorbell & ~post;

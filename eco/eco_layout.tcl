@@ -1,0 +1,372 @@
+read_db $::env(FLOW_INPUT)
+source flow/setup.tcl
+source flow/scenes.tcl
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(FLOW_REPORTS)
+set stem [file rootname $::env(FLOW_OUTPUT)]
+
+source $::env(ECO_TAPS)
+source $::env(ECO_CELLS)
+
+proc um {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc must_find {kind name} {
+  set object [$::block find$kind $name]
+  if {$object eq "NULL"} {
+    error "ECO: no $kind $name in the frozen database"
+  }
+  return $object
+}
+
+# FROZEN CELLS
+# Every cell of the frozen database is locked, so that only the inserted cells are placed.
+set frozen_cells {}
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} continue
+  lappend frozen_cells $inst
+}
+
+# The router's view of the frozen wires, so that only the changed nets are routed again.
+global_route -start_incremental
+remove_fillers
+
+# NETS OF THE INSERTED LOGIC
+# An input port bit is the tap that eco/find_taps.py found, an output port bit a new net, and any
+# other net of the inserted logic a new net.
+set touched [dict create]
+
+proc port_net {port_bit} {
+  if {![regexp {^(\w+)(?:\[(\d+)\])?$} $port_bit -> port bit]} {
+    return ""
+  }
+  if {![dict exists $::eco_taps $port]} {
+    return ""
+  }
+  set nets [dict get $::eco_taps $port]
+  if {$bit eq ""} {
+    set bit 0
+  }
+  if {$bit >= [llength $nets]} {
+    error "ECO: tap $port_bit is out of range"
+  }
+  return [must_find Net [lindex $nets $bit]]
+}
+
+proc eco_net {name} {
+  set net_name eco_[string map {[ _ ] _} $name]
+  set net [$::block findNet $net_name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $net_name]
+  }
+  dict set ::touched $net_name 1
+  return $net
+}
+
+# CELLS
+# Flops become scan flops, as in the frozen netlist.
+set inserted {}
+set inserted_flops {}
+foreach cell $eco_cells {
+  lassign $cell master_name name connections
+  set scan [string match DFFHQN* $master_name]
+  if {$scan} {
+    set master_name SDFHx1_ASAP7_75t_L
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "ECO: no master $master_name"
+  }
+  set inst_name [expr {$scan ? $name : "eco_[string map {[ _ ] _} $name]"}]
+  set inst [odb::dbInst_create $block $master $inst_name]
+  if {$inst eq "NULL"} {
+    error "ECO: could not create $inst_name"
+  }
+  foreach {pin net_name} $connections {
+    set net [port_net $net_name]
+    if {$net eq ""} {
+      set net [eco_net $net_name]
+    } else {
+      dict set touched [$net getName] 1
+    }
+    [$inst findITerm $pin] connect $net
+  }
+  lappend inserted $inst
+  if {$scan} {
+    lappend inserted_flops $inst
+  }
+}
+
+# REWIRING
+# The slot count's logic keeps the ungated doorbell, so that its long adder path starts early; the
+# inserted logic corrects its result. The two gates that it shares with the notification logic are
+# cloned for it. Every other functional load of the doorbell flop moves to the gated doorbell, and the
+# flop's scan successor stays on it.
+set doorbell_net [port_net doorbell_n]
+set applied_net [eco_net doorbell_applied_n]
+
+proc clone_net {net} {
+  set clone [$::block findNet eco_clone_[$net getName]]
+  if {$clone eq "NULL"} {
+    set clone [odb::dbNet_create $::block eco_clone_[$net getName]]
+  }
+  dict set ::touched [$clone getName] 1
+  return $clone
+}
+
+set shared_names $eco_reserved_shared
+foreach name $shared_names {
+  set original [must_find Inst $name]
+  set clone [odb::dbInst_create $block [$original getMaster] eco_clone_$name]
+  foreach iterm [$original getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set driver [$net getFirstOutput]
+    if {[$iterm isOutputSignal] || ($driver ne "NULL" && [lsearch -exact $shared_names [[$driver getInst] getName]] >= 0)} {
+      set net [clone_net $net]
+    }
+    [$clone findITerm [[$iterm getMTerm] getName]] connect $net
+  }
+  lappend inserted $clone
+}
+foreach name $eco_reserved_exclusive {
+  foreach iterm [[must_find Inst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isOutputSignal]} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [lsearch -exact $shared_names [[$driver getInst] getName]] >= 0} {
+      $iterm disconnect
+      $iterm connect [clone_net $net]
+      dict set touched [$net getName] 1
+    }
+  }
+}
+
+set keep_ungated [concat $eco_reserved_exclusive [lmap name $shared_names {string cat eco_clone_ $name}]]
+set inserted_names [lmap inst $inserted {$inst getName}]
+foreach iterm [$doorbell_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isOutputSignal] || [lsearch -exact $inserted_names [$inst getName]] >= 0} continue
+  if {[lsearch -exact $keep_ungated [$inst getName]] >= 0} continue
+  if {[[$iterm getMTerm] getName] eq "SI"} continue
+  $iterm disconnect
+  $iterm connect $applied_net
+}
+
+# The slot count and the CSR read data take the inserted logic's outputs at their flops' D pins.
+proc redirect {flops port} {
+  set index 0
+  foreach name $flops {
+    set iterm [[must_find Inst $name] findITerm D]
+    $iterm disconnect
+    $iterm connect [eco_net "${port}\[$index\]"]
+    incr index
+  }
+}
+redirect $eco_reserved_flops reserved_fixed
+redirect $eco_response_flops response_fixed
+
+foreach net_name [dict keys $touched] {
+  set net [$block findNet $net_name]
+  if {[llength [$net getITerms]] < 2} {
+    error "ECO: net $net_name has no load or no driver"
+  }
+}
+
+# SCAN
+# The new flops join the chain of a neighbouring flop of their unit, ahead of that flop's scan successor.
+proc splice {anchor_name flops} {
+  set anchor [must_find Inst $anchor_name]
+  set scan_enable [[$anchor findITerm SE] getNet]
+  set successor ""
+  foreach iterm [[[$anchor findITerm QN] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      set successor $iterm
+    }
+  }
+  if {$successor eq ""} {
+    error "ECO: $anchor_name has no scan successor on its own output"
+  }
+  set previous [[$anchor findITerm QN] getNet]
+  foreach flop $flops {
+    [$flop findITerm SE] connect $scan_enable
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  $successor disconnect
+  $successor connect $previous
+}
+
+set doorbell_flops {}
+set csr_flops {}
+foreach flop $inserted_flops {
+  if {[string match u_doorbell.* [$flop getName]]} {
+    lappend doorbell_flops $flop
+  } else {
+    lappend csr_flops $flop
+  }
+}
+splice $eco_doorbell_anchor $doorbell_flops
+set csr_flops [lmap name [lsort -dictionary [lmap flop $csr_flops {$flop getName}]] {$block findInst $name}]
+splice $eco_csr_anchor $csr_flops
+
+# PLACEMENT
+# Each new cell goes to the mean of the pins it connects to, repeated so that chains of new cells settle
+# between their ends; the legaliser then moves only the new cells. The index check reads the queue rows
+# at the pins of the queue macros, so it lands beside them.
+set location [dict create]
+for {set round 0} {$round < 20} {incr round} {
+  foreach inst $inserted {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] in {CLK SE}} continue
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst} continue
+        if {[dict exists $location [$other_inst getName]]} {
+          lassign [dict get $location [$other_inst getName]] x y
+        } elseif {[lsearch -exact $inserted $other_inst] >= 0} {
+          continue
+        } else {
+          set box [$other getBBox]
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
+    }
+    if {$count == 0} continue
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    dict set location [$inst getName] [list $x $y]
+  }
+}
+foreach inst $inserted {
+  lassign [dict get $location [$inst getName]] x y
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+foreach inst $frozen_cells {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $frozen_cells {
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus FIRM
+  } else {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# SPARE CELLS
+# A new cell that has a free spare of its master within reach takes the spare's place in the netlist;
+# the spare's tie cell goes.
+set spare_reach [um 25.0]
+set used_spares {}
+proc cell_function {master} {
+  regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} [$master getName] {} function
+  return $function
+}
+foreach inst $inserted {
+  if {[[$inst getMaster] isSequential] || [string match eco_clone_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  set best ""
+  set best_distance $spare_reach
+  foreach spare [$block getInsts] {
+    if {![string match eco_spare_* [$spare getName]] || [string match *_tie_* [$spare getName]]} continue
+    if {[cell_function [$spare getMaster]] ne [cell_function [$inst getMaster]]} continue
+    if {[lsearch -exact $used_spares [$spare getName]] >= 0} continue
+    set spare_box [$spare getBBox]
+    set distance [expr {abs([$spare_box xMin] - [$box xMin]) + abs([$spare_box yMin] - [$box yMin])}]
+    if {$distance < $best_distance} {
+      set best $spare
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} continue
+  set tie_net ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm isInputSignal]} {
+      set tie_net [$iterm getNet]
+    }
+    $iterm disconnect
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    $iterm disconnect
+    [$best findITerm [[$iterm getMTerm] getName]] connect $net
+  }
+  puts "ECO: [$inst getName] uses spare [$best getName]"
+  lappend used_spares [$best getName]
+  $best setDoNotTouch 0
+  set index [lsearch -exact $inserted $inst]
+  set inserted [lreplace $inserted $index $index $best]
+  odb::dbInst_destroy $inst
+  if {$tie_net ne ""} {
+    foreach iterm [$tie_net getITerms] {
+      set tie [$iterm getInst]
+      if {[string match *_tie_* [$tie getName]]} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    odb::dbNet_destroy $tie_net
+  }
+}
+global_connect
+
+# ELECTRICAL REPAIR
+# The gated doorbell drives what the doorbell flop drove, so its net gets buffers where it needs them.
+estimate_parasitics -placement
+repair_design
+foreach inst $frozen_cells {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $frozen_cells {
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus FIRM
+  } else {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+set placed_cells 0
+foreach inst $inserted {
+  incr placed_cells
+}
+puts "ECO: $placed_cells cells inserted, [llength $inserted_flops] of them flops"
+write_db ${stem}_placed.odb
+
+# ROUTING
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+estimate_parasitics -global_routing
+report_checks -path_delay max -through [get_nets eco_doorbell_applied_n] -digits 1 -format full > $reports/eco_paths.txt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+set violations 0
+if {[file exists $reports/eco_route_drc.rpt]} {
+  set violations [regexp -all -line {^violation type} [exec cat $reports/eco_route_drc.rpt]]
+}
+puts "ECO detailed routing: $violations violations left"
+if {$violations > 0} {
+  write_db ${stem}_failed.odb
+  error "ECO routing left $violations violations, see $reports/eco_route_drc.rpt"
+}
+write_db $::env(FLOW_OUTPUT)
