@@ -598,8 +598,8 @@ and ``S``, ``C`` and ``N`` the row's stored producer index, consumer index and s
 applied when both hold:
 
 - ``P < N``
-- ``P`` lies no closer to ``C`` than ``S`` along the ring: with ``wrap(x)`` = (``x < C``), either
-  ``wrap(P) = wrap(S)`` and ``P >= S``, or ``wrap(P)`` = 1 and ``wrap(S)`` = 0.
+- counted forward from ``C``, ``P`` is no fewer entries ahead than ``S``: with ``wrap(x)`` = (``x < C``),
+  either ``wrap(P) = wrap(S)`` and ``P >= S``, or ``wrap(P)`` = 1 and ``wrap(S)`` = 0.
 
 Otherwise it is dropped. All comparisons are unsigned, 16 bits wide, on the values as stored.
 
@@ -608,10 +608,24 @@ For a row whose stored indices are below its size, the second condition reads ``
 N)``, so the ring never holds more than ``N - 1`` entries. A producer index at or above the size is past
 it (with ``N`` = 0 every doorbell is dropped), and one that would bring the ring's fill below its stored
 fill has moved backward. On an empty ring (``S = C``) every index below the size is applied, including
-``S - 1``, which cannot be told from filling the ring to ``N - 1`` entries. Where firmware has stored an
-index at or above the size, the rule is applied to the stored values as given.
+``(S - 1) mod N``, which cannot be told from filling the ring to ``N - 1`` entries.
 
-Examples with ``N`` = 8, ``C`` = 2 and ``S`` = 5:
+The consumer index ``C`` is the next entry that the consumer will read. Firmware must keep it current,
+because the check measures the ring's fill from it: a ``C`` left behind makes the check drop doorbells
+that are legal once the ring seems full. Firmware must also keep the stored ``pi`` below the size. Where
+it stores an index at or above the size, the rule is applied to the stored values as given, so a row
+with ``S >= N`` drops every doorbell when ``C`` = 0 and applies only ``P < C`` otherwise. A smaller
+size written to a queue in use is such a case until the lower half is written again.
+
+Firmware moves ``C`` by a write of the lower half, which also writes ``pi`` (section Table rows). Each
+such write must carry the latest producer index that firmware has seen, from the row or from a
+notification, and a ``C`` no further along the ring than that index. A doorbell applied between
+firmware's read of the row and its write is then undone in ``pi``, as in the frozen design, and every
+later doorbell that lies ahead of the true index is still applied, because it lies ahead of the written
+one too. In that window a doorbell that is behind the true index but not behind the written one is
+applied, since the check sees only the stored values.
+
+Examples with ``N`` = 8, ``C`` = 2 and ``S`` = 5, and with ``N`` = 8, ``C`` = 5 and ``S`` = 2:
 
 =====  =========  ===================================================
 ``P``  Outcome    Reason
@@ -625,13 +639,26 @@ Examples with ``N`` = 8, ``C`` = 2 and ``S`` = 5:
 8      dropped    at the size
 =====  =========  ===================================================
 
+=====  =========  ===================================================
+``P``  Outcome    Reason (``C`` = 5, ``S`` = 2, stored fill 5)
+=====  =========  ===================================================
+2      applied    equal to the stored index
+4      applied    fill 7 = ``N - 1``
+5      dropped    equal to ``C``: fill 0
+7      dropped    fill 2, below the stored fill
+1      dropped    one behind the stored index, fill 4
+=====  =========  ===================================================
+
 A dropped doorbell
 ~~~~~~~~~~~~~~~~~~
 
 - leaves the queue row as it was: ``pi``, ``armed`` and ``pending`` are unchanged
 - posts no notification, and the notification slot that it reserved at issue is free again
-- does not count in DOORBELLS (applied doorbells only) or NOTIFICATIONS
-- increments DROPPED_DOORBELLS.
+- does not count in DOORBELLS (applied doorbells only), NOTIFICATIONS or UNSUPPORTED
+- counts in REQUESTS, like every accepted request, and increments DROPPED_DOORBELLS.
+
+Its notification slot is free again at the end of its read-modify-write stage. An AHB write that would
+re-arm a queue and finds no free slot before then ends with ERROR, as in section Doorbell path.
 
 It keeps its place in issue order, so its timing against other accesses is that of an applied doorbell.
 A doorbell to the same queue macro in the next cycle still waits one cycle. An AHB write of the row that
@@ -650,15 +677,23 @@ Address     Name                Access  Reset  Fields
                                                its data.
 ==========  ==================  ======  =====  ====================================================
 
-The count follows a dropped doorbell at the same time as DOORBELLS follows an applied one: two core cycles
-after the doorbell's read-modify-write stage. It stops at 0xFFFF until firmware clears it. A drop in the
-cycle in which a clearing write is performed counts after the clear, so the count then reads 1 and no drop
-is lost.
+This counter is an exception to the general rule of section CSRs that counters are 32 bits and wrap,
+and to the meaning of RW there: a write stores nothing but clears the count.
 
-The counter is in the core domain. A core reset clears it, and a transfer offered in the first cycle after
-the core reset ends is handled as section AHB-Lite and the two resets gives, after which the counter reads
-0. A fabric reset alone leaves it unchanged, and a read in the first cycle after the fabric reset ends
-returns the count as it stood.
+A dropped doorbell reaches the count at the same time as an applied one reaches DOORBELLS. With its
+read-modify-write stage in core cycle ``t``, the count includes it from the edge that ends cycle ``t + 1``.
+It stops at 0xFFFF until firmware clears it. A clearing write performed in cycle ``t + 1`` leaves the
+count at 1, so no drop is lost, and one performed in any later cycle leaves 0. A read or a clear that is
+performed in core cycle ``u`` sees every doorbell whose read-modify-write stage was in cycle ``u - 2`` or
+earlier. A doorbell that waits in ISSUE, for example for a notification slot while the mailbox stalls,
+has not reached that stage, so a read can miss it for as long as it waits.
+
+The counter is in the core domain. A core reset clears it, and it reads 0 until the first drop after the
+reset. A fabric reset alone leaves it unchanged, and a read performed after the fabric reset returns the
+count as it stands when the core side performs the read, since host doorbells are still checked while
+the fabric domain is in reset. For a transfer offered in the first cycle after either reset ends, where
+"ends" is the rise of ``core_rst_n`` or ``fabric_rst_n`` at the pin, section AHB-Lite and the two resets
+applies unchanged.
 
 What does not change
 ~~~~~~~~~~~~~~~~~~~~
