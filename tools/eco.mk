@@ -7,6 +7,7 @@
 #   eco-taps     python   eco/find_taps.py           taps.tcl and taps.svh: the frozen nets that the change reads
 #   eco-insert   gatesyn  tools/eco_insert.tcl       insert.v and insert.tcl: the inserted logic
 #   eco-layout   laypnr   eco/eco_layout.tcl         5_2_route.odb: inserted, placed and routed
+#   eco-repair   laypnr   eco/eco_repair.tcl         5_3_repair.odb: timing repaired on extracted wires, routed
 #   eco-final    laypnr   flow/final.tcl             6_final.odb, .def, .v, .spef, and the GDS
 #   eco-eq       eqcheck                             the ECO netlist against the patched RTL
 
@@ -14,7 +15,7 @@ ECO_REPORTS := $(ECO_BUILD)/reports
 ECO_PATCHED_NETLIST := $(ECO_COPY)/build/vfe/1_synth.v
 ECO_PATCHED_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("build/eco/design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: eco eco-synth eco-taps eco-insert eco-layout eco-final eco-eq eco-eq-case
+.PHONY: eco eco-synth eco-taps eco-insert eco-layout eco-repair eco-final eco-eq
 
 eco: eco-final
 
@@ -47,12 +48,17 @@ eco-layout: eco-insert
 	    $(FLOW_HELPERS) $(FUNC_SDC) flow/config.mk,laypnr --version,$(ECO_BUILD)/5_2_route.odb,\
 	    $(call eco_layout_env,$(BUILD)/6_final.odb,$(ECO_BUILD)/5_2_route.odb) laypnr -no_splash -threads $(THREADS) -exit eco/eco_layout.tcl)
 
+eco-repair: eco-layout
+	$(call stamped,eco_repair,$(ECO_BUILD)/5_2_route.odb eco/eco_repair.tcl $(FLOW_HELPERS) $(FUNC_SDC) flow/config.mk,laypnr --version,\
+	    $(ECO_BUILD)/5_3_repair.odb,$(call eco_layout_env,$(ECO_BUILD)/5_2_route.odb,$(ECO_BUILD)/5_3_repair.odb) \
+	    laypnr -no_splash -threads $(THREADS) -exit eco/eco_repair.tcl)
+
 eco_gds_cmd = $(PYTHON_EXE) flow/gds_merge.py --def $(ECO_BUILD)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
     --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty 'fake.*' --top $(DESIGN) -o $(ECO_BUILD)/6_final.gds
 
-eco-final: eco-layout
-	$(call stamped,eco_final,$(ECO_BUILD)/5_2_route.odb flow/final.tcl $(FLOW_HELPERS) $(FUNC_SDC) flow/config.mk,laypnr --version,\
-	    $(ECO_BUILD)/6_final.odb,$(call eco_layout_env,$(ECO_BUILD)/5_2_route.odb,$(ECO_BUILD)/6_final.odb) \
+eco-final: eco-repair
+	$(call stamped,eco_final,$(ECO_BUILD)/5_3_repair.odb flow/final.tcl $(FLOW_HELPERS) $(FUNC_SDC) flow/config.mk,laypnr --version,\
+	    $(ECO_BUILD)/6_final.odb,$(call eco_layout_env,$(ECO_BUILD)/5_3_repair.odb,$(ECO_BUILD)/6_final.odb) \
 	    laypnr -no_splash -threads $(THREADS) -exit flow/final.tcl)
 	$(call stamped,eco_gds,$(ECO_BUILD)/6_final.def flow/gds_merge.py,$(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)',$(ECO_BUILD)/6_final.gds,$(eco_gds_cmd))
 
