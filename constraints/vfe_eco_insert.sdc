@@ -11,7 +11,7 @@ set_input_delay 380 -clock core_clk $row_inputs
 set_input_delay 150 -clock core_clk [remove_from_collection [all_inputs] [concat $row_inputs [get_ports {clk_doorbell clk_csr}]]]
 
 # The doorbell's functional loads sit behind the gated doorbell: the notification logic, about 40 pins.
-set_output_delay 600 -clock core_clk [get_ports doorbell_applied_n]
-set_load 20 [get_ports doorbell_applied_n]
+set_output_delay 680 -clock core_clk [get_ports doorbell_applied_n]
+set_load 40 [get_ports doorbell_applied_n]
 set_output_delay 500 -clock core_clk [get_ports reserved_fixed*]
 set_output_delay 200 -clock core_clk [get_ports response_fixed*]

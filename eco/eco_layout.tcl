@@ -297,6 +297,7 @@ foreach inst $inserted {
     }
   }
   if {$best eq ""} continue
+  $best setDoNotTouch 0
   set tie_net ""
   foreach iterm [$best getITerms] {
     if {[$iterm getNet] ne "NULL" && [$iterm isInputSignal]} {
@@ -312,7 +313,6 @@ foreach inst $inserted {
   }
   puts "ECO: [$inst getName] uses spare [$best getName]"
   lappend used_spares [$best getName]
-  $best setDoNotTouch 0
   set index [lsearch -exact $inserted $inst]
   set inserted [lreplace $inserted $index $index $best]
   odb::dbInst_destroy $inst
@@ -320,6 +320,9 @@ foreach inst $inserted {
     foreach iterm [$tie_net getITerms] {
       set tie [$iterm getInst]
       if {[string match *_tie_* [$tie getName]]} {
+        $tie setDoNotTouch 0
+        set index [lsearch -exact $frozen_cells $tie]
+        set frozen_cells [lreplace $frozen_cells $index $index]
         odb::dbInst_destroy $tie
       }
     }

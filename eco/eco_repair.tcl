@@ -1,0 +1,73 @@
+read_db $::env(FLOW_INPUT)
+source flow/setup.tcl
+source flow/scenes.tcl
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+set block [ord::get_db_block]
+set reports $::env(FLOW_REPORTS)
+
+# TIMING OF THE ROUTED ECO
+# Repair runs on parasitics extracted from the routed wires, which track the sign-off's within a few ps
+# on the frozen design, so that it mends only what is really short.
+global_route -start_incremental
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef [file rootname $::env(FLOW_OUTPUT)]_before.spef
+read_spef [file rootname $::env(FLOW_OUTPUT)]_before.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 5 -digits 1 -format full > $reports/eco_repair_before.txt
+
+# Setup first, then hold up to a margin below the 6 ps that the frozen design keeps at the fast corner,
+# so that only the new paths get hold cells.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+# Only small local steps: no cone is rebuilt and no frozen cell is moved, downsized or taken out.
+set local_only {-skip_size_down -skip_buffer_removal -skip_remap -skip_cell_moves -skip_placing_again -skip_vt_swap}
+repair_timing -setup -setup_margin 15 -few_cells {*}$local_only
+repair_timing -hold -hold_margin 4 {*}$local_only
+
+# Resized and new cells are legalised; every other cell stays locked.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [$master getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set resized 0
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+puts "ECO repair: $resized cells resized, $added cells added"
+
+global_route -end_incremental -congestion_report_file $reports/eco_repair_congestion.rpt
+detailed_route -output_drc $reports/eco_repair_drc.rpt -verbose 1
+set violations 0
+if {[file exists $reports/eco_repair_drc.rpt]} {
+  set violations [regexp -all -line {^violation type} [exec cat $reports/eco_repair_drc.rpt]]
+}
+puts "ECO repair routing: $violations violations left"
+if {$violations > 0} {
+  write_db [file rootname $::env(FLOW_OUTPUT)]_failed.odb
+  error "ECO repair routing left $violations violations, see $reports/eco_repair_drc.rpt"
+}
+write_db $::env(FLOW_OUTPUT)
