@@ -88,14 +88,24 @@ define layout_check
 endef
 
 # HAND-OFF VIEWS
-# $(call view_session,CORNER): flow/views.tcl on the final database with that corner's Liberty
-# alone, writing into $(VIEWS) from the model constraints there.
+# $(call view_session,NAME,CORNERS,SDC[,MODE]): flow/views.tcl on $(VIEW_BUILD)/6_final.odb and its
+# SPEF with the Liberty of CORNERS ("slow", "fast" or "slow fast"), writing into $(VIEWS). With a MODE
+# it writes that mode's hand-off constraints from SDC, else the corner's timing model.
 define view_session
-	@echo "views: $(1) corner, log in $(LOGS)/views_$(1).log"
-	@$(call layout_env,views,$(BUILD)/6_final.odb,$(VIEWS)) SDC_FILE=$(VIEWS)/$(DESIGN)_func_model.sdc VIEW_CORNER=$(1) \
-	    laypnr -no_splash -threads $(THREADS) -exit flow/views.tcl > $(LOGS)/views_$(1).log 2>&1 \
-	    || { tail -n 40 $(LOGS)/views_$(1).log; echo "views: FAILED"; exit 1; }
+	@echo "views: $(1), log in $(VIEW_LOGS)/views_$(1).log"
+	@FLOW_INPUT=$(VIEW_BUILD)/6_final.odb FLOW_OUTPUT=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(DESIGN) \
+	    VIEW_SPEF=$(VIEW_BUILD)/6_final.spef VIEW_CORNERS="$(2)" SDC_FILE=$(3) $(if $(4),VIEW_MODE=$(4)) \
+	    laypnr -no_splash -threads $(THREADS) -exit flow/views.tcl > $(VIEW_LOGS)/views_$(1).log 2>&1 \
+	    || { tail -n 40 $(VIEW_LOGS)/views_$(1).log; echo "views: FAILED"; exit 1; }
+	@grep '^Views:' $(VIEW_LOGS)/views_$(1).log || true
 endef
+
+# $(call view_lef_run,LEF,PIN ORDER,PIN LIST,LOG): checks/views/lef.tcl reads the abstract with the
+# technology LEF alone and writes its pins to PIN LIST; a non-zero status, or a warning or error in the
+# log, is a miss.
+view_lef_run = VIEW_LEF=$(1) VIEW_PINS=$(2) VIEW_LEF_PINS=$(3) PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(DESIGN) \
+    laypnr -no_splash -threads $(THREADS) -exit checks/views/lef.tcl > $(4) 2>&1 \
+    && ! grep -q '^\[WARNING\|^\[ERROR' $(4)
 
 # FLOORPLAN CHECK
 # checks/floorplan.tcl runs as a check stage on the placed database and exits non-zero on a miss.
