@@ -73,20 +73,93 @@ routed-image: final
 	    IMAGE_LAYERS="M2 M3 M4 M5 M6 M7 V2 V3 V4 V5 V6" IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_image.tcl > $(LOGS)/routed_image.log 2>&1
 
 # HAND-OFF VIEWS
-# Abstract, Liberty models at the slow and the fast corner, netlist, SPEF per corner, constraints and
-# the south pin order. The models' constraints drop set_driving_cell, which the model would count
-# into every arc.
-VIEWS := $(BUILD)/views
-views: final
-	@rm -rf $(VIEWS) && mkdir -p $(VIEWS) $(LOGS)
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
-	cp $(BUILD)/6_final.v $(VIEWS)/$(DESIGN).v
-	sed '/^ *set_driving_cell/d' $(FUNC_SDC) > $(VIEWS)/$(DESIGN)_func_model.sdc
-	$(call view_session,slow)
-	$(call view_session,fast)
-	@for view in $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_slow.spef $(DESIGN)_fast.spef \
-	    $(DESIGN)_south_pins.txt; do test -s $(VIEWS)/$$view || { echo "views: no $$view written"; exit 1; }; done
-	@ls $(VIEWS)
+# The views of the database in VIEW_BUILD: build/vfe for the frozen design (make views) and
+# build/vfe_eco for the ECO (make views-eco), each folder with 6_final.odb, .def, .v, .spef and .gds.
+# Hand-off constraints of both modes come from a session with both corners, and each Liberty model from
+# a session with its corner alone. Every view is then read back, and any miss fails the target. The
+# abstract, the models and the pin order are committed in views/vfe and views/vfe_eco.
+VIEW_BUILD ?= $(BUILD)
+VIEWS = $(VIEW_BUILD)/views
+VIEW_WORK = $(VIEW_BUILD)/views_work
+VIEW_LOGS = $(VIEW_BUILD)/logs
+VIEW_COMMITTED = views/$(notdir $(VIEW_BUILD))
+VIEW_KEPT = $(DESIGN).lef $(DESIGN)_slow.lib $(DESIGN)_fast.lib $(DESIGN)_south_pins.txt
+VIEW_FILES = $(DESIGN).gds $(DESIGN).v $(DESIGN).spef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(VIEW_KEPT)
+
+.PHONY: views-eco views-commit views-readback views-case
+
+views: $(if $(filter $(BUILD),$(VIEW_BUILD)),final)
+	@for file in $(addprefix $(VIEW_BUILD)/6_final.,odb def v spef gds); do \
+	    test -s $$file || { echo "views: $$file is missing"; exit 1; }; done
+	@rm -rf $(VIEWS) $(VIEW_WORK) && mkdir -p $(VIEWS) $(VIEW_WORK) $(VIEW_LOGS)
+	cp $(VIEW_BUILD)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(VIEW_BUILD)/6_final.v $(VIEWS)/$(DESIGN).v
+	cp $(VIEW_BUILD)/6_final.spef $(VIEWS)/$(DESIGN).spef
+	$(call view_session,func,slow fast,$(FUNC_SDC),func)
+	$(call view_session,shift,slow fast,$(SHIFT_SDC),shift)
+	sed '/^set_driving_cell/d' $(VIEWS)/$(DESIGN)_func.sdc > $(VIEW_WORK)/$(DESIGN)_func_model.sdc
+	$(call view_session,slow,slow,$(VIEW_WORK)/$(DESIGN)_func_model.sdc)
+	$(call view_session,fast,fast,$(VIEW_WORK)/$(DESIGN)_func_model.sdc)
+	@for view in $(VIEW_FILES); do test -s $(VIEWS)/$$view || { echo "views: no $$view written"; exit 1; }; done
+	@$(MAKE) --no-print-directory views-readback VIEW_BUILD=$(VIEW_BUILD)
+	@ls -l $(VIEWS)
+
+views-eco:
+	@$(MAKE) --no-print-directory views VIEW_BUILD=build/vfe_eco
+
+# Copies the views that are committed into views/vfe (or views/vfe_eco with VIEW_BUILD=build/vfe_eco).
+views-commit:
+	@mkdir -p $(VIEW_COMMITTED)
+	cp $(addprefix $(VIEWS)/,$(VIEW_KEPT)) $(VIEW_COMMITTED)/
+
+# READ-BACK
+# A bare timing session holds only the kit's and the macros' Liberty, the netlist and the view under
+# test. A warning or error in its log is a miss, as is a non-zero status.
+VIEW_STA_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(DESIGN) VIEW_NETLIST=$(VIEWS)/$(DESIGN).v VIEW_SPEF=$(VIEWS)/$(DESIGN).spef
+view_sta_run = $(VIEW_STA_ENV) $(2) sta -no_splash -exit $(1) > $(3) 2>&1 && ! grep -q '^Warning\|^Error' $(3)
+view_result = { grep '^views \|^MISS' $(1); grep -m 5 '^Warning\|^Error\|^\[WARNING\|^\[ERROR' $(1); }
+
+views-readback:
+	@mkdir -p $(VIEW_WORK) $(VIEW_LOGS)
+	@echo "views: abstract and pin order, log in $(VIEW_LOGS)/views_lef.log"
+	@$(call view_lef_run,$(VIEWS)/$(DESIGN).lef,$(VIEWS)/$(DESIGN)_south_pins.txt,$(VIEW_WORK)/lef_pins.txt,$(VIEW_LOGS)/views_lef.log); \
+	    status=$$?; $(call view_result,$(VIEW_LOGS)/views_lef.log); test $$status = 0 || { echo "views: abstract FAILED"; exit 1; }
+	@echo "views: models, log in $(VIEW_LOGS)/views_model.log"
+	@$(call view_sta_run,checks/views/model.tcl,VIEW_FUNC_SDC=$(VIEWS)/$(DESIGN)_func.sdc VIEW_LEF_PINS=$(VIEW_WORK)/lef_pins.txt \
+	    VIEW_MODEL_SLOW=$(VIEWS)/$(DESIGN)_slow.lib VIEW_MODEL_FAST=$(VIEWS)/$(DESIGN)_fast.lib,$(VIEW_LOGS)/views_model.log); \
+	    status=$$?; $(call view_result,$(VIEW_LOGS)/views_model.log); test $$status = 0 || { echo "views: models FAILED"; exit 1; }
+	@for mode in func shift; do for corner in slow fast; do \
+	    log=$(VIEW_LOGS)/views_constraints_$${mode}_$$corner.log; echo "views: $$mode constraints at $$corner, log in $$log"; \
+	    $(call view_sta_run,checks/views/constraints.tcl,VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS)/$(DESIGN)_$$mode.sdc,$$log); \
+	    status=$$?; $(call view_result,$$log); test $$status = 0 || { echo "views: $$mode constraints FAILED"; exit 1; }; done; done
+	@$(PYTHON_EXE) checks/views/gds.py $(VIEWS)/$(DESIGN).gds --lef $(VIEWS)/$(DESIGN).lef --top $(DESIGN) \
+	    || { echo "views: GDS FAILED"; exit 1; }
+	@echo "views: every view of $(VIEW_BUILD) read back"
+
+# The read-back on bad inputs, each of which must fail for its planted miss: the constraints of
+# tests/cases/views_bad.sdc, the pin order with two south pins swapped and a slow model with a pin
+# renamed. Run make views first.
+VIEW_CASES = build/cases/views
+views-case:
+	@test -s $(VIEWS)/$(DESIGN)_func.sdc || { echo "views-case: run make views first"; exit 1; }
+	@rm -rf $(VIEW_CASES) && mkdir -p $(VIEW_CASES)
+	@if $(call view_sta_run,checks/views/constraints.tcl,VIEW_MODE=case VIEW_CORNER=slow VIEW_SDC=tests/cases/views_bad.sdc,$(VIEW_CASES)/constraints.log); then \
+	    echo "views-case: FAIL, the constraints' read-back passed a bad input"; exit 1; fi
+	@for miss in "^Warning.*port 'host_req_vaild' not found" '^MISS constraints: .*missing set_output_delay with no timed path: db_notify_valid'; do \
+	    grep -q "$$miss" $(VIEW_CASES)/constraints.log || { echo "views-case: FAIL, no line $$miss"; exit 1; }; done
+	@sed -e 's/ host_req_data\[3\] / host_req_data[X] /' -e 's/ host_req_data\[4\] / host_req_data[3] /' \
+	    -e 's/ host_req_data\[X\] / host_req_data[4] /' $(VIEWS)/$(DESIGN)_south_pins.txt > $(VIEW_CASES)/south_pins.txt
+	@if $(call view_lef_run,$(VIEWS)/$(DESIGN).lef,$(VIEW_CASES)/south_pins.txt,$(VIEW_CASES)/lef_pins.txt,$(VIEW_CASES)/lef.log); then \
+	    echo "views-case: FAIL, the pin order's read-back passed two swapped pins"; exit 1; fi
+	@grep -q '^MISS lef: south position .* holds host_req_data\[3\] where the pin order has host_req_data\[4\]' $(VIEW_CASES)/lef.log \
+	    || { echo "views-case: FAIL, the swapped pins were not found"; exit 1; }
+	@sed 's/pin("mbox_out_ready")/pin("mbox_out_reddy")/' $(VIEWS)/$(DESIGN)_slow.lib > $(VIEW_CASES)/slow.lib
+	@if $(call view_sta_run,checks/views/model.tcl,VIEW_FUNC_SDC=$(VIEWS)/$(DESIGN)_func.sdc VIEW_LEF_PINS=$(VIEW_WORK)/lef_pins.txt \
+	    VIEW_MODEL_SLOW=$(VIEW_CASES)/slow.lib VIEW_MODEL_FAST=$(VIEWS)/$(DESIGN)_fast.lib,$(VIEW_CASES)/model.log); then \
+	    echo "views-case: FAIL, the models' read-back passed a renamed pin"; exit 1; fi
+	@grep -q '^MISS model: mbox_out_ready is a port of the netlist and not a pin of the slow model' $(VIEW_CASES)/model.log \
+	    || { echo "views-case: FAIL, the renamed pin was not found"; exit 1; }
+	@echo "views-case: PASS, the missing port, the port without a delay, the swapped pins and the renamed pin were found"
 
 # CHECKS
 eq: place
