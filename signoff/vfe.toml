@@ -80,3 +80,17 @@ reason = "header fields that the engine neither checks nor copies into a complet
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "HTRANS[0] only tells SEQ from NONSEQ, which the slave treats alike"
+
+# HAND-OFF VIEWS
+# Written by make views into build/vfe/views and committed by make views-commit.
+[[rebuilt]]
+committed = "views/vfe/vfe.lef"
+built = "build/vfe/views/vfe.lef"
+
+[[rebuilt]]
+committed = "views/vfe/vfe_*.lib"
+built = "build/vfe/views/vfe_*.lib"
+
+[[rebuilt]]
+committed = "views/vfe/vfe_south_pins.txt"
+built = "build/vfe/views/vfe_south_pins.txt"
