@@ -93,44 +93,121 @@ and the mailbox fabric drop every request they hold when both domains of the blo
 Hand-off views
 --------------
 
-The views below are made for the frozen design and again for the ECO. The block's timing uses macro views
-that are typical-only, so the figures in its Liberty views are estimates.
+``make views`` writes the views of the final database into build/vfe/views, and ``make views-eco`` those
+of the ECO's database (build/vfe_eco) into build/vfe_eco/views. The macros' timing views are typical-only,
+so every timing figure of the block is an estimate. The sizes are those of the frozen design (commit
+2b2976d, the database of run signoff_4).
 
-=========================  ==========================================================  ================
-View                       Contents                                                    Status
-=========================  ==========================================================  ================
-GDS                        Layout with the macros merged                               not yet built
-LEF                        Abstract with pins, obstructions and the M8 and M9 grid     not yet built
-Liberty, slow              SS, 0.63 V, 100 C                                           not yet built
-Liberty, fast              FF, 0.77 V, 0 C                                             not yet built
-Netlist                    Routed Verilog                                              not yet built
-SPEF                       Extracted parasitics of the routed block                    not yet built
-SDC                        Constraints of the ``func`` and ``shift`` modes             not yet built
-South-edge pin order       Pin names and positions from west to east                   not yet built
-=========================  ==========================================================  ================
+======================  ====================================================  ===========  ============
+File                    Contents                                              Size         Committed
+======================  ====================================================  ===========  ============
+``vfe.gds``             Layout with the cells merged (the SRAMs stay empty)   75.9 MB      no
+``vfe.v``               Routed netlist without taps and fillers               3.7 MB       no
+``vfe.spef``            Extracted parasitics, one set for both corners        57.2 MB      no
+``vfe.lef``             Abstract: pins, obstructions and the M8 and M9 grid   0.92 MB      views/vfe
+``vfe_slow.lib``        Model at SS, 0.63 V, 100 C, func mode                 2.07 MB      views/vfe
+``vfe_fast.lib``        Model at FF, 0.77 V, 0 C, func mode                   2.07 MB      views/vfe
+``vfe_func.sdc``        Constraints of the ``func`` mode                      0.36 MB      no
+``vfe_shift.sdc``       Constraints of the ``shift`` mode                     0.36 MB      no
+``vfe_south_pins.txt``  South-edge pins from west to east with layer and x    29 KB        views/vfe
+======================  ====================================================  ===========  ============
 
-The outline is derived from the first synthesis and fixed at RTL freeze. Until then only its shape is
-known, a 2:1 rectangle with the long side south.
+Each model is written in a session with its corner alone, from the ``func`` constraints without their
+driving cells. The committed copies are checked against a fresh build by the sign-off's rebuilt check.
+The ECO's copies go to views/vfe_eco (``make views-commit VIEW_BUILD=build/vfe_eco``).
+
+Constraints
+~~~~~~~~~~~
+
+The hand-off constraints need no file of the project or of the sign-off. They are written from the final
+database with both corners loaded. The clocks are propagated, and every port delay refers to the clock
+pin of the register whose arrival is nearest the mean arrival of the port registers at both corners,
+named as a plain ``-reference_pin``. The budgets of section Ports and budgets are therefore counted from
+that register, whichever corner is loaded.
+
+===============  ============================================  ==============  ==============
+Clock            Reference register                            Mean at SS      Mean at FF
+===============  ============================================  ==============  ==============
+``core_clk``     ``u_tracker.u_entry[9].tag[1]$_DFF_P_``       325.9 ps        193.1 ps
+``fabric_clk``   ``u_ahb_slave.request_data[19]$_DFF_P_``      129.2 ps        72.4 ps
+===============  ============================================  ==============  ==============
+
+A chip team that times the block's ports against the clock port rather than the reference register adds
+the mean arrival of the table to each budget. Two points differ from the project's own constraints:
+
+- The driving cells name no library, so that the same file serves the slow and the fast corner.
+- In ``shift``, ``scan_en`` is left free, with a false path from it into the ``fabric_clk`` domain.
+  Held at 1, it stopped every clock edge at the clock gates in a plain timing session, and 11,727
+  endpoints were left untimed. The functional paths are then also timed at 10 ns, which adds no miss.
+
+The resets carry no input delay. Each is asynchronous and has a 1 ns bound to its synchronisers, which
+a plain timing session times as a path delay. The models therefore have no arc on ``core_rst_n`` and
+``fabric_rst_n``, and none on ``scan_en``, ``test_mode`` or the 20 header and AHB inputs that the block
+leaves unread.
+
+Read-back
+~~~~~~~~~
+
+``make views`` reads every view back and fails on any miss. The timing sessions hold only the kit's and
+the macros' Liberty, the netlist and the view under test, and any warning or error in their logs is a
+miss. ``make views-case`` runs the same read-back on bad inputs (a missing port and ports without a
+delay in tests/cases/views_bad.sdc, two swapped south pins, a renamed model pin), and each must fail for
+its planted reason.
+
+==================  ===================================================================================
+View                Read-back
+==================  ===================================================================================
+Abstract            Read with the technology LEF alone: class BLOCK, 288.36 x 144.18 um, 802 signal
+                    pins, each with a direction and a shape
+Pin order           Equal to the abstract's 674 pins on the south edge, sorted by x, in name, layer and x
+Models              802 pins, equal in name and direction to the netlist's ports and the abstract's
+                    pins. Both corners have the same 1,564 arcs. Every output has a clock-to-output arc,
+                    and the 385 timed inputs have setup and hold arcs
+Constraints         Each mode at each corner with the netlist and SPEF: no unmatched object, and every
+                    port other than a clock is timed, constant or unread (``check_setup``)
+GDS                 One top cell ``vfe`` with the abstract's outline
+==================  ===================================================================================
+
+The read-back of the frozen design's constraints gave these worst slacks, close to those of run signoff_4
+(+81.1 ps setup in ``func`` and +727.1 ps in ``shift`` at SS, +6.1 ps hold at FF):
+
+=========  ======  ============  ===========
+Mode       Corner  Setup         Hold
+=========  ======  ============  ===========
+func       SS      +80.2 ps      +21.1 ps
+func       FF      +277.4 ps     +6.0 ps
+shift      SS      +725.0 ps     +11.2 ps
+shift      FF      +867.0 ps     +6.0 ps
+=========  ======  ============  ===========
 
 Power
 -----
 
-The block uses M1 to M7 for signals and M8 and M9 for its power grid. It takes its supply from feed points
-every 40 um along each of its M9 straps, and these points must be provided by the chip's bumps. The block
-meets the static IR limit of 3% per rail (21 mV at the typical 0.7 V) from those points to its cells and
-macros. Its own estimate is about 15 mV (the plan, section Power grid).
+The block uses M1 to M7 for signals and M8 and M9 for its power grid. Its M9 straps run north to south in
+VDD and VSS pairs every 14.48 um, and the chip's bumps must feed each strap every 40 um. These 80 feed
+points per rail are the sources of the block's IR analysis, and signoff/vfe_power.toml lists them
+(``make power-sources`` writes it from the final DEF).
 
-The drops of the two levels add. The chip's drop from its supply to the block's feed points therefore
-counts against the chip's own budget, and the chip's total limit must leave room for the block's 3% on
-top of it. The power of one copy is estimated at about 59 mW, 44 mW of it in the macros, and the cell
-part will be replaced by the figure of the workload run.
+=======  =================================  ==========================
+Rail     x of the straps (um)               y of the feed points (um)
+=======  =================================  ==========================
+VDD      6.76 + 14.48 k, k = 0 to 19        21.07, 61.07, 101.07, 141.07
+VSS      9.96 + 14.48 k, k = 0 to 19        21.04, 61.04, 101.04, 141.04
+=======  =================================  ==========================
+
+The block's share of the static IR budget is 3% per rail (21 mV at the typical 0.7 V), from the feed
+points to its cells and macros. Run signoff_4 read 2.25% on VDD and 2.05% on VSS, an estimate because the
+SRAMs' power comes from typical-only views. The drops of the two levels add, so the chip's drop from its
+supply to the feed points counts against the chip's own budget, which must leave the block's 3% on top
+of it. The power of one copy was estimated at about 59 mW, 44 mW of it in the macros, and the sign-off
+counts 99 mW in the SRAMs alone (the plan, section Power grid).
 
 ECO
 ---
 
-Once the frozen design signs off, one late change lands as an ECO on the signed-off database. A doorbell
-whose producer index moves backward or past the queue size is then dropped and counted, instead of
-applied, so the queue engine gets no notification for it. The count is read over AHB at the CSR address
-that the frozen design reserves (the interface specification, section CSRs). The outline, the pins and
-the macro placement stay as they are, so the chip's floorplan is not affected. Every hand-off view is
-rebuilt for the ECO database and replaces the frozen one.
+The ECO adds the doorbell index check of the interface specification (section ECO: doorbell index
+check). A doorbell whose producer index moves backward or past the queue size is dropped and counted in
+``DROPPED_DOORBELLS`` at CSR 0x040, which the frozen design reserves and reads as zero. The ECO leaves the
+ports, pins, outline and macro placement as they are (the plan, section ECO provision), so the chip's
+floorplan is not affected. Its views are built by
+``make views-eco`` beside the frozen ones and replace them at hand-off.
