@@ -178,12 +178,20 @@ check-floorplan: place
 power-sources: final
 	python3 signoff/power_sources.py $(BUILD)/6_final.def > signoff/vfe_power.toml
 
-# The sign-off command and the project's own checks both run; either failing fails the target.
-signoff: final power-sources
+# The sign-off command and the project's own checks run on the frozen design and then on the ECO, each
+# with its views built first for the rebuilt check; any miss fails the target.
+ECO_CHECKS := build/checks-eco
+
+signoff: final power-sources views eco-final views-eco
 	@mkdir -p build
 	-signoff run signoff/vfe.toml -j $(THREADS) --record --out build/signoff/vfe; echo $$? > build/signoff.status
-	$(MAKE) --no-print-directory -k check-floorplan checks
-	@test "$$(cat build/signoff.status)" = 0 || { echo "signoff: the sign-off command did not pass"; exit 1; }
+	-signoff run signoff/vfe_eco.toml -j $(THREADS) --record --out build/signoff/vfe_eco; echo $$? > build/signoff_eco.status
+	-$(MAKE) --no-print-directory -k check-floorplan checks; echo $$? > build/checks.status
+	-$(MAKE) --no-print-directory -k checks BUILD=$(ECO_BUILD) CHECKS=$(ECO_CHECKS) XPROP_RTL="$(ECO_PATCHED_RTL)"; \
+	    echo $$? > build/checks_eco.status
+	@status=0; for result in signoff signoff_eco checks checks_eco; do \
+	    if [ "$$(cat build/$$result.status)" != 0 ]; then echo "signoff: $$result did not pass"; status=1; fi; done; \
+	    exit $$status
 
 signoff-ci:
 	signoff run signoff/vfe.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
