@@ -63,7 +63,8 @@ eco-final: eco-repair
 	$(call stamped,eco_gds,$(ECO_BUILD)/6_final.def flow/gds_merge.py,$(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)',$(ECO_BUILD)/6_final.gds,$(eco_gds_cmd))
 
 # ECO EQUIVALENCE
-# The ECO netlist against the patched RTL, as make eq does for the frozen design.
+# The ECO netlist against the patched RTL, as make eq does for the frozen design, with the stages of
+# the patched RTL's synthesis as hints: its registers carry the ECO netlist's names.
 ECO_EQ_DIR := build/eco/eq
 eco_eq_reference_cmd = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
     --findings $(ECO_EQ_DIR)/in/ref_findings.txt -o $(ECO_EQ_DIR)/in/ref.v $(ECO_PATCHED_RTL)
@@ -74,6 +75,7 @@ eco-eq: eco-final
 	    laypnr -no_splash -exit tools/eq_netlist.tcl > $(LOGS)/eco_eq_netlist.log 2>&1 || { tail -n 20 $(LOGS)/eco_eq_netlist.log; exit 1; }
 	@test -n "$(strip $(ECO_PATCHED_RTL))" || { echo "eco-eq: no patched RTL, run make eco-src"; exit 1; }
 	@$(eco_eq_reference_cmd) > $(LOGS)/eco_eq_reference.log 2>&1 || { tail -n 20 $(LOGS)/eco_eq_reference.log; exit 1; }
+	@cp -r $(ECO_COPY)/build/synth/stages $(ECO_EQ_DIR)/in/stages
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -86,6 +88,7 @@ eco-eq: eco-final
 	  echo "clock: [core_clk, fabric_clk]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQ_WALL_S)"; \
 	  echo "report_json: report.json"; \
