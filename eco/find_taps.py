@@ -9,7 +9,7 @@ import sys
 
 from netlist import CUT_MASTERS, OUTPUT_PINS, Netlist
 
-ROW_BITS = 48
+ROW_BITS = 51
 
 
 def flop(netlist, pattern):

@@ -4,7 +4,7 @@ module vfe_eco_insert (
   input  logic         clk_csr,
 
   // DOORBELL ENGINE TAPS
-  input  logic [47:0]  old_row_tap,         // the row as the read-modify-write stage reads it
+  input  logic [50:0]  old_row_tap,         // the row as the read-modify-write stage reads it
   input  logic [15:0]  producer_n,          // rmw_data[15:0], inverted flop outputs
   input  logic         doorbell_n,          // rmw_doorbell, inverted flop output
   input  logic         doorbell_run_tap,    // 1 while the doorbell engine is out of reset
@@ -26,7 +26,7 @@ module vfe_eco_insert (
 
   `include "taps.svh"
 
-  logic [47:0] old_row;
+  logic [50:0] old_row;
   logic [15:0] producer;
   logic [15:0] address;
   logic [1:0]  state;
