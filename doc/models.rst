@@ -380,3 +380,47 @@ ahb_tables: descriptor write with requests in DESC and ISSUE
    to f in DESC, and write the descriptor of f over AHB to clear the forward bit. Expected: both requests
    take the shadow path with the new descriptor once ISSUE frees, and requests accepted after
    ``hreadyout`` rose see the new row.
+
+ECO: doorbell index check
+-------------------------
+
+The ECO design drops a doorbell whose producer index fails the index check in the read-modify-write
+stage. The models hold no index values, so every doorbell that reaches that stage may be applied or
+dropped. In the message model a doorbell reserves its notification slot at ISSUE and is applied or
+dropped in a step of its own, and nothing issues behind it until that step. A dropped doorbell leaves
+``armed`` and ``pending`` as they were, posts nothing and gives its slot back. In the pipeline model a
+dropped doorbell issues as an applied one does. It holds the next access to another row of the queue
+macro for one cycle, writes its row back unchanged and leaves the reference table as it was. The change
+is kept in ``eco/model.patch``, and ``make eco-model`` runs the patched models.
+
+Two checks are added. The message model checks at every drop that the row is unchanged, and it checks
+as an invariant that the reserved slots equal the doorbells in the read-modify-write stage, so that no
+slot leaks. The pipeline model checks that a dropped doorbell in RMW carries the word that the queue
+macro holds. Every earlier check holds with drops, and the 30 earlier variants still fail with their own
+messages. The figures below come from ``make eco-model THREADS=2`` at commit 074e543; the frozen
+design's state counts are those of its earlier runs on four threads.
+
+========================  ==========  ================  ===============
+Run                       States      Time (2 threads)  Frozen design
+========================  ==========  ================  ===============
+messages-replies          9,510,848   114 s             9,510,848
+messages-handshake        1,615,244   51 s              874,964
+messages-replies-drain    5,091,360   134 s             5,091,360
+messages-handshake-drain  926,446     13 s              506,566
+pipeline-banks            662,387     22 s              662,387
+pipeline-serial           1,701,688   50 s              1,580,952
+========================  ==========  ================  ===============
+
+========================  ======================================================  =========================================
+Variant                   Rule removed                                            Fails with
+========================  ======================================================  =========================================
+flip-drop-slot            a dropped doorbell gives its slot back                  no notification slot leaks
+flip-drop-slot-drain      the same, without the slot invariant                    traffic drains
+flip-drop-row             a dropped doorbell leaves ``armed`` and ``pending``     dropped doorbell leaves the row unchanged
+flip-drop-row-queue       a dropped doorbell writes its row back unchanged        dropped doorbell leaves its queue row
+                                                                                  unchanged
+flip-drop-row-data        the same, without the row invariant                     tables match the reference
+========================  ======================================================  =========================================
+
+The replies configuration has no doorbells, so its figures are unchanged. The models do not check the
+index rule itself, the 16-bit comparisons or the DROPPED_DOORBELLS counter, which the testbench covers.
