@@ -18,10 +18,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 # Scan shift: the reset synchronisers are bypassed, so the reset ports reach the flops directly.
 set_case_analysis 1 [get_ports test_mode]
-# The tester holds both resets released while the chains shift, because with the synchronisers bypassed a
-# reset pulse would clear flops in the middle of the chains.
+# Both resets are synchronous and reach the flops through D, which a scan flop ignores while scan_en is 1,
+# and every clock gate is held open by its SE pin. A reset during shift therefore leaves the chains as
+# they are. The tester holds both resets released while the chains shift, and these lines state that
+# hold, so that the reset pins, which the bypass joins to the logic without a synchroniser in this mode,
+# are not taken as unsynchronised inputs of the shift mode.
 set_case_analysis 1 [get_ports core_rst_n]
-# Held released for the same reason as core_rst_n.
 set_case_analysis 1 [get_ports fabric_rst_n]
 
 # DERATES
