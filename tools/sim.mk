@@ -15,7 +15,7 @@ BENCH_DEPENDS = $(BENCH_SOURCES) $(wildcard tb/*.svh) design.json
 
 BENCH_VERILATOR := $(BENCH_DIR)/verilator/$(BENCH_TOP)
 
-.PHONY: bench bench-verilator bench-four-state bench-demo
+.PHONY: bench bench-verilator bench-four-state bench-case
 
 # BUILD AND RUNS
 bench: bench-verilator bench-four-state
@@ -46,9 +46,9 @@ bench-verilator: $(BENCH_VERILATOR)
 bench-four-state: $(BENCH_DIR)/files.f
 	@$(call bench_run_all,poppy,poppy sim -f $(BENCH_DIR)/files.f $(BENCH_INC) --top $(BENCH_TOP) --seed 1 --threads 1 --cache $(BENCH_DIR)/poppy-cache)
 
-# The scoreboard must fail on a wrong expectation: +demo_bad_expect flips one bit of the first
+# The bench's failing case: +bad_expect flips one bit of the first
 # completion before it is compared. The target passes only when that run fails.
-bench-demo: $(BENCH_VERILATOR)
-	@$(BENCH_VERILATOR) +test=registers +demo_bad_expect +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/demo_bad_expect.log 2>&1; \
-	if grep -q 'BENCH FAIL' $(BENCH_DIR)/demo_bad_expect.log; then grep 'BENCH FAIL' $(BENCH_DIR)/demo_bad_expect.log; \
-	else echo "bench-demo: the wrong expectation was not caught"; exit 1; fi
+bench-case: $(BENCH_VERILATOR)
+	@$(BENCH_VERILATOR) +test=registers +bad_expect +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/bad_expect.log 2>&1; \
+	if grep -q 'BENCH FAIL' $(BENCH_DIR)/bad_expect.log; then grep 'BENCH FAIL' $(BENCH_DIR)/bad_expect.log; \
+	else echo "bench-case: the wrong expectation was not caught"; exit 1; fi
