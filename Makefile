@@ -201,7 +201,7 @@ model:
 
 # Continuous integration: sources and bench, the flow to detailed placement with its checks, equivalence
 # of the placed netlist, early sign-off and the floorplan check.
-ci: signoff-ci bench-demo check-place check-place-case eq eq-case early check-floorplan check-floorplan-case
+ci: signoff-ci bench-case check-place check-place-case eq eq-case early check-floorplan check-floorplan-case
 
 clean:
 	rm -rf $(BUILD) $(SYNTH_DIR) build/eq build/signoff-ci build/signoff-early
