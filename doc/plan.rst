@@ -224,7 +224,14 @@ between facing macros is either for routing only, under a placement blockage, or
 that its rows get taps. We use 8 um routing channels. Neighbouring pairs stand back to back, 2 um apart,
 and the band's south face has a 2 um halo. Pairs repeat every 43.44 um, so the six pairs take 6 x 43.44 -
 2 = 258.6 um and the band is 86 um high with its halo. The band starts at the west edge, and the
-remaining width forms one end channel at the east end, beside the queue pair. The bank read data (1,024
+remaining width forms one end channel at the east end, beside the queue pair. The end channel (about 29.5 x
+86 um) holds no cells in the frozen design. It was kept as reserve for the late doorbell change, which
+lands beside the queue macros. The change reads the queue rows where the doorbell engine reads them, at
+the queue macros' west pins and south of the pair, 20 to 30 um from the channel, so in the ECO its
+cells are placed by their pins there, which keeps the late row taps' wires short. The first trial held
+the index check in the channel (run eco_a, in run record ECO layout of the doorbell index check); it
+missed setup by 84 ps at global route, mostly for another cause that the next trial removed, and the
+channel was not used again. It stays free for routing. The bank read data (1,024
 wires) and write data leave the band on M5 to M7 over the macros where needed, because the macro
 obstructions stop at M4.
 
@@ -459,23 +466,47 @@ af249a6    queue-row writes never wait for a notification slot   message model: 
                                                                  stalled mailbox (finding R8)
 =========  ====================================================  ===========================================
 
-ECO provision
--------------
+ECO
+---
 
-Once the frozen design signs off, one late change arrives as an ECO. A doorbell whose producer index
-moves backward or past the queue size is to be dropped and counted in a new AHB-readable counter instead
-of applied. It lands in the doorbell engine beside the queue macros. Outline, pins and macro placement
-stay untouched, and at most 3% of the frozen standard cells may be moved or resized (about 1,440 of the
-planned 48,000, to be recounted from the frozen netlist).
+Once the frozen design signed off, one late change arrived as an ECO: a doorbell whose producer index
+moves backward or past the queue size is dropped and counted in a new AHB-readable counter instead of
+applied (the interface specification, section ECO: doorbell index check). Outline, pins and macro
+placement stay untouched, and at most 3% of the frozen standard cells may be moved or resized, which is
+848 of the 28,286 placed cells of run signoff_4.
 
-The frozen design prepares for it as follows:
+The frozen design prepared for it: CSR 0x040 was reserved and reads zero, a square of 3% of the cell
+area was kept free beside the doorbell engine and beside the CSR read mux, and a cluster of spare cells
+(flops, two-input gates, XORs, AO22s, inverters and buffers) stands at each. We had estimated two 16-bit
+comparisons, a 32-bit counter and a read-mux input at 300 to 400 cells. The change as specified needs
+four 16-bit comparisons and a 16-bit saturating counter.
 
-- the counter's CSR address is reserved and reads zero (the interface specification, section CSRs)
-- a few percent of free placement area is left beside the doorbell engine and the CSR read mux
-- a spare-cell cluster with flops, two-input gates, XORs and multiplexers is placed there.
+The frozen RTL, tests and scripts stay as they are, so that make still rebuilds the signed-off
+database. The RTL, bench and model changes are patches in ``eco/`` that ``make eco-src`` applies to a
+copy in ``build/eco/src``. The layout change is a script on the frozen final database, in stages:
 
-The change needs two 16-bit comparisons, a 32-bit counter and one more read-mux input, which we estimate
-at 300 to 400 cells.
+- the patched RTL is synthesised whole, for the equivalence proofs and the new registers' names
+- ``eco/find_taps.py`` finds the frozen netlist's nets that the change reads (the queue row as the
+  read-modify-write stage reads it, the doorbell flop, the slot count's next value, the CSR address,
+  state and read data) and proves each one's function on random vectors of its cut points
+- the inserted logic (``eco/vfe_eco_insert.sv``), written against those nets, is synthesised alone
+- ``eco/eco_layout.tcl`` adds it to the database. Every functional load of the doorbell flop moves to
+  the gated doorbell, except the slot count's logic, which keeps the ungated doorbell so that its long
+  adder path starts early; two gates that it shares with the notification logic are cloned for it, and
+  the inserted logic corrects its result for a dropped doorbell. The CSR read data and the slot count
+  take the inserted logic's outputs at their flops' D pins. The 17 new flops are scan flops, spliced
+  into the chains of a neighbouring doorbell flop and CSR read-data flop, with a buffer at each new
+  joint. New cells go to the mean of the pins they connect to, the legaliser moves only them, and a new
+  cell takes a spare cell of its function within 25 um. Routing is incremental.
+- ``eco/eco_repair.tcl`` repairs timing on extracted wires with local steps only (no downsizing, cone
+  rebuilding, buffer removal or cell moves), then routes again
+- ``flow/final.tcl`` fills and writes the ECO's database, DEF, netlist and SPEF, and the GDS follows.
+
+The ECO has its own sign-off configuration, ``signoff/vfe_eco.toml``, with the same locked limits, a
+``[frozen]`` table that keeps ports, pin shapes and order, the outline and the place of every frozen
+cell, macros included, and a goal on the share of frozen cells moved or resized. ``make signoff`` builds
+and signs off both designs. The placement trials are in run record ECO layout of the doorbell index
+check.
 
 Test
 ----
