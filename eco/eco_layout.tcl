@@ -181,6 +181,21 @@ foreach net_name [dict keys $touched] {
 
 # SCAN
 # The new flops join the chain of a neighbouring flop of their unit, ahead of that flop's scan successor.
+# A joint between two flops is a path with no logic, so each joint that the change makes gets a buffer,
+# as the frozen chains have on their short joints.
+set scan_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set joints 0
+
+proc scan_joint {net iterm} {
+  set buffer [odb::dbInst_create $::block $::scan_buffer eco_scan_joint_$::joints]
+  set output [odb::dbNet_create $::block eco_scan_joint_$::joints]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  lappend ::inserted $buffer
+  incr ::joints
+}
+
 proc splice {anchor_name flops} {
   set anchor [must_find Inst $anchor_name]
   set scan_enable [[$anchor findITerm SE] getNet]
@@ -194,13 +209,19 @@ proc splice {anchor_name flops} {
     error "ECO: $anchor_name has no scan successor on its own output"
   }
   set previous [[$anchor findITerm QN] getNet]
+  set first 1
   foreach flop $flops {
     [$flop findITerm SE] connect $scan_enable
-    [$flop findITerm SI] connect $previous
+    if {$first} {
+      scan_joint $previous [$flop findITerm SI]
+      set first 0
+    } else {
+      [$flop findITerm SI] connect $previous
+    }
     set previous [[$flop findITerm QN] getNet]
   }
   $successor disconnect
-  $successor connect $previous
+  scan_joint $previous $successor
 }
 
 set doorbell_flops {}

@@ -20,7 +20,7 @@ report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 5 -digits 1 -format full > $reports/eco_repair_before.txt
 
 # Setup first, then hold up to a margin below the 6 ps that the frozen design keeps at the fast corner,
-# so that only the new paths get hold cells.
+# and only at ends that miss it, so that only the new paths get hold cells.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 # Only small local steps: no cone is rebuilt and no frozen cell is moved, downsized or taken out.
 set local_only {-skip_size_down -skip_buffer_removal -skip_remap -skip_cell_moves -skip_placing_again -skip_vt_swap}
 repair_timing -setup -setup_margin 15 -few_cells {*}$local_only
-repair_timing -hold -hold_margin 4 {*}$local_only
+repair_timing -hold -hold_margin 4 -hold_missed_only {*}$local_only
 
 # Resized and new cells are legalised; every other cell stays locked.
 set locked {}
