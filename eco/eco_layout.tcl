@@ -83,7 +83,8 @@ foreach cell $eco_cells {
   if {$master eq "NULL"} {
     error "ECO: no master $master_name"
   }
-  set inst_name [expr {$scan ? $name : "eco_[string map {[ _ ] _} $name]"}]
+  # Register names keep the frozen database's form, with the brackets of the RTL's indexes escaped.
+  set inst_name [expr {$scan ? [string map {[ \\[ ] \\]} $name] : "eco_[string map {[ _ ] _} $name]"}]
   set inst [odb::dbInst_create $block $master $inst_name]
   if {$inst eq "NULL"} {
     error "ECO: could not create $inst_name"
