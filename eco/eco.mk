@@ -24,3 +24,12 @@ eco-bench: eco-src
 
 eco-model: eco-src
 	$(MAKE) --no-print-directory -C $(ECO_COPY)/model
+
+# The ECO's placement picture for the documents: cells that the ECO added or changed in red.
+ECO_IMAGE_LEFS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+.PHONY: eco-image
+eco-image: eco-final
+	python3 eco/eco_image.py --def $(ECO_BUILD)/6_final.def --frozen $(BUILD)/6_final.def --lef $(ECO_IMAGE_LEFS) \
+	    -o doc/images/eco.png
