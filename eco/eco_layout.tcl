@@ -60,7 +60,7 @@ proc port_net {port_bit} {
 }
 
 proc eco_net {name} {
-  set net_name eco_[string map {[ _ ] _} $name]
+  set net_name eco_net_[string map {[ _ ] _} $name]
   set net [$::block findNet $net_name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $::block $net_name]
@@ -113,9 +113,9 @@ set doorbell_net [port_net doorbell_n]
 set applied_net [eco_net doorbell_applied_n]
 
 proc clone_net {net} {
-  set clone [$::block findNet eco_clone_[$net getName]]
+  set clone [$::block findNet eco_clone_net_[$net getName]]
   if {$clone eq "NULL"} {
-    set clone [odb::dbNet_create $::block eco_clone_[$net getName]]
+    set clone [odb::dbNet_create $::block eco_clone_net_[$net getName]]
   }
   dict set ::touched [$clone getName] 1
   return $clone
@@ -189,7 +189,7 @@ set joints 0
 
 proc scan_joint {net iterm} {
   set buffer [odb::dbInst_create $::block $::scan_buffer eco_scan_joint_$::joints]
-  set output [odb::dbNet_create $::block eco_scan_joint_$::joints]
+  set output [odb::dbNet_create $::block eco_scan_joint_net_$::joints]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
   $iterm connect $output
@@ -380,7 +380,7 @@ write_db ${stem}_placed.odb
 # ROUTING
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 estimate_parasitics -global_routing
-report_checks -path_delay max -through [get_nets eco_doorbell_applied_n] -digits 1 -format full > $reports/eco_paths.txt
+report_checks -path_delay max -through [get_nets eco_net_doorbell_applied_n] -digits 1 -format full > $reports/eco_paths.txt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
