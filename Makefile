@@ -10,7 +10,7 @@ bench:
 	@echo "bench: tools/sim.mk is missing"; exit 1
 endif
 
-.PHONY: all synth floorplan global_place scan_stitch place check-place check-place-case cts route final routed-image views signoff \
+.PHONY: all synth floorplan global_place scan_stitch place check-place check-place-case cts route final routed-image views signoff signoff-ci-eco \
     bench model eq eq-case early check-floorplan power-sources signoff-ci ci clean
 
 all: place
@@ -196,12 +196,16 @@ signoff: final power-sources views eco-final views-eco
 signoff-ci:
 	signoff run signoff/vfe.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
+# The ECO's patched sources and bench, as signoff-ci does for the frozen ones.
+signoff-ci-eco: eco-src
+	signoff run signoff/vfe_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco
+
 model:
 	$(MAKE) -C model
 
-# Continuous integration: sources and bench, the flow to detailed placement with its checks, equivalence
-# of the placed netlist, early sign-off and the floorplan check.
-ci: signoff-ci bench-case check-place check-place-case eq eq-case early check-floorplan check-floorplan-case
+# Continuous integration: sources and bench of both designs, the flow to detailed placement with its
+# checks, equivalence of the placed netlist, early sign-off and the floorplan check.
+ci: signoff-ci signoff-ci-eco bench-case check-place check-place-case eq eq-case early check-floorplan check-floorplan-case
 
 clean:
 	rm -rf $(BUILD) $(SYNTH_DIR) build/eq build/signoff-ci build/signoff-early
