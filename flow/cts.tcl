@@ -38,7 +38,25 @@ foreach inst [$block getInsts] {
 set strip_depth 12.0
 set strip [create_blockage -max_density 40 \
   -region [list $bank_left [expr {$band_bottom - $halo - $strip_depth}] $bank_right [expr {$band_bottom - $halo}]]]
+
+# Input buffers keep their places through this placement. A buffer between a pin and its loads
+# costs the same wire length anywhere on the way, and the placement drew the mbox_out_ready
+# buffer 16 um off its pin, which put that wire on the outside driver.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend port_buffers $inst
+    }
+  }
+}
 global_placement -incremental -timing_driven -routability_driven -density 0.50
+foreach inst $port_buffers {
+  $inst setPlacementStatus PLACED
+}
 
 # The strip also covers fixed end caps, which legalisation would refuse.
 odb::dbBlockage_destroy $strip
@@ -139,11 +157,27 @@ set ::clock_tree_built 1
 read_constraints
 
 # TIMING REPAIR
-# The hold margin comes on top of the 8 ps of uncertainty, for the wires still to come.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+
+# The placement estimate prices the SRAM clock nets at a plain M5 width, twice their routed
+# delay on the triple-width rule, so the macros' clock reads 20 ps late here. Hold at the SRAM
+# inputs is left to the global-route stage, whose estimate follows the rule.
+set sram_inputs {}
+foreach pin [get_pins -of_objects [get_cells * -filter {ref_name =~ fake*}] -filter {direction == input}] {
+  if {[get_property $pin lib_pin_name] ni {clk wclk rclk}} {
+    lappend sram_inputs $pin
+  }
+}
+set_false_path -hold -to $sram_inputs
+
+# A hold margin just under 0 mends the ends that miss and pads none that meet; the margin for the
+# wires to come is kept on global routes. The setup margin keeps hold buffers off a stem that a
+# late path shares with a hold-critical branch, such as the FIFO read enables and the out-pointer
+# gate's enable behind mbox_out_ready.
+repair_timing -hold -hold_margin -1 -setup_margin 50 -max_buffer_percent 40
+unset_path_exceptions -hold -to $sram_inputs
 
 # LEGALISATION
 global_connect
