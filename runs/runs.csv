@@ -17,3 +17,8 @@ pdn_ir_fifo,2026-12-20,5a18580,sign-off layout and timing checks,109.8,0,4.9,0,0
 scan_gate_order,2026-12-20,6520458,sign-off layout and timing checks,81.1,0,6.1,0,0,4722.0,flow/scan_stitch.tcl orders each chain by clock gate on 194a4d0 with the grid of 5a18580; hold buffers 8377 to 4855; 28286 placed cells; twelve sign-off checks and the project's scan floorplan and final checks passed; see scan_gate_order.rst
 signoff_3,2026-12-20,5a18580,sign-off,109.8,0,4.9,0,0,5010.8,clean checkout; SIGNOFF PASS; IR 2.26%; project checks all pass; see signoff_3.rst
 signoff_4,2026-12-20,2b2976d,sign-off,81.1,0,6.1,0,0,4722.0,clean checkout; SIGNOFF PASS with 27 checks passed; scan order of scan_gate_order on the design of signoff_3; VDD 2.25% VSS 2.05%; project checks passed; see signoff_4.rst
+hold_misses_only,2026-12-20,424a708,GDS,66.4,0,0.6,0,0,,trial flow/cts.tcl and flow/global_route.tcl; hold repair mends only the ends that miss on both stages; 3003 and 99 hold buffers; flow's own timing; see hold_classes.rst
+ready_gate_path,2026-12-20,424a708,sign-off timing checks,141.3,0,5.0,0,0,4704.6,trial flow/cts.tcl and flow/global_route.tcl; input buffers fixed through the clock-tree placement and hold repair with a setup margin; slack electrical passed; hold 4.995 ps under the 5 ps kept; see ready_gate_path.rst
+hold_trim,2026-12-20,424a708,GDS,106.7,0,0.5,0,0,4579.8,trial flow/global_route.tcl on the change of hold_classes; hold buffers beyond need given back down to 12 ps; 1210 removed; flow's own timing; see hold_classes.rst
+sram_level_up,2026-12-20,424a708,GDS,117.8,0,5.2,0,0,4718.5,trial flow/cts.tcl on the change of hold_classes; 15 SRAM clock buffers one level up the tree; 4595 hold buffers; flow's own timing; see hold_classes.rst
+hold_classes,2026-12-20,9ee0346,sign-off,111.8,0,5.8,0,0,4678.1,make signoff of the change on 424a708 in a clone; SIGNOFF PASS with 27 checks passed; project checks passed; hold buffers 4855 to 4192; 27663 placed cells; see hold_classes.rst and ready_gate_path.rst
