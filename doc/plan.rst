@@ -397,7 +397,8 @@ one. Its 846 ps must hold the bank read data's return from a bank up to about 86
 bank mux, the bypass select, the byte merge with the attribute masks, and the write data's fan-out to the
 eight banks. The doorbell's index and moderation update has the same budget. Inputs to the macros must
 also meet the 50 ps hold, 58 ps with the uncertainty (estimate), so hold buffers are expected in front of
-them.
+them. The clock-tree stage reads the SRAM clock about 20 ps late, because its estimate prices the clock
+nets at plain M5 width, so hold at the SRAM inputs is repaired on global routes (run hold_classes).
 
 In the fabric domain, flop-to-flop paths have 1,940 ps. Crossings are bounded at 1 ns, as the section
 Clocks describes.
@@ -429,8 +430,8 @@ the measured count. No logic is added to reach a size.
 =================  ================  ======================  ===================  =========================
 
 The planned size is therefore about 22,400 placed standard cells at detailed placement. The clock tree
-and hold repair add about 8,600 more: the routed design of run signoff_2 (commit dd1dfec) held 30,995
-placed cells with 4,989 um2 of cell area. Placed counts leave out taps and the 19 macros.
+and hold repair add about 5,300 more: the routed design of run hold_classes held 27,663 placed cells with
+4,678 um2 of cell area. Placed counts leave out taps and the 19 macros.
 
 RTL freeze
 ----------
@@ -514,7 +515,8 @@ Test
 The block has full scan. Plain flops become scan flops (SDFH) after the floorplan, and 16 chains are
 stitched by location after global placement. Within its band a chain takes its flops clock gate by clock
 gate, so that neighbours share a branch of the clock tree, which cut the hold buffers from 8,377 to
-4,855 (run scan_gate_order). Core and fabric flops are kept in separate chains, and no chain ends on a
+4,855 (run scan_gate_order). Hold repair leaves the SRAM inputs to the global-route stage and pads no
+ends on the clock tree, which took them to 4,192 (run hold_classes). Core and fabric flops are kept in separate chains, and no chain ends on a
 synchroniser's first stage. ASAP7's scan flops have no asynchronous reset, and the block
 needs none. Every clock gate is an ICG with its SE pin on ``scan_en``.
 
