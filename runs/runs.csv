@@ -22,3 +22,8 @@ ready_gate_path,2026-12-20,424a708,sign-off timing checks,141.3,0,5.0,0,0,4704.6
 hold_trim,2026-12-20,424a708,GDS,106.7,0,0.5,0,0,4579.8,trial flow/global_route.tcl on the change of hold_classes; hold buffers beyond need given back down to 12 ps; 1210 removed; flow's own timing; see hold_classes.rst
 sram_level_up,2026-12-20,424a708,GDS,117.8,0,5.2,0,0,4718.5,trial flow/cts.tcl on the change of hold_classes; 15 SRAM clock buffers one level up the tree; 4595 hold buffers; flow's own timing; see hold_classes.rst
 hold_classes,2026-12-20,9ee0346,sign-off,111.8,0,5.8,0,0,4678.1,make signoff of the change on 424a708 in a clone; SIGNOFF PASS with 27 checks passed; project checks passed; hold buffers 4855 to 4192; 27663 placed cells; see hold_classes.rst and ready_gate_path.rst
+eco_a,2026-12-20,975a170,ECO global route,-84.3,,6.1,,,,ECO on the database of signoff_4; index check held in the east channel; every load of the doorbell flop on the gated doorbell; 218 cells; GR estimate; see eco_layout.rst
+eco_b,2026-12-20,975a170,ECO final,-13.3,,2.4,0,0,,check placed by its pins; slot count keeps the ungated doorbell with two gates cloned; flow's extraction; see eco_layout.rst
+eco_c,2026-12-20,975a170,ECO final,36.5,0,0.8,0,0,,gated doorbell synthesised for 40 fF at 680 ps; flow's extraction; see eco_layout.rst
+eco_e,2026-12-20,68ad737,ECO final,36.5,0,6.5,0,0,,repair stage with hold margin 4 ps (95 hold buffers and 32 resized; margin 6 ps took 242 and 65 in eco_d); partial sign-off failed equivalence on the slot count; see eco_layout.rst
+eco_f,2026-12-20,348ae8d,ECO sign-off,30.2,0,4.0,0,0,4758.5,row bits 48 to 50 tapped; make eco-eq EQUIVALENT; sign-off FAIL on parasitics power ir (unescaped register names) and record; 26 checks passed; 0.11% of frozen cells resized; see eco_layout.rst
