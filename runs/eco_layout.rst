@@ -53,3 +53,16 @@ index out of range. ``make eco-eq`` then proved the ECO netlist equal to the pat
 Run eco_f's worst setup path is the correction into the slot count (``u_doorbell.reserved[1]``,
 +21.8 ps). Its 237 inserted cells take one spare cell; the others lie more than 25 um from the placed
 cells. No frozen cell moved, and the repair stage resized 31.
+
+The full sign-off of run eco_f (``signoff run signoff/vfe_eco.toml``) passed 26 checks, among them
+equivalence, the frozen table (0 cells moved, 31 resized, 3 tie cells removed: 0.11% of the frozen
+cells) and setup (+30.2 ps) and hold (+4.0 ps) in every mode and corner. It failed parasitics, power and
+IR drop, and the record, which needs a recorded run. The new registers had been created with unescaped
+index brackets, so the sign-off's reading of the layout split their names, and a net named as a cell
+stopped its netlist reader in the next trial. Three more changes followed: registers take the frozen
+database's escaped form of name, nets of the inserted logic are named apart from its cells, and each scan
+joint that the splice makes gets a buffer, with hold repair only at ends that miss its margin (the
+repair of eco_f had put most of its 95 buffers on frozen scan paths). The repair stage then resized one
+cell and added none. A partial sign-off of that layout (``--only parasitics,power,ir,frozen,goals,
+slack,clocks,structure``, commit a25ccc7) passed every check that it ran, with setup +45.3 ps and hold
++6.06 ps; its goals check could not run without the placement check's cell count.
