@@ -27,3 +27,6 @@ eco_b,2026-12-20,975a170,ECO final,-13.3,,2.4,0,0,,check placed by its pins; slo
 eco_c,2026-12-20,975a170,ECO final,36.5,0,0.8,0,0,,gated doorbell synthesised for 40 fF at 680 ps; flow's extraction; see eco_layout.rst
 eco_e,2026-12-20,68ad737,ECO final,36.5,0,6.5,0,0,,repair stage with hold margin 4 ps (95 hold buffers and 32 resized; margin 6 ps took 242 and 65 in eco_d); partial sign-off failed equivalence on the slot count; see eco_layout.rst
 eco_f,2026-12-20,348ae8d,ECO sign-off,30.2,0,4.0,0,0,4758.5,row bits 48 to 50 tapped; make eco-eq EQUIVALENT; sign-off FAIL on parasitics power ir (unescaped register names) and record; 26 checks passed; 0.11% of frozen cells resized; see eco_layout.rst
+scan_shift_simulator,2026-12-20,81a7f38,project scan check,,,,,,,scan shift of the 16 chains of signoff_4's netlist in the team's simulator; SCAN PASS in 547 cycles; failing case fails on chain 9; 3.0 s against 17.5 s; see scan_shift_simulator.rst
+handoff_views,2026-12-20,bf24d90,views,80.2,0,6.0,,,,hand-off constraints written from the final session and read back with the netlist at both corners; abstract models and pin order read back; views-case fails as it must; see handoff_views.rst
+fabric_reset_case,2026-12-20,7c3d36b,bench,,,,,,,one-change faults of the fabric-reset rule not visible at 1.176 ns; sharper sweep; two faults fail at 6.0 ns; real RTL passes all runs in both simulators; see fabric_reset_case.rst
