@@ -25,9 +25,11 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-# Only small local steps: no cone is rebuilt and no frozen cell is moved, downsized or taken out.
+# Only small local steps: no cone is rebuilt and no frozen cell is moved, downsized or taken out. Setup is
+# repaired up to 40 ps, since the gated doorbell's paths to the queue macros came out near 16 ps on the
+# layout of run hold_classes, far below the frozen design's margin.
 set local_only {-skip_size_down -skip_buffer_removal -skip_remap -skip_cell_moves -skip_placing_again -skip_vt_swap}
-repair_timing -setup -setup_margin 15 -few_cells {*}$local_only
+repair_timing -setup -setup_margin 40 -few_cells {*}$local_only
 repair_timing -hold -hold_margin 4 -hold_missed_only {*}$local_only
 
 # Resized and new cells are legalised; every other cell stays locked.
