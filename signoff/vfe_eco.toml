@@ -97,3 +97,16 @@ reason = "the tie cell of each spare cell that the change uses is removed with t
 figure = "eco_changed_pct"
 value = "100.0 * (cells_moved + cells_resized) / (placed_cells - cells_added + cells_removed)"
 max = 3.0
+
+# COMMITTED VIEWS
+[[rebuilt]]
+committed = "views/vfe_eco/vfe.lef"
+built = "build/vfe_eco/views/vfe.lef"
+
+[[rebuilt]]
+committed = "views/vfe_eco/vfe_*.lib"
+built = "build/vfe_eco/views/vfe_*.lib"
+
+[[rebuilt]]
+committed = "views/vfe_eco/vfe_south_pins.txt"
+built = "build/vfe_eco/views/vfe_south_pins.txt"
