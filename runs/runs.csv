@@ -30,3 +30,4 @@ eco_f,2026-12-20,348ae8d,ECO sign-off,30.2,0,4.0,0,0,4758.5,row bits 48 to 50 ta
 scan_shift_simulator,2026-12-20,81a7f38,project scan check,,,,,,,scan shift of the 16 chains of signoff_4's netlist in the team's simulator; SCAN PASS in 547 cycles; failing case fails on chain 9; 3.0 s against 17.5 s; see scan_shift_simulator.rst
 handoff_views,2026-12-20,bf24d90,views,80.2,0,6.0,,,,hand-off constraints written from the final session and read back with the netlist at both corners; abstract models and pin order read back; views-case fails as it must; see handoff_views.rst
 fabric_reset_case,2026-12-20,7c3d36b,bench,,,,,,,one-change faults of the fabric-reset rule not visible at 1.176 ns; sharper sweep; two faults fail at 6.0 ns; real RTL passes all runs in both simulators; see fabric_reset_case.rst
+signoff_5,2026-12-20,197f179,sign-off of vfe and vfe_eco,111.8,0,5.8,0,0,4678.1,clean checkout; SIGNOFF PASS vfe (28 checks) and vfe_eco (28 checks; setup +30.6 ps; 241 cells added; 8 resized; 0 moved); project checks passed on both; see signoff_5.rst
