@@ -293,6 +293,42 @@ foreach inst $frozen_cells {
   }
 }
 
+# CLOCKS OF THE NEW FLOPS
+# Each new flop takes the leaf of the ungated core_clk tree whose driver is nearest to it, so that no
+# frozen leaf gains a long branch or many sinks.
+set leaves {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_*_core_clk [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set box [[$driver getInst] getBBox]
+  lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {[llength $leaves] == 0} {
+  error "ECO: no leaf of the core_clk tree found"
+}
+foreach flop $inserted_flops {
+  set box [$flop getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set clock [$flop findITerm CLK]
+  if {[$clock getNet] ne $best} {
+    $clock disconnect
+    $clock connect $best
+  }
+  puts [format "ECO: %s clocked from %s, %.1f um from its driver" [$flop getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
 # SPARE CELLS
 # A new cell that has a free spare of its master within reach takes the spare's place in the netlist;
 # the spare's tie cell goes.
