@@ -187,8 +187,8 @@ signoff: final power-sources views eco-final views-eco
 	-signoff run signoff/vfe.toml -j $(THREADS) --record --out build/signoff/vfe; echo $$? > build/signoff.status
 	-signoff run signoff/vfe_eco.toml -j $(THREADS) --record --out build/signoff/vfe_eco; echo $$? > build/signoff_eco.status
 	-$(MAKE) --no-print-directory -k check-floorplan checks; echo $$? > build/checks.status
-	-$(MAKE) --no-print-directory -k checks BUILD=$(ECO_BUILD) CHECKS=$(ECO_CHECKS) XPROP_RTL="$(ECO_PATCHED_RTL)"; \
-	    echo $$? > build/checks_eco.status
+	-$(MAKE) --no-print-directory -k checks check-eco-macros check-eco-macros-case BUILD=$(ECO_BUILD) FROZEN_BUILD=$(BUILD) \
+	    CHECKS=$(ECO_CHECKS) XPROP_RTL="$(ECO_PATCHED_RTL)"; echo $$? > build/checks_eco.status
 	@status=0; for result in signoff signoff_eco checks checks_eco; do \
 	    if [ "$$(cat build/$$result.status)" != 0 ]; then echo "signoff: $$result did not pass"; status=1; fi; done; \
 	    exit $$status

@@ -33,3 +33,28 @@ ECO_IMAGE_LEFS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(f
 eco-image: eco-final
 	python3 eco/eco_image.py --def $(ECO_BUILD)/6_final.def --frozen $(BUILD)/6_final.def --lef $(ECO_IMAGE_LEFS) \
 	    -o doc/images/eco.png
+
+# MACROS OF THE ECO
+# The ECO's frozen table keeps no cell places, since the repair may move the cells it resizes, so this
+# check compares every macro's master, place and orientation with the frozen design's.
+.PHONY: check-eco-macros check-eco-macros-case
+FROZEN_BUILD ?= $(BUILD)
+check-eco-macros:
+	python3 eco/check_macros.py --frozen $(FROZEN_BUILD)/6_final.def --eco $(ECO_BUILD)/6_final.def
+
+# The same check on a copy of the ECO's DEF with u_desc moved 0.27 um north, which must fail for it.
+ECO_MACRO_CASE := build/cases/eco_macro_moved.def
+check-eco-macros-case:
+	@mkdir -p $(dir $(ECO_MACRO_CASE))
+	@python3 -c "import re, sys; \
+	    text = open(sys.argv[1]).read(); \
+	    pattern = r'(- u_classifier\.u_desc\.u_macro fakeram\S* .*? \( -?\d+ )(-?\d+)'; \
+	    moved, count = re.subn(pattern, lambda m: m.group(1) + str(int(m.group(2)) + 270), text, count=1); \
+	    sys.exit('no u_desc macro in the DEF') if count != 1 else open(sys.argv[2], 'w').write(moved)" \
+	    $(ECO_BUILD)/6_final.def $(ECO_MACRO_CASE)
+	@if python3 eco/check_macros.py --frozen $(FROZEN_BUILD)/6_final.def --eco $(ECO_MACRO_CASE) > build/cases/eco_macro_moved.log; then \
+	    echo "check-eco-macros-case: FAIL, the check passed a moved macro"; exit 1; fi
+	@grep -q '^MISS macros: u_classifier.u_desc.u_macro was' build/cases/eco_macro_moved.log \
+	    || { echo "check-eco-macros-case: FAIL, the check failed for another reason"; exit 1; }
+	@grep '^MISS' build/cases/eco_macro_moved.log
+	@echo "check-eco-macros-case: PASS, the moved macro was found"

@@ -84,13 +84,12 @@ names = ["ahb_htrans[0]"]
 reason = "HTRANS[0] only tells SEQ from NONSEQ, which the slave treats alike"
 
 # FROZEN DESIGN
-# Ports, pin shapes and order, the outline and the place of every frozen cell, macros included, are
-# those of the signed-off frozen database.
+# Ports, pin shapes and order and the outline are those of the signed-off frozen database. Cell places are
+# not kept, because the repair stage may move the cells that it resizes, which the goal below counts;
+# make check-eco-macros compares the macros' places with the frozen design's.
 [frozen]
 start = "build/vfe/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["eco_spare_*_tie_*"]
-reason = "the tie cell of each spare cell that the change uses is removed with the spare's tied inputs"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # At most 3% of the frozen standard cells moved or resized, counted from the frozen database.
 [[goal]]
