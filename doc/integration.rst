@@ -95,8 +95,8 @@ Hand-off views
 
 ``make views`` writes the views of the final database into build/vfe/views, and ``make views-eco`` those
 of the ECO's database (build/vfe_eco) into build/vfe_eco/views. The macros' timing views are typical-only,
-so every timing figure of the block is an estimate. The sizes are those of the frozen design (commit
-2b2976d, the database of run signoff_4).
+so every timing figure of the block is an estimate. The sizes are those of the frozen design of run
+signoff_4 (commit 2b2976d); those of run signoff_6 differ by under 4%.
 
 ======================  ====================================================  ===========  ============
 File                    Contents                                              Size         Committed
@@ -168,17 +168,19 @@ Constraints         Each mode at each corner with the netlist and SPEF: no unmat
 GDS                 One top cell ``vfe`` with the abstract's outline
 ==================  ===================================================================================
 
-The read-back of the frozen design's constraints gave these worst slacks, close to those of run signoff_4
-(+81.1 ps setup in ``func`` and +727.1 ps in ``shift`` at SS, +6.1 ps hold at FF):
+The read-back of the constraints in run signoff_6 (commit 56d3749) gave these worst slacks. The
+sign-off read +111.8 ps setup and +5.8 ps hold in ``func`` for the frozen design and +55.9 ps and
++4.8 ps for the ECO. In ``shift`` the hand-off constraints leave ``scan_en`` free, so they also time
+the functional paths at 10 ns, and their hold figures are not the sign-off's.
 
-=========  ======  ============  ===========
-Mode       Corner  Setup         Hold
-=========  ======  ============  ===========
-func       SS      +80.2 ps      +21.1 ps
-func       FF      +277.4 ps     +6.0 ps
-shift      SS      +725.0 ps     +11.2 ps
-shift      FF      +867.0 ps     +6.0 ps
-=========  ======  ============  ===========
+=========  ======  ================  ================  ================  ================
+Mode       Corner  Setup, frozen     Hold, frozen      Setup, ECO        Hold, ECO
+=========  ======  ================  ================  ================  ================
+func       SS      +110.2 ps         +22.7 ps          +48.6 ps          +22.8 ps
+func       FF      +275.7 ps         +5.9 ps           +261.6 ps         +5.7 ps
+shift      SS      +747.3 ps         +13.2 ps          +747.3 ps         +9.8 ps
+shift      FF      +868.8 ps         +3.3 ps           +868.8 ps         +1.5 ps
+=========  ======  ================  ================  ================  ================
 
 Power
 -----
@@ -196,7 +198,8 @@ VSS      9.96 + 14.48 k, k = 0 to 19        21.04, 61.04, 101.04, 141.04
 =======  =================================  ==========================
 
 The block's share of the static IR budget is 3% per rail (21 mV at the typical 0.7 V), from the feed
-points to its cells and macros. Run signoff_4 read 2.25% on VDD and 2.05% on VSS, an estimate because the
+points to its cells and macros. Run signoff_6 read 2.25% on VDD and 2.05% on VSS for both designs, an
+estimate because the
 SRAMs' power comes from typical-only views. The drops of the two levels add, so the chip's drop from its
 supply to the feed points counts against the chip's own budget, which must leave the block's 3% on top
 of it. The power of one copy was estimated at about 59 mW, 44 mW of it in the macros, and the sign-off
@@ -207,7 +210,14 @@ ECO
 
 The ECO adds the doorbell index check of the interface specification (section ECO: doorbell index
 check). A doorbell whose producer index moves backward or past the queue size is dropped and counted in
-``DROPPED_DOORBELLS`` at CSR 0x040, which the frozen design reserves and reads as zero. The ECO leaves the
-ports, pins, outline and macro placement as they are (the plan, section ECO provision), so the chip's
-floorplan is not affected. Its views are built by
-``make views-eco`` beside the frozen ones and replace them at hand-off.
+``DROPPED_DOORBELLS`` at CSR 0x040, which the frozen design reserves and reads as zero. Firmware must
+keep each queue's consumer index current and move it by a lower-half write that carries the latest
+producer index it has seen, as that section states, since the check measures the ring's fill from the
+stored indices.
+
+The ECO leaves ports, pins, pin order, outline, macro placement and the power grid as they are (the
+plan, section ECO), so the chip's floorplan, bump plan and port budgets are not affected. The ECO
+design's views are built by ``make views-eco`` into build/vfe_eco/views, its abstract, models and pin
+order are committed in views/vfe_eco, and they replace the frozen design's at hand-off. Its pins and pin order
+equal the frozen design's, while its abstract's obstructions and its models differ where the change was
+placed and routed. Run signoff_6 gives the figures of both designs.

@@ -474,7 +474,7 @@ Once the frozen design signed off, one late change arrived as an ECO: a doorbell
 moves backward or past the queue size is dropped and counted in a new AHB-readable counter instead of
 applied (the interface specification, section ECO: doorbell index check). Outline, pins and macro
 placement stay untouched, and at most 3% of the frozen standard cells may be moved or resized, which is
-848 of the 28,286 placed cells of run signoff_4.
+829 of the 27,663 placed cells of the frozen design (run signoff_6).
 
 The frozen design prepared for it: CSR 0x040 was reserved and reads zero, a square of 3% of the cell
 area was kept free beside the doorbell engine and beside the CSR read mux, and a cluster of spare cells
@@ -497,17 +497,18 @@ copy in ``build/eco/src``. The layout change is a script on the frozen final dat
   the inserted logic corrects its result for a dropped doorbell. The CSR read data and the slot count
   take the inserted logic's outputs at their flops' D pins. The 17 new flops are scan flops, spliced
   into the chains of a neighbouring doorbell flop and CSR read-data flop, with a buffer at each new
-  joint. New cells go to the mean of the pins they connect to, the legaliser moves only them, and a new
+  joint, and each is clocked from the nearest leaf of the ungated clock tree. New cells go to the mean of the pins they connect to, the legaliser moves only them, and a new
   cell takes a spare cell of its function within 25 um. Routing is incremental.
-- ``eco/eco_repair.tcl`` repairs timing on extracted wires with local steps only (no downsizing, cone
-  rebuilding, buffer removal or cell moves), then routes again
+- ``eco/eco_repair.tcl`` repairs setup to 40 ps and hold to 4 ps on extracted wires with local steps
+  only (no downsizing, cone rebuilding, buffer removal or cell moves), then routes again
 - ``flow/final.tcl`` fills and writes the ECO's database, DEF, netlist and SPEF, and the GDS follows.
 
 The ECO has its own sign-off configuration, ``signoff/vfe_eco.toml``, with the same locked limits, a
-``[frozen]`` table that keeps ports, pin shapes and order, the outline and the place of every frozen
-cell, macros included, and a goal on the share of frozen cells moved or resized. ``make signoff`` builds
-and signs off both designs. The placement trials are in run record ECO layout of the doorbell index
-check.
+``[frozen]`` table that keeps ports, pin shapes and order and the outline, and a goal on the share of
+frozen cells moved or resized. The table keeps no cell places, because the repair may move the cells
+that it resizes, so ``make check-eco-macros`` compares every macro's place with the frozen design's.
+``make signoff`` builds and signs off both designs. The placement trials are in run record ECO layout of
+the doorbell index check.
 
 Test
 ----

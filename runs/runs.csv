@@ -31,3 +31,4 @@ scan_shift_simulator,2026-12-20,81a7f38,project scan check,,,,,,,scan shift of t
 handoff_views,2026-12-20,bf24d90,views,80.2,0,6.0,,,,hand-off constraints written from the final session and read back with the netlist at both corners; abstract models and pin order read back; views-case fails as it must; see handoff_views.rst
 fabric_reset_case,2026-12-20,7c3d36b,bench,,,,,,,one-change faults of the fabric-reset rule not visible at 1.176 ns; sharper sweep; two faults fail at 6.0 ns; real RTL passes all runs in both simulators; see fabric_reset_case.rst
 signoff_5,2026-12-20,197f179,sign-off of vfe and vfe_eco,111.8,0,5.8,0,0,4678.1,clean checkout; SIGNOFF PASS vfe (28 checks) and vfe_eco (28 checks; setup +30.6 ps; 241 cells added; 8 resized; 0 moved); project checks passed on both; see signoff_5.rst
+signoff_6,2026-12-20,56d3749,sign-off of vfe and vfe_eco,111.8,0,5.8,0,0,4678.1,clean checkout beside the lock; SIGNOFF PASS vfe (29 checks) and vfe_eco (30 checks; setup +55.9 ps; hold +4.8 ps; 15 of 27663 frozen cells moved or resized); project checks and eco macro check passed on both; release 1.0; see signoff_6.rst

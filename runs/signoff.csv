@@ -3,16 +3,34 @@ vfe,bench_access_rate_pct,100
 vfe,bench_doorbell_latency_cycles,5
 vfe,bench_read_latency_cycles,5
 vfe,bench_same_macro_write_rate_pct,50
-vfe,cell_area_um2,4721.98
+vfe,cell_area_um2,4678.05
 vfe,core_area_um2,40339.4
 vfe,die_area_um2,41575.7
 vfe,excepted_endpoints,378
 vfe,exceptions,16
-vfe,hold_slack_ns,0.00606
+vfe,hold_slack_ns,0.005801
 vfe,max_delays_ns,1
 vfe,period_ns,1.176
-vfe,power_mw,103.788
-vfe,setup_slack_ns,0.081106
+vfe,power_mw,103.66
+vfe,setup_slack_ns,0.11178
 vfe,synth_cells,19187
 vfe,timed_endpoints,34089
-vfe,wire_length_um,452162
+vfe,wire_length_um,454868
+vfe_eco,bench_access_rate_pct,100
+vfe_eco,bench_doorbell_latency_cycles,5
+vfe_eco,bench_read_latency_cycles,5
+vfe_eco,bench_same_macro_write_rate_pct,50
+vfe_eco,cell_area_um2,4707.14
+vfe_eco,core_area_um2,40339.4
+vfe_eco,die_area_um2,41575.7
+vfe_eco,eco_changed_pct,0.0542241
+vfe_eco,excepted_endpoints,378
+vfe_eco,exceptions,16
+vfe_eco,hold_slack_ns,0.004815
+vfe_eco,max_delays_ns,1
+vfe_eco,period_ns,1.176
+vfe_eco,power_mw,103.597
+vfe_eco,setup_slack_ns,0.055899
+vfe_eco,synth_cells,19340
+vfe_eco,timed_endpoints,34157
+vfe_eco,wire_length_um,459905
