@@ -32,3 +32,4 @@ handoff_views,2026-12-20,bf24d90,views,80.2,0,6.0,,,,hand-off constraints writte
 fabric_reset_case,2026-12-20,7c3d36b,bench,,,,,,,one-change faults of the fabric-reset rule not visible at 1.176 ns; sharper sweep; two faults fail at 6.0 ns; real RTL passes all runs in both simulators; see fabric_reset_case.rst
 signoff_5,2026-12-20,197f179,sign-off of vfe and vfe_eco,111.8,0,5.8,0,0,4678.1,clean checkout; SIGNOFF PASS vfe (28 checks) and vfe_eco (28 checks; setup +30.6 ps; 241 cells added; 8 resized; 0 moved); project checks passed on both; see signoff_5.rst
 signoff_6,2026-12-20,56d3749,sign-off of vfe and vfe_eco,111.8,0,5.8,0,0,4678.1,clean checkout beside the lock; SIGNOFF PASS vfe (29 checks) and vfe_eco (30 checks; setup +55.9 ps; hold +4.8 ps; 15 of 27663 frozen cells moved or resized); project checks and eco macro check passed on both; release 1.0; see signoff_6.rst
+release_1,2026-12-20,56d3749,release sign-off of vfe and vfe_eco,111.8,0,5.8,0,0,4678.1,signoff run --release on the builds of signoff_6; SIGNOFF PASS vfe (30 checks) and vfe_eco (31 checks); record check within 2%; make eco-eq EQUIVALENT; see release_1.rst
