@@ -53,6 +53,9 @@ added 250 cells, removed 2 (the spare cells' ties), resized 12 and moved 3 froze
 outline are unchanged.
 
 The ECO's clock-skew figure rose from 32.8 to 86.4 ps while port skew stayed at 11.7 ps: the earliest
-late clock arrival at a register fell from 331.4 to 271.8 ps in the flow's own report. We take the
-cause to be a new flop on a clock leaf that the tree brings early, since each new flop takes the
-leaf whose driver is nearest to it; this was not traced to the flop. Setup and hold pass with it.
+late clock arrival at a register fell from 331.4 to 271.8 ps in the flow's own report. A timing session
+on the ECO's final database and SPEF after the run read the new flops' clock arrivals at SS: five
+counter flops (bits 7, 9, 10, 13 and 14) sit on ``clknet_leaf_12_core_clk`` at 272 ps, the others on
+three leaves at 342 to 357 ps. Each new flop takes the leaf whose driver is nearest, and that leaf is
+one the tree brings early. The ECO's worst hold path, from bit 13 to ``u_csr.response_data[13]``,
+starts there. Setup and hold pass with it; taking the leaf of the nearest frozen flop would avoid it.
