@@ -163,7 +163,7 @@ views-case:
 
 # CHECKS
 eq: place
-	$(call equivalence,$(BUILD)/3_3_place.odb)
+	$(call equivalence,$(BUILD)/3_3_place.odb,$(EQ_DIR),$(RTL_FILES),$(SYNTH_DIR)/stages,eq)
 
 eq-case: eq
 	$(equivalence_case)
