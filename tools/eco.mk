@@ -66,35 +66,6 @@ eco-final: eco-repair
 # The ECO netlist against the patched RTL, as make eq does for the frozen design, with the stages of
 # the patched RTL's synthesis as hints: its registers carry the ECO netlist's names.
 ECO_EQ_DIR := build/eco/eq
-eco_eq_reference_cmd = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
-    --findings $(ECO_EQ_DIR)/in/ref_findings.txt -o $(ECO_EQ_DIR)/in/ref.v $(ECO_PATCHED_RTL)
 
 eco-eq: eco-final
-	@rm -rf $(ECO_EQ_DIR) && mkdir -p $(ECO_EQ_DIR)/in $(LOGS)
-	@EQ_DB=$(ECO_BUILD)/6_final.odb EQ_NETLIST=$(ECO_EQ_DIR)/in/net.v PLATFORM_DIR=$(PLATFORM_DIR) \
-	    laypnr -no_splash -exit tools/eq_netlist.tcl > $(LOGS)/eco_eq_netlist.log 2>&1 || { tail -n 20 $(LOGS)/eco_eq_netlist.log; exit 1; }
-	@test -n "$(strip $(ECO_PATCHED_RTL))" || { echo "eco-eq: no patched RTL, run make eco-src"; exit 1; }
-	@$(eco_eq_reference_cmd) > $(LOGS)/eco_eq_reference.log 2>&1 || { tail -n 20 $(LOGS)/eco_eq_reference.log; exit 1; }
-	@cp -r $(ECO_COPY)/build/synth/stages $(ECO_EQ_DIR)/in/stages
-	@{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$(DESIGN)'"; \
-	  echo "verilog_design2_top: '$(DESIGN)'"; \
-	  echo "liberty_files: [$(shell echo $(EQ_LIBS) $(MACRO_LIBS) | sed "s/ /, /g")]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: [core_clk, fabric_clk]"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: $(EQ_WALL_S)"; \
-	  echo "report_json: report.json"; \
-	  echo "log_file: eqcheck.log"; } > $(ECO_EQ_DIR)/job.yaml
-	@echo "eco-eq: eqcheck, log in $(ECO_EQ_DIR)/eqcheck.log"
-	@cd $$(realpath $(ECO_EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
-	    tail -n 15 run.log; \
-	    if [ $$status -ne 0 ]; then echo "eco-eq: FAILED (eqcheck exit $$status)"; exit 1; fi
-	@echo "eco-eq: PASS"
+	$(call equivalence,$(ECO_BUILD)/6_final.odb,$(ECO_EQ_DIR),$(ECO_PATCHED_RTL),$(ECO_COPY)/build/synth/stages,eco-eq)

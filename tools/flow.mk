@@ -130,19 +130,21 @@ EQ_LIBS = $(foreach vt,LVT RVT SLVT, \
     $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
 EQ_WALL_S ?= 1800
 
-eq_netlist_cmd = EQ_DB=$(1) EQ_NETLIST=$(EQ_DIR)/in/net.v PLATFORM_DIR=$(PLATFORM_DIR) \
+eq_netlist_cmd = EQ_DB=$(1) EQ_NETLIST=$(2)/in/net.v PLATFORM_DIR=$(PLATFORM_DIR) \
     laypnr -no_splash -exit tools/eq_netlist.tcl
 eq_reference_cmd = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
-    --findings $(EQ_DIR)/in/ref_findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
+    --findings $(1)/in/ref_findings.txt -o $(1)/in/ref.v $(2)
 
-# $(call equivalence,DATABASE): proves the database's netlist equal to the RTL.
+# $(call equivalence,DATABASE,FOLDER,RTL FILES,SYNTHESIS STAGES,NAME): proves the database's netlist equal
+# to the RTL, with the stages of that RTL's synthesis as hints. NAME labels the messages and logs.
 define equivalence
-	@rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in $(LOGS)
-	@echo "eq: netlist of $(1)"
-	@$(eq_netlist_cmd) > $(LOGS)/eq_netlist.log 2>&1 || { tail -n 20 $(LOGS)/eq_netlist.log; exit 1; }
-	@echo "eq: reference from the RTL"
-	@$(eq_reference_cmd) > $(LOGS)/eq_reference.log 2>&1 || { tail -n 20 $(LOGS)/eq_reference.log; exit 1; }
-	@cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	@test -n "$(strip $(3))" || { echo "$(5): no RTL files"; exit 1; }
+	@rm -rf $(2) && mkdir -p $(2)/in $(LOGS)
+	@echo "$(5): netlist of $(1)"
+	@$(call eq_netlist_cmd,$(1),$(2)) > $(LOGS)/$(5)_netlist.log 2>&1 || { tail -n 20 $(LOGS)/$(5)_netlist.log; exit 1; }
+	@echo "$(5): reference from the RTL"
+	@$(call eq_reference_cmd,$(2),$(3)) > $(LOGS)/$(5)_reference.log 2>&1 || { tail -n 20 $(LOGS)/$(5)_reference.log; exit 1; }
+	@cp -r $(4) $(2)/in/stages
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -159,12 +161,12 @@ define equivalence
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQ_WALL_S)"; \
 	  echo "report_json: report.json"; \
-	  echo "log_file: eqcheck.log"; } > $(EQ_DIR)/job.yaml
-	@echo "eq: eqcheck, log in $(EQ_DIR)/eqcheck.log"
-	@cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  echo "log_file: eqcheck.log"; } > $(2)/job.yaml
+	@echo "$(5): eqcheck, log in $(2)/eqcheck.log"
+	@cd $$(realpath $(2)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 	    tail -n 15 run.log; \
-	    if [ $$status -ne 0 ]; then echo "eq: FAILED (eqcheck exit $$status)"; exit 1; fi
-	@echo "eq: PASS"
+	    if [ $$status -ne 0 ]; then echo "$(5): FAILED (eqcheck exit $$status)"; exit 1; fi
+	@echo "$(5): PASS"
 endef
 
 # $(call failing_case,SCRIPT,INPUT,SDC,REPORT): a check run that must fail; the caller reads the report.
