@@ -33,6 +33,22 @@ foreach inst [$block getInsts] {
   lappend frozen_cells $inst
 }
 
+# Only the new cells are legalised: every frozen cell is locked around the legaliser, and macros and
+# taps are then firm again.
+proc legalise_new_cells {} {
+  foreach inst $::frozen_cells {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $::frozen_cells {
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus FIRM
+    } else {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
 # The router's view of the frozen wires, so that only the changed nets are routed again.
 global_route -start_incremental
 remove_fillers
@@ -281,17 +297,7 @@ foreach inst $inserted {
   $inst setPlacementStatus PLACED
 }
 
-foreach inst $frozen_cells {
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst $frozen_cells {
-  if {[[$inst getMaster] isBlock] || [string match TAPCELL* [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus FIRM
-  } else {
-    $inst setPlacementStatus PLACED
-  }
-}
+legalise_new_cells
 
 # CLOCKS OF THE NEW FLOPS
 # Each new flop takes the leaf of the ungated core_clk tree whose driver is nearest to it, so that no
@@ -393,24 +399,10 @@ global_connect
 # The gated doorbell drives what the doorbell flop drove, so its net gets buffers where it needs them.
 estimate_parasitics -placement
 repair_design
-foreach inst $frozen_cells {
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach inst $frozen_cells {
-  if {[[$inst getMaster] isBlock] || [string match TAPCELL* [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus FIRM
-  } else {
-    $inst setPlacementStatus PLACED
-  }
-}
+legalise_new_cells
 check_placement -verbose
 
-set placed_cells 0
-foreach inst $inserted {
-  incr placed_cells
-}
-puts "ECO: $placed_cells cells inserted, [llength $inserted_flops] of them flops"
+puts "ECO: [llength $inserted] cells inserted, [llength $inserted_flops] of them flops"
 write_db ${stem}_placed.odb
 
 # ROUTING

@@ -1,10 +1,11 @@
 """Finds the frozen netlist's nets that the inserted logic reads and drives, and checks each one's function.
 
 Writes a Tcl table of the nets for the layout script and an include with each tap's polarity for the
-inserted logic. Every tap is proved on random vectors of its cut points; a tap that is not found, or
-not found exactly once, stops the script.
+inserted logic. Every tap is proved on random vectors of its cut points. A tap that is not found stops
+the script; where several nets carry it, the first in a fixed order is taken.
 """
 import argparse
+import random
 import sys
 
 from netlist import CUT_MASTERS, OUTPUT_PINS, Netlist
@@ -38,8 +39,7 @@ def run_net(netlist, anchor):
             continue
         def implied(inputs, mask, net=net):
             return netlist.value(data, inputs, mask, {}) & (mask ^ netlist.value(net, inputs, mask, {}))
-        if netlist.matches(data, lambda inputs, mask: netlist.value(data, inputs, mask, {}), cuts) and \
-                all_zero(netlist, implied, cuts):
+        if all_zero(netlist, implied, cuts):
             ones = sum(bin(netlist.value(net, {cut: value for cut, value in zip(cuts, sample)}, (1 << 64) - 1, {})).count('1')
                        for sample in samples(cuts))
             found.append((ones, -len(support), net))
@@ -49,13 +49,11 @@ def run_net(netlist, anchor):
 
 
 def samples(cuts, rounds=4):
-    import random
     generator = random.Random(3)
     return [[generator.getrandbits(64) for _ in cuts] for _ in range(rounds)]
 
 
 def all_zero(netlist, function, cuts, rounds=8, width=64):
-    import random
     generator = random.Random(2)
     mask = (1 << width) - 1
     for _ in range(rounds):
