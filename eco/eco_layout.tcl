@@ -300,39 +300,96 @@ foreach inst $inserted {
 legalise_new_cells
 
 # CLOCKS OF THE NEW FLOPS
-# Each new flop takes the leaf of the ungated core_clk tree whose driver is nearest to it, so that no
-# frozen leaf gains a long branch or many sinks.
+# A new flop takes a leaf of the ungated core_clk tree whose arrival at both corners lies within
+# clock_window of the frozen flops that it exchanges data with, the nearest such leaf that stays within
+# the largest sink count that the tree builder gave a leaf. The nearest leaf alone gave five counter
+# flops a branch that arrives 70 ps early, which set the clock skew and the worst hold path.
+estimate_parasitics -placement
+set clock_window 8.0
+
+proc partner_clock {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    return ""
+  }
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || $inst in $::inserted_flops} {
+    return ""
+  }
+  return [sta::db_to_sta_pin [$inst findITerm CLK]]
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
 set leaves {}
+set leaf_limit 0
 foreach net [$block getNets] {
   if {![string match clknet_leaf_*_core_clk [$net getName]]} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
+  set slow {}
+  set fast {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [sta::db_to_sta_pin $iterm]
+    lappend slow [get_property $pin arrival_max_rise]
+    lappend fast [get_property $pin arrival_min_rise]
+  }
   set box [[$driver getInst] getBBox]
-  lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    [median $slow] [median $fast] [llength $slow]]
+  set leaf_limit [expr {max($leaf_limit, [llength $slow])}]
 }
 if {[llength $leaves] == 0} {
   error "ECO: no leaf of the core_clk tree found"
 }
+
 foreach flop $inserted_flops {
+  set partners {}
+  foreach pin [get_fanin -to [sta::db_to_sta_pin [$flop findITerm D]] -startpoints_only -flat] {
+    lappend partners {*}[partner_clock $pin]
+  }
+  foreach pin [get_fanout -from [sta::db_to_sta_pin [$flop findITerm QN]] -endpoints_only -flat] {
+    lappend partners {*}[partner_clock $pin]
+  }
+  set partners [lsort -unique $partners]
+  if {[llength $partners] == 0} {
+    error "ECO: [$flop getName] exchanges data with no frozen flop"
+  }
+  set target_slow [median [lmap pin $partners {get_property $pin arrival_max_rise}]]
+  set target_fast [median [lmap pin $partners {get_property $pin arrival_min_rise}]]
+
   set box [$flop getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 1e30
   foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
+    lassign $leaf net leaf_x leaf_y slow fast sinks
+    if {abs($slow - $target_slow) > $clock_window || abs($fast - $target_fast) > $clock_window} continue
+    if {$sinks >= $leaf_limit} continue
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $leaf
       set best_distance $distance
     }
   }
-  set clock [$flop findITerm CLK]
-  if {[$clock getNet] ne $best} {
-    $clock disconnect
-    $clock connect $best
+  if {$best eq ""} {
+    error "ECO: no leaf within $clock_window ps of the clock of [$flop getName]'s partners"
   }
-  puts [format "ECO: %s clocked from %s, %.1f um from its driver" [$flop getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  lassign $best net leaf_x leaf_y slow fast sinks
+  set index [lsearch -exact $leaves $best]
+  set leaves [lreplace $leaves $index $index [list $net $leaf_x $leaf_y $slow $fast [expr {$sinks + 1}]]]
+  set clock [$flop findITerm CLK]
+  if {[$clock getNet] ne $net} {
+    $clock disconnect
+    $clock connect $net
+  }
+  puts [format "ECO: %s clocked from %s, %.1f um from its driver, %.1f and %.1f ps against %.1f and %.1f ps of %d partners" \
+    [$flop getName] [$net getName] [expr {$best_distance / double($dbu)}] $slow $fast $target_slow $target_fast [llength $partners]]
 }
 
 # SPARE CELLS
