@@ -1,8 +1,9 @@
-"""Finds the frozen netlist's nets that the inserted logic reads and drives, and checks each one's function.
+"""Finds the frozen netlist's nets that the inserted logic reads and drives, and writes them as a Tcl
+table for the layout script.
 
-Writes a Tcl table of the nets for the layout script and an include with each tap's polarity for the
-inserted logic. Every tap is proved on random vectors of its cut points. A tap that is not found stops
-the script; where several nets carry it, the first in a fixed order is taken.
+Most taps are flop outputs and macro pins, found by their register's or macro's name. The reset terms
+are found by their function, proved on random vectors of their cut points. A tap that is not found
+stops the script.
 """
 import argparse
 import random
@@ -139,7 +140,6 @@ def main():
     parser.add_argument('netlist')
     parser.add_argument('--lib', nargs='+', required=True)
     parser.add_argument('--tcl', required=True)
-    parser.add_argument('--include', required=True)
     arguments = parser.parse_args()
     netlist = Netlist(arguments.netlist, arguments.lib)
 
@@ -148,34 +148,6 @@ def main():
     selects = [flop(netlist, 'u_doorbell.rmw_read_select[%d]' % q) for q in range(4)]
     bypass = flop(netlist, 'u_doorbell.rmw_bypass')
     doorbell = flop(netlist, 'u_doorbell.rmw_doorbell')
-    row_taps = []
-    row_inverted = 0
-    for bit in range(ROW_BITS):
-        last = flop(netlist, 'u_doorbell.last_row[%d]' % bit)
-        reads = [(queue, 'rd_out[%d]' % bit) for queue in queues]
-        cuts = reads + [(name, 'QN') for name in selects + [bypass, last]]
-
-        def expected(inputs, mask, reads=reads, last=last):
-            row = inputs[(bypass, 'QN')] ^ mask
-            row &= inputs[(last, 'QN')] ^ mask
-            for read, select in zip(reads, selects):
-                row |= inputs[read] & (inputs[(select, 'QN')] ^ mask)
-            return row
-
-        start = netlist.instances[queues[0]][1]['rd_out[%d]' % bit]
-        found = []
-        for net in netlist.forward(start, 4):
-            if set(netlist.support(net)) != set(cuts):
-                continue
-            polarity = netlist.matches(net, expected, cuts)
-            if polarity:
-                found.append((polarity != 1, len(netlist.loads[net]), net))
-        if not found:
-            sys.exit('find_taps: no net carries old_row[%d]' % bit)
-        inverted, _, net = sorted(found)[0]
-        row_taps.append(net)
-        row_inverted |= int(inverted) << bit
-
     event = flop(netlist, 'u_doorbell.doorbell_event')
     doorbell_run = run_net(netlist, event)
     producer = [output_net(netlist, flop(netlist, 'u_doorbell.rmw_data[%d]' % bit)) for bit in range(16)]
@@ -196,7 +168,11 @@ def main():
     with open(arguments.tcl, 'w') as table:
         table.write('# Written by eco/find_taps.py from %s\n' % arguments.netlist)
         entries = {
-            'old_row_tap': row_taps,
+            **{'queue%d_read' % q: [netlist.instances[queue][1]['rd_out[%d]' % bit] for bit in range(ROW_BITS)]
+               for q, queue in enumerate(queues)},
+            'last_row_n': [output_net(netlist, flop(netlist, 'u_doorbell.last_row[%d]' % bit)) for bit in range(ROW_BITS)],
+            'read_select_n': [output_net(netlist, name) for name in selects],
+            'bypass_n': [output_net(netlist, bypass)],
             'producer_n': producer,
             'doorbell_n': [output_net(netlist, doorbell)],
             'doorbell_run_tap': [doorbell_run],
@@ -223,12 +199,8 @@ def main():
         table.write('set eco_reserved_shared {%s}\n' % ' '.join('{%s}' % name for name in shared))
         table.write('set eco_reserved_flops {%s}\n' % ' '.join('{%s}' % name for name in reserved_flops))
         table.write('set eco_response_flops {%s}\n' % ' '.join('{%s}' % name for name in response_flops))
-    with open(arguments.include, 'w') as include:
-        include.write('// Written by eco/find_taps.py from %s\n' % arguments.netlist)
-        include.write("localparam logic [%d:0] OLD_ROW_INVERTED = %d'h%x;\n" % (ROW_BITS - 1, ROW_BITS, row_inverted))
     print('find_taps: slot count cone of %d gates, %d of them shared' % (len(exclusive) + len(shared), len(shared)))
-    print('find_taps: %d row taps (%d inverted), doorbell run %s, CSR run %s'
-          % (len(row_taps), bin(row_inverted).count('1'), doorbell_run, csr_run))
+    print('find_taps: doorbell run %s, CSR run %s' % (doorbell_run, csr_run))
 
 
 if __name__ == '__main__':

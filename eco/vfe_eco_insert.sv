@@ -4,7 +4,13 @@ module vfe_eco_insert (
   input  logic         clk_csr,
 
   // DOORBELL ENGINE TAPS
-  input  logic [50:0]  old_row_tap,         // the row as the read-modify-write stage reads it
+  input  logic [50:0]  queue0_read,         // read data of the four queue macros
+  input  logic [50:0]  queue1_read,
+  input  logic [50:0]  queue2_read,
+  input  logic [50:0]  queue3_read,
+  input  logic [50:0]  last_row_n,          // the bypassed row, inverted flop outputs
+  input  logic [3:0]   read_select_n,       // rmw_read_select, inverted flop outputs
+  input  logic         bypass_n,            // rmw_bypass, inverted flop output
   input  logic [15:0]  producer_n,          // rmw_data[15:0], inverted flop outputs
   input  logic         doorbell_n,          // rmw_doorbell, inverted flop output
   input  logic         doorbell_run_tap,    // 1 while the doorbell engine is out of reset
@@ -24,9 +30,8 @@ module vfe_eco_insert (
   output logic [15:0]  response_fixed
 );
 
-  `include "taps.svh"
-
   logic [50:0] old_row;
+  logic [3:0]  read_select;
   logic [15:0] producer;
   logic [15:0] address;
   logic [1:0]  state;
@@ -41,11 +46,19 @@ module vfe_eco_insert (
   logic        dropped_read;
   logic [15:0] dropped_doorbells;
 
-  assign old_row  = old_row_tap ^ OLD_ROW_INVERTED;
-  assign producer = ~producer_n;
-  assign address  = ~address_n;
-  assign state    = ~state_n;
-  assign doorbell = ~doorbell_n;
+  assign read_select = ~read_select_n;
+  assign producer    = ~producer_n;
+  assign address     = ~address_n;
+  assign state       = ~state_n;
+  assign doorbell    = ~doorbell_n;
+
+  // ROW AS READ
+  // The check builds its own copy of the read-modify-write stage's row from the macros' read data.
+  // The frozen row select reaches its mux through the buffer tree of all 64 bits, about 100 ps after
+  // the macros' data; this copy is selected straight from the select flops.
+  assign old_row = ({51{~bypass_n}} & ~last_row_n) |
+                   ({51{read_select[0]}} & queue0_read) | ({51{read_select[1]}} & queue1_read) |
+                   ({51{read_select[2]}} & queue2_read) | ({51{read_select[3]}} & queue3_read);
 
   // INDEX CHECK
   assign producer_wrapped = producer < old_row[31:16];
@@ -56,17 +69,26 @@ module vfe_eco_insert (
   assign doorbell_applied_n = ~(doorbell & index_valid);
   assign dropped            = doorbell & ~index_valid;
 
+  // SLOT COUNT CORRECTION
   // The slot count's logic still sees every doorbell as applied, which keeps its path short. A dropped
   // doorbell that it takes as posting has its slot given back here; one that it takes as held back by
-  // moderation has already given it back there.
+  // moderation has already given it back there. The count's next value arrives last, bit 1 latest, so
+  // each bit of the decrement takes it through as few gates as it can.
   logic slot_free;
   logic rearm;
   logic counted_as_posted;
+  logic give_back;
+  logic borrow;
 
   assign slot_free         = reserved_n[2];
   assign rearm             = old_row[50] & (~upper_arming_n | (~lower_write_n & old_row[48] & old_row[49])) & slot_free;
   assign counted_as_posted = ~old_row[48] | old_row[49];
-  assign reserved_fixed    = reserved_next - {2'b0, dropped & counted_as_posted & ~rearm & doorbell_run_tap};
+  assign give_back         = dropped & counted_as_posted & ~rearm & doorbell_run_tap;
+  assign borrow            = give_back & ~reserved_next[0];
+
+  assign reserved_fixed[0] = reserved_next[0] ^ give_back;
+  assign reserved_fixed[1] = reserved_next[1] ^ borrow;
+  assign reserved_fixed[2] = reserved_next[1] ? reserved_next[2] : reserved_next[2] ^ borrow;
 
   always_ff @(posedge clk_doorbell) begin
     dropped_event <= doorbell_run_tap & dropped;
