@@ -4,7 +4,7 @@
 #
 #   stage        tool     script                     output
 #   eco-synth    gatesyn  tools/synth.tcl (copy)     the patched RTL's netlist, for the proofs and names
-#   eco-taps     python   eco/find_taps.py           taps.tcl and taps.svh: the frozen nets that the change reads
+#   eco-taps     python   eco/find_taps.py           taps.tcl: the frozen nets that the change reads
 #   eco-insert   gatesyn  tools/eco_insert.tcl       insert.v and insert.tcl: the inserted logic
 #   eco-layout   laypnr   eco/eco_layout.tcl         5_2_route.odb: inserted, placed and routed
 #   eco-repair   laypnr   eco/eco_repair.tcl         5_3_repair.odb: timing repaired on extracted wires, routed
@@ -23,21 +23,20 @@ eco-synth: eco-src
 	@$(MAKE) --no-print-directory -C $(ECO_COPY) synth THREADS=$(THREADS)
 	@mkdir -p $(ECO_BUILD) && cp $(ECO_PATCHED_NETLIST) $(ECO_BUILD)/1_synth.v
 
-eco_taps_cmd = python3 eco/find_taps.py $(BUILD)/6_final.v --lib $(SYNTH_LIBS) \
-    --tcl $(ECO_BUILD)/taps.tcl --include $(ECO_BUILD)/taps.svh
+eco_taps_cmd = python3 eco/find_taps.py $(BUILD)/6_final.v --lib $(SYNTH_LIBS) --tcl $(ECO_BUILD)/taps.tcl
 
 eco-taps: final
 	@mkdir -p $(ECO_BUILD)
 	$(call stamped,eco_taps,$(BUILD)/6_final.v eco/find_taps.py eco/netlist.py,python3 --version,$(ECO_BUILD)/taps.tcl,$(eco_taps_cmd))
 
 eco_insert_cmd = SYNTH_LIBS="$(SYNTH_LIBS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" THREADS=$(THREADS) \
-    ECO_INCLUDE=$(ECO_BUILD) ECO_INSERT_RTL=eco/vfe_eco_insert.sv ECO_INSERT_SDC=constraints/vfe_eco_insert.sdc \
+    ECO_INSERT_RTL=eco/vfe_eco_insert.sv ECO_INSERT_SDC=constraints/vfe_eco_insert.sdc \
     ECO_INSERT_NETLIST=$(ECO_BUILD)/insert.v gatesyn tools/eco_insert.tcl \
     && python3 eco/insert_table.py $(ECO_BUILD)/insert.v --patched $(ECO_BUILD)/1_synth.v -o $(ECO_BUILD)/insert.tcl
 
 eco-insert: eco-taps eco-synth
 	$(call stamped,eco_insert,eco/vfe_eco_insert.sv constraints/vfe_eco_insert.sdc tools/eco_insert.tcl eco/insert_table.py \
-	    $(ECO_BUILD)/taps.svh $(ECO_BUILD)/1_synth.v,gatesyn --version,$(ECO_BUILD)/insert.tcl,$(eco_insert_cmd))
+	    $(ECO_BUILD)/1_synth.v,gatesyn --version,$(ECO_BUILD)/insert.tcl,$(eco_insert_cmd))
 
 eco_layout_env = FLOW_INPUT=$(1) FLOW_OUTPUT=$(2) FLOW_REPORTS=$(ECO_REPORTS) SDC_FILE=$(FUNC_SDC) \
     PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(DESIGN) ECO_TAPS=$(ECO_BUILD)/taps.tcl ECO_CELLS=$(ECO_BUILD)/insert.tcl

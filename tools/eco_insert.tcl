@@ -11,7 +11,7 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -index_errors -top vfe_eco_insert -include $::env(ECO_INCLUDE) $::env(ECO_INSERT_RTL)
+read_rtl -index_errors -top vfe_eco_insert $::env(ECO_INSERT_RTL)
 link_design vfe_eco_insert
 read_sdc $::env(ECO_INSERT_SDC)
 set_timing_derate -late 1.10 -cell_delay
