@@ -255,20 +255,45 @@ set csr_flops [lmap name [lsort -dictionary [lmap flop $csr_flops {$flop getName
 splice $eco_csr_anchor $csr_flops
 
 # PLACEMENT
-# Each new cell goes to the mean of the pins it connects to, repeated so that chains of new cells settle
-# between their ends; the legaliser then moves only the new cells. The index check reads the queue rows
-# at the pins of the queue macros, so it lands beside them.
+# Each new cell goes to the weighted mean of the pins it connects to, repeated so that chains of new
+# cells settle between their ends; the legaliser then moves only the new cells. A tap counts at its
+# driver only, and taps from flops that switch early in the cycle count a quarter, so that the index
+# check gathers at the row it reads and the doorbell logic it drives rather than at the producer
+# index's flops, one of which sits 130 um west.
+set early_ports {producer_n doorbell_n doorbell_run_tap reserved_n upper_arming_n lower_write_n
+  address_n write_n state_n csr_run_tap}
+set early_nets [dict create]
+foreach port $early_ports {
+  foreach name [dict get $eco_taps $port] {
+    dict set early_nets $name 1
+  }
+}
+
+proc centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 set location [dict create]
 for {set round 0} {$round < 20} {incr round} {
   foreach inst $inserted {
     set sum_x 0.0
     set sum_y 0.0
-    set count 0
+    set weights 0.0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
       if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] in {CLK SE}} continue
-      foreach other [$net getITerms] {
+      set driver [$net getFirstOutput]
+      set others [$net getITerms]
+      set weight 1.0
+      if {[$iterm isInputSignal] && $driver ne "NULL" && [lsearch -exact $inserted [$driver getInst]] < 0} {
+        set others [list $driver]
+        if {[dict exists $early_nets [$net getName]]} {
+          set weight 0.25
+        }
+      }
+      foreach other $others {
         set other_inst [$other getInst]
         if {$other_inst eq $inst} continue
         if {[dict exists $location [$other_inst getName]]} {
@@ -276,19 +301,15 @@ for {set round 0} {$round < 20} {incr round} {
         } elseif {[lsearch -exact $inserted $other_inst] >= 0} {
           continue
         } else {
-          set box [$other getBBox]
-          set x [expr {([$box xMin] + [$box xMax]) / 2}]
-          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+          lassign [centre $other] x y
         }
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
+        set sum_x [expr {$sum_x + $weight * $x}]
+        set sum_y [expr {$sum_y + $weight * $y}]
+        set weights [expr {$weights + $weight}]
       }
     }
-    if {$count == 0} continue
-    set x [expr {$sum_x / $count}]
-    set y [expr {$sum_y / $count}]
-    dict set location [$inst getName] [list $x $y]
+    if {$weights == 0} continue
+    dict set location [$inst getName] [list [expr {$sum_x / $weights}] [expr {$sum_y / $weights}]]
   }
 }
 foreach inst $inserted {
