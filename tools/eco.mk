@@ -68,3 +68,18 @@ ECO_EQ_DIR := build/eco/eq
 
 eco-eq: eco-final
 	$(call equivalence,$(ECO_BUILD)/6_final.odb,$(ECO_EQ_DIR),$(ECO_PATCHED_RTL),$(ECO_COPY)/build/synth/stages,eco-eq)
+
+# PATHS STAGE BY STAGE
+# The worst setup paths into the slot count and the queue macros' write data and the worst hold paths,
+# each pin with its place, from the final database of PATHS_BUILD (the ECO by default,
+# build/vfe for the frozen design) and its SPEF.
+PATHS_BUILD ?= $(ECO_BUILD)
+
+.PHONY: eco-paths
+eco-paths:
+	@test -s $(PATHS_BUILD)/6_final.odb || { echo "eco-paths: $(PATHS_BUILD)/6_final.odb is missing"; exit 1; }
+	@mkdir -p $(PATHS_BUILD)/reports $(LOGS)
+	FLOW_INPUT=$(PATHS_BUILD)/6_final.odb FLOW_REPORTS=$(PATHS_BUILD)/reports SDC_FILE=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    laypnr -no_splash -threads $(THREADS) -exit eco/path_stages.tcl > $(LOGS)/eco_paths.log 2>&1 \
+	    || { tail -n 20 $(LOGS)/eco_paths.log; exit 1; }
+	python3 eco/path_table.py $(addprefix $(PATHS_BUILD)/reports/paths_,reserved.json write_data.json hold.json)
