@@ -52,3 +52,17 @@ bench-case: $(BENCH_VERILATOR)
 	@$(BENCH_VERILATOR) +test=registers +bad_expect +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/bad_expect.log 2>&1; \
 	if grep -q 'BENCH FAIL' $(BENCH_DIR)/bad_expect.log; then grep 'BENCH FAIL' $(BENCH_DIR)/bad_expect.log; \
 	else echo "bench-case: the wrong expectation was not caught"; exit 1; fi
+
+# A run that must fail: BENCH_CASE names its log, BENCH_CASE_ARGS gives its plusargs and
+# BENCH_CASE_MESSAGE the failure it must end with. It passes only on BENCH FAIL with that message.
+.PHONY: bench-must-fail
+bench-must-fail: $(BENCH_VERILATOR)
+	@log=$(BENCH_DIR)/$(BENCH_CASE).log; \
+	$(BENCH_VERILATOR) $(BENCH_CASE_ARGS) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	failure=$$(grep -m 1 '^BENCH FAIL' $$log); \
+	if [ -z "$$failure" ]; then echo "$(BENCH_CASE): FAIL, the run passed ($$log)"; exit 1; fi; \
+	echo "$$failure"; \
+	case "$$failure" in \
+	    *"$(BENCH_CASE_MESSAGE)"*) echo "$(BENCH_CASE): PASS, the run failed with the expected message";; \
+	    *) echo "$(BENCH_CASE): FAIL, the run failed for another reason ($$log)"; exit 1;; \
+	esac
