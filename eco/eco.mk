@@ -25,6 +25,16 @@ eco-bench: eco-src
 eco-model: eco-src
 	$(MAKE) --no-print-directory -C $(ECO_COPY)/model
 
+# FAILING CASES OF THE ECO BENCH
+# The firmware race with its own expectation flipped (+bad_race_expect) must fail with the message of
+# the step's own check.
+.PHONY: eco-race-case
+
+eco-race-case: eco-src
+	@$(MAKE) --no-print-directory -C $(ECO_COPY) bench-must-fail BENCH_CASE=eco_race_case \
+	    BENCH_CASE_ARGS="+test=doorbell_check +step=firmware_race +bad_race_expect" \
+	    BENCH_CASE_MESSAGE="row after firmware's lower-half write"
+
 # The ECO's placement picture for the documents: cells that the ECO added or changed in red.
 ECO_IMAGE_LEFS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
     $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
