@@ -26,14 +26,30 @@ eco-model: eco-src
 	$(MAKE) --no-print-directory -C $(ECO_COPY)/model
 
 # FAILING CASES OF THE ECO BENCH
-# The firmware race with its own expectation flipped (+bad_race_expect) must fail with the message of
-# the step's own check.
-.PHONY: eco-race-case
+# The firmware race with its own expectation flipped (+bad_race_expect), and each fault of
+# tests/cases/eco_*.patch on a copy of the patched sources, must fail with the message of the check
+# they are aimed at.
+ECO_FAULTS := build/eco/faults
+ECO_FAULT_CASES := clear_wins count_late
+ECO_FAULT_MESSAGE_clear_wins := a clearing write left DROPPED_DOORBELLS at
+ECO_FAULT_MESSAGE_count_late := a dropped doorbell reached DROPPED_DOORBELLS in another cycle
+
+.PHONY: eco-race-case eco-fault-cases
 
 eco-race-case: eco-src
 	@$(MAKE) --no-print-directory -C $(ECO_COPY) bench-must-fail BENCH_CASE=eco_race_case \
 	    BENCH_CASE_ARGS="+test=doorbell_check +step=firmware_race +bad_race_expect" \
 	    BENCH_CASE_MESSAGE="row after firmware's lower-half write"
+
+eco-fault-cases: $(addprefix eco-fault-,$(ECO_FAULT_CASES))
+
+eco-fault-%: eco-src
+	@test -f tests/cases/eco_$*.patch || { echo "eco-fault-$*: tests/cases/eco_$*.patch is missing"; exit 1; }
+	@mkdir -p $(ECO_FAULTS)/$*
+	@rsync -rc --delete --exclude /build $(ECO_COPY)/ $(ECO_FAULTS)/$*/
+	@patch -p1 -s -d $(ECO_FAULTS)/$* < tests/cases/eco_$*.patch || { echo "eco-fault-$*: the patch does not apply"; exit 1; }
+	@$(MAKE) --no-print-directory -C $(ECO_FAULTS)/$* bench-must-fail BENCH_CASE=eco_$* \
+	    BENCH_CASE_ARGS="+test=doorbell_check +step=dropped_timing" BENCH_CASE_MESSAGE="$(ECO_FAULT_MESSAGE_$*)"
 
 # The ECO's placement picture for the documents: cells that the ECO added or changed in red.
 ECO_IMAGE_LEFS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
