@@ -31,6 +31,35 @@ foreach inst [$block getInsts] {
 # layout of run hold_classes, far below the frozen design's margin.
 set local_only {-skip_size_down -skip_buffer_removal -skip_remap -skip_cell_moves -skip_placing_again -skip_vt_swap}
 repair_timing -setup -setup_margin 40 -few_cells {*}$local_only
+
+# The paths into the flops that the inserted logic drives are then repaired up to the frozen design's
+# margin, about 105 ps in this reading. Every cell outside their fan-in is held, so that the frozen
+# paths keep their cells.
+set eco_ends {}
+foreach inst [$block getInsts] {
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+  set driver [[$data getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match eco_* [[$driver getInst] getName]]} {
+    lappend eco_ends [sta::db_to_sta_pin $data]
+  }
+}
+set eco_cone [dict create]
+foreach cell [get_fanin -to $eco_ends -only_cells -flat] {
+  dict set eco_cone [get_full_name $cell] 1
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $eco_cone [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+puts "ECO repair: [llength $eco_ends] flops driven by inserted cells, [dict size $eco_cone] cells in their fan-in"
+repair_timing -setup -setup_margin 105 {*}$local_only
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 repair_timing -hold -hold_margin 4 -hold_missed_only {*}$local_only
 
 # Resized and new cells are legalised; every other cell stays locked.
