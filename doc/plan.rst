@@ -487,20 +487,30 @@ database. The RTL, bench and model changes are patches in ``eco/`` that ``make e
 copy in ``build/eco/src``. The layout change is a script on the frozen final database, in stages:
 
 - the patched RTL is synthesised whole, for the equivalence proofs and the new registers' names
-- ``eco/find_taps.py`` finds the frozen netlist's nets that the change reads (the queue row as the
-  read-modify-write stage reads it, the doorbell flop, the slot count's next value, the CSR address,
-  state and read data) and proves each one's function on random vectors of its cut points
-- the inserted logic (``eco/vfe_eco_insert.sv``), written against those nets, is synthesised alone
+- ``eco/find_taps.py`` finds the frozen netlist's nets that the change reads (the queue macros' read
+  data and the flops that select the row, the doorbell flop, the slot count's next value, the CSR
+  address, state and read data) by their registers' and macros' names, and the two reset terms by their
+  function, proved on random vectors of their cut points
+- the inserted logic (``eco/vfe_eco_insert.sv``), written against those nets, is synthesised alone, at
+  the arrivals of the frozen layout. The index check builds its own copy of the row from the macros'
+  read data, selected straight from the select flops, because the frozen row mux gets its select
+  through the buffer tree of all 64 bits about 100 ps after the data.
 - ``eco/eco_layout.tcl`` adds it to the database. Every functional load of the doorbell flop moves to
   the gated doorbell, except the slot count's logic, which keeps the ungated doorbell so that its long
   adder path starts early; two gates that it shares with the notification logic are cloned for it, and
   the inserted logic corrects its result for a dropped doorbell. The CSR read data and the slot count
   take the inserted logic's outputs at their flops' D pins. The 17 new flops are scan flops, spliced
   into the chains of a neighbouring doorbell flop and CSR read-data flop, with a buffer at each new
-  joint, and each is clocked from the nearest leaf of the ungated clock tree. New cells go to the mean of the pins they connect to, the legaliser moves only them, and a new
-  cell takes a spare cell of its function within 25 um. Routing is incremental.
+  joint. Each new flop takes the nearest leaf of the ungated clock tree whose arrival at both corners
+  lies within 8 ps of the frozen flops it exchanges data with, and whose sink count stays below the
+  tree's largest. New cells go to the weighted mean of the pins they connect to, a tap counting at its
+  driver and a tap from an early flop at a quarter; the legaliser moves only them, and a new cell takes
+  a spare cell of its function within 25 um. Routing is incremental.
 - ``eco/eco_repair.tcl`` repairs setup to 40 ps and hold to 4 ps on extracted wires with local steps
-  only (no downsizing, cone rebuilding, buffer removal or cell moves), then routes again
+  only (no downsizing, cone rebuilding, buffer removal or cell moves). It then repairs the fan-in of the
+  flops that inserted cells drive up to 105 ps, the frozen design's margin in the flow's reading, with
+  every other cell held, since the slot count's correction comes after the frozen count's late bits.
+  It routes again.
 - ``flow/final.tcl`` fills and writes the ECO's database, DEF, netlist and SPEF, and the GDS follows.
 
 The ECO has its own sign-off configuration, ``signoff/vfe_eco.toml``, with the same locked limits, a
@@ -508,7 +518,7 @@ The ECO has its own sign-off configuration, ``signoff/vfe_eco.toml``, with the s
 frozen cells moved or resized. The table keeps no cell places, because the repair may move the cells
 that it resizes, so ``make check-eco-macros`` compares every macro's place with the frozen design's.
 ``make signoff`` builds and signs off both designs. The placement trials are in run record ECO layout of
-the doorbell index check.
+the doorbell index check, and those of release 1.1 in run record ECO re-spin for release 1.1.
 
 Test
 ----

@@ -33,3 +33,9 @@ fabric_reset_case,2026-12-20,7c3d36b,bench,,,,,,,one-change faults of the fabric
 signoff_5,2026-12-20,197f179,sign-off of vfe and vfe_eco,111.8,0,5.8,0,0,4678.1,clean checkout; SIGNOFF PASS vfe (28 checks) and vfe_eco (28 checks; setup +30.6 ps; 241 cells added; 8 resized; 0 moved); project checks passed on both; see signoff_5.rst
 signoff_6,2026-12-20,56d3749,sign-off of vfe and vfe_eco,111.8,0,5.8,0,0,4678.1,clean checkout beside the lock; SIGNOFF PASS vfe (29 checks) and vfe_eco (30 checks; setup +55.9 ps; hold +4.8 ps; 15 of 27663 frozen cells moved or resized); project checks and eco macro check passed on both; release 1.0; see signoff_6.rst
 release_1,2026-12-20,56d3749,release sign-off of vfe and vfe_eco,111.8,0,5.8,0,0,4678.1,signoff run --release on the builds of signoff_6; SIGNOFF PASS vfe (30 checks) and vfe_eco (31 checks); record check within 2%; make eco-eq EQUIVALENT; see release_1.rst
+eco_g,2026-12-21,a6d8470,ECO final,42.2,0,5.4,0,0,,new flops on the nearest leaf within 8 ps of their partners' clock at SS and FF; slot count +42.9 and write data +42.2 in the flow's reading; see eco_respin.rst
+eco_h,2026-12-21,e56655e,ECO sign-off slack and clocks,73.7,0,5.8,0,0,,index check on its own copy of the row; correction through fewer gates; synthesis at the frozen layout's arrivals; weighted placement; write data +173.8 and slot count +64.8 in the flow; clock skew 33.0 ps; see eco_respin.rst
+eco_i,2026-12-21,48ba4af,ECO sign-off slack and clocks,113.2,0,5.8,0,0,,fan-in of the flops that inserted cells drive repaired to 105 ps with other cells held; 24 resized and 9 buffers added; clock skew 33.0 ps; make eco-eq EQUIVALENT; see eco_respin.rst
+eco_j,2026-12-21,e56655e,ECO final,45.2,0,5.4,0,0,,trial on e56655e, dropped: slot count bits 0 and 1 taken ahead of the reset term; flow's timing; see eco_respin.rst
+eco_k,2026-12-21,48ba4af,ECO final,94.8,0,5.4,0,0,,trial on 48ba4af, dropped: one index check for each row source chosen at the end; 694 cells from synthesis; write data +98.7; make eco-eq INCONCLUSIVE (exit 2); see eco_respin.rst
+eco_bench_checks,2026-12-21,f88437d,bench,,,,,,,ECO bench steps firmware_race and dropped_timing; wrong expectation and two RTL faults each fail; partial sign-off of vfe_eco 5 of 5 passed with mutants 30 of 30 and 20 of 20; see eco_bench_checks.rst
