@@ -25,7 +25,8 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-# Only small local steps: no cone is rebuilt and no frozen cell is downsized or taken out, and repair
+# Only small local steps: no cone is rebuilt, no cell is taken out and downsizing is barred, though
+# a load may still be sized down to unload a critical net (one XOR2 in run signoff_7), and repair
 # moves no cell itself, though the legaliser below may move a cell that it resized. Setup is
 # repaired up to 40 ps, since the gated doorbell's paths to the queue macros came out near 16 ps on the
 # layout of run hold_classes, far below the frozen design's margin.
