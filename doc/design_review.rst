@@ -197,7 +197,7 @@ reviewer with no part in it, given only the requirements and the changed specifi
 concrete cases through it. The rule's formula, its prose and its example table were checked against
 ``(P - C) mod N >= (S - C) mod N`` for every size up to 11 and every stored index pair, with no
 mismatch. Twelve faults were reported, E1 to E12. The specification was then changed for each, and the
-RTL patch was written from the changed text. Results name the clean-checkout sign-off run signoff_6 of
+RTL patch was written from the changed text. Results name the clean-checkout sign-off run signoff_7 of
 the ECO design.
 
 .. list-table::
@@ -222,9 +222,9 @@ the ECO design.
        not behind the written one is applied, is stated there. No hardware fix: a write path for ``ci``
        alone changes the AHB decode and the table pipeline, beyond this ECO's scope, and the row format
        is frozen.
-     - no test of the race itself, which rests on the firmware rule; doorbell_check
-       (drops_against_table_writes) covers drops against AHB writes of the row
-     - ECO bench passes (run signoff_6, twelve runs); the rule is not tested
+     - doorbell_check (firmware_race: the race with firmware that follows the rule;
+       drops_against_table_writes: drops against AHB writes of the row)
+     - ECO bench passes (run signoff_7, twelve runs); firmware that breaks the rule is not tested
    * - E2
      - The meaning of ``ci`` was not given. Firmware that never writes it, or keeps "last entry
        consumed", sees legal doorbells dropped.
@@ -232,22 +232,22 @@ the ECO design.
      - ``C`` is the next entry that the consumer reads, and firmware must keep it current; stated with
        the consequence of a stale ``C``.
      - doorbell_check (index_rule_cases)
-     - ECO bench passes (run signoff_6, twelve runs)
+     - ECO bench passes (run signoff_7, twelve runs)
    * - E3
      - No rule said when a read or clear of the counter sees a drop. A doorbell bound to be dropped that
        waits in ISSUE for a notification slot behind a stalled mailbox is missed by every read.
      - medium
      - A read or clear performed in core cycle ``u`` sees every doorbell whose read-modify-write stage was
        in cycle ``u - 2`` or earlier, and one waiting in ISSUE is named as not yet counted.
-     - doorbell_check (dropped_register, drops_give_back_slots)
-     - ECO bench passes (run signoff_6, twelve runs)
+     - doorbell_check (dropped_register, drops_give_back_slots, dropped_timing)
+     - ECO bench passes (run signoff_7, twelve runs)
    * - E4
      - "A drop in the cycle in which a clearing write is performed" had two readings, two cycles apart.
      - medium
      - The reference cycle is given: with the stage in cycle ``t``, a clear in ``t + 1`` leaves 1 and a
        later one leaves 0.
-     - doorbell_check (clear_beside_drop)
-     - ECO bench passes (run signoff_6, twelve runs)
+     - doorbell_check (clear_beside_drop, dropped_timing)
+     - ECO bench passes (run signoff_7, twelve runs)
    * - E5
      - The cycle at which a dropped doorbell frees its notification slot was not given, so a re-arm write
        just behind it could end with ERROR or not.
@@ -255,14 +255,14 @@ the ECO design.
      - The slot is free at the end of the doorbell's read-modify-write stage; a re-arm that finds no slot
        before then ends with ERROR.
      - doorbell_check (drops_give_back_slots)
-     - ECO bench passes (run signoff_6, twelve runs)
+     - ECO bench passes (run signoff_7, twelve runs)
    * - E6
      - A dropped doorbell is a dropped request, and the CSR table counts "dropped requests" in
        UNSUPPORTED.
      - medium
      - A dropped doorbell counts in REQUESTS and DROPPED_DOORBELLS only.
      - doorbell_check (index_rule_cases)
-     - ECO bench passes (run signoff_6, twelve runs)
+     - ECO bench passes (run signoff_7, twelve runs)
    * - E7
      - "The first cycle after the fabric reset ends" could mean the pin's rise or the synchronised
        release.
@@ -270,38 +270,38 @@ the ECO design.
      - "Ends" is the rise of the reset pin, and section AHB-Lite and the two resets applies unchanged to a
        transfer offered then.
      - doorbell_check (dropped_across_resets)
-     - ECO bench passes (run signoff_6, twelve runs)
+     - ECO bench passes (run signoff_7, twelve runs)
    * - E8
      - "Including ``S - 1``" reads 0xFFFF when ``S`` = 0.
      - minor
      - Written as ``(S - 1) mod N``.
      - doorbell_check (index_rule_cases)
-     - ECO bench passes (run signoff_6, twelve runs)
+     - ECO bench passes (run signoff_7, twelve runs)
    * - E9
      - "No closer to ``C`` than ``S`` along the ring" can be read as the shorter distance either way. All
        examples had ``S`` above ``C``.
      - minor
      - Reworded as entries counted forward from ``C``; a second example table with ``S`` below ``C``.
      - doorbell_check (index_rule_cases)
-     - ECO bench passes (run signoff_6, twelve runs)
+     - ECO bench passes (run signoff_7, twelve runs)
    * - E10
      - The counter is 16 bits and saturates, against the rule that counters are 32 bits and wrap, and is
        marked RW although a write stores nothing.
      - minor
      - Stated as an exception to both rules.
      - doorbell_check (dropped_register, dropped_saturation)
-     - ECO bench passes (run signoff_6, twelve runs)
+     - ECO bench passes (run signoff_7, twelve runs)
    * - E11
      - A stored ``pi`` at or above the size, for example after a smaller size is written to a queue in
        use, makes the queue drop every doorbell.
      - minor
      - Firmware must keep ``pi`` below the size; the outcome for such a row is stated.
      - doorbell_check (index_rule_cases)
-     - ECO bench passes (run signoff_6, twelve runs)
+     - ECO bench passes (run signoff_7, twelve runs)
    * - E12
      - "After which the counter reads 0" and "the count as it stood" were loose across resets.
      - minor
      - Reads 0 until the first drop after a core reset; after a fabric reset a read returns the count
        when the core side performs it.
      - doorbell_check (dropped_across_resets)
-     - ECO bench passes (run signoff_6, twelve runs)
+     - ECO bench passes (run signoff_7, twelve runs)

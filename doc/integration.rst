@@ -168,18 +168,18 @@ Constraints         Each mode at each corner with the netlist and SPEF: no unmat
 GDS                 One top cell ``vfe`` with the abstract's outline
 ==================  ===================================================================================
 
-The read-back of the constraints in run signoff_6 (commit 56d3749) gave these worst slacks. The
-sign-off read +111.8 ps setup and +5.8 ps hold in ``func`` for the frozen design and +55.9 ps and
-+4.8 ps for the ECO. In ``shift`` the hand-off constraints leave ``scan_en`` free, so they also time
+The read-back of the constraints in run signoff_7 (commit 4b07488) gave these worst slacks. The
+sign-off read +111.8 ps setup and +5.8 ps hold in ``func`` for the frozen design and +113.2 ps and
++5.8 ps for the ECO. In ``shift`` the hand-off constraints leave ``scan_en`` free, so they also time
 the functional paths at 10 ns, and their hold figures are not the sign-off's.
 
 =========  ======  ================  ================  ================  ================
 Mode       Corner  Setup, frozen     Hold, frozen      Setup, ECO        Hold, ECO
 =========  ======  ================  ================  ================  ================
-func       SS      +110.2 ps         +22.7 ps          +48.6 ps          +22.8 ps
-func       FF      +275.7 ps         +5.9 ps           +261.6 ps         +5.7 ps
-shift      SS      +747.3 ps         +13.2 ps          +747.3 ps         +9.8 ps
-shift      FF      +868.8 ps         +3.3 ps           +868.8 ps         +1.5 ps
+func       SS      +110.2 ps         +22.7 ps          +111.8 ps         +22.8 ps
+func       FF      +275.7 ps         +5.9 ps           +285.0 ps         +5.9 ps
+shift      SS      +747.3 ps         +13.2 ps          +747.2 ps         +13.2 ps
+shift      FF      +868.8 ps         +3.3 ps           +868.8 ps         +3.2 ps
 =========  ======  ================  ================  ================  ================
 
 Power
@@ -198,7 +198,7 @@ VSS      9.96 + 14.48 k, k = 0 to 19        21.04, 61.04, 101.04, 141.04
 =======  =================================  ==========================
 
 The block's share of the static IR budget is 3% per rail (21 mV at the typical 0.7 V), from the feed
-points to its cells and macros. Run signoff_6 read 2.25% on VDD and 2.05% on VSS for both designs, an
+points to its cells and macros. Run signoff_7 read 2.25% on VDD and 2.05% on VSS for both designs, an
 estimate because the
 SRAMs' power comes from typical-only views. The drops of the two levels add, so the chip's drop from its
 supply to the feed points counts against the chip's own budget, which must leave the block's 3% on top
@@ -220,4 +220,4 @@ plan, section ECO), so the chip's floorplan, bump plan and port budgets are not 
 design's views are built by ``make views-eco`` into build/vfe_eco/views, its abstract, models and pin
 order are committed in views/vfe_eco, and they replace the frozen design's at hand-off. Its pins and pin order
 equal the frozen design's, while its abstract's obstructions and its models differ where the change was
-placed and routed. Run signoff_6 gives the figures of both designs.
+placed and routed. Run signoff_7 gives the figures of both designs (release 1.1).

@@ -39,3 +39,5 @@ eco_i,2026-12-21,48ba4af,ECO sign-off slack and clocks,113.2,0,5.8,0,0,,fan-in o
 eco_j,2026-12-21,e56655e,ECO final,45.2,0,5.4,0,0,,trial on e56655e, dropped: slot count bits 0 and 1 taken ahead of the reset term; flow's timing; see eco_respin.rst
 eco_k,2026-12-21,48ba4af,ECO final,94.8,0,5.4,0,0,,trial on 48ba4af, dropped: one index check for each row source chosen at the end; 694 cells from synthesis; write data +98.7; make eco-eq INCONCLUSIVE (exit 2); see eco_respin.rst
 eco_bench_checks,2026-12-21,f88437d,bench,,,,,,,ECO bench steps firmware_race and dropped_timing; wrong expectation and two RTL faults each fail; partial sign-off of vfe_eco 5 of 5 passed with mutants 30 of 30 and 20 of 20; see eco_bench_checks.rst
+signoff_7,2026-12-21,4b07488,sign-off of vfe and vfe_eco,111.8,0,5.8,0,0,4678.1,clean checkout beside the lock in 41 min on 8 threads; SIGNOFF PASS vfe (29 checks) and vfe_eco (30 checks; setup +113.2 ps; hold +5.8 ps; clock skew 33.0 ps; 26 of 27663 frozen cells moved or resized); frozen DEF netlist and SPEF byte-identical to signoff_6; project checks and eco macro check passed on both; release 1.1; see signoff_7.rst
+release_1_1,2026-12-21,4b07488,release sign-off of vfe and vfe_eco,111.8,0,5.8,0,0,4678.1,signoff run --release on the builds of signoff_7; SIGNOFF PASS vfe (30 checks) and vfe_eco (31 checks); record check within 2%; make eco-eq EQUIVALENT; see release_1_1.rst

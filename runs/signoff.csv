@@ -20,17 +20,17 @@ vfe_eco,bench_access_rate_pct,100
 vfe_eco,bench_doorbell_latency_cycles,5
 vfe_eco,bench_read_latency_cycles,5
 vfe_eco,bench_same_macro_write_rate_pct,50
-vfe_eco,cell_area_um2,4707.14
+vfe_eco,cell_area_um2,4733.37
 vfe_eco,core_area_um2,40339.4
 vfe_eco,die_area_um2,41575.7
-vfe_eco,eco_changed_pct,0.0542241
+vfe_eco,eco_changed_pct,0.0939884
 vfe_eco,excepted_endpoints,378
 vfe_eco,exceptions,16
-vfe_eco,hold_slack_ns,0.004815
+vfe_eco,hold_slack_ns,0.005801
 vfe_eco,max_delays_ns,1
 vfe_eco,period_ns,1.176
-vfe_eco,power_mw,103.597
-vfe_eco,setup_slack_ns,0.055899
+vfe_eco,power_mw,103.607
+vfe_eco,setup_slack_ns,0.113211
 vfe_eco,synth_cells,19340
 vfe_eco,timed_endpoints,34157
-vfe_eco,wire_length_um,459905
+vfe_eco,wire_length_um,462721
