@@ -125,5 +125,5 @@ What was not done
 
 The resized and added cells of the repair count against the ECO's share of changed frozen cells, which
 the clean-checkout sign-off gives. No trial moved the frozen count's own gates or changed its logic, and
-the spare cells are used only where a spare of the same function lies within 25 um (two, at the CSR
-read mux, as before). The trials eco_g, eco_j and eco_k were judged by the flow's timer only.
+the spare cells are used only where a spare of the same function lies within 25 um (four in run
+eco_i, all at the CSR read mux, against two in release 1.0). The trials eco_g, eco_j and eco_k were judged by the flow's timer only.
