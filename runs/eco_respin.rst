@@ -123,7 +123,8 @@ slot count's three flops at the top of the list and the frozen mailbox paths nex
 What was not done
 -----------------
 
-The resized and added cells of the repair count against the ECO's share of changed frozen cells, which
-the clean-checkout sign-off gives. No trial moved the frozen count's own gates or changed its logic, and
-the spare cells are used only where a spare of the same function lies within 25 um (four in run
-eco_i, all at the CSR read mux, against two in release 1.0). The trials eco_g, eco_j and eco_k were judged by the flow's timer only.
+The resized and moved cells of the repair count against the ECO's share of changed frozen cells: 26
+of 27,663 in run signoff_7 (0.094%). No trial changed the frozen count's logic, though the repair of
+run eco_i upsized some of its gates and the legaliser moved three of them. Spare cells are used only
+where a spare of the same function lies within 25 um (four in run eco_i, all at the CSR read mux,
+against two in release 1.0). The trials eco_g, eco_j and eco_k were judged by the flow's timer only.
