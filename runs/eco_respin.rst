@@ -12,7 +12,7 @@ sign-off's ``--only slack,clocks`` on a copy of the trial's final views.
 Run      Change                                                          Slot      Write     Hold   Skew
                                                                          count     data      (ps)   (ps)
 =======  ==============================================================  ========  ========  =====  =====
-1.0      release 1.0, rebuilt from commit a334ad9 (flow)                 +48.6     +46.9     +5.4
+1.0      release 1.0's ECO database of run signoff_6 (flow)              +48.6     +46.9     +5.4
 eco_g    new flops on a leaf by arrival (flow)                           +42.9     +42.2     +5.4
 eco_h    own copy of the row, correction and synthesis constraints       +62.0     +77.1     +5.4
          (flow); then with the weighted placement (flow)                 +64.8     +173.8    +5.4
@@ -23,8 +23,8 @@ eco_j    trial: count bits 0 and 1 ahead of the reset term (flow)        +45.2
 eco_k    trial: one index check a row source, chosen at the end (flow)   +94.8     +98.7     +5.4
 =======  ==============================================================  ========  ========  =====  =====
 
-Runs eco_g, eco_h and eco_i are what commits a6d8470, 25221b0, e56655e and 48ba4af keep. The sign-off's worst setup and
-hold are those of the whole design; for eco_i both equal or pass the frozen design's (+111.8 ps and
+Runs eco_g, eco_h and eco_i are what commits a6d8470, 25221b0, e56655e and 48ba4af keep. The
+sign-off's worst setup and hold are those of the whole design; for eco_i both equal or pass the frozen design's (+111.8 ps and
 +5.8 ps), and the worst hold path is the frozen one from ``ahb_hwdata[12]``.
 
 Clock leaves
@@ -46,7 +46,8 @@ a leaf may reach, so slew stays as built)::
 
 The counter flops now share leaves 55 and 73 with the CSR, the skew figure is 33.0 ps (frozen 32.8),
 the worst clock pin slew 27.28 ps (frozen 27.23), and the counter's path into the read data holds by
-+31.3 ps in the flow, from +5.7. The repair stage then added no hold cell, where release 1.0 added nine.
++31.3 ps in the flow, from +5.7. The repair stage then found no hold miss, where release 1.0's found three and added nine hold
+buffers.
 
 The write data of the queue rows
 --------------------------------
@@ -67,18 +68,18 @@ mux. The gates after it were placed at the mean of every pin of their nets, so o
 had sized them for a 40 fF load with no input delays on the flop taps.
 
 We tried the question both ways. A check on each source of the row, chosen at its end by the select
-(run eco_k, 694 cells from synthesis), reached +98.7 ps on the write data, but the equivalence check could not
-prove it::
+(run eco_k, 694 cells from synthesis), reached +98.7 ps on the write data, but the equivalence check
+could not prove it::
 
     Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the
     reset, if there is one: without it the candidate may start in a state that the golden lacks
 
 The select flops have no reset, and the choice at the end equals the check on the mixed row only while
-at most one source is selected, which holds after the first doorbell but not from power-up. The check
-now builds its own copy of the row from the macros' read data and the select flops' outputs (run eco_h),
-which equals the frozen row for any state of those flops, so it starts with the data instead of after
-the frozen select tree, with one comparator instead of five (450 cells from synthesis). With the inserted
-logic synthesised against the frozen layout's arrivals and placed with taps counted at their drivers,
+at most one source is selected, which holds once the flops have been loaded but not from power-up. The check
+now builds its own copy of the row from the macros' read data and the select flops' outputs (run
+eco_h), which equals the frozen row for any state of those flops, so it starts with the data instead of
+after the frozen select tree, with one comparator instead of five (450 cells from synthesis). With the
+inserted logic synthesised against the frozen layout's arrivals and placed with taps counted at their drivers,
 early flop taps at a quarter, the same path reads::
 
     460.3  rmw_bypass QN
@@ -107,9 +108,9 @@ synthesis three gates after it, +45.2 ps in the flow, and was dropped.
 
 The repair stage now repairs, after its 40 ps pass, the fan-in of every flop that an inserted cell
 drives up to 105 ps, the frozen design's margin in the flow's reading (104.3 ps), with every cell
-outside that fan-in held by dont-touch (run eco_i). The stage resized 24 cells and added 9 buffers, among them
-the port buffer of ``mbox_out_ready`` (BUFx2 to BUFx6f), the AND2 behind it (x2 to x4) and a buffer
-that takes the slot count's full adder off the ten loads of ``_24767_``::
+outside that fan-in held by dont-touch (run eco_i). The stage resized 24 cells, among them the port
+buffer of ``mbox_out_ready`` (BUFx2 to BUFx6f) and the AND2 behind it (x2 to x4), and added 9 buffers,
+one of which takes the slot count's full adder off the ten loads of ``_24767_``::
 
    1001.0  mbox_out_ready
    1133.0  rebuffer11938/Y       new buffer, 41 + 27 ps where _24767_ alone took 68
@@ -118,7 +119,8 @@ that takes the slot count's full adder off the ten loads of ``_24767_``::
    1304.0  reserved[2] D         required 1409.0, slack +105.2
 
 The sign-off then read +113.2 ps setup for the ECO, above the frozen design's +111.8 ps, with the
-slot count's three flops at the top of the list and the frozen mailbox paths next.
+slot count's three flops at the top of the list (+113.2 to +121.9 ps) and the frozen mailbox paths
+next (+131.7 ps to the port gate, which the upsized port buffer also serves).
 
 What was not done
 -----------------
