@@ -269,8 +269,8 @@ foreach port $early_ports {
   }
 }
 
-proc centre {iterm} {
-  set box [$iterm getBBox]
+proc centre {object} {
+  set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -359,9 +359,7 @@ foreach net [$block getNets] {
     lappend slow [get_property $pin arrival_max_rise]
     lappend fast [get_property $pin arrival_min_rise]
   }
-  set box [[$driver getInst] getBBox]
-  lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-    [median $slow] [median $fast] [llength $slow]]
+  lappend leaves [list $net {*}[centre [$driver getInst]] [median $slow] [median $fast] [llength $slow]]
   set leaf_limit [expr {max($leaf_limit, [llength $slow])}]
 }
 if {[llength $leaves] == 0} {
@@ -383,9 +381,7 @@ foreach flop $inserted_flops {
   set target_slow [median [lmap pin $partners {get_property $pin arrival_max_rise}]]
   set target_fast [median [lmap pin $partners {get_property $pin arrival_min_rise}]]
 
-  set box [$flop getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [centre $flop] x y
   set best ""
   set best_distance 1e30
   foreach leaf $leaves {
