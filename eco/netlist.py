@@ -210,24 +210,6 @@ class Netlist:
                 return 0
         return polarity
 
-    def forward(self, net, depth):
-        """Nets reached from a net through combinational cells, up to a depth."""
-        found = []
-        frontier = [net]
-        for _ in range(depth):
-            following = []
-            for current in frontier:
-                for name, _ in self.loads.get(current, []):
-                    master, pins = self.instances[name]
-                    if master.startswith(CUT_MASTERS):
-                        continue
-                    for pin, other in pins.items():
-                        if OUTPUT_PINS.match(pin) and other not in found:
-                            found.append(other)
-                            following.append(other)
-            frontier = following
-        return found
-
     def find(self, pattern):
         matches = [name for name in self.instances if re.fullmatch(pattern, name)]
         if len(matches) != 1:
