@@ -5,7 +5,8 @@ set_clock_uncertainty -setup 35 [get_clocks core_clk]
 
 # TAPS
 # Input delays are the frozen layout's arrivals at the slow corner less the mean flop clock latency of
-# 350 ps. The queue macros' read data arrives about 225 ps into the cycle, the flop outputs about 80 to 100.
+# 350 ps. The queue macros' read data arrives about 225 ps into the cycle, the flop outputs about 80
+to 100.
 set read_inputs [get_ports {queue*_read*}]
 set_input_delay 230 -clock core_clk $read_inputs
 
@@ -14,9 +15,10 @@ set_input_delay 230 -clock core_clk $read_inputs
 set_input_delay 900 -clock core_clk [get_ports {reserved_next[0]}]
 set_input_delay 945 -clock core_clk [get_ports {reserved_next[1]}]
 set_input_delay 935 -clock core_clk [get_ports {reserved_next[2]}]
-set flop_inputs [get_ports {last_row_n* read_select_n* bypass_n producer_n* doorbell_n doorbell_run_tap reserved_n*
+# The other taps are flop outputs or shallow logic behind them.
+set early_inputs [get_ports {last_row_n* read_select_n* bypass_n producer_n* doorbell_n doorbell_run_tap reserved_n*
     upper_arming_n lower_write_n address_n* write_n state_n* csr_run_tap response_next*}]
-set_input_delay 100 -clock core_clk $flop_inputs
+set_input_delay 100 -clock core_clk $early_inputs
 
 # The doorbell's functional loads sit behind the gated doorbell: the notification logic and the queue
 # rows' write data, about 40 pins. The write data needs about 320 ps after it.
