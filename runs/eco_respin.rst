@@ -69,12 +69,8 @@ had sized them for a 40 fF load with no input delays on the flop taps.
 
 We tried the question both ways. A check on each source of the row, chosen at its end by the select
 (run eco_k, 694 cells from synthesis), reached +98.7 ps on the write data, but the equivalence check
-could not prove it::
-
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the
-    reset, if there is one: without it the candidate may start in a state that the golden lacks
-
-The select flops have no reset, and the choice at the end equals the check on the mixed row only while
+could not prove it. It ended without an answer (exit 2), having found no relation between the registers
+that holds from power-up (the tools' README quotes its verdict). The select flops have no reset, and the choice at the end equals the check on the mixed row only while
 at most one source is selected, which holds once the flops have been loaded but not from power-up. The check
 now builds its own copy of the row from the macros' read data and the select flops' outputs (run
 eco_h), which equals the frozen row for any state of those flops, so it starts with the data instead of
