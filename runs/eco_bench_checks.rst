@@ -51,9 +51,8 @@ Command                                                   Result
 ``make eco-fault-cases``                                  PASS, both faults fail with their messages
 ``make -C build/eco/faults/NAME bench-verilator`` and     only ``doorbell_check`` fails, for each fault
 ``bench-four-state``                                      and in each simulator
-``signoff run signoff/vfe_eco.toml --only                 SIGNOFF PARTIAL vfe_eco, 5 of 5 passed
-lock,design,bench,coverage,mutants -j 4 --out
-build/signoff-ci-eco``
+the sign-off command on ``vfe_eco`` with ``--only``       SIGNOFF PARTIAL vfe_eco, 5 of 5 passed
+``lock,design,bench,coverage,mutants -j 4``
 ``make bench-case``                                       BENCH FAIL on the wrong expectation, as it must
 ``make signoff-ci``                                       SIGNOFF PARTIAL vfe, 5 of 5 passed
 ========================================================  ==============================================
