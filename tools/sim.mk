@@ -47,11 +47,11 @@ bench-four-state: $(BENCH_DIR)/files.f
 	@$(call bench_run_all,poppy,poppy sim -f $(BENCH_DIR)/files.f $(BENCH_INC) --top $(BENCH_TOP) --seed 1 --threads 1 --cache $(BENCH_DIR)/poppy-cache)
 
 # The bench's failing case: +bad_expect flips one bit of the first
-# completion before it is compared. The target passes only when that run fails.
-bench-case: $(BENCH_VERILATOR)
-	@$(BENCH_VERILATOR) +test=registers +bad_expect +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/bad_expect.log 2>&1; \
-	if grep -q 'BENCH FAIL' $(BENCH_DIR)/bad_expect.log; then grep 'BENCH FAIL' $(BENCH_DIR)/bad_expect.log; \
-	else echo "bench-case: the wrong expectation was not caught"; exit 1; fi
+# completion before it is compared. The target passes only when that run fails on the completion.
+bench-case: BENCH_CASE = bad_expect
+bench-case: BENCH_CASE_ARGS = +test=registers +bad_expect
+bench-case: BENCH_CASE_MESSAGE = no outcome the specification allows matches the outputs
+bench-case: bench-must-fail
 
 # A run that must fail: BENCH_CASE names its log, BENCH_CASE_ARGS gives its plusargs and
 # BENCH_CASE_MESSAGE the failure it must end with. It passes only on BENCH FAIL with that message.
