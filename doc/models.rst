@@ -246,8 +246,8 @@ both domains (flip-cores-flush shows the case without it).
 
 The pipeline model found no fault in the pipeline as planned.
 
-What we decided
----------------
+What was decided
+----------------
 
 The models rest on these choices, which the specification does not spell out:
 

@@ -61,7 +61,7 @@ raises an acknowledge level, and both levels fall again in turn (a four-phase ha
 registers stay stable while their level crosses. Every path between the domains, and every path from a
 reset pin to its synchroniser, has a ``set_max_delay`` of 1 ns and no false path. The bound is safe
 because a level is seen one full destination cycle after it arrives at the earliest, and both periods are
-longer than 1 ns, so the data has settled when the level is acted on. We first planned toggles, and the
+longer than 1 ns, so the data has settled when the level is acted on. The first plan used toggles, and the
 message model showed that a reset of one domain could then replay or lose a transfer (see the protocol
 models' notes).
 
@@ -194,7 +194,7 @@ The 256-row macros are single-port and have no write mask, so every partial writ
 The FIFOs are 1R1W with both ports on ``core_clk`` and their write mask tied high. Each macro sits behind
 its wrapper, and the project supplies a simulation model where the kit's is missing or wrong.
 
-We use these figures from the kit:
+The plan uses these figures from the kit:
 
 - fakeram_256x128 is 16.72 x 84.0 um, fakeram_256x64 16.72 x 42.0 um and fakeregfile_64x64
   8.36 x 28.0 um, 17,088 um2 for all 19
@@ -221,7 +221,7 @@ North band. The macros stand flush with the north edge in one band, west to east
 
 The west macro of each pair is flipped so that both pin edges face the channel between them. A channel
 between facing macros is either for routing only, under a placement blockage, or at least 14 um wide so
-that its rows get taps. We use 8 um routing channels. Neighbouring pairs stand back to back, 2 um apart,
+that its rows get taps. Routing channels are 8 um wide. Neighbouring pairs stand back to back, 2 um apart,
 and the band's south face has a 2 um halo. Pairs repeat every 43.44 um, so the six pairs take 6 x 43.44 -
 2 = 258.6 um and the band is 86 um high with its halo. The band starts at the west edge, and the
 remaining width forms one end channel at the east end, beside the queue pair. The end channel (about 29.5 x
@@ -287,14 +287,14 @@ Standard-cell rails are M1 and M2 followpins. Straps run on M9 (vertical) over t
 VDD/VSS pairs. Via stacks under the M9 straps reach the rails and the macros' M4 supply stripes, and M8
 carries only their landing pads. No supply wire uses M3 to M7 outside the stacks. A stack has six columns
 of cuts on every level, so that its wrong-way pads on M3, M5 and M7 stay near 0.6 um, under M7's largest
-width of 0.64 um. We dropped the M8 straps of the first plan: under an M8 strap of one net the stacks to
+width of 0.64 um. The M8 straps of the first plan were dropped: under an M8 strap of one net the stacks to
 the other net's rails and macro stripes are cut off, and the grid analysis of the placed design then read
 4.0% of drop against 2.1% without them (placement runs of commit 09c15ba). The block is fed from the
-chip's flip-chip bumps, which we take as VDD and VSS feed points every 40 um along each M9 strap.
+chip's flip-chip bumps, taken as VDD and VSS feed points every 40 um along each M9 strap.
 These points are the sources of the IR analysis.
 
 The pitch below is an estimate. Static drop is judged at the typical corner (0.7 V), so 3% is 21 mV per
-rail. The technology LEF gives M8 and M9 no resistance, and we take about 0.4 ohm/sq for both. The inputs
+rail. The technology LEF gives M8 and M9 no resistance, and about 0.4 ohm/sq is taken for both. The inputs
 are:
 
 - macro power of 3 mW per 256x128, 2 mW per 256x64 and 1.5 mW per 64x64, 44 mW for the 19
@@ -304,7 +304,7 @@ are:
 
 A strap of width w that serves a strip of pitch p, fed at both ends of a 40 um segment, drops
 J x p x R x L x L / (8 w) at the middle of the segment, where J is the current density, R the sheet
-resistance and L = 40 um. We give the M9 straps 12 mV of the 21 mV and take w = 1.6 um. The densest load
+resistance and L = 40 um. The M9 straps get 12 mV of the 21 mV, with w = 1.6 um. The densest load
 then sets the pitch, and the cells are taken at three times their average density to allow for
 clustering.
 
@@ -321,7 +321,7 @@ A VDD and a VSS strap must also cross every macro. With 1.6 um straps 2 um apart
 (the straps are now 2 um wide and 1.2 um apart, see below).
 The hand estimate allows a pair pitch of 21.72 um on M9, half the 43.44 um at which the macro pairs
 repeat. The grid analysis of the placed design read 2.82% at that pitch, because rail ends beside the
-macros are fed from one strap only, which the estimate does not model. We therefore take 14.48 um, one
+macros are fed from one strap only, which the estimate does not model. The pitch is therefore 14.48 um, one
 third of the pair pitch, which read 1.34% on VDD and 1.21% on VSS in the same analysis (0.63 V, 44 mW of
 macros, about 10 mW of cells at an input activity of 0.2, feed points every 40 um, no clock tree). Every
 macro of the band still has a whole pair over it at the same place, and the macro script places each
@@ -416,8 +416,8 @@ Size
 
 A count of the units suggested fewer cells than the estimated 48,000 (the design review, finding R11),
 and the first synthesis confirmed it. Each tracker entry costs about 150 cells, so the accepted range of
-``TRACKER_DEPTH`` moves the count by about 3,700 cells at most (run record Tracker depth sizing). We set
-the depth to 40, the end of the range and the nearest to the estimate, and correct the planned size to
+``TRACKER_DEPTH`` moves the count by about 3,700 cells at most (run record Tracker depth sizing). The depth is
+set to 40, the end of the range and the nearest to the estimate, and the planned size is corrected to
 the measured count. No logic is added to reach a size.
 
 =================  ================  ======================  ===================  =========================
@@ -478,7 +478,7 @@ placement stay untouched, and at most 3% of the frozen standard cells may be mov
 
 The frozen design prepared for it: CSR 0x040 was reserved and reads zero, a square of 3% of the cell
 area was kept free beside the doorbell engine and beside the CSR read mux, and a cluster of spare cells
-(flops, two-input gates, XORs, AO22s, inverters and buffers) stands at each. We had estimated two 16-bit
+(flops, two-input gates, XORs, AO22s, inverters and buffers) stands at each. The estimate was two 16-bit
 comparisons, a 32-bit counter and a read-mux input at 300 to 400 cells. The change as specified needs
 four 16-bit comparisons and a 16-bit saturating counter.
 

@@ -3,7 +3,7 @@ SRAM clock pins on the register tree
 
 Each SRAM has its clock pin at the north end of its pin edge, inside the 8 um channel that it shares with
 its partner. In the band that pin is up to 86 um from the nearest row, and the kit's view gives it 25 fF.
-We tried three ways of clocking the 19 macros (23 clock pins) from the register tree of ``core_clk``. All
+Three ways of clocking the 19 macros (23 clock pins) from the register tree of ``core_clk`` were tried. All
 three runs started from the same placed database (placement of commit 4efd794, 17,540 synthesized cells)
 with trial versions of ``flow/cts.tcl``; figures are from the stage summary, at the slow corner with
 placement parasitics, derates included.

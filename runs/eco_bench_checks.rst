@@ -3,8 +3,8 @@ ECO bench: the firmware race and the drop count's cycle
 
 The ECO bench had no test of the race of design review case E1, and its README listed two blind spots:
 it could not tell a clear that beats a drop in its cycle from a clear one cycle later, and it checked
-the count's timing after a drop only when the block was quiet. We added two steps to ``doorbell_check``,
-so the sign-off still takes twelve runs, and tried each on bad inputs. The bench's README gives the steps
+the count's timing after a drop only when the block was quiet. Two steps were added to ``doorbell_check``,
+so the sign-off still takes twelve runs, and each was tried on bad inputs. The bench's README gives the steps
 in full (sections Doorbell index check, Showing that the checks fail and Known weaknesses).
 
 What was added

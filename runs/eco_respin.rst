@@ -2,8 +2,8 @@ ECO re-spin for release 1.1
 ===========================
 
 Release 1.0 signed off the ECO at +55.9 ps setup, +4.8 ps hold and a clock-skew figure of 86.4 ps,
-against +111.8 ps, +5.8 ps and 32.8 ps for the frozen design (run signoff_6). We ran the ECO stages
-again on the unchanged frozen database of release 1.0, on eight threads, and read each trial's paths
+against +111.8 ps, +5.8 ps and 32.8 ps for the frozen design (run signoff_6). The ECO stages ran
+again on the unchanged frozen database of release 1.0, on eight threads, and each trial's paths were read
 with ``make eco-paths``, which prints every pin of a path with its place and the wire distance from the
 pin before it. Slacks marked "flow" are the flow's own timer on its extracted wires; the others are the
 sign-off's ``--only slack,clocks`` on a copy of the trial's final views.
@@ -67,7 +67,7 @@ mux. The gates after it were placed at the mean of every pin of their nets, so o
 130 um west and the many loads of the tapped nets pulled the check over 40 um of the row, and synthesis
 had sized them for a 40 fF load with no input delays on the flop taps.
 
-We tried the question both ways. A check on each source of the row, chosen at its end by the select
+The question was tried both ways. A check on each source of the row, chosen at its end by the select
 (run eco_k, 694 cells from synthesis), reached +98.7 ps on the write data, but the equivalence check
 could not prove it. It ended without an answer (exit 2), having found no relation between the registers
 that holds from power-up (the tools' README quotes its verdict). The select flops have no reset, and the choice at the end equals the check on the mixed row only while

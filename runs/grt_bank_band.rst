@@ -1,9 +1,9 @@
 Global routing overflow under the bank band
 ===========================================
 
-A trial global route of the placed design had overflowed by about 190 tracks under the bank band. We
-routed the clock-tree databases of trial versions of ``flow/cts.tcl`` (placement of commit 4efd794) with
-``global_route -allow_congestion`` and read the congestion map, binned by 10 um.
+A trial global route of the placed design had overflowed by about 190 tracks under the bank band. The
+clock-tree databases of trial versions of ``flow/cts.tcl`` (placement of commit 4efd794) were routed with
+``global_route -allow_congestion`` and the congestion map was read, binned by 10 um.
 
 What the map showed
 -------------------

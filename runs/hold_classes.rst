@@ -2,8 +2,8 @@ Hold buffers by endpoint class
 ==============================
 
 Hold repair added 4,855 buffers to the 28,286 cells of run signoff_4 (3,570 on the clock tree and
-1,285 on global routes), and sign-off read +6.1 ps of hold at FF. We sorted them by the endpoint they
-serve, traced the causes of the largest classes, and changed the repair in ``flow/cts.tcl`` and
+1,285 on global routes), and sign-off read +6.1 ps of hold at FF. They were sorted by the endpoint they
+serve, the causes of the largest classes traced, and the repair changed in ``flow/cts.tcl`` and
 ``flow/global_route.tcl`` (commit 9ee0346). Run hold_classes is ``make signoff`` of that change on commit
 424a708, on eight threads, every stage from the floorplan on run again. It ended in ``SIGNOFF PASS vfe:
 27 passed``, and the project's floorplan, scan shift (16 chains, 547 cycles), four-state and final-layout

@@ -93,7 +93,7 @@ hold buffers on the enable's stem          3              3              not rea
 
 Run ready_gate_path had only the two changes above (flow to GDS, then ``signoff run signoff/vfe.toml
 --only slack,electrical``). Its hold read +4.995 ps at FF (``scan_in[12]`` to a scan input), under the 5 ps
-we keep, so it was not kept alone. Run hold_classes is the full ``make signoff`` of the change in commit 9ee0346.
+the flow keeps, so it was not kept alone. Run hold_classes is the full ``make signoff`` of the change in commit 9ee0346.
 
 Not checked: the pointer gate's own figure and the stem in run ready_gate_path, whose layout was not
 kept; the sign-off lists only the worst paths.

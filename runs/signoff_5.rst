@@ -35,5 +35,5 @@ mutants                         100 / 100%        100 / 100%
 The ECO added 241 cells, removed 2 (spare cells' ties), resized 8 and moved none, 0.03% of the frozen
 cells, and rerouted 459 nets. Its worst setup path is the gated doorbell into a queue macro's write data,
 which led to a setup margin of 40 ps in the repair stage (commit 021d9b1). The worst clock-pin slew rose from
-27 to 58 ps. We take it to be the leaf net that the 16 counter flops joined, which was not checked in the
+27 to 58 ps. The likely cause is the leaf net that the 16 counter flops joined, which was not checked in the
 report; the sign-off's clock checks passed.

@@ -2,7 +2,7 @@ Tracker depth sizing at first synthesis
 =======================================
 
 The first synthesis of the complete RTL (commit 6ab4e2c) gave 17,558 cells at the planned depth of 32,
-against the estimate of 48,000 placed cells. We synthesized the same RTL at four depths, with the
+against the estimate of 48,000 placed cells. The same RTL was synthesized at four depths, with the
 project's synthesis script at 1.176 ns and only ``TRACKER_DEPTH`` overridden through
 ``SYNTH_PARAMETERS`` (two threads each, outputs in build/size/).
 
