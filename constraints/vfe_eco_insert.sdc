@@ -5,8 +5,8 @@ set_clock_uncertainty -setup 35 [get_clocks core_clk]
 
 # TAPS
 # Input delays are the frozen layout's arrivals at the slow corner less the mean flop clock latency of
-# 350 ps. The queue macros' read data arrives about 225 ps into the cycle, the flop outputs about 80
-to 100.
+# 350 ps. The queue macros' read data arrives about 225 ps into the cycle, the flop outputs about
+# 80 to 100.
 set read_inputs [get_ports {queue*_read*}]
 set_input_delay 230 -clock core_clk $read_inputs
 
