@@ -4,6 +4,7 @@ include tools/flow.mk
 include checks/checks.mk
 include eco/eco.mk
 include tools/eco.mk
+-include metal/metal.mk
 
 ifeq ($(wildcard tools/sim.mk),)
 bench:
