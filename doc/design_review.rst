@@ -6,7 +6,8 @@ The review worked concrete cases through the plan step by step: area and pin cou
 floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own
 hazards. Only faults that could be shown with a failing case were kept. Findings R1 to R13 come from that
 review. Cases C1 to C5 were found later by reading the revised plan, with nothing run, and were reviewed
-in the same way because they change the architecture.
+in the same way because they change the architecture. Cases M1 to M13 of the metal revision, in the
+last section, were found by reading too and have not been run.
 
 Each fix is now part of the plan and of the interface specification. No target was eased. Results name
 the run that gave them: the clean-checkout sign-off run signoff_3 (commit 5a18580, SIGNOFF PASS) and
@@ -305,3 +306,156 @@ the ECO design.
        when the core side performs it.
      - doorbell_check (dropped_across_resets)
      - ECO bench passes (run signoff_7, twelve runs)
+
+Metal revision: index check disable
+-----------------------------------
+
+The metal revision adds CTRL bit 1, CHECK_DISABLE, which turns the doorbell index check off (the
+interface specification, section Metal revision: index check disable). Concrete cases were worked
+through the RTL change and the changed specification by reading, with nothing run. The RTL change was
+taken as the authority on what the design does, and each statement of that specification section
+was read against it. Each case is fixed in the specification or by a check, or, where no fix is made,
+its outcome is stated in the specification. The steps named under Covered by belong to ``doorbell_check`` in the metal
+revision's bench patch. The one-change faults metal_early and metal_late make the bit take effect one
+cycle early and one cycle late, and CI requires each to fail. ``make metal-eq`` is the equivalence
+check of the metal netlist against the patched RTL, and the message model gains a disable flag. None of
+these has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 31 14 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - M1
+     - Firmware sets the bit while doorbells to one queue stream in. A doorbell in the read-modify-write
+       stage beside the write can be applied or dropped, and with no cycle given a cycle-exact check
+       cannot be written from the ports.
+     - serious
+     - A write performed in core cycle ``u`` loads the bit at the edge that ends ``u``. A doorbell whose
+       read-modify-write stage is in cycle ``u + 1`` or later sees the new value, and one in cycle ``u``
+       or earlier the old value.
+     - doorbell_check (disable_timing, disable_traffic); faults metal_early and metal_late; message
+       model (disable flag)
+     - not yet run
+   * - M2
+     - A doorbell that fails the check has its read-modify-write stage in the cycle in which a write
+       setting the bit is performed. The text did not say whether it is applied, or dropped and then
+       withdrawn from DROPPED_DOORBELLS.
+     - medium
+     - It is dropped and counted from the edge that ends cycle ``u + 1``. Setting the bit undoes no drop.
+       The same doorbell one cycle later is applied.
+     - doorbell_check (disable_timing: a failing doorbell in the write's cycle and in the next); fault
+       metal_early
+     - not yet run
+   * - M3
+     - Firmware sets the bit and expects DROPPED_DOORBELLS to read 0, or clears the count just after
+       setting the bit and reads 1 from a drop in the write's cycle.
+     - medium
+     - Setting the bit leaves the count as it was. A clear is a transfer of its own and is performed in
+       cycle ``u + 2`` or later after the write, because of the handshake, so it leaves 0, and the
+       count stays 0 while the bit is set. A clear before the write still lets the drops of cycle ``u``
+       and earlier count.
+     - doorbell_check (disable_traffic: count kept across the set, then cleared; disable_timing)
+     - not yet run
+   * - M4
+     - With the bit set, doorbells store ``pi`` = 9 in a queue of size 8 with ``ci`` = 0. A core reset
+       clears the bit and engine enable, and firmware enables the engine again with 0x1. Every later
+       doorbell to that queue is dropped and the queue stalls. A doorbell offered in the first cycle
+       after the reset ends had no stated outcome.
+     - serious
+     - A core reset clears the bit, and the queue rows keep their values. Firmware that runs with the bit
+       set enables the engine with one write of 0x3. The doorbell after the reset is dropped by the
+       disabled engine and counts in neither DOORBELLS nor DROPPED_DOORBELLS.
+     - doorbell_check (disable_resets: core reset with the bit set, CTRL read back, a doorbell in the
+       first cycle after the reset ends); message model (disable flag cleared by a core reset)
+     - not yet run
+   * - M5
+     - A write of 0x3 to CTRL is pending when a fabric reset arrives. It takes effect at most once, so
+       firmware cannot tell whether the check is off. Doorbells in and just after the fabric reset had
+       no stated handling.
+     - medium
+     - A fabric reset alone leaves the bit, and host doorbells are handled with it throughout, including
+       one offered in the first cycle after the reset ends. Firmware reads CTRL after the reset.
+     - doorbell_check (disable_resets: fabric reset with the bit set, a doorbell in the first cycle
+       after the reset ends)
+     - not yet run
+   * - M6
+     - For a reset of both domains, the rule of the fabric reset (the bit is kept) and that of the core
+       reset (the bit is cleared) were both given and disagree.
+     - minor
+     - A reset of both domains acts on the bit as a core reset does.
+     - doorbell_check (disable_reset: reads 0 after the power-up reset of both domains;
+       disable_resets: a reset of both domains with the bit set)
+     - not yet run
+   * - M7
+     - With the bit set, firmware breaks the rule of case E1. It reads a row with ``C`` = 2 and
+       ``S`` = 5, a doorbell stores 7, and firmware writes ``{ci = 6, pi = 5}``. The outcome with the
+       check off was not given.
+     - medium
+     - No hardware fix. Doorbells behave as in the frozen design: the applied doorbell is undone in
+       ``pi``, none is dropped, and the next doorbell stores its index as written. Firmware that cannot
+       follow the rule sets the bit.
+     - doorbell_check (disable_traffic: a lower-half write that breaks the rule, with doorbells behind
+       and ahead of the written index after it)
+     - not yet run
+   * - M8
+     - Firmware never writes ``ci`` after set-up. With ``N`` = 8 the consumer has read entries 0 to 6
+       while ``C`` is still 0. The stored index is 7, and the next doorbell, 0, is legal but dropped as
+       a fill of 0. The queue stalls with work in it.
+     - serious
+     - The bit is the fix. With it set every doorbell is applied whatever ``C``, ``S`` and ``N`` hold.
+       Firmware that cannot keep ``ci`` current sets the bit.
+     - doorbell_check (disable_lagging_consumer)
+     - not yet run
+   * - M9
+     - The CSR table said that CTRL bits other than 0 read 0. Firmware written for the ECO design that
+       enables the engine with 0xFFFF_FFFF turns the check off in the metal revision, and a bench that
+       expects 0x1 back fails.
+     - medium
+     - CTRL reads ``{30'b0, CHECK_DISABLE, engine enable}`` and ignores writes of bits 31:2. Firmware
+       for the ECO design must write 0 to bit 1.
+     - doorbell_check (disable_reset: reset value 0, then writes of 0x1, 0x2, 0x3 and 0xFFFF_FFFF read
+       back as 0x1, 0x2, 0x3 and 0x3)
+     - not yet run
+   * - M10
+     - A write of 0x3 enables the engine and sets the bit. If the bit were loaded later than engine
+       enable, the first doorbells admitted would be checked against rows stored unchecked. A write of
+       0x1 meant only to re-enable the engine clears the bit.
+     - medium
+     - Both bits are loaded at the same edge. A doorbell that sees the new engine enable reaches its
+       read-modify-write stage after cycle ``u + 1``, so it sees the new bit. Every write stores both
+       bits, and firmware writes the bit's intended value with each one.
+     - doorbell_check (disable_resets: 0x3 after a core reset with a doorbell at once; disable_reset:
+       a write of 0x1 clears bit 1)
+     - not yet run
+   * - M11
+     - With the bit set a doorbell stores ``pi`` = 9 in a queue of size 8 with ``ci`` = 0. Firmware
+       clears the bit, and every later doorbell to that queue is dropped.
+     - serious
+     - Firmware writes the lower half of each queue in use with a ``pi`` below the size and a current
+       ``ci`` before it clears the bit. No hardware fix: the check reads only the stored row, whose
+       format is frozen, and the outcome for such a row is that of case E11.
+     - doorbell_check (disable_traffic: the bit cleared after a past-size doorbell was applied, and the
+       next doorbell dropped)
+     - not yet run
+   * - M12
+     - With the bit set, a doorbell at or above the size posts a notification with that index.
+     - minor
+     - No fix. The frozen design does the same, and the queue engine must accept such a notification.
+     - doorbell_check (disable_traffic)
+     - not yet run
+   * - M13
+     - The bit is built from spare cells in metal only. The RTL loads it on the core clock with the
+       write strobe as enable, while engine enable has a gated clock of its own. A spare flop wired to
+       another enable, clock or reset loads a cycle early or late, or survives a core reset, and no
+       port shows it until a doorbell fails the check beside the write.
+     - serious
+     - The metal netlist must be proven equal to the patched RTL, and the bench's timing step must fail
+       on a bit loaded one cycle early or late.
+     - make metal-eq; doorbell_check (disable_timing); faults metal_early and metal_late
+     - not yet run

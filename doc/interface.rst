@@ -442,7 +442,10 @@ CSRs
 ==========  =================  ======  ===========  ==================================================
 Address     Name               Access  Reset        Fields
 ==========  =================  ======  ===========  ==================================================
-0x000       CTRL               RW      0            [0] engine enable; other bits read 0
+0x000       CTRL               RW      0            [0] engine enable; [1] CHECK_DISABLE in the
+                                                    metal revision (section Metal revision: index
+                                                    check disable), read 0 in the frozen and ECO
+                                                    designs; other bits read 0
 0x004       APERTURE_LO        RW      0            [31:16] aperture base [31:16]; [15:0] read 0
 0x008       APERTURE_HI        RW      0            aperture base [63:32]
 0x00C       TIMEOUT            RW      0x100000     [22:0] completion timeout in core cycles
@@ -586,8 +589,8 @@ ECO: doorbell index check
 -------------------------
 
 This section is the late change taken as an ECO on the signed-off database. It applies to the ECO
-design only. The frozen design stores every producer index as written (section Doorbell path) and reads
-zero at CSR 0x040.
+design and to the metal revision built on it. The frozen design stores every producer index as written
+(section Doorbell path) and reads zero at CSR 0x040.
 
 Rule
 ~~~~
@@ -700,3 +703,91 @@ What does not change
 
 Ports, pins, clocks, latency and throughput are those of the frozen design. An applied doorbell behaves
 as in section Doorbell path, and the CSRs other than 0x040 are unchanged.
+
+Metal revision: index check disable
+-----------------------------------
+
+The metal revision (design ``vfe_metal``) is the ECO design with one more control bit. CTRL bit 1,
+CHECK_DISABLE, turns off the index check of section ECO: doorbell index check. The change is made in
+metal only on the ECO's database, with spare cells. In the frozen and ECO designs the bit reads 0 and
+a write to it is ignored.
+
+CTRL (0x000) in the metal revision:
+
+==========  ===============  =====  ============================================================
+Bits        Field            Reset  Meaning
+==========  ===============  =====  ============================================================
+``[0]``     engine enable    0      as section Classification
+``[1]``     CHECK_DISABLE    0      1 turns the index check off
+``[31:2]``  —                0      read 0, writes ignored
+==========  ===============  =====  ============================================================
+
+A read of CTRL returns ``{30'b0, CHECK_DISABLE, engine enable}``, each bit as last written. Every write
+of CTRL stores both bits, so a write meant to change engine enable alone must carry the value that
+CHECK_DISABLE is to keep (0x3, not 0x1, enables the engine with the check off). Firmware written for the
+ECO design must write 0 to bit 1, because a 1 there, which that design ignores, turns the check off here.
+
+With the bit clear, every doorbell is checked as section ECO: doorbell index check gives. With it set,
+every doorbell is applied as in section Doorbell path, whatever its producer index, including one at
+or above the size or behind the stored index. None is dropped. Each counts in DOORBELLS, and a
+notification that it posts carries its index as written. DROPPED_DOORBELLS counts nothing while the bit
+is set and keeps its value, since setting the bit does not clear it. A write of DROPPED_DOORBELLS still
+clears it.
+
+When a write takes effect
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write of CTRL that is performed in core cycle ``u`` loads CHECK_DISABLE with write data bit 1 at the
+edge that ends cycle ``u``. A doorbell whose read-modify-write stage is in cycle ``u + 1`` or later is
+handled with the new value, and one whose stage is in cycle ``u`` or earlier with the old value.
+
+- Setting the bit does not undo a drop. A doorbell that fails the check with its stage in cycle ``u`` is
+  dropped and counted as section DROPPED_DOORBELLS gives, from the edge that ends cycle ``u + 1``. The
+  same doorbell with its stage in cycle ``u + 1`` is applied.
+- After a write that clears the bit, a doorbell with its stage in cycle ``u + 1`` or later is checked
+  against its row as stored, including values that doorbells stored while the bit was set.
+- A clear of DROPPED_DOORBELLS is a transfer of its own. After a transfer performed in cycle ``u``, the
+  next one is performed in cycle ``u + 2`` or later, because the handshake waits for the synchronised
+  request to fall and rise again. A clear that follows a write setting the bit therefore leaves the
+  count at 0, and the count stays 0 while the bit is set. A clear that precedes that write does not stop
+  the count from taking drops whose stages are in cycle ``u`` or earlier.
+- Engine enable is loaded at the same edge. A doorbell that sees the new engine enable reaches its
+  read-modify-write stage after cycle ``u + 1``, so after a write of 0x3 that enables the engine, every
+  doorbell that the enable admits is applied without the check. A later write of 0 leaves the doorbells
+  already admitted to be checked, with the bit clear, as they reach that stage.
+
+Resets
+~~~~~~
+
+CHECK_DISABLE is in the core domain, like the other CSRs.
+
+- A core reset clears it together with engine enable, so the check is on when firmware next enables
+  the engine, unless the enabling write sets the bit as well. A doorbell offered in the first cycle
+  after the core reset ends is accepted once ``host_req_ready`` rises and is dropped by the disabled
+  engine (section Classification). It counts in neither DOORBELLS nor DROPPED_DOORBELLS. The queue rows
+  keep what doorbells stored while the bit was set.
+- A fabric reset alone leaves the bit as it was. Host doorbells are handled with it throughout,
+  including one offered in the first cycle after the fabric reset ends. A CTRL write that was pending
+  when the fabric reset arrived takes effect at most once (section AHB-Lite and the two resets), so
+  firmware reads CTRL after the reset to learn the bit's value.
+- A reset of both domains acts on the bit as a core reset does.
+
+As in section DROPPED_DOORBELLS, a reset ends at the rise of its pin.
+
+Firmware
+~~~~~~~~
+
+- Firmware that cannot keep the consumer index current, or cannot follow the rule of section Rule for
+  writes of a row's lower half, sets the bit. Doorbells then behave as in the frozen design. A doorbell
+  applied between firmware's read of a row and its write of the lower half is undone in ``pi``, no
+  doorbell is dropped, and the next doorbell stores its index as written.
+- Firmware that runs with the bit set enables the engine after every core reset with one write of 0x3.
+- Before it clears the bit, firmware writes the lower half of each queue in use with a ``pi`` below the
+  size and a current ``ci``. A row left as doorbells stored it is checked as stored, and a row with
+  ``S >= N`` and ``C`` = 0, for example, drops every doorbell.
+
+Unchanged in the metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ports, pins, clocks, latency and throughput are those of the frozen design. CTRL is the only CSR that
+changes. While every CTRL write carries 0 in bit 1, the metal revision behaves as the ECO design.
