@@ -29,14 +29,34 @@ eco-taps: final
 	@mkdir -p $(ECO_BUILD)
 	$(call stamped,eco_taps,$(BUILD)/6_final.v eco/find_taps.py eco/netlist.py,python3 --version,$(ECO_BUILD)/taps.tcl,$(eco_taps_cmd))
 
+# $(call eco_insert_cmd,CONSTRAINTS,FOLDER): insert.v and insert.tcl into FOLDER
 eco_insert_cmd = SYNTH_LIBS="$(SYNTH_LIBS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" THREADS=$(THREADS) \
-    ECO_INSERT_RTL=eco/vfe_eco_insert.sv ECO_INSERT_SDC=constraints/vfe_eco_insert.sdc \
-    ECO_INSERT_NETLIST=$(ECO_BUILD)/insert.v gatesyn tools/eco_insert.tcl \
-    && python3 eco/insert_table.py $(ECO_BUILD)/insert.v --patched $(ECO_BUILD)/1_synth.v -o $(ECO_BUILD)/insert.tcl
+    ECO_INSERT_RTL=eco/vfe_eco_insert.sv ECO_INSERT_SDC=$(1) \
+    ECO_INSERT_NETLIST=$(2)/insert.v gatesyn tools/eco_insert.tcl \
+    && python3 eco/insert_table.py $(2)/insert.v --patched $(ECO_BUILD)/1_synth.v -o $(2)/insert.tcl
 
 eco-insert: eco-taps eco-synth
 	$(call stamped,eco_insert,eco/vfe_eco_insert.sv constraints/vfe_eco_insert.sdc tools/eco_insert.tcl eco/insert_table.py \
-	    $(ECO_BUILD)/1_synth.v,gatesyn --version,$(ECO_BUILD)/insert.tcl,$(eco_insert_cmd))
+	    $(ECO_BUILD)/1_synth.v,gatesyn --version,$(ECO_BUILD)/insert.tcl,$(call eco_insert_cmd,constraints/vfe_eco_insert.sdc,$(ECO_BUILD)))
+
+# INSERTED LOGIC ON BAD CONSTRAINTS
+# The stage's command on tests/cases/eco_insert_bad.sdc, whose comment tail 'to 100.' stands as a
+# command line. It passes only if synthesis stops on that line and writes no netlist.
+ECO_INSERT_CASE := build/cases/eco_insert
+ECO_INSERT_BAD_SDC := tests/cases/eco_insert_bad.sdc
+
+.PHONY: eco-insert-case
+eco-insert-case:
+	@rm -rf $(ECO_INSERT_CASE) && mkdir -p $(ECO_INSERT_CASE)
+	@if ( $(call eco_insert_cmd,$(ECO_INSERT_BAD_SDC),$(ECO_INSERT_CASE)) ) > $(ECO_INSERT_CASE)/eco_insert.log 2>&1; then \
+	    echo "eco-insert-case: FAIL, synthesis went on past the bad constraint line"; exit 1; fi
+	@line=$$(grep -n -x 'to 100.' $(ECO_INSERT_BAD_SDC) | cut -d: -f1); \
+	    grep -A1 '^ERROR: \[TCL-002\] invalid command name "to"' $(ECO_INSERT_CASE)/eco_insert.log \
+	    | grep -q "in file \"$(ECO_INSERT_BAD_SDC)\" line $$line\$$" \
+	    || { tail -n 20 $(ECO_INSERT_CASE)/eco_insert.log; echo "eco-insert-case: FAIL, no error on line $$line"; exit 1; }; \
+	    grep -B1 -m1 "in file \"$(ECO_INSERT_BAD_SDC)\"" $(ECO_INSERT_CASE)/eco_insert.log
+	@test ! -e $(ECO_INSERT_CASE)/insert.v || { echo "eco-insert-case: FAIL, a netlist was written"; exit 1; }
+	@echo "eco-insert-case: PASS, synthesis stopped on the bad constraint line"
 
 eco_layout_env = FLOW_INPUT=$(1) FLOW_OUTPUT=$(2) FLOW_REPORTS=$(ECO_REPORTS) SDC_FILE=$(FUNC_SDC) \
     PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(DESIGN) ECO_TAPS=$(ECO_BUILD)/taps.tcl ECO_CELLS=$(ECO_BUILD)/insert.tcl

@@ -13,7 +13,9 @@ set_keep_registers
 
 read_rtl -index_errors -top vfe_eco_insert $::env(ECO_INSERT_RTL)
 link_design vfe_eco_insert
-read_sdc $::env(ECO_INSERT_SDC)
+# The constraints are sourced as script commands rather than read with read_sdc, which only warns
+# about a command that fails (SDC-002) and goes on. Here such a command is an error and stops the run.
+source $::env(ECO_INSERT_SDC)
 set_timing_derate -late 1.10 -cell_delay
 
 synthesize -effort high
