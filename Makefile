@@ -205,9 +205,10 @@ model:
 	$(MAKE) -C model
 
 # Continuous integration: sources and bench of both designs with the failing cases of each bench, the
-# flow to detailed placement with its checks, equivalence of the placed netlist, early sign-off and the
-# floorplan check.
-ci: signoff-ci signoff-ci-eco bench-case eco-race-case eco-fault-cases check-place check-place-case eq eq-case early check-floorplan check-floorplan-case
+# inserted logic's synthesis on bad constraints, the flow to detailed placement with its checks,
+# equivalence of the placed netlist, early sign-off and the floorplan check.
+ci: signoff-ci signoff-ci-eco bench-case eco-race-case eco-fault-cases eco-insert-case check-place check-place-case eq eq-case \
+    early check-floorplan check-floorplan-case
 
 clean:
 	rm -rf $(BUILD) $(SYNTH_DIR) build/eq build/signoff-ci build/signoff-early
