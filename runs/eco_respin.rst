@@ -118,6 +118,33 @@ The sign-off then read +113.2 ps setup for the ECO, above the frozen design's +1
 slot count's three flops at the top of the list (+113.2 to +121.9 ps) and the frozen mailbox paths
 next (+131.7 ps to the port gate, which the upsized port buffer also serves).
 
+The downsized XOR2
+------------------
+
+The repair's second setup pass sized the frozen XOR2 ``remap7716`` down from x2 to x1, although both
+setup passes bar downsizing. The cell lies in the fan-in of the slot count's flops, so that pass did not
+hold it by dont-touch. The pass may also add buffers, and its buffering step put the new buffer
+``rebuffer11942`` (BUFx6f) on the output ``_20025_`` of the full adder ``_31734_``, with the adder's two
+XOR2 loads behind it. ``remap7716`` took its smaller size in that step, and the inserted correction's
+XOR2 ``eco__0826_`` went from x2 to x1 with it. The bar stops the sizer's own moves, but not the size
+that a buffering move gives a load. The repair's log shows this in its counts: 15 cells resized, all
+up and none down, where the stage's comparison of cell masters finds 24, nine more, as many as the
+buffers added. The tools' README quotes these lines.
+
+===================  ======================================  ======================================
+Object               Frozen design                           ECO, release 1.1
+===================  ======================================  ======================================
+``remap7716``        XOR2x2, input B on ``_20025_``          XOR2x1, input B on ``net11432``
+``_20025_``          loads ``remap7714`` and ``remap7716``   load ``rebuffer11942``, which drives
+                                                             both on ``net11432``
+===================  ======================================  ======================================
+
+Trial eco_l ran the stage's two setup passes on a copy of the ECO's routed database, first as
+written, which sized ``remap7716`` down in the second pass as the release build did, then with
+buffering also barred in that pass. The cell then kept x2 and the pass resized 8 cells, all up, with
+no buffer added, but the slot count ended at +91.3 ps in the repair's reading, short of the 105 ps
+aim that run eco_i reached (+105.2 ps).
+
 What was not done
 -----------------
 
@@ -126,3 +153,8 @@ of 27,663 in run signoff_7 (0.094%). No trial changed the frozen count's logic, 
 run eco_i upsized some of its gates and the legaliser moved three of them. Spare cells are used only
 where a spare of the same function lies within 25 um (four in run eco_i, all at the CSR read mux,
 against two in release 1.0). The trials eco_g, eco_j and eco_k were judged by the flow's timer only.
+
+The repair stage and the ECO's database were not changed for the downsized XOR2, since the database is
+held, so ``remap7716`` stays at x1 and counts among the 26 changed frozen cells. Trial eco_l ran the
+two setup passes only, on the flow's timer, without the hold pass, routing or sign-off. It ran on
+eight threads, which the flow's setup script sets whatever the stage is given.

@@ -41,3 +41,4 @@ eco_k,2026-12-21,48ba4af,ECO final,94.8,0,5.4,0,0,,trial on 48ba4af, dropped: on
 eco_bench_checks,2026-12-21,f88437d,bench,,,,,,,ECO bench steps firmware_race and dropped_timing; wrong expectation and two RTL faults each fail; partial sign-off of vfe_eco 5 of 5 passed with mutants 30 of 30 and 20 of 20; see eco_bench_checks.rst
 signoff_7,2026-12-21,4b07488,sign-off of vfe and vfe_eco,111.8,0,5.8,0,0,4678.1,clean checkout beside the lock in 41 min on 8 threads; SIGNOFF PASS vfe (29 checks) and vfe_eco (30 checks; setup +113.2 ps; hold +5.8 ps; clock skew 33.0 ps; 26 of 27663 frozen cells moved or resized); frozen DEF netlist and SPEF byte-identical to signoff_6; project checks and eco macro check passed on both; release 1.1; see signoff_7.rst
 release_1_1,2026-12-21,4b07488,release sign-off of vfe and vfe_eco,111.8,0,5.8,0,0,4678.1,signoff run --release on the builds of signoff_7; SIGNOFF PASS vfe (30 checks) and vfe_eco (31 checks); record check within 2%; make eco-eq EQUIVALENT; see release_1_1.rst
+eco_l,2026-12-21,3d5e2b7,ECO repair setup passes,91.3,0,,,,,trial on 3d5e2b7 in a scratch folder: the repair stage's two setup passes on a copy of the ECO's routed database of release 1.1 on 8 threads; as written remap7716 went from XOR2x2 to XOR2x1 in the second pass; with buffering also barred it kept x2 and 8 cells were upsized with no buffer added; slot count +91.3 ps against 105.2 in eco_i; see eco_respin.rst
