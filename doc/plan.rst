@@ -520,6 +520,78 @@ that it resizes, so ``make check-eco-macros`` compares every macro's place with 
 ``make signoff`` builds and signs off both designs. The placement trials are in run record ECO layout of
 the doorbell index check, and those of release 1.1 in run record ECO re-spin for release 1.1.
 
+Metal revision
+--------------
+
+The ECO design is the database that chip integration takes, so its base layers are held from then on.
+The next change, CTRL bit 1 that turns the doorbell index check off (the interface specification,
+section Metal revision: index check disable), reaches it through metal and via layers alone. It uses the
+spare cells that the frozen floorplan placed beside the doorbell engine and the CSR read mux, 38 in each
+cluster, of which the ECO took four at the CSR read mux (a NOR2, two AND2 and an OR2).
+
+The bit is a register loaded by the CTRL write strobe and cleared by a core reset. The check's two
+results take it as follows:
+
+- applied doorbell: ``applied = rmw_doorbell & (index_valid | check_disable)``. In the ECO's netlist the
+  gated doorbell (active low) feeds seven loads. It is ANDed with ``doorbell_n | check_disable_n``.
+- dropped doorbell: every drop reaches the event flop and the slot count's correction through one
+  inserted AND3 that also reads the doorbell engine's run term, so that term's pin is moved to the run
+  term ANDed with ``check_disable_n``.
+- CTRL read: bit 1 of the response's next value is ORed with the bit when the address is 0x0000.
+
+The change was mapped onto the free spares by hand, gate by gate, before any layout work. The spare flop has
+no enable and no reset, and its clock pin must stay on its leaf of the tree, so the CTRL clock gate's
+enable (strobe or reset) selects between the loaded value and the flop's own output in an AO22. The
+loaded value is the D input of aperture bit 33 (``aperture_high[1]``), which is write data bit 1 with
+reset low. The scan flop has only an inverted output, so an inverter gives the bit.
+
+=============================  ======  ============  =====================================================
+Function                       Spare   Cluster       Inputs
+=============================  ======  ============  =====================================================
+check-disable register         SDFHx1  CSR read mux  AO22 output, ``scan_en``, scan input of the link
+register output                INVx2   CSR read mux  the register's inverted output
+CTRL strobe inverted           INVx2   CSR read mux  enable of the CTRL clock gate
+register load                  AO22x1  CSR read mux  strobe and loaded value, inverted strobe and the bit
+CTRL address decode            AND2x2  CSR read mux  address[7:0] = 0 and address[15:8] = 0 (frozen decodes)
+CTRL read, bit 1               AO22x1  CSR read mux  the bit and the decode, response bit 1's old next value twice
+register output, east          BUFx4   CSR read mux  the register's inverted output, to the doorbell cluster
+check kept                     OR2x2   doorbell      ``rmw_doorbell`` inverted, the bit inverted (east)
+gated doorbell                 AND2x2  doorbell      the ECO's gated doorbell and the check kept
+gated doorbell, write data     AND2x2  doorbell      the other input of the write data's AND2, the check kept
+drops counted                  AND2x2  doorbell      the run term and the bit inverted (east)
+=============================  ======  ============  =====================================================
+
+The gated doorbell's most critical load is an AND2 on the queue rows' write data, with about 170 ps of
+slack against more than 240 ps at the other six. Its other input has about 400 ps, and since
+``(applied_n & keep_n) & other`` equals ``applied_n & (other & keep_n)``, that input is gated instead, so
+the write data's path does not run out to the doorbell cluster and back, 68 um each way. The first
+layout gated the net at its driver, and the write data's slack fell from 173.7 to 97.1 ps in the flow's
+reading (run record Metal-only revision: CTRL bit 1).
+
+The change uses eleven spares, seven at the CSR read mux and four at the doorbell engine, and leaves 27
+and 34. No cell is short. The spare tie cells stay in place, each now driving a net without loads.
+
+The stage is a script on the ECO's final database, ``make metal``:
+
+- the patched RTL is synthesised whole, for the equivalence proof and the sign-off's netlist
+- ``metal/metal_taps.py`` finds the nets on the ECO's final netlist: the CTRL clock gate's enable, found
+  from the engine-enable flop's clock, the D input of ``aperture_high[1]`` (its reading of write data
+  bit 1 tested on random vectors), the two address decodes by their function on random vectors of the
+  address flops, response bit 1's D input, the doorbell flop's output, the gated doorbell and the run
+  term at the drop gate
+- ``metal/metal_layout.tcl`` takes each free spare of its function nearest to the pins it joins, moves
+  its inputs off its tie net, cuts the loads over, and splices the new flop into a scan chain ahead of
+  the nearest scan flop on the same clock leaf. It checks that no cell was added, removed, moved or
+  resized, removes the wires of every touched net and routes them again incrementally, with the fill in
+  place.
+- ``metal/metal_final.tcl`` writes the database, DEF, netlist and SPEF without placing fill, and the GDS
+  follows.
+
+``signoff/vfe_metal.toml`` keeps ports, pin shapes and order, the outline, the clock tree and the base
+layers of the ECO's final database, and a goal holds the count of cells added, removed, moved or resized
+at zero. ``make metal-eq`` proves the final netlist equal to the patched RTL, which is what proves the
+hand mapping.
+
 Test
 ----
 
