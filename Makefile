@@ -5,13 +5,14 @@ include checks/checks.mk
 include eco/eco.mk
 include tools/eco.mk
 -include metal/metal.mk
+-include tools/metal.mk
 
 ifeq ($(wildcard tools/sim.mk),)
 bench:
 	@echo "bench: tools/sim.mk is missing"; exit 1
 endif
 
-.PHONY: all synth floorplan global_place scan_stitch place check-place check-place-case cts route final routed-image views signoff signoff-ci-eco \
+.PHONY: all synth floorplan global_place scan_stitch place check-place check-place-case cts route final routed-image views signoff signoff-ci-eco signoff-ci-metal \
     bench model eq eq-case early check-floorplan power-sources signoff-ci ci clean
 
 all: place
@@ -179,18 +180,24 @@ check-floorplan: place
 power-sources: final
 	python3 signoff/power_sources.py $(BUILD)/6_final.def > signoff/vfe_power.toml
 
-# The sign-off command and the project's own checks run on the frozen design and then on the ECO, each
-# with its views built first for the rebuilt check; any miss fails the target.
+# The sign-off command and the project's own checks run on the frozen design, the ECO and the metal
+# revision, each with its views built first for the rebuilt check, and the ECO's and the metal
+# revision's netlists are proved equal to their RTL; any miss fails the target.
 ECO_CHECKS := build/checks-eco
+METAL_CHECKS := build/checks-metal
 
-signoff: final power-sources views eco-final views-eco
+signoff: final power-sources views eco-final views-eco metal-final views-metal
 	@mkdir -p build
 	-signoff run signoff/vfe.toml -j $(THREADS) --record --out build/signoff/vfe; echo $$? > build/signoff.status
 	-signoff run signoff/vfe_eco.toml -j $(THREADS) --record --out build/signoff/vfe_eco; echo $$? > build/signoff_eco.status
+	-signoff run signoff/vfe_metal.toml -j $(THREADS) --record --out build/signoff/vfe_metal; echo $$? > build/signoff_metal.status
 	-$(MAKE) --no-print-directory -k check-floorplan checks; echo $$? > build/checks.status
 	-$(MAKE) --no-print-directory -k checks check-eco-macros check-eco-macros-case BUILD=$(ECO_BUILD) FROZEN_BUILD=$(BUILD) \
 	    CHECKS=$(ECO_CHECKS) XPROP_RTL="$(ECO_PATCHED_RTL)"; echo $$? > build/checks_eco.status
-	@status=0; for result in signoff signoff_eco checks checks_eco; do \
+	-$(MAKE) --no-print-directory -k checks check-eco-macros check-eco-macros-case BUILD=$(METAL_BUILD) FROZEN_BUILD=$(ECO_BUILD) \
+	    ECO_BUILD=$(METAL_BUILD) CHECKS=$(METAL_CHECKS) XPROP_RTL="$(METAL_PATCHED_RTL)"; echo $$? > build/checks_metal.status
+	-$(MAKE) --no-print-directory -k eco-eq metal-eq; echo $$? > build/equivalence.status
+	@status=0; for result in signoff signoff_eco signoff_metal checks checks_eco checks_metal equivalence; do \
 	    if [ "$$(cat build/$$result.status)" != 0 ]; then echo "signoff: $$result did not pass"; status=1; fi; done; \
 	    exit $$status
 
@@ -201,13 +208,17 @@ signoff-ci:
 signoff-ci-eco: eco-src
 	signoff run signoff/vfe_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco
 
+# The metal revision's patched sources and bench.
+signoff-ci-metal: metal-src
+	signoff run signoff/vfe_metal.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-metal
+
 model:
 	$(MAKE) -C model
 
 # Continuous integration: sources and bench of both designs with the failing cases of each bench, the
 # inserted logic's synthesis on bad constraints, the flow to detailed placement with its checks,
 # equivalence of the placed netlist, early sign-off and the floorplan check.
-ci: signoff-ci signoff-ci-eco bench-case eco-race-case eco-fault-cases eco-insert-case check-place check-place-case eq eq-case \
+ci: signoff-ci signoff-ci-eco signoff-ci-metal bench-case eco-race-case eco-fault-cases eco-insert-case check-place check-place-case eq eq-case \
     early check-floorplan check-floorplan-case
 
 clean:

@@ -25,3 +25,8 @@ metal-bench: metal-src
 
 metal-model: metal-src
 	$(MAKE) --no-print-directory -C $(METAL_COPY)/model
+
+# HAND-OFF VIEWS
+.PHONY: views-metal
+views-metal:
+	@$(MAKE) --no-print-directory views VIEW_BUILD=$(METAL_BUILD)
