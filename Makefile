@@ -194,7 +194,8 @@ signoff: final power-sources views eco-final views-eco metal-final views-metal
 	-$(MAKE) --no-print-directory -k check-floorplan checks; echo $$? > build/checks.status
 	-$(MAKE) --no-print-directory -k checks check-eco-macros check-eco-macros-case BUILD=$(ECO_BUILD) FROZEN_BUILD=$(BUILD) \
 	    CHECKS=$(ECO_CHECKS) XPROP_RTL="$(ECO_PATCHED_RTL)"; echo $$? > build/checks_eco.status
-	-$(MAKE) --no-print-directory -k checks check-eco-macros check-eco-macros-case BUILD=$(METAL_BUILD) FROZEN_BUILD=$(ECO_BUILD) \
+	-$(MAKE) --no-print-directory -k checks check-eco-macros check-eco-macros-case check-metal-views check-metal-views-case \
+	    BUILD=$(METAL_BUILD) FROZEN_BUILD=$(ECO_BUILD) \
 	    ECO_BUILD=$(METAL_BUILD) CHECKS=$(METAL_CHECKS) XPROP_RTL="$(METAL_PATCHED_RTL)"; echo $$? > build/checks_metal.status
 	-$(MAKE) --no-print-directory -k eco-eq metal-eq; echo $$? > build/equivalence.status
 	@status=0; for result in signoff signoff_eco signoff_metal checks checks_eco checks_metal equivalence; do \

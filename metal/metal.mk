@@ -30,3 +30,45 @@ metal-model: metal-src
 .PHONY: views-metal
 views-metal:
 	@$(MAKE) --no-print-directory views VIEW_BUILD=$(METAL_BUILD)
+
+# FAILING CASES OF THE METAL BENCH
+# Each fault of tests/cases/metal_*.patch, on a copy of the metal sources, must fail the timing step of
+# CTRL bit 1 with the message that names its cycle.
+METAL_FAULTS := build/metal/faults
+METAL_FAULT_CASES := early late
+METAL_FAULT_MESSAGE_early := CTRL bit 1 set reached the index check one cycle early
+METAL_FAULT_MESSAGE_late := CTRL bit 1 set reached the index check one cycle late
+
+.PHONY: metal-fault-cases
+
+metal-fault-cases: $(addprefix metal-fault-,$(METAL_FAULT_CASES))
+
+metal-fault-%: metal-src
+	@test -f tests/cases/metal_$*.patch || { echo "metal-fault-$*: tests/cases/metal_$*.patch is missing"; exit 1; }
+	@mkdir -p $(METAL_FAULTS)/$*
+	@rsync -rc --delete --exclude /build $(METAL_COPY)/ $(METAL_FAULTS)/$*/
+	@patch -p1 -s -d $(METAL_FAULTS)/$* < tests/cases/metal_$*.patch || { echo "metal-fault-$*: the patch does not apply"; exit 1; }
+	@$(MAKE) --no-print-directory -C $(METAL_FAULTS)/$* bench-must-fail BENCH_CASE=metal_$* \
+	    BENCH_CASE_ARGS="+test=doorbell_check +step=disable_timing" BENCH_CASE_MESSAGE="$(METAL_FAULT_MESSAGE_$*)"
+
+# The metal revision's abstract and pin order against the ECO's committed views: size, pins and pin
+# order equal, obstructions counted.
+.PHONY: check-metal-views check-metal-views-case
+check-metal-views:
+	python3 metal/compare_views.py --base views/vfe_eco/vfe.lef views/vfe_eco/vfe_south_pins.txt \
+	    --revision $(METAL_BUILD)/views/vfe.lef $(METAL_BUILD)/views/vfe_south_pins.txt
+
+# The same comparison with ahb_haddr[0] moved 54 nm north in a copy of the revision's abstract, which
+# must fail for that pin.
+METAL_VIEW_CASE := build/cases/metal_pin_moved.lef
+check-metal-views-case:
+	@mkdir -p $(dir $(METAL_VIEW_CASE))
+	@sed 's/^        RECT  0 51.168 0.192 51.192 ;$$/        RECT  0 51.222 0.192 51.246 ;/' $(METAL_BUILD)/views/vfe.lef > $(METAL_VIEW_CASE)
+	@! cmp -s $(METAL_BUILD)/views/vfe.lef $(METAL_VIEW_CASE) || { echo "check-metal-views-case: the pin was not found to move"; exit 1; }
+	@if python3 metal/compare_views.py --base views/vfe_eco/vfe.lef views/vfe_eco/vfe_south_pins.txt \
+	    --revision $(METAL_VIEW_CASE) $(METAL_BUILD)/views/vfe_south_pins.txt > build/cases/metal_pin_moved.log; then \
+	    echo "check-metal-views-case: FAIL, the comparison passed a moved pin"; exit 1; fi
+	@grep -q '^MISS views: pin ahb_haddr\[0\] differs' build/cases/metal_pin_moved.log \
+	    || { echo "check-metal-views-case: FAIL, the comparison failed for another reason"; exit 1; }
+	@grep '^MISS' build/cases/metal_pin_moved.log
+	@echo "check-metal-views-case: PASS, the moved pin was found"
