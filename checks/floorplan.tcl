@@ -404,9 +404,15 @@ proc reaches_port {net port depth} {
 # Spare flops of the ECO reserve stand outside the chains until an ECO uses them.
 set scan_flops [dict create]
 set spare_flops 0
+# A spare flop counts as a scan flop once a metal change has taken its scan input off its tie cell.
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  if {[$inst getSourceType] eq "USER"} {
+  set scan_in [[$inst findITerm SI] getNet]
+  set tied 0
+  if {$scan_in ne "NULL" && [set source [driver_of $scan_in]] ne "NULL"} {
+    set tied [string match TIELO* [[[$source getInst] getMaster] getName]]
+  }
+  if {[$inst getSourceType] eq "USER" && $tied} {
     incr spare_flops
   } else {
     dict set scan_flops [$inst getName] 0

@@ -72,3 +72,10 @@ check-metal-views-case:
 	    || { echo "check-metal-views-case: FAIL, the comparison failed for another reason"; exit 1; }
 	@grep '^MISS' build/cases/metal_pin_moved.log
 	@echo "check-metal-views-case: PASS, the moved pin was found"
+
+# The metal revision's picture for the documents, with the nets routed again and the layers that
+# changed printed: connected spares red, changed wires blue.
+.PHONY: metal-image
+metal-image:
+	python3 metal/metal_image.py --def $(METAL_BUILD)/6_final.def --base $(ECO_BUILD)/6_final.def --lef $(ECO_IMAGE_LEFS) \
+	    -o doc/images/metal.png
