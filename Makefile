@@ -220,7 +220,7 @@ model:
 # inserted logic's synthesis on bad constraints, the flow to detailed placement with its checks,
 # equivalence of the placed netlist, early sign-off and the floorplan check.
 ci: signoff-ci signoff-ci-eco signoff-ci-metal bench-case eco-race-case eco-fault-cases eco-insert-case check-place check-place-case eq eq-case \
-    early check-floorplan check-floorplan-case
+    early check-floorplan check-floorplan-case metal-fault-cases
 
 clean:
 	rm -rf $(BUILD) $(SYNTH_DIR) build/eq build/signoff-ci build/signoff-early
