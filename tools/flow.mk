@@ -135,13 +135,15 @@ eq_netlist_cmd = EQ_DB=$(1) EQ_NETLIST=$(2)/in/net.v PLATFORM_DIR=$(PLATFORM_DIR
 eq_reference_cmd = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
     --findings $(1)/in/ref_findings.txt -o $(1)/in/ref.v $(2)
 
-# $(call equivalence,DATABASE,FOLDER,RTL FILES,SYNTHESIS STAGES,NAME): proves the database's netlist equal
-# to the RTL, with the stages of that RTL's synthesis as hints. NAME labels the messages and logs.
+# $(call equivalence,DATABASE,FOLDER,RTL FILES,SYNTHESIS STAGES,NAME[,NETLIST STEP]): proves the database's
+# netlist equal to the RTL, with the stages of that RTL's synthesis as hints. NAME labels the messages and
+# logs. A NETLIST STEP, when given, is a command that then takes the netlist's path as its last argument.
 define equivalence
 	@test -n "$(strip $(3))" || { echo "$(5): no RTL files"; exit 1; }
 	@rm -rf $(2) && mkdir -p $(2)/in $(LOGS)
 	@echo "$(5): netlist of $(1)"
 	@$(call eq_netlist_cmd,$(1),$(2)) > $(LOGS)/$(5)_netlist.log 2>&1 || { tail -n 20 $(LOGS)/$(5)_netlist.log; exit 1; }
+	$(if $(6),@$(6) $(2)/in/net.v || { echo "$(5): the netlist step failed"; exit 1; })
 	@echo "$(5): reference from the RTL"
 	@$(call eq_reference_cmd,$(2),$(3)) > $(LOGS)/$(5)_reference.log 2>&1 || { tail -n 20 $(LOGS)/$(5)_reference.log; exit 1; }
 	@cp -r $(4) $(2)/in/stages

@@ -45,11 +45,15 @@ metal-final: metal-layout metal-synth
 	$(call stamped,metal_gds,$(METAL_BUILD)/6_final.def flow/gds_merge.py,$(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)',$(METAL_BUILD)/6_final.gds,$(metal_gds_cmd))
 
 # METAL EQUIVALENCE
-# The final netlist against the patched RTL, with the stages of the patched RTL's synthesis as hints.
+# The final netlist against the patched RTL, with the stages of the patched RTL's synthesis as hints. In
+# the check's copy of the netlist the connected spare flop carries its register's name, since eqcheck
+# pairs registers by name first: under the spare's own name it ended INCONCLUSIVE after 10 minutes
+# ("no relation between the registers was found"), and with the name it proves the netlist in seconds.
 METAL_EQ_DIR := build/metal/eq
 
 metal-eq: metal-final
-	$(call equivalence,$(METAL_BUILD)/6_final.odb,$(METAL_EQ_DIR),$(METAL_PATCHED_RTL),$(METAL_COPY)/build/synth/stages,metal-eq)
+	$(call equivalence,$(METAL_BUILD)/6_final.odb,$(METAL_EQ_DIR),$(METAL_PATCHED_RTL),$(METAL_COPY)/build/synth/stages,metal-eq,\
+	    python3 metal/eq_names.py --synth $(METAL_BUILD)/1_synth.v --base-synth $(ECO_BUILD)/1_synth.v)
 
 # PATHS THROUGH THE SPARES
 .PHONY: metal-paths
