@@ -424,3 +424,34 @@ flip-drop-row-data        the same, without the row invariant                   
 
 The replies configuration has no doorbells, so its figures are unchanged. The models do not check the
 index rule itself, the 16-bit comparisons or the DROPPED_DOORBELLS counter, which the testbench covers.
+
+Metal revision: index check off
+-------------------------------
+
+The metal revision adds CTRL bit 1, which turns the index check off. A core reset clears it and a
+fabric reset leaves it. In the message model firmware's CTRL write over AHB sets engine enable and
+writes the bit either way, and a core reset clears it. In the pipeline model any edge can change the
+bit, and the doorbell that enters RMW at that edge already sees the new value, because a CTRL write in
+core cycle ``u`` governs the doorbell in RMW in cycle ``u + 1``. Both models check that no doorbell is
+dropped while the bit is set, the message model at every drop and the pipeline model as an invariant on
+RMW. The change is kept in ``metal/model.patch`` on top of ``eco/model.patch``, and ``make metal-model``
+runs the patched models. The figures come from ``make metal-model`` at commit aa57fb1 on 4 threads.
+
+========================  ==========  ================  ===============
+Run                       States      Time (4 threads)  ECO design
+========================  ==========  ================  ===============
+messages-replies          9,510,848   70 s              9,510,848
+messages-handshake        3,716,820   99 s              1,615,244
+messages-replies-drain    5,091,360   103 s             5,091,360
+messages-handshake-drain  2,041,758   20 s              926,446
+pipeline-banks            662,387     18 s              662,387
+pipeline-serial           3,282,640   115 s             1,701,688
+========================  ==========  ================  ===============
+
+Three variants fail with "doorbell dropped while the index check is off": the bit ignored in the message
+model (flip-disable-bit) and in the pipeline model (flip-disable-bit-queue), and the bit taken one cycle
+late in the pipeline model (flip-disable-late). Every earlier variant still fails with its own message.
+No variant shows the core reset clearing the bit, because no property reads the bit after a reset; the
+testbench's step ``disable_resets`` covers it. The message model's check follows from its drop condition,
+so what it adds is the bit's interplay with AHB transfers and resets in every interleaving. A CTRL write
+in the model always sets engine enable, and index values are still not modelled.
