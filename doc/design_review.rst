@@ -318,8 +318,10 @@ was read against it. Each case is fixed in the specification or by a check, or, 
 its outcome is stated in the specification. The steps named under Covered by belong to ``doorbell_check`` in the metal
 revision's bench patch. The one-change faults metal_early and metal_late make the bit take effect one
 cycle early and one cycle late, and CI requires each to fail. ``make metal-eq`` is the equivalence
-check of the metal netlist against the patched RTL, and the message model gains a disable flag. None of
-these has run yet.
+check of the metal netlist against the patched RTL, and the protocol models gain the bit. Results name
+their runs: the bench steps and faults in run metal_bench_checks (commit 5eee90b, twelve runs in
+Verilator and in the four-state simulator, and a partial sign-off), the models in ``make metal-model`` at
+commit aa57fb1, and the layout, equivalence and sign-off in run metal_b.
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +343,9 @@ these has run yet.
        or earlier the old value.
      - doorbell_check (disable_timing, disable_traffic); faults metal_early and metal_late; message
        model (disable flag)
-     - not yet run
+     - bench passes (run metal_bench_checks); metal_early and metal_late each fail disable_timing;
+       models pass and flip-disable-late fails (aa57fb1)
+
    * - M2
      - A doorbell that fails the check has its read-modify-write stage in the cycle in which a write
        setting the bit is performed. The text did not say whether it is applied, or dropped and then
@@ -351,7 +355,8 @@ these has run yet.
        The same doorbell one cycle later is applied.
      - doorbell_check (disable_timing: a failing doorbell in the write's cycle and in the next); fault
        metal_early
-     - not yet run
+     - bench passes (run metal_bench_checks); metal_early fails disable_timing
+
    * - M3
      - Firmware sets the bit and expects DROPPED_DOORBELLS to read 0, or clears the count just after
        setting the bit and reads 1 from a drop in the write's cycle.
@@ -361,7 +366,8 @@ these has run yet.
        count stays 0 while the bit is set. A clear before the write still lets the drops of cycle ``u``
        and earlier count.
      - doorbell_check (disable_traffic: count kept across the set, then cleared; disable_timing)
-     - not yet run
+     - bench passes (run metal_bench_checks)
+
    * - M4
      - With the bit set, doorbells store ``pi`` = 9 in a queue of size 8 with ``ci`` = 0. A core reset
        clears the bit and engine enable, and firmware enables the engine again with 0x1. Every later
@@ -373,7 +379,9 @@ these has run yet.
        disabled engine and counts in neither DOORBELLS nor DROPPED_DOORBELLS.
      - doorbell_check (disable_resets: core reset with the bit set, CTRL read back, a doorbell in the
        first cycle after the reset ends); message model (disable flag cleared by a core reset)
-     - not yet run
+     - bench passes (run metal_bench_checks); models pass (aa57fb1), though no model property reads the
+       bit after a reset
+
    * - M5
      - A write of 0x3 to CTRL is pending when a fabric reset arrives. It takes effect at most once, so
        firmware cannot tell whether the check is off. Doorbells in and just after the fabric reset had
@@ -383,7 +391,8 @@ these has run yet.
        one offered in the first cycle after the reset ends. Firmware reads CTRL after the reset.
      - doorbell_check (disable_resets: fabric reset with the bit set, a doorbell in the first cycle
        after the reset ends)
-     - not yet run
+     - bench passes (run metal_bench_checks)
+
    * - M6
      - For a reset of both domains, the rule of the fabric reset (the bit is kept) and that of the core
        reset (the bit is cleared) were both given and disagree.
@@ -391,7 +400,8 @@ these has run yet.
      - A reset of both domains acts on the bit as a core reset does.
      - doorbell_check (disable_reset: reads 0 after the power-up reset of both domains;
        disable_resets: a reset of both domains with the bit set)
-     - not yet run
+     - bench passes (run metal_bench_checks)
+
    * - M7
      - With the bit set, firmware breaks the rule of case E1. It reads a row with ``C`` = 2 and
        ``S`` = 5, a doorbell stores 7, and firmware writes ``{ci = 6, pi = 5}``. The outcome with the
@@ -402,7 +412,8 @@ these has run yet.
        follow the rule sets the bit.
      - doorbell_check (disable_traffic: a lower-half write that breaks the rule, with doorbells behind
        and ahead of the written index after it)
-     - not yet run
+     - bench passes (run metal_bench_checks)
+
    * - M8
      - Firmware never writes ``ci`` after set-up. With ``N`` = 8 the consumer has read entries 0 to 6
        while ``C`` is still 0. The stored index is 7, and the next doorbell, 0, is legal but dropped as
@@ -411,7 +422,8 @@ these has run yet.
      - The bit is the fix. With it set every doorbell is applied whatever ``C``, ``S`` and ``N`` hold.
        Firmware that cannot keep ``ci`` current sets the bit.
      - doorbell_check (disable_lagging_consumer)
-     - not yet run
+     - bench passes (run metal_bench_checks)
+
    * - M9
      - The CSR table said that CTRL bits other than 0 read 0. Firmware written for the ECO design that
        enables the engine with 0xFFFF_FFFF turns the check off in the metal revision, and a bench that
@@ -421,7 +433,8 @@ these has run yet.
        for the ECO design must write 0 to bit 1.
      - doorbell_check (disable_reset: reset value 0, then writes of 0x1, 0x2, 0x3 and 0xFFFF_FFFF read
        back as 0x1, 0x2, 0x3 and 0x3)
-     - not yet run
+     - bench passes (run metal_bench_checks)
+
    * - M10
      - A write of 0x3 enables the engine and sets the bit. If the bit were loaded later than engine
        enable, the first doorbells admitted would be checked against rows stored unchecked. A write of
@@ -432,7 +445,8 @@ these has run yet.
        bits, and firmware writes the bit's intended value with each one.
      - doorbell_check (disable_resets: 0x3 after a core reset with a doorbell at once; disable_reset:
        a write of 0x1 clears bit 1)
-     - not yet run
+     - bench passes (run metal_bench_checks)
+
    * - M11
      - With the bit set a doorbell stores ``pi`` = 9 in a queue of size 8 with ``ci`` = 0. Firmware
        clears the bit, and every later doorbell to that queue is dropped.
@@ -442,13 +456,15 @@ these has run yet.
        format is frozen, and the outcome for such a row is that of case E11.
      - doorbell_check (disable_traffic: the bit cleared after a past-size doorbell was applied, and the
        next doorbell dropped)
-     - not yet run
+     - bench passes (run metal_bench_checks)
+
    * - M12
      - With the bit set, a doorbell at or above the size posts a notification with that index.
      - minor
      - No fix. The frozen design does the same, and the queue engine must accept such a notification.
      - doorbell_check (disable_traffic)
-     - not yet run
+     - bench passes (run metal_bench_checks)
+
    * - M13
      - The bit is built from spare cells in metal only. The RTL loads it on the core clock with the
        write strobe as enable, while engine enable has a gated clock of its own. A spare flop wired to
@@ -458,4 +474,5 @@ these has run yet.
      - The metal netlist must be proven equal to the patched RTL, and the bench's timing step must fail
        on a bit loaded one cycle early or late.
      - make metal-eq; doorbell_check (disable_timing); faults metal_early and metal_late
-     - not yet run
+     - make metal-eq EQUIVALENT (run metal_b, commit 174a45f); sign-off equiv, rtl and gatesim pass
+       (metal_b); metal_early and metal_late fail (metal_bench_checks)
