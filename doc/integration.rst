@@ -221,3 +221,26 @@ design's views are built by ``make views-eco`` into build/vfe_eco/views, its abs
 order are committed in views/vfe_eco, and they replace the frozen design's at hand-off. Its pins and pin order
 equal the frozen design's, while its abstract's obstructions and its models differ where the change was
 placed and routed. Run signoff_7 gives the figures of both designs (release 1.1).
+
+Metal revision
+--------------
+
+The metal revision adds CTRL bit 1, CHECK_DISABLE, which turns the ECO's doorbell index check off (the
+interface specification, section Metal revision: index check disable). It resets to 0, so the block
+behaves as the ECO design until firmware sets it. Firmware written for the ECO design must write 0 to
+bit 1 of CTRL, because a write of 0xFFFF_FFFF now turns the check off. Firmware that cannot keep each
+queue's consumer index current, or cannot follow the rule of the race of case E1 in the design review,
+sets the bit together with engine enable (0x3).
+
+The change was made in metal and via layers alone, on spare cells that the ECO design already holds
+(the plan, section Metal revision). Every cell, its place and orientation, the fill, the clock tree,
+the ports, pins and outline and the power grid on M8 and M9 are those of the ECO design. Wires and vias
+changed on M1 (pin access only) to M7 and on V1 to V6, on 33 nets (run metal_b). For the chip this is a
+new set of masks for M1 to M7 and V1 to V6 over the ECO's base layers.
+
+The metal revision's views are built by ``make views-metal`` into build/vfe_metal/views, and its
+abstract, models and pin order are committed in views/vfe_metal. ``make check-metal-views`` requires
+the abstract's size, pins and the south-edge pin order to equal the ECO design's. Only the abstract's
+obstructions differ (502 shapes gone and 511 new, where wires were routed again), and the models are
+written from the new layout, so their tables differ where arcs pass changed wires. Port budgets, clocks,
+resets and the bump plan are unchanged.
