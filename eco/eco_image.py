@@ -56,6 +56,42 @@ def write_png(path, width, height, pixels):
         image.write(chunk(b'IEND', b''))
 
 
+class Canvas:
+    """A picture of the die at a given width in pixels, in um from the die's lower left corner."""
+
+    def __init__(self, area, width):
+        self.x0, self.y0, x1, y1 = area
+        self.scale = width / (x1 - self.x0)
+        self.width = width
+        self.height = int((y1 - self.y0) * self.scale) + 1
+        self.pixels = bytearray(width * self.height * 3)
+
+    def fill(self, left, bottom, right, top, colour, outline=False):
+        c0 = max(0, int((left - self.x0) * self.scale))
+        c1 = min(self.width - 1, int((right - self.x0) * self.scale))
+        r0 = max(0, self.height - 1 - int((top - self.y0) * self.scale))
+        r1 = min(self.height - 1, self.height - 1 - int((bottom - self.y0) * self.scale))
+        for row in range(r0, r1 + 1):
+            for column in range(c0, c1 + 1):
+                if outline and r0 < row < r1 and c0 < column < c1:
+                    continue
+                index = (row * self.width + column) * 3
+                self.pixels[index:index + 3] = bytes(colour)
+
+    def write(self, path):
+        write_png(path, self.width, self.height, self.pixels)
+
+
+def cell_box(master, x, y, orient, sizes):
+    """The placed outline of a standard cell or macro, or None for fill, taps and unknown masters."""
+    if master.startswith(('FILLER', 'TAPCELL')) or master not in sizes:
+        return None
+    w, h = sizes[master]
+    if orient in ('E', 'W', 'FE', 'FW'):
+        w, h = h, w
+    return x, y, w, h
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--def', dest='def_file', required=True)
@@ -69,41 +105,25 @@ def main():
     area, placed = components(arguments.def_file)
     _, frozen = components(arguments.frozen)
     frozen_masters = {name: master for name, master, *_ in frozen}
-    x0, y0, x1, y1 = area
-    scale = arguments.width / (x1 - x0)
-    width = arguments.width
-    height = int((y1 - y0) * scale) + 1
-    pixels = bytearray(width * height * 3)
-
-    def fill(left, bottom, right, top, colour, outline=False):
-        c0 = max(0, int((left - x0) * scale))
-        c1 = min(width - 1, int((right - x0) * scale))
-        r0 = max(0, height - 1 - int((top - y0) * scale))
-        r1 = min(height - 1, height - 1 - int((bottom - y0) * scale))
-        for row in range(r0, r1 + 1):
-            for column in range(c0, c1 + 1):
-                if outline and r0 < row < r1 and c0 < column < c1:
-                    continue
-                pixels[(row * width + column) * 3:(row * width + column) * 3 + 3] = bytes(colour)
+    canvas = Canvas(area, arguments.width)
 
     changed = []
     for name, master, x, y, orient in placed:
-        if master.startswith(('FILLER', 'TAPCELL')) or master not in sizes:
+        box = cell_box(master, x, y, orient, sizes)
+        if box is None:
             continue
-        w, h = sizes[master]
-        if orient in ('E', 'W', 'FE', 'FW'):
-            w, h = h, w
+        x, y, w, h = box
         if master.startswith('fake'):
-            fill(x, y, x + w, y + h, (200, 200, 80), outline=True)
+            canvas.fill(x, y, x + w, y + h, (200, 200, 80), outline=True)
         elif frozen_masters.get(name) == master:
-            fill(x, y, x + w, y + h, (90, 90, 90))
+            canvas.fill(x, y, x + w, y + h, (90, 90, 90))
         else:
             changed.append((x, y, w, h))
     for x, y, w, h in changed:
         pad = 0.8
-        fill(x - pad, y - pad, x + w + pad, y + h + pad, (230, 40, 40))
-    fill(x0, y0, x1, y1, (160, 160, 160), outline=True)
-    write_png(arguments.output, width, height, pixels)
+        canvas.fill(x - pad, y - pad, x + w + pad, y + h + pad, (230, 40, 40))
+    canvas.fill(*area, (160, 160, 160), outline=True)
+    canvas.write(arguments.output)
     print('eco_image: %d cells added or changed of %d' % (len(changed), len(placed)))
 
 

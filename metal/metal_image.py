@@ -8,7 +8,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'eco'))
-from eco_image import components, lef_sizes, write_png  # noqa: E402
+from eco_image import Canvas, cell_box, components, lef_sizes  # noqa: E402
 
 
 def wiring(path):
@@ -83,46 +83,30 @@ def main():
 
     sizes = lef_sizes(arguments.lef)
     area, placed = components(arguments.def_file)
-    x0, y0, x1, y1 = area
-    scale = arguments.width / (x1 - x0)
-    width = arguments.width
-    height = int((y1 - y0) * scale) + 1
-    pixels = bytearray(width * height * 3)
-
-    def fill(left, bottom, right, top, colour, outline=False):
-        c0 = max(0, int((left - x0) * scale))
-        c1 = min(width - 1, int((right - x0) * scale))
-        r0 = max(0, height - 1 - int((top - y0) * scale))
-        r1 = min(height - 1, height - 1 - int((bottom - y0) * scale))
-        for row in range(r0, r1 + 1):
-            for column in range(c0, c1 + 1):
-                if outline and r0 < row < r1 and c0 < column < c1:
-                    continue
-                pixels[(row * width + column) * 3:(row * width + column) * 3 + 3] = bytes(colour)
+    canvas = Canvas(area, arguments.width)
 
     used = {inst for name in rerouted if name.startswith('metal_net_') for inst, _ in revision[name][0]}
     spares = []
     for name, master, x, y, orient in placed:
-        if master.startswith(('FILLER', 'TAPCELL')) or master not in sizes:
+        box = cell_box(master, x, y, orient, sizes)
+        if box is None:
             continue
-        w, h = sizes[master]
-        if orient in ('E', 'W', 'FE', 'FW'):
-            w, h = h, w
+        x, y, w, h = box
         if master.startswith('fake'):
-            fill(x, y, x + w, y + h, (200, 200, 80), outline=True)
+            canvas.fill(x, y, x + w, y + h, (200, 200, 80), outline=True)
         else:
-            fill(x, y, x + w, y + h, (90, 90, 90))
+            canvas.fill(x, y, x + w, y + h, (90, 90, 90))
         if name in used and name.startswith('eco_spare_'):
             spares.append((x, y, w, h))
     for segment in changed_segments:
         points = segment_points(segment, units)
         for (ax, ay), (bx, by) in zip(points, points[1:]):
-            fill(min(ax, bx) - 0.3, min(ay, by) - 0.3, max(ax, bx) + 0.3, max(ay, by) + 0.3, (60, 140, 255))
+            canvas.fill(min(ax, bx) - 0.3, min(ay, by) - 0.3, max(ax, bx) + 0.3, max(ay, by) + 0.3, (60, 140, 255))
     for x, y, w, h in spares:
         pad = 1.2
-        fill(x - pad, y - pad, x + w + pad, y + h + pad, (230, 40, 40))
-    fill(x0, y0, x1, y1, (160, 160, 160), outline=True)
-    write_png(arguments.output, width, height, pixels)
+        canvas.fill(x - pad, y - pad, x + w + pad, y + h + pad, (230, 40, 40))
+    canvas.fill(*area, (160, 160, 160), outline=True)
+    canvas.write(arguments.output)
     print('metal_image: %d spares connected' % len(spares))
 
 
