@@ -93,8 +93,9 @@ and the mailbox fabric drop every request they hold when both domains of the blo
 Hand-off views
 --------------
 
-``make views`` writes the views of the final database into build/vfe/views, and ``make views-eco`` those
-of the ECO's database (build/vfe_eco) into build/vfe_eco/views. The macros' timing views are typical-only,
+``make views`` writes the views of the final database into build/vfe/views, ``make views-eco`` those
+of the ECO's database (build/vfe_eco) into build/vfe_eco/views, and ``make views-metal`` those of the
+metal revision (build/vfe_metal) into build/vfe_metal/views. The macros' timing views are typical-only,
 so every timing figure of the block is an estimate. The sizes are those of the frozen design of run
 signoff_4 (commit 2b2976d); those of run signoff_6 differ by under 4%.
 
@@ -114,7 +115,8 @@ File                    Contents                                              Si
 
 Each model is written in a session with its corner alone, from the ``func`` constraints without their
 driving cells. The committed copies are checked against a fresh build by the sign-off's rebuilt check.
-The ECO's copies go to views/vfe_eco (``make views-commit VIEW_BUILD=build/vfe_eco``).
+The ECO's copies go to views/vfe_eco (``make views-commit VIEW_BUILD=build/vfe_eco``), and the metal
+revision's to views/vfe_metal (``make views-commit VIEW_BUILD=build/vfe_metal``).
 
 Constraints
 ~~~~~~~~~~~
@@ -168,19 +170,20 @@ Constraints         Each mode at each corner with the netlist and SPEF: no unmat
 GDS                 One top cell ``vfe`` with the abstract's outline
 ==================  ===================================================================================
 
-The read-back of the constraints in run signoff_7 (commit 4b07488) gave these worst slacks. The
-sign-off read +111.8 ps setup and +5.8 ps hold in ``func`` for the frozen design and +113.2 ps and
-+5.8 ps for the ECO. In ``shift`` the hand-off constraints leave ``scan_en`` free, so they also time
-the functional paths at 10 ns, and their hold figures are not the sign-off's.
+The read-back of the constraints in run signoff_8 (commit 2d40c83) gave these worst slacks, setup and
+hold, in ps; the frozen and ECO figures are those of run signoff_7. The sign-off read +111.8 ps setup
+and +5.8 ps hold in ``func`` for the frozen design, +113.2 ps and +5.8 ps for the ECO, and +112.9 ps and
++5.8 ps for the metal revision. In ``shift`` the hand-off constraints leave ``scan_en`` free, so they
+also time the functional paths at 10 ns, and their hold figures are not the sign-off's.
 
-=========  ======  ================  ================  ================  ================
-Mode       Corner  Setup, frozen     Hold, frozen      Setup, ECO        Hold, ECO
-=========  ======  ================  ================  ================  ================
-func       SS      +110.2 ps         +22.7 ps          +111.8 ps         +22.8 ps
-func       FF      +275.7 ps         +5.9 ps           +285.0 ps         +5.9 ps
-shift      SS      +747.3 ps         +13.2 ps          +747.2 ps         +13.2 ps
-shift      FF      +868.8 ps         +3.3 ps           +868.8 ps         +3.2 ps
-=========  ======  ================  ================  ================  ================
+=========  ======  ==================  ==================  ==================
+Mode       Corner  Frozen              ECO                 Metal revision
+=========  ======  ==================  ==================  ==================
+func       SS      +110.2 / +22.7      +111.8 / +22.8      +111.7 / +22.9
+func       FF      +275.7 / +5.9       +285.0 / +5.9       +285.1 / +5.9
+shift      SS      +747.3 / +13.2      +747.2 / +13.2      +747.1 / +13.3
+shift      FF      +868.8 / +3.3       +868.8 / +3.2       +868.8 / +3.2
+=========  ======  ==================  ==================  ==================
 
 Power
 -----
@@ -235,7 +238,7 @@ sets the bit together with engine enable (0x3).
 The change was made in metal and via layers alone, on spare cells that the ECO design already holds
 (the plan, section Metal revision). Every cell, its place and orientation, the fill, the clock tree,
 the ports, pins and outline and the power grid on M8 and M9 are those of the ECO design. Wires and vias
-changed on M1 (pin access only) to M7 and on V1 to V6, on 33 nets (run metal_b). For the chip this is a
+changed on M1 (pin access only) to M7 and on V1 to V6, on 33 nets (runs metal_b and signoff_8). For the chip this is a
 new set of masks for M1 to M7 and V1 to V6 over the ECO's base layers.
 
 The metal revision's views are built by ``make views-metal`` into build/vfe_metal/views, and its

@@ -34,3 +34,21 @@ vfe_eco,setup_slack_ns,0.113211
 vfe_eco,synth_cells,19340
 vfe_eco,timed_endpoints,34157
 vfe_eco,wire_length_um,462721
+vfe_metal,bench_access_rate_pct,100
+vfe_metal,bench_doorbell_latency_cycles,5
+vfe_metal,bench_read_latency_cycles,5
+vfe_metal,bench_same_macro_write_rate_pct,50
+vfe_metal,cell_area_um2,4733.37
+vfe_metal,core_area_um2,40339.4
+vfe_metal,die_area_um2,41575.7
+vfe_metal,excepted_endpoints,378
+vfe_metal,exceptions,16
+vfe_metal,hold_slack_ns,0.005802
+vfe_metal,max_delays_ns,1
+vfe_metal,metal_cells_changed,0
+vfe_metal,period_ns,1.176
+vfe_metal,power_mw,103.608
+vfe_metal,setup_slack_ns,0.112901
+vfe_metal,synth_cells,19320
+vfe_metal,timed_endpoints,34161
+vfe_metal,wire_length_um,463785
