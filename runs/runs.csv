@@ -46,3 +46,4 @@ metal_a,2026-12-21,3d5e2b7,metal revision final,97.1,0,5.4,0,0,4733.4,first meta
 metal_b,2026-12-21,a291bb5,sign-off of vfe_metal,112.9,0,5.8,0,0,4733.4,the write data's critical AND2 gated at its other input and the long wire buffered; 11 spares (7 CSR and 4 doorbell) with 27 and 34 left; 0 cells added removed moved or resized; 33 nets routed again; flow +105.2 ps setup +5.4 ps hold; full sign-off passed all checks but the record (no --record); clock skew 32.9 ps; make metal-eq INCONCLUSIVE under the spare's name and EQUIVALENT with the register's name (174a45f); see metal_revision.rst
 metal_bench_checks,2026-12-21,5eee90b,bench,,,,,,,metal bench steps disable_reset disable_traffic disable_timing disable_lagging_consumer disable_resets; twelve runs pass in both simulators; faults metal_early and metal_late each fail disable_timing; partial sign-off of vfe_metal 5 of 5 passed with mutants 30 of 30 and 20 of 20 and coverage 709 of 713 lines and 318 of 322 branches; see metal_revision.rst
 signoff_8,2026-12-21,2d40c83,sign-off of vfe vfe_eco and vfe_metal,111.8,0,5.8,0,0,4678.1,clean checkout beside the lock in 74 min on 8 threads; SIGNOFF PASS vfe (29 checks) vfe_eco (30) and vfe_metal (30; setup +112.9 ps; hold +5.8 ps; clock skew 32.9 ps; 0 cells changed; 33 nets routed again; frozen check keeps clock tree and base layers); frozen and ECO DEF netlist and SPEF byte-identical to signoff_7 and metal to metal_b; project checks passed on all three; make eco-eq and make metal-eq EQUIVALENT; release 1.2; see signoff_8.rst
+release_1_2,2026-12-21,2d40c83,release sign-off of vfe vfe_eco and vfe_metal,111.8,0,5.8,0,0,4678.1,signoff run --release on the builds of signoff_8; SIGNOFF PASS vfe (30 checks) vfe_eco (31) and vfe_metal (31); record check within 2%; make eco-eq and make metal-eq EQUIVALENT in signoff_8; see release_1_2.rst
