@@ -7,15 +7,11 @@ import random
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'eco'))
+from find_taps import flop  # noqa: E402
 from netlist import CUT_MASTERS, OUTPUT_PINS, Netlist  # noqa: E402
 
 WIDTH = 64
 MASK = (1 << WIDTH) - 1
-
-
-def flop(netlist, pattern):
-    escaped = pattern.replace('[', r'\[').replace(']', r'\]').replace('.', r'\.')
-    return netlist.find(escaped + r'\$\S+')
 
 
 def fail(message):
