@@ -9,15 +9,21 @@ ECO_TRACKED := eco rtl tb sim checks tests tools flow constraints model signoff 
 
 .PHONY: eco-src eco-bench eco-model
 
+# $(call patched_copy,NAME,STAGE,COPY,TRACKED,PATCHES,DESIGN JSON): copies the tracked paths into STAGE,
+# applies the patches in order, brings COPY up to date by content and writes its design description.
+define patched_copy
+	@rm -rf $(2) && mkdir -p $(2) $(3) $(dir $(6))
+	@git ls-files -z -- $(4) | xargs -0 cp --parents -t $(2)
+	@for patch in $(5); do \
+	    patch -p1 -s -d $(2) < $$patch || { echo "$(1): $$patch does not apply"; exit 1; }; \
+	    echo "$(1): applied $$patch"; done
+	@rsync -rc --delete --exclude /build $(2)/ $(3)/
+	@python3 eco/design_json.py $(3) > $(6)
+endef
+
 eco-src:
 	@test -f eco/rtl.patch || { echo "eco-src: eco/rtl.patch is missing"; exit 1; }
-	@rm -rf $(ECO_STAGE) && mkdir -p $(ECO_STAGE) $(ECO_COPY)
-	@git ls-files -z -- $(ECO_TRACKED) | xargs -0 cp --parents -t $(ECO_STAGE)
-	@for patch in $(ECO_PATCHES); do \
-	    patch -p1 -s -d $(ECO_STAGE) < $$patch || { echo "eco-src: $$patch does not apply"; exit 1; }; \
-	    echo "eco-src: applied $$patch"; done
-	@rsync -rc --delete --exclude /build $(ECO_STAGE)/ $(ECO_COPY)/
-	@python3 eco/design_json.py $(ECO_COPY) > build/eco/design.json
+	$(call patched_copy,eco-src,$(ECO_STAGE),$(ECO_COPY),$(ECO_TRACKED),$(ECO_PATCHES),build/eco/design.json)
 
 eco-bench: eco-src
 	$(MAKE) --no-print-directory -C $(ECO_COPY) bench
@@ -43,13 +49,19 @@ eco-race-case: eco-src
 
 eco-fault-cases: $(addprefix eco-fault-,$(ECO_FAULT_CASES))
 
+# $(call bench_fault,NAME,COPY,FOLDER,PATCH,STEP,MESSAGE): the bench of COPY with PATCH applied, in
+# FOLDER, must fail the step of doorbell_check with the message.
+define bench_fault
+	@test -f $(4) || { echo "$(1): $(4) is missing"; exit 1; }
+	@mkdir -p $(3)
+	@rsync -rc --delete --exclude /build $(2)/ $(3)/
+	@patch -p1 -s -d $(3) < $(4) || { echo "$(1): the patch does not apply"; exit 1; }
+	@$(MAKE) --no-print-directory -C $(3) bench-must-fail BENCH_CASE=$(basename $(notdir $(4))) \
+	    BENCH_CASE_ARGS="+test=doorbell_check +step=$(5)" BENCH_CASE_MESSAGE="$(6)"
+endef
+
 eco-fault-%: eco-src
-	@test -f tests/cases/eco_$*.patch || { echo "eco-fault-$*: tests/cases/eco_$*.patch is missing"; exit 1; }
-	@mkdir -p $(ECO_FAULTS)/$*
-	@rsync -rc --delete --exclude /build $(ECO_COPY)/ $(ECO_FAULTS)/$*/
-	@patch -p1 -s -d $(ECO_FAULTS)/$* < tests/cases/eco_$*.patch || { echo "eco-fault-$*: the patch does not apply"; exit 1; }
-	@$(MAKE) --no-print-directory -C $(ECO_FAULTS)/$* bench-must-fail BENCH_CASE=eco_$* \
-	    BENCH_CASE_ARGS="+test=doorbell_check +step=dropped_timing" BENCH_CASE_MESSAGE="$(ECO_FAULT_MESSAGE_$*)"
+	$(call bench_fault,eco-fault-$*,$(ECO_COPY),$(ECO_FAULTS)/$*,tests/cases/eco_$*.patch,dropped_timing,$(ECO_FAULT_MESSAGE_$*))
 
 # The ECO's placement picture for the documents: cells that the ECO added or changed in red.
 ECO_IMAGE_LEFS = $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \

@@ -12,13 +12,7 @@ METAL_PATCHED_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(op
 
 metal-src:
 	@test -f metal/rtl.patch || { echo "metal-src: metal/rtl.patch is missing"; exit 1; }
-	@rm -rf $(METAL_STAGE) && mkdir -p $(METAL_STAGE) $(METAL_COPY)
-	@git ls-files -z -- $(ECO_TRACKED) metal | xargs -0 cp --parents -t $(METAL_STAGE)
-	@for patch in $(ECO_PATCHES) $(METAL_PATCHES); do \
-	    patch -p1 -s -d $(METAL_STAGE) < $$patch || { echo "metal-src: $$patch does not apply"; exit 1; }; \
-	    echo "metal-src: applied $$patch"; done
-	@rsync -rc --delete --exclude /build $(METAL_STAGE)/ $(METAL_COPY)/
-	@mkdir -p build/metal && python3 eco/design_json.py $(METAL_COPY) > build/metal/design.json
+	$(call patched_copy,metal-src,$(METAL_STAGE),$(METAL_COPY),$(ECO_TRACKED) metal,$(ECO_PATCHES) $(METAL_PATCHES),build/metal/design.json)
 
 metal-bench: metal-src
 	$(MAKE) --no-print-directory -C $(METAL_COPY) bench
@@ -44,12 +38,7 @@ METAL_FAULT_MESSAGE_late := CTRL bit 1 set reached the index check one cycle lat
 metal-fault-cases: $(addprefix metal-fault-,$(METAL_FAULT_CASES))
 
 metal-fault-%: metal-src
-	@test -f tests/cases/metal_$*.patch || { echo "metal-fault-$*: tests/cases/metal_$*.patch is missing"; exit 1; }
-	@mkdir -p $(METAL_FAULTS)/$*
-	@rsync -rc --delete --exclude /build $(METAL_COPY)/ $(METAL_FAULTS)/$*/
-	@patch -p1 -s -d $(METAL_FAULTS)/$* < tests/cases/metal_$*.patch || { echo "metal-fault-$*: the patch does not apply"; exit 1; }
-	@$(MAKE) --no-print-directory -C $(METAL_FAULTS)/$* bench-must-fail BENCH_CASE=metal_$* \
-	    BENCH_CASE_ARGS="+test=doorbell_check +step=disable_timing" BENCH_CASE_MESSAGE="$(METAL_FAULT_MESSAGE_$*)"
+	$(call bench_fault,metal-fault-$*,$(METAL_COPY),$(METAL_FAULTS)/$*,tests/cases/metal_$*.patch,disable_timing,$(METAL_FAULT_MESSAGE_$*))
 
 # The metal revision's abstract and pin order against the ECO's committed views: size, pins and pin
 # order equal, obstructions counted.
