@@ -40,27 +40,32 @@ metal-fault-cases: $(addprefix metal-fault-,$(METAL_FAULT_CASES))
 metal-fault-%: metal-src
 	$(call bench_fault,metal-fault-$*,$(METAL_COPY),$(METAL_FAULTS)/$*,tests/cases/metal_$*.patch,disable_timing,$(METAL_FAULT_MESSAGE_$*))
 
-# The metal revision's abstract and pin order against the ECO's committed views: size, pins and pin
-# order equal, obstructions counted.
+# $(call compare_views,BASE,BUILT): the abstract and pin order in the views folder BUILT against those in
+# BASE: size, pins and pin order equal, obstructions counted.
+compare_views = python3 metal/compare_views.py --base $(1)/vfe.lef $(1)/vfe_south_pins.txt --revision $(2)/vfe.lef $(2)/vfe_south_pins.txt
+
+# $(call compare_views_case,NAME,BASE,BUILT): the same comparison with ahb_haddr[0] moved 54 nm north in a
+# copy of BUILT's abstract, which must fail for that pin.
+define compare_views_case
+	@mkdir -p build/cases
+	@sed 's/^        RECT  0 51.168 0.192 51.192 ;$$/        RECT  0 51.222 0.192 51.246 ;/' $(3)/vfe.lef > build/cases/$(1).lef
+	@! cmp -s $(3)/vfe.lef build/cases/$(1).lef || { echo "$(1): the pin was not found to move"; exit 1; }
+	@if python3 metal/compare_views.py --base $(2)/vfe.lef $(2)/vfe_south_pins.txt \
+	    --revision build/cases/$(1).lef $(3)/vfe_south_pins.txt > build/cases/$(1).log; then \
+	    echo "$(1): FAIL, the comparison passed a moved pin"; exit 1; fi
+	@grep -q '^MISS views: pin ahb_haddr\[0\] differs' build/cases/$(1).log \
+	    || { echo "$(1): FAIL, the comparison failed for another reason"; exit 1; }
+	@grep '^MISS' build/cases/$(1).log
+	@echo "$(1): PASS, the moved pin was found"
+endef
+
+# The metal revision's abstract and pin order against the ECO's committed views, and its failing case.
 .PHONY: check-metal-views check-metal-views-case
 check-metal-views:
-	python3 metal/compare_views.py --base views/vfe_eco/vfe.lef views/vfe_eco/vfe_south_pins.txt \
-	    --revision $(METAL_BUILD)/views/vfe.lef $(METAL_BUILD)/views/vfe_south_pins.txt
+	$(call compare_views,views/vfe_eco,$(METAL_BUILD)/views)
 
-# The same comparison with ahb_haddr[0] moved 54 nm north in a copy of the revision's abstract, which
-# must fail for that pin.
-METAL_VIEW_CASE := build/cases/metal_pin_moved.lef
 check-metal-views-case:
-	@mkdir -p $(dir $(METAL_VIEW_CASE))
-	@sed 's/^        RECT  0 51.168 0.192 51.192 ;$$/        RECT  0 51.222 0.192 51.246 ;/' $(METAL_BUILD)/views/vfe.lef > $(METAL_VIEW_CASE)
-	@! cmp -s $(METAL_BUILD)/views/vfe.lef $(METAL_VIEW_CASE) || { echo "check-metal-views-case: the pin was not found to move"; exit 1; }
-	@if python3 metal/compare_views.py --base views/vfe_eco/vfe.lef views/vfe_eco/vfe_south_pins.txt \
-	    --revision $(METAL_VIEW_CASE) $(METAL_BUILD)/views/vfe_south_pins.txt > build/cases/metal_pin_moved.log; then \
-	    echo "check-metal-views-case: FAIL, the comparison passed a moved pin"; exit 1; fi
-	@grep -q '^MISS views: pin ahb_haddr\[0\] differs' build/cases/metal_pin_moved.log \
-	    || { echo "check-metal-views-case: FAIL, the comparison failed for another reason"; exit 1; }
-	@grep '^MISS' build/cases/metal_pin_moved.log
-	@echo "check-metal-views-case: PASS, the moved pin was found"
+	$(call compare_views_case,check-metal-views-case,views/vfe_eco,$(METAL_BUILD)/views)
 
 # The metal revision's picture for the documents, with the nets routed again and the layers that
 # changed printed: connected spares red, changed wires blue.
