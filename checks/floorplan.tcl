@@ -84,9 +84,14 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilisation [expr {$core_area > 0 ? 100.0 * ($start_area + $macro_area) / $core_area : 0.0}]
-result utilisation [expr {abs($utilisation - 52.0) <= 1.0}] \
-  [format "cells %.1f um2 and macros %.1f um2 over %.1f um2: %.2f %% (52 %% within 1 point); %d cells added later" \
-    $start_area $macro_area $core_area $utilisation $added]
+# The released grade starts at 52%. A grade in the same die states its own figure in FLOORPLAN_UTILISATION.
+set stated 52.0
+if {[info exists ::env(FLOORPLAN_UTILISATION)]} {
+  set stated $::env(FLOORPLAN_UTILISATION)
+}
+result utilisation [expr {abs($utilisation - $stated) <= 1.0}] \
+  [format "cells %.1f um2 and macros %.1f um2 over %.1f um2: %.2f %% (%.1f %% within 1 point); %d cells added later" \
+    $start_area $macro_area $core_area $utilisation $stated $added]
 
 # MACROS
 set expected {fakeram_256x128 8 fakeram_256x64 7 fakeregfile_64x64 4}
