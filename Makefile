@@ -6,6 +6,8 @@ include eco/eco.mk
 include tools/eco.mk
 -include metal/metal.mk
 -include tools/metal.mk
+-include speed/speed.mk
+-include tools/speed.mk
 
 ifeq ($(wildcard tools/sim.mk),)
 bench:
