@@ -44,3 +44,10 @@ set_wire_rc -clock -layer M5
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+
+# PER-DESIGN SETTINGS
+# The released grade's values, which a design's own file in FLOW_SETTINGS can replace.
+set place_port_options {-skip_io}
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+}
