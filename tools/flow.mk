@@ -72,18 +72,18 @@ endef
 
 # LAYOUT
 layout_env = FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) FLOW_REPORTS=$(REPORTS) SDC_FILE=$(FUNC_SDC) \
-    PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(DESIGN)
+    PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(DESIGN) $(if $(FLOW_SETTINGS),FLOW_SETTINGS=$(FLOW_SETTINGS))
 
 # $(call layout_stage,STAGE,INPUT,OUTPUT)
 define layout_stage
 	@test -f flow/$(1).tcl || { echo "$(1): flow/$(1).tcl is missing"; exit 1; }
-	$(call stamped,$(1),$(2) flow/$(1).tcl $(FLOW_HELPERS) $(FUNC_SDC) $(SHIFT_SDC) flow/config.mk,laypnr --version,$(3),$(layout_env) laypnr -no_splash -threads $(THREADS) -exit flow/$(1).tcl)
+	$(call stamped,$(1),$(2) flow/$(1).tcl $(FLOW_HELPERS) $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) flow/config.mk,laypnr --version,$(3),$(layout_env) laypnr -no_splash -threads $(THREADS) -exit flow/$(1).tcl)
 endef
 
 # A check stage writes a report in place of a database and fails with the tool's exit status.
 define layout_check
 	@test -f flow/$(1).tcl || { echo "$(1): flow/$(1).tcl is missing"; exit 1; }
-	$(call stamped,$(1),$(2) flow/$(1).tcl $(FLOW_HELPERS) $(FUNC_SDC) $(SHIFT_SDC) flow/config.mk,laypnr --version,$(REPORTS)/$(1).txt,$(call layout_env,$(1),$(2),$(REPORTS)/$(1).txt) laypnr -no_splash -threads $(THREADS) -exit flow/$(1).tcl)
+	$(call stamped,$(1),$(2) flow/$(1).tcl $(FLOW_HELPERS) $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) flow/config.mk,laypnr --version,$(REPORTS)/$(1).txt,$(call layout_env,$(1),$(2),$(REPORTS)/$(1).txt) laypnr -no_splash -threads $(THREADS) -exit flow/$(1).tcl)
 	@cat $(REPORTS)/$(1).txt
 endef
 
