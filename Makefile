@@ -72,8 +72,9 @@ gds_merge_cmd = $(PYTHON_EXE) flow/gds_merge.py --def $(BUILD)/6_final.def --tec
     --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty 'fake.*' --top $(DESIGN) -o $(BUILD)/6_final.gds
 
 # Routed layout picture for the documents.
+ROUTED_IMAGE ?= doc/images/routed.png
 routed-image: final
-	FLOW_INPUT=$(BUILD)/6_final.def FLOW_OUTPUT=doc/images/routed.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_INPUT=$(BUILD)/6_final.def FLOW_OUTPUT=$(ROUTED_IMAGE) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    IMAGE_LAYERS="M2 M3 M4 M5 M6 M7 V2 V3 V4 V5 V6" IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/layout_image.tcl > $(LOGS)/routed_image.log 2>&1
 
 # HAND-OFF VIEWS

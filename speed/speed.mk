@@ -52,9 +52,14 @@ speed-final: speed-src
 	@$(SPEED_FLOW) final
 
 # FLOORPLAN CHECK
-# The grade's cells start at 52.1% of the released die (the plan, section Speed grade at 1 GHz), and the
+# The grade's cells start at 52.04% of the released die (the plan, section Speed grade at 1 GHz), and the
 # check holds them to that figure.
-SPEED_START_UTILISATION := 52.1
+SPEED_START_UTILISATION := 52.04
+
+# Routed layout picture for the documents.
+.PHONY: speed-image
+speed-image: speed-src
+	@$(SPEED_FLOW) routed-image ROUTED_IMAGE=doc/images/speed.png
 
 speed-check-floorplan: speed-place
 	@FLOORPLAN_UTILISATION=$(SPEED_START_UTILISATION) $(SPEED_FLOW) check-floorplan
@@ -91,3 +96,15 @@ check-speed-views:
 
 check-speed-views-case:
 	$(call compare_views_case,check-speed-views-case,views/vfe_metal,$(SPEED_BUILD)/views)
+
+# PROJECT CHECKS
+# Scan shift through every chain, four-state reset on the RTL and the netlist, the final layout at the
+# grade's stated utilisation and constraints, the floorplan check on the placed database, the views
+# against the released grade's, and the failing cases of the last two.
+SPEED_CHECKS := build/checks-speed
+
+.PHONY: speed-checks
+speed-checks: speed-src
+	@FLOORPLAN_UTILISATION=$(SPEED_START_UTILISATION) $(MAKE) --no-print-directory -k checks speed-check-floorplan \
+	    speed-check-floorplan-case check-speed-views check-speed-views-case \
+	    BUILD=$(SPEED_BUILD) CHECKS=$(SPEED_CHECKS) FUNC_SDC=$(SPEED_FUNC_SDC) XPROP_RTL="$(SPEED_PATCHED_RTL)"
