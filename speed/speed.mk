@@ -70,7 +70,7 @@ SPEED_FLOORPLAN_CASE := build/cases/speed_floorplan.txt
 
 .PHONY: speed-check-floorplan-case
 speed-check-floorplan-case: export FLOORPLAN_UTILISATION = 53.3
-speed-check-floorplan-case:
+speed-check-floorplan-case: speed-place
 	@test -s $(SPEED_BUILD)/3_3_place.odb || { echo "speed-check-floorplan-case: $(SPEED_BUILD)/3_3_place.odb is missing"; exit 1; }
 	$(call failing_case,checks/floorplan.tcl,$(SPEED_BUILD)/3_3_place.odb,$(SPEED_FUNC_SDC),$(SPEED_FLOORPLAN_CASE))
 	@grep -q '^utilisation *FAIL .*(53.3 % within 1 point)' $(SPEED_FLOORPLAN_CASE) \
