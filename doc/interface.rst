@@ -791,3 +791,46 @@ Unchanged in the metal revision
 
 Ports, pins, clocks, latency and throughput are those of the frozen design. CTRL is the only CSR that
 changes. While every CTRL write carries 0 in bit 1, the metal revision behaves as the ECO design.
+
+Speed grade at 1 GHz
+--------------------
+
+The 1 GHz grade (design ``vfe_1ghz``) is the metal revision for DPUs that run ``core_clk`` at 1 GHz. Its
+RTL is the metal revision's, unchanged, so it behaves as the metal revision at every port, cycle for
+cycle. The only change is the core clock period, 1.000 ns in place of 1.176 ns. ``fabric_clk`` stays at
+500 MHz.
+
+Every cycle count of this specification holds at 1.000 ns. This includes the ready timing around a core
+reset, the latency of 5 cycles for a shadow read and a doorbell with its bound of 8, one request per
+cycle and one per two cycles for successive writes to one bank or queue macro, the tracker's timeout
+bounds, and the cycles in which a write of CTRL or DROPPED_DOORBELLS takes effect. A time counted in core
+cycles is therefore 15% shorter in nanoseconds. The reset value of TIMEOUT, 0x100000 cycles, is 1.05 ms
+at 1 GHz against 1.23 ms at 850 MHz.
+
+The CSR map, the table rows, the firmware rules (CTRL bit 1 included) and the reset rules are unchanged.
+Each reset must still be held for at least eight cycles of ``fabric_clk`` (16 ns), which is 16 core
+cycles.
+
+Crossings at the 2:1 ratio
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The handshake of section AHB-Lite and the two resets is unchanged. Its safety rests on the delay of the
+paths between the domains. The released grade bounds each of them, and each path from a reset pin to its
+synchronisers, to 1.0 ns, which would equal the grade's core period. The grade bounds them to 0.8 ns,
+measured without clock latency, and times no hold on them.
+
+- Request. The fabric side loads the address, direction and write data into its holding registers at
+  the edge that raises the request level, and keeps them while the level is high. The core's
+  synchroniser passes the level at the second core edge after the level flop toggles at the earliest,
+  which is at least 1.000 ns after the toggle. The holding registers' outputs reach the core within
+  0.8 ns of the toggle, so they have settled at least 200 ps, less the setup time and the 35 ps
+  uncertainty, before the first edge at which the level can be seen. The core takes them one edge later
+  still, at the end of the first cycle in which it sees the level high.
+- Acknowledge. The core loads the read data and the response into its holding register at the edge that
+  raises the acknowledge. The fabric's synchroniser passes the level at the second fabric edge after the
+  toggle at the earliest, at least 2.0 ns after it, so the response has settled at least 1,200 ps, less
+  the setup time and the 60 ps uncertainty, before that edge.
+- Resets. Each reset pin reaches only its own two-flop synchronisers, which retime both edges. The bound
+  keeps its arrival within one core period.
+
+With the 1.0 ns bound the request had 176 ps to spare at 1.176 ns and would have none at 1.000 ns.
