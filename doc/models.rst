@@ -455,3 +455,11 @@ No variant shows the core reset clearing the bit, because no property reads the 
 testbench's step ``disable_resets`` covers it. The message model's check follows from its drop condition,
 so what it adds is the bit's interplay with AHB transfers and resets in every interleaving. A CTRL write
 in the model always sets engine enable, and index values are still not modelled.
+
+Speed grade at 1 GHz
+--------------------
+
+The 1 GHz grade has the metal revision's RTL, and the models count edges, not time, so the grade takes
+them unchanged and adds no rule. ``make speed-model`` runs them on the grade's copy of the sources. All
+six passed with the state counts of the metal revision's table above, and all 38 variants failed with
+their own messages (run speed_bench).

@@ -612,3 +612,163 @@ shift   1            1              Scan shift at 10 ns, synchronisers bypassed
 
 Both values are set by case analysis in each mode's constraints. In ``shift`` the ports have 3 ns of
 external delay.
+
+Speed grade at 1 GHz
+--------------------
+
+The 1 GHz grade (design ``vfe_1ghz``) serves DPUs that run the core clock at 1 GHz. It is the metal
+revision with the same behaviour at every port, cycle for cycle, at a ``core_clk`` period of 1.000 ns
+(the interface specification, section Speed grade at 1 GHz). It drops into the released grade's slot,
+with the same die of 288.36 x 144.18 um, the same pins and layers and the same south-edge pin order.
+
+The RTL is not changed. The grade's sources are the metal revision's patched sources, and the only
+source change is the grade's design description (``speed/design.patch``). It gives ``core_clk`` a period
+of 1.0 ns and names the grade's own constraints, so that the testbench runs at 1.000 ns (the design
+review, case S3). ``make speed-src`` applies it after the ECO and metal patches to a copy in
+build/speed/src, and ``make speed`` runs the project's flow on that copy into build/vfe_1ghz. The released
+sources and databases stay as they are.
+
+Clocks and limits
+~~~~~~~~~~~~~~~~~
+
+==============  ======  ========  =================  ================
+Clock           Mode    Period    Setup uncertainty  Hold uncertainty
+==============  ======  ========  =================  ================
+``core_clk``    func    1.000 ns  35 ps              8 ps
+``fabric_clk``  func    2.0 ns    60 ps              8 ps
+both            shift   10 ns     35 ps              8 ps
+==============  ======  ========  =================  ================
+
+Only the core clock's period differs from section Clocks. Setup is met at SS (0.63 V, 100 C) with OCV,
+and hold at SS and at FF. Every path between the domains and every path from a reset pin has a
+``set_max_delay`` of 0.8 ns with ``-ignore_clock_latency`` and a hold-only false path. The released
+bound of 1 ns would equal the core period, and the interface specification, section Crossings at the
+2:1 ratio, shows why 0.8 ns is safe (the design review, case S4). In ``func`` the scan ports of the
+core chains have 500 ps of external delay, half the period as in the released grade (588 ps).
+
+The grade keeps the released grade's other limits:
+
+- the port delays in ps (below)
+- SLVT cells at most 35% of the cells
+- signals on M1 to M7 and power on M8 and M9
+- a static drop of at most 3% per rail, with the macros' power scaled by 1,000 / 850 to 3.53, 2.36 and
+  1.77 mW per 256x128, 256x64 and 64x64 macro.
+
+Pipeline and rates
+~~~~~~~~~~~~~~~~~~
+
+The pipeline, its hazards and its stall rules are those of section Pipeline, edge for edge, and no
+register is added. A hardware-completed read and a doorbell take 5 cycles, the block takes one access
+per cycle, and one per two cycles while successive writes hit one macro. The bypass loop stays at one
+cycle, and each macro is written at the edge after its read. Registering the macros' read data would
+put each write two edges after its read (the design review, case S1), and landing the ready inputs on
+flops would repeat or lose beats (case S2). The layout therefore has to meet the budgets below with the
+released logic.
+
+Budgets at 1 GHz
+~~~~~~~~~~~~~~~~
+
+The budgets are derived as in section Timing budgets. A port's internal budget is the period less the
+external delay and the setup uncertainty.
+
+=================  ==========  ========  ========  ========  ================================================
+Group              Clock       External  850 MHz   1 GHz     Note
+=================  ==========  ========  ========  ========  ================================================
+``host_req_``      core_clk    470 ps    671 ps    495 ps    ``host_req_ready`` from a flop
+``host_cpl_``      core_clk    470 ps    671 ps    495 ps    ready to 160 load enables and the queue read
+``db_notify_``     core_clk    530 ps    611 ps    435 ps    ready to 48 load enables and the queue read
+``mbox_out_``      core_clk    640 ps    501 ps    325 ps    ready to the FIFO read pins, 446 ps and 270 ps
+``mbox_in_``       core_clk    640 ps    501 ps    325 ps    ``mbox_in_ready`` from a flop
+``ahb_``           fabric_clk  1,000 ps  940 ps    940 ps
+=================  ==========  ========  ========  ========  ================================================
+
+Inside the core domain, with the macro clock to output derated to 240 ps and setup to 55 ps:
+
+=================================  ========  ========  ===============================================
+Path                               850 MHz   1 GHz     Use
+=================================  ========  ========  ===============================================
+flop to flop                       1,141 ps  965 ps    everything else
+flop to macro input                1,086 ps  910 ps    IN, ISSUE and the bypass loop
+macro output to flop               901 ps    725 ps    DESC
+macro output to macro input        846 ps    670 ps    RMW
+=================================  ========  ========  ===============================================
+
+Every budget of the core domain loses the 176 ps between the periods. The RMW cycle stays the tight one
+inside the block, and the mailbox ports lose 35% of their internal budget.
+
+Floorplan and utilisation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade uses the released floorplan script unchanged, with the same outline (526 rows), macro
+placement, grid and pins. Every macro therefore keeps a VDD and a VSS strap over it (the design review,
+case S8).
+
+=====================================  ================  ================
+Item                                   Released grade    1 GHz grade
+=====================================  ================  ================
+Standard-cell area with scan flops     3,873.1 um2       3,903.2 um2
+Macro area                             17,087.8 um2      17,087.8 um2
+Core                                   40,339.4 um2      40,339.4 um2
+Starting utilisation                   51.96%            52.04%
+=====================================  ================  ================
+
+The cell areas are the floorplan check's count on the placed database, which leaves out taps, spares
+and the cells that the flow adds later (runs signoff_8 and speed_b). ``make speed-check-floorplan``
+holds the grade to its stated 52.04% within one point.
+``make speed-check-floorplan-case`` holds the grade's placed database to 53.3%, the figure that about
+500 um2 more cells would give, and must fail on the utilisation alone (the design review, case S5).
+
+Flow setting
+~~~~~~~~~~~~
+
+The stage scripts are shared. They set the released grade's values and then read a design's own
+settings file if ``FLOW_SETTINGS`` names one. The grade's file, ``speed/flow_settings.tcl``, holds one
+setting: global placement runs without the placer's option that lets unfixed ports float. The floorplan
+fixes every pin, so the option gains nothing, and it also turns off the placer's timing-driven aim.
+
+Timing of the released layout at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal revision's final database was timed at 1.000 ns at SS with OCV and its SPEF, with the grade's
+constraints (run speed_released_1ghz). In ``func`` 36 setup endpoints fail, worst -69.2 ps and total
+-683.2 ps. None fails in ``shift`` (worst +547.1 ps).
+
+==============================================  =========  ==========  ==================================
+Class                                           Endpoints  Worst (ps)  Worst endpoint
+==============================================  =========  ==========  ==================================
+``mbox_out_ready``                              11         -69.2       notification slot count
+                                                                       ``u_doorbell.reserved``
+``mbox_in_valid``                               6          -53.1       inbound occupancy count
+index check into the queue macros' write data   17         -16.5       queue macro write data
+clock-gate enable                               1          -12.2       the tracker's reply gate
+other                                           1          -4.4        a tracker deadline adder
+==============================================  =========  ==========  ==================================
+
+The worst ``mbox_out_ready`` path runs through the posted-order release and the late change's slot-count
+correction, with 57 um of wire to the count. The same input misses by 50.5 ps at the outbound port
+register's clock-gate enable, whose clock arrives about 100 ps before the flops', and by 40.6 ps at the
+outbound FIFO read enables behind four hold buffers. The ``host_cpl_ready`` and ``db_notify_ready`` paths
+do not fail, and neither does the shadow banks' read-modify-write on that layout. The released frozen
+placed database, timed at 1.000 ns with ideal clocks and wires estimated from placement, had 577 failing
+endpoints, worst -222.7 ps, 541 of them the banks' write data.
+
+A new layout of the same RTL through the project's flow at the grade's constraints (run speed_a) closes
+every class. The flow's final timing reads +35.0 ps setup at SS. A partial sign-off reads +35.1 ps setup,
+worst from ``mbox_out_ready`` to the outbound count gate's enable, and -4.9 ps hold at FF on two
+endpoints, from ``mbox_out_ready`` to the outbound FIFO read enables, whose macro hold time is 50 ps. Its
+ports, pins, pin order and outline equal those of the released final layout. No class needs an RTL fix,
+so findings S1 and S2 of the design review call for no RTL change.
+
+Run speed_a placed with the released setting, and its placement read -117.4 ps. The floating-port
+option had turned off the timing-driven aim, and the shared gate of the bank read mux, which also feeds
+the CSR table read in the west, was placed 220 um from the banks. The layout speed_b places without the
+option and reads -49.5 ps at placement, within 5% of the period. Its sign-off (run speed_b_signoff)
+passed every check, with +21.7 ps of setup at SS (``mbox_out_ready`` to the outbound skid gate's
+enable) and +5.7 ps of hold at FF, and it is the grade's database (run record Speed grade at 1 GHz:
+layout).
+
+Scan
+~~~~
+
+The grade adds no register. Its 16 chains are those that the released flow stitches on its netlist, and
+``shift`` keeps its 10 ns and its 3 ns of external delay.
