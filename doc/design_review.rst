@@ -6,8 +6,9 @@ The review worked concrete cases through the plan step by step: area and pin cou
 floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own
 hazards. Only faults that could be shown with a failing case were kept. Findings R1 to R13 come from that
 review. Cases C1 to C5 were found later by reading the revised plan, with nothing run, and were reviewed
-in the same way because they change the architecture. Cases M1 to M13 of the metal revision, in the
-last section, were found by reading too and have not been run.
+in the same way because they change the architecture. Cases M1 to M13 of the metal revision were found
+by reading too and have not been run. Findings S1 to S8 of the 1 GHz grade, in the last section, come
+from a review of its plan.
 
 Each fix is now part of the plan and of the interface specification. No target was eased. Results name
 the run that gave them: the clean-checkout sign-off run signoff_3 (commit 5a18580, SIGNOFF PASS) and
@@ -476,3 +477,184 @@ commit aa57fb1, and the layout, equivalence and sign-off in run metal_b.
      - make metal-eq; doorbell_check (disable_timing); faults metal_early and metal_late
      - make metal-eq EQUIVALENT (run metal_b, commit 174a45f); sign-off equiv, rtl and gatesim pass
        (metal_b); metal_early and metal_late fail (metal_bench_checks)
+
+Speed grade at 1 GHz
+--------------------
+
+The 1 GHz grade runs the metal revision's RTL at a core period of 1.000 ns (the plan, section Speed
+grade at 1 GHz). Its plan was reviewed by reading, after the released layout had been timed at 1.000
+ns (run speed_released_1ghz), after the first layout speed_a and the placement of speed_b, and before
+speed_b was routed and signed off. Findings S1 to S8 come from that review. Cases (a) to (f)
+were worked through the unchanged RTL at the new period in the same way and showed no fault, and they
+are kept as checks of the grade. No RTL change came of the review, and no target was eased.
+
+Results name their runs: speed_released_1ghz, the layouts speed_a and speed_b, speed_b_signoff (the
+grade's whole sign-off on speed_b, with ``make speed-checks``, run after the review), and speed_bench
+(the testbench at 1.000 ns in both simulators, with coverage, mutants and the protocol models). The bench
+runs of the grade are those of the metal revision's bench, in which ``doorbell_check`` takes the place of
+the third random seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 31 14 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - S1
+     - Registering the macros' read data, to give the RMW cycle more than its 670 ps, puts each write two
+       edges after its read. Writes alternating between banks 4 and 5, or doorbells alternating between
+       queues 0 and 1, then issue in slots 0, 1, 3, 4, 6, 7, which is 67% against one per cycle (case
+       R2).
+     - serious
+     - None needed in the RTL. The grade keeps the released one-cycle read-modify-write, and its layout
+       closes the class. On the released layout the queue macros' write data missed by at most 16.5 ps
+       and the banks' write data did not fail.
+     - speed_released_1ghz, speed_a, speed_b; hazards, workload (speed_bench)
+     - speed_released_1ghz: 17 endpoints, worst -16.5 ps; speed_b: macro to macro +82.9 ps, register to
+       macro over 100 ps; speed_bench: alternating banks and queues 100%, one bank 50%, both simulators
+
+   * - S2
+     - "Every input lands on a flop" cannot keep the output protocol. With a registered ready the port
+       register learns of a take one cycle late, so it presents the taken beat again, or it loses a beat
+       when it loads the next one and ready has fallen (case R1).
+     - serious
+     - No RTL change. The ready inputs keep driving the output register's load select and the released
+       logic in the same cycle, and the grade's layout closes those paths. No registered take is
+       introduced.
+     - speed_released_1ghz, speed_a, speed_b; backpressure, ordering, random (speed_bench)
+     - speed_released_1ghz: ``mbox_out_ready`` 11 endpoints, worst -69.2 ps, ``mbox_in_valid`` 6,
+       worst -53.1 ps; speed_a: -4.9 ps hold at two FIFO read enables; speed_b_signoff: setup +21.7 ps
+       (``mbox_out_ready`` to the outbound skid gate's enable), hold +5.7 ps; speed_bench:
+       backpressure, ordering and random pass in both simulators
+
+   * - S3
+     - The locked bench checks a latency of exactly 5 cycles and takes its core period from the design
+       description's first clock. Without a change it runs the grade at 1.176 ns and passes whatever
+       the block does at 1.000 ns.
+     - serious
+     - The grade's design description gives ``core_clk`` a period of 1.0 ns, so the bench runs at 1.000
+       ns. The bench itself is not changed.
+     - speed_bench; sign-off bench, coverage and mutants (speed_b_signoff)
+     - speed_bench: twelve runs pass at 1.000 ns in both simulators, read and doorbell latency 5
+       cycles, access rate 100%, same-macro write rate 50%; the sign-off's bench check reads the runs
+       at 1.0 ns
+
+   * - S4
+     - The released constraints bound every crossing and each reset pin to 1.0 ns, the grade's core
+       period. A request level is seen by the core at least one core period after it toggles, so the
+       holding registers' data would have settled 0 ps, less setup and uncertainty, before that edge.
+     - serious
+     - The bound is 0.8 ns (``set_max_delay`` with ``-ignore_clock_latency`` and a hold-only false
+       path), which leaves 200 ps less setup and uncertainty (the interface specification, section
+       Crossings at the 2:1 ratio).
+     - sign-off timing and crossings (speed_b_signoff); every AHB run (speed_bench)
+     - speed_b_signoff: crossings 6 of 6, constrained 19 of 19 with every crossing bounded at 0.8 ns,
+       slack in both modes passed; speed_bench passes, with every fabric edge on a core edge (one
+       alignment only, run record 1 GHz grade: bench)
+
+   * - S5
+     - The floorplan check held every design to 52% within one point, and the grade stated no figure of
+       its own. In the released die, about 500 um2 of added flops or upsized cells take the start to
+       53.3%, and the check would fail a grade whose die is fixed.
+     - serious
+     - The plan states the grade's figure, 52.04%, and the check holds the grade to it within one point.
+       A failing case holds the grade's placed database to 53.3% and must fail on the utilisation alone.
+     - ``make speed-check-floorplan``, ``make speed-check-floorplan-case`` (project checks of speed_b)
+     - speed_b: 52.04% against the stated 52.04%, passed; the case at 53.3% fails on the utilisation
+       alone
+
+   * - S6
+     - Drop-in was held by the die area alone. A layout with a pin moved, the south-edge order changed
+       or the outline turned, at the same area, passes that goal and does not fit the released slot.
+     - minor
+     - A frozen table in the grade's sign-off configuration keeps ports, pins, pin order and outline
+       against the released final layout.
+     - sign-off frozen check (speed_a, speed_b_signoff)
+     - speed_a and speed_b_signoff: ports, pins, pin order and outline, 0 changes each
+
+   * - S7
+     - The slack of ``mbox_out_ready`` at the outbound pointer gate's enable rested on the plan's
+       estimate (446 ps to the FIFO read pins at 850 MHz). A clock gate's clock arrives ahead of its
+       flops' clock, so the enable has less time than a flop behind it, and the estimate did not show
+       that.
+     - minor
+     - The estimate is replaced by the first timing at 1.000 ns on the released layout.
+     - speed_released_1ghz, speed_a
+     - speed_released_1ghz: -50.5 ps at the outbound port register's gate enable (its clock about 100
+       ps ahead), -40.6 ps at the FIFO read enables; speed_a: +35.1 ps, worst at the outbound count
+       gate's enable
+
+   * - S8
+     - Macros moved to shorten the RMW wires can lose the VDD or the VSS strap over them, most easily a
+       FIFO 8.36 um wide (case R13).
+     - minor
+     - The macros are not moved. The grade uses the released floorplan script unchanged, so each macro
+       keeps a strap of each net.
+     - sign-off grid and macros checks (speed_b_signoff); floorplan check
+     - speed_b_signoff: grid and macros passed; floorplan check: 0 macros without both a VDD and a VSS
+       strap; static drop 2.65% VDD, 2.41% VSS
+
+   * - \(a)
+     - ``mbox_out_ready`` falls in the cycle in which the outbound FIFO is read ahead for the port. A
+       read taken on a registered ready would drop the returned row or present a beat twice.
+     - none
+     - No fault. Ready still selects in the same cycle, and the skid register catches the row.
+     - backpressure (random ready on every output, everything at once), ordering (random readies on
+       both ports), random; no step aims at that cycle
+     - speed_bench: pass in both simulators; the cycle is reached by chance only
+
+   * - \(b)
+     - Posted order with a registered take. A message whose last earlier notification is taken at an
+       edge would be presented one cycle after that edge. Order is kept and the specification allows
+       it, so no check can fail it (the top-level testbench, section Further draws).
+     - none
+     - No fault. No registered take is introduced (case S2), and a message may still follow the last
+       earlier notification at the edge that takes it.
+     - ordering; hazards (doorbells alternating with mailbox writes at one per cycle)
+     - speed_bench: pass in both simulators
+
+   * - \(c)
+     - A serialising AHB write of ``u_desc`` or an attribute macro in sustained traffic. At the 2:1
+       ratio each fabric cycle of the transfer is two core cycles, against 1.7, so more host requests
+       fall within its window.
+     - none
+     - No fault. Intake stops, the stages past ISSUE drain and the requests in DESC and ISSUE read their
+       descriptors again, all counted in core cycles as before. The scoreboard places the write
+       anywhere in its window.
+     - ahb_tables (``table_writes_under_traffic``, ``descriptor_write_in_desc_and_issue``), random
+     - speed_bench: pass in both simulators; no table write falls in one-per-cycle traffic
+
+   * - \(d)
+     - A core reset alone in mid-traffic, with a request and an AHB transfer in the first cycle after it
+       ends. A reset held for the minimum 16 ns lasts 16 core cycles, against about 14 at 850 MHz.
+     - none
+     - No fault. The reset rules are counted in core edges and the hold time in fabric cycles, and the
+       bench holds each reset for at least 16 ns whatever the period.
+     - core_reset (ten core resets in traffic, the first request and transfer after each);
+       doorbell_check (``dropped_across_resets``, ``disable_resets``)
+     - speed_bench: pass in both simulators
+
+   * - \(e)
+     - A fabric reset alone in mid-traffic, with an AHB transfer in the first cycle after it ends.
+     - none
+     - No fault. The fabric domain keeps its period. A one-change fault of the fabric-reset rule could
+       not be seen at the ports at 1.176 ns, and the shorter core period takes the case further from the
+       periods of about 6 ns at which it can (the top-level testbench, section Fabric reset during a
+       transfer in the core).
+     - fabric_reset (twelve rounds, a transfer in the first cycle after each reset); doorbell_check
+       (``dropped_across_resets``, ``disable_resets``)
+     - speed_bench: pass in both simulators; the bench does not report whether traffic was still
+       running at each fabric reset
+
+   * - \(f)
+     - Scan shift through the grade's new registers.
+     - none
+     - No fault. There are none. The chains are those that the released flow stitches on this netlist,
+       with core and fabric flops in separate chains.
+     - the project's scan check (``make speed-checks``); shift timing (speed_b_signoff)
+     - speed_b: SCAN PASS, 16 chains shifted in 549 cycles; speed_b_signoff: shift setup +538.4 ps,
+       hold passed
