@@ -247,3 +247,52 @@ the abstract's size, pins and the south-edge pin order to equal the ECO design's
 obstructions differ (502 shapes gone and 511 new, where wires were routed again), and the models are
 written from the new layout, so their tables differ where arcs pass changed wires. Port budgets, clocks,
 resets and the bump plan are unchanged.
+
+Choosing a grade
+----------------
+
+The block comes in two grades for the same slot. The metal revision (``vfe_metal``) runs ``core_clk`` at
+850 MHz, and the 1 GHz grade (``vfe_1ghz``) is the same RTL laid out again for a 1.000 ns core clock
+(the interface specification, section Speed grade at 1 GHz). Both have the same die, pins, layers and
+south-edge pin order, and their abstracts have the same size and pins, so either drops into the slot
+that the chip's floorplan and bump plan give the block. Chip integration picks the grade by the core
+clock of the DPU.
+
+===============================  ==============================  ==============================
+Item                             Metal revision                  1 GHz grade
+===============================  ==============================  ==============================
+``core_clk``                     1.176 ns (850 MHz)              1.000 ns (1 GHz)
+``fabric_clk``                   2.0 ns                          2.0 ns
+Port budgets                     section Ports and budgets       the same, in ps
+Bound on crossings and resets    1.0 ns                          0.8 ns
+Die                              288.36 x 144.18 um              288.36 x 144.18 um
+Macro power in the sign-off      3, 2 and 1.5 mW                 3.53, 2.36 and 1.77 mW
+Power of one copy                103.6 mW (run signoff_8)        121.6 mW (run speed_b_signoff)
+Static drop, VDD / VSS           2.25% / 2.05% (run signoff_8)   2.65% / 2.41% (speed_b_signoff)
+Committed views                  views/vfe_metal                 views/vfe_1ghz
+Views built by                   ``make views-metal``            ``make views-speed``
+===============================  ==============================  ==============================
+
+Macro power is given per 256x128, 256x64 and 64x64 macro. The 1 GHz grade's figures are those of 850
+MHz scaled by 1,000 / 850, so its power is higher. Both power figures are the sign-off's, at TT on the
+testbench's workload at each grade's own period, and 116.2 mW of the grade's 121.6 mW is the macros'. The
+drop limit is 3% per rail for both grades, from the same feed points. The grade uses the released
+floorplan script unchanged, so its straps are those of section Power, and
+signoff/vfe_1ghz_power.toml lists its feed points (``make speed-power-sources``).
+
+The budgets of section Ports and budgets hold for both grades in picoseconds, so at 1 GHz they take a
+larger share of the period. The neighbours' registers, the wires and the chip's clock skew must fit in
+them at 1.000 ns. The clock and reset requirements of section Clocks and resets are unchanged. The minimum reset of
+16 ns is 16 cycles of the faster core clock.
+
+Each grade has its own timing models and hand-off constraints, written from its own layout. The models
+of one grade must not be used to time the other. views/vfe_1ghz holds the grade's abstract, its Liberty
+models at SS and FF and its south-edge pin order, and ``make views-commit VIEW_BUILD=build/vfe_1ghz``
+copies them there from build/vfe_1ghz/views. The hand-off constraints are built by make and are not
+committed. Those of the grade have a 1.000 ns ``core_clk`` and bound the resets to 0.8 ns, and their
+reference registers are chosen from the grade's database as section Constraints describes. The
+abstract's obstructions are those of the grade's own layout.
+
+Firmware is the same for both grades, since the RTL is the metal revision's. The interface specification,
+section Speed grade at 1 GHz, notes that times counted in core cycles, such as the timeout, are shorter
+at 1 GHz.
