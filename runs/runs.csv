@@ -47,3 +47,9 @@ metal_b,2026-12-21,a291bb5,sign-off of vfe_metal,112.9,0,5.8,0,0,4733.4,the writ
 metal_bench_checks,2026-12-21,5eee90b,bench,,,,,,,metal bench steps disable_reset disable_traffic disable_timing disable_lagging_consumer disable_resets; twelve runs pass in both simulators; faults metal_early and metal_late each fail disable_timing; partial sign-off of vfe_metal 5 of 5 passed with mutants 30 of 30 and 20 of 20 and coverage 709 of 713 lines and 318 of 322 branches; see metal_revision.rst
 signoff_8,2026-12-21,2d40c83,sign-off of vfe vfe_eco and vfe_metal,111.8,0,5.8,0,0,4678.1,clean checkout beside the lock in 74 min on 8 threads; SIGNOFF PASS vfe (29 checks) vfe_eco (30) and vfe_metal (30; setup +112.9 ps; hold +5.8 ps; clock skew 32.9 ps; 0 cells changed; 33 nets routed again; frozen check keeps clock tree and base layers); frozen and ECO DEF netlist and SPEF byte-identical to signoff_7 and metal to metal_b; project checks passed on all three; make eco-eq and make metal-eq EQUIVALENT; release 1.2; see signoff_8.rst
 release_1_2,2026-12-21,2d40c83,release sign-off of vfe vfe_eco and vfe_metal,111.8,0,5.8,0,0,4678.1,signoff run --release on the builds of signoff_8; SIGNOFF PASS vfe (30 checks) vfe_eco (31) and vfe_metal (31); record check within 2%; make eco-eq and make metal-eq EQUIVALENT in signoff_8; see release_1_2.rst
+speed_released_1ghz,2026-12-21,9c4490c,timing of the released final and placed databases at 1.000 ns,-69.2,-683.2,,,,,the metal revision's final database of signoff_8 timed at SS with its SPEF under the 1 GHz grade's constraints: 36 failing endpoints (mbox_out_ready 11 to -69.2 ps; mbox_in_valid 6 to -53.1; index check into the queue write data 17 to -16.5; a clock-gate enable -12.2; a tracker adder -4.4); shift none; the frozen placed database 577 failing to -222.7 ps (bank write data); see speed_released_1ghz.rst
+speed_a,2026-12-21,90ba69c,GDS with partial sign-off,35.1,0,-4.9,0,,,the metal revision's RTL through the unchanged flow under the grade's constraints (constraints and sources later committed in 58960b4 and a033488); placement -117.4 ps with 68 failing (bank read mux gate placed 220 um west: placement not timing-driven); flow final +35.0/-3.2 ps; sign-off timing and frozen: setup +35.1 ps and hold -4.9 ps at two FIFO read enables; see speed_layout.rst
+speed_b,2026-12-21,57d7e95,GDS,30.9,0,6.1,0,0,,the grade's database: placement by timing (speed/flow_settings.tcl); placement -49.5 ps (21); flow final +30.9/+6.1 ps; 28051 placed cells; rebuilt byte-identical at e55b408 after a comment change in the constraints; views committed in e55b408; project checks passed (SCAN PASS 549 cycles; floorplan 52.04%; SLVT 4.8%); make speed-eq EQUIVALENT; see speed_layout.rst
+speed_bench,2026-12-21,90ba69c,bench coverage mutants and models,,,,,,,the grade's bench at 1.000 ns (sources later committed unchanged in a033488 to ed3fa19): twelve runs pass in both simulators; latencies 5 and 5; rates 100% and 50%; partial sign-off 5 of 5 with mutants 29 of 30 (bank 6 address bit 7 stuck at 1 not reached at this period) and 20 of 20; coverage 99.4% and 98.8%; six models pass and 38 variants fail; see speed_bench.rst
+speed_b_signoff,2026-12-21,8a4e5f8,sign-off of vfe_1ghz,21.7,0,5.7,0,0,4728.3,SIGNOFF PASS vfe_1ghz with 30 checks passed on speed_b with --record; setup +21.7 ps (mbox_out_ready to the outbound skid gate's enable); hold +5.7 ps; clock skew 20.1 ps; port skew 8.4 ps; power 121.6 mW; IR 2.65% VDD 2.41% VSS; frozen ports pins pin order outline 0 changes; see speed_layout.rst
+released_rebuild,2026-12-21,ed3fa19,GDS of vfe vfe_eco and vfe_metal,,,,,,,clean clone of ed3fa19 built to make metal-final on 6 threads after the per-design settings entered the shared flow scripts: final DEF netlist and SPEF of all three byte-identical to those of signoff_8

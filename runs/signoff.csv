@@ -16,6 +16,23 @@ vfe,setup_slack_ns,0.11178
 vfe,synth_cells,19187
 vfe,timed_endpoints,34089
 vfe,wire_length_um,454868
+vfe_1ghz,bench_access_rate_pct,100
+vfe_1ghz,bench_doorbell_latency_cycles,5
+vfe_1ghz,bench_read_latency_cycles,5
+vfe_1ghz,bench_same_macro_write_rate_pct,50
+vfe_1ghz,cell_area_um2,4728.34
+vfe_1ghz,core_area_um2,40339.4
+vfe_1ghz,die_area_um2,41575.7
+vfe_1ghz,excepted_endpoints,378
+vfe_1ghz,exceptions,16
+vfe_1ghz,hold_slack_ns,0.005671
+vfe_1ghz,max_delays_ns,0.8
+vfe_1ghz,period_ns,1
+vfe_1ghz,power_mw,121.604
+vfe_1ghz,setup_slack_ns,0.021667
+vfe_1ghz,synth_cells,19157
+vfe_1ghz,timed_endpoints,34161
+vfe_1ghz,wire_length_um,479150
 vfe_eco,bench_access_rate_pct,100
 vfe_eco,bench_doorbell_latency_cycles,5
 vfe_eco,bench_read_latency_cycles,5
