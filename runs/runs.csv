@@ -53,3 +53,6 @@ speed_b,2026-12-21,57d7e95,GDS,30.9,0,6.1,0,0,,the grade's database: placement b
 speed_bench,2026-12-21,90ba69c,bench coverage mutants and models,,,,,,,the grade's bench at 1.000 ns (sources later committed unchanged in a033488 to ed3fa19): twelve runs pass in both simulators; latencies 5 and 5; rates 100% and 50%; partial sign-off 5 of 5 with mutants 29 of 30 (bank 6 address bit 7 stuck at 1 not reached at this period) and 20 of 20; coverage 99.4% and 98.8%; six models pass and 38 variants fail; see speed_bench.rst
 speed_b_signoff,2026-12-21,8a4e5f8,sign-off of vfe_1ghz,21.7,0,5.7,0,0,4728.3,SIGNOFF PASS vfe_1ghz with 30 checks passed on speed_b with --record; setup +21.7 ps (mbox_out_ready to the outbound skid gate's enable); hold +5.7 ps; clock skew 20.1 ps; port skew 8.4 ps; power 121.6 mW; IR 2.65% VDD 2.41% VSS; frozen ports pins pin order outline 0 changes; see speed_layout.rst
 released_rebuild,2026-12-21,ed3fa19,GDS of vfe vfe_eco and vfe_metal,,,,,,,clean clone of ed3fa19 built to make metal-final on 6 threads after the per-design settings entered the shared flow scripts: final DEF netlist and SPEF of all three byte-identical to those of signoff_8
+ci_510a660,2026-12-21,510a660,CI,,,,,,,.ci/run with an empty HOME on 4 threads in a clean clone: make ci passed in 13 min 37 s beside other runs; the grade's sign-off partial (lock N/A outside the checkout beside the lock; design bench coverage mutants passed; mutant 9 survives as in speed_bench); the grade's floorplan check and its failing case passed
+signoff_9,2026-12-21,e49016d,sign-off of vfe vfe_eco vfe_metal and vfe_1ghz,111.8,0,5.8,0,0,4678.1,clean checkout beside the lock in 107 min on 8 threads; SIGNOFF PASS vfe (29 checks) vfe_eco (30) vfe_metal (30) and vfe_1ghz (30; setup +21.7 ps at 1.000 ns; hold +5.7 ps; skew 20.1 ps; power 121.6 mW; IR 2.65% and 2.41%); released three byte-identical to signoff_8 and vfe_1ghz to speed_b; project checks passed on all four; make eco-eq metal-eq and speed-eq EQUIVALENT; release 1.3; see signoff_9.rst
+release_1_3,2026-12-21,e49016d,release sign-off of vfe vfe_eco vfe_metal and vfe_1ghz,111.8,0,5.8,0,0,4678.1,signoff run --release on the builds of signoff_9; SIGNOFF PASS vfe (30 checks) vfe_eco (31) vfe_metal (31) and vfe_1ghz (31); record check within 2%; see release_1_3.rst
