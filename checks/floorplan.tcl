@@ -90,7 +90,7 @@ if {[info exists ::env(FLOORPLAN_UTILISATION)]} {
   set stated $::env(FLOORPLAN_UTILISATION)
 }
 result utilisation [expr {abs($utilisation - $stated) <= 1.0}] \
-  [format "cells %.1f um2 and macros %.1f um2 over %.1f um2: %.2f %% (%.1f %% within 1 point); %d cells added later" \
+  [format "cells %.1f um2 and macros %.1f um2 over %.1f um2: %.2f %% (%g %% within 1 point); %d cells added later" \
     $start_area $macro_area $core_area $utilisation $stated $added]
 
 # MACROS
