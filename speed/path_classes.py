@@ -36,7 +36,7 @@ def cls(check):
         return 'clock-gate enables'
     through = ' '.join(pins(check))
     if re.search(r'u_doorbell\.(reserved|slot_count)|eco_|dropped', end) or \
-            (re.search(r'u_doorbell\.(reserved|u_slot)', end) and 'eco_' in through):
+            (re.search(r'u_doorbell\.u_slot', end) and 'eco_' in through):
         return 'slot count and index check'
     start_macro = MACRO.search(through.split(' ')[0]) is not None or 'u_macro/clk' in start
     if start_macro and MACRO.search(end) and re.search(r'u_(shadow|doorbell)\.', end):

@@ -51,15 +51,15 @@ speed-route: speed-src
 speed-final: speed-src
 	@$(SPEED_FLOW) final
 
-# FLOORPLAN CHECK
-# The grade's cells start at 52.04% of the released die (the plan, section Speed grade at 1 GHz), and the
-# check holds them to that figure.
-SPEED_START_UTILISATION := 52.04
-
 # Routed layout picture for the documents.
 .PHONY: speed-image
 speed-image: speed-src
 	@$(SPEED_FLOW) routed-image ROUTED_IMAGE=doc/images/speed.png
+
+# FLOORPLAN CHECK
+# The grade's cells start at 52.04% of the released die (the plan, section Speed grade at 1 GHz), and the
+# check holds them to that figure.
+SPEED_START_UTILISATION := 52.04
 
 speed-check-floorplan: speed-place
 	@FLOORPLAN_UTILISATION=$(SPEED_START_UTILISATION) $(SPEED_FLOW) check-floorplan
