@@ -33,10 +33,9 @@ foreach inst [$block getInsts] {
 
 # ROUTING ROOM UNDER THE BANKS
 # The bank read mux packed the rows under the band to 75 %, where the banks' data wires leave
-# their channels, and global routing overflowed there. The rows are a fifth full on the whole, so
-# the strip is capped at 40 % and the placement spread again to half the row area at most.
-set strip_depth 12.0
-set strip [create_blockage -max_density 40 \
+# their channels, and global routing overflowed there. The strip under the banks is capped and the
+# placement spread again, by the design's settings (strip_depth, strip_cap, spread_density).
+set strip [create_blockage -max_density $strip_cap \
   -region [list $bank_left [expr {$band_bottom - $halo - $strip_depth}] $bank_right [expr {$band_bottom - $halo}]]]
 
 # Input buffers keep their places through this placement. A buffer between a pin and its loads
@@ -53,7 +52,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-global_placement -incremental -timing_driven -routability_driven -density 0.50
+global_placement -incremental -timing_driven -routability_driven -density $spread_density
 foreach inst $port_buffers {
   $inst setPlacementStatus PLACED
 }
@@ -66,6 +65,7 @@ detailed_placement
 # Left on core_clk, the SRAM clock pins would get a tree of their own, balanced apart from the
 # registers. Each macro gets a buffer at the open end of its channel instead, up to 86 um from
 # its 25 fF pin; the tree builder takes the buffer for a gate and balances it with the registers.
+# A FIFO whose north end lies within the band's halo gets its buffer at the south end.
 set macro_pins [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -86,8 +86,10 @@ dict for {name pins} $macro_pins {
   set x [um [$pin_box xMin]]
   if {[um [$box yMin]] > $band_bottom - 1.0} {
     set y [expr {$band_bottom - $halo - 0.3}]
-  } else {
+  } elseif {[um [$box yMax]] + 2.0 * $halo + 0.6 < $band_bottom} {
     set y [expr {[um [$box yMax]] + $halo + 0.3}]
+  } else {
+    set y [expr {[um [$box yMin]] - $halo - 0.6}]
   }
   set index [llength $sram_buffers]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] "sram_clock_buffer_$index"]

@@ -101,7 +101,8 @@ proc place_spares {name x y} {
   return $count
 }
 
-# The square stays inside the core and off the macros, moved south of any macro it meets.
+# The square stays inside the core and off the macros, moved south of any macro it meets, or east
+# of it where the rows south of it are too shallow (the compact outline's FIFOs).
 proc reserve_box {x y side} {
   set core [$::block getCoreArea]
   set half [expr {$side / 2.0}]
@@ -112,7 +113,11 @@ proc reserve_box {x y side} {
     set box [$inst getBBox]
     if {$x + $half > [$box xMin] / $::dbu - 2.0 && $x - $half < [$box xMax] / $::dbu + 2.0 &&
         $y + $half > [$box yMin] / $::dbu - 2.0 && $y - $half < [$box yMax] / $::dbu + 2.0} {
-      set y [expr {[$box yMin] / $::dbu - 2.0 - $half}]
+      if {[$box yMin] / $::dbu - 2.0 - $side >= [$core yMin] / $::dbu} {
+        set y [expr {[$box yMin] / $::dbu - 2.0 - $half}]
+      } else {
+        set x [expr {[$box xMax] / $::dbu + 2.0 + $half}]
+      }
     }
   }
   return [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]

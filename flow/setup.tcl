@@ -44,10 +44,15 @@ set_wire_rc -clock -layer M5
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-
 # PER-DESIGN SETTINGS
 # The released grade's values, which a design's own file in FLOW_SETTINGS can replace.
 set place_port_options {-skip_io}
+
+# Under the bank band the released rows are a fifth full on the whole, so a 12 um strip is capped
+# at 40 % and the placement spread again to half the row area at most before the clock tree.
+set strip_depth 12.0
+set strip_cap 40
+set spread_density 0.50
 if {[info exists ::env(FLOW_SETTINGS)]} {
   source $::env(FLOW_SETTINGS)
 }

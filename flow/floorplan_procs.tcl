@@ -1,0 +1,249 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height 0.270
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc master_size {inst} {
+  set master [$inst getMaster]
+  return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+
+# START AREA
+# Cell area counts every plain flop at the size of its scan twin, which replaces it after the
+# floorplan.
+proc start_area {} {
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$::block getInsts] {
+    lassign [master_size $inst] width height
+    set area [expr {$width * $height}]
+    if {[[$inst getMaster] isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+      continue
+    }
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(.+)$} [[$inst getMaster] getName] -> size flavour]} {
+      set twin [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$flavour]
+      set area [expr {[um [$twin getWidth]] * [um [$twin getHeight]]}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+  }
+  return [list $cell_area $macro_area]
+}
+
+# OUTLINE
+# Outlines are 2:1, so the die margin is twice as wide on the west and east sides.
+proc initialize_outline {core_rows} {
+  set ::core_height [expr {$core_rows * $::row_height}]
+  set ::core_width [expr {2.0 * $::core_height}]
+  set margin 1.080
+  set ::die_width [expr {$::core_width + 4.0 * $margin}]
+  set ::die_height [expr {$::core_height + 2.0 * $margin}]
+  initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $::die_width $::die_height] \
+    -core_area [list [expr {2.0 * $margin}] $margin [expr {2.0 * $margin + $::core_width}] [expr {$margin + $::core_height}]]
+}
+
+proc read_core {} {
+  set core [$::block getCoreArea]
+  set ::core_left [um [$core xMin]]
+  set ::core_bottom [um [$core yMin]]
+  set ::core_right [um [$core xMax]]
+  set ::core_top [um [$core yMax]]
+}
+
+# MACRO QUERIES
+proc macro_index {name stem} {
+  set name [string map {\\ {}} $name]
+  if {[regexp "${stem}\\\[(\\d+)\\\]" $name -> index] || [regexp "${stem}_?(\\d+)" $name -> index]} {
+    return $index
+  }
+  if {[regexp {\[(\d+)\]} $name -> index]} {
+    return $index
+  }
+  return 0
+}
+
+proc find_macros {master stem count} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match "*${stem}*" [$inst getName]]} {
+      lappend found [list [macro_index [$inst getName] $stem] $inst]
+    }
+  }
+  if {[llength $found] != $count} {
+    error "expected $count $master instances matching *${stem}*, found [llength $found]"
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $found] {
+    lappend sorted [lindex $entry 1]
+  }
+  return $sorted
+}
+
+# Pins of every macro sit on its west edge, so the west macro of a pair is mirrored (MY)
+# and both pin edges face the channel between them. Macros stand on row edges, which keeps
+# the band inside the core, up to one row below its north edge.
+proc place_column {insts x top orient} {
+  set y $top
+  foreach inst $insts {
+    set y [expr {$y - [lindex [master_size $inst] 1]}]
+    set y [expr {$::core_bottom + floor(($y - $::core_bottom) / $::row_height + 1e-6) * $::row_height}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  }
+  return $y
+}
+
+# SOUTH PINS
+# Neighbours' order, left to right; each bus in ascending bit order as declared.
+set south_groups {
+  host_req_  {valid ready header data be}
+  host_cpl_  {valid ready header data}
+  db_notify_ {valid ready data}
+  mbox_out_  {valid ready data}
+  mbox_in_   {valid ready data}
+}
+
+proc port_bits {name} {
+  set bits {}
+  foreach bterm [$::block getBTerms] {
+    set port [$bterm getName]
+    if {$port eq $name} {
+      lappend bits [list -1 $port]
+    } elseif {[string first "$name\[" $port] == 0} {
+      set bit [string range $port [expr {[string length $name] + 1}] end-1]
+      if {[string is integer -strict $bit]} {
+        lappend bits [list $bit $port]
+      }
+    }
+  }
+  set names {}
+  foreach entry [lsort -integer -index 0 $bits] {
+    lappend names [lindex $entry 1]
+  }
+  return $names
+}
+
+# The pins spread over the die's width at a whole number of M5 tracks, with a gap between groups.
+# Returns each group's first and last pin position.
+proc place_south_pins {} {
+  set south_pins {}
+  set group_members {}
+  dict for {group fields} $::south_groups {
+    set members {}
+    foreach field $fields {
+      set bits [port_bits $group$field]
+      if {[llength $bits] == 0} {
+        error "no port $group$field"
+      }
+      lappend members {*}$bits
+    }
+    dict set group_members $group $members
+    lappend south_pins {*}$members
+  }
+
+  set m5_pitch 0.048
+  set m5_offset 0.012
+  set edge_clearance 4.0
+  set group_gap [expr {42 * $m5_pitch}]
+  set gap_total [expr {([dict size $::south_groups] - 1) * $group_gap}]
+  set south_tracks [expr {int(floor(($::die_width - 2.0 * $edge_clearance - $gap_total) / ([llength $south_pins] - 1) / $m5_pitch))}]
+  set south_pitch [expr {$south_tracks * $m5_pitch}]
+  set south_span [expr {([llength $south_pins] - 1) * $south_pitch + $gap_total}]
+  set x [expr {$m5_offset + round(($::die_width - $south_span) / 2.0 / $m5_pitch) * $m5_pitch}]
+
+  set group_spans {}
+  dict for {group members} $group_members {
+    set left $x
+    foreach pin $members {
+      place_pin -pin_name $pin -layer M5 -location [list $x 0] -pin_size {0.024 0.192} -force_to_die_boundary
+      set right $x
+      set x [expr {$x + $south_pitch}]
+    }
+    dict set group_spans $group [list $left $right]
+    set x [expr {$right + $group_gap}]
+  }
+  puts [format "South pins: %d on M5, %.3f um apart" [llength $south_pins] $south_pitch]
+  set ::south_count [llength $south_pins]
+  return $group_spans
+}
+
+# WEST PINS
+# North to south between the two heights: clocks, resets, AHB-Lite, scan.
+set west_names {
+  core_clk core_rst_n fabric_clk fabric_rst_n
+  ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hready ahb_hwdata ahb_hrdata ahb_hreadyout ahb_hresp
+  scan_en test_mode scan_in scan_out
+}
+
+proc place_west_pins {west_top west_bottom} {
+  set west_pins {}
+  foreach name $::west_names {
+    set bits [port_bits $name]
+    if {[llength $bits] == 0} {
+      error "no port $name"
+    }
+    lappend west_pins {*}$bits
+  }
+
+  set placed [expr {$::south_count + [llength $west_pins]}]
+  if {$placed != [llength [$::block getBTerms]]} {
+    error "$placed pins placed, the netlist has [llength [$::block getBTerms]] ports"
+  }
+
+  set m4_pitch 0.048
+  set m4_offset 0.012
+  set west_tracks [expr {int(floor(($west_top - $west_bottom) / ([llength $west_pins] - 1) / $m4_pitch))}]
+  set west_pitch [expr {$west_tracks * $m4_pitch}]
+  set y [expr {$m4_offset + floor(($west_top - $m4_offset) / $m4_pitch) * $m4_pitch}]
+  foreach pin $west_pins {
+    place_pin -pin_name $pin -layer M4 -location [list 0 $y] -pin_size {0.192 0.024} -force_to_die_boundary
+    set y [expr {$y - $west_pitch}]
+  }
+  puts [format "West pins: %d on M4, %.3f um apart" [llength $west_pins] $west_pitch]
+}
+
+# POWER STRAPS
+# The M9 straps come in VDD/VSS pairs of 2 um straps 1.2 um apart, at first_pair plus a whole
+# number of strap_pitch.
+set strap_width 2.0
+set strap_spacing 1.2
+set strap_pair [expr {2.0 * $strap_width + $strap_spacing}]
+
+proc strap_midpoint {x} {
+  set centre [expr {$::first_pair + $::strap_pair / 2.0}]
+  set k [expr {round(($x - $centre) / $::strap_pitch - 0.5)}]
+  return [expr {$centre + ($k + 0.5) * $::strap_pitch}]
+}
+
+# The supply stripes end 0.1 um inside the macro's edges.
+proc check_strap_pair {name x width} {
+  set low 0.15
+  set k [expr {round(($x + $width / 2.0 - $::first_pair - $::strap_pair / 2.0) / $::strap_pitch)}]
+  set left [expr {$::first_pair + $k * $::strap_pitch}]
+  if {$left < $x + $low || $left + $::strap_pair > $x + $width - $low} {
+    error [format "no whole strap pair crosses %s at x %.3f um" $name $x]
+  }
+}
+
+proc fix_macros {} {
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
+
+# CHANNEL BLOCKAGES
+# Channels under 14 um would take rows without taps, so they carry routing only. Each blockage
+# ends on a row edge, since a row that it touches keeps its end caps.
+proc block_channels {channels} {
+  foreach box $channels {
+    lassign $box x1 y1 x2 y2
+    set y1 [expr {$::core_bottom + ceil(($y1 - $::core_bottom) / $::row_height - 1e-6) * $::row_height}]
+    set y2 [expr {$::core_bottom + floor(($y2 - $::core_bottom) / $::row_height + 1e-6) * $::row_height}]
+    create_blockage -region [list $x1 $y1 $x2 $y2]
+  }
+}
