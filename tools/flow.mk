@@ -74,10 +74,13 @@ endef
 layout_env = FLOW_INPUT=$(2) FLOW_OUTPUT=$(3) FLOW_REPORTS=$(REPORTS) SDC_FILE=$(FUNC_SDC) \
     PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(DESIGN) $(if $(FLOW_SETTINGS),FLOW_SETTINGS=$(FLOW_SETTINGS))
 
-# $(call layout_stage,STAGE,INPUT,OUTPUT)
+# $(call layout_stage,STAGE,INPUT,OUTPUT): the stage's script is flow/STAGE.tcl, or STAGE_SCRIPT_STAGE
+# where a design has its own (the compact outline's floorplan).
+stage_script = $(or $(STAGE_SCRIPT_$(1)),flow/$(1).tcl)
+
 define layout_stage
-	@test -f flow/$(1).tcl || { echo "$(1): flow/$(1).tcl is missing"; exit 1; }
-	$(call stamped,$(1),$(2) flow/$(1).tcl $(FLOW_HELPERS) $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) flow/config.mk,laypnr --version,$(3),$(layout_env) laypnr -no_splash -threads $(THREADS) -exit flow/$(1).tcl)
+	@test -f $(call stage_script,$(1)) || { echo "$(1): $(call stage_script,$(1)) is missing"; exit 1; }
+	$(call stamped,$(1),$(2) $(call stage_script,$(1)) $(FLOW_HELPERS) $(FLOW_SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) flow/config.mk,laypnr --version,$(3),$(layout_env) laypnr -no_splash -threads $(THREADS) -exit $(call stage_script,$(1)))
 endef
 
 # A check stage writes a report in place of a database and fails with the tool's exit status.
