@@ -8,6 +8,8 @@ include tools/eco.mk
 -include tools/metal.mk
 -include speed/speed.mk
 -include tools/speed.mk
+-include compact/compact.mk
+-include tools/compact.mk
 
 ifeq ($(wildcard tools/sim.mk),)
 bench:

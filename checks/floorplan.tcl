@@ -53,7 +53,12 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set row_height 0.27
 set halo 2.0
+# The FIFOs stand clear of a 15 um port band, or of the band that FLOORPLAN_PORT_BAND gives where a
+# derivative cuts it under them.
 set port_band 15.0
+if {[info exists ::env(FLOORPLAN_PORT_BAND)]} {
+  set port_band $::env(FLOORPLAN_PORT_BAND)
+}
 set channel_limit 14.0
 
 # OUTLINE
