@@ -57,3 +57,4 @@ ci_510a660,2026-12-21,510a660,CI,,,,,,,.ci/run with an empty HOME on 4 threads i
 signoff_9,2026-12-21,e49016d,sign-off of vfe vfe_eco vfe_metal and vfe_1ghz,111.8,0,5.8,0,0,4678.1,clean checkout beside the lock in 107 min on 8 threads; SIGNOFF PASS vfe (29 checks) vfe_eco (30) vfe_metal (30) and vfe_1ghz (30; setup +21.7 ps at 1.000 ns; hold +5.7 ps; skew 20.1 ps; power 121.6 mW; IR 2.65% and 2.41%); released three byte-identical to signoff_8 and vfe_1ghz to speed_b; project checks passed on all four; make eco-eq metal-eq and speed-eq EQUIVALENT; release 1.3; see signoff_9.rst
 release_1_3,2026-12-21,e49016d,release sign-off of vfe vfe_eco vfe_metal and vfe_1ghz,111.8,0,5.8,0,0,4678.1,signoff run --release on the builds of signoff_9; SIGNOFF PASS vfe (30 checks) vfe_eco (31) vfe_metal (31) and vfe_1ghz (31); record check within 2%; see release_1_3.rst
 ci_1c5b551,2026-12-21,1c5b551,CI,,,,,,,.ci/run with an empty HOME on 4 threads in a clean clone after the release: make ci passed (exit 0) in 12 min 39 s; the grade's floorplan check printed its stated 52.04% and its failing case failed at 53.3%
+speed_mutant,2026-12-21,9b6c5f5,bench coverage mutants,,,,,,,the grade's own bench patch speed/bench.patch adds shadow_row_address_bits to ahb_tables (functions one row address bit apart in each bank address bit with different words read back over AHB and by the host); twelve runs pass in both simulators with the same figures; partial sign-off 5 of 5 with mutants 30 of 30 (mutant 9 caught by ahb_tables) and 20 of 20; coverage 99.4% and 98.8%; bank 6 bit 7 and bank 2 bit 3 forced in scratch copies fail ahb_tables; see speed_mutant.rst
