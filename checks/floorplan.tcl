@@ -366,7 +366,8 @@ proc clock_root {net} {
 }
 
 # Repair and hold fixing put buffers or inverters into a chain's nets (five in a row seen after the
-# tree), so the next scan input is searched through up to 16 of them.
+# tree), so the next scan input is searched through up to 16 of them. Repair also takes the clock
+# inverters (CKINVDC) for data.
 proc next_scan_input {net {depth 16}} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
@@ -379,7 +380,7 @@ proc next_scan_input {net {depth 16}} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
     set out [[$inst findITerm Y] getNet]
     if {$out ne "NULL" && [set found [next_scan_input $out [expr {$depth - 1}]]] ne "NULL"} {
       return $found
@@ -401,7 +402,7 @@ proc reaches_port {net port depth} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
       set out [$inst findITerm Y]
       if {$out ne "NULL" && [$out getNet] ne "NULL" && [reaches_port [$out getNet] $port [expr {$depth - 1}]]} {
         return 1
@@ -501,7 +502,7 @@ proc enable_root {net} {
       return none
     }
     set master [[[$driver getInst] getMaster] getName]
-    if {[string match INV* $master]} {
+    if {[regexp {^(INV|CKINV)} $master]} {
       incr inversions
     } elseif {![string match BUF* $master]} {
       return none
