@@ -186,17 +186,19 @@ power-sources: final
 	python3 signoff/power_sources.py $(BUILD)/6_final.def > signoff/vfe_power.toml
 
 # The sign-off command and the project's own checks run on the frozen design, the ECO, the metal
-# revision and the 1 GHz grade, each with its views built first for the rebuilt check, and the ECO's,
-# the metal revision's and the grade's netlists are proved equal to their RTL; any miss fails the target.
+# revision, the 1 GHz grade and the compact outline, each with its views built first for the rebuilt
+# check, and the later designs' netlists are proved equal to their RTL; any miss fails the target.
 ECO_CHECKS := build/checks-eco
 METAL_CHECKS := build/checks-metal
 
-signoff: final power-sources views eco-final views-eco metal-final views-metal speed-final speed-power-sources views-speed
+signoff: final power-sources views eco-final views-eco metal-final views-metal speed-final speed-power-sources views-speed \
+    compact-final compact-power-sources views-compact
 	@mkdir -p build
 	-signoff run signoff/vfe.toml -j $(THREADS) --record --out build/signoff/vfe; echo $$? > build/signoff.status
 	-signoff run signoff/vfe_eco.toml -j $(THREADS) --record --out build/signoff/vfe_eco; echo $$? > build/signoff_eco.status
 	-signoff run signoff/vfe_metal.toml -j $(THREADS) --record --out build/signoff/vfe_metal; echo $$? > build/signoff_metal.status
 	-signoff run signoff/vfe_1ghz.toml -j $(THREADS) --record --out build/signoff/vfe_1ghz; echo $$? > build/signoff_speed.status
+	-signoff run signoff/vfe_compact.toml -j $(THREADS) --record --out build/signoff/vfe_compact; echo $$? > build/signoff_compact.status
 	-$(MAKE) --no-print-directory -k check-floorplan checks; echo $$? > build/checks.status
 	-$(MAKE) --no-print-directory -k checks check-eco-macros check-eco-macros-case BUILD=$(ECO_BUILD) FROZEN_BUILD=$(BUILD) \
 	    CHECKS=$(ECO_CHECKS) XPROP_RTL="$(ECO_PATCHED_RTL)"; echo $$? > build/checks_eco.status
@@ -204,8 +206,10 @@ signoff: final power-sources views eco-final views-eco metal-final views-metal s
 	    BUILD=$(METAL_BUILD) FROZEN_BUILD=$(ECO_BUILD) \
 	    ECO_BUILD=$(METAL_BUILD) CHECKS=$(METAL_CHECKS) XPROP_RTL="$(METAL_PATCHED_RTL)"; echo $$? > build/checks_metal.status
 	-$(MAKE) --no-print-directory -k speed-checks; echo $$? > build/checks_speed.status
-	-$(MAKE) --no-print-directory -k eco-eq metal-eq speed-eq; echo $$? > build/equivalence.status
-	@status=0; for result in signoff signoff_eco signoff_metal signoff_speed checks checks_eco checks_metal checks_speed equivalence; do \
+	-$(MAKE) --no-print-directory -k compact-checks; echo $$? > build/checks_compact.status
+	-$(MAKE) --no-print-directory -k eco-eq metal-eq speed-eq compact-eq; echo $$? > build/equivalence.status
+	@status=0; for result in signoff signoff_eco signoff_metal signoff_speed signoff_compact checks checks_eco checks_metal \
+	    checks_speed checks_compact equivalence; do \
 	    if [ "$$(cat build/$$result.status)" != 0 ]; then echo "signoff: $$result did not pass"; status=1; fi; done; \
 	    exit $$status
 
@@ -229,11 +233,12 @@ model:
 
 # Continuous integration: sources and bench of every design with the failing cases of the benches, the
 # inserted logic's synthesis on bad constraints, the flow to detailed placement with its checks,
-# equivalence of the placed netlist, early sign-off and the floorplan check, and the 1 GHz grade's flow
-# to detailed placement with its floorplan check and that check's failing case.
+# equivalence of the placed netlist, early sign-off and the floorplan check, the 1 GHz grade's flow
+# to detailed placement with its floorplan check and that check's failing case, and the compact
+# outline's flow to detailed placement with its floorplan and pin checks and their failing cases.
 ci: signoff-ci signoff-ci-eco signoff-ci-metal signoff-ci-speed bench-case eco-race-case eco-fault-cases eco-insert-case check-place \
     check-place-case eq eq-case early check-floorplan check-floorplan-case metal-fault-cases speed-check-floorplan \
-    speed-check-floorplan-case
+    speed-check-floorplan-case compact-check-floorplan compact-check-floorplan-case compact-check-pins compact-check-pins-case
 
 clean:
 	rm -rf $(BUILD) $(SYNTH_DIR) build/eq build/signoff-ci build/signoff-early

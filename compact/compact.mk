@@ -69,7 +69,7 @@ compact-check-pins-case: compact-place
 	@! cmp -s $(COMPACT_PINS_DEF) build/cases/compact_pins.def || { echo "compact-check-pins-case: no pin was swapped"; exit 1; }
 	@if $(call compact_pins,build/cases/compact_pins.def) > build/cases/compact_pins.txt; then \
 	    echo "compact-check-pins-case: FAIL, the check passed two swapped pins"; exit 1; fi
-	@grep -q '^MISS pins: south position [0-9]* holds host_cpl_data\[8\] where the released order has host_cpl_data\[7\]' \
+	@grep -q '^MISS pins: south position [0-9]* holds host_cpl_data\[8\] on M5 where the released order has host_cpl_data\[7\] on M5' \
 	    build/cases/compact_pins.txt || { cat build/cases/compact_pins.txt; echo "compact-check-pins-case: FAIL, the swap was not found"; exit 1; }
 	@grep '^MISS' build/cases/compact_pins.txt
 	@echo "compact-check-pins-case: PASS, the swapped pins were found"

@@ -4,10 +4,11 @@
 set place_port_options {}
 
 # CLOCK TREE
-# The rows outside macros, halos and channels are about 9,600 um2, so the final cells fill about half
-# of them, against a fifth in the released outline. The strip under the banks is held at 45 %, a
-# little under the average, which leaves its gcells room for the banks' wires at the channel mouths;
-# the spread keeps every bin at 60 % or less, under the 65 % at which single M2 edges overflowed in
-# the released bank band.
-set strip_cap 45
+# The rows outside macros, halos and channels are 9,730 um2, and the cells after the tree fill about
+# 47 % of them, against a fifth in the released outline. The placer fills a capped bin to about the cap
+# times its target, so a strip capped at 75 % under a target of 0.55 ends near 41 %, a little under the
+# average, and sheds no cells into the port band, whose input registers need room for their hold
+# buffers. The target leaves 8 points over that average for hold repair and stays under the 65 % at
+# which single M2 edges overflowed in the released bank band.
+set strip_cap 75
 set spread_density 0.60
