@@ -5,10 +5,11 @@ set place_port_options {}
 
 # CLOCK TREE
 # The rows outside macros, halos and channels are 9,730 um2, and the cells after the tree fill about
-# 47 % of them, against a fifth in the released outline. The placer fills a capped bin to about the cap
-# times its target, so a strip capped at 75 % under a target of 0.55 ends near 41 %, a little under the
-# average, and sheds no cells into the port band, whose input registers need room for their hold
-# buffers. The target leaves 8 points over that average for hold repair and stays under the 65 % at
-# which single M2 edges overflowed in the released bank band.
+# 47 % of them, against a fifth in the released outline. The placer fills a capped bin to no more than
+# about the cap times its target, so the strip under the banks is capped at 75 % under a target of
+# 0.60, which leaves it near the average and sheds fewer cells into the port band, where the input
+# registers need room for their hold buffers. At a cap of 45 % the strip fell to 23 % and the port
+# band rose to 62 %. A target of 0.55 spread the cells further and lengthened a clock-gate enable
+# path past its budget.
 set strip_cap 75
 set spread_density 0.60
