@@ -8,26 +8,8 @@ source [file dirname [info script]]/../flow/floorplan_procs.tcl
 # OUTLINE
 # The rows were fixed at the first floorplan that met the check (471 rows from 3,917 um2 of cells
 # and 17,088 um2 of macros at 65%); the count derived from this netlist is only printed.
-set target_utilisation 0.65
-lassign [start_area] cell_area macro_area
-set derived_rows [expr {round(sqrt(($cell_area + $macro_area) / $target_utilisation / 2.0) / $row_height)}]
-set core_rows 471
-puts "Floorplan: $core_rows rows fixed, $derived_rows derived from this netlist"
-initialize_outline $core_rows
-source $platform/openRoad/make_tracks.tcl
-
-read_core
-puts [format "Floorplan: cells %.1f um2 with scan flops, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilisation %.1f %%" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-
-set desc [find_macros fakeram_256x64 u_desc 1]
-set attr_wr [find_macros fakeram_256x64 u_attr_wr 1]
-set attr_w1c [find_macros fakeram_256x64 u_attr_w1c 1]
-set banks [find_macros fakeram_256x128 u_bank 8]
-set queues [find_macros fakeram_256x64 u_queue 4]
-set mbox_out [find_macros fakeregfile_64x64 u_mbox_out 2]
-set mbox_in [find_macros fakeregfile_64x64 u_mbox_in 2]
+outline 0.65 471
+find_block_macros
 
 # NORTH BAND
 # All six pairs stay in the band, flush with the north and west core edges: the width comes from
@@ -59,28 +41,20 @@ set band_bottom $core_top
 set x $core_left
 foreach pair $pairs {
   lassign $pair west east
-  set west_bottom [place_column $west $x $core_top MY]
-  set channel_left [expr {$x + $macro_width}]
-  set channel_right [expr {$channel_left + $channel}]
-  set east_bottom [place_column $east $channel_right $core_top R0]
-  lappend channels [list $channel_left [expr {max($west_bottom, $east_bottom)}] $channel_right $core_top]
-  lappend mouths [list $channel_left $channel_right]
-  set band_bottom [expr {min($band_bottom, $west_bottom, $east_bottom)}]
-  set x [expr {$channel_right + $macro_width}]
+  lassign [place_pair $west $east $x $channel] box bottom
+  lappend channels $box
+  lappend mouths [list [lindex $box 0] [lindex $box 2]]
+  set band_bottom [expr {min($band_bottom, $bottom)}]
+  set x [expr {[lindex $box 2] + $macro_width}]
   lappend joints [expr {$x + $joint / 2.0}]
   set x [expr {$x + $joint}]
 }
 set joints [lrange $joints 0 end-1]
 
 # POWER STRAPS
-# The pitch is the largest below 15.8 um that divides the pair pitch, as in the released grid,
-# so every band macro has a whole strap pair over it at the same place.
-set ir_pitch_limit 15.8
-set pair_pitch [expr {$pair_width + $joint}]
-set strap_pitch [expr {$pair_pitch / ceil($pair_pitch / $ir_pitch_limit)}]
-set first_pair [expr {$core_left + 3.6}]
-set strap_offset [expr {$first_pair - $core_left + $strap_width / 2.0}]
-puts [format "M9 straps: %.1f um pairs at %.3f um pitch" $strap_pair $strap_pitch]
+# Re-pitched to this band's pair pitch, as in the released grid, so that every band macro has a whole
+# strap pair over it at the same place.
+strap_grid [expr {$pair_width + $joint}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst isPlaced]} {
     check_strap_pair [$inst getName] [um [[$inst getBBox] xMin]] [lindex [master_size $inst] 0]
@@ -97,9 +71,8 @@ place_west_pins [expr {$band_bottom - $halo - 4.0}] [expr {$core_bottom + 4.0}]
 # rows. Within that window the pair is centred between two strap pairs, as far east as allowed.
 # The port band is cut to 10 um under the FIFOs.
 set port_band 10.0
-lassign [master_size [lindex $mbox_out 0]] fifo_width fifo_height
+lassign [master_size [lindex $mbox_out 0]] fifo_width
 set fifo_bottom [expr {$core_bottom + ceil(($port_band + $halo) / $row_height) * $row_height}]
-set fifo_top [expr {$fifo_bottom + $fifo_height}]
 set fifo_span [expr {2.0 * $fifo_width + $channel}]
 foreach group {mbox_out_ mbox_in_} pair [list $mbox_out $mbox_in] {
   lassign [dict get $group_spans $group] left right
@@ -129,11 +102,7 @@ foreach group {mbox_out_ mbox_in_} pair [list $mbox_out $mbox_in] {
   }
   set west_x [expr {$middle - $channel / 2.0 - $fifo_width}]
   set east_x [expr {$middle + $channel / 2.0}]
-  check_strap_pair [[lindex $pair 0] getName] $west_x $fifo_width
-  check_strap_pair [[lindex $pair 1] getName] $east_x $fifo_width
-  place_macro -macro_name [[lindex $pair 0] getName] -location [list $west_x $fifo_bottom] -orientation MY
-  place_macro -macro_name [[lindex $pair 1] getName] -location [list $east_x $fifo_bottom] -orientation R0
-  lappend channels [list [expr {$west_x + $fifo_width}] $fifo_bottom $east_x $fifo_top]
+  lappend channels [place_fifo_pair $pair $west_x $east_x $fifo_bottom]
   puts [format "FIFO pair %s: x %.2f to %.2f um under the joint at %.2f um, pins centred at %.2f um, window %.2f to %.2f um" \
     $group $west_x [expr {$east_x + $fifo_width}] $joint_x $pins_centre $window_left $window_right]
 }
@@ -158,11 +127,7 @@ block_channels $channels
 # SCAN FLOPS, TAPS, GRID
 source [file dirname [info script]]/../flow/scan_swap.tcl
 
-tapcell -distance 25 \
-  -tapcell_master TAPCELL_ASAP7_75t_L \
-  -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x $halo -halo_width_y $halo \
-  -row_min_width 14.0
+insert_taps $halo
 
 source [file dirname [info script]]/../flow/pdn.tcl
 

@@ -9,26 +9,8 @@ source [file dirname [info script]]/floorplan_procs.tcl
 # The outline was derived from the cell area at RTL freeze (526 rows from 3,887.3 um2 of cells at
 # commit 24e945c) and is fixed since; the derived count is only printed, and the placed-design check
 # holds the starting utilisation to 52%.
-set target_utilisation 0.52
-lassign [start_area] cell_area macro_area
-set derived_rows [expr {round(sqrt(($cell_area + $macro_area) / $target_utilisation / 2.0) / $row_height)}]
-set core_rows 526
-puts "Floorplan: $core_rows rows fixed at RTL freeze, $derived_rows derived from this netlist"
-initialize_outline $core_rows
-source $platform/openRoad/make_tracks.tcl
-
-read_core
-puts [format "Floorplan: cells %.1f um2 with scan flops, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilisation %.1f %%" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-
-set desc [find_macros fakeram_256x64 u_desc 1]
-set attr_wr [find_macros fakeram_256x64 u_attr_wr 1]
-set attr_w1c [find_macros fakeram_256x64 u_attr_w1c 1]
-set banks [find_macros fakeram_256x128 u_bank 8]
-set queues [find_macros fakeram_256x64 u_queue 4]
-set mbox_out [find_macros fakeregfile_64x64 u_mbox_out 2]
-set mbox_in [find_macros fakeregfile_64x64 u_mbox_in 2]
+outline 0.52 526
+find_block_macros
 
 # NORTH BAND
 # West to east: descriptor and attributes, four bank pairs, queue pair; flush with the north
@@ -61,28 +43,16 @@ set channels {}
 set x $core_left
 foreach pair $pairs {
   lassign $pair west east
-  set west_bottom [place_column $west $x $core_top MY]
-  set channel_left [expr {$x + $macro_width}]
-  set channel_right [expr {$channel_left + $channel}]
-  set east_bottom [place_column $east $channel_right $core_top R0]
-  lappend channels [list $channel_left [expr {max($west_bottom, $east_bottom)}] $channel_right $core_top]
-  set x [expr {$channel_right + $macro_width + $halo}]
+  set box [lindex [place_pair $west $east $x $channel] 0]
+  lappend channels $box
+  set x [expr {[lindex $box 2] + $macro_width + $halo}]
 }
 
 # POWER STRAPS
-# M9 straps come in VDD/VSS pairs. Rail ends beside the macros are fed from one strap only, so
-# the drop grows with the square of the pitch; at 21.72 um it reached 2.8% before the clock
-# tree, and 15.8 um keeps it near half the limit. The pitch is the largest below that which
-# divides the macro pair pitch, so every macro of the band has a whole pair over it at the same
-# place. The mailbox macros are placed onto a pair.
-# The straps are 2 um wide, the deck's largest M9 width, because a FIFO's whole current runs along
-# one strap of each net to the feed points; the pair keeps its 5.2 um.
-set ir_pitch_limit 15.8
-set pair_pitch [expr {$pair_width + $halo}]
-set strap_pitch [expr {$pair_pitch / ceil($pair_pitch / $ir_pitch_limit)}]
-set first_pair [expr {$core_left + 3.6}]
-set strap_offset [expr {$first_pair - $core_left + $strap_width / 2.0}]
-puts [format "M9 straps: %.1f um pairs at %.2f um pitch" $strap_pair $strap_pitch]
+# M9 straps come in VDD/VSS pairs at a third of the macro pair pitch, and the mailbox macros are
+# placed onto a pair. The straps are 2 um wide, the deck's largest M9 width, because a FIFO's whole
+# current runs along one strap of each net to the feed points; the pair keeps its 5.2 um.
+strap_grid [expr {$pair_width + $halo}]
 
 # PINS
 set group_spans [place_south_pins]
@@ -95,19 +65,14 @@ place_west_pins [expr {$band_bottom - $halo - 4.0}] [expr {$core_bottom + 4.0}]
 # so each facing pair is centred between two neighbouring strap pairs: both FIFOs then stand
 # 0.94 um off the centre of their own pair, and both nets' straps stay near the middle.
 set port_band 15.0
-lassign [master_size [lindex $mbox_out 0]] fifo_width fifo_height
+lassign [master_size [lindex $mbox_out 0]] fifo_width
 set fifo_bottom [expr {$core_bottom + ceil(($port_band + $halo) / $row_height) * $row_height}]
-set fifo_top [expr {$fifo_bottom + $fifo_height}]
 foreach group {mbox_out_ mbox_in_} pair [list $mbox_out $mbox_in] {
   lassign [dict get $group_spans $group] left right
   set middle [strap_midpoint [expr {($left + $right) / 2.0}]]
   set west_x [expr {$middle - $channel / 2.0 - $fifo_width}]
   set east_x [expr {$middle + $channel / 2.0}]
-  check_strap_pair [[lindex $pair 0] getName] $west_x $fifo_width
-  check_strap_pair [[lindex $pair 1] getName] $east_x $fifo_width
-  place_macro -macro_name [[lindex $pair 0] getName] -location [list $west_x $fifo_bottom] -orientation MY
-  place_macro -macro_name [[lindex $pair 1] getName] -location [list $east_x $fifo_bottom] -orientation R0
-  lappend channels [list [expr {$west_x + $fifo_width}] $fifo_bottom $east_x $fifo_top]
+  lappend channels [place_fifo_pair $pair $west_x $east_x $fifo_bottom]
   set fifo_east [expr {$east_x + $fifo_width}]
 }
 
@@ -127,11 +92,7 @@ block_channels $channels
 # SCAN FLOPS, TAPS, GRID
 source [file dirname [info script]]/scan_swap.tcl
 
-tapcell -distance 25 \
-  -tapcell_master TAPCELL_ASAP7_75t_L \
-  -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x $halo -halo_width_y $halo \
-  -row_min_width $end_channel_min
+insert_taps $halo
 
 source [file dirname [info script]]/pdn.tcl
 

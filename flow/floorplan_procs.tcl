@@ -54,6 +54,20 @@ proc read_core {} {
   set ::core_top [um [$core yMax]]
 }
 
+# The core of a fixed row count, with the count that the target utilisation would derive from this
+# netlist printed beside it.
+proc outline {target_utilisation core_rows} {
+  lassign [start_area] cell_area macro_area
+  set derived_rows [expr {round(sqrt(($cell_area + $macro_area) / $target_utilisation / 2.0) / $::row_height)}]
+  puts "Floorplan: $core_rows rows fixed, $derived_rows derived from this netlist"
+  initialize_outline $core_rows
+  source $::platform/openRoad/make_tracks.tcl
+  read_core
+  puts [format "Floorplan: cells %.1f um2 with scan flops, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilisation %.1f %%" \
+    $cell_area $macro_area $::core_width $::core_height $::die_width $::die_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($::core_width * $::core_height)}]]
+}
+
 # MACRO QUERIES
 proc macro_index {name stem} {
   set name [string map {\\ {}} $name]
@@ -83,6 +97,16 @@ proc find_macros {master stem count} {
   return $sorted
 }
 
+proc find_block_macros {} {
+  set ::desc [find_macros fakeram_256x64 u_desc 1]
+  set ::attr_wr [find_macros fakeram_256x64 u_attr_wr 1]
+  set ::attr_w1c [find_macros fakeram_256x64 u_attr_w1c 1]
+  set ::banks [find_macros fakeram_256x128 u_bank 8]
+  set ::queues [find_macros fakeram_256x64 u_queue 4]
+  set ::mbox_out [find_macros fakeregfile_64x64 u_mbox_out 2]
+  set ::mbox_in [find_macros fakeregfile_64x64 u_mbox_in 2]
+}
+
 # Pins of every macro sit on its west edge, so the west macro of a pair is mirrored (MY)
 # and both pin edges face the channel between them. Macros stand on row edges, which keeps
 # the band inside the core, up to one row below its north edge.
@@ -94,6 +118,18 @@ proc place_column {insts x top orient} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   }
   return $y
+}
+
+# A facing pair of columns from x with the channel between them, flush with the north edge of the
+# core. Returns the channel's box and the lower of the two columns' bottoms.
+proc place_pair {west east x channel} {
+  set width [lindex [master_size [lindex $west 0]] 0]
+  set west_bottom [place_column $west $x $::core_top MY]
+  set channel_left [expr {$x + $width}]
+  set channel_right [expr {$channel_left + $channel}]
+  set east_bottom [place_column $east $channel_right $::core_top R0]
+  return [list [list $channel_left [expr {max($west_bottom, $east_bottom)}] $channel_right $::core_top] \
+    [expr {min($west_bottom, $east_bottom)}]]
 }
 
 # SOUTH PINS
@@ -212,6 +248,18 @@ set strap_width 2.0
 set strap_spacing 1.2
 set strap_pair [expr {2.0 * $strap_width + $strap_spacing}]
 
+# Rail ends beside the macros are fed from one strap only, so the drop grows with the square of the
+# pitch; at 21.72 um it reached 2.8% before the clock tree, and 15.8 um keeps it near half the limit.
+# The pitch is the largest below that which divides the macro pair pitch, so every macro of the band
+# has a whole pair over it at the same place.
+proc strap_grid {pair_pitch} {
+  set ir_pitch_limit 15.8
+  set ::strap_pitch [expr {$pair_pitch / ceil($pair_pitch / $ir_pitch_limit)}]
+  set ::first_pair [expr {$::core_left + 3.6}]
+  set ::strap_offset [expr {$::first_pair - $::core_left + $::strap_width / 2.0}]
+  puts [format "M9 straps: %.1f um pairs at %.3f um pitch" $::strap_pair $::strap_pitch]
+}
+
 proc strap_midpoint {x} {
   set centre [expr {$::first_pair + $::strap_pair / 2.0}]
   set k [expr {round(($x - $centre) / $::strap_pitch - 0.5)}]
@@ -226,6 +274,18 @@ proc check_strap_pair {name x width} {
   if {$left < $x + $low || $left + $::strap_pair > $x + $width - $low} {
     error [format "no whole strap pair crosses %s at x %.3f um" $name $x]
   }
+}
+
+# MAILBOX FIFOS
+# A facing pair on the rows from bottom, each FIFO with a whole strap pair across it. Returns the
+# channel's box.
+proc place_fifo_pair {pair west_x east_x bottom} {
+  lassign [master_size [lindex $pair 0]] width height
+  check_strap_pair [[lindex $pair 0] getName] $west_x $width
+  check_strap_pair [[lindex $pair 1] getName] $east_x $width
+  place_macro -macro_name [[lindex $pair 0] getName] -location [list $west_x $bottom] -orientation MY
+  place_macro -macro_name [[lindex $pair 1] getName] -location [list $east_x $bottom] -orientation R0
+  return [list [expr {$west_x + $width}] $bottom $east_x [expr {$bottom + $height}]]
 }
 
 proc fix_macros {} {
@@ -246,4 +306,14 @@ proc block_channels {channels} {
     set y2 [expr {$::core_bottom + floor(($y2 - $::core_bottom) / $::row_height + 1e-6) * $::row_height}]
     create_blockage -region [list $x1 $y1 $x2 $y2]
   }
+}
+
+# TAPS
+# Rows narrower than 14 um, such as those beside a macro in a channel, get no taps.
+proc insert_taps {halo} {
+  tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $halo -halo_width_y $halo \
+    -row_min_width 14.0
 }
