@@ -136,3 +136,14 @@ check-floorplan-case:
 	@grep -q '^south *FAIL .*holds host_req_data\[4\] where host_req_data\[3\] belongs' $(CHECKS)/floorplan/case.txt \
 	    || { echo "check-floorplan-case: FAIL, the check failed for another reason"; exit 1; }
 	@echo "check-floorplan-case: PASS, the swapped south pins were found as expected"
+
+# $(call utilisation_case,NAME,DATABASE,SDC,REPORT,FIGURE,CELLS): the floorplan check on DATABASE, held by
+# the caller's FLOORPLAN_UTILISATION to FIGURE percent, must fail on the utilisation alone.
+define utilisation_case
+	@test -s $(2) || { echo "$(1): $(2) is missing"; exit 1; }
+	$(call failing_case,checks/floorplan.tcl,$(2),$(3),$(4))
+	@grep -q '^utilisation *FAIL .*($(5) % within 1 point)' $(4) || { echo "$(1): FAIL, no utilisation miss"; exit 1; }
+	@! grep -v '^utilisation' $(4) | grep -q ' FAIL ' || { echo "$(1): FAIL, the check failed for another reason"; exit 1; }
+	@grep '^utilisation' $(4)
+	@echo "$(1): PASS, $(6) were found off the stated figure"
+endef

@@ -43,13 +43,7 @@ COMPACT_FLOORPLAN_CASE := build/cases/compact_floorplan.txt
 compact-check-floorplan-case: export FLOORPLAN_UTILISATION = 63
 compact-check-floorplan-case: export FLOORPLAN_PORT_BAND = 10
 compact-check-floorplan-case: compact-place
-	$(call failing_case,checks/floorplan.tcl,$(COMPACT_BUILD)/3_3_place.odb,$(FUNC_SDC),$(COMPACT_FLOORPLAN_CASE))
-	@grep -q '^utilisation *FAIL .*(63 % within 1 point)' $(COMPACT_FLOORPLAN_CASE) \
-	    || { echo "compact-check-floorplan-case: FAIL, no utilisation miss"; exit 1; }
-	@! grep -v '^utilisation' $(COMPACT_FLOORPLAN_CASE) | grep -q ' FAIL ' \
-	    || { echo "compact-check-floorplan-case: FAIL, the check failed for another reason"; exit 1; }
-	@grep '^utilisation' $(COMPACT_FLOORPLAN_CASE)
-	@echo "compact-check-floorplan-case: PASS, the derivative's cells were found off the stated figure"
+	$(call utilisation_case,compact-check-floorplan-case,$(COMPACT_BUILD)/3_3_place.odb,$(FUNC_SDC),$(COMPACT_FLOORPLAN_CASE),63,the derivative's cells)
 
 # PIN CHECK
 # The south pins of the placed layout, in order, with their layer, against the released grade's

@@ -71,14 +71,7 @@ SPEED_FLOORPLAN_CASE := build/cases/speed_floorplan.txt
 .PHONY: speed-check-floorplan-case
 speed-check-floorplan-case: export FLOORPLAN_UTILISATION = 53.3
 speed-check-floorplan-case: speed-place
-	@test -s $(SPEED_BUILD)/3_3_place.odb || { echo "speed-check-floorplan-case: $(SPEED_BUILD)/3_3_place.odb is missing"; exit 1; }
-	$(call failing_case,checks/floorplan.tcl,$(SPEED_BUILD)/3_3_place.odb,$(SPEED_FUNC_SDC),$(SPEED_FLOORPLAN_CASE))
-	@grep -q '^utilisation *FAIL .*(53.3 % within 1 point)' $(SPEED_FLOORPLAN_CASE) \
-	    || { echo "speed-check-floorplan-case: FAIL, no utilisation miss"; exit 1; }
-	@! grep -v '^utilisation' $(SPEED_FLOORPLAN_CASE) | grep -q ' FAIL ' \
-	    || { echo "speed-check-floorplan-case: FAIL, the check failed for another reason"; exit 1; }
-	@grep '^utilisation' $(SPEED_FLOORPLAN_CASE)
-	@echo "speed-check-floorplan-case: PASS, the grade's cells were found off the stated figure"
+	$(call utilisation_case,speed-check-floorplan-case,$(SPEED_BUILD)/3_3_place.odb,$(SPEED_FUNC_SDC),$(SPEED_FLOORPLAN_CASE),53.3,the grade's cells)
 
 # The bumps' feed points follow the grade's final straps.
 speed-power-sources: speed-final
