@@ -658,3 +658,133 @@ the third random seed.
      - the project's scan check (``make speed-checks``); shift timing (speed_b_signoff)
      - speed_b: SCAN PASS, 16 chains shifted in 549 cycles; speed_b_signoff: shift setup +538.4 ps,
        hold passed
+
+Compact outline
+---------------
+
+The compact outline puts the metal revision into a die of 258.66 x 129.33 um at 65% starting
+utilisation (the plan, section Compact outline). Its plan was reviewed by reading at the limits of
+width, height, row density and the power grid. Findings C1 to C6 were read against the released
+floorplan script, the placement and clock-tree stages and their run records. Cases C7 to C10 were found
+in the derivative's own first runs. The plan's section and this review were written after the first
+trial layout (run compact_a), which was routed through to a final database before either existed, and
+before the runs that decided the floorplan (compact_b onward). No requirement was eased.
+
+Results name their runs: compact_a, compact_b and compact_c (the first three layouts of the derivative,
+each to global route or further), and the sign-off runs named in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 31 14 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - C1
+     - Moving a macro pair out of the band frees no width. A pair of 84 um columns standing on the port
+       band needs more height than the 40.9 um of rows under the band, so a moved pair stands beside the
+       band and five pairs, a joint and the moved pair take 258.6 um again. Keeping 8 um channels and
+       2 um joints needs 479 rows, beyond the locked die.
+     - serious
+     - All six pairs stay in the band, and the width comes from the pair pitch: 7 um channels with
+       2 um joints (252.64 um), chosen over 8 um channels with 1 um joints (253.64 um) by pin access
+       and channel overflow.
+     - the plan's fit table; the floorplan run's band width and the check's overlap and facing items;
+       global-route overflow
+     - compact_a: band 252.64 of 254.34 um, queue pair in the band; global route without overflow in
+       compact_a, compact_b and compact_c
+
+   * - C2
+     - The strip under the bank mouths packs. With the port band kept for port registers, the rest of
+       the cells go into about 6,000 um2 of rows at about 72%, where the released bank band overflowed
+       at 65 to 78% local density.
+     - serious
+     - The port band is open to every unit, and the density plan is stated per region with the strip's
+       cap and the spread target derived for this outline (the plan, section Row area and density).
+     - the floorplan stage's row area; ``make compact-density`` on the placed, clock-tree and
+       global-route databases; global-route overflow
+     - compact_a: 9,730.3 um2 of free rows, 48.1% full at global route, no overflow; compact_c: 49.0%
+       at global route, strip 37.5%, port band 61.4%, no overflow
+
+   * - C3
+     - A FIFO pair under the queue channel's mouth blocks the queue macros' 556 pins, leaves the
+       doorbell engine a 15 x 26 um slot, puts the queue clock buffers in a halo and pushes the ECO
+       reserve into the port band.
+     - serious
+     - No macro stands under a channel's mouth. Each FIFO pair stands under a joint of the band, a
+       halo or more clear of both neighbouring mouths, and the reserves and clock buffers stand on
+       rows inside the core.
+     - the clearance under each mouth printed by the floorplan run; global-route overflow; setup at SS
+       from the queue read data through the index check to the queue write data
+     - compact_a: six mouths with 40.9 um of clear rows, FIFO pairs 5.7 and 6.0 um clear of the
+       mouths beside them, queue clock buffers at y 41.7 um on rows; compact_c_signoff: setup +98.1 ps
+       at SS; the five worst core paths in its report start at ready and valid inputs, none at the
+       queue macros
+
+   * - C4
+     - Feed points every 40 um from 20 um off each strap's south end leave the north 27 um of every
+       127 um strap unfed, about 1.85 times the drop of a segment fed from both ends.
+     - minor
+     - Feed points centred on each strap, three at 23.6 um from either end.
+     - the sign-off's grid and drop checks, with the worst points
+     - compact_c_signoff: drop 1.84% on VDD and 1.66% on VSS, worst at the inbound FIFOs; 1.21% in the
+       band, 0.91% at the queue macros on its north edge
+
+   * - C5
+     - A notification queue moved south of the queue pair at the east end lengthens the paths from
+       ``db_notify_ready`` and ``mbox_out_ready`` from about 57 um of wire to 85 to 90 um.
+     - minor
+     - The notification queue stays behind its own pins.
+     - the paths from each ready input in the run record
+     - compact_c: ``db_notify_ready`` +151.4 ps and ``mbox_out_ready`` +93.9 ps to the slot count in the
+       flow's timer (+98.1 ps at sign-off), ``host_cpl_ready`` +95.2 ps
+
+   * - C6
+     - The released script's 14 um end-channel test moves the queue pair out of a band whose end gap is
+       1.7 um.
+     - minor
+     - The derivative's floorplan sets its own pitch and has no end channel.
+     - the floorplan run's printed band width and queue pair place
+     - compact_a: "1.70 um spare at the east end, queue pair in the band"
+
+   * - C7
+     - Each FIFO stands within two halos of the band, and the released clock-tree stage puts a macro's
+       clock buffer 2.3 um above the macro at its channel's north end, inside both halos. Legalisation
+       moves it off and the FIFO's clock comes late.
+     - serious
+     - A FIFO within two halos of the band gets its buffer at the south end of its channel, on rows.
+     - the clock-tree log's buffer places; hold at the FIFOs' inputs at FF
+     - compact_a: FIFO buffers at y 43.5 um, the FIFO clock 12 ps after its source flops', hold -8.2
+       ps on 8 write-data endpoints (sign-off signoff_compact_a); compact_c: buffers at y 10.6 um
+
+   * - C8
+     - The doorbell engine's ECO reserve lands in the mailbox-out FIFO pair, and the released rule moves
+       it south of the macro, which here puts it below the core.
+     - serious
+     - Where the rows south of the macro are too shallow the reserve moves east of the macro instead.
+     - the detailed-placement stage's reserve report
+     - compact_a: stopped on a blockage at y -0.07 um before the fix, then the reserve at (189.5, 30.8)
+       um, 93% free
+
+   * - C9
+     - The strip's cap is taken for the density it leaves, but the placer fills a capped bin to about
+       the cap times its target. At 45% under 0.60 the strip ends at 23% and the port band at 62%, where
+       hold repair finds no room for its buffers (363 fixes reported as packed) and 33 endpoints stay
+       below zero at global route.
+     - serious
+     - The cap is derived from the product: 75% under the target of 0.60.
+     - ``make compact-density`` after the tree and at global route; hold at global route
+     - compact_a: strip 23.0%, port band 61.7%, hold -9.1 ps on 33 endpoints at global route;
+       compact_c: strip 36.6%, port band 56.9% after the tree, hold +2.6 ps at global route
+
+   * - C10
+     - A lower spread target of 0.55, tried to give hold repair more room, spreads the placement
+       further and lengthens the wires from the inbound FIFO's head register, which stands behind a
+       clock gate with 167 ps more clock insertion, to the tracker's reply gate enable.
+     - serious
+     - The spread stays at 0.60.
+     - setup at global route
+     - compact_b: -64.8 ps at ``u_tracker.u_reply_gate.u_icg/ENA``; compact_c: +69.3 ps worst

@@ -296,3 +296,46 @@ abstract's obstructions are those of the grade's own layout.
 Firmware is the same for both grades, since the RTL is the metal revision's. The interface specification,
 section Speed grade at 1 GHz, notes that times counted in core cycles, such as the timeout, are shorter
 at 1 GHz.
+
+Compact outline
+---------------
+
+The compact outline (``vfe_compact``) is the metal revision in a smaller slot for the next DPU (the plan,
+section Compact outline). Its RTL, firmware, registers, ports, clocks and budgets are those of the metal
+revision, so chip integration changes only the block's place, its abstract and its views. Both outlines
+are 2:1 with the long side south.
+
+What differs between the outlines:
+
+================================  ================================  =================================
+Item                              Metal revision                    Compact outline
+================================  ================================  =================================
+Die                               288.36 x 144.18 um, 41,575.7 um2  258.66 x 129.33 um, 33,452.5 um2
+Abstract                          views/vfe_metal/vfe.lef           views/vfe_compact/vfe.lef
+South pins, x of first and last   10.956 to 275.916 um              12.252 to 245.100 um
+South pin pitch in a group        0.384 um                          0.336 um
+West pins, y range                10.188 to 52.860 um               7.500 to 37.980 um
+West pin pitch                    0.336 um                          0.240 um
+M9 strap pairs                    20 at 14.48 um                    18 at 14.147 um
+Feed points along each strap      21.04, 61.04, 101.04, 141.04 um   24.67, 64.67, 104.67 um, centred
+Static drop, VDD / VSS            2.25% / 2.05% (run signoff_8)     1.84% / 1.66% (compact_c_signoff)
+Reference register, core_clk      ``u_tracker.u_entry[9].tag[1]``   ``u_tracker.u_entry[33].tag[0]``
+Mean core_clk arrival, SS / FF    325.9 / 193.1 ps                  339.3 / 203.5 ps
+Reference register, fabric_clk    ``u_ahb_slave.request_data[19]``  ``u_ahb_slave.request_data[12]``
+Mean fabric_clk arrival, SS / FF  129.2 / 72.4 ps                   115.9 / 65.7 ps
+================================  ================================  =================================
+
+What does not differ: the ports and their directions, the south-edge pin order and grouping (674 pins on
+M5, each bus in ascending bit order), the 128 west pins on M4 in the same order, no pin on the north or
+east edge, the port budgets of section Ports and budgets, the clocks and resets of section Clocks and
+resets, the registers and firmware of the interface specification, and the power of one copy (103.7 mW
+against 103.6 mW, both at TT on the testbench's workload, 99.1 mW of it the macros'). The compact outline's
+feed points are listed in signoff/vfe_compact_power.toml (``make compact-power-sources``), and its drop
+is worst at the inbound FIFOs, VDD at (221.2, 27.2) um and VSS at (205.8, 27.2) um.
+
+The compact outline has its own timing models and hand-off constraints, written from its own layout by
+``make views-compact`` into build/vfe_compact/views, and its abstract, Liberty models at SS and FF and
+south-edge pin order are committed in views/vfe_compact. A chip team must not time one outline with the
+other's models. The sign-off holds the compact outline's ports and south-edge pin order to the metal
+revision's final layout, and ``make compact-check-pins`` compares its south pins, with their layers, to
+the metal revision's committed pin order line by line, x positions aside.

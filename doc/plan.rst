@@ -772,3 +772,178 @@ Scan
 
 The grade adds no register. Its 16 chains are those that the released flow stitches on its netlist, and
 ``shift`` keeps its 10 ns and its 3 ns of external delay.
+
+Compact outline
+---------------
+
+The compact outline (design ``vfe_compact``) is the block for a smaller slot in the next DPU. It is the
+metal revision with its RTL, testbench, protocol models and firmware unchanged, at the released clocks
+(``core_clk`` 1.176 ns, ``fabric_clk`` 2.0 ns, scan shift 10 ns) and under every released limit except
+the outline. Chip integration sees the same ports, south-edge pin order, budgets and registers in a
+smaller abstract. ``make compact`` runs the project's flow on the metal revision's sources into
+build/vfe_compact, with the derivative's own floorplan script (``compact/floorplan.tcl``) and settings
+(``compact/flow_settings.tcl``). The released databases stay as they are.
+
+Outline
+~~~~~~~
+
+The outline is 2:1 with the long side south, at 65% starting utilisation counted as the released grade
+counts it: the netlist's cells at their scan twins' size plus the macros, over the core.
+
+=====================================  ===================  ===================
+Item                                   Released grade       Compact outline
+=====================================  ===================  ===================
+Cells with scan flops                  3,873.1 um2          3,913.7 um2
+Macros                                 17,087.8 um2         17,087.8 um2
+Target utilisation                     52%                  65%
+Rows                                   526                  471
+Core                                   284.04 x 142.02 um   254.34 x 127.17 um
+Die                                    288.36 x 144.18 um   258.66 x 129.33 um
+Die area                               41,575.7 um2         33,452.5 um2
+Starting utilisation                   51.96%               64.9%
+=====================================  ===================  ===================
+
+The compact figures are the floorplan stage's on the metal revision's netlist (run compact_a), and 471
+rows is also the count that it derives. The die is 19.5% smaller than the released one. The locked
+limits hold the die between 32,800 and 34,000 um2, which is 467 to 474 rows (66.1% to 64.1%). The rows
+are fixed at 471 and do not follow later netlists. ``make compact-check-floorplan`` holds the
+derivative to 65% within one point, and ``make compact-check-floorplan-case`` holds the same database
+to 63% and must fail on the utilisation alone.
+
+Fit
+~~~
+
+Macros are 16.72 um wide. The bank and queue pairs are 84.0 um high, as are the descriptor and attribute
+columns. All six facing pairs stay in the north band. A pair standing on the port band would need
+84 + 2 + 10 = 96 um of height, and the rows below the band are 40.9 um high, so a moved pair stands
+beside the band and frees no width (the design review, case C1).
+
+=============================================  ===========  ==============================
+Band                                           Width        Against the 254.34 um core
+=============================================  ===========  ==============================
+8 um channels, 2 um joints (released pitch)    258.64 um    4.30 um too wide
+7 um channels, 2 um joints                     252.64 um    1.70 um to spare
+8 um channels, 1 um joints                     253.64 um    0.70 um to spare
+=============================================  ===========  ==============================
+
+The first floorplan takes 7 um channels and 2 um joints. A joint of 2 um keeps the usual halo between
+back-to-back macros, and a channel carries routing only under a hard blockage in either choice, so the
+choice rests on pin access and global-route overflow in the channels. Each facing bank pair puts about
+540 signal pins on M4 into its channel, where the wires turn onto M5 and M7 and leave down the channel
+or over the macros. A 7 um channel holds 7/8 of the released channel's vertical tracks.
+
+Heights, from the south edge of the core:
+
+=============================================  ===============  ===============
+Item                                           Released grade   Compact outline
+=============================================  ===============  ===============
+Port band under the FIFOs                      15.0 um          10.0 um
+FIFO halo, FIFO, to FIFO top                   17.0 to 45.0 um  12.2 to 40.2 um
+Rows below the band's halo                     55.8 um          40.9 um
+Band, bottom to north edge                     57.8 to 142.0    42.9 to 127.2
+=============================================  ===============  ===============
+
+The band stands on a row edge one row below the north edge. Positions along the edge, in die
+coordinates (the core starts at x 2.16 um):
+
+=============================  =======================================================
+Item                           x (um)
+=============================  =======================================================
+Channel mouths                 18.88 to 25.88, 61.32 to 68.32, 103.76 to 110.76,
+                               146.20 to 153.20, 188.64 to 195.64, 231.08 to 238.08
+Joints (centre)                43.60, 86.04, 128.48, 170.92, 213.36
+``mbox_out_`` pins, centre     178.07
+``mbox_in_`` pins, centre      223.43
+``mbox_out`` FIFO pair         159.19 to 182.91, under the joint at 170.92
+``mbox_in`` FIFO pair          201.63 to 225.35, under the joint at 213.36
+=============================  =======================================================
+
+Each FIFO pair stands under the joint nearest its pins, between two mouths and at least a halo clear of
+both (5.7 and 6.0 um in this floorplan), so that no macro stands under a channel's mouth where the
+channel's pins drop into the rows (case C3). Within that window the script takes the strap midpoint
+furthest east that keeps the pair clear, as the released script centres each pair between two strap
+pairs. The floorplan run prints each mouth's clear depth below the band, 40.9 um for all six.
+
+Row area and density
+~~~~~~~~~~~~~~~~~~~~
+
+The free rows are the core less every macro with its 2 um halo and every hard blockage (the channels).
+The floorplan stage prints them by region, and ``make compact-density`` prints the same table and a
+density map in 10 um bins for any database.
+
+=============================================  ============  ======  ==========  ============
+Region                                         Free rows     Placed  Clock tree  Global route
+=============================================  ============  ======  ==========  ============
+band pockets (below the 42 um columns)         960.7 um2     28.5%   45.4%       46.0%
+strip of 12 um under the bank mouths           1,552.4 um2   45.6%   23.0%       23.5%
+middle                                         4,674.8 um2   43.5%   47.8%       49.3%
+port band, 10 um along the south edge          2,542.5 um2   47.3%   58.8%       61.7%
+all                                            9,730.3 um2   43.3%   46.5%       48.1%
+=============================================  ============  ======  ==========  ============
+
+The densities are those of run compact_a. In the released outline the rows are about 17,000 um2 and
+the final cells fill a fifth of them; here they fill about half (case C2). The released flow caps a
+12 um strip under the banks at 40% and spreads the placement again to a target of 0.5 before the
+tree, and the strip ends at about 20%, the released average, since the placer fills a capped bin to
+about the cap times its target. The derivative's settings are derived from its own rows:
+
+- The spread target must lie above the average fill after the tree (46.5%) with room for hold
+  buffers, and under the 65% at which single M2 edges overflowed in the released bank band (run record
+  Global routing overflow under the bank band). The first floorplan takes 0.60.
+- The strip should stand near the average rather than far below it, because what it sheds goes to the
+  port band, where hold repair needs its cells. Run compact_a capped it at 45% and the strip ended at
+  23% while the port band rose to 62%, and hold repair reported its fixes packed.
+
+Runs compact_b and compact_c took the cap to 75%. compact_b also lowered the target to 0.55 and missed
+setup at a clock-gate enable by 64.8 ps at global route (the design review, case C10). compact_c keeps
+0.60, and its strip holds 36.6% after the tree and 37.5% at global route, its port band 56.9% and
+61.4%, with no overflow and no hold miss. These are the derivative's settings.
+
+Every unit may place into the port band. The placer keeps the released order by pin group: intake and
+classifier in the west, the completion builder and tracker behind the completion and doorbell pins, the
+doorbell engine between the ``db_notify_`` pins and the queue channel, the mailbox between and beside
+the FIFO pairs, and the AHB slave, CSRs and synchronisers at the west edge. The ECO reserves and their
+spare clusters are placed as in the released grade, beside the doorbell engine and the CSR read mux,
+inside the core and clear of the pins.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the released one (section Power grid) with the M9 strap pairs re-pitched to the new macro
+places. The pitch is the largest below 15.8 um that divides the pair pitch of 42.44 um, so 14.147 um,
+with the first pair 3.6 um inside the core's west edge. Every band macro then has a whole VDD and VSS
+pair over it at the same place, and the floorplan script checks a whole pair over each of the 19
+macros, the 8.36 um FIFOs included (case C4). There are 18 pairs.
+
+The feed points stay 40 um apart along each strap and are centred on its length: three on each 127.17 um
+strap, at 23.6 um from either end (``signoff/power_sources.py --centred``). The released spacing from
+the south end would leave the north 27 um of each strap over the band unfed. With fewer straps and feed
+points the drop was expected at 2.6 to 2.8%, with the worst points at the band's north edge and at the
+FIFOs. The sign-off of compact_c read 1.84% on VDD and 1.66% on VSS, both worst at the inbound FIFOs
+(at (221.2, 27.2) and (205.8, 27.2) um). In the band the worst cell reads 1.21% (VDD, below the
+attribute column at (42.0, 83.4) um), and the macros at its north edge read 0.91% (the queue macros).
+
+Clock and timing
+~~~~~~~~~~~~~~~~
+
+The clock structure is the released one: a tree from the west clock pin, the SRAM clock nets on M5 to
+M7 on the wide rule, and each macro clocked from its own buffer at the open end of its channel. A FIFO
+here stands within two halos of the band, so its buffer goes to the south end of its channel, on rows
+and not in a halo. The port budgets, crossings, scan and hold corners are the released grade's.
+Placement is timing-driven from the first run, since the released grade's port option turns the
+placer's timing aim off (``compact/flow_settings.tcl``).
+
+Expected failing classes, to be read at placement and global route before any routed run is judged:
+
+- congestion and pin access at the channel mouths and in the strip
+- hold repair in the denser rows, the port band first, where every input port register needs its
+  hold buffers
+- ``db_notify_ready`` and ``mbox_out_ready`` into the queues' and slot counts' logic (case C5)
+- the mailbox FIFOs' paths to their ports, and hold at the FIFOs' inputs, which need 50 ps
+
+The runs met these classes as follows (run record Compact outline: layout). Global route had no
+overflow in any run. Hold in the port band missed by 9.1 ps on 33 endpoints at global route while the
+strip was capped too low (compact_a), and hold at the outbound FIFO's write data by 8.2 ps at sign-off,
+behind clock buffers that stood in the band's halo. A lower spread target lengthened a clock-gate enable
+path to -64.8 ps (compact_b). In compact_c the ready inputs have +95 to +151 ps at SS, the worst path of
+the layout runs from ``mbox_out_ready`` at +98.1 ps, and hold has +5.8 ps at FF.

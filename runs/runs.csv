@@ -58,3 +58,7 @@ signoff_9,2026-12-21,e49016d,sign-off of vfe vfe_eco vfe_metal and vfe_1ghz,111.
 release_1_3,2026-12-21,e49016d,release sign-off of vfe vfe_eco vfe_metal and vfe_1ghz,111.8,0,5.8,0,0,4678.1,signoff run --release on the builds of signoff_9; SIGNOFF PASS vfe (30 checks) vfe_eco (31) vfe_metal (31) and vfe_1ghz (31); record check within 2%; see release_1_3.rst
 ci_1c5b551,2026-12-21,1c5b551,CI,,,,,,,.ci/run with an empty HOME on 4 threads in a clean clone after the release: make ci passed (exit 0) in 12 min 39 s; the grade's floorplan check printed its stated 52.04% and its failing case failed at 53.3%
 speed_mutant,2026-12-21,9b6c5f5,bench coverage mutants,,,,,,,the grade's own bench patch speed/bench.patch adds shadow_row_address_bits to ahb_tables (functions one row address bit apart in each bank address bit with different words read back over AHB and by the host); twelve runs pass in both simulators with the same figures; partial sign-off 5 of 5 with mutants 30 of 30 (mutant 9 caught by ahb_tables) and 20 of 20; coverage 99.4% and 98.8%; bank 6 bit 7 and bank 2 bit 3 forced in scratch copies fail ahb_tables; see speed_mutant.rst
+compact_a,2026-12-21,92abc8f,final and partial sign-off,25.7,0,-8.2,0,0,,compact outline's first layout (uncommitted first files): 471 rows at 64.9%; 7 um channels and 2 um joints; strip cap 45% at 0.60; global route setup +2.2 ps and hold -9.1 ps on 33 endpoints with the port band at 61.7%; sign-off stopped after slack: hold -8.2 ps on 8 outbound FIFO write-data endpoints behind FIFO clock buffers in the band's halo; see compact_layout.rst
+compact_b,2026-12-21,9b6c5f5,detailed route,-64.8,-64.8,1.7,0,,,compact outline: strip cap 75% at a spread target of 0.55 and FIFO clock buffers at their south ends; figures at global route: hold met but the tracker's reply gate enable missed setup by 64.8 ps behind the inbound head gate's late clock; see compact_layout.rst
+compact_c,2026-12-21,9b6c5f5,GDS,97.8,0,4.0,0,0,4765.7,compact outline: strip cap 75% at 0.60; global route +69.3 ps and +2.6 ps with no overflow; flow's final reading +97.8 ps and +4.0 ps; 0 detailed-route violations; 28852 placed cells; 4661 hold buffers; settings committed in 07bf4cd and the database rebuilt byte-identical from c3b53ac; see compact_layout.rst
+compact_c_signoff,2026-12-21,9b6c5f5,sign-off,98.1,0,5.8,0,0,4765.7,signoff run of compact_c on 8 threads with the settings later committed in 07bf4cd: 30 checks passed and record failed (no row yet); setup +98.1 ps (mbox_out_ready); hold +5.8 ps at FF; skew 36.4 ps; power 103.7 mW; IR 1.84% and 1.66% at the inbound FIFOs; die 33452 um2; make compact-checks passed (with the chain check's clock-inverter fix of b49b873) and make compact-eq passed on the rebuild from c3b53ac; see compact_layout.rst
