@@ -1,0 +1,384 @@
+Norquay-VFE release notes
+=========================
+
+Norquay-VFE is handed over as one database per design. A release is a commit from which a clean-checkout
+``make signoff`` gave SIGNOFF PASS for every design it holds, with every project check passing. After
+that run, ``signoff run --release`` judged the same builds again and added the record check, which
+compares each design's main figures with those in runs/signoff.csv. In every release the record check
+came within 2%, ``signoff/pending`` was empty and the DRC deck ran on the same 87 of the die's 435
+windows as in the other runs.
+
+Release 1.4
+-----------
+
+Release 1.4 adds ``vfe_compact``, the metal revision in a compact outline, and these notes will be
+completed when its runs are in.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit e49016d. A clean-checkout ``make signoff`` of that commit gave SIGNOFF PASS for the
+frozen design (``vfe``), the ECO design (``vfe_eco``), the metal revision (``vfe_metal``) and the 1 GHz
+grade (``vfe_1ghz``). Every project check passed on each, and ``make eco-eq``, ``make metal-eq`` and
+``make speed-eq`` proved the later designs' final netlists equal to their RTL (run signoff_9).
+``signoff run --release`` then gave SIGNOFF PASS for all four (run release_1_3).
+
+What changed in each database:
+
+- The frozen design, the ECO design and the metal revision are unchanged. Their final DEF, netlist and
+  SPEF in run signoff_9 are byte-identical to release 1.2's (run signoff_8), as they were in a clean
+  clone of commit ed3fa19 (run released_rebuild), and their committed views passed the rebuilt check
+  unchanged. Their stages ran again because the shared stage scripts now read a design's own settings
+  file after the released values. The released grade keeps its values, so its commands are unchanged.
+- A fourth database, the 1 GHz grade, is built by the project's own flow from the metal revision's
+  sources with the grade's design description (core clock 1.0 ns), constraints and one flow setting
+  (``make speed``, the plan, section Speed grade at 1 GHz). Its final DEF, netlist and SPEF in run
+  signoff_9 are byte-identical to those of run speed_b, and its views are committed in views/vfe_1ghz.
+- The floorplan check holds each design to its stated starting utilisation (52% for the released grade,
+  52.04% for the 1 GHz grade). The view comparison of the metal revision became a recipe that the grade
+  uses too.
+- CI runs the grade's sources and bench at 1.0 ns, and its flow to detailed placement with the
+  floorplan check and that check's failing case.
+
+Closed in release 1.3, beside everything closed in release 1.2:
+
+- The released layout was timed at 1.000 ns under the grade's constraints, with its failing endpoints
+  sorted by class and the worst paths read stage by stage (run speed_released_1ghz).
+- The interface specification's and the plan's sections on the grade, with the crossing argument at
+  the 2:1 ratio and the budgets at 1.000 ns, and the design review's findings S1 to S8 and cases (a) to
+  (f), each with its run.
+- No RTL change was needed, because every class closed in layout. The grade has constraints of both
+  modes, with the released ones unchanged, its one flow setting in a settings file that the shared
+  stage scripts read, and its floorplan check at the stated 52.04% with a failing case at 53.3%.
+- SIGNOFF PASS for ``vfe_1ghz`` with every project check (scan shift of 16 chains in 549 cycles,
+  four-state reset on the RTL and the netlist, the final layout with SLVT at 4.8%), setup +21.7 ps at
+  SS and hold +5.7 ps at FF in both modes, and ``make speed-eq`` EQUIVALENT (runs speed_b_signoff and
+  signoff_9).
+- The testbench at 1.000 ns in both simulators passes its twelve runs with latencies of 5 and 5 cycles,
+  rates of 100% and 50%, and coverage of 99.4% and 98.8%. The protocol models pass unchanged (run
+  speed_bench).
+- The grade's views (``make views-speed``, read back) are committed in views/vfe_1ghz and compared with
+  the released grade's (``make check-speed-views`` with its failing case), and the integration notes
+  have a section Choosing a grade.
+- The table of targets gives every target of the requirements for all four designs.
+
+After the release, later commits add the run records of the release and the README. Two more change no
+database. The floorplan check prints the stated figure as given (52.04, where it had printed 52.0 for
+the grade, commit 89a0e82), and the grade's path scripts and make file were tidied with byte-identical
+class reports (commit 658dd7d).
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 2d40c83. A clean-checkout ``make signoff`` of that commit gave SIGNOFF PASS for
+``vfe``, ``vfe_eco`` and ``vfe_metal``, every project check passed on each, and ``make eco-eq`` and
+``make metal-eq`` proved the ECO's and the metal revision's final netlists equal to their patched RTL
+(run signoff_8). ``signoff run --release`` then gave SIGNOFF PASS for all three (run release_1_2).
+
+What changed in each database:
+
+- The frozen design and the ECO design are unchanged. Their final DEF, netlist and SPEF in run
+  signoff_8 are byte-identical to release 1.1's (run signoff_7), and their committed views passed the
+  rebuilt check unchanged. The ECO's inserted-logic synthesis now stops on a constraint command that
+  fails. It ran again for that script change and wrote a byte-identical netlist.
+- A third database, the metal revision, is built from the ECO's final database by a metal-only stage
+  (``make metal``, the plan, section Metal revision). Eleven spare cells are connected, no cell is added,
+  removed, moved or resized, and the fill stays. Its views are committed in views/vfe_metal.
+- Its RTL, bench and model changes are patches in ``metal/`` applied on top of the ECO's. The bench patch
+  adds five steps for the bit, and two one-change faults of the bit's timing are kept in tests/cases/.
+- The final layout check counts a spare flop spliced into a scan chain as a scan flop.
+
+Closed in release 1.2, beside everything closed as of release 1.1:
+
+- CTRL bit 1 in the interface specification, with its cycle, resets and read-back, reviewed as cases
+  M1 to M13 of the design review, each serious case with a test or run.
+- The map onto the spares, with eleven used, 27 left at the CSR read mux and 34 at the doorbell engine,
+  and no master short (the plan, section Metal revision).
+- The metal-only stage by query on the ECO's final database, with the spare flop in scan chain 6 (484
+  flops, and the scan check shifts all chains in 563 cycles) and 33 nets routed again on M1 to M7 and
+  V1 to V6. The sign-off's frozen check keeps ports, pins, pin order, outline, clock tree and base
+  layers, and no cell was added, removed, moved or resized (run signoff_8).
+- Setup of +112.9 ps at SS (ECO +113.2 ps) and hold of +5.8 ps at FF (ECO +5.8 ps) in both modes
+  (run signoff_8). The section The metal revision explains the 0.3 ps and its path.
+- The metal bench's five steps, both faults of the bit's timing failing ``disable_timing`` in CI,
+  mutants 30 of 30 and 20 of 20, and coverage of 99.4% and 98.8% (run signoff_8).
+- ``make metal-eq`` EQUIVALENT (run signoff_8).
+- The inserted logic's synthesis stops on a constraint command that fails, and its failing case runs in
+  CI. The ECO's inserted netlist rebuilt byte-identical. The metal revision synthesises no inserted
+  logic, since its change is mapped by hand.
+- The cause of the downsized ``remap7716`` was found. The repair's buffering step gives a load that it
+  puts behind a new buffer a size that the downsizing bar does not reach (run record ECO re-spin for
+  release 1.1, trial eco_l). The held ECO database keeps the cell at x1.
+- The metal revision's views, with its abstract's size and pins and its pin order equal to the ECO's
+  (``make check-metal-views``), and the integration notes' section Metal revision on the masks and the
+  CSR bit.
+
+After the release, metal/metal_taps.py took its flop search from eco/find_taps.py (commit eccb9e2), and
+the taps table rebuilt byte-identical. The ECO's and the metal revision's source copies and bench faults
+came to share one recipe each (commit 832d9ca). CI passed in about 11 minutes on 4 threads with an empty
+HOME in clean clones of commits 14841cc and aa60d15, which have no row in the run table.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 4b07488. A clean-checkout ``make signoff`` of that commit gave SIGNOFF PASS for
+``vfe`` and ``vfe_eco`` with every project check passing (run signoff_7). ``signoff run --release`` then
+gave SIGNOFF PASS for both, and ``make eco-eq`` proved the ECO's final netlist equal to the patched RTL
+(run release_1_1).
+
+What changed in each database:
+
+- The frozen design is unchanged. Its final DEF, netlist and SPEF in run signoff_7 are byte-identical to
+  release 1.0's (run signoff_6), and its GDS differs only in the time stamps of its library and cell
+  headers.
+- The ECO was laid out again on that frozen database (run record ECO re-spin for release 1.1). Each new
+  flop takes the nearest clock leaf whose arrival at SS and FF lies within 8 ps of the frozen flops it
+  exchanges data with. The index check reads its own copy of the row, the slot count's correction takes
+  its late bit through fewer gates, and the repair stage repairs the fan-in of the flops that the
+  inserted logic drives to 105 ps (run eco_i). Setup went from +55.9 to +113.2 ps, hold from +4.8 to
+  +5.8 ps and clock skew from 86.4 to 33.0 ps (runs signoff_6 and signoff_7).
+- The ECO bench gained two steps, ``firmware_race`` for the race of design review case E1 and
+  ``dropped_timing`` for the drop count's cycle. A wrong expectation and two RTL faults each fail, and CI
+  runs those cases (run eco_bench_checks).
+
+Closed as of release 1.1, for the frozen and ECO designs: the interface specification with the ECO's
+section and its review, the protocol models, the RTL and the ECO patch, the testbench and reference
+model, the constraints of both modes, the flow, the ECO stages, equivalence, every check of the sign-off
+and the project's own checks, and the hand-off views with their read-back.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 56d3749. A clean-checkout ``make signoff`` of that commit gave SIGNOFF PASS for the
+frozen design and the ECO design with every project check passing (run signoff_6). ``signoff run
+--release`` then gave SIGNOFF PASS for both, and ``make eco-eq`` proved the ECO's final netlist equal to
+the patched RTL (run release_1).
+
+It handed the block over as two databases:
+
+- The frozen design, whose RTL was frozen at commit 24e945c with a die of 288.36 x 144.18 um.
+- The ECO design, made by a script on the frozen final database. It read +55.9 ps setup, +4.8 ps hold
+  and 86.4 ps of clock skew (port skew 11.7 ps), with 15 frozen cells changed (run signoff_6). It
+  inserted 236 cells (17 flops, 4 scan-joint buffers and 2 cloned gates), two of them in the place of
+  spare cells, and its repair stage resized 14 cells and added 9. By the sign-off's count it added 250
+  cells, removed 2 (the spare cells' ties), resized 12 and moved 3 frozen cells, 15 of 27,663 (0.054%),
+  and it rerouted 467 nets.
+
+The ECO's clock skew was traced after the run on its final database and SPEF (run signoff_6). Each new
+flop took the leaf whose driver was nearest, and five counter flops (bits 7, 9, 10, 13 and 14) sat on
+``clknet_leaf_12_core_clk`` at 272 ps at SS against 342 to 357 ps for the others. The ECO's worst hold
+path, from bit 13 to ``u_csr.response_data[13]``, started there. Release 1.1 moved each new flop to a
+leaf by arrival.
+
+Figures of the table
+--------------------
+
+The figures of ``vfe`` and ``vfe_eco`` in the README's table are those of run signoff_7 (release 1.1),
+and run signoff_8 (release 1.2) rebuilt both databases byte-identical and read the same figures. The
+metal revision's figures are from run signoff_8, and so are all three designs' figures for the fabric
+clock, the port budgets, the starting utilisation, the pins, the layers and the SLVT share. Run
+signoff_9 (release 1.3) rebuilt all three byte-identical and read the same figures. The 1 GHz grade's
+figures are those of run signoff_9. Where the table's run column names another run, the figure is that
+run's. Each grade is held to its own core clock and crossing bound, and every other limit is the same.
+
+These figures are not in the README's table:
+
+=========================  ==================  ==================  ==================  ==================  ==================
+Check                      Limit               vfe                 vfe_eco             vfe_metal           vfe_1ghz
+=========================  ==================  ==================  ==================  ==================  ==================
+Port budgets, both modes   locked budgets      passed              passed              passed              passed
+Crossings and resets       1.0 ns, 0.8 ns      passed              passed              passed              passed, +538.4 ps
+DRC                        no marker           0                   0                   0                   0
+Coverage, lines, branches  90%                 99.4%, 98.7%        99.4%, 98.7%        99.4%, 98.8%        99.4%, 98.8%
+Mutants caught             26 of 30, 14 of 20  30 of 30, 20 of 20  30 of 30, 20 of 20  30 of 30, 20 of 20  29 of 30, 20 of 20
+=========================  ==================  ==================  ==================  ==================  ==================
+
+The coverage and mutant figures are those of run signoff_9, and the others are from run signoff_8 for
+the first three designs and run signoff_9 for the grade.
+
+The fabric clock's figure is the worst slack of the paths that ``fabric_clk`` captures in func mode at
+SS, as the sign-off's setup report at that corner gives it (``ahb_haddr[5]`` to the ``ahb_hreadyout``
+register in all four designs). The crossings from ``core_clk``, bounded at 1 ns in the released grade,
+have more slack. In the 1 GHz grade the worst shift path is a crossing under the 0.8 ns bound (+538.4 ps,
+run signoff_9).
+
+The port budgets are the external delays that signoff/vfe.limits.toml sets. In func mode they are 470 ps
+on ``host_req_`` and ``host_cpl_``, 530 ps on ``db_notify_`` and 640 ps on ``mbox_out_`` and ``mbox_in_``
+against ``core_clk``, 1,000 ps on the AHB ports against ``fabric_clk``, and half the period on the test
+ports. In scan shift every port has 3 ns. With these budgets the sign-off's sdc and slack checks passed
+on all four designs, and the port skew given is that of the port registers on ``core_clk`` at SS. The two
+resets carry no port budget in func mode, because they are asynchronous and bounded by a 1 ns maximum
+delay instead.
+
+Starting utilisation counts the synthesised netlist's cells with their scan flops and the macros over
+the core area. The frozen figure is the floorplan check's on the placed database (3,873.1 um2 of cells
+and 17,087.8 um2 of macros over 40,339.4 um2). The ECO and the metal revision have no floorplan stage,
+so theirs is read by the same check in the final layout check, which counts their inserted cells with
+the netlist's. On the frozen final database that check reads 51.94%. The grade's utilisation is the
+floorplan check's on its placed database.
+
+Pins were counted per edge and layer in the PINS section of each final DEF, and the south edge's order
+equals the committed pin order in views/. The grade's frozen check found 0 changes in ports, pins, pin
+order and outline against the metal revision's final layout (run signoff_9). Signal wire lies on M2 to
+M7 by the sign-off's wire length per layer, and its routing check found no signal net above M7 and no
+supply net above M9. The supply straps are on M9 (20 VDD and 20 VSS), and M8 carries only the landing
+pads of the via stacks (the plan, section Power grid). The SLVT share is of the placed standard cells in
+the last row, which leave out taps, fill and decaps, as the final layout check counts them.
+
+The die is the one that the locked limits hold, 288.36 x 144.18 um. The later designs keep its outline by
+their frozen checks. The sign-off records give no count of hold buffers. The frozen design's 4,192 are
+from run hold_classes, whose layout reads the frozen design's released figures (27,663 cells, +111.8 ps
+setup and +5.8 ps hold), and the grade's 4,182 from run speed_b. They were not counted for the ECO and
+the metal revision.
+
+Figures that rest on the SRAMs' typical-only views (IR drop, power, paths through the macros) are
+estimates. The planned size was corrected to the measured count, since the tracker depth moves it by at
+most 3,700 cells (the plan, section Size).
+
+The ECO and the metal revision count their changes from the database they start from:
+
+=============================  ==================  ==========  ===============  ==================
+Figure                         Limit               vfe         vfe_eco          vfe_metal
+=============================  ==================  ==========  ===============  ==================
+Cells changed from the start   3% ECO, 0 metal     n/a         0.094% (26)      0
+Nets routed again              none set            n/a         1,008            33
+Layers changed                 metal only (metal)  n/a         base and metal   M1 to M7, V1 to V6
+Spare cells left               none set            76          72               61
+=============================  ==================  ==========  ===============  ==================
+
+The frozen and ECO columns are from run signoff_7 and the metal column from run signoff_8. The metal
+revision starts from the ECO's final database, so its cells changed count from there, and none was
+added, removed, moved or resized. The ECO's count is of the frozen cells moved or resized.
+
+The ECO
+-------
+
+A doorbell whose producer index moves backward or past the queue size is dropped and counted in
+DROPPED_DOORBELLS at CSR 0x040 (the interface specification, section ECO: doorbell index check). The
+change was reviewed before its patch was written (the design review, cases E1 to E12). The RTL, bench
+and model changes are patches in ``eco/`` that make applies to a copy, so that make still rebuilds the
+frozen database.
+
+The layout change is a script on the frozen final database (``make eco``, the plan, section ECO). The
+taps that the change reads are found on the frozen netlist, and the inserted logic is synthesised
+against them at the frozen layout's arrivals. It is placed by its pins with every frozen cell locked,
+routed incrementally and repaired on extracted wires. ``make eco-eq`` proves the ECO netlist equal to
+the patched RTL. Outline, pins, pin order and macros are unchanged, which the ECO's ``[frozen]`` table
+and ``make check-eco-macros`` check against the frozen final DEF.
+
+.. image:: images/eco.png
+   :width: 600
+
+Placement of the ECO design in run signoff_7, drawn by ``make eco-image``, with frozen cells grey and
+cells that the ECO added or changed red. The index check and its copy of the row lie along the south
+face of the macro band below the queue macros, and the counter beside the CSR read mux in the west.
+
+The ECO inserted 456 cells. They are the index check with its copy of the row, the slot count's
+correction, the counter and its read-mux input, 17 scan flops, 4 buffers at the new scan joints and 2
+gates cloned for the slot count. Four of them took the place of spare cells. The repair stage resized 24
+cells and added 9 buffers. By the sign-off's count, 9 frozen cells moved and 17 were resized, 0.094% of
+the frozen cells against the limit of 3% (run signoff_7). ``make eco-paths`` prints the ECO's worst paths
+pin by pin with their places. The committed views of all four designs are in views/, and the
+integration notes say how chip integration uses them.
+
+The metal revision
+------------------
+
+CTRL bit 1 (CHECK_DISABLE) turns the ECO's index check off. With it set, every doorbell is applied as in
+the frozen design and none is counted in DROPPED_DOORBELLS (the interface specification, section Metal
+revision: index check disable). A write of CTRL performed in core cycle ``u`` takes effect from the
+doorbell whose read-modify-write stage is in cycle ``u + 1``. The change was reviewed in the design
+review, cases M1 to M13. Its RTL, bench and model changes are patches in ``metal/`` applied on top of
+the ECO's, so that the frozen and ECO databases still rebuild as released.
+
+The ECO's base layers are held. ``make metal`` maps the change onto eleven of the 72 free spare cells,
+seven beside the CSR read mux and four beside the doorbell engine, found by query with the nets they tap
+and cut (the plan, section Metal revision). The spare flop is spliced into scan chain 6 on its own clock
+leaf. Only the 33 touched nets are routed again, and the fill stays. ``signoff/vfe_metal.toml`` keeps
+the ports, pins, pin order, outline, clock tree and base layers of the ECO's final database, and a goal
+holds the cells changed at zero. ``make metal-eq`` proves the final netlist equal to the patched RTL,
+which is what proves the hand mapping, and ``make metal-paths`` prints the paths through each spare.
+
+.. image:: images/metal.png
+   :width: 600
+
+The metal revision of run metal_b, drawn by ``make metal-image``, with spares connected red and changed
+wires blue. The register and the CTRL read logic stand at the CSR read mux in the west, and the gates on
+the check's results at the doorbell cluster in the south-east.
+
+The gated doorbell's one critical load, an AND2 on the queue rows' write data, is gated at its other
+input, which has 400 ps of slack, so the write data keeps its path. Gating it at its driver had cost 76
+ps (run metal_a). The worst setup path is the ECO's slot-count path and passes no spare. It reads
++112.9 ps against the ECO's +113.2 ps, because its port delay counts from a reference register whose
+clock arrives 0.4 ps later and the clock tree's upper nets gained up to 0.05 fF from the rerouted wires
+(run record Metal-only revision: CTRL bit 1).
+
+The 1 GHz grade
+---------------
+
+The 1 GHz grade serves DPUs that run the core clock at 1 GHz. It is the metal revision's RTL, unchanged,
+so every port and register behaves as in the metal revision cycle for cycle, and firmware is the same
+(the interface specification, section Speed grade at 1 GHz). Only the core clock's period changes, to
+1.000 ns, and the crossings and asynchronous inputs are bounded at 0.8 ns. The grade's design
+description passes that period to the testbench, which runs unchanged.
+
+The released layout, timed at 1.000 ns, failed 36 setup endpoints by up to 69.2 ps. They were the
+mailbox ports' ready and valid inputs, the index check into the queue macros' write data, one
+clock-gate enable and one adder (run record Released layout at 1.000 ns). A new layout through the
+project's own flow closed every class, so no RTL change was made (the design review, findings S1 and
+S2). The grade places by timing (``speed/flow_settings.tcl``), since the released grade's port option
+also turns off the placer's timing aim. That took placement from -117.4 ps (speed_a) to -49.5 ps
+(speed_b), within 5% of the period. The floorplan script, macros, rows, grid and pins are the released
+grade's, and ``signoff/vfe_1ghz.toml`` holds ports, pins, pin order and outline to the released final
+layout. ``make check-speed-views`` shows the abstract's size and 803 pins and the 674-line pin order
+equal to the released grade's.
+
+.. image:: images/speed.png
+   :width: 600
+
+Routed layout of the 1 GHz grade in run speed_b (``make speed-image``), rebuilt byte-identical in run
+signoff_9.
+
+The worst setup path, at +21.7 ps, runs from ``mbox_out_ready`` to the enable of the outbound skid
+register's clock gate. It is four cells from the port, against a gate clock that arrives 140 ps before
+the port registers' mean (run record Speed grade at 1 GHz: layout). The worst hold path is a fabric scan
+input into the AHB read data, as in the released grade. Both grades read M8 as the via stacks' landing
+pads only, with the straps on M9. The grade has more SLVT cells and the same standard-cell area within
+0.1%, and its power is higher by the macros' scaling to 1 GHz (116.2 of its 121.6 mW). The grade's
+bench, coverage, mutants and models at 1.000 ns are in run record 1 GHz grade: bench, coverage, mutants
+and models.
+
+The compact outline
+-------------------
+
+The compact outline serves the next DPU, whose cluster gives each of the block's two copies a smaller
+slot. It is the metal revision's RTL, testbench, protocol models and firmware, unchanged, at the
+released clocks, in a die of 258.66 x 129.33 um (33,452.5 um2, 19.5% less than the released die) at
+64.9% starting utilisation. Its ports, south-edge pin order, budgets and registers are the metal
+revision's, and ``signoff/vfe_compact.toml`` holds its ports and pin order to the metal revision's final
+layout (the plan, section Compact outline).
+
+The derivative has its own floorplan script, ``compact/floorplan.tcl``, which shares the released
+script's procedures (``flow/floorplan_procs.tcl``). All six macro pairs stay in the north band at 7 um
+channels and 2 um joints, 252.64 of the core's 254.34 um, with no end channel. Each FIFO pair stands
+under a joint of the band, clear of the channel mouths beside it, over a port band cut to 10 um. The M9
+straps are re-pitched to 14.147 um and the feed points centred on each strap. Placement is
+timing-driven, and the clock-tree stage's strip cap and spread target are derived for rows that the
+cells fill about half (``compact/flow_settings.tcl``). Three layouts were made from the one floorplan
+(run record Compact outline: layout). The first missed hold at the outbound FIFO's inputs, whose clock
+buffers stood in the band's halo, and the second missed setup at a clock-gate enable after a lower
+spread target. The third, compact_c, passed every check of its sign-off.
+
+.. image:: images/compact.png
+   :width: 600
+
+Routed layout of the compact outline in run compact_c (``make compact-image``).
+
+Its worst setup path, at +98.1 ps, runs from ``mbox_out_ready`` to the late change's slot count in
+the doorbell engine, and its worst hold path, at +5.8 ps, into the outbound FIFO's write data. Its static
+drop is worst at the inbound FIFOs (1.84% VDD, 1.66% VSS), under the released 2.25% and 2.05% and the
+plan's estimate of 2.6 to 2.8%. Why it came out lower than the estimate was not analysed. Its
+standard-cell area is 0.7% above the metal revision's and its power the same within
+0.1 mW. ``make compact-checks`` runs the scan shift, the four-state reset, the final layout check, and the
+floorplan and pin checks with their failing cases, and ``make compact-eq`` proves its final netlist
+equal to the metal revision's RTL.
