@@ -62,3 +62,6 @@ compact_a,2026-12-21,92abc8f,final and partial sign-off,25.7,0,-8.2,0,0,,compact
 compact_b,2026-12-21,9b6c5f5,detailed route,-64.8,-64.8,1.7,0,,,compact outline: strip cap 75% at a spread target of 0.55 and FIFO clock buffers at their south ends; figures at global route: hold met but the tracker's reply gate enable missed setup by 64.8 ps behind the inbound head gate's late clock; see compact_layout.rst
 compact_c,2026-12-21,9b6c5f5,GDS,97.8,0,4.0,0,0,4765.7,compact outline: strip cap 75% at 0.60; global route +69.3 ps and +2.6 ps with no overflow; flow's final reading +97.8 ps and +4.0 ps; 0 detailed-route violations; 28852 placed cells; 4661 hold buffers; settings committed in 07bf4cd and the database rebuilt byte-identical from c3b53ac; see compact_layout.rst
 compact_c_signoff,2026-12-21,9b6c5f5,sign-off,98.1,0,5.8,0,0,4765.7,signoff run of compact_c on 8 threads with the settings later committed in 07bf4cd: 30 checks passed and record failed (no row yet); setup +98.1 ps (mbox_out_ready); hold +5.8 ps at FF; skew 36.4 ps; power 103.7 mW; IR 1.84% and 1.66% at the inbound FIFOs; die 33452 um2; make compact-checks passed (with the chain check's clock-inverter fix of b49b873) and make compact-eq passed on the rebuild from c3b53ac; see compact_layout.rst
+ci_d93bf6d,2026-12-21,d93bf6d,CI,,,,,,,.ci/run with an empty HOME on 4 threads in a clean clone beside the release build on 8 threads: make ci passed (exit 0) in 19 min 16 s; the compact outline's floorplan check at 64.91% and its failing case at 63% and the pin check with its swapped-pins case passed; the grade's floorplan case and every earlier case passed
+signoff_10,2026-12-21,d93bf6d,sign-off of vfe vfe_eco vfe_metal vfe_1ghz and vfe_compact,98.1,0,5.8,0,0,4765.7,clean checkout beside the lock in 205 min on 8 threads (release runs beside its last two hours); SIGNOFF PASS vfe (29 checks) vfe_eco (30) vfe_metal (30) vfe_1ghz (30) and vfe_compact (30; setup +98.1 ps; hold +5.8 ps; skew 36.4 ps; power 103.7 mW; IR 1.84% and 1.66%; die 33452 um2); the four released designs byte-identical to release 1.3 and vfe_compact's final DEF equal to compact_c's; project checks passed on all five; make eco-eq metal-eq speed-eq and compact-eq EQUIVALENT; release 1.4; see signoff_10.rst
+release13_rebuild,2026-12-21,e49016d,GDS of vfe vfe_eco vfe_metal and vfe_1ghz,,,,,,,clean clone of release 1.3's commit e49016d built with make metal-final speed-final on 8 threads (at low priority beside signoff_10): final DEF netlist and SPEF of all four byte-identical to those of signoff_10

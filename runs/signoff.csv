@@ -33,6 +33,23 @@ vfe_1ghz,setup_slack_ns,0.021667
 vfe_1ghz,synth_cells,19157
 vfe_1ghz,timed_endpoints,34161
 vfe_1ghz,wire_length_um,479150
+vfe_compact,bench_access_rate_pct,100
+vfe_compact,bench_doorbell_latency_cycles,5
+vfe_compact,bench_read_latency_cycles,5
+vfe_compact,bench_same_macro_write_rate_pct,50
+vfe_compact,cell_area_um2,4765.72
+vfe_compact,core_area_um2,21082.2
+vfe_compact,die_area_um2,33452.5
+vfe_compact,excepted_endpoints,378
+vfe_compact,exceptions,16
+vfe_compact,hold_slack_ns,0.005758
+vfe_compact,max_delays_ns,1
+vfe_compact,period_ns,1.176
+vfe_compact,power_mw,103.681
+vfe_compact,setup_slack_ns,0.098073
+vfe_compact,synth_cells,19320
+vfe_compact,timed_endpoints,34161
+vfe_compact,wire_length_um,534684
 vfe_eco,bench_access_rate_pct,100
 vfe_eco,bench_doorbell_latency_cycles,5
 vfe_eco,bench_read_latency_cycles,5
