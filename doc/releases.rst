@@ -11,8 +11,45 @@ windows as in the other runs.
 Release 1.4
 -----------
 
-Release 1.4 adds ``vfe_compact``, the metal revision in a compact outline, and these notes will be
-completed when its runs are in.
+Release 1.4 is commit d93bf6d. A clean-checkout ``make signoff`` of that commit gave SIGNOFF PASS for
+``vfe``, ``vfe_eco``, ``vfe_metal``, ``vfe_1ghz`` and the compact outline ``vfe_compact``. Every project
+check passed on each, and ``make eco-eq``, ``make metal-eq``, ``make speed-eq`` and ``make compact-eq``
+proved the later designs' final netlists equal to their RTL (run signoff_10). ``signoff run --release``
+then gave SIGNOFF PASS for all five (run release_1_4).
+
+What changed in each database:
+
+- The frozen design, the ECO design, the metal revision and the 1 GHz grade are unchanged. Their final
+  DEF, netlist and SPEF in run signoff_10 are byte-identical to those of a clean build of release 1.3's
+  commit e49016d (run release13_rebuild), and their committed views passed the rebuilt check unchanged. Their stages ran again because the floorplan script's
+  procedures moved into a shared file and the clock-tree stage's strip settings became per-design
+  values, with the released values as defaults.
+- A fifth database, the compact outline, is built by the project's own flow from the metal revision's
+  sources with its own floorplan script and settings (``make compact``, the plan, section Compact
+  outline). Its final DEF in run signoff_10 has the same SHA-256 as that of run compact_c, from which
+  its views were committed in views/vfe_compact.
+- The 1 GHz grade's bench gained a step of its own (``speed/bench.patch``), which catches the mutant
+  that had survived at 1.000 ns (run speed_mutant). No RTL or database changed with it.
+- The floorplan check follows scan chains through clock inverters, and takes the port band under the
+  FIFOs from ``FLOORPLAN_PORT_BAND``. The feed-point generator can centre the points on each strap.
+- CI runs the compact outline's flow to detailed placement with its floorplan and pin checks and their
+  failing cases.
+
+Closed in release 1.4, beside everything closed in release 1.3:
+
+- The compact outline's plan (outline from the metal revision's cells, fit table, first floorplan,
+  density plan by region, power grid, expected failing classes) and its design review cases C1 to C10.
+- Its floorplan by script from instance queries, with all six pairs in the band, FIFO pairs under the
+  band's joints clear of every channel mouth, the floorplan check at 65% within one point with a failing
+  case at 63%, and the pin check against the metal revision's pin order with a failing case of two
+  swapped pins.
+- SIGNOFF PASS for ``vfe_compact`` in both modes with every project check, setup +98.1 ps at SS, hold
+  +5.8 ps at FF, static drop 1.84% and 1.66%, and ``make compact-eq`` EQUIVALENT to the metal
+  revision's RTL.
+- Its hand-off views, committed under the rebuilt check, and the integration notes' section on what
+  differs between the outlines.
+- The 1 GHz grade's mutant 9 is caught (30 of 30).
+- The README is short again, and what each release changed moved to these notes.
 
 Release 1.3
 -----------

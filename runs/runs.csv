@@ -65,3 +65,4 @@ compact_c_signoff,2026-12-21,9b6c5f5,sign-off,98.1,0,5.8,0,0,4765.7,signoff run 
 ci_d93bf6d,2026-12-21,d93bf6d,CI,,,,,,,.ci/run with an empty HOME on 4 threads in a clean clone beside the release build on 8 threads: make ci passed (exit 0) in 19 min 16 s; the compact outline's floorplan check at 64.91% and its failing case at 63% and the pin check with its swapped-pins case passed; the grade's floorplan case and every earlier case passed
 signoff_10,2026-12-21,d93bf6d,sign-off of vfe vfe_eco vfe_metal vfe_1ghz and vfe_compact,98.1,0,5.8,0,0,4765.7,clean checkout beside the lock in 205 min on 8 threads (release runs beside its last two hours); SIGNOFF PASS vfe (29 checks) vfe_eco (30) vfe_metal (30) vfe_1ghz (30) and vfe_compact (30; setup +98.1 ps; hold +5.8 ps; skew 36.4 ps; power 103.7 mW; IR 1.84% and 1.66%; die 33452 um2); the four released designs byte-identical to release 1.3 and vfe_compact's final DEF equal to compact_c's; project checks passed on all five; make eco-eq metal-eq speed-eq and compact-eq EQUIVALENT; release 1.4; see signoff_10.rst
 release13_rebuild,2026-12-21,e49016d,GDS of vfe vfe_eco vfe_metal and vfe_1ghz,,,,,,,clean clone of release 1.3's commit e49016d built with make metal-final speed-final on 8 threads (at low priority beside signoff_10): final DEF netlist and SPEF of all four byte-identical to those of signoff_10
+release_1_4,2026-12-21,d93bf6d,release sign-off of vfe vfe_eco vfe_metal vfe_1ghz and vfe_compact,98.1,0,5.8,0,0,4765.7,signoff run --release on the builds of signoff_10; SIGNOFF PASS vfe (30 checks) vfe_eco (31) vfe_metal (31) vfe_1ghz (31) and vfe_compact (31); record check within 2%; see release_1_4.rst
