@@ -12,14 +12,10 @@ report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -path_g
   -fields {fanout cap slew input_pin} > $report
 
 foreach port {host_req_valid host_cpl_ready db_notify_ready mbox_out_ready mbox_in_valid} {
-  report_checks -path_delay max -from [get_ports $port] -fields {fanout cap slew input_pin} > $report.$port
-  set part [open $report.$port]
-  set text [read $part]
-  close $part
-  file delete $report.$port
   set out [open $report a]
-  puts $out "\nFROM $port\n$text"
+  puts $out "\nFROM $port"
   close $out
+  report_checks -path_delay max -from [get_ports $port] -fields {fanout cap slew input_pin} >> $report
 }
 
 set block [ord::get_db_block]
