@@ -10,13 +10,15 @@ include tools/eco.mk
 -include tools/speed.mk
 -include compact/compact.mk
 -include tools/compact.mk
+-include lp/lp.mk
+-include tools/lp.mk
 
 ifeq ($(wildcard tools/sim.mk),)
 bench:
 	@echo "bench: tools/sim.mk is missing"; exit 1
 endif
 
-.PHONY: all synth floorplan global_place scan_stitch place check-place check-place-case cts route final routed-image views signoff signoff-ci-eco signoff-ci-metal signoff-ci-speed \
+.PHONY: all synth floorplan global_place scan_stitch place check-place check-place-case cts global-route route final routed-image views signoff signoff-ci-eco signoff-ci-metal signoff-ci-speed \
     bench model eq eq-case early check-floorplan power-sources signoff-ci ci clean
 
 all: place
@@ -54,8 +56,10 @@ check-place-case:
 cts: place
 	$(call layout_stage,cts,$(BUILD)/3_3_place.odb,$(BUILD)/4_cts.odb)
 
-route: cts
+global-route: cts
 	$(call layout_stage,global_route,$(BUILD)/4_cts.odb,$(BUILD)/5_1_grt.odb)
+
+route: global-route
 	$(call layout_stage,detail_route,$(BUILD)/5_1_grt.odb,$(BUILD)/5_2_route.odb)
 
 final: route

@@ -1,0 +1,104 @@
+include = ["signoff/vfe_lp.limits.toml", "signoff/vfe_power.toml"]
+name = "vfe_lp"
+design = "build/lp/design.json"
+
+# The low-power revision: the metal revision's sources with each macro but the descriptor behind its own
+# clock gate, in build/lp/src (make lp-src), and the layout that make lp writes in the released die.
+# The bumps' feed points are the released ones.
+[vars]
+layout = "build/vfe_lp/6_final"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/vfe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vfe_shift.sdc"]
+
+# VIEWS
+[files]
+synth = "build/vfe_lp/1_synth.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "each reset is an asynchronous input that reaches only two-flop synchronisers, one in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.request_level", "u_csr.acknowledge_level"]
+reason = "request and acknowledge levels of the four-phase AHB handshake, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.request_address", "u_ahb_slave.request_write", "u_ahb_slave.request_data"]
+reason = "AHB request holding registers, stable while the request level crosses and taken by the core once it sees the synchronised request high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.response_data", "u_csr.response_error"]
+reason = "response holding registers, stable while the acknowledge level crosses and taken by the slave once it sees the synchronised acknowledge high"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["host_req_header[39]", "host_req_header[38]", "host_req_header[37]", "host_req_header[36]",
+    "host_req_header[35]", "host_req_header[34]", "host_req_header[33]", "host_req_header[32]"]
+reason = "the header's byte enable fields; host_req_be gives the enabled bytes"
+
+[[allow]]
+what = "unread_input"
+names = ["host_req_header[10]", "host_req_header[11]", "host_req_header[14]", "host_req_header[15]",
+    "host_req_header[16]", "host_req_header[17]", "host_req_header[18]", "host_req_header[19]",
+    "host_req_header[23]", "host_req_header[96]", "host_req_header[97]"]
+reason = "header fields that the engine neither checks nor copies into a completion (AT, TD, EP, TH, LN, attr[2], T9 and the processing hint)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ, which the slave treats alike"
+
+# PORTS, PINS AND OUTLINE
+# Chip integration sees the metal revision's ports, pins, pin order and outline.
+[frozen]
+start = "build/vfe_metal/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# COMMITTED VIEWS
+[[rebuilt]]
+committed = "views/vfe_lp/vfe.lef"
+built = "build/vfe_lp/views/vfe.lef"
+
+[[rebuilt]]
+committed = "views/vfe_lp/vfe_*.lib"
+built = "build/vfe_lp/views/vfe_*.lib"
+
+[[rebuilt]]
+committed = "views/vfe_lp/vfe_south_pins.txt"
+built = "build/vfe_lp/views/vfe_south_pins.txt"
