@@ -66,45 +66,78 @@ detailed_placement
 # registers. Each macro gets a buffer at the open end of its channel instead, up to 86 um from
 # its 25 fF pin; the tree builder takes the buffer for a gate and balances it with the registers.
 # A FIFO whose north end lies within the band's halo gets its buffer at the south end.
+#
+# With macro_clock_gates set, a pin that a clock gate drives keeps its gate. The pin gets its own buffer
+# as above, the gate drives that buffer and is moved beside it, on rows at the open end of the channel.
+if {![info exists macro_clock_gates]} {
+  set macro_clock_gates 0
+}
 set macro_pins [dict create]
+set gated_pins [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+      set gate NULL
+      if {$macro_clock_gates && [$iterm getNet] ne "NULL"} {
+        foreach driver [[$iterm getNet] getITerms] {
+          if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            set gate [$driver getInst]
+          }
+        }
+      }
       $iterm disconnect
-      dict lappend macro_pins [$inst getName] $iterm
+      if {$gate ne "NULL"} {
+        dict set gated_pins [$gate getName] $iterm
+      } else {
+        dict lappend macro_pins [$inst getName] $iterm
+      }
     }
   }
+}
+
+# The first pin's place decides the buffer's: beside the pin's x, at the channel's open end.
+proc channel_buffer {pins source_net} {
+  set box [[[lindex $pins 0] getInst] getBBox]
+  set pin_box [[lindex $pins 0] getBBox]
+  set x [um [$pin_box xMin]]
+  if {[um [$box yMin]] > $::band_bottom - 1.0} {
+    set y [expr {$::band_bottom - $::halo - 0.3}]
+  } elseif {[um [$box yMax]] + 2.0 * $::halo + 0.6 < $::band_bottom} {
+    set y [expr {[um [$box yMax]] + $::halo + 0.3}]
+  } else {
+    set y [expr {[um [$box yMin]] - $::halo - 0.6}]
+  }
+  set index [llength $::sram_buffers]
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] "sram_clock_buffer_$index"]
+  $buffer setSourceType TIMING
+  $buffer setLocation [expr {round(($x - 0.6) * $::dbu)}] [expr {round($y * $::dbu)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block "sram_clock_$index"]
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  lappend ::sram_buffers $buffer
+  lappend ::sram_nets $net
+  return [list $x $y]
 }
 
 set clock_net [[$block findBTerm core_clk] getNet]
 set sram_buffers {}
 set sram_nets {}
 dict for {name pins} $macro_pins {
-  set box [[[lindex $pins 0] getInst] getBBox]
-  set pin_box [[lindex $pins 0] getBBox]
-  set x [um [$pin_box xMin]]
-  if {[um [$box yMin]] > $band_bottom - 1.0} {
-    set y [expr {$band_bottom - $halo - 0.3}]
-  } elseif {[um [$box yMax]] + 2.0 * $halo + 0.6 < $band_bottom} {
-    set y [expr {[um [$box yMax]] + $halo + 0.3}]
-  } else {
-    set y [expr {[um [$box yMin]] - $halo - 0.6}]
-  }
-  set index [llength $sram_buffers]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] "sram_clock_buffer_$index"]
-  $buffer setSourceType TIMING
-  $buffer setLocation [expr {round(($x - 0.6) * $dbu)}] [expr {round($y * $dbu)}]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "sram_clock_$index"]
-  [$buffer findITerm A] connect $clock_net
-  [$buffer findITerm Y] connect $net
-  foreach iterm $pins {
-    $iterm connect $net
-  }
-  lappend sram_buffers $buffer
-  lappend sram_nets $net
+  lassign [channel_buffer $pins $clock_net] x y
   puts [format "Clock tree: %s clocked from a buffer at (%.1f, %.1f)" $name $x $y]
+}
+
+dict for {gate_name iterm} $gated_pins {
+  set gate [$block findInst $gate_name]
+  lassign [channel_buffer [list $iterm] [[$gate findITerm GCLK] getNet]] x y
+  $gate setLocation [expr {round(($x - 2.4) * $dbu)}] [expr {round($y * $dbu)}]
+  puts [format "Clock tree: %s/%s clocked from %s through a buffer at (%.1f, %.1f)" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $gate_name $x $y]
 }
 
 # CLOCK TREE
