@@ -788,3 +788,146 @@ each to global route or further), and the sign-off runs named in the table.
      - The spread stays at 0.60.
      - setup at global route
      - compact_b: -64.8 ps at ``u_tracker.u_reply_gate.u_icg/ENA``; compact_c: +69.3 ps worst
+
+Low-power revision
+------------------
+
+The low-power revision clocks every SRAM macro but the descriptor through its own gate (the plan, section
+Low-power revision). Its plan was reviewed by reading the revision's RTL patch, the clock-tree stage's
+SRAM clock buffers with the revision's setting, the metal revision's RTL and macro models, the
+per-instance power and activity of run signoff_10 and the slack of each macro select on that run's final
+database. Findings L1 to L5 come from that review. Cases L6 to L11 were worked through the revision's RTL
+in the same way and are kept as checks of the revision. The review was written before the revision's
+first routed layout, so the last column names the check or run that will give each result. No target was
+eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 31 14 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - L1
+     - A gate cell (ICGx1) driving the macro clock net directly sees 86 um of wide-rule wire and a 25 fF
+       pin, about 40 fF against its 46 fF maximum. Its rise is about 400 ps at TT and 650 ps at SS,
+       against a clock-pin slew limit of 60 ps.
+     - serious
+     - The gate sits ahead of the macro's released BUFx12f channel buffer, on rows beside it at the
+       channel's open end, and the buffer drives the channel net.
+     - clock-pin slew of every macro at sign-off; clock-gating setup of each gate at placement, global
+       route and sign-off
+     - not run
+
+   * - L2
+     - An equivalence proof of the revision against the metal revision's RTL cannot be set up. The
+       equivalence checker compares macros at their pins, clock pins included, and cannot drop a compared
+       point. With the clock pins cut, the macro outputs become free cut points in both designs, and a
+       bank gate shut in the write cycle of a read-modify-write passes. The sign-off's mutant draw may
+       also class a mutant that reaches only a macro clock pin as harmless.
+     - serious
+     - The final netlist is proven against the revision's own RTL. Select within enable is an assertion
+       in every gated wrapper, proven by k-induction with the macros and the gate cell as black boxes.
+       One fault patch per macro group narrows its enable and must fail both the proof and the bench.
+     - property proof (``make lp-proof``); failing cases (``make lp-proof-cases``); bench on each fault
+       patch (``make lp-fault-cases``); ``make lp-eq``
+     - not run
+
+   * - L3
+     - With SE on ``scan_en`` every macro gate is open in shift, because the ICG's latch loads ENA or
+       SE. The macros are then clocked in every shift cycle and written from shifting flops.
+     - minor
+     - None in the RTL. SE stays on ``scan_en`` as for every gate of the block, and firmware reloads the
+       tables after scan as in the released design, whose macros were clocked in every cycle.
+     - scan shift simulation through every chain (project checks); shift timing at 10 ns at sign-off
+     - not run
+
+   * - L4
+     - The released clock-tree stage disconnects every ``clk``, ``rclk`` and ``wclk`` pin and hangs it
+       on a new buffer on ``core_clk``. On the revision's netlist that bypasses every gate without an
+       error, and the block works at full power.
+     - minor
+     - The revision's clock-tree setting ``macro_clock_gates`` keeps each gate ahead of its own buffer.
+       The released five designs do not set it and are built byte-identical.
+     - ``make lp-check-gates`` on the final layout, with ``make lp-check-gates-case`` failing; the five
+       released databases compared at the next sign-off
+     - not run
+
+   * - L5
+     - The attribute macros are selected in 4.4% of the workload's cycles each and save about 4.2 to 4.4
+       mW, not 2 mW. The descriptor's select is the speculative read of the intake head, 26.6% on the
+       workload and almost every cycle at full rate. A gate on it saves at most 1.7 mW on the workload,
+       nothing at full rate, and adds a gating check on the intake head's path.
+     - minor
+     - The descriptor stays ungated on its released buffer. The attribute macros are gated with an
+       enable equal to the select.
+     - per-instance power table of the first sign-off against the plan's estimate
+     - not run
+
+   * - L6
+     - A core reset alone in mid-traffic, with a request in the first cycle with ``host_req_ready`` high
+       and an AHB transfer in the first cycle after the reset ends. The enables come from registers that
+       the reset clears (RMW valid and write flags, FIFO pointers, pending, skid and port or head
+       registers). If one of them came out of reset a cycle late, the first access would find its gate
+       closed.
+     - serious
+     - None needed. Each enable holds its select in the same cycle, registers and issue candidate alike,
+       and the FIFOs' pointers are equal after reset, so no read is due. The property holds in every
+       cycle, reset included.
+     - core_reset (ten core resets in traffic, the first request and transfer after each, every table
+       row read back); property proof
+     - not run
+
+   * - L7
+     - A fabric reset alone in mid-traffic, with an AHB transfer in the first cycle after it ends. A table
+       access that fires from a transfer held across the reset must find its macro's gate open.
+     - minor
+     - None needed. Table accesses enter through the same issue candidate as host requests, and the core
+       domain is not reset.
+     - fabric_reset (twelve rounds, a transfer in the first cycle after each reset); property proof
+     - not run
+
+   * - L8
+     - Table writes over AHB in traffic. Attribute, bank and queue rows are written through the table path
+       while host traffic runs, and a table write's read-modify-write must clock its macro in the read
+       and in the write cycle.
+     - serious
+     - None needed. A table write is a candidate like a host write, so its read cycle raises ``start``
+       and the bank or queue hit, and its write-back raises the write term of the enable.
+     - ahb_tables (``table_writes_under_traffic``, ``pending_across_read_modify_write``), random; property
+       proof; bank, queue and attribute fault patches
+     - not run
+
+   * - L9
+     - A read-modify-write with the write bypass taken. The bank or queue enable leaves out the bypass
+       compare, so the macro is clocked with its select low in that cycle.
+     - minor
+     - None needed. A macro clocked with its select low keeps its rows and read data, and the bank mux and
+       queue row update mask the read data with ``rmw_read_select`` after a bypass.
+     - hazards (successive writes to one bank or queue, one word over and over); bank and queue fault
+       patches on the proof and bench
+     - not run
+
+   * - L10
+     - The outbound FIFO fills and empties with ``mbox_out_ready`` toggling. Its read select depends on
+       the take in the same cycle, and the read enable leaves the take out, so the read clock runs while a
+       message could be read and the select decides.
+     - serious
+     - None needed. The enable (stored and held <= 2) covers the select, and the skid register loads the
+       read data in the cycle after the read. ``mbox_out_ready`` stays off every gate's enable.
+     - backpressure (random ready on every output), ordering (random readies on both ports), random;
+       property proof; FIFO read fault patch; clock-gating setup at the read gates
+     - not run
+
+   * - L11
+     - The inbound FIFO fills and empties with ``mbox_in_ready`` falling and head pops in the same cycles.
+       The read select depends on the head pop, which the enable leaves out.
+     - serious
+     - None needed. The enable (stored and held <= 2) covers the select, and the write enable is
+       ``in_valid``, a register, equal to the select.
+     - backpressure (random gaps on the inbound port, held replies filling the inbound FIFO), random;
+       property proof; FIFO read and write fault patches
+     - not run

@@ -923,6 +923,18 @@ FIFOs. The sign-off of compact_c read 1.84% on VDD and 1.66% on VSS, both worst 
 (at (221.2, 27.2) and (205.8, 27.2) um). In the band the worst cell reads 1.21% (VDD, below the
 attribute column at (42.0, 83.4) um), and the macros at its north edge read 0.91% (the queue macros).
 
+The estimate took the released drop (2.25% on VDD, run signoff_10) to rise with the current per strap and
+per feed point, 11% more per strap (18 VDD straps against 20) and 48% more per feed point (54 against 80),
+at worst points as far from their feed points as in the released grid. The last assumption was wrong.
+The worst point stayed at the FIFOs, whose current is drawn locally, and the centred rows put a feed
+point 2.5 um along the strap from the worst FIFO point (y 24.7 against 27.2 um), where the released grid
+had one 10.9 um away (y 21.1 against 32.0 um). From that feed point to the FIFO the M9 strap drops about
+1.3 mV on VDD and 1.2 mV on VSS in run compact_c_signoff, against 6.8 and 6.5 mV in run signoff_10, and it
+carries 4.2 mA towards the FIFO against 5.3 mA. The strap's share of the worst drop thus fell to a fifth
+instead of rising, while the stacks, stripes and rails took about 11.6 mV against 9.0 mV. At the band's
+north edge, the other expected worst point, the queue macros read 6.4 mV against 5.9 mV in the released
+grid (8% more).
+
 Clock and timing
 ~~~~~~~~~~~~~~~~
 
@@ -947,3 +959,258 @@ strip was capped too low (compact_a), and hold at the outbound FIFO's write data
 behind clock buffers that stood in the band's halo. A lower spread target lengthened a clock-gate enable
 path to -64.8 ps (compact_b). In compact_c the ready inputs have +95 to +151 ps at SS, the worst path of
 the layout runs from ``mbox_out_ready`` at +98.1 ps, and hold has +5.8 ps at FF.
+
+Low-power revision
+------------------
+
+The low-power revision (design ``vfe_lp``) is the metal revision's function with every SRAM macro but the
+descriptor clocked only in the cycles in which it is used. It drops into the released die and slot, at the
+released clocks and under every released limit: ``core_clk`` at 1.176 ns with 35 ps of setup and 8 ps
+of hold uncertainty, ``fabric_clk`` at 2.0 ns, scan shift at 10 ns, the port delays, SLVT at most 35%,
+the 2:1 outline at 52% starting utilisation, the 674 south pins on M5 and 128 west pins on M4, signals on
+M1 to M7 and power on M8 and M9, a static drop of at most 3% per rail, a latency of 5 cycles and the
+access rates of 100% and 50%. Its own goal is at most 80.0 mW at TT on the testbench's workload, against
+103.6 mW for the metal revision (run signoff_10).
+
+Ports, registers, pipeline, firmware and bench are unchanged. The revision's sources are the metal
+revision's patched sources with ``lp/rtl.patch`` on top, which ``make lp-src`` applies to a copy in
+build/lp/src. The patch puts a clock gate into each macro wrapper and gives every gated macro a clock
+enable. ``make lp`` runs the project's flow on that copy into build/vfe_lp, with the released floorplan and
+the revision's settings (``lp/flow_settings.tcl``). The released sources and databases stay as they are.
+
+Power of the metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off computes power on the final netlist with the workload's activity. In the kit's macro Liberty
+every macro clock pin draws 1.345 pJ per edge whether the macro is selected or not, which is 2.29 mW per
+pin at 850 MHz. The 15 single-port macros have one clock pin and the 4 register files have two (read and
+write), so 23 pins draw about 52.6 mW. Sign-off then adds the specification's ``macro_mw`` to each
+instance (3.0 mW per 256x128, 2.0 mW per 256x64 and 1.5 mW per 64x64), 44.0 mW in all, which no design
+change moves.
+
+The per-instance table of run signoff_10 leaves ``macro_mw`` out: its 19 macros sum to 55.11 mW, and
+the report's macro figure of 99.11 mW is that plus 44.0 mW. By group, from the table:
+
+=========================  ======  ==================  ==========  =============  ============  ==========
+Group                      Macros  Macro               Clock pins  Internal (mW)  Leakage (mW)  Total (mW)
+=========================  ======  ==================  ==========  =============  ============  ==========
+Shadow banks               8       fakeram_256x128     8           18.30          1.03          19.35
+Queue macros               4       fakeram_256x64      4           9.15           0.52          9.67
+Attribute macros           2       fakeram_256x64      2           4.58           0.26          4.84
+Outbound FIFO              2       fakeregfile_64x64   4           9.15           0.26          9.42
+Inbound FIFO               2       fakeregfile_64x64   4           9.15           0.26          9.41
+Descriptor                 1       fakeram_256x64      1           2.29           0.13          2.43
+All                        19                          23          52.63          2.45          55.11
+=========================  ======  ==================  ==========  =============  ============  ==========
+
+Within a group the macros differ by less than 0.01 mW: 2.418 to 2.419 mW per bank and queue macro, 2.419
+and 2.422 mW for the attribute macros, 2.428 mW for the descriptor and 4.705 to 4.708 mW per register
+file. Switching power on the macro pins is 0.04 mW in all. The internal power is the clock pins' (2.288
+mW each), and the select's activity does not change it. The block's 103.6 mW is therefore 44.0 mW of
+``macro_mw``, 52.6 mW on the macro clock pins, 2.45 mW of macro leakage and 4.5 mW of standard cells.
+
+Selects and their use
+~~~~~~~~~~~~~~~~~~~~~
+
+Every select is a registered-cycle signal, so its fraction of time high in the workload's activity is its
+share of cycles. From the activity of run signoff_10:
+
+===================  ===========  ==========================================  ================
+Group                Select pin   Select                                      Share of cycles
+===================  ===========  ==========================================  ================
+Shadow banks         ``ce_in``    write-back, or the candidate's bank read    2.0 to 2.3% each
+                                  without bypass
+Queue macros         ``ce_in``    write-back, or the candidate's queue read   4.2 to 4.3% each
+                                  without bypass
+Attribute macros     ``ce_in``    attribute read at issue, or write-back      4.4% each
+Outbound FIFO        ``wen_in``   ``push_valid``                              7.3%
+Outbound FIFO        ``ren_in``   read ahead for the port                     7.3%
+Inbound FIFO         ``wen_in``   ``in_valid``                                1.9%
+Inbound FIFO         ``ren_in``   read ahead for the head register            1.9%
+Descriptor           ``ce_in``    table access or speculative read of the     26.6%
+                                  intake head
+===================  ===========  ==========================================  ================
+
+On the workload ``mbox_out_ready`` is high 99.998% of the time and ``mbox_in_ready`` 99.93%, and neither
+skid register is ever loaded, so each message passes through the read-ahead in one cycle. The bypass
+compare is true in 0.05% of cycles for the banks and 0.03% for the queues.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+A gated pin keeps 2.288 mW times its enable's share of cycles, and the enable is high at least whenever
+the select is. The range below takes each enable at its select's share and at twice that share. These
+are estimates.
+
+=====================  ==========  ===============  ==================  ================
+Group                  Gated pins  Now (mW)         Left (mW)           Saving (mW)
+=====================  ==========  ===============  ==================  ================
+Shadow banks           8           18.30            0.40 to 0.80        17.5 to 17.9
+Queue macros           4           9.15             0.39 to 0.78        8.4 to 8.8
+Attribute macros       2           4.58             0.20 to 0.40        4.2 to 4.4
+Outbound FIFO          4           9.15             0.67 to 1.33        7.8 to 8.5
+Inbound FIFO           4           9.15             0.18 to 0.36        8.8 to 9.0
+Descriptor             0           2.29             2.29                0
+All                    22          52.63            4.1 to 5.9          46.7 to 48.5
+=====================  ==========  ===============  ==================  ================
+
+The estimate for the revision is 103.6 less 46.7 to 48.5 mW, which is 55.1 to 56.9 mW. The 22 gates and
+four more channel buffers add a few tenths of a milliwatt at most, so we expect 55 to 58 mW against the
+goal of 80.0 mW. The banks and queues alone would save 25.9 to 26.7 mW and meet the goal with about
+3 mW to spare. The sign-off's power check on the revision's final netlist gives the figure, and its
+per-instance table gives each macro's share.
+
+The descriptor stays ungated. Its select is the speculative read of the intake head, which is high in
+26.6% of the workload's cycles and in almost every cycle at one request per cycle. An enable equal to the
+select would save at most 1.7 mW on the workload (2.29 mW x 0.734) and nothing at full rate, and it would
+put a gating check on the intake head's path.
+
+Clock gates
+~~~~~~~~~~~
+
+Each gated macro wrapper contains the project's clock-gate wrapper (``vfe_clock_gate``,
+``ICGx1_ASAP7_75t_R``) with SE on ``scan_en``, as every other gate of the block. A register file has two
+gates, one for its read clock and one for its write clock. The wrapper of ``u_desc`` is built without a
+gate.
+
+An ICGx1 cannot drive a macro clock net: 86 um of wide-rule wire and a 25 fF pin are about 40 fF against
+its 46 fF maximum, with a rise of about 400 ps at TT and 650 ps at SS against the 60 ps clock-pin slew
+limit. The gate therefore drives the macro's released channel buffer (BUFx12f), and the buffer drives the
+channel net to the pin as in the released design::
+
+  core_clk tree -> ICGx1 -> BUFx12f -> channel net (M5 to M7, wide rule) -> macro clock pin
+
+The clock-tree stage keeps each gate ahead of its own buffer when ``macro_clock_gates`` is set (see
+Clock tree below) and places the gate on rows beside the buffer, at the open end of the channel. The
+FIFOs' gates stand beside their buffers at the north end of each FIFO, between it and the band, where the
+released buffers stand. No gate or buffer is placed in a halo. A register file's read and write gates
+share that spot and are spread by legalisation.
+
+Clock enables
+~~~~~~~~~~~~~
+
+Every enable is high in every cycle in which its select is high. Where the enable is wider, the macro is
+not clocked in fewer cycles, and a macro clocked with its select low changes nothing (see below).
+
+=================  ==================================  ==================================  ==========================  ======================================
+Group              Select                              Enable                              Source                      Why
+=================  ==================================  ==================================  ==========================  ======================================
+Shadow banks       write-back, or ``start`` and bank   write-back, or ``start`` and bank   RMW registers and the       the bypass compare is left out, as it
+                   hit and ``~bypass_now``             hit                                 issue candidate             ends the select's logic
+Queue macros       write-back, or ``start`` and queue  write-back, or ``start`` and queue  RMW registers and the       as for the banks
+                   hit and ``~bypass_now``             hit                                 issue candidate
+Attribute macros   ``read_writable`` or                the select                          issue candidate and RMW     early enough as it is
+                   ``rmw_writable_write`` (and the                                         registers
+                   clear macro's pair)
+FIFO write ports   ``push_valid``, ``in_valid``        the select                          registers                   a register needs no change
+FIFO read ports    stored and (held <= 1, or held = 2  stored and held <= 2                read and write pointers,    keeps ``mbox_out_ready`` and the head
+                   and taken or head pop)                                                  pending, skid and port or   pop off the gate
+                                                                                           head registers
+Descriptor         table access or speculative read    none, ungated                       ``core_clk``                no saving at full rate
+=================  ==================================  ==================================  ==========================  ======================================
+
+Timing the metal revision's final database of run signoff_10 at SS with its parasitics gives the slack of
+each select at its macro pin, against 50 ps of macro setup and a clock at the pin about 301 ps after the
+source. A gate sees its clock earlier than the macro pin by the gate's own delay, the buffer's and the
+channel wire's, so its gating check is tighter than the select's by about that, which we estimate at 60 to
+90 ps at SS.
+
+=====================  ====================  =========================================  ===================
+Group                  Select slack (ps)     Worst start                                Gating check (ps),
+                                                                                        estimate
+=====================  ====================  =========================================  ===================
+Shadow banks           284 to 340            ``u_doorbell.rmw_function[7]``             194 to 280
+Queue macros           289 to 310            ``u_doorbell.rmw_function[7]``             199 to 250
+Attribute macros       333 to 348            ``u_doorbell.rmw_function[7]``             243 to 288
+Outbound FIFO write    845                   ``u_mailbox.push_valid``                   755 to 785
+Inbound FIFO write     813                   ``u_mailbox.in_valid``                     723 to 753
+Outbound FIFO read     135                   ``mbox_out_ready`` (four hold buffers)     not on the enable
+Inbound FIFO read      460                   ``u_completion.reply_queued[2]``           not on the enable
+=====================  ====================  =========================================  ===================
+
+The worst start of every bank, queue and attribute select is the doorbell engine's ``rmw_function[7]``,
+through the host hold compare into ``start``. The enables keep ``start``, and the attribute selects have
+no bypass term at all, so leaving the bypass compare out of the bank and queue enables is not expected to
+gain much. The enables will arrive about as late as their selects, which still leaves about 200 ps. The
+FIFO read enables come from registers only, so their gating checks do not follow the selects' paths and
+are read at placement.
+
+Reading a macro's output
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A macro model clocked with its select low keeps its rows and its read data, exactly as a macro that gets
+no edge. The design reads a macro's output in these places:
+
+- The bank mux ANDs each bank's read data with ``rmw_read_select``, the registered one-hot of the bank
+  read without bypass. After a bypass every term is masked and ``last_word`` is taken.
+- The queue row update does the same with its own ``rmw_read_select`` and ``last_row``.
+- The attribute macros' read data feeds the merge masks, the attribute row writes and the read result in
+  the cycle after an attribute read. For a bank read or a table write the masks are read but not used,
+  since no byte is enabled or the table write takes every bit.
+- Each FIFO's source mux takes the read data while ``pending`` is set, the cycle after a read, and the skid
+  register loads it in that same cycle when the port or head register is full.
+
+Every use therefore follows a cycle with the select high, or is masked. A wider enable clocks a macro
+with its select low and changes nothing that the design reads. An enable that misses a select loses a
+read or a write, and the fault patches below show that.
+
+Scan
+~~~~
+
+With SE on ``scan_en`` every macro gate is open in ``shift``, since the ICG's latch loads ENA or SE. The
+macros are then clocked in every shift cycle with selects and write enables driven from shifting flops,
+and their rows are written with arbitrary data. The released design already lost its tables in scan,
+because its macros were clocked in every cycle, and firmware reloads them after scan as before. The chains
+hold the gates' enable logic like any other logic, and no register is added. Shift keeps its 10 ns and 3
+ns of external delay.
+
+Clock tree
+~~~~~~~~~~
+
+The released clock-tree stage disconnects every ``clk``, ``rclk`` and ``wclk`` pin and hangs it on a new
+buffer on ``core_clk``. On the revision's netlist that would bypass every gate without an error. With the
+revision's setting ``macro_clock_gates``, a pin driven by a clock gate keeps its gate, the pin gets its own
+channel buffer and the gate drives that buffer. The released five designs do not set it and are built
+byte-identical.
+
+The tree builder takes each gate as a sink, as it took each channel buffer, and balances it with the
+registers. The macros' clock then arrives later than in the metal revision by about the gate's delay if
+the builder does not pull the gates earlier. The SRAM inputs need 50 ps of hold, and their source flops
+are clocked as before, so a later macro clock means more hold buffers on the SRAM inputs. The metal
+revision's final netlist holds 4,192 cells named as hold buffers (run signoff_10), the frozen design's,
+of which 1,167 sit at the SRAM pins (run hold_classes). The revision's count is compared with those at its
+global route and sign-off.
+
+Proof
+~~~~~
+
+- The final netlist is proven equivalent to the revision's own RTL by the equivalence checker
+  (``make lp-eq``). A proof against the metal revision's RTL cannot be set up, because the checker
+  compares the macros at their pins, clock pins included.
+- Select within enable is an immediate assertion under ``FORMAL`` in every gated wrapper. It is proven by
+  k-induction on the revision's RTL with the macros and the gate cell as black boxes (``make
+  lp-proof``).
+- One fault patch per macro group narrows its enable (bank, queue, attribute, FIFO read, FIFO write).
+  Each must fail the proof (``make lp-proof-cases``) and the bench (``make lp-fault-cases``).
+- The metal revision's bench runs unchanged on the revision at 1.176 ns, with its latency and rate
+  checks.
+- ``make lp-check-gates`` checks on the final layout that each gated macro clock pin is driven through its
+  own gate and buffer, and ``make lp-check-gates-case`` must fail on a layout that bypasses one.
+
+Expected failing classes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+These are read at placement and global route before any routed run is judged:
+
+- Clock-gating setup at the gates. The bank and queue enables come from the issue stage and have about
+  200 ps left by the estimate above. The FIFO read enables come from registers, and ``mbox_out_ready``
+  must stay off them. Read at placement, global route and sign-off.
+- Clock-pin slew at every macro, 60 ps at most, with the gate ahead of the buffer. Read at the clock tree
+  and at sign-off.
+- Hold at the SRAM inputs behind the later macro clock, and the hold-buffer count against 4,192. Read at
+  global route and sign-off (FF).
+- Clock skew and port skew, with 22 more gates in the tree. Read at sign-off.
+- Static drop, limit 3% per rail, with the released feed points. The macros' instance power falls from
+  99.1 mW to about 51 to 53 mW, and a FIFO's from 6.2 mW to about 1.8 to 2.0 mW, so the drop at the
+  FIFOs, 2.25% on VDD in run signoff_10, is expected to fall. Read at sign-off.
+- The power goal itself, at most 80.0 mW. Read at sign-off.
