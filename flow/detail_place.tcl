@@ -153,6 +153,16 @@ detailed_placement
 improve_placement
 check_placement
 
+# Legalisation can move a repair buffer that stood in a full channel of the bank band 100 um or more
+# away, onto the far side of the band. A design that sets place_repair_again repairs once more from the
+# legal places.
+if {[info exists place_repair_again] && $place_repair_again} {
+  estimate_parasitics -placement
+  repair_timing -setup
+  detailed_placement
+  check_placement
+}
+
 # REPORTS
 estimate_parasitics -placement
 set reports $::env(FLOW_REPORTS)

@@ -32,6 +32,7 @@ foreach pin [get_pins -of_objects [get_cells * -filter {ref_name =~ fake*}] -fil
   set load $pin
   while {1} {
     set driver [get_pins -of_objects [get_nets -of_objects $load] -filter {direction == output}]
+    if {$driver eq ""} break
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
     if {[string match ICG* $master]} {
@@ -51,6 +52,10 @@ foreach pin [get_pins -of_objects [get_cells * -filter {ref_name =~ fake*}] -fil
 # The enable of each macro gate against the gate's own clock, at the slow corner.
 foreach gate $gates {
   set path [find_timing_paths -to [get_pins -of_objects $gate -filter {lib_pin_name == ENA}] -path_delay max -scenes slow]
+  if {$path eq ""} {
+    puts $report [format "gate  %-52s no clock-gating check" [get_full_name $gate]]
+    continue
+  }
   puts $report [format "gate  %-52s setup %7.1f ps from %s" [get_full_name $gate] \
     [get_property $path slack] [get_full_name [get_property $path startpoint]]]
 }
