@@ -18,7 +18,7 @@ bench:
 	@echo "bench: tools/sim.mk is missing"; exit 1
 endif
 
-.PHONY: all synth floorplan global_place scan_stitch place check-place check-place-case cts global-route route final routed-image views signoff signoff-ci-eco signoff-ci-metal signoff-ci-speed \
+.PHONY: all synth floorplan global_place scan_stitch place check-place check-place-case cts global-route route final routed-image views signoff ci-benches signoff-ci-eco signoff-ci-metal signoff-ci-speed \
     bench model eq eq-case early check-floorplan power-sources signoff-ci ci clean
 
 all: place
@@ -190,19 +190,29 @@ power-sources: final
 	python3 signoff/power_sources.py $(BUILD)/6_final.def > signoff/vfe_power.toml
 
 # The sign-off command and the project's own checks run on the frozen design, the ECO, the metal
-# revision, the 1 GHz grade and the compact outline, each with its views built first for the rebuilt
-# check, and the later designs' netlists are proved equal to their RTL; any miss fails the target.
+# revision, the 1 GHz grade, the compact outline and the low-power revision, each with its views built
+# first for the rebuilt check, and the later designs' netlists are proved equal to their RTL; any miss
+# fails the target. The six sign-off runs go two at a time, each on half the threads.
 ECO_CHECKS := build/checks-eco
 METAL_CHECKS := build/checks-metal
+SIGNOFF_RUNS := vfe:signoff vfe_eco:signoff_eco vfe_metal:signoff_metal vfe_1ghz:signoff_speed \
+    vfe_compact:signoff_compact vfe_lp:signoff_lp
+SIGNOFF_JOBS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+
+SIGNOFF_RUN_TARGETS := $(addprefix signoff-run-,$(foreach run,$(SIGNOFF_RUNS),$(word 1,$(subst :, ,$(run)))))
+
+.PHONY: signoff-runs $(SIGNOFF_RUN_TARGETS)
+signoff-runs: $(SIGNOFF_RUN_TARGETS)
+
+$(SIGNOFF_RUN_TARGETS): signoff-run-%:
+	@mkdir -p build
+	-signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$* > build/signoff/$*.log 2>&1; \
+	    echo $$? > build/$(word 2,$(subst :, ,$(filter $*:%,$(SIGNOFF_RUNS)))).status; tail -n 3 build/signoff/$*.log
 
 signoff: final power-sources views eco-final views-eco metal-final views-metal speed-final speed-power-sources views-speed \
-    compact-final compact-power-sources views-compact
-	@mkdir -p build
-	-signoff run signoff/vfe.toml -j $(THREADS) --record --out build/signoff/vfe; echo $$? > build/signoff.status
-	-signoff run signoff/vfe_eco.toml -j $(THREADS) --record --out build/signoff/vfe_eco; echo $$? > build/signoff_eco.status
-	-signoff run signoff/vfe_metal.toml -j $(THREADS) --record --out build/signoff/vfe_metal; echo $$? > build/signoff_metal.status
-	-signoff run signoff/vfe_1ghz.toml -j $(THREADS) --record --out build/signoff/vfe_1ghz; echo $$? > build/signoff_speed.status
-	-signoff run signoff/vfe_compact.toml -j $(THREADS) --record --out build/signoff/vfe_compact; echo $$? > build/signoff_compact.status
+    compact-final compact-power-sources views-compact lp-final views-lp
+	@mkdir -p build/signoff
+	-$(MAKE) --no-print-directory -j 2 signoff-runs
 	-$(MAKE) --no-print-directory -k check-floorplan checks; echo $$? > build/checks.status
 	-$(MAKE) --no-print-directory -k checks check-eco-macros check-eco-macros-case BUILD=$(ECO_BUILD) FROZEN_BUILD=$(BUILD) \
 	    CHECKS=$(ECO_CHECKS) XPROP_RTL="$(ECO_PATCHED_RTL)"; echo $$? > build/checks_eco.status
@@ -211,10 +221,11 @@ signoff: final power-sources views eco-final views-eco metal-final views-metal s
 	    ECO_BUILD=$(METAL_BUILD) CHECKS=$(METAL_CHECKS) XPROP_RTL="$(METAL_PATCHED_RTL)"; echo $$? > build/checks_metal.status
 	-$(MAKE) --no-print-directory -k speed-checks; echo $$? > build/checks_speed.status
 	-$(MAKE) --no-print-directory -k compact-checks; echo $$? > build/checks_compact.status
-	-$(MAKE) --no-print-directory -k eco-eq metal-eq speed-eq compact-eq; echo $$? > build/equivalence.status
-	@status=0; for result in signoff signoff_eco signoff_metal signoff_speed signoff_compact checks checks_eco checks_metal \
-	    checks_speed checks_compact equivalence; do \
-	    if [ "$$(cat build/$$result.status)" != 0 ]; then echo "signoff: $$result did not pass"; status=1; fi; done; \
+	-$(MAKE) --no-print-directory -k lp-checks; echo $$? > build/checks_lp.status
+	-$(MAKE) --no-print-directory -k eco-eq metal-eq speed-eq compact-eq lp-eq; echo $$? > build/equivalence.status
+	@status=0; for result in signoff signoff_eco signoff_metal signoff_speed signoff_compact signoff_lp checks checks_eco \
+	    checks_metal checks_speed checks_compact checks_lp equivalence; do \
+	    if [ "$$(cat build/$$result.status 2>/dev/null)" != 0 ]; then echo "signoff: $$result did not pass"; status=1; fi; done; \
 	    exit $$status
 
 signoff-ci:
@@ -235,14 +246,21 @@ signoff-ci-speed: speed-src
 model:
 	$(MAKE) -C model
 
-# Continuous integration: sources and bench of every design with the failing cases of the benches, the
-# inserted logic's synthesis on bad constraints, the flow to detailed placement with its checks,
-# equivalence of the placed netlist, early sign-off and the floorplan check, the 1 GHz grade's flow
-# to detailed placement with its floorplan check and that check's failing case, and the compact
-# outline's flow to detailed placement with its floorplan and pin checks and their failing cases.
-ci: signoff-ci signoff-ci-eco signoff-ci-metal signoff-ci-speed bench-case eco-race-case eco-fault-cases eco-insert-case check-place \
+# Continuous integration: sources and bench of every design with the failing cases of the benches (the
+# four benches two at a time), the inserted logic's synthesis on bad constraints, the flow to detailed
+# placement with its checks, equivalence of the placed netlist, early sign-off and the floorplan check,
+# the 1 GHz grade's flow to detailed placement with its floorplan check and that check's failing case,
+# the compact outline's flow to detailed placement with its floorplan and pin checks and their failing
+# cases, and the low-power revision's enable proof with its failing cases and its flow to detailed
+# placement with the floorplan check.
+.PHONY: ci-benches
+ci-benches:
+	$(MAKE) --no-print-directory -j 2 signoff-ci signoff-ci-eco signoff-ci-metal signoff-ci-speed
+
+ci: ci-benches bench-case eco-race-case eco-fault-cases eco-insert-case check-place \
     check-place-case eq eq-case early check-floorplan check-floorplan-case metal-fault-cases speed-check-floorplan \
-    speed-check-floorplan-case compact-check-floorplan compact-check-floorplan-case compact-check-pins compact-check-pins-case
+    speed-check-floorplan-case compact-check-floorplan compact-check-floorplan-case compact-check-pins compact-check-pins-case \
+    lp-proof lp-proof-cases lp-check-floorplan
 
 clean:
 	rm -rf $(BUILD) $(SYNTH_DIR) build/eq build/signoff-ci build/signoff-early

@@ -53,9 +53,16 @@ lp-image: lp-src
 # The revision's cells start at the released 52% within one point.
 LP_START_UTILISATION := 52
 
-.PHONY: lp-check-floorplan
+.PHONY: lp-check-floorplan lp-check-floorplan-case
 lp-check-floorplan: lp-place
 	@FLOORPLAN_UTILISATION=$(LP_START_UTILISATION) $(LP_FLOW) check-floorplan
+
+# The same check held to 53.3%, which about 500 um2 more cells would give, must fail on the utilisation alone.
+LP_FLOORPLAN_CASE := build/cases/lp_floorplan.txt
+
+lp-check-floorplan-case: export FLOORPLAN_UTILISATION = 53.3
+lp-check-floorplan-case: lp-place
+	$(call utilisation_case,lp-check-floorplan-case,$(LP_BUILD)/3_3_place.odb,$(FUNC_SDC),$(LP_FLOORPLAN_CASE),53.3,the revision's cells)
 
 # HAND-OFF VIEWS
 .PHONY: views-lp
@@ -67,6 +74,28 @@ views-lp:
 .PHONY: lp-eq
 lp-eq: lp-final
 	$(call equivalence,$(LP_BUILD)/6_final.odb,build/lp/eq,$(LP_PATCHED_RTL),$(LP_BUILD)/synth/stages,lp-eq)
+
+# VIEWS AGAINST THE METAL REVISION
+# The revision's abstract and pin order against the metal revision's committed views, and its failing case.
+.PHONY: check-lp-views check-lp-views-case
+check-lp-views:
+	$(call compare_views,views/vfe_metal,$(LP_BUILD)/views)
+
+check-lp-views-case:
+	$(call compare_views_case,check-lp-views-case,views/vfe_metal,$(LP_BUILD)/views)
+
+# PROJECT CHECKS
+# Scan shift through every chain with the macro gates open, four-state reset on the RTL and the netlist,
+# the final layout at the revision's utilisation, the floorplan check with its failing case, the gate
+# structure of the final layout, the enable proof, the fault patches against the proof and the bench,
+# and the views against the metal revision's, each check with its failing case.
+LP_CHECKS := build/checks-lp
+
+.PHONY: lp-checks
+lp-checks: lp-src
+	@FLOORPLAN_UTILISATION=$(LP_START_UTILISATION) $(MAKE) --no-print-directory -k checks lp-check-floorplan \
+	    lp-check-floorplan-case lp-check-gates lp-check-gates-case lp-proof lp-proof-cases lp-fault-cases \
+	    check-lp-views check-lp-views-case BUILD=$(LP_BUILD) CHECKS=$(LP_CHECKS) XPROP_RTL="$(LP_PATCHED_RTL)"
 
 -include lp/proof.mk
 -include lp/gates.mk
