@@ -1,12 +1,14 @@
 # CLOCK ENABLES OF THE LOW-POWER REVISION
 # Each gated SRAM and register-file wrapper asserts, under FORMAL, that its select implies the enable of
 # its clock gate: 8 banks, 4 queue macros, 2 attribute macros and both ports of 4 register files, 22
-# assertions. SymbiYosys proves them by k-induction on the whole top, read from build/lp/design.json, with
-# the macros and the kit's clock-gate cell as black boxes (lp/proof.py writes the .sby file and judges the
+# assertions. The units add 16 more, that no enable is high without an access (8 banks, 4 queue macros,
+# 2 attribute macros) or on an empty FIFO (both read ports), so that an enable stuck high is caught too.
+# SymbiYosys proves all 38 by k-induction on the whole top, read from build/lp/design.json, with the
+# macros and the kit's clock-gate cell as black boxes (lp/proof.py writes the .sby file and judges the
 # run). An error, a time-out, an undecided proof, a missing file or another count of assertions fails.
 LP_PROOF := build/lp/proof
 LP_FAULTS := build/lp/faults
-LP_PROOF_ASSERTIONS := 22
+LP_PROOF_ASSERTIONS := 38
 LP_PROOF_TIMEOUT := 600
 
 # $(call lp_proof_run,NAME,COPY,WORK): writes WORK/enables.sby for the sources in COPY and runs it in
@@ -70,7 +72,13 @@ define lp_fault_copy
 	@patch -p1 -s -d $(3) < tests/cases/lp_$(2).patch || { echo "$(1): the patch does not apply"; exit 1; }
 endef
 
-lp-proof-cases: lp-proof-case-missing lp-proof-case-timeout $(addprefix lp-proof-case-,$(LP_FAULT_CASES))
+# - stuck_read: the inbound read clock's enable is held high, which the bench cannot see; only the
+#   proof's empty-FIFO assertion catches it.
+LP_IDLE_CASES := stuck_read
+LP_FAULT_UNIT_stuck_read := u_mailbox
+LP_FAULT_ASSERT_stuck_read := assert (!in_read_clock_enable)
+
+lp-proof-cases: lp-proof-case-missing lp-proof-case-timeout $(addprefix lp-proof-case-,$(LP_FAULT_CASES) $(LP_IDLE_CASES))
 
 lp-proof-case-%: lp-src
 	$(call lp_fault_copy,lp-proof-case-$*,$*,$(LP_FAULTS)/$*/src)

@@ -151,7 +151,7 @@ def short(source):
 
 def check_count(name, instances, asserts, expect):
     if len(instances) != expect:
-        fail(name, f"the design holds {len(instances)} select-implies-enable assertions, not {expect}")
+        fail(name, f"the design holds {len(instances)} enable assertions, not {expect}")
     if len(asserts) != expect:
         fail(name, f"the proved model holds {len(asserts)} assertions, not {expect}")
     unknown = [witness for witness, _ in asserts if instance_of(witness, instances) is None]
@@ -174,7 +174,7 @@ def result(args):
     depth = re.findall(r"^depth (\d+)$", open(os.path.join(args.work, "enables.sby")).read(), re.M)
     for unit, count in sorted(units.items()):
         print(f"{name}:   {count:2d} x {unit}")
-    print(f"{name}: PASS, {len(asserts)} of {args.expect} select-implies-enable assertions proven by k-induction "
+    print(f"{name}: PASS, {len(asserts)} of {args.expect} enable assertions proven by k-induction "
           f"(depth {depth[0] if depth else '?'}) in {seconds[-1] if seconds else '?'} s")
 
 
