@@ -60,6 +60,24 @@ foreach gate $gates {
     [get_property $path slack] [get_full_name [get_property $path startpoint]]]
 }
 
+# WORST PATHS
+# The worst clock-gating check of a macro gate, the worst setup path and the worst hold path, pin by pin.
+set worst_gate ""
+foreach gate $gates {
+  set path [find_timing_paths -to [get_pins -of_objects $gate -filter {lib_pin_name == ENA}] -path_delay max -scenes slow]
+  if {$path ne "" && ($worst_gate eq "" || [get_property $path slack] < [get_property $worst_gate slack])} {
+    set worst_gate $path
+  }
+}
+close $report
+if {$worst_gate ne ""} {
+  report_checks -to [get_property $worst_gate endpoint] -path_delay max -scenes slow -fields {slew cap input_pin} \
+    -digits 1 >> $::env(GATES_OUTPUT)
+}
+report_checks -path_delay max -scenes slow -fields {slew cap input_pin} -digits 1 >> $::env(GATES_OUTPUT)
+report_checks -path_delay min -scenes fast -fields {slew cap input_pin} -digits 1 >> $::env(GATES_OUTPUT)
+set report [open $::env(GATES_OUTPUT) a]
+
 # HOLD AT THE SRAM INPUTS
 set worst ""
 foreach pin [get_pins -of_objects [get_cells * -filter {ref_name =~ fake*}] -filter {direction == input}] {
