@@ -798,7 +798,7 @@ SRAM clock buffers with the revision's setting, the metal revision's RTL and mac
 per-instance power and activity of run signoff_10 and the slack of each macro select on that run's final
 database. Findings L1 to L5 come from that review. Cases L6 to L11 were worked through the revision's RTL
 in the same way and are kept as checks of the revision. The review was written before the revision's
-first routed layout, so the last column names the check or run that will give each result. No target was
+first routed layout, and the last column was filled in from the runs that followed. No target was
 eased.
 
 .. list-table::
@@ -820,7 +820,8 @@ eased.
        channel's open end, and the buffer drives the channel net.
      - clock-pin slew of every macro at sign-off; clock-gating setup of each gate at placement, global
        route and sign-off
-     - not run
+     - met: worst clock-pin slew 27.1 ps at TT (run lp_b_signoff); gating setup +244.3 ps placed, +163.2 ps
+       at global route, +216.4 ps final (run lp_b)
 
    * - L2
      - An equivalence proof of the revision against the metal revision's RTL cannot be set up. The
@@ -834,7 +835,8 @@ eased.
        One fault patch per macro group narrows its enable and must fail both the proof and the bench.
      - property proof (``make lp-proof``); failing cases (``make lp-proof-cases``); bench on each fault
        patch (``make lp-fault-cases``); ``make lp-eq``
-     - not run
+     - met: 38 of 38 proven, every fault patch fails the proof and its bench, netlist equivalent to the
+       revision's RTL (runs lp_proof, lp_b_signoff)
 
    * - L3
      - With SE on ``scan_en`` every macro gate is open in shift, because the ICG's latch loads ENA or
@@ -843,7 +845,7 @@ eased.
      - None in the RTL. SE stays on ``scan_en`` as for every gate of the block, and firmware reloads the
        tables after scan as in the released design, whose macros were clocked in every cycle.
      - scan shift simulation through every chain (project checks); shift timing at 10 ns at sign-off
-     - not run
+     - met: 16 chains in 549 shift cycles; shift setup +684.8 ps, hold +5.1 ps (run lp_b_signoff)
 
    * - L4
      - The released clock-tree stage disconnects every ``clk``, ``rclk`` and ``wclk`` pin and hangs it
@@ -854,7 +856,8 @@ eased.
        The released five designs do not set it and are built byte-identical.
      - ``make lp-check-gates`` on the final layout, with ``make lp-check-gates-case`` failing; the five
        released databases compared at the next sign-off
-     - not run
+     - met: 22 of 22 gated pins through their own gate, case found (run lp_b); released five byte-identical
+       (run lp_cts_regression)
 
    * - L5
      - The attribute macros are selected in 4.4% of the workload's cycles each and save about 4.2 to 4.4
@@ -865,7 +868,7 @@ eased.
      - The descriptor stays ungated on its released buffer. The attribute macros are gated with an
        enable equal to the select.
      - per-instance power table of the first sign-off against the plan's estimate
-     - not run
+     - met: attribute clock pins 4.58 to 0.20 mW, descriptor 2.29 mW unchanged (run lp_b_signoff)
 
    * - L6
      - A core reset alone in mid-traffic, with a request in the first cycle with ``host_req_ready`` high
@@ -879,7 +882,7 @@ eased.
        cycle, reset included.
      - core_reset (ten core resets in traffic, the first request and transfer after each, every table
        row read back); property proof
-     - not run
+     - passed on the RTL and the netlist (run lp_b_signoff)
 
    * - L7
      - A fabric reset alone in mid-traffic, with an AHB transfer in the first cycle after it ends. A table
@@ -888,7 +891,7 @@ eased.
      - None needed. Table accesses enter through the same issue candidate as host requests, and the core
        domain is not reset.
      - fabric_reset (twelve rounds, a transfer in the first cycle after each reset); property proof
-     - not run
+     - passed on the RTL and the netlist (run lp_b_signoff)
 
    * - L8
      - Table writes over AHB in traffic. Attribute, bank and queue rows are written through the table path
@@ -899,7 +902,7 @@ eased.
        and the bank or queue hit, and its write-back raises the write term of the enable.
      - ahb_tables (``table_writes_under_traffic``, ``pending_across_read_modify_write``), random; property
        proof; bank, queue and attribute fault patches
-     - not run
+     - passed on the RTL and the netlist (run lp_b_signoff)
 
    * - L9
      - A read-modify-write with the write bypass taken. The bank or queue enable leaves out the bypass
@@ -909,7 +912,7 @@ eased.
        queue row update mask the read data with ``rmw_read_select`` after a bypass.
      - hazards (successive writes to one bank or queue, one word over and over); bank and queue fault
        patches on the proof and bench
-     - not run
+     - passed; the bank fault patch fails hazards (runs lp_b_signoff, lp_proof)
 
    * - L10
      - The outbound FIFO fills and empties with ``mbox_out_ready`` toggling. Its read select depends on
@@ -920,7 +923,7 @@ eased.
        read data in the cycle after the read. ``mbox_out_ready`` stays off every gate's enable.
      - backpressure (random ready on every output), ordering (random readies on both ports), random;
        property proof; FIFO read fault patch; clock-gating setup at the read gates
-     - not run
+     - passed; the FIFO read fault patch fails backpressure (runs lp_b_signoff, lp_proof)
 
    * - L11
      - The inbound FIFO fills and empties with ``mbox_in_ready`` falling and head pops in the same cycles.
@@ -930,4 +933,4 @@ eased.
        ``in_valid``, a register, equal to the select.
      - backpressure (random gaps on the inbound port, held replies filling the inbound FIFO), random;
        property proof; FIFO read and write fault patches
-     - not run
+     - passed; the FIFO write fault patch fails forwarding (runs lp_b_signoff, lp_proof)

@@ -1060,6 +1060,24 @@ goal of 80.0 mW. The banks and queues alone would save 25.9 to 26.7 mW and meet 
 3 mW to spare. The sign-off's power check on the revision's final netlist gives the figure, and its
 per-instance table gives each macro's share.
 
+The first sign-off of the revision (run lp_b_signoff) replaces the estimate. Its per-instance table
+gives each macro's internal power, the clock pins', against the metal revision's (run signoff_10):
+
+=====================  ===========================  ===========================  ==============
+Group                  vfe_metal, per macro (mW)    vfe_lp, per macro (mW)       Saving (mW)
+=====================  ===========================  ===========================  ==============
+Shadow banks           2.288                        0.047 to 0.054               17.90
+Queue macros           2.288                        0.098 to 0.099               8.76
+Attribute macros       2.288                        0.102 each                   4.37
+Outbound FIFO          4.577                        0.335 each                   8.48
+Inbound FIFO           4.576                        0.090 each                   8.97
+Descriptor             2.287                        2.287                        0
+=====================  ===========================  ===========================  ==============
+
+Every group saved at or a little above the top of its estimate, 48.49 mW in all, and the revision drew
+54.7 mW. The outbound FIFO keeps most (0.67 mW), since its read clock runs whenever a stored message
+could be read.
+
 The descriptor stays ungated. Its select is the speculative read of the intake head, which is high in
 26.6% of the workload's cycles and in almost every cycle at one request per cycle. An enable equal to the
 select would save at most 1.7 mW on the workload (2.29 mW x 0.734) and nothing at full rate, and it would

@@ -66,3 +66,8 @@ ci_d93bf6d,2026-12-21,d93bf6d,CI,,,,,,,.ci/run with an empty HOME on 4 threads i
 signoff_10,2026-12-21,d93bf6d,sign-off of vfe vfe_eco vfe_metal vfe_1ghz and vfe_compact,98.1,0,5.8,0,0,4765.7,clean checkout beside the lock in 205 min on 8 threads (release runs beside its last two hours); SIGNOFF PASS vfe (29 checks) vfe_eco (30) vfe_metal (30) vfe_1ghz (30) and vfe_compact (30; setup +98.1 ps; hold +5.8 ps; skew 36.4 ps; power 103.7 mW; IR 1.84% and 1.66%; die 33452 um2); the four released designs byte-identical to release 1.3 and vfe_compact's final DEF equal to compact_c's; project checks passed on all five; make eco-eq metal-eq speed-eq and compact-eq EQUIVALENT; release 1.4; see signoff_10.rst
 release13_rebuild,2026-12-21,e49016d,GDS of vfe vfe_eco vfe_metal and vfe_1ghz,,,,,,,clean clone of release 1.3's commit e49016d built with make metal-final speed-final on 8 threads (at low priority beside signoff_10): final DEF netlist and SPEF of all four byte-identical to those of signoff_10
 release_1_4,2026-12-21,d93bf6d,release sign-off of vfe vfe_eco vfe_metal vfe_1ghz and vfe_compact,98.1,0,5.8,0,0,4765.7,signoff run --release on the builds of signoff_10; SIGNOFF PASS vfe (30 checks) vfe_eco (31) vfe_metal (31) vfe_1ghz (31) and vfe_compact (31); record check within 2%; see release_1_4.rst
+lp_cts_regression,2026-12-21,11c188f,GDS of vfe vfe_eco vfe_metal vfe_1ghz and vfe_compact,,,,,,,make final speed-final compact-final eco-final metal-final on 8 threads with the clock-tree stage's macro_clock_gates and then the detailed-placement stage's place_repair_again added (both off for these designs): the changed stages ran again and all fifteen final DEF netlist and SPEF files came out byte-identical to release 1.4's; see lp_layout.rst
+lp_a,2026-12-21,98487c1,GDS,72.7,0,6.0,0,0,4705.5,low-power revision's first layout with its files uncommitted (committed unchanged in 310dc33 and 3b6e466): placed -337.5 ps (4 endpoints) after legalisation moved two bank-address repair cells 90 um; global route +63.8 ps and +7.3 ps with no overflow and the macro gates' clock-gating setup at +145.8 ps; routed only after the plan landed in 5b49f70; 27488 cells; 4172 hold buffers; sign-off stopped after LVS; see lp_layout.rst
+lp_b,2026-12-21,5b49f70,GDS,105.9,0,5.4,0,0,4694.4,lp_a with a second repair after legalisation (place_repair_again; committed unchanged in 11c188f): placed +117.8 ps; global route +89.5 ps and +6.9 ps with no overflow; clock-gating setup +163.2 ps at global route and +216.4 ps final; 27345 cells; 3801 hold buffers (metal revision 4192); 0 detailed-route violations; the revision's database; see lp_layout.rst
+lp_b_signoff,2026-12-21,5b49f70,sign-off,110.4,0,5.1,0,0,4694.4,signoff run of lp_b on 8 threads: 29 checks passed and rebuilt (views committed in d14315c during the run) and record (no row yet) failed; power 54.7 mW against 80.0 (metal revision 103.6); setup +110.4 ps (mbox_out_ready); hold +5.1 ps at FF; skew 30.9 ps; clock slew 27.1 ps at TT; IR 0.85% and 0.65%; frozen 0 changes; mutants 30 of 30 and 19 of 20 with u_mailbox.in_read_clock_enable stuck at 1 set aside; make lp-checks and make lp-eq passed; see lp_layout.rst
+lp_proof,2026-12-21,ffcecc7,enable proof,,,,,,,make lp-proof: 38 of 38 enable assertions (22 select within enable in the gated wrappers and 16 no enable without an access or on an empty FIFO) proven by k-induction in 8 s; make lp-proof-cases: the five fault patches and the enable held high fail on the intended assertion and a missing file and a time-out fail the target; make lp-fault-cases (run at 5a1667e): the five fault patches fail the bench on hazards registers ahb_tables backpressure and forwarding
