@@ -820,9 +820,9 @@ eased.
        channel's open end, and the buffer drives the channel net.
      - clock-pin slew of every macro at sign-off; clock-gating setup of each gate at placement, global
        route and sign-off
-     - met: worst clock-pin slew 27.1 ps at TT (run lp_b_signoff); gating setup +244.3 ps placed, +163.2 ps
-       at global route, +216.4 ps final (run lp_b)
-
+     - open: register clock pins 27.1 ps at TT (run lp_b_signoff), but five bank clock pins 64.2 to
+       74.5 ps at TT, as in the metal revision (61.4 to 75.7 ps, run macro_slew); gating setup +244.3
+       ps placed, +163.2 ps at global route, +216.4 ps final (run lp_b)
    * - L2
      - An equivalence proof of the revision against the metal revision's RTL cannot be set up. The
        equivalence checker compares macros at their pins, clock pins included, and cannot drop a compared

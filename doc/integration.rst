@@ -339,3 +339,128 @@ south-edge pin order are committed in views/vfe_compact. A chip team must not ti
 other's models. The sign-off holds the compact outline's ports and south-edge pin order to the metal
 revision's final layout, and ``make compact-check-pins`` compares its south pins, with their layers, to
 the metal revision's committed pin order line by line, x positions aside.
+
+Low-power revision
+------------------
+
+The low-power revision (``vfe_lp``) is the metal revision with each SRAM macro but the descriptor clocked
+only in the cycles in which it is used (the plan, section Low-power revision). It takes the released die
+and slot, the released floorplan and the metal revision's ports, pins, pin order, outline, budgets,
+registers and firmware. The sign-off's frozen check holds its ports, pins, pin order and outline to the
+metal revision's final layout. For the chip it replaces the metal revision like for like, with new views
+and a lower power.
+
+Its figures are those of run lp_b_signoff, the sign-off of layout lp_b (commit 5b49f70),
+and the metal revision's are those of run signoff_10 (commit d93bf6d). Both are read at SS for setup, at
+FF for hold and at TT on the testbench's workload for power and drop.
+
+===================================  ===================================  ========================================
+Figure                               Metal revision                       Low-power revision
+===================================  ===================================  ========================================
+Power of one copy                    103.6 mW                             54.7 mW
+Macro power, with 44.0 mW macro_mw   99.1 mW                              50.6 mW
+Core clock setup slack               +112.9 ps                            +110.4 ps
+Clock-gating setup at a macro gate   no macro gate                        +216.4 ps
+Hold slack                           +5.8 ps                              +5.1 ps
+Clock skew, port skew                32.9 ps, 11.4 ps                     30.9 ps, 17.7 ps
+Clock slew at TT, registers, macros  27.3 ps, 75.7 ps                     27.1 ps, 74.5 ps
+Scan shift setup slack               +756.2 ps                            +684.8 ps
+Placed cells, cell area              28,128, 4,733.4 um2                  27,345, 4,694.4 um2
+Hold buffers                         4,192                                3,801
+Signal wire length                   463,785 um                           472,145 um
+SLVT share of cells                  1.2% (324)                           0.3% (75)
+Static drop, VDD                     2.25% at ``u_mailbox.u_mbox_in[1]``  0.85% at ``u_classifier.u_desc``
+                                     (255.46, 32.02) um                   (10.52, 122.16) um
+Static drop, VSS                     2.05%                                0.65% at ``u_mailbox.u_mbox_out[0]``
+Read and doorbell latency            5 and 5 cycles                       5 and 5 cycles
+Access and same-macro write rate     100% and 50%                         100% and 50%
+===================================  ===================================  ========================================
+
+Power
+~~~~~
+
+In the kit's macro Liberty every macro clock edge costs 1.345 pJ, whether the macro is selected or not,
+and in the metal revision all 23 macro clock pins see every edge of ``core_clk``. In the revision 22 of
+them see an edge only when their enable is high. The specification's ``macro_mw`` (3.0, 2.0 and 1.5 mW
+per 256x128, 256x64 and 64x64 macro, 44.0 mW in all) and the macro leakage do not change, so the saving
+is all in the clock pins' internal power:
+
+=================  ==========  ================  ==================
+Macro group        Gated pins  Metal revision    Low-power revision
+=================  ==========  ================  ==================
+Shadow banks       8           18.30 mW          0.41 mW
+Queue macros       4           9.15 mW           0.39 mW
+Attribute macros   2           4.58 mW           0.20 mW
+Outbound FIFO      4           9.15 mW           0.67 mW
+Inbound FIFO       4           9.15 mW           0.18 mW
+Descriptor         0           2.29 mW           2.29 mW
+=================  ==========  ================  ==================
+
+The power and drop figures rest on that Liberty behaviour and on the SRAMs' typical-only views, so they
+are estimates. An SRAM that draws little on a clock edge without a select would give the metal revision a
+lower figure and the revision a smaller saving.
+
+Static drop falls with the macros' power. The worst VDD point moved from the inbound FIFO to the
+descriptor, the one macro still clocked in every cycle. The feed points, the straps and the 3% limit per
+rail are those of section Power, and signoff/vfe_power.toml serves both designs.
+
+Timing models and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Liberty models at SS and FF are written again from the revision's own layout, and the hand-off
+constraints take their reference registers from its own database as section Constraints describes. The
+metal revision's models must not be used to time the revision, or the reverse.
+
+The 22 clock gates are ``ICGx1_ASAP7_75t_R`` cells inside the project's clock-gate wrapper, with SE on
+``scan_en`` as for every other gate of the block. Each single-port macro has one gate, and each register
+file has two, for its read and write clocks. The descriptor has none. An ICGx1 cannot drive a macro's
+clock net within the slew limit, so each gate drives the macro's channel buffer (BUFx12f), which drives
+the net as in the metal revision. The gate stands on rows beside that buffer, at most 4.64 um from it.
+Five bank clock pins read 64.2 to 74.5 ps at TT (run macro_slew), over the 60 ps that the sign-off holds
+the register clock pins to, as six do in the metal revision (up to 75.7 ps). A bank's pin sits at the
+closed north end of its channel, so the chip's clock budget for the banks should allow for that slew. ``make lp-check-gates`` checks every
+gated pin on the final layout for its own gate and buffer, with the gate within 10 um of the buffer and
+clear of halos and blockages. The worst clock-gating setup is at the gate of ``u_shadow.u_attr_w1c``,
+from ``u_tracker.busy[25]``, read on the final database with its SPEF by ``make lp-gate-timing``.
+
+The hold repair added 3,801 buffers, against 4,192 in the metal revision. The worst hold path (+5.1 ps)
+runs from ``u_intake.entry_second[191]`` into the scan input of ``entry_second[174]``, and the worst setup
+path (+110.4 ps) from ``mbox_out_ready`` to the outbound FIFO's read enable
+(``u_mailbox.u_mbox_out[0].u_rf.u_macro/ren_in``).
+
+What does not differ
+~~~~~~~~~~~~~~~~~~~~
+
+- The slot and the die, 288.36 x 144.18 um, and the released floorplan, macro places and power grid.
+- The abstract's outline and pins. ``make check-lp-views`` finds its 803 pins and the 674 lines of the
+  south-edge pin order equal to the metal revision's, with no miss. Only obstruction shapes differ (18,357
+  gone and 18,253 new), where the revision's cells and wires lie.
+- The ports and their directions, the south-edge pin order, the west pins, the budgets of section Ports
+  and budgets, and the clocks and resets of section Clocks and resets.
+- The registers and firmware of the interface specification.
+- The tables are lost in scan shift, as in the released designs. With SE on ``scan_en`` every macro gate
+  is open in shift, and the macros are written from shifting flops. Firmware reloads the tables after
+  scan as before.
+
+Views
+~~~~~
+
+``make views-lp`` writes the revision's views from build/vfe_lp/6_final.odb into build/vfe_lp/views. The
+file names are those of the other designs, so the folder tells the revision's views apart.
+
+======================  ========================================  ========================================
+File                    Contents                                  Take from
+======================  ========================================  ========================================
+``vfe.lef``             Abstract                                  views/vfe_lp
+``vfe_slow.lib``        Model at SS                               views/vfe_lp
+``vfe_fast.lib``        Model at FF                               views/vfe_lp
+``vfe_south_pins.txt``  South-edge pin order                      views/vfe_lp
+``vfe.gds``             Layout with the cells merged              build/vfe_lp/views
+``vfe.v``               Routed netlist                            build/vfe_lp/views
+``vfe.spef``            Extracted parasitics                      build/vfe_lp/views
+``vfe_func.sdc``        Constraints of the ``func`` mode          build/vfe_lp/views
+``vfe_shift.sdc``       Constraints of the ``shift`` mode         build/vfe_lp/views
+======================  ========================================  ========================================
+
+``make views-commit VIEW_BUILD=build/vfe_lp`` copies the committed four into views/vfe_lp, and the
+sign-off's rebuilt check compares them with a fresh build.

@@ -3,10 +3,10 @@ Low-power revision: layout
 
 The low-power revision is the metal revision's RTL with a clock gate in every SRAM wrapper but the
 descriptor's (the plan, section Low-power revision), laid out with the released floorplan in the
-released die. Two layouts were made, each through the project's flow on 8 threads in about four
-minutes. They differ only in a second timing repair after legalisation in the detailed-placement stage.
-The second, lp_b, passed every check of the sign-off but the two that need committed files, and is the
-revision's database.
+released die. Three layouts were made, each through the project's flow on 8 threads in about four
+minutes. lp_a and lp_b differ only in a second timing repair after legalisation in the
+detailed-placement stage, and lp_c tried a wider rule on the macro clock wires. lp_b passed every check
+of the sign-off but the two that need committed files, and is the revision's database.
 
 What we ran
 -----------
@@ -118,7 +118,7 @@ Setup at SS                 +110.4 ps, ``mbox_out_ready`` to the outbound FIFO's
 Hold at FF                  +5.1 ps, ``u_intake.entry_second[191]`` to ``entry_second[174]``'s scan input
 Fabric clock, scan shift    +657.0 ps (``ahb_haddr[5]`` to ``u_ahb_slave.state[0]``); shift +684.8 ps, both at SS
 Clock skew, port skew       30.9 ps, 17.7 ps
-Clock-pin slew              27.1 ps at TT, worst of 7,380 clock pins (limit 60 ps)
+Clock slew at TT            27.1 ps, worst of the 7,380 register clock pins (limit 60 ps)
 Frozen against vfe_metal    0 changes of ports, pins, pin order and outline
 Placed cells, cell area     27,345, 4,694.4 um2; SLVT 0.3% (75)
 Wire length                 472,145 um (M2 to M7)
@@ -159,6 +159,37 @@ draw 0.009 mW and the channel and root buffers 0.039 mW. The standard cells fell
 since the channel buffers now switch with their gates. The saving rests on the kit's macro Liberty,
 which charges 1.345 pJ on every clock edge whether or not the macro is selected, and on typical-only
 SRAM views, so the power and drop figures are estimates.
+
+Macro clock-pin slew
+--------------------
+
+The sign-off's clock check times the 7,380 register clock pins at TT (27.1 ps) and not the macros'.
+``make lp-gate-timing GATES_STAGE=final`` reads each macro clock pin at TT with the final SPEF
+(``lp/macro_slew.tcl``, run macro_slew):
+
+::
+
+  slew  u_shadow.u_bank[6].u_sram.u_macro/clk            64.2 ps at TT
+  slew  u_shadow.u_bank[5].u_sram.u_macro/clk            70.4 ps at TT
+  slew  u_shadow.u_bank[3].u_sram.u_macro/clk            71.5 ps at TT
+  slew  u_shadow.u_bank[4].u_sram.u_macro/clk            72.1 ps at TT
+  slew  u_shadow.u_bank[2].u_sram.u_macro/clk            74.5 ps at TT
+
+Every other macro pin reads 59.8 ps or less (banks 0, 1 and 7 from 54.2 ps, the rest under 45 ps). A
+bank's clock pin sits at the north end of its 86 um channel, against the die's edge, and its buffers at
+the open south end. The root buffer's output slews at about 30 ps, and the wire (1.2 kOhm, 11 fF, with a
+25 fF pin) adds the rest. The same reading of the released databases gives 75.7 ps in the frozen design,
+the ECO and the metal revision (six bank pins over 60 ps), 76.1 ps in the grade and 91.6 ps in the
+compact outline, so the gates add nothing to it.
+
+The clock-tree stage puts the triple-width rule on each SRAM clock net, but the tree builder's root
+buffer leaves that rule on the stub before it. A third layout, lp_c, gave the net that reaches each
+macro pin the rule too (an uncommitted setting). It routed with no overflow and no violations (+94.9 ps
+and +6.9 ps at global route, +110.3 ps and +5.9 ps final), but bank 2 still read 73.5 ps: the router
+laid the channel's M7 run at the default width (TAPER in the DEF), and the total resistance stayed at
+1.2 kOhm. We dropped the setting and kept lp_b. A driver nearer the pin needs rows that the released
+floorplan blocks in the channels, or the bank turned so that its pins face the open end, which changes
+the released floorplan. This stays open.
 
 Worst paths
 -----------
@@ -208,8 +239,6 @@ What failed or went unchecked
 - The channel buffers of banks 0, 1, 6 and 7 and of the queue macros ended off the channel ends (banks
   0 and 1 near (41, 98) um, the others near x 264 um), moved in the clock-tree stage together with
   their gates, as the released designs' buffers were. The gates stay within 4.64 um of their buffers.
-- The triple-width rule that the clock-tree stage gives each SRAM clock net stays on the stub from the
-  channel buffer to the tree builder's root buffer, and the long wire to the pin is routed at the
-  default width, in the released designs too. The clock-pin slew still reads 27.1 ps at TT.
+- Five bank clock pins miss the 60 ps clock slew at TT (below), as six do in the metal revision.
 - ``make views-lp`` read a hold of -1.3 ps in shift at SS under the hand-off constraints, which that
   check reports and does not judge; the sign-off's shift hold read +5.1 ps at FF and +23.2 ps at SS.

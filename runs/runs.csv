@@ -71,3 +71,5 @@ lp_a,2026-12-21,98487c1,GDS,72.7,0,6.0,0,0,4705.5,low-power revision's first lay
 lp_b,2026-12-21,5b49f70,GDS,105.9,0,5.4,0,0,4694.4,lp_a with a second repair after legalisation (place_repair_again; committed unchanged in 11c188f): placed +117.8 ps; global route +89.5 ps and +6.9 ps with no overflow; clock-gating setup +163.2 ps at global route and +216.4 ps final; 27345 cells; 3801 hold buffers (metal revision 4192); 0 detailed-route violations; the revision's database; see lp_layout.rst
 lp_b_signoff,2026-12-21,5b49f70,sign-off,110.4,0,5.1,0,0,4694.4,signoff run of lp_b on 8 threads: 29 checks passed and rebuilt (views committed in d14315c during the run) and record (no row yet) failed; power 54.7 mW against 80.0 (metal revision 103.6); setup +110.4 ps (mbox_out_ready); hold +5.1 ps at FF; skew 30.9 ps; clock slew 27.1 ps at TT; IR 0.85% and 0.65%; frozen 0 changes; mutants 30 of 30 and 19 of 20 with u_mailbox.in_read_clock_enable stuck at 1 set aside; make lp-checks and make lp-eq passed; see lp_layout.rst
 lp_proof,2026-12-21,ffcecc7,enable proof,,,,,,,make lp-proof: 38 of 38 enable assertions (22 select within enable in the gated wrappers and 16 no enable without an access or on an empty FIFO) proven by k-induction in 8 s; make lp-proof-cases: the five fault patches and the enable held high fail on the intended assertion and a missing file and a time-out fail the target; make lp-fault-cases (run at 5a1667e): the five fault patches fail the bench on hazards registers ahb_tables backpressure and forwarding
+macro_slew,2026-12-21,2f1162d,clock slew of the macro pins,,,,,,,lp/macro_slew.tcl at TT alone with each final SPEF on the builds of signoff_10 and lp_b: worst macro clock pin vfe 75.7 ps (6 pins over 60) vfe_eco 75.7 (6) vfe_metal 75.7 (6) vfe_1ghz 76.1 (4) vfe_compact 91.6 (8) vfe_lp 74.5 (5); all over 60 are bank pins at the closed north end of their 86 um channel; the sign-off's clocks check times the 7380 register clock pins (27.1 ps for vfe_lp) and passed; a triple-width rule on the net that reaches the pin (tried as lp_c) left bank 2 at 73.5 ps since the router tapers that run to the default width; see lp_layout.rst
+lp_c,2026-12-21,17a0103,GDS,110.3,0,5.9,0,0,,lp_b from the tree on with the triple-width rule also on the net that reaches each macro clock pin (an uncommitted clock-tree setting): global route +94.9 ps and +6.9 ps with no overflow; 0 detailed-route violations; bank 2's clock pin still 73.5 ps at TT since the router laid the channel's M7 run at the default width; setting dropped and lp_b kept; see lp_layout.rst
