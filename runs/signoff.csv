@@ -68,6 +68,23 @@ vfe_eco,setup_slack_ns,0.113211
 vfe_eco,synth_cells,19340
 vfe_eco,timed_endpoints,34157
 vfe_eco,wire_length_um,462721
+vfe_lp,bench_access_rate_pct,100
+vfe_lp,bench_doorbell_latency_cycles,5
+vfe_lp,bench_read_latency_cycles,5
+vfe_lp,bench_same_macro_write_rate_pct,50
+vfe_lp,cell_area_um2,4694.41
+vfe_lp,core_area_um2,40339.4
+vfe_lp,die_area_um2,41575.7
+vfe_lp,excepted_endpoints,378
+vfe_lp,exceptions,16
+vfe_lp,hold_slack_ns,0.005144
+vfe_lp,max_delays_ns,1
+vfe_lp,period_ns,1.176
+vfe_lp,power_mw,54.7208
+vfe_lp,setup_slack_ns,0.110388
+vfe_lp,synth_cells,19041
+vfe_lp,timed_endpoints,34205
+vfe_lp,wire_length_um,472145
 vfe_metal,bench_access_rate_pct,100
 vfe_metal,bench_doorbell_latency_cycles,5
 vfe_metal,bench_read_latency_cycles,5
