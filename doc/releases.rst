@@ -8,6 +8,69 @@ compares each design's main figures with those in runs/signoff.csv. In every rel
 came within 2%, ``signoff/pending`` was empty and the DRC deck ran on the same 87 of the die's 435
 windows as in the other runs.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 307bdb5. It adds a sixth design, the low-power revision ``vfe_lp``, which clocks
+each SRAM macro but the descriptor through its own clock gate (the plan, section Low-power revision). A
+clean-checkout ``make signoff`` of that commit gave SIGNOFF PASS for all six designs, with every project
+check passing and ``make eco-eq``, ``make metal-eq``, ``make speed-eq``, ``make compact-eq`` and ``make
+lp-eq`` proving the later designs' final netlists equal to their RTL (run signoff_11). ``signoff run
+--release`` then gave SIGNOFF PASS for all six (run release_1_5). The revision's figures in these notes
+are those of run signoff_11, which equal those of run lp_b_signoff, the sign-off of layout lp_b (commit
+5b49f70), and the metal revision's are those of run signoff_9.
+
+What changed in each database:
+
+- The frozen design, the ECO design, the metal revision, the 1 GHz grade and the compact outline are
+  unchanged. Their final DEF, netlist and SPEF in run signoff_11 are byte-identical to release 1.4's. The
+  flow's clock-tree stage gained the setting ``macro_clock_gates`` and its detailed-placement stage
+  ``place_repair_again``, and these designs leave both off. A rebuild of the five with the changed stages
+  gave all fifteen files byte-identical (run lp_cts_regression).
+- A sixth database, the low-power revision, is built by the project's own flow (``make lp``) from the
+  metal revision's sources with ``lp/rtl.patch`` on top, in the released floorplan. Its settings
+  (``lp/flow_settings.tcl``) place by timing, repair once more after legalisation and keep each macro's
+  gate ahead of its channel buffer in the clock tree. Its abstract, Liberty models at SS and FF and
+  south-edge pin order were written from layout lp_b and are committed in views/vfe_lp. ``make
+  check-lp-views`` finds its 803 pins and 674 pin-order lines equal to the metal revision's, with 0
+  misses, and only obstruction shapes differ (18,357 gone, 18,253 new).
+
+What else 1.5 adds:
+
+- ``make lp-checks`` runs the scan shift through every chain with the macro gates open, the four-state
+  reset on the RTL and the netlist, the final layout check, the floorplan check at 52% with its failing
+  case at 53.3%, the gate check with its failing case, the enable proof with its fault cases, the bench
+  on each fault patch, and the views comparison with its failing case. ``make lp-eq`` proves the final
+  netlist equal to the revision's own RTL, since a proof against the metal revision's RTL cannot be set
+  up (the design review, case L2).
+- ``make lp-check-gates`` checks on the final layout that each of the 22 gated macro clock pins is driven
+  through its own gate and channel buffer, with the gate within 10 um of the buffer and clear of halos
+  and blockages, and that the descriptor's pin has no gate. Its failing case moves bank 3's pin onto the
+  descriptor's clock net.
+- ``make lp-proof`` proves 38 assertions by k-induction, with the macros and the gate cell as black
+  boxes. Twenty-two hold each select within its gate's enable, and 16 hold each bank, queue and attribute
+  enable low without an access and the outbound and inbound read enables low on an empty FIFO. Five
+  fault patches each narrow one enable and must fail both the proof and the bench, and the case
+  ``stuck_read``, with the inbound read enable held high, must fail the proof. The 16 came after the
+  sign-off's sources (commit ffcecc7). They change the RTL patch under ``FORMAL`` only, and the
+  synthesised netlist is byte-identical.
+- ``make lp-gate-timing`` reports each macro clock pin with its buffers, gate and slew, the clock-gating
+  setup of each macro gate and the hold at the SRAM inputs, on a saved stage of the revision.
+- ``make signoff`` runs the six sign-off runs two at a time on half the threads each. CI runs the four
+  bench sign-offs two at a time, the enable proof with its failing cases and the revision's flow to
+  detailed placement with the floorplan check.
+
+In runs lp_b_signoff and signoff_11 the revision drew 54.7 mW at TT on the workload, against its goal of 80.0 mW, the
+plan's estimate of 55 to 58 mW and the metal revision's 103.6 mW. The macros' share fell from 99.1 to
+50.6 mW, of which 44.0 mW is the specification's ``macro_mw``. Setup was +110.4 ps at SS, hold +5.1 ps
+at FF and the worst clock-gating setup at a macro gate +216.4 ps. The static drop was 0.85% on VDD and
+0.65% on VSS. Coverage was 99.4% of lines and 98.8% of branches. The mutant draw caught 30 of 30, and 19
+of 20 control mutants with one set aside. That one holds ``u_mailbox.in_read_clock_enable`` at 1, which
+changes power only, so the bench cannot see it, and the enable proof catches it. The integration notes,
+section Low-power revision, give the other figures beside the metal revision's. These power and drop
+figures rest on the kit's macro Liberty, which charges every macro clock edge whether or not the macro is
+selected, and on the SRAMs' typical-only views, so they are estimates.
+
 Release 1.4
 -----------
 
@@ -267,6 +330,24 @@ their frozen checks. The sign-off records give no count of hold buffers. The fro
 from run hold_classes, whose layout reads the frozen design's released figures (27,663 cells, +111.8 ps
 setup and +5.8 ps hold), and the grade's 4,182 from run speed_b. They were not counted for the ECO and
 the metal revision.
+
+The low-power revision's figures are those of run lp_b_signoff, set beside the metal revision's of run
+signoff_10. Three rows come with it:
+
+- Macro power is the sign-off report's ``macro_power_mw``, at TT on the workload. It includes the
+  specification's ``macro_mw``, which the per-instance table leaves out. That is 44.0 mW at 850 MHz
+  and is scaled by 1,000 / 850 in the 1 GHz grade.
+- Clock-gating setup at the macro gates is the worst slack at SS into the enable of any of the 22 macro
+  gates, as ``make lp-gate-timing GATES_STAGE=final`` reads it on the final database with its SPEF. The
+  other designs have no macro gate.
+- Clock slew at TT gives two figures. The first is the sign-off's clocks check, the worst of the 7,380
+  register clock pins against 60 ps (in run lp_b_signoff ``u_csr.response_error``). That check does not
+  time the macro clock pins, so the second is the worst macro clock pin at TT, read alone at that corner
+  with each final SPEF by ``lp/macro_slew.tcl`` (``make lp-gate-timing GATES_STAGE=final`` for the
+  revision, run macro_slew for every design). Bank clock pins read over 60 ps in every design.
+
+The revision's 3,801 hold buffers are counted on its final database by ``make lp-gate-timing``. The plan,
+section Low-power revision, gives 4,192 for the metal revision's final netlist of run signoff_10.
 
 Figures that rest on the SRAMs' typical-only views (IR drop, power, paths through the macros) are
 estimates. The planned size was corrected to the measured count, since the tracker depth moves it by at
