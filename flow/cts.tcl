@@ -88,7 +88,7 @@ foreach inst [$block getInsts] {
       }
       $iterm disconnect
       if {$gate ne "NULL"} {
-        dict set gated_pins [$gate getName] $iterm
+        dict lappend gated_pins [$gate getName] $iterm
       } else {
         dict lappend macro_pins [$inst getName] $iterm
       }
@@ -132,12 +132,12 @@ dict for {name pins} $macro_pins {
   puts [format "Clock tree: %s clocked from a buffer at (%.1f, %.1f)" $name $x $y]
 }
 
-dict for {gate_name iterm} $gated_pins {
+dict for {gate_name pins} $gated_pins {
   set gate [$block findInst $gate_name]
-  lassign [channel_buffer [list $iterm] [[$gate findITerm GCLK] getNet]] x y
+  lassign [channel_buffer $pins [[$gate findITerm GCLK] getNet]] x y
   $gate setLocation [expr {round(($x - 2.4) * $dbu)}] [expr {round($y * $dbu)}]
   puts [format "Clock tree: %s/%s clocked from %s through a buffer at (%.1f, %.1f)" \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $gate_name $x $y]
+    [[[lindex $pins 0] getInst] getName] [join [lmap pin $pins {[$pin getMTerm] getName}] ,] $gate_name $x $y]
 }
 
 # CLOCK TREE
