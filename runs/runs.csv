@@ -76,3 +76,4 @@ lp_c,2026-12-21,17a0103,GDS,110.3,0,5.9,0,0,,lp_b from the tree on with the trip
 ci_307bdb5,2026-12-21,307bdb5,CI,,,,,,,.ci/run with an empty HOME on 4 threads in a clean clone of release 1.5's commit beside the release build on 8 threads: make ci passed (exit 0) in 20 min 23 s; the four bench sign-offs two at a time; the enable proof 38 of 38 with its eight failing cases (five fault patches the enable held high a missing file and a time-out); the revision's flow to detailed placement with its floorplan check at 52.04%; every earlier case passed
 signoff_11,2026-12-21,307bdb5,sign-off of vfe vfe_eco vfe_metal vfe_1ghz vfe_compact and vfe_lp,110.4,0,5.1,0,0,4694.4,clean checkout beside the lock in 250 min on 8 threads with the six sign-off runs two at a time (release runs and CI beside it); SIGNOFF PASS vfe (29 checks) vfe_eco (30) vfe_metal (30) vfe_1ghz (30) vfe_compact (30) and vfe_lp (30; power 54.7 mW against 80.0; setup +110.4 ps; hold +5.1 ps; IR 0.85% and 0.65%); the five released designs byte-identical to release 1.4 and vfe_lp's final DEF netlist and SPEF equal to lp_b's; project checks passed on all six; make eco-eq metal-eq speed-eq compact-eq and lp-eq EQUIVALENT; release 1.5; see signoff_11.rst
 release_1_5,2026-12-21,307bdb5,release sign-off of vfe vfe_eco vfe_metal vfe_1ghz vfe_compact and vfe_lp,110.4,0,5.1,0,0,4694.4,signoff run --release on the builds of signoff_11; SIGNOFF PASS vfe (30 checks) vfe_eco (31) vfe_metal (31) vfe_1ghz (31) vfe_compact (31) and vfe_lp (31); record check within 2%; see release_1_5.rst
+cts_regroup,2026-12-22,0919984,GDS of all six designs,,,,,,,after release 1.5 the clock-tree stage groups gated macro pins by gate as a list; make final speed-final compact-final lp-final eco-final metal-final on 8 threads reran the clock-tree stage of the four flow-built designs with identical databases; all eighteen final DEF netlist and SPEF files byte-identical to signoff_11's
