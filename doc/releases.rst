@@ -328,8 +328,8 @@ the last row, which leave out taps, fill and decaps, as the final layout check c
 The die is the one that the locked limits hold, 288.36 x 144.18 um. The later designs keep its outline by
 their frozen checks. The sign-off records give no count of hold buffers. The frozen design's 4,192 are
 from run hold_classes, whose layout reads the frozen design's released figures (27,663 cells, +111.8 ps
-setup and +5.8 ps hold), and the grade's 4,182 from run speed_b. They were not counted for the ECO and
-the metal revision.
+setup and +5.8 ps hold), and the grade's 4,182 from run speed_b. The ECO's and the metal revision's 4,192 are the cells named as hold
+buffers in their final DEFs of run signoff_11, byte-identical to release 1.4's.
 
 The low-power revision's figures are those of run lp_b_signoff, set beside the metal revision's of run
 signoff_10. Three rows come with it:
