@@ -63,43 +63,71 @@ detailed_placement
 
 # SRAM CLOCK BUFFERS
 # Left on core_clk, the SRAM clock pins would get a tree of their own, balanced apart from the
-# registers. Each macro gets a buffer at the open end of its channel instead, up to 86 um from
-# its 25 fF pin; the tree builder takes the buffer for a gate and balances it with the registers.
-# A FIFO whose north end lies within the band's halo gets its buffer at the south end.
+# registers. Each macro gets a buffer at the open end of its channel instead; the tree builder takes
+# the buffer for a gate and balances it with the registers. A FIFO whose north end lies within the
+# band's halo gets its buffer at the south end.
+#
+# A clock pin at the closed end of its channel has its own driver there since the floorplan (a
+# sram_clock_driver cell, fixed on the channel's window row): the channel buffer then drives that
+# driver's input, and the run up the channel becomes a net between two buffers, with a pin net of a
+# few um.
 #
 # With macro_clock_gates set, a pin that a clock gate drives keeps its gate. The pin gets its own buffer
 # as above, the gate drives that buffer and is moved beside it, on rows at the open end of the channel.
 if {![info exists macro_clock_gates]} {
   set macro_clock_gates 0
 }
+
+# The input that the channel buffer takes over for a macro clock pin: the pin itself, or the input of
+# its closed-end driver.
+proc clock_input {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return $iterm
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match sram_clock_driver_* [[$driver getInst] getName]]} {
+      return [[$driver getInst] findITerm A]
+    }
+  }
+  return $iterm
+}
+
 set macro_pins [dict create]
 set gated_pins [dict create]
+set closed_end_drivers {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+      set input [clock_input $iterm]
       set gate NULL
-      if {$macro_clock_gates && [$iterm getNet] ne "NULL"} {
-        foreach driver [[$iterm getNet] getITerms] {
+      if {$macro_clock_gates && [$input getNet] ne "NULL"} {
+        foreach driver [[$input getNet] getITerms] {
           if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
             set gate [$driver getInst]
           }
         }
       }
-      $iterm disconnect
+      if {$input ne $iterm} {
+        [$input getInst] setDoNotTouch 0
+        lappend closed_end_drivers [$input getInst]
+      }
+      $input disconnect
       if {$gate ne "NULL"} {
-        dict lappend gated_pins [$gate getName] $iterm
+        dict lappend gated_pins [$gate getName] [list $iterm $input]
       } else {
-        dict lappend macro_pins [$inst getName] $iterm
+        dict lappend macro_pins [$inst getName] [list $iterm $input]
       }
     }
   }
 }
 
-# The first pin's place decides the buffer's: beside the pin's x, at the channel's open end.
+# The first pin's place decides the buffer's: beside the pin's x, at the channel's open end. Each entry
+# of pins is a macro clock pin and the input that the buffer drives for it.
 proc channel_buffer {pins source_net} {
-  set box [[[lindex $pins 0] getInst] getBBox]
-  set pin_box [[lindex $pins 0] getBBox]
+  set box [[[lindex $pins 0 0] getInst] getBBox]
+  set pin_box [[lindex $pins 0 0] getBBox]
   set x [um [$pin_box xMin]]
   if {[um [$box yMin]] > $::band_bottom - 1.0} {
     set y [expr {$::band_bottom - $::halo - 0.3}]
@@ -116,8 +144,8 @@ proc channel_buffer {pins source_net} {
   set net [odb::dbNet_create $::block "sram_clock_$index"]
   [$buffer findITerm A] connect $source_net
   [$buffer findITerm Y] connect $net
-  foreach iterm $pins {
-    $iterm connect $net
+  foreach pin $pins {
+    [lindex $pin 1] connect $net
   }
   lappend ::sram_buffers $buffer
   lappend ::sram_nets $net
@@ -137,8 +165,13 @@ dict for {gate_name pins} $gated_pins {
   lassign [channel_buffer $pins [[$gate findITerm GCLK] getNet]] x y
   $gate setLocation [expr {round(($x - 2.4) * $dbu)}] [expr {round($y * $dbu)}]
   puts [format "Clock tree: %s/%s clocked from %s through a buffer at (%.1f, %.1f)" \
-    [[[lindex $pins 0] getInst] getName] [join [lmap pin $pins {[$pin getMTerm] getName}] ,] $gate_name $x $y]
+    [[[lindex $pins 0 0] getInst] getName] [join [lmap pin $pins {[[lindex $pin 0] getMTerm] getName}] ,] $gate_name $x $y]
 }
+
+foreach driver $closed_end_drivers {
+  $driver setDoNotTouch 1
+}
+puts "Clock tree: [llength $closed_end_drivers] macro clock pins driven from the closed end of their channel"
 
 # CLOCK TREE
 estimate_parasitics -placement
@@ -192,13 +225,11 @@ set ::clock_tree_built 1
 read_constraints
 
 # TIMING REPAIR
-estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin 10
-
 # The placement estimate prices the SRAM clock nets at a plain M5 width, twice their routed
 # delay on the triple-width rule, so the macros' clock reads 20 ps late here. Hold at the SRAM
-# inputs is left to the global-route stage, whose estimate follows the rule.
+# inputs is left to the global-route stage, whose estimate follows the rule. The setup repair
+# mends hold too, so the exception is in place before it: without it, the respun frozen design
+# took three hold buffers onto mbox_out_ready's stem for the FIFO read enables.
 set sram_inputs {}
 foreach pin [get_pins -of_objects [get_cells * -filter {ref_name =~ fake*}] -filter {direction == input}] {
   if {[get_property $pin lib_pin_name] ni {clk wclk rclk}} {
@@ -206,6 +237,9 @@ foreach pin [get_pins -of_objects [get_cells * -filter {ref_name =~ fake*}] -fil
   }
 }
 set_false_path -hold -to $sram_inputs
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10
 
 # A hold margin just under 0 mends the ends that miss and pads none that meet; the margin for the
 # wires to come is kept on global routes. The setup margin keeps hold buffers off a stem that a

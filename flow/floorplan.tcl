@@ -87,12 +87,14 @@ if {!$queues_in_band} {
 }
 
 fix_macros
-block_channels $channels
 
 # SCAN FLOPS, TAPS, GRID
 source [file dirname [info script]]/scan_swap.tcl
 
 insert_taps $halo
+
+# CLOSED-END CLOCK DRIVERS AND CHANNEL BLOCKAGES
+block_channels [clock_windows $channels $halo]
 
 source [file dirname [info script]]/pdn.tcl
 

@@ -317,3 +317,139 @@ proc insert_taps {halo} {
     -halo_width_x $halo -halo_width_y $halo \
     -row_min_width 14.0
 }
+
+# CLOSED-END CLOCK DRIVERS
+# A band macro's clock pin is its top signal pin (clk 0.4 um under the macro's north edge, over we_in
+# and ce_in, with the address pins under them), so in a channel that ends at the core's north edge it
+# lies at the closed end, up to 86 um from the open end where the clock tree reaches the channel. Each
+# such channel gets one row segment near its closed end, between the address pins and we_in, within
+# 3 um of the clock pins. The segment spans the channel less a halo on each side, crosses the M9 strap
+# pair over the channel, and holds, all FIXED: a tap at each end, one BUFx12f for each clock pin at that
+# end (the west pin's at the west end), and fill in the sites between. Each buffer drives its own pin,
+# and its input takes the net that the pin had, so that the clock tree later reaches the buffer in
+# place of the pin. The channel's blockage is cut around the segment, since a hard blockage over fixed
+# cells fails the placement check; the segment has no free site left.
+set window_boxes {}
+set clock_drivers {}
+
+proc clock_pins_at_end {box} {
+  lassign $box x1 y1 x2 y2
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+      set pin [$iterm getBBox]
+      set x [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+      set y [um [$pin yMin]]
+      if {$x > $x1 - 0.1 && $x < $x2 + 0.1 && $y > $y2 - 3.0 && $y < $y2} {
+        lappend found [list $x $y $iterm]
+      }
+    }
+  }
+  return [lsort -real -index 0 $found]
+}
+
+proc place_window_cell {master_name name x y orient} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] $name]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus FIRM
+  $inst setSourceType TIMING
+  return $inst
+}
+
+# Returns the channels' blockage boxes: each channel with a window is cut into the parts under and over
+# its row segment. With closed_end_drivers set to 0 (the structure of release 1.5) the channels stay whole.
+proc clock_windows {channels halo} {
+  if {[info exists ::closed_end_drivers] && !$::closed_end_drivers} {
+    return $channels
+  }
+  set site [[lindex [$::block getRows] 0] getSite]
+  set site_width [um [$site getWidth]]
+  set cap TAPCELL_ASAP7_75t_L
+  set driver_master BUFx12f_ASAP7_75t_L
+  set cap_width [um [[[ord::get_db] findMaster $cap] getWidth]]
+  set driver_width [um [[[ord::get_db] findMaster $driver_master] getWidth]]
+  set boxes {}
+  foreach box $channels {
+    lassign $box x1 y1 x2 y2
+    set pins [expr {$y2 > $::core_top - 1.0 ? [clock_pins_at_end $box] : {}}]
+    if {![llength $pins]} {
+      lappend boxes $box
+      continue
+    }
+    if {[llength $pins] > 2} {
+      error [format "%d clock pins at the closed end of the channel at x %.2f um" [llength $pins] $x1]
+    }
+    # The row's top stays 0.6 um under the lowest clock pin, which puts it under we_in (0.58 um under
+    # clk); no other signal pin of the two macros may lie beside the row or between it and the pins.
+    set pin_y [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1}]]
+    set row_index [expr {int(floor(($pin_y - 0.6 - $::core_bottom) / $::row_height + 1e-6)) - 1}]
+    set row_y [expr {$::core_bottom + $row_index * $::row_height}]
+    foreach pin $pins {
+      set macro [[lindex $pin 2] getInst]
+      foreach iterm [$macro getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] in {clk wclk rclk we_in ce_in}} continue
+        if {[um [[$iterm getBBox] yMax]] > $row_y - 0.05} {
+          error [format "%s/%s lies beside the clock window at y %.3f um" [$macro getName] [[$iterm getMTerm] getName] $row_y]
+        }
+      }
+    }
+    set first [expr {int(ceil(($x1 + $halo - $::core_left) / $site_width - 1e-6))}]
+    set last [expr {int(floor(($x2 - $halo - $::core_left) / $site_width + 1e-6))}]
+    set sites [expr {$last - $first}]
+    set left [expr {$::core_left + $first * $site_width}]
+    set right [expr {$::core_left + $last * $site_width}]
+    set orient [expr {$row_index % 2 ? "MX" : "R0"}]
+    set index [llength $::window_boxes]
+    set name "sram_clock_window_$index"
+    odb::dbRow_create $::block $name $site [expr {round($left * $::dbu)}] [expr {round($row_y * $::dbu)}] \
+      $orient HORIZONTAL $sites [$site getWidth]
+
+    # Taps at both ends, the drivers inside them, fill between.
+    place_window_cell $cap ${name}_tap_west $left $row_y $orient
+    place_window_cell $cap ${name}_tap_east [expr {$right - $cap_width}] $row_y $orient
+    set spans {}
+    foreach pin $pins side {west east} {
+      if {$pin eq ""} break
+      lassign $pin pin_x pin_y iterm
+      if {[llength $pins] == 1 && abs($pin_x - $x2) < abs($pin_x - $x1)} {
+        set side east
+      }
+      set x [expr {$side eq "west" ? $left + $cap_width : $right - $cap_width - $driver_width}]
+      set driver_name [format "sram_clock_driver_%d" [llength $::clock_drivers]]
+      set driver [place_window_cell $driver_master $driver_name $x $row_y $orient]
+      set source [$iterm getNet]
+      $iterm disconnect
+      if {$source ne "NULL"} {
+        [$driver findITerm A] connect $source
+      }
+      set net [odb::dbNet_create $::block [format "sram_clock_pin_%d" [llength $::clock_drivers]]]
+      $net setSigType CLOCK
+      [$driver findITerm Y] connect $net
+      $iterm connect $net
+      $driver setDoNotTouch 1
+      $net setDoNotTouch 1
+      lappend ::clock_drivers $driver
+      lappend spans [list $x [expr {$x + $driver_width}]]
+      puts [format "Clock window %d: %s/%s driven by %s at (%.2f, %.2f), pin at (%.2f, %.2f)" $index \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] $driver_name $x $row_y $pin_x $pin_y]
+    }
+    set x [expr {$left + $cap_width}]
+    set fill 0
+    foreach span [concat [lsort -real -index 0 $spans] [list [list [expr {$right - $cap_width}] 0]]] {
+      lassign $span start end
+      while {$x < $start - 1e-6} {
+        set master [expr {$start - $x >= 0.108 - 1e-6 ? "FILLER_ASAP7_75t_L" : "FILLERxp5_ASAP7_75t_L"}]
+        place_window_cell $master ${name}_fill_$fill $x $row_y $orient
+        set x [expr {$x + ($master eq "FILLER_ASAP7_75t_L" ? 0.108 : 0.054)}]
+        incr fill
+      }
+      set x [expr {max($x, $end)}]
+    }
+    lappend ::window_boxes [list $left $row_y $right [expr {$row_y + $::row_height}]]
+    lappend boxes [list $x1 $y1 $x2 $row_y] [list $x1 [expr {$row_y + $::row_height}] $x2 $y2]
+  }
+  return $boxes
+}
