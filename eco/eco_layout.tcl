@@ -33,19 +33,17 @@ foreach inst [$block getInsts] {
   lappend frozen_cells $inst
 }
 
-# Only the new cells are legalised: every frozen cell is locked around the legaliser, and macros and
-# taps are then firm again.
+# Only the new cells are legalised: every frozen cell is locked around the legaliser and then gets its
+# own status back, so that macros, taps and the fixed clock drivers of the channel windows stay fixed.
 proc legalise_new_cells {} {
+  set status {}
   foreach inst $::frozen_cells {
+    lappend status [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
   detailed_placement
-  foreach inst $::frozen_cells {
-    if {[[$inst getMaster] isBlock] || [string match TAPCELL* [[$inst getMaster] getName]]} {
-      $inst setPlacementStatus FIRM
-    } else {
-      $inst setPlacementStatus PLACED
-    }
+  foreach inst $::frozen_cells was $status {
+    $inst setPlacementStatus $was
   }
 }
 

@@ -63,20 +63,20 @@ foreach inst $held {
 }
 repair_timing -hold -hold_margin 4 -hold_missed_only {*}$local_only
 
-# Resized and new cells are legalised; every other cell stays locked.
+# Resized and new cells are legalised; every other cell stays locked and then gets its own status back.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
   if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
   if {[dict exists $before $name] && [dict get $before $name] eq [$master getName]} {
+    lappend locked $inst [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+foreach {inst was} $locked {
+  $inst setPlacementStatus $was
 }
 check_placement -verbose
 

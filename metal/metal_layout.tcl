@@ -261,10 +261,11 @@ set run_fixed [new_net metal_net_doorbell_run_checked]
 set applied_point [driver_point $applied_n]
 use_spare [take_spare doorbell OR2 $applied_point] "check kept" [list A $doorbell_n B $disable_far Y $keep_n]
 
-# The gated doorbell's most critical load is an AND2 on the queue rows' write data, whose other
-# input has far more slack. Since (applied_n AND keep_n) AND other equals applied_n AND (other AND
-# keep_n), that input is gated instead, and the critical pin stays on the ECO's net. The other loads
-# take the gated net.
+# The gated doorbell's most critical AND2 load sits on the queue rows' write data, whose other input
+# has far more slack. Since (applied_n AND keep_n) AND other equals applied_n AND (other AND keep_n),
+# that input is gated instead, and the critical pin stays on the ECO's net. The other loads take the
+# gated net. A load of another kind with less slack (an inverter read 140.7 ps against the AND2's
+# 173.3 in one respun trial) takes the gated net with the rest.
 read_spef [file rootname $::env(FLOW_INPUT)].spef
 set critical ""
 set critical_slack 0
@@ -277,15 +278,16 @@ foreach iterm [$applied_n getITerms] {
   set slack [get_property [lindex $paths 0] slack]
   puts [format "metal: gated doorbell load %s/%s, setup slack %.1f ps" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] $slack]
+  if {![string match AND2x* [[[$iterm getInst] getMaster] getName]]} continue
   if {$critical eq "" || $slack < $critical_slack} {
     set critical $iterm
     set critical_slack $slack
   }
 }
-set critical_inst [$critical getInst]
-if {![string match AND2x* [[$critical_inst getMaster] getName]]} {
-  error "metal: the critical load [$critical_inst getName] of the gated doorbell is no AND2"
+if {$critical eq ""} {
+  error "metal: the gated doorbell has no AND2 load"
 }
+set critical_inst [$critical getInst]
 set sibling [$critical_inst findITerm [expr {[[$critical getMTerm] getName] eq "A" ? "B" : "A"}]]
 set sibling_fixed [new_net metal_net_doorbell_write_gate]
 use_spare [take_spare doorbell AND2 [centre [$critical_inst getBBox]]] "gated doorbell, write data" \
