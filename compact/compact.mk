@@ -6,7 +6,7 @@ COMPACT_BUILD := build/vfe_compact
 COMPACT_FLOW = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) SYNTH_DIR=$(COMPACT_BUILD)/synth \
     FLOW_SETTINGS=compact/flow_settings.tcl STAGE_SCRIPT_floorplan=compact/floorplan.tcl RTL_FILES="$(METAL_PATCHED_RTL)"
 
-.PHONY: compact compact-synth compact-floorplan compact-place compact-route compact-final compact-image
+.PHONY: compact compact-synth compact-floorplan compact-place compact-global-route compact-route compact-final compact-image
 
 compact: compact-final
 
@@ -18,6 +18,9 @@ compact-floorplan: metal-src
 
 compact-place: metal-src
 	@$(COMPACT_FLOW) place
+
+compact-global-route: metal-src
+	@$(COMPACT_FLOW) global-route
 
 compact-route: metal-src
 	@$(COMPACT_FLOW) route

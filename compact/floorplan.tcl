@@ -122,12 +122,14 @@ foreach mouth $mouths {
 }
 
 fix_macros
-block_channels $channels
 
 # SCAN FLOPS, TAPS, GRID
 source [file dirname [info script]]/../flow/scan_swap.tcl
 
 insert_taps $halo
+
+# CLOSED-END CLOCK DRIVERS AND CHANNEL BLOCKAGES
+block_channels [clock_windows $channels $halo]
 
 source [file dirname [info script]]/../flow/pdn.tcl
 

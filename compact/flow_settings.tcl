@@ -13,3 +13,8 @@ set place_port_options {}
 # path past its budget.
 set strip_cap 75
 set spread_density 0.60
+
+# GLOBAL ROUTE
+# With 6 ps of hold in hand on global routes, routing took an outbound FIFO's write data (wdata_in[40])
+# to +1.9 ps in the flow and -0.7 ps at sign-off in the respun outline, so hold keeps 10 ps here.
+set grt_hold_margin 10
