@@ -13,6 +13,8 @@ PORT_GATES = {'rclk': 'u_read_gate', 'wclk': 'u_write_gate'}
 FREE_MACRO = 'u_classifier.u_desc.u_macro'
 PIN_COUNT = 23
 GATE_REACH = 10.0  # um, Manhattan, centre to centre
+DRIVER_REACH = 5.0  # um, Manhattan, driver centre to pin centre
+DRIVER_PREFIX = 'sram_clock_driver_'
 HALO = 2.0  # um
 ROW_FLIPS = {'N': ('N', 'FN'), 'FS': ('FS', 'S'), 'S': ('S', 'FS'), 'FN': ('FN', 'N')}
 
@@ -39,7 +41,7 @@ def read_lefs(folder):
                 if not words:
                     continue
                 if words[0] == 'MACRO' and len(words) > 1:
-                    master = {'size': None, 'block': False, 'directions': {}}
+                    master = {'size': None, 'block': False, 'directions': {}, 'shapes': {}}
                     masters[words[1]] = master
                     pin = None
                 elif master is None:
@@ -52,6 +54,11 @@ def read_lefs(folder):
                     pin = words[1]
                 elif words[0] == 'DIRECTION' and pin is not None:
                     master['directions'][pin] = words[1].rstrip(';')
+                elif words[0] == 'RECT' and pin is not None and len(words) >= 5:
+                    box = tuple(float(value) for value in words[1:5])
+                    known = master['shapes'].get(pin, box)
+                    master['shapes'][pin] = (min(known[0], box[0]), min(known[1], box[1]),
+                                             max(known[2], box[2]), max(known[3], box[3]))
                 elif words[0] == 'END' and len(words) > 1 and words[1] == pin:
                     pin = None
     return masters
@@ -136,7 +143,7 @@ def read_def(path):
             if keyword == 'UNITS' and len(words) >= 4:
                 layout.scale = float(words[3])
             elif keyword == 'ROW' and len(words) >= 12:
-                layout.rows.append((int(words[3]), int(words[4]), words[5], int(words[7]), int(words[11])))
+                layout.rows.append((int(words[3]), int(words[4]), words[5], int(words[7]), int(words[11]), words[1]))
             elif keyword == 'COMPONENTS':
                 for text in statements(lines, 'COMPONENTS'):
                     words = text.split()
@@ -206,6 +213,22 @@ class Design:
         scale = self.layout.scale
         return (x / scale, y / scale, x / scale + width, y / scale + height)
 
+    def pin_centre(self, instance, name):
+        # Mirrored placements only: the macros are never rotated.
+        master, status, x, y, orient = self.layout.components[instance]
+        shape = self.masters[master]['shapes'].get(name)
+        if shape is None:
+            raise Unreadable('no shape for pin %s of %s in the LEFs' % (name, master))
+        if orient not in ('N', 'S', 'FN', 'FS'):
+            raise Unreadable('%s is placed %s, which the check does not read' % (instance, orient))
+        width, height = self.masters[master]['size']
+        px, py = (shape[0] + shape[2]) / 2, (shape[1] + shape[3]) / 2
+        if orient in ('S', 'FN'):
+            px = width - px
+        if orient in ('S', 'FS'):
+            py = height - py
+        return (x / self.layout.scale + px, y / self.layout.scale + py)
+
 
 def show(pin):
     return 'port %s' % pin[1] if pin[0] == 'PIN' else '%s/%s' % pin
@@ -226,22 +249,104 @@ def overlaps(first, second):
 
 
 # CHECKS
+def seat(design, instance):
+    x, y, orient = design.layout.components[instance][2:]
+    box = design.box(instance)
+    width = round((box[2] - box[0]) * design.layout.scale)
+    for row_x, row_y, row_orient, count, step, name in design.layout.rows:
+        if row_y == y and row_x <= x and x + width <= row_x + count * step and (x - row_x) % step == 0 \
+                and orient in ROW_FLIPS.get(row_orient, (row_orient,)):
+            return name
+    return None
+
+
+def placement_misses(design, instance, role, macro_boxes):
+    misses = []
+    scale = design.layout.scale
+    box = design.box(instance)
+    x, y, orient = design.layout.components[instance][2:]
+    if seat(design, instance) is None:
+        misses.append('%s %s at (%.3f, %.3f) %s sits on no row' % (role, instance, x / scale, y / scale, orient))
+    for name, macro_box in macro_boxes:
+        grown = (macro_box[0] - HALO, macro_box[1] - HALO, macro_box[2] + HALO, macro_box[3] + HALO)
+        if overlaps(box, grown):
+            misses.append('%s %s overlaps %s or its %.0f um halo' % (role, instance, name, HALO))
+    for blockage in design.layout.blockages:
+        if overlaps(box, tuple(value / scale for value in blockage)):
+            misses.append('%s %s lies in the placement blockage (%.3f %.3f) (%.3f %.3f)'
+                          % ((role, instance) + tuple(value / scale for value in blockage)))
+    return misses
+
+
+def check_driver(design, macro, port, net, macro_boxes):
+    # Returns the misses, the closed-end driver (None if the pin has none), the net behind it and its
+    # distance from the pin. A pin without a driver hands its own net back unchecked.
+    drivers, loads = design.split(net)
+    if len(drivers) != 1 or drivers[0][0] == 'PIN' or not drivers[0][0].startswith(DRIVER_PREFIX):
+        return [], None, net, None
+    driver = drivers[0][0]
+    misses = []
+    master = design.master(driver)
+    if drivers[0][1] != 'Y' or not master.startswith('BUFx12f'):
+        misses.append('closed-end driver %s drives the pin from %s/%s, not from a BUFx12f' % (driver, master, drivers[0][1]))
+    if loads != [(macro, port)]:
+        misses.append('closed-end driver %s is shared: its net %s loads %s' % (driver, net, describe(design, loads)))
+
+    # place
+    status = design.layout.components[driver][1]
+    distance = None
+    if status not in ('PLACED', 'FIXED'):
+        misses.append('closed-end driver %s is %s' % (driver, status.lower()))
+    else:
+        if status != 'FIXED':
+            misses.append('closed-end driver %s is %s, not fixed' % (driver, status.lower()))
+        box = design.box(driver)
+        middle, pin = centre(box), design.pin_centre(macro, port)
+        distance = abs(middle[0] - pin[0]) + abs(middle[1] - pin[1])
+        if distance > DRIVER_REACH:
+            misses.append('closed-end driver %s is %.2f um from the pin, over %.0f um' % (driver, distance, DRIVER_REACH))
+
+        # The channel is the one that the pin faces, so the driver must lie wholly on the pin's side of
+        # its macro; the halo check below keeps it off the facing macro.
+        macro_box = design.box(macro)
+        west = pin[0] < (macro_box[0] + macro_box[2]) / 2
+        if (box[2] > macro_box[0]) if west else (box[0] < macro_box[2]):
+            misses.append('closed-end driver %s is not in the channel %s of %s' % (driver, 'west' if west else 'east', macro))
+        misses += placement_misses(design, driver, 'closed-end driver', macro_boxes)
+
+    # input
+    source = design.layout.pin_net.get((driver, 'A'))
+    if source is None:
+        misses.append('closed-end driver %s has no input net' % driver)
+        return misses, driver, None, distance
+    others = [pin for pin in design.split(source)[1] if pin != (driver, 'A')]
+    if others:
+        misses.append('closed-end driver %s input net %s also loads %s' % (driver, source, describe(design, others)))
+    return misses, driver, source, distance
+
+
 def check_gated(design, macro, port, clock, macro_boxes):
     misses = []
-    found = {'gate': '-', 'buffer': '-', 'distance': None}
+    found = {'gate': '-', 'buffer': '-', 'driver': None, 'reach': None, 'distance': None}
     net = design.layout.pin_net.get((macro, port))
     if net is None:
         return ['is on no net'], found
 
-    # channel buffer
+    # closed-end driver
     drivers, loads = design.split(net)
     strays = [pin for pin in loads if pin[0] != macro or pin[1] not in MACRO_CLOCK_PINS[design.master(macro)]]
     if strays:
         misses.append('net %s also loads %s' % (net, describe(design, strays)))
+    driver_misses, found['driver'], net, found['reach'] = check_driver(design, macro, port, net, macro_boxes)
+    misses += driver_misses
+    if net is None:
+        return misses, found
 
+    # channel buffer
     # The tree builder puts a root buffer (clkbuf_*) on a long channel net, as in the released designs.
     # It is reported and walked through, so that the channel buffer and gate behind are still checked.
     # Any other buffer there is a miss.
+    drivers, loads = design.split(net)
     inserted = []
     while len(drivers) == 1 and drivers[0][0] != 'PIN' and drivers[0][1] == 'Y' \
             and re.match(r'(BUF|INV)', design.master(drivers[0][0])) \
@@ -291,29 +396,12 @@ def check_gated(design, macro, port, clock, macro_boxes):
     if design.layout.components[gate][1] not in ('PLACED', 'FIXED'):
         misses.append('gate %s is %s' % (gate, design.layout.components[gate][1].lower()))
         return misses, found
-    gate_box = design.box(gate)
-    gate_centre, buffer_centre = centre(gate_box), centre(design.box(buffer))
+    gate_centre, buffer_centre = centre(design.box(gate)), centre(design.box(buffer))
     distance = abs(gate_centre[0] - buffer_centre[0]) + abs(gate_centre[1] - buffer_centre[1])
     found['distance'] = distance
     if distance > GATE_REACH:
         misses.append('gate %s is %.2f um from buffer %s, over %.0f um' % (gate, distance, buffer, GATE_REACH))
-
-    scale = design.layout.scale
-    x, y, orient = design.layout.components[gate][2:]
-    width = round((gate_box[2] - gate_box[0]) * scale)
-    seated = any(row_y == y and row_x <= x and x + width <= row_x + count * step and (x - row_x) % step == 0
-                 and orient in ROW_FLIPS.get(row_orient, (row_orient,))
-                 for row_x, row_y, row_orient, count, step in design.layout.rows)
-    if not seated:
-        misses.append('gate %s at (%.3f, %.3f) %s sits on no row' % (gate, x / scale, y / scale, orient))
-    for name, box in macro_boxes:
-        grown = (box[0] - HALO, box[1] - HALO, box[2] + HALO, box[3] + HALO)
-        if overlaps(gate_box, grown):
-            misses.append('gate %s overlaps %s or its %.0f um halo' % (gate, name, HALO))
-    for blockage in design.layout.blockages:
-        if overlaps(gate_box, tuple(value / scale for value in blockage)):
-            misses.append('gate %s lies in the placement blockage (%.3f %.3f) (%.3f %.3f)'
-                          % ((gate,) + tuple(value / scale for value in blockage)))
+    misses += placement_misses(design, gate, 'gate', macro_boxes)
     return misses, found
 
 
@@ -339,9 +427,9 @@ def trace_clock(design, net, clock):
         net = design.layout.pin_net.get((instance, 'A'))
 
 
-def check_free(design, macro, port, clock):
+def check_free(design, macro, port, clock, macro_boxes):
     misses = []
-    found = {'gate': 'free', 'buffer': '-', 'distance': None}
+    found = {'gate': 'free', 'buffer': '-', 'driver': None, 'reach': None, 'distance': None}
     net = design.layout.pin_net.get((macro, port))
     if net is None:
         return ['is on no net'], found
@@ -349,8 +437,13 @@ def check_free(design, macro, port, clock):
     strays = [pin for pin in loads if pin[0] != macro]
     if strays:
         misses.append('net %s also loads %s' % (net, describe(design, strays)))
+    driver_misses, found['driver'], source, found['reach'] = check_driver(design, macro, port, net, macro_boxes)
+    misses += driver_misses
+    if source is None:
+        return misses, found
+    drivers = design.split(source)[0]
     if len(drivers) != 1 or drivers[0][0] == 'PIN' or not design.master(drivers[0][0]).startswith('BUF'):
-        misses.append('net %s is driven by %s, not by one buffer' % (net, describe(design, drivers)))
+        misses.append('net %s is driven by %s, not by one buffer' % (source, describe(design, drivers)))
         return misses, found
     found['buffer'] = drivers[0][0]
     miss, stages = trace_clock(design, net, clock)
@@ -383,7 +476,7 @@ def main():
         for macro in macros:
             for port in MACRO_CLOCK_PINS[design.master(macro)]:
                 if macro == FREE_MACRO:
-                    results.append((macro, port) + check_free(design, macro, port, arguments.clock))
+                    results.append((macro, port) + check_free(design, macro, port, arguments.clock, macro_boxes))
                 else:
                     results.append((macro, port) + check_gated(design, macro, port, arguments.clock, macro_boxes))
     except Unreadable as error:
@@ -391,12 +484,18 @@ def main():
         sys.exit(1)
 
     # REPORT
+    for result in results:
+        found = result[3]
+        found['driver_text'] = '%s %.2f um' % (found['driver'], found['reach']) if found['reach'] is not None \
+            else found['driver'] or '-'
     width = max([len(show(result[:2])) for result in results] + [10])
     gate_width = max([len(result[3]['gate']) for result in results] + [4])
     buffer_width = max([len(result[3]['buffer']) for result in results] + [6])
+    driver_width = max([len(result[3]['driver_text']) for result in results] + [6])
     for macro, port, misses, found in results:
         distance = '%.2f um' % found['distance'] if found['distance'] is not None else found.get('path', '-')
-        print('%-*s  %-*s  %-*s  %s' % (width, show((macro, port)), gate_width, found['gate'], buffer_width, found['buffer'], distance))
+        print('%-*s  %-*s  %-*s  %-*s  %s' % (width, show((macro, port)), gate_width, found['gate'], buffer_width,
+                                              found['buffer'], driver_width, found['driver_text'], distance))
 
     misses = ['%s %s' % (show(result[:2]), miss) for result in results for miss in result[2]]
     free = [result for result in results if result[0] == FREE_MACRO]
@@ -404,6 +503,24 @@ def main():
         misses.append('%d macro clock pins found, %d are due' % (len(results), PIN_COUNT))
     if len(free) != 1:
         misses.append('%d clock pins of the free macro %s found, 1 is due' % (len(free), FREE_MACRO))
+
+    # one gate per pin
+    reached = {}
+    for result in results:
+        if result[3]['gate'] not in ('-', 'free'):
+            reached.setdefault(result[3]['gate'], []).append(show(result[:2]))
+    for gate, pins in sorted(reached.items()):
+        if len(pins) > 1:
+            misses.append('gate %s reaches %d macro clock pins: %s' % (gate, len(pins), ', '.join(pins)))
+
+    # A driver that no pin was traced to has lost its pin, for instance to another driver.
+    traced = set(result[3]['driver'] for result in results)
+    for name in sorted(name for name in layout.components if name.startswith(DRIVER_PREFIX)):
+        if name not in traced:
+            net = layout.pin_net.get((name, 'Y'))
+            loads = [pin for pin in layout.net_pins.get(net, []) if pin != (name, 'Y')]
+            misses.append('closed-end driver %s drives no macro clock pin of its own (net %s loads %s)'
+                          % (name, net or 'none', describe(design, loads)))
     for miss in misses:
         print('MISS gates: %s' % miss)
 
@@ -411,9 +528,14 @@ def main():
     clean = sum(not result[2] for result in gated)
     distances = [result[3]['distance'] for result in gated if result[3]['distance'] is not None]
     farthest = '%.2f um' % max(distances) if distances else 'none measured'
+    reaches = [result[3]['reach'] for result in results if result[3]['reach'] is not None]
+    driven = sum(result[3]['driver'] is not None for result in results)
+    farthest_driver = '%.2f um' % max(reaches) if reaches else 'none measured'
     print('gates: %d macro clock pins, %d of %d gated pins through their own gate and buffer, %d free; '
-          'farthest gate %s from its buffer (limit %.0f um); %d misses'
-          % (len(results), clean, len(gated), len(free), farthest, GATE_REACH, len(misses)))
+          'farthest gate %s from its buffer (limit %.0f um); %d pins through a closed-end driver, farthest %s '
+          'from its pin (limit %.0f um); %d misses'
+          % (len(results), clean, len(gated), len(free), farthest, GATE_REACH, driven, farthest_driver,
+             DRIVER_REACH, len(misses)))
     sys.exit(1 if misses else 0)
 
 

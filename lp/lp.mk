@@ -94,7 +94,7 @@ LP_CHECKS := build/checks-lp
 .PHONY: lp-checks
 lp-checks: lp-src
 	@FLOORPLAN_UTILISATION=$(LP_START_UTILISATION) $(MAKE) --no-print-directory -k checks lp-check-floorplan \
-	    lp-check-floorplan-case lp-check-gates lp-check-gates-case lp-proof lp-proof-cases lp-fault-cases \
+	    lp-check-floorplan-case lp-check-gates lp-check-gates-case lp-check-gates-driver-case lp-proof lp-proof-cases lp-fault-cases \
 	    check-lp-views check-lp-views-case BUILD=$(LP_BUILD) CHECKS=$(LP_CHECKS) XPROP_RTL="$(LP_PATCHED_RTL)"
 
 -include lp/proof.mk
