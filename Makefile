@@ -2,6 +2,8 @@ include flow/config.mk
 include tools/flow.mk
 -include tools/sim.mk
 include checks/checks.mk
+-include checks/clock.mk
+-include checks/views.mk
 include eco/eco.mk
 include tools/eco.mk
 -include metal/metal.mk
@@ -192,7 +194,7 @@ power-sources: final
 # The sign-off command and the project's own checks run on the frozen design, the ECO, the metal
 # revision, the 1 GHz grade, the compact outline and the low-power revision, each with its views built
 # first for the rebuilt check, and the later designs' netlists are proved equal to their RTL; any miss
-# fails the target. The six sign-off runs go two at a time, each on half the threads.
+# fails the target. The six sign-off runs go two at a time, each on half the threads, beside the checks.
 ECO_CHECKS := build/checks-eco
 METAL_CHECKS := build/checks-metal
 SIGNOFF_RUNS := vfe:signoff vfe_eco:signoff_eco vfe_metal:signoff_metal vfe_1ghz:signoff_speed \
@@ -209,11 +211,27 @@ $(SIGNOFF_RUN_TARGETS): signoff-run-%:
 	-signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$* > build/signoff/$*.log 2>&1; \
 	    echo $$? > build/$(word 2,$(subst :, ,$(filter $*:%,$(SIGNOFF_RUNS)))).status; tail -n 3 build/signoff/$*.log
 
-signoff: final power-sources views eco-final views-eco metal-final views-metal speed-final speed-power-sources views-speed \
-    compact-final compact-power-sources views-compact lp-final views-lp
+signoff: signoff-layouts
 	@mkdir -p build/signoff
-	-$(MAKE) --no-print-directory -j 2 signoff-runs
-	-$(MAKE) --no-print-directory -k check-floorplan checks; echo $$? > build/checks.status
+	@rm -f $(addprefix build/,$(addsuffix .status,$(SIGNOFF_RESULTS)))
+	-$(MAKE) --no-print-directory -j 3 signoff-checks signoff-runs
+	@status=0; for result in $(SIGNOFF_RESULTS); do \
+	    if [ "$$(cat build/$$result.status 2>/dev/null)" != 0 ]; then echo "signoff: $$result did not pass"; status=1; fi; done; \
+	    exit $$status
+
+SIGNOFF_RESULTS := signoff signoff_eco signoff_metal signoff_speed signoff_compact signoff_lp checks checks_eco \
+    checks_metal checks_speed checks_compact checks_lp equivalence
+
+# The six layouts one after another, then their views three at a time.
+.PHONY: signoff-layouts signoff-checks
+signoff-layouts:
+	$(MAKE) --no-print-directory final power-sources eco-final metal-final speed-final speed-power-sources \
+	    compact-final compact-power-sources lp-final
+	$(MAKE) --no-print-directory -j 3 views views-eco views-metal views-speed views-compact views-lp
+
+# The project's checks and the equivalence proofs, beside the sign-off runs.
+signoff-checks:
+	-$(MAKE) --no-print-directory -k check-floorplan checks check-macro-clock-case check-views-release check-views-release-case; echo $$? > build/checks.status
 	-$(MAKE) --no-print-directory -k checks check-eco-macros check-eco-macros-case BUILD=$(ECO_BUILD) FROZEN_BUILD=$(BUILD) \
 	    CHECKS=$(ECO_CHECKS) XPROP_RTL="$(ECO_PATCHED_RTL)"; echo $$? > build/checks_eco.status
 	-$(MAKE) --no-print-directory -k checks check-eco-macros check-eco-macros-case check-metal-views check-metal-views-case \
@@ -223,10 +241,6 @@ signoff: final power-sources views eco-final views-eco metal-final views-metal s
 	-$(MAKE) --no-print-directory -k compact-checks; echo $$? > build/checks_compact.status
 	-$(MAKE) --no-print-directory -k lp-checks; echo $$? > build/checks_lp.status
 	-$(MAKE) --no-print-directory -k eco-eq metal-eq speed-eq compact-eq lp-eq; echo $$? > build/equivalence.status
-	@status=0; for result in signoff signoff_eco signoff_metal signoff_speed signoff_compact signoff_lp checks checks_eco \
-	    checks_metal checks_speed checks_compact checks_lp equivalence; do \
-	    if [ "$$(cat build/$$result.status 2>/dev/null)" != 0 ]; then echo "signoff: $$result did not pass"; status=1; fi; done; \
-	    exit $$status
 
 signoff-ci:
 	signoff run signoff/vfe.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
@@ -260,7 +274,7 @@ ci-benches:
 ci: ci-benches bench-case eco-race-case eco-fault-cases eco-insert-case check-place \
     check-place-case eq eq-case early check-floorplan check-floorplan-case metal-fault-cases speed-check-floorplan \
     speed-check-floorplan-case compact-check-floorplan compact-check-floorplan-case compact-check-pins compact-check-pins-case \
-    lp-proof lp-proof-cases lp-check-floorplan
+    lp-proof lp-proof-cases lp-check-floorplan check-views-release-case
 
 clean:
 	rm -rf $(BUILD) $(SYNTH_DIR) build/eq build/signoff-ci build/signoff-early

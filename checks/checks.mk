@@ -8,7 +8,7 @@ CHECKS_TIMEOUT ?= 1800
 .PHONY: checks check-scan check-xprop check-xprop-rtl check-xprop-synth check-final check-cases \
     check-scan-case check-xprop-case check-final-case check-floorplan-case
 
-checks: check-scan check-xprop check-final
+checks: check-scan check-xprop check-final check-macro-clock
 
 # CELL MODELS
 # The kit's combinational models in all three threshold flavours, with the sequential cells of
@@ -97,7 +97,7 @@ check-final:
 
 # CASES THAT MUST FAIL
 # Each bad input must fail its check, and for the reason that the case was written for.
-check-cases: check-scan-case check-xprop-case check-final-case check-floorplan-case
+check-cases: check-scan-case check-xprop-case check-final-case check-floorplan-case check-macro-clock-case
 
 check-scan-case:
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan \
@@ -127,7 +127,11 @@ check-final-case:
 	    grep -q "$$miss" $(CHECKS)/final/case/*.log || { echo "check-final-case: FAIL, no line $$miss"; exit 1; }; done
 	@echo "check-final-case: PASS, every planted miss was found"
 
-# The placed-design check on a layout whose south pins host_req_data[3] and [4] are swapped.
+# The placed-design check on a layout whose south pins host_req_data[3] and [4] are swapped, and on a
+# copy of the placed database with a buffer moved into a clock window in place of some fill.
+FLOORPLAN_WINDOW_SOURCE ?= $(BUILD)/3_3_place.odb
+FLOORPLAN_WINDOW_CASE := build/cases/floorplan_window_stray.odb
+
 check-floorplan-case:
 	@mkdir -p $(CHECKS)/floorplan
 	@if FLOW_INPUT=tests/cases/floorplan_swapped_pins.def FLOW_OUTPUT=$(CHECKS)/floorplan/case.txt PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -136,6 +140,21 @@ check-floorplan-case:
 	@grep -q '^south *FAIL .*holds host_req_data\[4\] where host_req_data\[3\] belongs' $(CHECKS)/floorplan/case.txt \
 	    || { echo "check-floorplan-case: FAIL, the check failed for another reason"; exit 1; }
 	@echo "check-floorplan-case: PASS, the swapped south pins were found as expected"
+	@test -s $(FLOORPLAN_WINDOW_SOURCE) || { echo "check-floorplan-case: FAIL, no placed database $(FLOORPLAN_WINDOW_SOURCE)"; exit 1; }
+	@mkdir -p $(dir $(FLOORPLAN_WINDOW_CASE)) && rm -f $(FLOORPLAN_WINDOW_CASE) $(basename $(FLOORPLAN_WINDOW_CASE)).txt
+	@FLOW_INPUT=$(FLOORPLAN_WINDOW_SOURCE) FLOW_OUTPUT=$(FLOORPLAN_WINDOW_CASE) timeout $(CHECKS_TIMEOUT) $(CHECKS_LAYOUT_RUN) \
+	    tests/cases/floorplan_window_stray.tcl > $(CHECKS)/floorplan/window_case_db.log 2>&1 \
+	    && test -s $(FLOORPLAN_WINDOW_CASE) && test -s $(basename $(FLOORPLAN_WINDOW_CASE)).txt \
+	    || { tail -n 20 $(CHECKS)/floorplan/window_case_db.log; echo "check-floorplan-case: FAIL, no window case database"; exit 1; }
+	@grep '^Planted:' $(CHECKS)/floorplan/window_case_db.log
+	$(call failing_case,checks/floorplan.tcl,$(FLOORPLAN_WINDOW_CASE),$(FUNC_SDC),$(CHECKS)/floorplan/window_case.txt)
+	@grep -q '^channels *FAIL .*, 1 misses ' $(CHECKS)/floorplan/window_case.txt \
+	    && grep -qF "$$(cat $(basename $(FLOORPLAN_WINDOW_CASE)).txt)" $(CHECKS)/floorplan/window_case.txt \
+	    || { echo "check-floorplan-case: FAIL, the window case failed for another reason"; exit 1; }
+	@! grep -v '^channels' $(CHECKS)/floorplan/window_case.txt | grep -q ' FAIL ' \
+	    || { echo "check-floorplan-case: FAIL, the window case failed more than the channel rule"; exit 1; }
+	@grep '^channels' $(CHECKS)/floorplan/window_case.txt
+	@echo "check-floorplan-case: PASS, the buffer in the clock window was found as expected"
 
 # $(call utilisation_case,NAME,DATABASE,SDC,REPORT,FIGURE,CELLS): the floorplan check on DATABASE, held by
 # the caller's FLOORPLAN_UTILISATION to FIGURE percent, must fail on the utilisation alone.

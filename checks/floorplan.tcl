@@ -140,7 +140,8 @@ result band [expr {![llength $low_band]}] "[llength $low_band] top macros of the
 result fifos [expr {![llength $low_fifos]}] "[llength $low_fifos] FIFOs inside the ${port_band} um port band or its halo [lrange $low_fifos 0 3]"
 
 # KEEP-OUTS
-# No cell within the halo of a macro, and none in a channel under 14 um, which carries routing only.
+# No cell within the halo of a macro. A channel under 14 um carries routing, and cells only in its clock
+# window (see below).
 set keep_outs {}
 foreach inst $macros {
   set box [$inst getBBox]
@@ -182,6 +183,7 @@ proc pin_side {inst} {
 
 set facing_misses {}
 set channels {}
+set channel_macros [dict create]
 foreach inst $macros {
   set box [$inst getBBox]
   set side [pin_side $inst]
@@ -213,36 +215,221 @@ foreach inst $macros {
   set x2 [expr {max([$box xMin], [$other_box xMin])}]
   set y1 [expr {max([$box yMin], [$other_box yMin])}]
   set y2 [expr {min([$box yMax], [$other_box yMax])}]
-  lappend channels [list [expr {min($x1, $x2)}] $y1 [expr {max($x1, $x2)}] $y2]
+  set channel [list [expr {min($x1, $x2)}] $y1 [expr {max($x1, $x2)}] $y2]
+  lappend channels $channel
+  dict lappend channel_macros $channel [$inst getName] [$partner getName]
 }
 set channels [lsort -unique $channels]
 result facing [expr {![llength $facing_misses]}] "[llength $facing_misses] macros whose pin edge faces no partner [lrange $facing_misses 0 3]"
 
+# CLOCK WINDOWS
+# A channel may hold one window row for the clock pins at its closed end. The row lies inside the
+# channel and is filled from end to end: a FIXED tap at each end, one or two FIXED BUFx12f drivers and
+# fill between. Each driver's output net loads exactly one clock pin of the two macros that face the
+# channel. Every other cell in a channel is a miss, and the channel outside its window must be covered
+# by hard blockages. Fill may be placed, not fixed: an ECO removes the fill, and the final stage fills
+# the row again.
+set window_fill {}
+foreach flavour {L R SL} {
+  lappend window_fill FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+
+# Returns the macro clock pin that a window driver loads, or an empty pin and the reason.
+proc driven_pin {driver facing} {
+  set name [$driver getName]
+  set input [$driver findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return [list "" "$name input open"]
+  }
+  set output [$driver findITerm Y]
+  set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+  if {$net eq "NULL"} {
+    return [list "" "$name output open"]
+  }
+  if {[llength [$net getBTerms]]} {
+    return [list "" "$name drives a port"]
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getName] eq $name} continue
+    if {[$iterm isOutputSignal]} {
+      return [list "" "$name shares [$net getName] with [[$iterm getInst] getName]"]
+    }
+    lappend loads $iterm
+  }
+  if {[llength $loads] != 1} {
+    return [list "" "$name loads [llength $loads] pins"]
+  }
+  set load [lindex $loads 0]
+  set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
+  if {![[[$load getInst] getMaster] isBlock] || [[$load getMTerm] getName] ni {clk wclk rclk}
+      || [[$load getInst] getName] ni $facing} {
+    return [list "" "$name loads $pin, not a clock pin of the facing macros"]
+  }
+  return [list $pin ""]
+}
+
+# Returns the misses of one window row and the pins that its drivers load.
+proc window_misses {row cells facing} {
+  set name [$row getName]
+  set box [$row getBBox]
+  set orients [expr {[$row getOrient] eq "R0" ? {R0 MY} : {MX R180}}]
+  set misses {}
+  set pins {}
+  set x [$box xMin]
+  set cells [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $cells]
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    set place [$inst getBBox]
+    if {[$place xMin] != $x} {
+      lappend misses [format "%s %s at %.3f um" $name [expr {[$place xMin] > $x ? "free sites" : "overlap"}] [um $x]]
+    }
+    set x [expr {max($x, [$place xMax])}]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED} && $master ni $::window_fill} {
+      lappend misses "$name [$inst getName] [$inst getPlacementStatus]"
+    }
+    if {[$inst getOrient] ni $orients} {
+      lappend misses "$name [$inst getName] [$inst getOrient] in a [$row getOrient] row"
+    }
+    set end [expr {$inst eq [lindex $cells 0] || $inst eq [lindex $cells end]}]
+    if {$master eq "TAPCELL_ASAP7_75t_L" && $end} continue
+    if {$master in $::window_fill && !$end} continue
+    if {$master eq "BUFx12f_ASAP7_75t_L" && !$end} {
+      lassign [driven_pin $inst $facing] pin reason
+      if {$pin eq ""} {
+        lappend misses "$name $reason"
+      } else {
+        lappend pins $pin [$inst getName]
+      }
+      continue
+    }
+    lappend misses "$name holds $master [$inst getName][expr {$end ? " at its end" : ""}]"
+  }
+  if {$x != [$box xMax]} {
+    lappend misses [format "%s free sites at %.3f um" $name [um $x]]
+  }
+  if {[llength $pins] < 2 || [llength $pins] > 4} {
+    lappend misses "$name drives [expr {[llength $pins] / 2}] clock pins"
+  }
+  return [list $misses $pins]
+}
+
 set open_channels {}
+set window_lines {}
+set windows 0
+set pin_drivers [dict create]
 foreach channel $channels {
   lassign $channel x1 y1 x2 y2
   set width [um [expr {$x2 - $x1}]]
   if {$width >= $channel_limit} continue
   set area [list $x1 $y1 $x2 $y2]
-  set covered 0
-  foreach blockage [$block getBlockages] {
-    set blocked [$blockage getBBox]
-    if {![$blockage isSoft] && [$blocked xMin] <= $x1 && [$blocked xMax] >= $x2 && [$blocked yMin] <= $y1 + round($row_height * $dbu) && [$blocked yMax] >= $y2 - round($row_height * $dbu)} {
-      set covered 1
+  set where [format "%.2f um at (%.1f, %.1f)" $width [um $x1] [um $y1]]
+  set facing [lsort -unique [dict get $channel_macros $channel]]
+  set channel_misses {}
+
+  # Window rows
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {![overlaps $box $area]} continue
+    if {[$box xMin] < $x1 || [$box xMax] > $x2 || [$box yMin] < $y1 || [$box yMax] > $y2} {
+      lappend channel_misses "row [$row getName] crosses the channel edge"
+    } else {
+      lappend rows $row
     }
   }
-  set cells 0
+  if {[llength $rows] > 1} {
+    lappend channel_misses "[llength $rows] window rows"
+  }
+  incr windows [llength $rows]
+
+  # Hard blockages over the channel less its window rows, within a row of either end
+  set row_reach [expr {round($row_height * $dbu)}]
+  set parts {}
+  set bottom $y1
+  foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $rows] {
+    lappend parts [list $bottom [[$row getBBox] yMin]]
+    set bottom [[$row getBBox] yMax]
+  }
+  lappend parts [list $bottom $y2]
+  set covered 1
+  foreach part $parts {
+    lassign $part low high
+    set low_reach [expr {$low == $y1 ? $low + $row_reach : $low}]
+    set high_reach [expr {$high == $y2 ? $high - $row_reach : $high}]
+    set part_covered 0
+    foreach blockage [$block getBlockages] {
+      set blocked [$blockage getBBox]
+      if {![$blockage isSoft] && [$blocked xMin] <= $x1 && [$blocked xMax] >= $x2 && [$blocked yMin] <= $low_reach && [$blocked yMax] >= $high_reach} {
+        set part_covered 1
+      }
+    }
+    if {!$part_covered} {
+      set covered 0
+      if {[llength $rows]} {
+        lappend channel_misses [format "%.2f to %.2f um not blocked" [um $low] [um $high]]
+      }
+    }
+  }
+
+  # Cells: window cells go to their row, all others are strays
+  set window_cells [dict create]
+  set strays {}
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [$inst isPlaced] && [overlaps [$inst getBBox] $area]} {
-      incr cells
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || ![overlaps [$inst getBBox] $area]} continue
+    set place [$inst getBBox]
+    set home ""
+    foreach row $rows {
+      set box [$row getBBox]
+      if {[$place xMin] >= [$box xMin] && [$place xMax] <= [$box xMax] && [$place yMin] == [$box yMin] && [$place yMax] == [$box yMax]} {
+        set home $row
+      }
+    }
+    if {$home eq ""} {
+      lappend strays [$inst getName]
+    } else {
+      dict lappend window_cells $home $inst
     }
   }
-  if {!$covered || $cells} {
-    lappend open_channels [format "%.2f um at (%.1f, %.1f) blocked %d cells %d" $width [um $x1] [um $y1] $covered $cells]
+  if {[llength $rows] && [llength $strays]} {
+    lappend channel_misses "[llength $strays] cells outside the window [lrange $strays 0 2]"
+  }
+
+  foreach row $rows {
+    set cells [expr {[dict exists $window_cells $row] ? [dict get $window_cells $row] : {}}]
+    lassign [window_misses $row $cells $facing] row_misses pins
+    lappend channel_misses {*}$row_misses
+    foreach {pin driver} $pins {
+      dict lappend pin_drivers $pin $driver
+    }
+    lappend window_lines [format "%s in the channel at (%.1f, %.1f): %d cells, drivers %s" [$row getName] [um $x1] [um $y1] \
+      [llength $cells] [join [lmap {pin driver} $pins {format "%s -> %s" $driver $pin}] ", "]]
+  }
+
+  # A channel without a window keeps the plain rule: one blockage and no cell.
+  if {![llength $rows]} {
+    if {!$covered || [llength $strays]} {
+      set channel_misses [linsert $channel_misses 0 [format "blocked %d cells %d" $covered [llength $strays]]]
+    }
+    if {[llength $channel_misses]} {
+      lappend open_channels "$where [join $channel_misses {; }]"
+    }
+  } elseif {[llength $channel_misses]} {
+    lappend open_channels "$where: [join $channel_misses {; }]"
+  }
+}
+set drivers 0
+dict for {pin names} $pin_drivers {
+  incr drivers [llength $names]
+  if {[llength $names] > 1} {
+    lappend open_channels "$pin driven by [llength $names] window drivers [join $names ,]"
   }
 }
 result channels [expr {[llength $channels] >= 8 && ![llength $open_channels]}] \
-  "[llength $channels] channels, [llength $open_channels] under 14 um without a blockage or with cells [lrange $open_channels 0 2]"
+  "[llength $channels] channels, $windows clock windows with $drivers drivers, [llength $open_channels] misses [lrange $open_channels 0 2]"
+foreach line [concat $window_lines $open_channels] {
+  puts $report "             $line"
+}
 
 # PINS
 # South: the datapath groups in the neighbours' order, each valid, ready, then its buses in ascending bit
