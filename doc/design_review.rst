@@ -934,3 +934,101 @@ eased.
      - backpressure (random gaps on the inbound port, held replies filling the inbound FIFO), random;
        property proof; FIFO read and write fault patches
      - passed; the FIFO write fault patch fails forwarding (runs lp_b_signoff, lp_proof)
+
+Clock respin
+------------
+
+The respin's structure (the plan, section Clock respin) was read against the project's floorplan and
+clock-tree scripts, the kit's macro views and technology, and run records macro_slew, lp_c and
+hold_classes, by reading only, before the first routed layout of the change. Cases K1 to K4 are serious
+and K5 to K7 minor; each was carried into the plan. The last column is filled in from the runs that
+followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 31 14 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - K1
+     - A window opened at the north end of a bank channel has no row, since the tap stage drops row
+       segments under 14 um, and a row added there has no tap. The floorplan check fails a channel under
+       14 um that is not fully blocked or holds a cell. Opened from global placement on, the window fills
+       with the drivers and hold buffers of the 22 address and control pins beside it before the clock
+       buffer arrives.
+     - serious
+     - The closed-end driver is a floorplan change in every design: a row segment per window, added
+       after the tap stage, with a tap at each end and fillers, fed from the M9 strap pair over the
+       channel; the driver fixed from the floorplan on, before the tree; the blockage kept over the rest
+       of the channel; the floorplan check's channel rule amended to allow exactly these cells.
+     - floorplan check and its window case; the sign-off's placement check
+     - passed: floorplan check 9 channels, 6 windows with 12 drivers in every design, and the window
+       case found (runs clock_respin, ci_97e72f9); the sign-off's placement check in all six (signoff_13).
+       The ECO stages left the drivers placed, not fixed, until the change now in commit 0747e7b (run signoff_12)
+   * - K2
+     - A wide run on M6 runs against M6's direction and breaks the deck's length rule, and on M7 at three
+       or four times the width no via lands, since the kit's vias fit M7 of the default width or of 0.16,
+       0.288, 0.416 and 0.544 um only. The router then narrows the run at both ends, as in layout lp_c
+       (73.5 ps).
+     - serious
+     - The wide run is not the chosen structure; were it taken, M7 only at 0.288 or 0.16 um with the
+       matching via, narrowed only in the stub at the M4 pin, checked first by the kit's deck and the
+       router on one bank.
+     - the macro clock-pin check on every final database
+     - not taken: the closed-end driver brought every pin to 47.7 ps or less at its first layout (run
+       clock_respin), so no wide run was laid
+   * - K3
+     - In the low-power revision one closed-end buffer per facing pair would join two gated clocks, so
+       bank 3 would miss its edges when only its own enable is high, and the bench and the equivalence
+       proof would fail; with one buffer per pin, the gate check would find the pin driven by a buffer
+       whose input is not the gate.
+     - serious
+     - One driver per pin, each gate at the open end ahead of its channel buffer, and the gate check
+       walks through the closed-end driver; the gating setup is read again.
+     - gate check and its shared-driver case; bench and equivalence of the revision; gating setup
+     - passed: gate check 22 of 22 gated pins, 12 through a closed-end driver, and the shared-driver case
+       found; gating setup +241.7 ps placed, +178.7 ps at global route, +236.0 ps final (run
+       clock_respin); the revision's bench in its sign-off and ``make lp-eq`` (signoff_13)
+   * - K4
+     - Any re-routed clock changes the abstract's obstructions on M1 to M9, so no abstract can stay
+       byte-identical and the sign-off's rebuilt check fails in all six designs until the views are
+       committed again.
+     - serious
+     - The abstracts keep size, pins, pin shapes and south pin order equal to release 1.5's, compared
+       with a committed summary of release 1.5's abstracts; abstracts and models are committed again;
+       the integration notes say that only the obstructions changed.
+     - views comparison against release 1.5 and its failing case; the sign-off's rebuilt check
+     - passed: views comparison of all six against release 1.5, four cases found (runs clock_respin,
+       signoff_13, ci_97e72f9); the rebuilt check in all six (signoff_13)
+   * - K5
+     - The first reading said 64 to 76 ps in five designs; run macro_slew reads 61.4 to 75.7 ps in the
+       metal revision, and banks 0, 1, 6 and 7 read 54 to 61 ps, since legalisation moved their channel
+       buffers off the mouth.
+     - minor
+     - Figures corrected in the plan; the 86 um cause fits banks 2 to 5.
+     - the macro clock-pin check reports each pin
+     - corrected
+   * - K6
+     - A wide run laid only at routing, after the global-route hold repair, makes the bank clocks arrive
+       about 18 ps earlier than the tree and that repair assumed, the mismatch that run hold_classes
+       removed.
+     - minor
+     - With the closed-end driver the structure exists from the floorplan on, so every stage's estimate
+       and extraction sees it.
+     - hold buffers by class; hold at the SRAM inputs at global route against the routed reading
+     - passed: SRAM-input hold of the low-power revision +16.9 ps at global route and +12.2 ps routed;
+       hold buffers by class read in run clock_respin
+   * - K7
+     - A window kept clear of all address and control pins cannot give a few um of pin net, since the
+       clock pin is the top pin of the group, above ``we_in`` and ``ce_in``.
+     - minor
+     - The window row lies between the address pins (up to 80.4 um) and ``we_in`` (83.0 um), 1 um under
+       the clock pin; the floorplan stage stops if any other signal pin of the two macros lies beside
+       the row.
+     - pin access of ``we_in``, ``ce_in`` and the address pins: detailed routing with no violations
+     - passed: detailed routing left no violation in any design (run clock_respin); the sign-off's
+       routing check in all six (signoff_13)

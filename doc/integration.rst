@@ -416,9 +416,10 @@ The 22 clock gates are ``ICGx1_ASAP7_75t_R`` cells inside the project's clock-ga
 file has two, for its read and write clocks. The descriptor has none. An ICGx1 cannot drive a macro's
 clock net within the slew limit, so each gate drives the macro's channel buffer (BUFx12f), which drives
 the net as in the metal revision. The gate stands on rows beside that buffer, at most 4.64 um from it.
-Five bank clock pins read 64.2 to 74.5 ps at TT (run macro_slew), over the 60 ps that the sign-off holds
-the register clock pins to, as six do in the metal revision (up to 75.7 ps). A bank's pin sits at the
-closed north end of its channel, so the chip's clock budget for the banks should allow for that slew. ``make lp-check-gates`` checks every
+In release 1.5 five bank clock pins read 64.2 to 74.5 ps at TT (run macro_slew), over the 60 ps that the
+sign-off holds the register clock pins to, as six did in the metal revision (up to 75.7 ps). Release 1.6
+puts a closed-end driver between the buffer and each bank pin, and every pin reads 34.0 ps or less
+(section Clock respin). ``make lp-check-gates`` checks every
 gated pin on the final layout for its own gate and buffer, with the gate within 10 um of the buffer and
 clear of halos and blockages. The worst clock-gating setup is at the gate of ``u_shadow.u_attr_w1c``,
 from ``u_tracker.busy[25]``, read on the final database with its SPEF by ``make lp-gate-timing``.
@@ -464,3 +465,74 @@ File                    Contents                                  Take from
 
 ``make views-commit VIEW_BUILD=build/vfe_lp`` copies the committed four into views/vfe_lp, and the
 sign-off's rebuilt check compares them with a fresh build.
+
+Clock respin
+------------
+
+Release 1.6 respins all six designs to change how the SRAM clock reaches the macros' clock pins (the
+plan, section Clock respin). Function, ports, pins, pin shapes, pin order, outline, budgets, registers and
+firmware are those of release 1.5, and each design takes the same slot. What the chip must take again:
+
+- Every design's abstract, timing models and, for flat timing, netlist and SPEF. The abstracts keep
+  their size, pins, pin shapes and south pin order (``make check-views-release`` compares each with a
+  committed summary of release 1.5's and passes); only the obstructions on M1 to M7 changed with the
+  routing, from 18,927 to 19,591 shapes in the frozen design, for instance, and by -1.4 to +3.5% in
+  the six. Release 1.5's models must not be mixed with release 1.6's netlists or abstracts.
+- The clock latency at the port registers. The port delays count from the register whose arrival is
+  nearest the port registers' mean, as section Constraints describes, and that mean moved:
+
+  ================  ======================  ======================
+  Design            Mean at SS, 1.5 to 1.6  Mean at FF, 1.5 to 1.6
+  ================  ======================  ======================
+  ``vfe``           326.0 to 309.1 ps       191.7 to 182.8 ps
+  ``vfe_eco``       326.1 to 309.4 ps       191.8 to 182.9 ps
+  ``vfe_metal``     326.1 to 309.4 ps       191.8 to 182.9 ps
+  ``vfe_1ghz``      304.3 to 314.5 ps       183.6 to 184.2 ps
+  ``vfe_compact``   339.3 to 317.4 ps       203.5 to 186.2 ps
+  ``vfe_lp``        331.9 to 330.7 ps       197.3 to 195.9 ps
+  ================  ======================  ======================
+
+  A chip that times the ports against the clock port rather than the reference register adds the new
+  means to each budget; the models carry them already.
+- Nothing at the block's edge changed: no port, no pin, no new obstruction outside the block's own
+  routing, the same M8 and M9 straps and feed points (signoff/vfe_power.toml and its derivatives are
+  unchanged).
+
+Inside the block, each channel of the macro band that ends at the core's north edge has a short row
+near that end with two fixed BUFx12f, each driving one macro clock pin, so 12 of the 23 SRAM clock pins
+are driven from 2 to 3.5 um away. Every SRAM clock pin reads 46.8 ps or less at TT in every design (18.6
+to 19.6 ps at the 12 driven pins), against 74.5 to 91.6 ps at the worst bank pin in release 1.5
+(``make check-macro-clock``, runs macro_slew, clock_respin and signoff_13). The macro Liberty is characterised up to
+227 ps of clock slew, so release 1.5's models were within their tables too; the respin sharpens the
+edges that the SRAMs see and moves their clock to within 15 ps of the registers' mean at SS in all but
+the compact outline (32 ps there).
+
+The hand-off constraints' read-back of release 1.6 has no negative slack in either mode at either corner
+in any design (the views of run signoff_13). The worst hold in ``shift`` is +1.6 ps at FF in the ECO and
+the metal revision, +1.8 ps in the frozen design and +5.6 to +7.6 ps in the other three, and at SS +4.9
+to +5.7 ps in the first three and +18.5 to +21.6 ps in the others. Release 1.5's read-back gave the low-power revision -1.3 ps of hold in ``shift`` at
+SS, which that release did not judge; it is read below.
+
+Scan enable hold
+~~~~~~~~~~~~~~~~
+
+``scan_en`` is constant in each of the sign-off's modes, so neither the flow nor the sign-off times a
+path from it, and no hold buffer serves it. Its net is buffered for slew and fanout alone, and which SE
+pins sit nearest the port changes from one layout to the next. The ``shift`` hand-off constraints leave
+``scan_en`` free with the scan budget of section Ports and budgets, counted from the ``core_clk``
+reference register with a minimum delay of 0, so its hold to the SE pins is timed by the read-back
+alone. That figure is the margin the chip has when it changes ``scan_en`` on a ``core_clk`` edge.
+
+In release 1.5 the low-power revision read -1.3 ps there at SS: from the port through ``rebuffer10117``
+(BUFx6f, 34 loads) to the SE pin of ``u_csr.response_error``. Without derates the path had +35.0 ps, and
+the endpoint's clock arrived 3 ps before the reference register's; the 5% derates on about 260 ps of
+clock path that the two registers do not share, with no common-path credit for a port launch, took 36
+ps. The same path met at FF (+0.9 ps). The other designs of release 1.5 read +10.2 to +32.0 ps at SS
+and +3.2 to +13.0 ps at FF from ``scan_en``. These figures come from a read-back of release 1.5's views
+with its constraints, rerun path by path in a timing session of its own; release 1.6's read-back gives
+only the worst hold of each mode and corner, which is the figure above.
+
+The chip should change ``scan_en`` only while ``core_clk`` and ``fabric_clk`` are stopped at the block,
+as a tester does between shift and capture. Where a chip register launches ``scan_en`` on a ``core_clk``
+edge, the chip must time that path with the block's routed netlist and SPEF, since the Liberty models
+have no arc on ``scan_en``, and read its hold again for each release's layout.

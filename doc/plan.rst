@@ -1232,3 +1232,123 @@ These are read at placement and global route before any routed run is judged:
   99.1 mW to about 51 to 53 mW, and a FIFO's from 6.2 mW to about 1.8 to 2.0 mW, so the drop at the
   FIFOs, 2.25% on VDD in run signoff_10, is expected to fall. Read at sign-off.
 - The power goal itself, at most 80.0 mW. Read at sign-off.
+
+Clock respin
+------------
+
+Release 1.6 respins all six designs (``vfe``, ``vfe_eco``, ``vfe_metal``, ``vfe_1ghz``, ``vfe_compact``,
+``vfe_lp``) to change one thing: how the SRAM clock reaches the macros' clock pins. Function, ports,
+pins, pin order, outline, macro places and orientations, budgets and firmware stay as released. The aim
+is every SRAM clock pin at 60 ps of slew at TT or less, the limit that the specification sets for clock
+pins and that the sign-off applies to the register clock pins only.
+
+Where it stands
+~~~~~~~~~~~~~~~
+
+Run macro_slew read the macro clock pins of the released final databases with their SPEF at TT. Banks 2
+to 5 read 64 to 76 ps in the frozen design, the ECO, the metal revision, the 1 GHz grade and the
+low-power revision, and up to 91.6 ps in the compact outline. Banks 0, 1, 6 and 7 read 54 to 61 ps
+because legalisation moved their channel buffers off the channel's mouth, so their wire differs; the
+other macros read under 45 ps.
+
+A band macro's clock pin is its top signal pin, 83.6 um up an 84 um bank (41.7 um up a 256x64 macro),
+over ``we_in`` (83.0 um) and ``ce_in`` (83.3 um), with the address pins from 78.4 to 80.4 um. The band
+stands flush with the core's north edge, so the pin lies at the closed end of its 8 um channel. The
+clock-tree stage puts a BUFx12f at the open south end and the tree builder its root buffer after it; the
+net from there to the pin runs about 86 um, some 1.2 kOhm and 11 fF of wire, into a 25 fF pin. Layout
+lp_c gave that net the triple-width rule and bank 2 still read 73.5 ps: the router narrows the M7 run to
+the default width (TAPER), since the kit's vias fit only M7 of the default width or of 0.16, 0.288, 0.416
+or 0.544 um.
+
+Structures weighed
+~~~~~~~~~~~~~~~~~~
+
+- A driver at the closed end. One BUFx12f per pin on a short row at the north end of the channel, its
+  pin net about 2 to 3 um. The long run becomes a net between two buffers, loaded by 2.4 fF of buffer
+  input in place of the 25 fF pin. It needs rows in channels that the floorplan blocks today, with their
+  own taps and supply, and the floorplan check amended.
+- A wide run kept by the router: M7 alone at 0.288 um with the wide via rule (or 0.16 um with its bar
+  via), pre-routed from a fixed channel buffer to a default-width stub at the M4 pin, about 0.12 kOhm in
+  place of 1.2. It must be laid before the tree and before hold repair, and every extraction must see it,
+  else the macros' clock moves about 18 ps against the repair (the mismatch that run hold_classes
+  removed). Its width needs the kit's DRC deck and the router's check on a bank first; the pin still
+  sees the channel buffer's own slew into 36 fF (about 30 ps at TT) plus the run.
+- Each bank turned about its horizontal axis. Clock, address and control come to the open end, but the
+  128 read-data pins move 46 um north onto the bank-read and 128-bit bank-mux path, the block's tightest
+  at SS after the FIFO ready paths. Taken only with that path's timing shown, which would need a
+  placed trial of its own.
+
+The closed-end driver is chosen. It changes no routing rule, leaves the slew to a buffer that the timer
+models exactly, keeps macro places and orientations, and its cost is confined to the floorplan: 12
+cells and 12 short rows. The wide run is kept as the second attempt should the driver miss; the turn as
+the third.
+
+Structure
+~~~~~~~~~
+
+The floorplan stage finds each channel whose north end meets the core's north edge: the descriptor and
+attribute pair, the four bank pairs and, in the band, the queue pair (six channels in every design). The
+clock pins within 3 um of that end (12: descriptor, ``u_attr_w1c``, banks 0 to 7, queues 0 and 2) get
+drivers; the other 11 pins (``u_attr_wr`` and queues 1 and 3 half-way up their channels, the four
+FIFOs' eight pins near their open north ends) keep the channel buffer on the pin. For each of the six
+channels:
+
+- a row segment on the highest row whose top stays 0.6 um under the lowest clock pin, so between the
+  address pins and ``we_in`` and 1 um under ``clk``; it spans the channel less the 2 um halo on each side
+  (about 4 um, 3 um in the compact outline), on the row grid's orientation;
+- a tap at each end, the west pin's driver beside the west tap and the east pin's beside the east tap,
+  fillers between, all fixed, so the row has no free site;
+- the M1 and M2 rails of the row, connected by the grid's via stacks to the M9 strap pair that crosses
+  every band channel (the strap pitch is a third of the pair pitch);
+- the channel's blockage cut into the parts under and over the row, since a hard blockage over fixed
+  cells fails the placement check.
+
+Each driver takes the pin's net at its input and drives the pin alone. The clock-tree stage then hangs
+the driver's input, in place of the pin, on the channel buffer at the open end, which the tree builder
+balances as before. In the low-power revision each gate stays ahead of its channel buffer, so each gated
+pin has gate, channel buffer and closed-end driver in that order; a driver is per pin, never shared by a
+facing pair, since the two banks of a pair have separate gates. The drivers and their pin nets are
+don't-touch. A setting (``closed_end_drivers 0``) builds the released structure, for the failing case of
+the slew check.
+
+Estimate
+~~~~~~~~
+
+From the kit's Liberty, a BUFx12f into 25 fF of pin and about 1 fF of wire gives a transition of about 23
+ps at TT, 33 ps at SS and 17 ps at FF, with a delay of 25, 34 and 19 ps from an input transition near 40
+ps. The long run's load falls from 36 to about 13 fF, which takes some 6 ps off the channel buffer's delay
+and about 17 ps off the wire's (Elmore, 1.2 kOhm): the macros' clock should arrive within about 5 ps of
+today's at TT and up to 10 ps later at SS, and the spread between banks should shrink, since the pin
+slew no longer depends on where legalisation put the channel buffer.
+
+At the placement estimate of the frozen design, the macros' late clock mean at SS moved from 2.5 ps
+after the registers' to 3.2 ps after, and their spread from 24.9 to 15.5 ps; at global route from 19.0
+ps before the registers to 5.3 ps before, and the spread from 53.4 to 18.2 ps. What should follow:
+
+- Hold at the SRAM inputs (50 ps in the macro Liberty): a later and tighter macro clock needs more delay
+  on the data, address and control inputs, so the SRAM-pin hold buffers (1,167 in run hold_classes)
+  should rise by some tens; the worst hold at FF should stay near +5 ps.
+- Setup from the macro outputs: the read paths launch later by the same few ps; the worst of them had
+  more than 100 ps in release 1.5, so a loss of up to 15 ps is allowed for.
+- The low-power revision's gating setup: the gate stands ahead of the new driver, so its check is
+  unchanged but for the tree's new balance (+216.4 ps in release 1.5).
+- Skew and port skew: the registers' tree is unchanged in structure; the macros join the macro
+  figures only.
+- Static drop: 12 BUFx12f at 850 MHz draw well under 0.1 mW; the drop should not move.
+
+Checks
+~~~~~~
+
+- ``make check-macro-clock``: every macro clock pin of a final database at TT, SS and FF from its SPEF,
+  all 23 at 60 ps or less at TT, with the clock arrival against the registers' mean; its failing case
+  builds the frozen design with the released structure.
+- The floorplan check allows in a channel exactly the window row's taps, fillers and drivers that each
+  drive one clock pin of a facing macro, and fails on any other cell (failing case: a cell moved into a
+  window).
+- The low-power revision's gate check walks through the closed-end driver, with a failing case for one
+  driver shared by two gates.
+- The abstracts keep size, pins, pin shapes and south pin order, compared with release 1.5's.
+
+Order of work: the frozen design first, read on its final database, then the compact outline (the worst
+today), then the ECO, the metal revision, the grade and the low-power revision. Each is judged at global
+route, and detailed routing starts only with no overflow and timing within a few ps of release 1.5's.

@@ -8,6 +8,79 @@ compares each design's main figures with those in runs/signoff.csv. In every rel
 came within 2%, ``signoff/pending`` was empty and the DRC deck ran on the same 87 of the die's 435
 windows as in the other runs.
 
+=======  =======  ==========  ===========  =====================================================
+Release  Commit   Sign-off    Release run  Added
+=======  =======  ==========  ===========  =====================================================
+1.0      56d3749  signoff_6   release_1    The frozen design and the ECO design
+1.1      4b07488  signoff_7   release_1_1  The ECO laid out again to the frozen design's margins
+1.2      2d40c83  signoff_8   release_1_2  The metal revision with CTRL bit 1
+1.3      e49016d  signoff_9   release_1_3  The 1 GHz grade
+1.4      d93bf6d  signoff_10  release_1_4  The compact outline ``vfe_compact``
+1.5      307bdb5  signoff_11  release_1_5  The low-power revision ``vfe_lp``
+1.6      97e72f9  signoff_13  release_1_6  All six respun (first built in an earlier checkout)
+=======  =======  ==========  ===========  =====================================================
+
+Release 1.6
+-----------
+
+Release 1.6 was first built in an earlier checkout, commit 97e72f9 there, whose commits did not land;
+main holds the same design files as commits ad35af8 to 1ca7978, and release 1.6 is built again from main.
+It respins all six designs so that every SRAM clock pin reads at most 60 ps of slew at TT, the limit that
+the sign-off holds the register clock pins to (the plan, section Clock respin; the design review, cases
+K1 to K7). A clean-checkout ``make signoff`` of commit 97e72f9 gave SIGNOFF PASS for five designs, with
+every project check of all six passing and the five equivalence proofs (run signoff_13). The low-power
+revision's sign-off run was killed by the machine's out-of-memory killer beside five other sign-off and
+release runs, and gave SIGNOFF PASS when started again alone from the same make target on the same build.
+``signoff run --release`` then gave SIGNOFF PASS for all six (run release_1_6). An earlier clean build of
+that checkout's commit a502d9e (run signoff_12) failed the floorplan check on the ECO's and the metal
+revision's final layouts, since the ECO stages left the window drivers placed, not fixed (mended in
+f60756d there, commit 0747e7b on main), and the compact outline's sign-off missed hold by 0.7 ps at FF
+(mended in 97e72f9 there, daa3361 on main).
+
+What changed in each database:
+
+- Frozen design. The floorplan stage adds one row segment near the closed north end of each of the six
+  band channels, with a fixed tap at each end, two fixed BUFx12f drivers and fill, and cuts the
+  channel's blockage round it. Each driver takes the net of one macro clock pin at its input and drives
+  that pin alone; the clock-tree stage then hangs the driver's input on the channel buffer at the open
+  end in place of the pin. The clock-tree stage also sets the SRAM inputs' hold exception before its
+  setup repair. Every stage ran again, and the database is new: the same RTL, netlist function, ports,
+  pins, pin order, outline, macro places and orientations, straps and feed points.
+- ECO design. The ECO's own stages ran again on the respun frozen database, unchanged but for giving
+  each locked cell its own placement status back, and hold the ECO's rules (outline, pins and macro
+  places untouched, at most 3% of the frozen standard cells moved or resized; the sign-off's frozen
+  check and goal).
+- Metal revision. Its stages ran again on the respun ECO database with spare cells only. The script now
+  keeps the gated doorbell's most critical AND2 load on the ECO's net whatever the kind of the most
+  critical load, since on the respun database an inverter reads less slack (run clock_respin).
+- 1 GHz grade, compact outline and low-power revision. Each was built again by the project's flow with
+  the new floorplan and clock tree, with its own settings and, for the compact outline, its own
+  floorplan script and outline. The grade and the low-power revision hold the sign-off's frozen check
+  against the respun metal revision, and the compact outline keeps its outline and macro places. The
+  compact outline now keeps 10 ps of hold in hand on global routes (``grt_hold_margin``), the others 6
+  ps as before.
+- Views. Every design's abstract, SS and FF models are committed again. Size, pins, pin shapes and the
+  south pin order equal release 1.5's (``make check-views-release``), and only the obstructions moved
+  with the routing. The pin orders are unchanged files.
+
+What else 1.6 adds:
+
+- ``make check-macro-clock`` reads every SRAM clock pin of a final database with its SPEF at TT, SS and
+  FF, one corner a session, with its driver and its clock arrival against the registers' mean, and
+  fails unless all 23 read at most 60 ps at TT. Every design's project checks run it. Its failing case
+  (``make check-macro-clock-case``) builds the frozen design with the release 1.5 structure
+  (``closed_end_drivers 0``), whose bank pins must fail.
+- The floorplan check allows in a channel exactly one window row with fixed taps at its ends, fixed
+  BUFx12f drivers each loading one clock pin of a macro facing the channel, and fill, and fails on any
+  other cell there; ``make check-floorplan-case`` also moves a scan-out buffer into a window.
+- The low-power revision's gate check walks through the closed-end drivers, and its new failing case
+  (``make lp-check-gates-driver-case``) shares one driver between two gated pins.
+- ``make check-views-release`` compares each design's abstract with a committed summary of release
+  1.5's, and its failing case plants a moved pin, two swapped south pins, a changed size and missing
+  obstructions.
+- ``make signoff`` builds the six layouts, then their views three at a time, then runs the project's
+  checks and the equivalence proofs beside the sign-off runs.
+
 Release 1.5
 -----------
 
@@ -60,16 +133,21 @@ What else 1.5 adds:
   bench sign-offs two at a time, the enable proof with its failing cases and the revision's flow to
   detailed placement with the floorplan check.
 
-In runs lp_b_signoff and signoff_11 the revision drew 54.7 mW at TT on the workload, against its goal of 80.0 mW, the
-plan's estimate of 55 to 58 mW and the metal revision's 103.6 mW. The macros' share fell from 99.1 to
-50.6 mW, of which 44.0 mW is the specification's ``macro_mw``. Setup was +110.4 ps at SS, hold +5.1 ps
-at FF and the worst clock-gating setup at a macro gate +216.4 ps. The static drop was 0.85% on VDD and
-0.65% on VSS. Coverage was 99.4% of lines and 98.8% of branches. The mutant draw caught 30 of 30, and 19
-of 20 control mutants with one set aside. That one holds ``u_mailbox.in_read_clock_enable`` at 1, which
-changes power only, so the bench cannot see it, and the enable proof catches it. The integration notes,
-section Low-power revision, give the other figures beside the metal revision's. These power and drop
-figures rest on the kit's macro Liberty, which charges every macro clock edge whether or not the macro is
-selected, and on the SRAMs' typical-only views, so they are estimates.
+In runs lp_b_signoff and signoff_11 the revision drew 54.7 mW at TT on the workload, against its goal of
+80.0 mW, the plan's estimate of 55 to 58 mW and the metal revision's 103.6 mW. The macros' share fell
+from 99.1 to 50.6 mW, of which 44.0 mW is the specification's ``macro_mw``. Setup was +110.4 ps at SS,
+hold +5.1 ps at FF and the worst clock-gating setup at a macro gate +216.4 ps. The static drop was 0.85%
+on VDD and 0.65% on VSS. Coverage was 99.4% of lines and 98.8% of branches. The mutant draw caught 30 of
+30, and 19 of 20 control mutants with one set aside. That one holds ``u_mailbox.in_read_clock_enable`` at
+1, which changes power only, so the bench cannot see it, and the enable proof catches it. The integration
+notes, section Low-power revision, give the other figures beside the metal revision's. These power and
+drop figures rest on the kit's macro Liberty, which charges every macro clock edge whether or not the
+macro is selected, and on the SRAMs' typical-only views, so they are estimates.
+
+After the release, later commits add the run records of the release and the README, and one clock-tree
+change (commit 0919984), which groups the gated macro pins by their gate as a list. After it all six
+databases rebuilt byte-identical (run cts_regroup). The README's table sets the low-power revision's
+figures beside the other designs'.
 
 Release 1.4
 -----------
@@ -84,9 +162,9 @@ What changed in each database:
 
 - The frozen design, the ECO design, the metal revision and the 1 GHz grade are unchanged. Their final
   DEF, netlist and SPEF in run signoff_10 are byte-identical to those of a clean build of release 1.3's
-  commit e49016d (run release13_rebuild), and their committed views passed the rebuilt check unchanged. Their stages ran again because the floorplan script's
-  procedures moved into a shared file and the clock-tree stage's strip settings became per-design
-  values, with the released values as defaults.
+  commit e49016d (run release13_rebuild), and their committed views passed the rebuilt check unchanged.
+  Their stages ran again because the floorplan script's procedures moved into a shared file and the
+  clock-tree stage's strip settings became per-design values, with the released values as defaults.
 - A fifth database, the compact outline, is built by the project's own flow from the metal revision's
   sources with its own floorplan script and settings (``make compact``, the plan, section Compact
   outline). Its final DEF in run signoff_10 has the same SHA-256 as that of run compact_c, from which
@@ -270,16 +348,114 @@ flop took the leaf whose driver was nearest, and five counter flops (bits 7, 9, 
 path, from bit 13 to ``u_csr.response_data[13]``, started there. Release 1.1 moved each new flop to a
 leaf by arrival.
 
+Open items
+----------
+
+The README lists the open items that integration must know: the thin hold margins, the grade's setup
+margin, the metal revision's setup margin, the figures that are estimates and the DRC windows. This
+section adds their detail and the verification gaps and smaller weaknesses that remain open as of
+release 1.6.
+
+Clock and timing:
+
+- Closed in release 1.6: bank clock pins read over 60 ps of slew at TT in every design of release 1.5
+  (run macro_slew). Every SRAM clock pin now reads 46.8 ps or less (run signoff_13).
+- The queue macros' clock pins half-way up their channels (queues 1 and 3) have no closed-end driver and
+  are the slowest SRAM clock pins, 32.6 to 46.8 ps at TT, the compact outline's queue 3 nearest the
+  limit (runs clock_respin, signoff_13).
+- The channel buffers of banks 0, 1, 6 and 7 and of the queue macros, with the low-power revision's
+  gates beside them, stand off their channels' open ends, moved in the clock-tree stage as in the
+  released designs. Since release 1.6 this no longer sets a bank pin's slew.
+- The metal revision's worst setup path fell from +112.9 to +49.7 ps (run signoff_13): the frozen design's
+  rebuilt doorbell write-data cone makes an inverter the gated doorbell's most critical load, which the
+  metal script's AND2 algebra cannot keep on the ECO's net (run clock_respin).
+- In the grade, a load select on flops in place of the clock gates that ``mbox_out_ready`` reaches
+  would add about 100 ps, but it is an RTL change and was not needed to meet the limits.
+- The ECO's slot count correction adds two gates (48 ps) after the frozen count. Its margin rests on
+  cells that the repair upsized in the count's fan-in, and ``remap7716`` stays downsized (run signoff_7).
+- The compact outline's hold repair took 4,661 buffers against 4,192 in the frozen design (run
+  compact_c, rebuilt byte-identical in signoff_10). Its first layout (compact_a) was routed before its
+  plan section and its design review cases were written, and only the floorplan with 7 um channels and
+  2 um joints was laid out, since it had no overflow.
+- An ECO reserve that the placement stage moves east of a macro is not checked again against the
+  macros met before or the core's east edge. In the compact outline it stands clear, 93% free (run
+  compact_c).
+
+Verification:
+
+- In the low-power revision the sign-off's mutant draw set aside ``u_mailbox.in_read_clock_enable`` stuck
+  at 1 as a control mutant. An enable held high costs power only, so the locked bench cannot see it.
+  The enable proof's 16 assertions that no enable is high without an access or on an empty FIFO catch
+  it (case ``stuck_read``, run lp_proof), and the draw itself is unchanged. The review's cases L6 to L11
+  rest on the locked bench's tests and the proof, and the bench cannot look inside the design.
+- At 1.000 ns the sign-off's mutant draw caught 29 of 30 (mutant 9, bank 6's address bit 7 stuck at 1).
+  The grade's own bench patch adds a step to ``ahb_tables`` that loads functions one shadow row address
+  bit apart with different words, and the draw now catches 30 of 30 (run speed_mutant). The step covers
+  the shadow banks only, not the descriptor, attribute or queue macros' address bits.
+- At 2:1 every fabric edge of the bench falls on a core rising edge, so the AHB crossing and the timing
+  steps try one alignment only (run speed_bench). Moving the fabric clock's phase needs a change of the
+  locked bench. The crossing's timing bound is the sign-off's.
+- The grade's design review was written after its first layout (speed_a) and the placement of speed_b,
+  before speed_b was routed and signed off. The ready-in-prefetch case is reached by the bench's random
+  traffic only, and no table write falls in one-per-cycle traffic.
+- A check on each source of the row, chosen at the end, was dropped because the equivalence check could
+  not prove it, since the row's select flops have no reset (run eco_k).
+- The metal revision's equivalence check needs the spare flop named after its register in the check's
+  copy of the netlist, and under the spare's own name it ends INCONCLUSIVE (run metal_b). The
+  sign-off's own equivalence checks pass on the database's names.
+- The metal revision's review (cases M1 to M13) was written after its RTL patch and before its bench,
+  model and layout work, and the map onto the spares after a first layout trial (metal_a), though it
+  was worked out by hand before the script.
+- With the check on, firmware that breaks the specification's rule in the race of case E1 is not
+  tested, and no doorbell is swept across firmware's read of the row. With the bit set, such firmware is
+  tested (``disable_traffic``).
+- ``dropped_timing`` and ``disable_timing`` judge cycles against a read of DOORBELLS and take a write to
+  be performed in the core cycle in which a read with the same bus timing would be, which the ports
+  cannot show, so a design that performed writes one cycle before reads could pass. Each runs three
+  clock phases a run, CSR transfers only.
+- The first CTRL read after a core reset ends with ERROR in every round of ``disable_resets``, so the
+  bit's value there is not seen, though later reads check it. Random traffic never sets the bit, the
+  sign-off's mutant draw took only the bit stuck at 1 of the new logic, and no protocol-model property
+  reads the bit after a reset.
+- Four mutants of extra draws survive, each a timing that the specification allows (the bench's
+  README). The sign-off's own draws are caught in full. The extra draws of seeds 2 and 3 were not run
+  again with the new steps.
+- The fabric-reset rule's one-change faults cannot be seen at the ports at 850 MHz. The sharpened case
+  catches two of them with the core clock slowed to 6.0 ns, outside the specification (run
+  fabric_reset_case).
+
+Flow and CI:
+
+- An unmatched port name in the inserted logic's constraints gives only a warning, and the whole
+  synthesis of the frozen and patched designs only warns about a failing constraint command.
+- The floorplan procedures and the floorplan check each keep their own list of a bus's port bits, so
+  that the check stays independent of the script it checks.
+- CI took 20 min 23 s on 4 threads beside the release build (run ci_307bdb5), just over its 20-minute
+  aim, with the four bench sign-offs now two at a time. The shares of the compact outline's and the
+  low-power revision's steps were not timed alone.
+
 Figures of the table
 --------------------
+
+From release 1.6 each cell of the README's table gives release 1.6 and, after the slash, release 1.5.
+The 1.6 figures are those of run signoff_13 and its project checks, and the 1.5 figures those of run
+signoff_11 and its project checks, read from that run's reports; signoff_11 rebuilt the first five
+designs byte-identical to the runs named below, so their figures equal those runs'. The hold buffers are
+counted by ``flow/hold_classes.tcl`` on both releases' final databases (run clock_respin), the SRAM
+clock-pin slew of release 1.5 is run macro_slew's and of 1.6 ``make check-macro-clock``'s in run
+signoff_13, and the macro gate setup is the flow's reading (``make lp-gate-timing``, runs clock_respin
+and lp_b). The row density is no longer in the table. What follows describes how each figure is read,
+with the runs of the earlier releases.
 
 The figures of ``vfe`` and ``vfe_eco`` in the README's table are those of run signoff_7 (release 1.1),
 and run signoff_8 (release 1.2) rebuilt both databases byte-identical and read the same figures. The
 metal revision's figures are from run signoff_8, and so are all three designs' figures for the fabric
 clock, the port budgets, the starting utilisation, the pins, the layers and the SLVT share. Run
 signoff_9 (release 1.3) rebuilt all three byte-identical and read the same figures. The 1 GHz grade's
-figures are those of run signoff_9. Where the table's run column names another run, the figure is that
-run's. Each grade is held to its own core clock and crossing bound, and every other limit is the same.
+figures are those of run signoff_9. Each figure in the README's table names its run, and where that is
+another run, the figure is that run's. The row density is read by ``make compact-density`` on the builds
+of runs signoff_10 and lp_b. Each grade is held to its own core clock and crossing bound, and every
+other limit is the same.
 
 These figures are not in the README's table:
 
@@ -328,23 +504,25 @@ the last row, which leave out taps, fill and decaps, as the final layout check c
 The die is the one that the locked limits hold, 288.36 x 144.18 um. The later designs keep its outline by
 their frozen checks. The sign-off records give no count of hold buffers. The frozen design's 4,192 are
 from run hold_classes, whose layout reads the frozen design's released figures (27,663 cells, +111.8 ps
-setup and +5.8 ps hold), and the grade's 4,182 from run speed_b. The ECO's and the metal revision's 4,192 are the cells named as hold
-buffers in their final DEFs of run signoff_11, byte-identical to release 1.4's.
+setup and +5.8 ps hold), and the grade's 4,182 from run speed_b. The ECO's and the metal revision's 4,192
+are the cells named as hold buffers in their final DEFs of run signoff_11, byte-identical to release
+1.4's.
 
 The low-power revision's figures are those of run lp_b_signoff, set beside the metal revision's of run
-signoff_10. Three rows come with it:
+signoff_10. Four rows come with it:
 
 - Macro power is the sign-off report's ``macro_power_mw``, at TT on the workload. It includes the
   specification's ``macro_mw``, which the per-instance table leaves out. That is 44.0 mW at 850 MHz
   and is scaled by 1,000 / 850 in the 1 GHz grade.
-- Clock-gating setup at the macro gates is the worst slack at SS into the enable of any of the 22 macro
-  gates, as ``make lp-gate-timing GATES_STAGE=final`` reads it on the final database with its SPEF. The
-  other designs have no macro gate.
-- Clock slew at TT gives two figures. The first is the sign-off's clocks check, the worst of the 7,380
-  register clock pins against 60 ps (in run lp_b_signoff ``u_csr.response_error``). That check does not
-  time the macro clock pins, so the second is the worst macro clock pin at TT, read alone at that corner
-  with each final SPEF by ``lp/macro_slew.tcl`` (``make lp-gate-timing GATES_STAGE=final`` for the
-  revision, run macro_slew for every design). Bank clock pins read over 60 ps in every design.
+- Macro clock-gate setup is the worst slack at SS into the enable of any of the 22 macro gates, as
+  ``make lp-gate-timing GATES_STAGE=final`` reads it on the final database with its SPEF. The other
+  designs have no macro gate.
+- Register clock-pin slew (TT) is the sign-off's clocks check, the worst of the 7,380 register clock
+  pins against 60 ps (in run lp_b_signoff ``u_csr.response_error``).
+- SRAM clock-pin slew (TT) is the worst macro clock pin at TT, since the clocks check does not time the
+  macro clock pins. It is read alone at that corner with each final SPEF by ``lp/macro_slew.tcl``
+  (``make lp-gate-timing GATES_STAGE=final`` for the revision, run macro_slew for every design). Bank
+  clock pins read over 60 ps in every design, so the row is open.
 
 The revision's 3,801 hold buffers are counted on its final database by ``make lp-gate-timing``. The plan,
 section Low-power revision, gives 4,192 for the metal revision's final netlist of run signoff_10.
@@ -492,11 +670,36 @@ spread target. The third, compact_c, passed every check of its sign-off.
 
 Routed layout of the compact outline in run compact_c (``make compact-image``).
 
-Its worst setup path, at +98.1 ps, runs from ``mbox_out_ready`` to the late change's slot count in
-the doorbell engine, and its worst hold path, at +5.8 ps, into the outbound FIFO's write data. Its static
+Its worst setup path, at +98.1 ps, runs from ``mbox_out_ready`` to the late change's slot count in the
+doorbell engine, and its worst hold path, at +5.8 ps, into the outbound FIFO's write data. Its static
 drop is worst at the inbound FIFOs (1.84% VDD, 1.66% VSS), under the released 2.25% and 2.05% and the
 plan's estimate of 2.6 to 2.8%. Why it came out lower than the estimate was not analysed. Its
-standard-cell area is 0.7% above the metal revision's and its power the same within
-0.1 mW. ``make compact-checks`` runs the scan shift, the four-state reset, the final layout check, and the
-floorplan and pin checks with their failing cases, and ``make compact-eq`` proves its final netlist
-equal to the metal revision's RTL.
+standard-cell area is 0.7% above the metal revision's and its power the same within 0.1 mW. ``make
+compact-checks`` runs the scan shift, the four-state reset, the final layout check, and the floorplan and
+pin checks with their failing cases, and ``make compact-eq`` proves its final netlist equal to the metal
+revision's RTL.
+
+Building and CI
+---------------
+
+``make ci`` runs the sign-off command's lock, design, bench, coverage and mutant checks on the first four
+designs, two at a time (the compact outline's and the low-power revision's bench is the metal
+revision's), with the benches' failing cases, the inserted logic's synthesis on a bad constraint line,
+and the flow of the frozen design and the grade through detailed placement with the floorplan check and
+its failing case. The frozen design's placed netlist also goes through the placement checks,
+equivalence and the early sign-off. The compact outline runs through detailed placement with its
+floorplan and pin checks and their failing cases, and the low-power revision runs its enable proof with
+its failing cases and its flow through detailed placement with the floorplan check. From release 1.6 the
+floorplan check's window case and the views comparison's failing case run in CI too.
+
+CI passed on 4 threads with an empty HOME in a clean clone of commit 97e72f9 of the earlier checkout, in
+16 min 60 s beside its release build (run ci_97e72f9), and of that checkout's commit a502d9e in 16 min 37
+s beside a clean build (run ci_a502d9e). Before release 1.6, CI passed on 4 threads with an empty HOME in
+a clean clone of commit 307bdb5, release 1.5, in 20 min 23 s beside the release build (run ci_307bdb5),
+against its aim of 20 minutes, and of commit d93bf6d, release 1.4, in 19 min 16 s (run ci_d93bf6d).
+
+From release 1.6 ``make signoff`` builds the six layouts one after another, then their views three at a
+time, then runs the project's checks and the equivalence proofs beside the sign-off runs, three make jobs
+at a time. It took 250 minutes on eight threads for six designs in run signoff_11 (beside release
+runs and CI), 205 for five in run signoff_10 and 107 for four in run signoff_9. The time varies with the
+machine and its load.

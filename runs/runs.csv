@@ -77,3 +77,13 @@ ci_307bdb5,2026-12-21,307bdb5,CI,,,,,,,.ci/run with an empty HOME on 4 threads i
 signoff_11,2026-12-21,307bdb5,sign-off of vfe vfe_eco vfe_metal vfe_1ghz vfe_compact and vfe_lp,110.4,0,5.1,0,0,4694.4,clean checkout beside the lock in 250 min on 8 threads with the six sign-off runs two at a time (release runs and CI beside it); SIGNOFF PASS vfe (29 checks) vfe_eco (30) vfe_metal (30) vfe_1ghz (30) vfe_compact (30) and vfe_lp (30; power 54.7 mW against 80.0; setup +110.4 ps; hold +5.1 ps; IR 0.85% and 0.65%); the five released designs byte-identical to release 1.4 and vfe_lp's final DEF netlist and SPEF equal to lp_b's; project checks passed on all six; make eco-eq metal-eq speed-eq compact-eq and lp-eq EQUIVALENT; release 1.5; see signoff_11.rst
 release_1_5,2026-12-21,307bdb5,release sign-off of vfe vfe_eco vfe_metal vfe_1ghz vfe_compact and vfe_lp,110.4,0,5.1,0,0,4694.4,signoff run --release on the builds of signoff_11; SIGNOFF PASS vfe (30 checks) vfe_eco (31) vfe_metal (31) vfe_1ghz (31) vfe_compact (31) and vfe_lp (31); record check within 2%; see release_1_5.rst
 cts_regroup,2026-12-22,0919984,GDS of all six designs,,,,,,,after release 1.5 the clock-tree stage groups gated macro pins by gate as a list; make final speed-final compact-final lp-final eco-final metal-final on 8 threads reran the clock-tree stage of the four flow-built designs with identical databases; all eighteen final DEF netlist and SPEF files byte-identical to signoff_11's
+respin_a,2026-12-22,0e28f9d,GDS of vfe vfe_eco vfe_compact and vfe_lp,93.1,0,6.4,0,0,,"first layouts of the clock respin with a closed-end driver for the 12 SRAM clock pins at the closed end of a band channel; flow timer final setup and hold vfe +93.1/+6.4 vfe_eco +51.9/+6.4 vfe_compact +74.8/+2.2 vfe_lp +83.6/+1.8; vfe every macro clock pin 32.7 ps or less at TT (banks 18.7 to 19.5) and vfe_compact 45.4 ps or less; the ECO lost 53 ps to three hold buffers that the frozen design's setup repair put on mbox_out_ready's stem before the SRAM hold exception was set; see clock_respin.rst; its commit is of an earlier checkout that did not land (the release notes, section Release 1.6)"
+respin_b,2026-12-22,6725eac,GDS of all six designs,143.8,0,6.4,0,0,4665.8,"hold exception on the SRAM inputs before the clock-tree stage's setup repair; flow timer final setup and hold vfe +143.8/+6.4 vfe_eco +112.9/+6.4 vfe_metal +46.6/+6.4 vfe_1ghz +12.6/+5.9 vfe_compact +140.3/+1.9 vfe_lp +134.0/+7.1; no overflow and no routing violation; make check-macro-clock PASS on all six (worst 32.6 vfe 33.5 vfe_1ghz 47.7 vfe_compact 34.0 vfe_lp ps at TT); hold buffers vfe 4055 vfe_1ghz 3853 vfe_compact 4135 vfe_lp 3788; read-back of the hand-off constraints without a negative slack; see clock_respin.rst; its commit is of an earlier checkout that did not land (the release notes, section Release 1.6)"
+macro_clock_1_5,2026-12-22,6725eac,macro clock-pin check of release 1.5,,,,,,,"make check-macro-clock on the final databases of signoff_11's build: FAIL on all six as expected; worst at TT vfe vfe_eco vfe_metal 75.7 vfe_1ghz 76.1 vfe_compact 91.6 vfe_lp 74.5 ps; macro arrival less the registers' mean at SS -48.4 to -1.4 ps in vfe and -53.8 to +4.5 in vfe_compact; see clock_respin.rst; its commit is of an earlier checkout that did not land (the release notes, section Release 1.6)"
+grade_timing_try,2026-12-22,6725eac,sign-off timing group of vfe_1ghz,17.8,0,6.4,,,,"signoff run signoff/vfe_1ghz.toml --only timing on respin_b's database (not recorded): SIGNOFF PARTIAL with every timing check passing; setup +17.8 ps mbox_out_ready to the outbound FIFO's read enable (+21.7 in release 1.5); see clock_respin.rst; its commit is of an earlier checkout that did not land (the release notes, section Release 1.6)"
+ci_a502d9e,2026-12-22,a502d9e,CI,,,,,,,".ci/run with an empty HOME in a clean clone on 4 threads beside the release build: passed in 16 min 37 s; floorplan check with 6 clock windows and 12 drivers in the frozen design the grade the compact outline and the low-power revision; window case and views comparison cases found; its commit is of an earlier checkout that did not land (the release notes, section Release 1.6)"
+signoff_12,2026-12-22,a502d9e,sign-off of vfe vfe_eco vfe_metal vfe_1ghz and vfe_compact; stopped,151.2,0,6.6,0,0,4665.8,"clean checkout beside the lock on 8 threads from 01:45; all six layouts and views built; SIGNOFF PASS vfe (setup +151.2 hold +6.6) vfe_eco (+122.5/+6.6; eco_changed_pct 0.058) vfe_metal (+49.7/+6.6) and vfe_1ghz (+17.8/+5.5); SIGNOFF FAIL vfe_compact on hold -0.7 ps at FF (outbound FIFO wdata_in[40]); project checks of vfe_eco and vfe_metal FAILED (window drivers left placed by the ECO stages); other checks and the five equivalence proofs passed; make target stopped at 03:05; fixes f60756d and 97e72f9; see signoff_12.rst; its commit is of an earlier checkout that did not land (the release notes, section Release 1.6)"
+respin_c,2026-12-22,97e72f9,GDS of vfe_compact,137.1,0,7.7,0,0,4784.4,"compact outline rebuilt from the global-route stage with grt_hold_margin 10 (6 before); flow timer final setup +137.1 hold +7.7; 28533 cells; macro clock pins 46.8 ps or less at TT; signoff run --only timing (not recorded) setup +142.6 hold +6.6; the same on vfe_lp +145.0/+6.5; see clock_respin.rst and signoff_12.rst; its commit is of an earlier checkout that did not land (the release notes, section Release 1.6)"
+ci_97e72f9,2026-12-22,97e72f9,CI,,,,,,,".ci/run with an empty HOME in a clean clone on 4 threads beside the release build of signoff_13: passed in 16 min 60 s; its commit is of an earlier checkout that did not land (the release notes, section Release 1.6)"
+signoff_13,2026-12-22,97e72f9,sign-off of all six designs,145.0,0,5.5,0,0,4676.8,"clean checkout beside the lock on 8 threads from 03:43 in 132 min (layouts then views three at a time then checks and equivalence beside the sign-off runs); SIGNOFF PASS vfe (29 checks; +151.2/+6.6) vfe_eco (30; +122.5/+6.6) vfe_metal (30; +49.7/+6.6) vfe_1ghz (30; +17.8/+5.5) vfe_compact (30; +142.6/+6.6); vfe_lp killed by the out-of-memory killer beside five other runs and started again alone with make signoff-run-vfe_lp on the same build: SIGNOFF PASS (30; +145.0/+6.5; 54.7 mW); every project check of all six passed incl. check-macro-clock (worst 32.6 to 46.8 ps at TT) and its case and check-views-release and its case; five equivalence proofs PASS; release 1.6; see signoff_13.rst; its commit is of an earlier checkout that did not land (the release notes, section Release 1.6)"
+release_1_6,2026-12-22,97e72f9,release sign-off of vfe vfe_eco vfe_metal vfe_1ghz vfe_compact and vfe_lp,145.0,0,5.5,0,0,4676.8,"signoff run --release on the builds of signoff_13 (at most three at a time; no more than four sign-off processes from 05:56): SIGNOFF PASS vfe (30 checks) vfe_eco (31) vfe_metal (31) vfe_1ghz (31) vfe_compact (31) and vfe_lp (31) in 67 73 67 59 51 and 59 min; record check within 2%; see release_1_6.rst; its commit is of an earlier checkout that did not land (the release notes, section Release 1.6)"
