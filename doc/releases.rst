@@ -8,31 +8,34 @@ compares each design's main figures with those in runs/signoff.csv. In every rel
 came within 2%, ``signoff/pending`` was empty and the DRC deck ran on the same 87 of the die's 435
 windows as in the other runs.
 
-=======  =======  ==========  ===========  =====================================================
-Release  Commit   Sign-off    Release run  Added
-=======  =======  ==========  ===========  =====================================================
-1.0      56d3749  signoff_6   release_1    The frozen design and the ECO design
-1.1      4b07488  signoff_7   release_1_1  The ECO laid out again to the frozen design's margins
-1.2      2d40c83  signoff_8   release_1_2  The metal revision with CTRL bit 1
-1.3      e49016d  signoff_9   release_1_3  The 1 GHz grade
-1.4      d93bf6d  signoff_10  release_1_4  The compact outline ``vfe_compact``
-1.5      307bdb5  signoff_11  release_1_5  The low-power revision ``vfe_lp``
-1.6      97e72f9  signoff_13  release_1_6  All six respun (first built in an earlier checkout)
-=======  =======  ==========  ===========  =====================================================
+=======  =======  ==========  ============  ========================================================
+Release  Commit   Sign-off    Release run   Added
+=======  =======  ==========  ============  ========================================================
+1.0      56d3749  signoff_6   release_1     The frozen design and the ECO design
+1.1      4b07488  signoff_7   release_1_1   The ECO laid out again to the frozen design's margins
+1.2      2d40c83  signoff_8   release_1_2   The metal revision with CTRL bit 1
+1.3      e49016d  signoff_9   release_1_3   The 1 GHz grade
+1.4      d93bf6d  signoff_10  release_1_4   The compact outline ``vfe_compact``
+1.5      307bdb5  signoff_11  release_1_5   The low-power revision ``vfe_lp``
+1.6      0147bfa  signoff_14  release_1_6b  All six respun with a driver at each closed-end SRAM pin
+=======  =======  ==========  ============  ========================================================
 
 Release 1.6
 -----------
 
-Release 1.6 was first built in an earlier checkout, commit 97e72f9 there, whose commits did not land;
-main holds the same design files as commits ad35af8 to 1ca7978, and release 1.6 is built again from main.
-It respins all six designs so that every SRAM clock pin reads at most 60 ps of slew at TT, the limit that
-the sign-off holds the register clock pins to (the plan, section Clock respin; the design review, cases
-K1 to K7). A clean-checkout ``make signoff`` of commit 97e72f9 gave SIGNOFF PASS for five designs, with
-every project check of all six passing and the five equivalence proofs (run signoff_13). The low-power
-revision's sign-off run was killed by the machine's out-of-memory killer beside five other sign-off and
-release runs, and gave SIGNOFF PASS when started again alone from the same make target on the same build.
-``signoff run --release`` then gave SIGNOFF PASS for all six (run release_1_6). An earlier clean build of
-that checkout's commit a502d9e (run signoff_12) failed the floorplan check on the ECO's and the metal
+Release 1.6 is commit 0147bfa. It respins all six designs so that every SRAM clock pin reads at most 60
+ps of slew at TT, the limit that the sign-off holds the register clock pins to (the plan, section Clock
+respin; the design review, cases K1 to K7). A clean-checkout ``make signoff`` of that commit gave SIGNOFF
+PASS for all six designs, with every project check and the five equivalence proofs (run signoff_14, 148
+minutes on eight threads), and ``signoff run --release`` then gave SIGNOFF PASS for all six (run
+release_1_6b). The same design files were first built in an earlier checkout whose commits did not land
+(commits ad35af8 to 0147bfa on main hold them). There, a clean-checkout ``make signoff`` of its commit
+97e72f9 gave SIGNOFF PASS for five designs, with every project check of all six passing and the five
+equivalence proofs (run signoff_13). The low-power revision's sign-off run was killed by the machine's
+out-of-memory killer beside five other sign-off and release runs, and gave SIGNOFF PASS when started
+again alone from the same make target on the same build. ``signoff run --release`` then gave SIGNOFF PASS
+for all six (run release_1_6). Run signoff_14 recorded the same figures. An earlier clean build of that
+checkout's commit a502d9e (run signoff_12) failed the floorplan check on the ECO's and the metal
 revision's final layouts, since the ECO stages left the window drivers placed, not fixed (mended in
 f60756d there, commit 0747e7b on main), and the compact outline's sign-off missed hold by 0.7 ps at FF
 (mended in 97e72f9 there, daa3361 on main).
@@ -437,15 +440,15 @@ Flow and CI:
 Figures of the table
 --------------------
 
-From release 1.6 each cell of the README's table gives release 1.6 and, after the slash, release 1.5.
-The 1.6 figures are those of run signoff_13 and its project checks, and the 1.5 figures those of run
-signoff_11 and its project checks, read from that run's reports; signoff_11 rebuilt the first five
-designs byte-identical to the runs named below, so their figures equal those runs'. The hold buffers are
-counted by ``flow/hold_classes.tcl`` on both releases' final databases (run clock_respin), the SRAM
-clock-pin slew of release 1.5 is run macro_slew's and of 1.6 ``make check-macro-clock``'s in run
-signoff_13, and the macro gate setup is the flow's reading (``make lp-gate-timing``, runs clock_respin
-and lp_b). The row density is no longer in the table. What follows describes how each figure is read,
-with the runs of the earlier releases.
+From release 1.6 each cell of the README's table gives release 1.6 and, after the slash, release 1.5. The
+1.6 figures are those of run signoff_14 and its project checks, equal to those of run signoff_13 in the
+earlier checkout, and the 1.5 figures those of run signoff_11 and its project checks, read from that
+run's reports; signoff_11 rebuilt the first five designs byte-identical to the runs named below, so their
+figures equal those runs'. The hold buffers are counted by ``flow/hold_classes.tcl`` on both releases'
+final databases (run clock_respin), the SRAM clock-pin slew of release 1.5 is run macro_slew's and of 1.6
+``make check-macro-clock``'s in run signoff_14, and the macro gate setup is the flow's reading (``make
+lp-gate-timing``, runs clock_respin and lp_b). The row density is no longer in the table. What follows
+describes how each figure is read, with the runs of the earlier releases.
 
 The figures of ``vfe`` and ``vfe_eco`` in the README's table are those of run signoff_7 (release 1.1),
 and run signoff_8 (release 1.2) rebuilt both databases byte-identical and read the same figures. The
@@ -692,11 +695,14 @@ floorplan and pin checks and their failing cases, and the low-power revision run
 its failing cases and its flow through detailed placement with the floorplan check. From release 1.6 the
 floorplan check's window case and the views comparison's failing case run in CI too.
 
-CI passed on 4 threads with an empty HOME in a clean clone of commit 97e72f9 of the earlier checkout, in
-16 min 60 s beside its release build (run ci_97e72f9), and of that checkout's commit a502d9e in 16 min 37
-s beside a clean build (run ci_a502d9e). Before release 1.6, CI passed on 4 threads with an empty HOME in
-a clean clone of commit 307bdb5, release 1.5, in 20 min 23 s beside the release build (run ci_307bdb5),
-against its aim of 20 minutes, and of commit d93bf6d, release 1.4, in 19 min 16 s (run ci_d93bf6d).
+CI passed on 4 threads with an empty HOME in a clean clone of commit 0147bfa, release 1.6, in 23 min 12 s
+beside the release build's six layouts (run ci_0147bfa), over its aim of 20 minutes, and again in 20 min
+18 s beside the last release run alone (run ci_0147bfa_b), just over it, and in a clean clone of commit
+97e72f9 of the earlier checkout, in 16 min 60 s beside its release build (run ci_97e72f9), and of that
+checkout's commit a502d9e in 16 min 37 s beside a clean build (run ci_a502d9e). Before release 1.6, CI
+passed on 4 threads with an empty HOME in a clean clone of commit 307bdb5, release 1.5, in 20 min 23 s
+beside the release build (run ci_307bdb5), against its aim of 20 minutes, and of commit d93bf6d, release
+1.4, in 19 min 16 s (run ci_d93bf6d).
 
 From release 1.6 ``make signoff`` builds the six layouts one after another, then their views three at a
 time, then runs the project's checks and the equivalence proofs beside the sign-off runs, three make jobs
