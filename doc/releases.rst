@@ -697,12 +697,13 @@ floorplan check's window case and the views comparison's failing case run in CI 
 
 CI passed on 4 threads with an empty HOME in a clean clone of commit 0147bfa, release 1.6, in 23 min 12 s
 beside the release build's six layouts (run ci_0147bfa), over its aim of 20 minutes, and again in 20 min
-18 s beside the last release run alone (run ci_0147bfa_b), just over it, and in a clean clone of commit
-97e72f9 of the earlier checkout, in 16 min 60 s beside its release build (run ci_97e72f9), and of that
-checkout's commit a502d9e in 16 min 37 s beside a clean build (run ci_a502d9e). Before release 1.6, CI
-passed on 4 threads with an empty HOME in a clean clone of commit 307bdb5, release 1.5, in 20 min 23 s
-beside the release build (run ci_307bdb5), against its aim of 20 minutes, and of commit d93bf6d, release
-1.4, in 19 min 16 s (run ci_d93bf6d).
+18 s beside the last release run alone (run ci_0147bfa_b), just over it, and in 16 min 57 s with nothing
+else running (run ci_0147bfa_c), within it, and in a clean clone of commit 97e72f9 of the earlier
+checkout, in 16 min 60 s beside its release build (run ci_97e72f9), and of that checkout's commit a502d9e
+in 16 min 37 s beside a clean build (run ci_a502d9e). Before release 1.6, CI passed on 4 threads with an
+empty HOME in a clean clone of commit 307bdb5, release 1.5, in 20 min 23 s beside the release build (run
+ci_307bdb5), against its aim of 20 minutes, and of commit d93bf6d, release 1.4, in 19 min 16 s (run
+ci_d93bf6d).
 
 From release 1.6 ``make signoff`` builds the six layouts one after another, then their views three at a
 time, then runs the project's checks and the equivalence proofs beside the sign-off runs, three make jobs

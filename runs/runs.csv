@@ -91,3 +91,4 @@ ci_0147bfa,2026-12-22,0147bfa,CI,,,,,,,.ci/run with an empty HOME in a clean clo
 signoff_14,2026-12-22,0147bfa,sign-off of all six designs,145.0,0,5.5,0,0,4676.8,clean checkout beside the lock on 8 threads from 14:09 in 148 min (layouts then views three at a time then checks and equivalence beside the sign-off runs); SIGNOFF PASS vfe (29 checks; +151.2/+6.6) vfe_eco (30; +122.5/+6.6) vfe_metal (30; +49.7/+6.6) vfe_1ghz (30; +17.8/+5.5) vfe_compact (30; +142.6/+6.6) vfe_lp (30; +145.0/+6.5; 54.7 mW); --record left runs/signoff.csv unchanged (figures equal to signoff_13's); fresh views equal the committed ones; frozen final DEF netlist and SPEF digests equal signoff_13's; every project check passed incl. check-macro-clock (worst 32.6 to 46.8 ps at TT) and its case; five equivalence proofs PASS; release 1.6; see signoff_14.rst
 ci_0147bfa_b,2026-12-22,0147bfa,CI,,,,,,,.ci/run with an empty HOME in a clean clone on 4 threads again beside the last release run only: passed in 20 min 18 s (just over the 20-minute aim)
 release_1_6b,2026-12-22,0147bfa,release sign-off of vfe vfe_eco vfe_metal vfe_1ghz vfe_compact and vfe_lp,145.0,0,5.5,0,0,4676.8,signoff run --release on the builds of signoff_14 (no more than four sign-off processes at once): SIGNOFF PASS vfe (30 checks) vfe_eco (31) vfe_metal (31) vfe_1ghz (31) vfe_compact (31) and vfe_lp (31) in 59 62 63 62 53 and 58 min; record check passed (19 or 20 items each); release 1.6 is 0147bfa; see release_1_6b.rst
+ci_0147bfa_c,2026-12-22,0147bfa,CI,,,,,,,.ci/run with an empty HOME in a clean clone on 4 threads with nothing else running: passed in 16 min 57 s (within the 20-minute aim)
