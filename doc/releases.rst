@@ -6,7 +6,8 @@ Norquay-VFE is handed over as one database per design. A release is a commit fro
 that run, ``signoff run --release`` judged the same builds again and added the record check, which
 compares each design's main figures with those in runs/signoff.csv. In every release the record check
 came within 2%, ``signoff/pending`` was empty and the DRC deck ran on the same 87 of the die's 435
-windows as in the other runs.
+windows as in the other runs, but on the compact outline's smaller die, which gave 68 of its 338 in
+release 1.6 (run release_1_6b); the release records before 1.6 do not give the compact outline's count.
 
 =======  =======  ==========  ============  ========================================================
 Release  Commit   Sign-off    Release run   Added
@@ -698,8 +699,8 @@ floorplan check's window case and the views comparison's failing case run in CI 
 CI passed on 4 threads with an empty HOME in a clean clone of commit 0147bfa, release 1.6, in 23 min 12 s
 beside the release build's six layouts (run ci_0147bfa), over its aim of 20 minutes, and again in 20 min
 18 s beside the last release run alone (run ci_0147bfa_b), just over it, and in 16 min 57 s with nothing
-else running (run ci_0147bfa_c), within it, and in a clean clone of commit 97e72f9 of the earlier
-checkout, in 16 min 60 s beside its release build (run ci_97e72f9), and of that checkout's commit a502d9e
+else running (run ci_0147bfa_c), within it. In the earlier checkout it passed in a clean clone of commit
+97e72f9, in 16 min 60 s beside its release build (run ci_97e72f9), and of that checkout's commit a502d9e
 in 16 min 37 s beside a clean build (run ci_a502d9e). Before release 1.6, CI passed on 4 threads with an
 empty HOME in a clean clone of commit 307bdb5, release 1.5, in 20 min 23 s beside the release build (run
 ci_307bdb5), against its aim of 20 minutes, and of commit d93bf6d, release 1.4, in 19 min 16 s (run
