@@ -1,8 +1,8 @@
 // AHB-Lite slave that hands each transfer to the core domain through a four-phase level handshake.
 module vfe_ahb_slave (
   input  logic         clk,
-  input  logic         port_reset,          // the bus side: state, ready and response
-  input  logic         reset,               // a cycle later, for the request level
+  input  logic         port_reset,          // the bus side: the state machine runs from IDLE
+  input  logic         reset,               // a cycle later: the request level, and with port_reset the port
   input  logic         scan_en,
   input  logic         core_rst_n,          // raw, for the core domain's reset as seen from here
 
@@ -58,7 +58,10 @@ module vfe_ahb_slave (
   logic        phase_write;
   logic        phase_clock;
   logic [2:0]  state;
+  logic [2:0]  state_now;
   logic [2:0]  state_next;
+  logic        ready_held;
+  logic        error_held;
 
   always_comb begin
     mapped = 1'b0;
@@ -76,7 +79,9 @@ module vfe_ahb_slave (
     end
   end
 
-  assign start   = ahb_hsel & ahb_hready & ahb_htrans[1] & ((state == STATE_IDLE) | (state == STATE_ERROR2));
+  // While the port reset is set the slave is idle, whatever its state register holds (see BUS SIDE).
+  assign state_now = port_reset ? STATE_IDLE : state;
+  assign start     = ahb_hsel & ahb_hready & ahb_htrans[1] & ((state_now == STATE_IDLE) | (state_now == STATE_ERROR2));
   assign refused = (ahb_hsize != 3'b010) | (ahb_haddr[1:0] != 2'b00) | ~mapped | core_in_reset;
 
   vfe_clock_gate u_phase_gate (
@@ -92,21 +97,23 @@ module vfe_ahb_slave (
   end
 
   // TRANSFER CONTROL
-  // A transfer starts only while both levels are low. After a reset of this domain that holds back a new
-  // transfer until the core domain has dropped the acknowledge of one that it was still finishing.
+  // A transfer starts only while both levels are low and the request level is out of reset. After a reset
+  // of this domain that holds back a new transfer until the core domain has dropped the acknowledge of one
+  // that it was still finishing, and a transfer taken in the first cycle after the reset waits one more
+  // edge, since the request level leaves reset a cycle after the bus side.
   logic handshake_idle;
   logic issue;
   logic withdraw;
   logic complete;
 
-  assign handshake_idle = ~request_level & ~acknowledge_synced;
+  assign handshake_idle = ~reset & ~request_level & ~acknowledge_synced;
 
   always_comb begin
-    state_next = state;
+    state_next = state_now;
     issue      = 1'b0;
     withdraw   = 1'b0;
     complete   = 1'b0;
-    case (state)
+    case (state_now)
       STATE_IDLE, STATE_ERROR2: begin
         if (start) begin
           state_next = refused ? STATE_ERROR1 : STATE_DATA;
@@ -143,19 +150,27 @@ module vfe_ahb_slave (
     endcase
   end
 
-  // The bus side follows the port reset alone, so it is back to OKAY and ready within three edges of the
-  // reset's fall and takes an address phase from the third edge after its rise.
+  // BUS SIDE
+  // The state machine runs from IDLE while the port reset is set. Once both the port reset and the
+  // request level's reset a cycle behind it are set, the port shows hreadyout 1 and hresp 0, so an ERROR
+  // response under way when the reset arrives keeps its second cycle, and a transfer offered in reset ends
+  // with OKAY one cycle later and has no effect. The registers themselves are not cleared: an address
+  // phase taken at the edge where the port reset falls, the first transfer after the rise of fabric_rst_n
+  // that the synchroniser passes, moves them to the data phase or the first ERROR cycle, and the port
+  // shows that state as the port reset falls. The reset reaches the ports only through the synchroniser's
+  // two flops.
+  logic bus_held;
+
+  assign bus_held = port_reset & reset;
+
   always_ff @(posedge clk) begin
-    if (port_reset) begin
-      state         <= STATE_IDLE;
-      ahb_hreadyout <= 1'b1;
-      ahb_hresp     <= 1'b0;
-    end else begin
-      state         <= state_next;
-      ahb_hreadyout <= (state_next == STATE_IDLE) | (state_next == STATE_ERROR2);
-      ahb_hresp     <= (state_next == STATE_ERROR1) | (state_next == STATE_ERROR2);
-    end
+    state      <= state_next;
+    ready_held <= (state_next == STATE_IDLE) | (state_next == STATE_ERROR2);
+    error_held <= (state_next == STATE_ERROR1) | (state_next == STATE_ERROR2);
   end
+
+  assign ahb_hreadyout = ready_held | bus_held;
+  assign ahb_hresp     = error_held & ~bus_held;
 
   // A transfer that was waiting when the core domain went into reset ends with ERROR here, and the
   // request falls so that the core side can arm again.

@@ -162,18 +162,10 @@ module vfe_intake (
   logic         in_aperture;
   logic [7:0]   row_difference;
 
-  // The increment is formed in 10-bit pieces, each carried in by a registered flag that the pieces below
-  // are all ones. The base changes only by a CSR write, and the sum settles two cycles later, long before
-  // the write's acknowledge has crossed back to the AHB side.
-  logic [2:0] base_ones;
-
-  always_ff @(posedge clk) begin
-    base_ones        <= {&aperture_base[53:24], &aperture_base[43:24], &aperture_base[33:24]};
-    base_next[33:24] <= aperture_base[33:24] + 10'd1;
-    base_next[43:34] <= aperture_base[43:34] + 10'(base_ones[0]);
-    base_next[53:44] <= aperture_base[53:44] + 10'(base_ones[1]);
-    base_next[63:54] <= aperture_base[63:54] + 10'(base_ones[2]);
-  end
+  // The sum is formed from the base as it stands, in the same cycle as the compare with the base itself,
+  // so a request at the head decodes against one base whole, old or new, even in the cycle in which a CSR
+  // write moves it.
+  assign base_next = aperture_base[63:24] + 40'd1;
 
   assign base_at_top = &aperture_base[63:24];
   assign block[0]    = {32'b0, header[95:88]};
