@@ -14,8 +14,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST CONTROLS
-# Scan shift: every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held here. Held at 1, it would stop every clock edge at the clock gates in the timer, and
+# the registers behind them, most of the design, would go untimed. Left free, the mode times every
+# register: the scan paths through SI, which scan_en selects while the chains shift, and the functional
+# paths through D, which are then timed at the shift period and add no miss.
 # Scan shift: the reset synchronisers are bypassed, so the reset ports reach the flops directly.
 set_case_analysis 1 [get_ports test_mode]
 # Both resets are synchronous and reach the flops through D, which a scan flop ignores while scan_en is 1,
@@ -63,7 +65,7 @@ set_output_delay {*}$core -min 0 $outputs
 
 # CORE_CLK: RESET, TEST AND SCAN
 # Chains 0 to 14 hold core flops and chain 15 the fabric flops.
-set inputs [get_ports {core_rst_n scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+set inputs [get_ports {core_rst_n test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
     scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
     scan_in[14]}]
 set_input_delay {*}$core -max 3000 $inputs
@@ -87,6 +89,15 @@ set_input_delay {*}$fabric -max 3000 $inputs
 set_input_delay {*}$fabric -min 0 $inputs
 set_output_delay {*}$fabric -max 3000 [get_ports scan_out[15]]
 set_output_delay {*}$fabric -min 0 [get_ports scan_out[15]]
+
+# SCAN ENABLE
+# The tester changes scan_en only between shift and capture, with both clocks stopped, and holds it through
+# each. It is therefore a static input of both domains, as the resets are in the functional mode: it
+# carries no input delay and gets the crossings' bound of 0.8 ns to every register it reaches, in either
+# domain, with no hold check.
+set_max_delay 800 -ignore_clock_latency -from [get_ports scan_en]
+# The hold side of the same static input.
+set_false_path -hold -from [get_ports scan_en]
 
 # CROSSINGS
 # While shifting, every scan flop takes its scan input and no chain runs between the domains, so the paths

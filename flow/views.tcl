@@ -66,16 +66,6 @@ if {[info exists ::env(VIEW_MODE)]} {
   set mode $::env(VIEW_MODE)
   read_sdc $::env(SDC_FILE)
 
-  # With scan_en held at 1, a plain timing session passes no clock edge through the clock gates, and
-  # 11,727 endpoints of the shift mode were left untimed. scan_en is left free instead, as in the
-  # flow, so that shift also times the functional paths at its period. Its own paths into the
-  # fabric domain are false: it is a static input, and the crossing bound would take it for a
-  # signal between the clocks.
-  if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set_false_path -from [get_ports scan_en] -to [get_clocks fabric_clk]
-  }
-
   foreach clock {core_clk fabric_clk} {
     set reference [lindex [at_mean_arrival $clock] end]
     foreach corner $corners {

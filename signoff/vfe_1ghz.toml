@@ -50,6 +50,12 @@ modes = ["func"]
 reason = "each reset is an asynchronous input that reaches only two-flop synchronisers, one in each domain"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["shift"]
+reason = "the tester changes scan_en only between shift and capture with both clocks stopped and holds it through each; the shift constraints give it the crossings' bound to every register"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_slave.request_level", "u_csr.acknowledge_level"]
 reason = "request and acknowledge levels of the four-phase AHB handshake, each through a two-flop synchroniser"
