@@ -242,8 +242,29 @@ use_spare [take_spare csr_read_mux AO22 $point] "register load" \
 # response's old next value on both pins of its second term.
 set ctrl_read [new_net metal_net_ctrl_read]
 set read_fixed [new_net metal_net_response_fixed_1]
-use_spare [take_spare csr_read_mux AND2 [pins_centre [list $low_zero $high_zero]]] "CTRL address decode" \
-  [list A $low_zero B $high_zero Y $ctrl_read]
+# Each half of the decode is a net of the ECO that is 1 when its eight address bits are 0, or, where
+# synthesis left none, one that is 0 then (metal/metal_taps.py). Two true halves meet in an AND2; else the
+# halves meet in a NOR2, a true half first inverted by a spare.
+set low_inverted [dict get $metal_taps low_inverted]
+set high_inverted [dict get $metal_taps high_inverted]
+if {!$low_inverted && !$high_inverted} {
+  use_spare [take_spare csr_read_mux AND2 [pins_centre [list $low_zero $high_zero]]] "CTRL address decode" \
+    [list A $low_zero B $high_zero Y $ctrl_read]
+} else {
+  set halves {}
+  foreach {half net inverted} [list low $low_zero $low_inverted high $high_zero $high_inverted] {
+    if {$inverted} {
+      lappend halves $net
+    } else {
+      set net_n [new_net metal_net_ctrl_${half}_nonzero]
+      use_spare [take_spare csr_read_mux INV [driver_point $net]] "CTRL address decode, $half half inverted" \
+        [list A $net Y $net_n]
+      lappend halves $net_n
+    }
+  }
+  use_spare [take_spare csr_read_mux NOR2 [pins_centre $halves]] "CTRL address decode" \
+    [list A [lindex $halves 0] B [lindex $halves 1] Y $ctrl_read]
+}
 use_spare [take_spare csr_read_mux AO22 [centre [$read_flop getBBox]]] "CTRL read, bit 1" \
   [list A1 $disable A2 $ctrl_read B1 $read_next B2 $read_next Y $read_fixed]
 reconnect [$read_flop findITerm D] $read_fixed

@@ -42,7 +42,8 @@ def all_zero(netlist, net, others, cuts, ones):
 
 def zero_detect(netlist, address, bits):
     """The net that is 1 exactly when the address bits BITS are all 0, found among the nets that read
-    the address flops alone. The flops give their inverted outputs."""
+    the address flops alone, with False; or, where synthesis left no such net, the net that is 0 exactly
+    then, with True. The flops give their inverted outputs."""
     cuts = {netlist.cut_name(address[bit]) for bit in range(16)}
     ones = {cut: 0.85 for cut in cuts}
     tests = vectors(sorted(cuts), ones, rounds=24)
@@ -52,19 +53,24 @@ def zero_detect(netlist, address, bits):
         for bit in bits:
             value &= inputs[netlist.cut_name(address[bit])]
         wanted.append(value)
-    found = []
+    inverse = [value ^ MASK for value in wanted]
+    found = {False: [], True: []}
     for net in sorted(netlist.driver):
         if netlist.is_cut(net):
             continue
         support = netlist.support(net)
         if not support or not support <= cuts:
             continue
-        if [netlist.value(net, inputs, MASK, {}) for inputs in tests] == wanted:
-            found.append(net)
-    if not found:
-        fail('no net reads address bits %d to %d as zero' % (max(bits), min(bits)))
-    frozen = [net for net in found if not net.startswith('eco_')]
-    return (frozen or found)[0]
+        values = [netlist.value(net, inputs, MASK, {}) for inputs in tests]
+        if values == wanted:
+            found[False].append(net)
+        elif values == inverse:
+            found[True].append(net)
+    for inverted in (False, True):
+        if found[inverted]:
+            frozen = [net for net in found[inverted] if not net.startswith('eco_')]
+            return (frozen or found[inverted])[0], inverted
+    fail('no net reads address bits %d to %d as zero, either way up' % (max(bits), min(bits)))
 
 
 def clock_gate_enable(netlist, name):
@@ -116,8 +122,8 @@ def main():
 
     # CTRL READ
     address = [netlist.instances[flop(netlist, 'u_csr.address[%d]' % bit)][1]['QN'] for bit in range(16)]
-    low_zero = zero_detect(netlist, address, range(8))
-    high_zero = zero_detect(netlist, address, range(8, 16))
+    low_zero, low_inverted = zero_detect(netlist, address, range(8))
+    high_zero, high_inverted = zero_detect(netlist, address, range(8, 16))
     read_flop = flop(netlist, 'u_csr.response_data[1]')
     read_next = netlist.instances[read_flop][1]['D']
 
@@ -162,11 +168,14 @@ def main():
         for key, net in entries:
             table.write('dict set metal_taps %s {%s}\n' % (key, net))
         table.write('dict set metal_taps read_flop {%s}\n' % read_flop)
+        table.write('dict set metal_taps low_inverted %d\n' % low_inverted)
+        table.write('dict set metal_taps high_inverted %d\n' % high_inverted)
         table.write('dict set metal_taps strobe_gate {%s}\n' % gate)
         table.write('dict set metal_taps run_loads {%s}\n' % ' '.join('{{%s} %s}' % load for load in run_loads))
     for key, net in entries:
         print('metal_taps: %-10s %s' % (key, net))
     print('metal_taps: run loads %s' % ', '.join('%s/%s' % load for load in run_loads))
+    print('metal_taps: low_zero %s, high_zero %s' % tuple('inverted' if flag else 'as is' for flag in (low_inverted, high_inverted)))
 
 
 if __name__ == '__main__':
