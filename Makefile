@@ -4,6 +4,7 @@ include tools/flow.mk
 include checks/checks.mk
 -include checks/clock.mk
 -include checks/views.mk
+-include checks/endpoints.mk
 include eco/eco.mk
 include tools/eco.mk
 -include metal/metal.mk
@@ -220,7 +221,7 @@ signoff: signoff-layouts
 	    exit $$status
 
 SIGNOFF_RESULTS := signoff signoff_eco signoff_metal signoff_speed signoff_compact signoff_lp checks checks_eco \
-    checks_metal checks_speed checks_compact checks_lp equivalence
+    checks_metal checks_speed checks_compact checks_lp equivalence endpoints
 
 # The six layouts one after another, then their views three at a time.
 .PHONY: signoff-layouts signoff-checks
@@ -229,7 +230,8 @@ signoff-layouts:
 	    compact-final compact-power-sources lp-final
 	$(MAKE) --no-print-directory -j 3 views views-eco views-metal views-speed views-compact views-lp
 
-# The project's checks and the equivalence proofs, beside the sign-off runs.
+# The project's checks, the equivalence proofs and the shift mode's timed endpoints of every design, beside
+# the sign-off runs.
 signoff-checks:
 	-$(MAKE) --no-print-directory -k check-floorplan checks check-macro-clock-case check-views-release check-views-release-case; echo $$? > build/checks.status
 	-$(MAKE) --no-print-directory -k checks check-eco-macros check-eco-macros-case BUILD=$(ECO_BUILD) FROZEN_BUILD=$(BUILD) \
@@ -241,6 +243,7 @@ signoff-checks:
 	-$(MAKE) --no-print-directory -k compact-checks; echo $$? > build/checks_compact.status
 	-$(MAKE) --no-print-directory -k lp-checks; echo $$? > build/checks_lp.status
 	-$(MAKE) --no-print-directory -k eco-eq metal-eq speed-eq compact-eq lp-eq; echo $$? > build/equivalence.status
+	-$(MAKE) --no-print-directory -k check-endpoints-designs check-endpoints-case; echo $$? > build/endpoints.status
 
 signoff-ci:
 	signoff run signoff/vfe.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
