@@ -24,9 +24,9 @@ Signal             Edge    Use
 
 Both resets may be asserted and released at any time, independently. The block synchronises both the
 assertion and the release of each reset into its own domain through two flops, so the clock of a domain
-must run while its reset is asserted. Each reset must be held for at least eight cycles of
-``fabric_clk`` (16 ns), so that the other domain sees it through its own synchroniser. At power-up both
-resets must be asserted together for that time.
+must run while its reset is asserted. Both clocks must run throughout functional operation. Each reset
+must be held for at least eight cycles of ``fabric_clk`` (16 ns), so that the other domain sees it
+through its own synchroniser. At power-up both resets must be asserted together for that time.
 
 Core domain reset
 ~~~~~~~~~~~~~~~~~
@@ -165,7 +165,7 @@ Answers that take no table beyond the descriptor:
 =====================================  ============================================================
 Case                                   Outcome
 =====================================  ============================================================
-engine disabled, config request        completion with status CRS, whatever its length; no table is read
+engine disabled, CfgRd0 or CfgWr0      completion with status CRS, whatever its length; no table is read
 engine disabled, other non-posted      completion with status UR; no table is read
 engine disabled, posted                dropped; no table is read
 unsupported, non-posted                completion with status UR
@@ -241,8 +241,10 @@ function, kind, lower address, length, TC, attr, a sequence number and a deadlin
 - Reply match. An inbound message completes an entry only when its entry index is below
   ``TRACKER_DEPTH``, the entry is busy, and its sequence number and function equal the entry's. Once a
   matching reply has been at the head of the inbound FIFO for one cycle, the entry can no longer time
-  out. A reply that reaches the head in the cycle in which its entry times out is a stray. A reply that matches
-  nothing (late, stray or from before a core reset) is dropped and increments the STRAY_REPLIES counter.
+  out. A reply that reaches the head in the cycle in which its entry times out is a stray. A reply that
+  matches nothing (late, stray or from before a core reset) is dropped and increments the STRAY_REPLIES
+  counter. Replies leave the inbound FIFO in order. A stray is dropped as it leaves, and waits only while
+  a matched reply ahead of it waits to enter the reply and timeout queue.
 - An entry is freed when its completion has been queued. It may be allocated again in the next cycle.
 
 Timing of a timeout. With no back-pressure on ``host_cpl_ready``, the timeout completion is presented no
@@ -462,8 +464,13 @@ Address     Name               Access  Reset        Fields
 0x040       (reserved)         RO      0            reads 0, writes ignored
 ==========  =================  ======  ===========  ==================================================
 
-Writes to read-only CSRs are ignored with OKAY. Counters are 32 bits and wrap. The CSRs are in the core
-domain, and a core reset returns them to their reset values.
+Writes to read-only CSRs are ignored with OKAY. Bits that a row does not list read 0, and writes to them
+are ignored. Counters are 32 bits and wrap. The CSRs are in the core domain, and a core reset returns
+them to their reset values.
+
+UNSUPPORTED counts a request from the edge that ends the cycle after the one in which it leaves ISSUE.
+NOTIFICATIONS counts a notification, as DOORBELLS counts a doorbell, from the edge that ends the cycle
+after its read-modify-write stage.
 
 AHB-Lite and the two resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -534,24 +541,31 @@ Bits            Field        Meaning
 Ordering where requests meet
 ----------------------------
 
-=========================================================  ==========================================
-Requests                                                   Outcome
-=========================================================  ==========================================
-Host accesses to one shadow word or one queue row          take effect in acceptance order; each read
-                                                           sees every earlier write
-Successive host writes to one bank or one queue macro,     the second is held one cycle, so such a
-other word                                                 stream runs at one per two cycles
-AHB table access and host access to one shadow word or     each takes effect whole, in the order in
-queue row                                                  which they issue; see below
-AHB write to ``u_desc`` or an attribute macro during       see below
-host traffic
-Reply and timeout of one tracker entry                     exactly one completion; order free
-Entry freed and allocated again                            the new request carries a new sequence
-                                                           number; replies to the old one are strays
-Notification against outbound message                      issue order (section Posted order)
-Pipeline completion against reply or timeout completion    order free; alternating when both wait
-Two AHB transfers                                          one at a time, in bus order
-=========================================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Requests
+     - Outcome
+   * - Host accesses to one shadow word or one queue row
+     - take effect in acceptance order; each read sees every earlier write
+   * - A host write, then a host access to another word of the same bank; two doorbells to other rows of
+       one queue macro
+     - the second is held one cycle
+   * - AHB table access and host access to one shadow word or queue row
+     - each takes effect whole, in the order in which they issue; see below
+   * - AHB write to ``u_desc`` or an attribute macro during host traffic
+     - see below
+   * - Reply and timeout of one tracker entry
+     - exactly one completion; order free
+   * - Entry freed and allocated again
+     - the new request carries a new sequence number; replies to the old one are strays
+   * - Notification against outbound message
+     - issue order (section Posted order)
+   * - Pipeline completion against reply or timeout completion
+     - order free; alternating when both wait
+   * - Two AHB transfers
+     - one at a time, in bus order
 
 Issue order against AHB. An AHB access to a bank or queue row takes the next ISSUE slot, ahead of any
 host request, including one that is waiting in ISSUE for a tracker entry, FIFO space or an output slot,
@@ -579,11 +593,13 @@ Throughput and latency
 
 - With every ready high and no hazard, the block accepts one request per core cycle.
 - Successive writes to one bank, or doorbells to one queue macro, run at one per two cycles. Streams that
-  alternate between banks or queues run at one per cycle.
+  alternate between banks or queues run at one per cycle. A host read or write right behind a write to
+  another word of the same bank is held one cycle too, so writes and reads alternating on one bank run at
+  two per three cycles.
 - A shadow read's completion is presented 5 cycles after the edge that accepted it, and a doorbell's
   notification 5 cycles after it, when nothing else is queued. The bound is 8 cycles.
 - The pipeline's completion queue, the reply and timeout queue and the notification queue have four
-  slots each.
+  slots each, besides the completion or notification at the port.
 
 ECO: doorbell index check
 -------------------------
@@ -616,9 +632,9 @@ fill has moved backward. On an empty ring (``S = C``) every index below the size
 The consumer index ``C`` is the next entry that the consumer will read. Firmware must keep it current,
 because the check measures the ring's fill from it: a ``C`` left behind makes the check drop doorbells
 that are legal once the ring seems full. Firmware must also keep the stored ``pi`` below the size. Where
-it stores an index at or above the size, the rule is applied to the stored values as given, so a row
-with ``S >= N`` drops every doorbell when ``C`` = 0 and applies only ``P < C`` otherwise. A smaller
-size written to a queue in use is such a case until the lower half is written again.
+it stores an index at or above the size, the rule is applied to the stored values as given, so a row with
+``S >= N`` drops every doorbell when ``C`` = 0 or ``C > S``, and applies only ``P < C`` otherwise. A
+smaller size written to a queue in use is such a case until the lower half is written again.
 
 Firmware moves ``C`` by a write of the lower half, which also writes ``pi`` (section Table rows). Each
 such write must carry the latest producer index that firmware has seen, from the row or from a
