@@ -34,8 +34,10 @@ clocks, resets    west    4
 scan              west    34     both         3 ns      BUFx2_ASAP7_75t_L   4 fF
 ================  ======  =====  ===========  ========  ==================  =======
 
-The scan budget applies in the shift mode at 10 ns. In functional mode ``scan_en`` and ``test_mode``
-must be held at 0.
+The scan budget applies in the shift mode at 10 ns. In functional mode ``scan_en`` and ``test_mode`` must
+be held at 0. In shift, ``scan_en`` has no budget: it is a static input, which the tester changes only
+between shift and capture with both clocks stopped, and the shift constraints bound it to 1 ns (0.8 ns in
+the grade) at every register.
 
 The ready inputs ``host_cpl_ready``, ``db_notify_ready`` and ``mbox_out_ready`` act in the cycle in which
 they arrive, so they must meet the same budget as a registered signal.
@@ -135,12 +137,10 @@ Clock            Reference register                            Mean at SS      M
 ===============  ============================================  ==============  ==============
 
 A chip team that times the block's ports against the clock port rather than the reference register adds
-the mean arrival of the table to each budget. Two points differ from the project's own constraints:
-
-- The driving cells name no library, so that the same file serves the slow and the fast corner.
-- In ``shift``, ``scan_en`` is left free, with a false path from it into the ``fabric_clk`` domain.
-  Held at 1, it stopped every clock edge at the clock gates in a plain timing session, and 11,727
-  endpoints were left untimed. The functional paths are then also timed at 10 ns, which adds no miss.
+the mean arrival of the table to each budget. One point differs from the project's own constraints: the
+driving cells name no library, so that the same file serves the slow and the fast corner. Both modes are
+otherwise written from the project's constraints as they stand, and in ``shift`` those leave ``scan_en``
+free (section Ports and budgets).
 
 The resets carry no input delay. Each is asynchronous and has a 1 ns bound to its synchronisers, which
 a plain timing session times as a path delay. The models therefore have no arc on ``core_rst_n`` and
@@ -171,10 +171,10 @@ GDS                 One top cell ``vfe`` with the abstract's outline
 ==================  ===================================================================================
 
 The read-back of the constraints in run signoff_8 (commit 2d40c83) gave these worst slacks, setup and
-hold, in ps; the frozen and ECO figures are those of run signoff_7. The sign-off read +111.8 ps setup
-and +5.8 ps hold in ``func`` for the frozen design, +113.2 ps and +5.8 ps for the ECO, and +112.9 ps and
-+5.8 ps for the metal revision. In ``shift`` the hand-off constraints leave ``scan_en`` free, so they
-also time the functional paths at 10 ns, and their hold figures are not the sign-off's.
+hold, in ps; the frozen and ECO figures are those of run signoff_7. The sign-off read +111.8 ps setup and
++5.8 ps hold in ``func`` for the frozen design, +113.2 ps and +5.8 ps for the ECO, and +112.9 ps and +5.8
+ps for the metal revision. In ``shift`` the hand-off constraints of that run left ``scan_en`` free where
+the sign-off's held it at 1, so their shift figures are not that sign-off's.
 
 =========  ======  ==================  ==================  ==================
 Mode       Corner  Frozen              ECO                 Metal revision
@@ -516,12 +516,15 @@ SS, which that release did not judge; it is read below.
 Scan enable hold
 ~~~~~~~~~~~~~~~~
 
-``scan_en`` is constant in each of the sign-off's modes, so neither the flow nor the sign-off times a
-path from it, and no hold buffer serves it. Its net is buffered for slew and fanout alone, and which SE
-pins sit nearest the port changes from one layout to the next. The ``shift`` hand-off constraints leave
-``scan_en`` free with the scan budget of section Ports and budgets, counted from the ``core_clk``
-reference register with a minimum delay of 0, so its hold to the SE pins is timed by the read-back
-alone. That figure is the margin the chip has when it changes ``scan_en`` on a ``core_clk`` edge.
+``scan_en`` is held at 0 in the functional mode. In the shift mode it is a static input, changed only
+between shift and capture with both clocks stopped, with the crossings' bound to every register and no
+hold check, so neither the flow nor the sign-off times its hold and no hold buffer serves it. Its net is
+buffered for slew and fanout alone, and which SE pins sit nearest the port changes from one layout to the
+next. Up to release 1.6 the ``shift`` hand-off constraints gave ``scan_en`` the scan budget of section
+Ports and budgets, counted from the ``core_clk`` reference register with a minimum delay of 0, so the
+read-back timed its hold to the SE pins, the margin the chip has when it changes ``scan_en`` on a
+``core_clk`` edge. From release 1.7 they are written from the project's shift constraints and carry no
+such hold check.
 
 In release 1.5 the low-power revision read -1.3 ps there at SS: from the port through ``rebuffer10117``
 (BUFx6f, 34 loads) to the SE pin of ``u_csr.response_error``. Without derates the path had +35.0 ps, and
@@ -532,7 +535,7 @@ and +3.2 to +13.0 ps at FF from ``scan_en``. These figures come from a read-back
 with its constraints, rerun path by path in a timing session of its own; release 1.6's read-back gives
 only the worst hold of each mode and corner, which is the figure above.
 
-The chip should change ``scan_en`` only while ``core_clk`` and ``fabric_clk`` are stopped at the block,
+The chip must change ``scan_en`` only while ``core_clk`` and ``fabric_clk`` are stopped at the block,
 as a tester does between shift and capture. Where a chip register launches ``scan_en`` on a ``core_clk``
 edge, the chip must time that path with the block's routed netlist and SPEF, since the Liberty models
 have no arc on ``scan_en``, and read its hold again for each release's layout.

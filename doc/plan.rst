@@ -88,16 +88,19 @@ is about to be cleared, and a half-captured access (write-valid set while its ro
 clear) cannot reach a macro. The ready flops themselves change only at clock edges, so their neighbours
 see no change inside their setup window.
 
-A reset of one domain alone stops only that domain. The fabric domain's synchronised reset holds the AHB
-slave idle (``ahb_hreadyout`` high, OKAY) and accepting nothing. Each domain also sees the other's reset
-through a synchroniser. The fabric side answers transfers that need the core with ERROR while it sees the
-core in reset. The core side clears the tracker's sequence counter only when its own synchronised reset
-and its synchronised copy of ``fabric_rst_n`` are both asserted at one edge, so the counter survives a
-reset of either domain alone. The handshake recovers from each reset as the interface specification,
-section AHB-Lite and the two resets, states: a core reset disarms the core side until it has seen the
-request low, and a fabric reset lowers the request. At power-up both resets are asserted together, which
-clears the counter and both levels. The tables in the macros keep their contents across
-every reset.
+A reset of one domain alone stops only that domain. While the fabric domain's synchronised reset is set,
+the AHB slave's state machine runs from idle and the port shows ``ahb_hreadyout`` high and OKAY, so a
+transfer offered then ends at once and has no effect. The slave's registers are not cleared, so a
+transfer whose address phase is sampled at the edge where that reset falls, the first cycle after the
+rise of ``fabric_rst_n``, is performed or refused like any other, and an ERROR response under way when
+the reset arrives keeps its second cycle. Each domain also sees the other's reset through a synchroniser.
+The fabric side answers transfers that need the core with ERROR while it sees the core in reset. The core
+side clears the tracker's sequence counter only when its own synchronised reset and its synchronised copy
+of ``fabric_rst_n`` are both asserted at one edge, so the counter survives a reset of either domain
+alone. The handshake recovers from each reset as the interface specification, section AHB-Lite and the
+two resets, states: a core reset disarms the core side until it has seen the request low, and a fabric
+reset lowers the request. At power-up both resets are asserted together, which clears the counter and
+both levels. The tables in the macros keep their contents across every reset.
 
 Pipeline
 --------
@@ -128,7 +131,8 @@ Hazards:
   128-bit result fans out to banks that do not sit beside the merge.
 - Port conflict. The next access to the same macro but another word would read it at the edge the macro
   is written, so ISSUE holds it one cycle. Successive writes to one macro therefore run at one per two
-  cycles, and every other stream, including writes that alternate between macros, at one per cycle.
+  cycles, writes and reads alternating on one macro at two per three, and streams that alternate between
+  macros at one per cycle.
 - Queue macros. Doorbells follow the same two rules with a 10-bit compare of queue and function.
 - AHB slots. An AHB access to a bank or queue row takes one ISSUE slot and uses the same
   read-modify-write path, so it is ordered with host accesses. It may take ISSUE ahead of a host access
@@ -610,8 +614,11 @@ func    0            0              Normal operation
 shift   1            1              Scan shift at 10 ns, synchronisers bypassed
 ======  ===========  =============  ============================================
 
-Both values are set by case analysis in each mode's constraints. In ``shift`` the ports have 3 ns of
-external delay.
+The functional constraints hold both at 0 by case analysis. The shift constraints hold ``test_mode`` at 1
+and leave ``scan_en`` free, since a clock gate whose SE is held at 1 passes no clock edge in the timer
+and the registers behind it would go untimed; ``scan_en`` there is a static input, changed only between
+shift and capture with both clocks stopped, with the crossings' bound to every register and no hold
+check. In ``shift`` the other ports have 3 ns of external delay.
 
 Speed grade at 1 GHz
 --------------------
