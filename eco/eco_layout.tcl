@@ -211,6 +211,15 @@ proc scan_joint {net iterm} {
   incr ::joints
 }
 
+# The scan enable tree's nets are held against the resizer (flow/scan_stitch.tcl), which also stops a
+# plain connection; a new flop joins its anchor's leaf with the hold lifted for that step alone.
+proc connect_held {iterm net} {
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $held
+}
+
 proc splice {anchor_name flops} {
   set anchor [must_find Inst $anchor_name]
   set scan_enable [[$anchor findITerm SE] getNet]
@@ -226,7 +235,7 @@ proc splice {anchor_name flops} {
   set previous [[$anchor findITerm QN] getNet]
   set first 1
   foreach flop $flops {
-    [$flop findITerm SE] connect $scan_enable
+    connect_held [$flop findITerm SE] $scan_enable
     if {$first} {
       scan_joint $previous [$flop findITerm SI]
       set first 0

@@ -98,7 +98,9 @@ proc pins_centre {nets} {
   return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
-proc take_spare {cluster function point} {
+# The nearest free spare of FUNCTION in CLUSTER to POINT, among those that ACCEPT (a command given the
+# spare, true or false) takes.
+proc take_spare {cluster function point {accept ""}} {
   set key "$cluster $function"
   if {![dict exists $::free_spares $key] || [llength [dict get $::free_spares $key]] == 0} {
     error "metal: no free $function spare left in the $cluster cluster"
@@ -107,6 +109,7 @@ proc take_spare {cluster function point} {
   set best ""
   set best_distance 0
   foreach spare [dict get $::free_spares $key] {
+    if {$accept ne "" && ![{*}$accept $spare]} continue
     lassign [centre [$spare getBBox]] spare_x spare_y
     set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -114,10 +117,23 @@ proc take_spare {cluster function point} {
       set best_distance $distance
     }
   }
+  if {$best eq ""} {
+    error "metal: no free $function spare in the $cluster cluster meets $accept"
+  }
   set spares [dict get $::free_spares $key]
   set index [lsearch -exact $spares $best]
   dict set ::free_spares $key [lreplace $spares $index $index]
   return $best
+}
+
+# An inverter of the CSR cluster, or where the ECO has taken them all, a NAND2 with both inputs on the
+# same net.
+proc use_inverter {point role input output} {
+  if {[llength [dict get $::free_spares "csr_read_mux INV"]]} {
+    use_spare [take_spare csr_read_mux INV $point] $role [list A $input Y $output]
+  } else {
+    use_spare [take_spare csr_read_mux NAND2 $point] "$role (NAND2)" [list A $input B $input Y $output]
+  }
 }
 
 # CONNECTIONS
@@ -136,13 +152,21 @@ proc new_net {name} {
   return $net
 }
 
+# The scan enable tree's nets are held against the resizer (flow/scan_stitch.tcl), which also stops a
+# plain connection; a pin joins or leaves one with the hold lifted for that step alone.
 proc reconnect {iterm net} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     touch $old
+    set held [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch $held
   }
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $iterm connect $net
+  $net setDoNotTouch $held
   touch $net
 }
 
@@ -190,50 +214,83 @@ set applied_n [tap applied_n]
 set run [tap run]
 set read_flop [must_find_inst [dict get $metal_taps read_flop]]
 
+# SCAN
+# The flop joins the chain in front of the nearest scan flop on its own clock leaf, whose scan input
+# it takes over, so that shift sees no skew across the new link. Where the nearest spare's leaf clocks no
+# scan flop, a spare on such a leaf is taken, and where no spare is, the nearest scan flop on any leaf of
+# the core clock's tree (the sign-off times the new link's hold in the shift mode).
+proc scan_candidates {flop} {
+  set leaf [[$flop findITerm CLK] getNet]
+  if {$::link_any_leaf} {
+    set found {}
+    foreach inst [$::block getInsts] {
+      set clock [$inst findITerm CLK]
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+      if {[string match clknet_leaf_*_core_clk [[$clock getNet] getName]]} {
+        lappend found $inst
+      }
+    }
+    return $found
+  }
+  return [lmap iterm [$leaf getITerms] {$iterm getInst}]
+}
+
+set link_any_leaf 0
+proc scan_link {flop} {
+  lassign [centre [$flop getBBox]] flop_x flop_y
+  set link ""
+  set link_distance 0
+  foreach inst [scan_candidates $flop] {
+    if {$inst eq $flop || [string match eco_spare_* [$inst getName]]} continue
+    set scan_in [$inst findITerm SI]
+    set scan_enable [$inst findITerm SE]
+    if {$scan_in eq "NULL" || $scan_enable eq "NULL" || [$scan_in getNet] eq "NULL" || [$scan_enable getNet] eq "NULL"} continue
+    if {[string match *_low_* [[$scan_in getNet] getName]]} continue
+    lassign [centre [$inst getBBox]] x y
+    set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+    if {$link eq "" || $distance < $link_distance} {
+      set link $inst
+      set link_distance $distance
+    }
+  }
+  return [list $link $link_distance]
+}
+
+proc has_scan_link {flop} {
+  return [expr {[lindex [scan_link $flop] 0] ne ""}]
+}
+
 # CHECK-DISABLE REGISTER
 # A spare scan flop of the CSR cluster, on the clock leaf that the tree gave it. Its enable is the
 # CTRL clock gate's, which also opens during reset, when the loaded value (reset low, write data
 # bit 1) is 0.
-set flop [take_spare csr_read_mux SDFH [pins_centre [list $strobe $write_bit $read_next]]]
+set flop_point [pins_centre [list $strobe $write_bit $read_next]]
+if {[catch {take_spare csr_read_mux SDFH $flop_point has_scan_link} flop]} {
+  puts "metal: no free spare flop shares a clock leaf with a scan flop; the link may take another leaf"
+  set link_any_leaf 1
+  set flop [take_spare csr_read_mux SDFH $flop_point]
+}
 lassign [centre [$flop getBBox]] flop_x flop_y
 set disable_n [new_net metal_net_check_disable_n]
 set disable [new_net metal_net_check_disable]
 set strobe_n [new_net metal_net_ctrl_strobe_n]
 set disable_next [new_net metal_net_check_disable_next]
 
-# SCAN
-# The flop joins the chain in front of the nearest scan flop on its own clock leaf, whose scan input
-# it takes over, so that shift sees no skew across the new link.
 set clock_net [[$flop findITerm CLK] getNet]
-set link ""
-set link_distance 0
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {$inst eq $flop || [string match eco_spare_* [$inst getName]]} continue
-  set scan_in [$inst findITerm SI]
-  set scan_enable [$inst findITerm SE]
-  if {$scan_in eq "NULL" || $scan_enable eq "NULL" || [$scan_in getNet] eq "NULL" || [$scan_enable getNet] eq "NULL"} continue
-  if {[string match *_low_* [[$scan_in getNet] getName]]} continue
-  lassign [centre [$inst getBBox]] x y
-  set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
-  if {$link eq "" || $distance < $link_distance} {
-    set link $inst
-    set link_distance $distance
-  }
-}
+lassign [scan_link $flop] link link_distance
 if {$link eq ""} {
-  error "metal: no scan flop on the clock leaf [$clock_net getName] of [$flop getName]"
+  error "metal: no scan flop to link [$flop getName] into a chain"
 }
 set chain_in [[$link findITerm SI] getNet]
 set scan_enable [[$link findITerm SE] getNet]
-puts [format "metal: scan link %s joins the chain ahead of %s, %.1f um away, on %s" [$flop getName] [$link getName] \
-  [expr {$link_distance / double($dbu)}] [$clock_net getName]]
+puts [format "metal: scan link %s joins the chain ahead of %s, %.1f um away, on %s (the link's leaf %s)" [$flop getName] \
+  [$link getName] [expr {$link_distance / double($dbu)}] [$clock_net getName] [[[$link findITerm CLK] getNet] getName]]
 use_spare $flop "check-disable register" [list D $disable_next SE $scan_enable SI $chain_in QN $disable_n]
 reconnect [$link findITerm SI] $disable_n
 
 set point [list $flop_x $flop_y]
-use_spare [take_spare csr_read_mux INV $point] "register output" [list A $disable_n Y $disable]
-use_spare [take_spare csr_read_mux INV [driver_point $strobe]] "CTRL strobe inverted" [list A $strobe Y $strobe_n]
+use_inverter $point "register output" $disable_n $disable
+use_inverter [driver_point $strobe] "CTRL strobe inverted" $strobe $strobe_n
 use_spare [take_spare csr_read_mux AO22 $point] "register load" \
   [list A1 $strobe A2 $write_bit B1 $strobe_n B2 $disable Y $disable_next]
 
@@ -243,27 +300,31 @@ use_spare [take_spare csr_read_mux AO22 $point] "register load" \
 set ctrl_read [new_net metal_net_ctrl_read]
 set read_fixed [new_net metal_net_response_fixed_1]
 # Each half of the decode is a net of the ECO that is 1 when its eight address bits are 0, or, where
-# synthesis left none, one that is 0 then (metal/metal_taps.py). Two true halves meet in an AND2; else the
-# halves meet in a NOR2, a true half first inverted by a spare.
+# synthesis left none, one that is 0 then (metal/metal_taps.py). Two true halves meet in an AND2 and two
+# inverted ones in a NOR2. A true half y and an inverted half x_n meet as (x_n XOR y) AND y, which is
+# (NOT x_n) AND y, which keeps the cluster's few inverters for the register.
 set low_inverted [dict get $metal_taps low_inverted]
 set high_inverted [dict get $metal_taps high_inverted]
+set decode_point [pins_centre [list $low_zero $high_zero]]
 if {!$low_inverted && !$high_inverted} {
-  use_spare [take_spare csr_read_mux AND2 [pins_centre [list $low_zero $high_zero]]] "CTRL address decode" \
+  use_spare [take_spare csr_read_mux AND2 $decode_point] "CTRL address decode" \
+    [list A $low_zero B $high_zero Y $ctrl_read]
+} elseif {$low_inverted && $high_inverted} {
+  use_spare [take_spare csr_read_mux NOR2 $decode_point] "CTRL address decode" \
     [list A $low_zero B $high_zero Y $ctrl_read]
 } else {
-  set halves {}
-  foreach {half net inverted} [list low $low_zero $low_inverted high $high_zero $high_inverted] {
-    if {$inverted} {
-      lappend halves $net
-    } else {
-      set net_n [new_net metal_net_ctrl_${half}_nonzero]
-      use_spare [take_spare csr_read_mux INV [driver_point $net]] "CTRL address decode, $half half inverted" \
-        [list A $net Y $net_n]
-      lappend halves $net_n
-    }
+  if {$low_inverted} {
+    set inverted $low_zero
+    set true_half $high_zero
+  } else {
+    set inverted $high_zero
+    set true_half $low_zero
   }
-  use_spare [take_spare csr_read_mux NOR2 [pins_centre $halves]] "CTRL address decode" \
-    [list A [lindex $halves 0] B [lindex $halves 1] Y $ctrl_read]
+  set differ [new_net metal_net_ctrl_decode_differ]
+  use_spare [take_spare csr_read_mux XOR2 $decode_point] "CTRL address decode, halves differ" \
+    [list A $inverted B $true_half Y $differ]
+  use_spare [take_spare csr_read_mux AND2 $decode_point] "CTRL address decode" \
+    [list A $differ B $true_half Y $ctrl_read]
 }
 use_spare [take_spare csr_read_mux AO22 [centre [$read_flop getBBox]]] "CTRL read, bit 1" \
   [list A1 $disable A2 $ctrl_read B1 $read_next B2 $read_next Y $read_fixed]
