@@ -76,14 +76,18 @@ route_without_overflow first
 
 # TIMING REPAIR ON GLOBAL ROUTES
 # The flow's extracted hold read 2.7 ps better than sign-off's, so hold keeps grt_hold_margin (6 ps
-# unless a design's settings say otherwise) in hand here. Hold buffers leave setup at least 40 ps.
+# unless a design's settings say otherwise) in hand here. Hold buffers leave setup at least
+# grt_hold_setup_margin (40 ps unless a design's settings say otherwise).
 if {![info exists grt_hold_margin]} {
   set grt_hold_margin 6
+}
+if {![info exists grt_hold_setup_margin]} {
+  set grt_hold_setup_margin 40
 }
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin $grt_hold_margin -setup_margin 40 -max_buffer_percent 40
+repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $grt_hold_setup_margin -max_buffer_percent 40
 detailed_placement
 check_placement
 route_without_overflow final
