@@ -92,3 +92,12 @@ signoff_14,2026-12-22,0147bfa,sign-off of all six designs,145.0,0,5.5,0,0,4676.8
 ci_0147bfa_b,2026-12-22,0147bfa,CI,,,,,,,.ci/run with an empty HOME in a clean clone on 4 threads again beside the last release run only: passed in 20 min 18 s (just over the 20-minute aim)
 release_1_6b,2026-12-22,0147bfa,release sign-off of vfe vfe_eco vfe_metal vfe_1ghz vfe_compact and vfe_lp,145.0,0,5.5,0,0,4676.8,signoff run --release on the builds of signoff_14 (no more than four sign-off processes at once): SIGNOFF PASS vfe (30 checks) vfe_eco (31) vfe_metal (31) vfe_1ghz (31) vfe_compact (31) and vfe_lp (31) in 59 62 63 62 53 and 58 min; record check passed (19 or 20 items each); release 1.6 is 0147bfa; see release_1_6b.rst
 ci_0147bfa_c,2026-12-22,0147bfa,CI,,,,,,,.ci/run with an empty HOME in a clean clone on 4 threads with nothing else running: passed in 16 min 57 s (within the 20-minute aim)
+bench_before_mend,2026-12-23,f46d9d4,bench,,,,,,,"release 1.6's RTL with the locked bench of f3707aa, make bench eco-bench metal-bench speed-bench and bench-four-state: registers and fabric_reset FAIL in all four benches in both simulators, doorbell_check FAIL in the three later benches, every other run passed; see fault_mend.rst"
+bench_after_mend,2026-12-23,6f61ba4,bench,,,,,,,"mended RTL, the same four benches in both simulators: 96 of 96 runs pass; latency 5 cycles, access 100%, same-macro write rate 50%; see fault_mend.rst"
+trial_d4c6660,2026-12-23,d4c6660,sign-off of vfe (trial),,,,,,,"make signoff in a clean clone: metal taps stopped (no true address decode net), mended in 8793fa4; signoff run on vfe: 27 passed, slack failed on setup/shift/SS -102.5 ps from scan_en (135 of 23978 endpoints; grade -703.8 ps in the views' read-back), rebuilt and record failed as expected; crossings constrained exceptions sdc mutants coverage passed; timed endpoints 24437 shift and 17022 func all timed, case 11349 untimed; see fault_mend.rst"
+se_a,2026-12-23,86b6102,final (vfe_1ghz),,,,,,,"scan enable tree as before with BUFx4, held against the resizer: grade's farthest SE pin 574.4 ps at SS (+164.2 against 0.8 ns) with 363 ps of slew there (kit limit 320); see fault_mend.rst"
+se_b,2026-12-23,86b6102,final (vfe and vfe_1ghz),,,,,,,"trunks and leaves BUFx12f held, port net left to the resizer: grade 990.9 ps (-244.6), frozen 1040.7 ps (-116.0); see fault_mend.rst"
+se_c,2026-12-23,86b6102,final (vfe and vfe_1ghz),,,,,,,"root BUFx16f with trunks and leaves BUFx12f all held (as in 9426465): frozen 512.5 ps (+413.2), grade 597.5 ps (+115.8); grade hold -3.1 ps after routing at ren_in from mbox_out_ready; see fault_mend.rst"
+grade_d,2026-12-23,86b6102,final (vfe_1ghz),,,3.6,,,,"se_c with hold buffers leaving 15 ps of setup on global routes: flow hold +3.9 ps there and +3.6 ps after routing; see fault_mend.rst"
+grade_e,2026-12-23,86b6102,final (vfe_1ghz),9.7,0,6.8,,,,"grade_d with 10 ps of hold in hand on global routes (as in 5d4e0b8): flow +5.7 and +3.3 ps; signoff --only slack passed 36 of 36: setup +9.7 ps (mbox_out_ready into the outbound count's clock gate) and hold +6.8 ps; see fault_mend.rst"
+trial_5d4e0b8,2026-12-23,5d4e0b8,final and views of all six,,,,,,,"make signoff-layouts in the trial folder: views committed in c79156d; scan_en slack at SS +413.2 +413.1 +413.0 +112.2 +301.5 +102.5 ps; check-endpoints-designs PASS on all six (24437 to 24535 shift endpoints all timed); see fault_mend.rst"
