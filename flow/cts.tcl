@@ -57,6 +57,38 @@ foreach inst $port_buffers {
   $inst setPlacementStatus PLACED
 }
 
+# SCAN ENABLE TREE
+# The scan stitch holds the tree's buffers and nets against the resizer, but the placements move the
+# buffers: one layout left the root at the west pin, 220 um from the farthest trunk, whose input then
+# read 432 ps of slew at sign-off (limit 320). Each buffer goes back to the centre of its loads, leaves
+# first, then trunks, then the root, before legalisation.
+proc load_centre {inst} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+  }
+  if {$count == 0} {
+    error "scan enable: [$inst getName] drives nothing"
+  }
+  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+}
+set tree_count 0
+foreach pattern {{^scan_en_buffer_[0-9]+_[0-9]+$} {^scan_en_buffer_[0-9]+$} {^scan_en_buffer_root$}} {
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      load_centre $inst
+      incr tree_count
+    }
+  }
+}
+puts "Scan enable: $tree_count tree buffers back at the centres of their loads"
+
 # The strip also covers fixed end caps, which legalisation would refuse.
 odb::dbBlockage_destroy $strip
 detailed_placement

@@ -377,15 +377,38 @@ proc move_pin {iterm net} {
   $iterm connect $net
 }
 
-# The pins that synthesis left on the port, the clock gates' SE pins among them, found before the tree
-# takes the port.
+# The pins that the port reaches through the buffers and inverter pairs that synthesis and the earlier
+# stages put on it, the clock gates' SE pins among them, found before the tree takes the port. Those
+# buffers and inverters go, and each pin joins its nearest leaf below.
 set gate_pins {}
 set gate_count 0
-foreach iterm [$scan_en getITerms] {
-  lappend gate_pins $iterm
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    incr gate_count
+set port_repeaters {}
+proc collect_port_pins {net inverted} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master -> kind]} {
+      lappend ::port_repeaters $inst
+      collect_port_pins [[$inst findITerm Y] getNet] [expr {$inverted ^ ($kind eq "INV")}]
+    } elseif {$inverted} {
+      error "scan enable: [$inst getName]/[[$iterm getMTerm] getName] reads scan_en inverted"
+    } else {
+      lappend ::gate_pins $iterm
+      if {[string match ICG* $master]} {
+        incr ::gate_count
+      }
+    }
   }
+}
+collect_port_pins $scan_en 0
+foreach iterm $gate_pins {
+  $iterm disconnect
+}
+foreach inst [lreverse $port_repeaters] {
+  set output [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
 
 lassign [tree_buffer $root_master scan_en_buffer_root $scan_en] root root_net
@@ -429,7 +452,7 @@ set others [expr {[llength [$scan_en getITerms]] - 1}]
 if {$others} {
   error "scan enable: $others loads besides the root are left on the port"
 }
-puts "Scan enable: 1 root, $chain_count trunk buffers, $leaf_count leaf buffers; [llength $gate_pins] other loads on the leaves, $gate_count of them clock gates"
+puts "Scan enable: 1 root, $chain_count trunk buffers, $leaf_count leaf buffers; [llength $gate_pins] other loads on the leaves, $gate_count of them clock gates, [llength $port_repeaters] buffers and inverters taken off the port"
 
 # The tree is held as built. Left to the resizer, whose timing sees no path from scan_en, the later
 # stages' electrical repair rewired it into series strings of up to 17 buffers, which took 1.42 ns to
