@@ -95,12 +95,14 @@ check-disable register joins the nearest scan flop on a neighbouring leaf (24.5 
 the CTRL strobe is inverted by a NAND2 with both inputs on it, and the decode's halves meet through an
 XOR2 and an AND2 (commit 9426465). The metal revision's final netlist was proved equal to its RTL.
 
-Trial layouts of the release's flow
------------------------------------
+Trial layouts of commit 5d4e0b8
+-------------------------------
 
 Run trial_5d4e0b8: ``make signoff-layouts`` on commit 5d4e0b8 in the trial folder (the six layouts and
-their views, on eight threads). Its views are the ones committed in c79156d. The path from ``scan_en``
-at SS, with each design's shift constraints:
+their views, on eight threads). Its views were committed in c79156d, whose clean build (run
+build_c79156d) then failed the sign-off's electrical check: the placements had moved the tree's root to
+the west pin, and seven trunk inputs read up to 448 ps of slew (limit 320). The path from ``scan_en``
+at SS, with each design's shift constraints, read well within the bound:
 
 =============  ==============  =====================================================
 Design         Slack (ps)      Endpoint
@@ -116,9 +118,39 @@ vfe_lp         +102.5          ``u_doorbell.u_queue[0].u_sram.u_gated.u_gate`` S
 ``make check-endpoints-designs`` passed on all six: 24,437, 24,488, 24,490, 24,491, 24,491 and 24,535
 shift endpoints at SS, all timed, 7,418 to 7,458 of them through ``scan_en``'s bound alone.
 
+Trial layouts of the release's flow
+-----------------------------------
+
+Trial se_d: the clock-tree stage puts each tree buffer back at the centre of its loads after its
+spreading placement, and (se_e) the scan stitch folds the buffers and inverters that the earlier stages
+had put on the port into the leaves (seven in the grade, where their path read -28.7 ps against 0.8 ns
+in se_d). With both (commit f556961) no pin of the frozen design or the grade exceeded the kit's slew or
+capacitance limits with the sign-off's constraints, and ``scan_en`` met its bound by +552.1 and +340.1 ps
+at SS.
+
+Run trial_f556961: ``make signoff-layouts`` on commit f556961 (views committed in e70f84e), then
+``signoff run ... --only slack,electrical`` on five designs, all items passed:
+
+=============  ============  ==========  ==========
+Design         Setup (ps)    Hold (ps)   Electrical
+=============  ============  ==========  ==========
+vfe            +128.6        +6.5        13 of 13
+vfe_metal      +70.1         +6.5        13 of 13
+vfe_1ghz       +14.1         +5.6        13 of 13
+vfe_compact    +92.4         +5.1        13 of 13
+vfe_lp         +106.0        +7.7        13 of 13
+=============  ============  ==========  ==========
+
+The shift constraints' read-back gave +340.1 to +552.1 ps of setup at SS, and ``make
+check-endpoints-designs`` passed on all six. ``flow/hold_classes.tcl`` counted 4,454 hold buffers in the
+frozen design, the ECO and the metal revision, 4,139 in the grade, 4,314 in the compact outline and 4,494
+in the low-power revision, and ``make lp-gate-timing GATES_STAGE=final`` read +200.2 ps at the worst of
+the low-power revision's 22 macro gates. The release build (run signoff_15) repeated all six final DEFs
+byte for byte.
+
 What was not run
 ----------------
 
-The trials were judged by the flow's own reports, the timing sessions above and, for the frozen design
-and the grade, the sign-off checks named; the sign-off of all six designs is run signoff_15. No trial
+The trials were judged by the flow's own reports, the timing sessions above and the sign-off checks
+named; the sign-off of all six designs is run signoff_15. No trial
 measured the shift mode's hold from ``scan_en``, which the constraints no longer check.

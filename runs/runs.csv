@@ -101,3 +101,9 @@ se_c,2026-12-23,86b6102,final (vfe and vfe_1ghz),,,,,,,"root BUFx16f with trunks
 grade_d,2026-12-23,86b6102,final (vfe_1ghz),,,3.6,,,,"se_c with hold buffers leaving 15 ps of setup on global routes: flow hold +3.9 ps there and +3.6 ps after routing; see fault_mend.rst"
 grade_e,2026-12-23,86b6102,final (vfe_1ghz),9.7,0,6.8,,,,"grade_d with 10 ps of hold in hand on global routes (as in 5d4e0b8): flow +5.7 and +3.3 ps; signoff --only slack passed 36 of 36: setup +9.7 ps (mbox_out_ready into the outbound count's clock gate) and hold +6.8 ps; see fault_mend.rst"
 trial_5d4e0b8,2026-12-23,5d4e0b8,final and views of all six,,,,,,,"make signoff-layouts in the trial folder: views committed in c79156d; scan_en slack at SS +413.2 +413.1 +413.0 +112.2 +301.5 +102.5 ps; check-endpoints-designs PASS on all six (24437 to 24535 shift endpoints all timed); see fault_mend.rst"
+ci_38ef6a6,2026-12-23,38ef6a6,CI,,,,,,,".ci/run with an empty HOME in a clean clone on 4 threads beside the layouts of build_c79156d: passed in 9 min 42 s; its design files are those of c79156d"
+build_c79156d,2026-12-23,c79156d,sign-off of vfe and vfe_eco (stopped),,,,,,,"make signoff in a clean clone from 05:59: every project check, the endpoint check and the five equivalence proofs passed; the sign-off of vfe and vfe_eco failed electrical (seven scan enable trunk inputs at up to 448 ps of slew, limit 320, the root having moved to the west pin); stopped at 06:40 and mended in f556961; see signoff_15.rst"
+ci_e70f84e,2026-12-23,e70f84e,CI,,,,,,,".ci/run with an empty HOME in a clean clone on 4 threads beside the six layouts of signoff_15: passed in 9 min 33 s (within the 20-minute aim)"
+signoff_15,2026-12-23,e70f84e,sign-off of all six designs,14.1,0,5.1,0,0,4697.9,"clean checkout beside the lock on 8 threads from 07:09 in 74 min (layouts then views three at a time then checks endpoints and equivalence beside the sign-off runs); SIGNOFF PASS vfe (29 checks; +128.6/+6.5) vfe_eco (30; +115.4/+6.5) vfe_metal (30; +70.1/+6.5) vfe_1ghz (30; +14.1/+5.6) vfe_compact (30; +92.4/+5.1) vfe_lp (30; +106.0/+7.7); shift setup +338.4 to +554.1 ps with every register timed; mutants 29 of 30 in vfe_eco vfe_metal vfe_compact vfe_lp (mutant 9 survives); every project check passed incl. check-endpoints-designs and its case; five equivalence proofs PASS; final DEFs byte-identical to trial_f556961; release 1.7; see signoff_15.rst"
+se_d_e,2026-12-23,f556961,final (vfe and vfe_1ghz),,,,,,,"scan enable tree re-centred on its loads in the clock-tree stage (se_d: grade -28.7 ps through the port's own repeaters) and those repeaters folded into the leaves (se_e): no slew or capacitance violation; scan_en +552.1 ps (vfe) and +340.1 ps (grade) at SS; see fault_mend.rst"
+trial_f556961,2026-12-23,f556961,final and views of all six,14.1,0,5.1,,,,"make signoff-layouts in the trial folder (views committed in e70f84e); signoff --only slack,electrical passed on vfe vfe_metal vfe_1ghz vfe_compact vfe_lp (setup +128.6 +70.1 +14.1 +92.4 +106.0, hold +6.5 +6.5 +5.6 +5.1 +7.7 ps); hold buffers 4454 4454 4454 4139 4314 4494; lp macro gate setup +200.2 ps; final DEFs repeated by signoff_15; see fault_mend.rst"
