@@ -19,7 +19,72 @@ Release  Commit   Sign-off    Release run   Added
 1.4      d93bf6d  signoff_10  release_1_4   The compact outline ``vfe_compact``
 1.5      307bdb5  signoff_11  release_1_5   The low-power revision ``vfe_lp``
 1.6      0147bfa  signoff_14  release_1_6b  All six respun with a driver at each closed-end SRAM pin
+1.7      e70f84e  signoff_16  release_1_7   Two RTL faults mended, shift timing of every register
 =======  =======  ==========  ============  ========================================================
+
+Release 1.7
+-----------
+
+Release 1.7 is commit e70f84e. It mends two faults of the RTL that all six designs carried, makes the
+signed-off shift mode time every register, and lays all six designs out again. A clean-checkout ``make
+signoff`` of that commit gave SIGNOFF PASS for all six designs, with every project check, the new
+timed-endpoint check and the five equivalence proofs (run signoff_15, 74 minutes on eight threads). The
+machine of that run was shut down while its last two release runs were under way, and its build folder
+went with it; the same commit was built again on the machine that replaced it, with the same result and a
+runs/signoff.csv equal line for line (run signoff_16, 154 minutes), and ``signoff run --release`` on that
+build gave SIGNOFF PASS for all six (run release_1_7). An earlier clean build of commit c79156d was
+stopped after the sign-off's electrical check failed on the frozen design and the ECO (trunk inputs of
+the new scan enable tree at up to 448 ps of slew), mended in f556961; run fault_mend gives the runs that
+led to the release's flow.
+
+The faults, each shown by the locked bench's new steps on release 1.6's RTL in every design's bench and
+both simulators before the mend, and passing after it (runs bench_before_mend and bench_after_mend):
+
+- An AHB transfer offered in the first cycle after ``fabric_rst_n`` rises ended with OKAY and no wait
+  state and was never performed, since the slave's bus side was still held by the synchronised reset
+  when that address phase was sampled. The slave's state machine now runs from IDLE while the port
+  reset is set, without clearing its registers, so that transfer is performed, or refused with ERROR
+  while the core domain is still seen in reset. ``hreadyout`` and ``hresp`` show 1 and 0 only while
+  both the port reset and the request level's reset are set, so an ERROR response under way keeps its
+  second cycle. The reset still reaches the slave only through its two-flop synchroniser.
+- A request at the head of the intake queue in the two cycles after a write of APERTURE_LO or
+  APERTURE_HI decoded with the new base's lower part and the old base's increment, which the intake
+  built in registered pieces. The increment is now formed from the base as it stands. The tracker's
+  registered copy of TIMEOUT plus one is used alone, not beside the CSR, and stays.
+
+The shift constraints no longer hold ``scan_en`` at 1, under which the timer passed no clock edge
+through the clock gates and left the registers behind them untimed. ``scan_en`` is a static input there,
+changed only between shift and capture with both clocks stopped, with the crossings' bound (1 ns, 0.8 ns
+in the grade) to every register and no hold check, and each sign-off configuration lists it as a static
+input of the shift mode. ``make check-endpoints-designs`` counts the shift mode's endpoints in every
+design and fails on any that is untimed; its failing case holds ``scan_en`` at 1 again.
+
+What changed in each database:
+
+- Frozen design. New RTL (AHB slave and intake). The scan stitch builds the scan enable tree as a root,
+  a trunk per chain and a leaf per 24 flops, moves the pins that the port reached through other buffers
+  to their nearest leaf, and holds the tree's buffers and nets against the resizer; the clock-tree stage
+  puts each tree buffer back at the centre of its loads before legalisation. Every stage ran again, and
+  the database is new: the same ports, pins, pin order, outline, macro places, straps and feed points.
+- ECO design. The ECO's stages ran again on the new frozen database; a new flop joins its leaf with the
+  hold lifted for that connection. It holds the ECO's rules (the sign-off's frozen check and goal).
+- Metal revision. Its stages ran again on the new ECO database with spare cells only (the sign-off's
+  frozen check of the base layers). The tap search takes the complement of an address decode where
+  synthesis left no true net, and the spares meet it through an XOR2 and an AND2; the CTRL strobe is
+  inverted by a spare NAND2 when no spare inverter is left; the check-disable register may join the
+  chain ahead of a scan flop on a neighbouring clock leaf.
+- 1 GHz grade, compact outline and low-power revision. Each was built again by the project's flow with
+  the new RTL and scan enable tree and its own settings. The grade's hold repair on global routes may
+  now leave setup 15 ps rather than 40, and keeps 10 ps of hold in hand there.
+- Views. Every design's abstract, SS and FF models are committed again (commit e70f84e); size, pins, pin
+  shapes and the south pin order equal release 1.5's (``make check-views-release``). The hand-off
+  shift constraints are now written from the project's shift constraints as they stand.
+
+The same release also changes the interface specification in eight places where a reader had to guess
+or was told something untrue (throughput of alternating accesses to one bank, the queues' slots, the
+disabled engine's answer to CfgRd1 and CfgWr1, the index check's rule for a row with ``C > S >= N``,
+unlisted CSR bits, stray replies, the update time of UNSUPPORTED and NOTIFICATIONS, and stopped clocks);
+these are changes to documents alone.
 
 Release 1.6
 -----------
@@ -358,10 +423,17 @@ Open items
 The README lists the open items that integration must know: the thin hold margins, the grade's setup
 margin, the metal revision's setup margin, the figures that are estimates and the DRC windows. This
 section adds their detail and the verification gaps and smaller weaknesses that remain open as of
-release 1.6.
+release 1.7.
 
 Clock and timing:
 
+- Closed in release 1.7: the signed-off shift mode held ``scan_en`` at 1 and so timed only the registers
+  outside the clock gates and the crossings. It now leaves ``scan_en`` free, and ``make
+  check-endpoints-designs`` finds every shift endpoint timed in all six designs (run signoff_15).
+  ``scan_en`` itself has its crossings' bound to every register and no hold check.
+- Closed in release 1.7: an AHB transfer in the first cycle after the fabric reset ended OKAY without
+  being performed, and a request at the head of the intake queue while the aperture moved decoded with a
+  mix of two bases (runs bench_before_mend, bench_after_mend).
 - Closed in release 1.6: bank clock pins read over 60 ps of slew at TT in every design of release 1.5
   (run macro_slew). Every SRAM clock pin now reads 46.8 ps or less (run signoff_13).
 - The queue macros' clock pins half-way up their channels (queues 1 and 3) have no closed-end driver and
@@ -370,9 +442,16 @@ Clock and timing:
 - The channel buffers of banks 0, 1, 6 and 7 and of the queue macros, with the low-power revision's
   gates beside them, stand off their channels' open ends, moved in the clock-tree stage as in the
   released designs. Since release 1.6 this no longer sets a bank pin's slew.
-- The metal revision's worst setup path fell from +112.9 to +49.7 ps (run signoff_13): the frozen design's
-  rebuilt doorbell write-data cone makes an inverter the gated doorbell's most critical load, which the
-  metal script's AND2 algebra cannot keep on the ECO's net (run clock_respin).
+- In release 1.6 the metal revision's worst setup path fell from +112.9 to +49.7 ps (run signoff_13): the
+  frozen design's rebuilt doorbell write-data cone makes an inverter the gated doorbell's most critical
+  load, which the metal script's AND2 algebra cannot keep on the ECO's net (run clock_respin).
+- In release 1.7 the metal revision reads +70.1 ps and the grade +14.1 ps of setup (run signoff_15). The
+  grade's hold repair on global routes may leave setup 15 ps rather than 40, so that the outbound FIFOs'
+  read enables, fed from ``mbox_out_ready`` like its worst setup path, keep their hold (run fault_mend).
+- The metal revision's check-disable register joins the scan chain ahead of the nearest scan flop on its
+  own clock leaf, and where no free spare flop shares a leaf with a scan flop, on a neighbouring leaf,
+  whose hold in shift only the sign-off times. In release 1.7's layout it shares leaf 85 with its link
+  (run fault_mend's trial, which the build of run signoff_15 repeats byte for byte).
 - In the grade, a load select on flops in place of the clock gates that ``mbox_out_ready`` reaches
   would add about 100 ps, but it is an RTL change and was not needed to meet the limits.
 - The ECO's slot count correction adds two gates (48 ps) after the frozen count. Its margin rests on
@@ -387,6 +466,20 @@ Clock and timing:
 
 Verification:
 
+- The eight statements that the interface specification gained in release 1.7 (sections Throughput and
+  latency, Ordering where requests meet, Classification, Rule, CSRs, Tracker, and Clocks and resets) were
+  written as the designs' behaviour was reported; of the designs only the CSR read multiplexer was read
+  for them (unlisted bits read 0), and no test was added.
+- The timed-endpoint check reads the Liberty files with the same loop as the final layout check's clock
+  script (the duplicate finder's pair D1), kept so that each check reads its own corner.
+- In release 1.7 mutant 9 of the sign-off's draw, ``u_shadow.u_bank[6].u_sram.address[7]`` stuck at 1,
+  survives in the ECO, the metal revision, the compact outline and the low-power revision (29 of 30; run
+  signoff_15). It survived at 1.000 ns before the grade's bench step below, which catches it there; the
+  other designs' benches are the locked bench and its locked patches, which lack that step. Release 1.5's
+  record of the low-power revision gives 30 of 30; what changed since, the draw or the traffic that the
+  bench's random stream gives with its new steps, was not traced.
+- In release 1.7 the low-power revision's draw counts ``u_mailbox.in_read_clock_enable`` stuck at 1 as a
+  control survivor (19 of 20, over the 70% bar; run signoff_15) where earlier draws set it aside.
 - In the low-power revision the sign-off's mutant draw set aside ``u_mailbox.in_read_clock_enable`` stuck
   at 1 as a control mutant. An enable held high costs power only, so the locked bench cannot see it.
   The enable proof's 16 assertions that no enable is high without an access or on an empty FIFO catch
@@ -441,15 +534,23 @@ Flow and CI:
 Figures of the table
 --------------------
 
-From release 1.6 each cell of the README's table gives release 1.6 and, after the slash, release 1.5. The
-1.6 figures are those of run signoff_14 and its project checks, equal to those of run signoff_13 in the
-earlier checkout, and the 1.5 figures those of run signoff_11 and its project checks, read from that
-run's reports; signoff_11 rebuilt the first five designs byte-identical to the runs named below, so their
-figures equal those runs'. The hold buffers are counted by ``flow/hold_classes.tcl`` on both releases'
-final databases (run clock_respin), the SRAM clock-pin slew of release 1.5 is run macro_slew's and of 1.6
-``make check-macro-clock``'s in run signoff_14, and the macro gate setup is the flow's reading (``make
-lp-gate-timing``, runs clock_respin and lp_b). The row density is no longer in the table. What follows
-describes how each figure is read, with the runs of the earlier releases.
+From release 1.7 each cell of the README's table gives release 1.7 and, after the slash, release 1.6. The
+1.7 figures are those of run signoff_15 and its project checks; the hold buffers
+(``flow/hold_classes.tcl``) and the low-power revision's macro gate setup (``make lp-gate-timing
+GATES_STAGE=final``) were read on the trial build of run fault_mend, whose final DEFs the build of run
+signoff_15 repeats byte for byte. Run signoff_16 recorded the same figures as signoff_15. The starting
+utilisation is the floorplan check's on the placed database for the frozen design, the grade and the
+compact outline, and on the final database for the others (``make checks``). The scan shift figure of 1.7
+times every register, with ``scan_en`` free; 1.6's held it at 1. In release 1.6 each cell gave release
+1.6 and, after the slash, release 1.5. The 1.6 figures are those of run signoff_14 and its project
+checks, equal to those of run signoff_13 in the earlier checkout, and the 1.5 figures those of run
+signoff_11 and its project checks, read from that run's reports; signoff_11 rebuilt the first five
+designs byte-identical to the runs named below, so their figures equal those runs'. The hold buffers are
+counted by ``flow/hold_classes.tcl`` on both releases' final databases (run clock_respin), the SRAM
+clock-pin slew of release 1.5 is run macro_slew's and of 1.6 ``make check-macro-clock``'s in run
+signoff_14, and the macro gate setup is the flow's reading (``make lp-gate-timing``, runs clock_respin
+and lp_b). The row density is no longer in the table. What follows describes how each figure is read,
+with the runs of the earlier releases.
 
 The figures of ``vfe`` and ``vfe_eco`` in the README's table are those of run signoff_7 (release 1.1),
 and run signoff_8 (release 1.2) rebuilt both databases byte-identical and read the same figures. The
@@ -696,18 +797,24 @@ floorplan and pin checks and their failing cases, and the low-power revision run
 its failing cases and its flow through detailed placement with the floorplan check. From release 1.6 the
 floorplan check's window case and the views comparison's failing case run in CI too.
 
-CI passed on 4 threads with an empty HOME in a clean clone of commit 0147bfa, release 1.6, in 23 min 12 s
-beside the release build's six layouts (run ci_0147bfa), over its aim of 20 minutes, and again in 20 min
-18 s beside the last release run alone (run ci_0147bfa_b), just over it, and in 16 min 57 s with nothing
-else running (run ci_0147bfa_c), within it. In the earlier checkout it passed in a clean clone of commit
-97e72f9, in 16 min 60 s beside its release build (run ci_97e72f9), and of that checkout's commit a502d9e
-in 16 min 37 s beside a clean build (run ci_a502d9e). Before release 1.6, CI passed on 4 threads with an
-empty HOME in a clean clone of commit 307bdb5, release 1.5, in 20 min 23 s beside the release build (run
-ci_307bdb5), against its aim of 20 minutes, and of commit d93bf6d, release 1.4, in 19 min 16 s (run
-ci_d93bf6d).
+CI passed on 4 threads with an empty HOME in a clean clone of commit e70f84e, release 1.7, in 9 min 33 s
+beside the layouts of run signoff_15 (run ci_e70f84e), and of commit 38ef6a6, whose design files are
+those of the stopped build of c79156d, in 9 min 42 s (run ci_38ef6a6), both within the 20-minute aim. On
+the slower machine that replaced theirs, CI passed again on commit e70f84e in 15 min 48 s beside the
+layouts of run signoff_16 (run ci_e70f84e_b). In release 1.6 CI passed in a clean clone of commit 0147bfa
+in 23 min 12 s beside the release build's six layouts (run ci_0147bfa), over its aim of 20 minutes, and
+again in 20 min 18 s beside the last release run alone (run ci_0147bfa_b), just over it, and in 16 min 57
+s with nothing else running (run ci_0147bfa_c), within it. In the earlier checkout it passed in a clean
+clone of commit 97e72f9, in 16 min 60 s beside its release build (run ci_97e72f9), and of that checkout's
+commit a502d9e in 16 min 37 s beside a clean build (run ci_a502d9e). Before release 1.6, CI passed on 4
+threads with an empty HOME in a clean clone of commit 307bdb5, release 1.5, in 20 min 23 s beside the
+release build (run ci_307bdb5), against its aim of 20 minutes, and of commit d93bf6d, release 1.4, in 19
+min 16 s (run ci_d93bf6d).
 
 From release 1.6 ``make signoff`` builds the six layouts one after another, then their views three at a
 time, then runs the project's checks and the equivalence proofs beside the sign-off runs, three make jobs
-at a time. It took 250 minutes on eight threads for six designs in run signoff_11 (beside release
-runs and CI), 205 for five in run signoff_10 and 107 for four in run signoff_9. The time varies with the
-machine and its load.
+at a time. It took 74 minutes on eight threads for six designs in run signoff_15 (beside CI and the first
+release runs), 154 in run signoff_16 on the slower machine that replaced it (beside CI and the release
+runs), 148 in run signoff_14, and 250 minutes on eight threads for six designs in run signoff_11 (beside
+release runs and CI), 205 for five in run signoff_10 and 107 for four in run signoff_9. The time varies
+with the machine and its load.

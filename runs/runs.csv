@@ -107,3 +107,6 @@ ci_e70f84e,2026-12-23,e70f84e,CI,,,,,,,".ci/run with an empty HOME in a clean cl
 signoff_15,2026-12-23,e70f84e,sign-off of all six designs,14.1,0,5.1,0,0,4697.9,"clean checkout beside the lock on 8 threads from 07:09 in 74 min (layouts then views three at a time then checks endpoints and equivalence beside the sign-off runs); SIGNOFF PASS vfe (29 checks; +128.6/+6.5) vfe_eco (30; +115.4/+6.5) vfe_metal (30; +70.1/+6.5) vfe_1ghz (30; +14.1/+5.6) vfe_compact (30; +92.4/+5.1) vfe_lp (30; +106.0/+7.7); shift setup +338.4 to +554.1 ps with every register timed; mutants 29 of 30 in vfe_eco vfe_metal vfe_compact vfe_lp (mutant 9 survives); every project check passed incl. check-endpoints-designs and its case; five equivalence proofs PASS; final DEFs byte-identical to trial_f556961; release 1.7; see signoff_15.rst"
 se_d_e,2026-12-23,f556961,final (vfe and vfe_1ghz),,,,,,,"scan enable tree re-centred on its loads in the clock-tree stage (se_d: grade -28.7 ps through the port's own repeaters) and those repeaters folded into the leaves (se_e): no slew or capacitance violation; scan_en +552.1 ps (vfe) and +340.1 ps (grade) at SS; see fault_mend.rst"
 trial_f556961,2026-12-23,f556961,final and views of all six,14.1,0,5.1,,,,"make signoff-layouts in the trial folder (views committed in e70f84e); signoff --only slack,electrical passed on vfe vfe_metal vfe_1ghz vfe_compact vfe_lp (setup +128.6 +70.1 +14.1 +92.4 +106.0, hold +6.5 +6.5 +5.6 +5.1 +7.7 ps); hold buffers 4454 4454 4454 4139 4314 4494; lp macro gate setup +200.2 ps; final DEFs repeated by signoff_15; see fault_mend.rst"
+ci_e70f84e_b,2026-12-23,e70f84e,CI,,,,,,,".ci/run with an empty HOME in a clean clone on 4 threads on the machine that replaced signoff_15's, beside the layouts of signoff_16: passed in 15 min 48 s (within the 20-minute aim)"
+signoff_16,2026-12-23,e70f84e,sign-off of all six designs,14.1,0,5.1,0,0,4697.9,"clean checkout of the release 1.7 commit again on the replaced machine (signoff_15's build folder was lost with its machine), 8 threads, 08:55 to 11:29 (154 min, beside CI and release runs); SIGNOFF PASS on all six with every project check, the endpoint check and five equivalence proofs; runs/signoff.csv written equal to signoff_15's line for line; frozen DEF netlist and SPEF byte-identical to signoff_15's; see signoff_16.rst"
+release_1_7,2026-12-23,e70f84e,release runs of all six designs,14.1,0,5.1,0,0,4697.9,"signoff run --release -j 3 on the builds of signoff_16 from 10:11 to 12:44: SIGNOFF PASS vfe (30 checks) vfe_eco vfe_metal vfe_1ghz vfe_compact vfe_lp (31 each) in 60 55 54 53 46 51 min; record check passed on 19 or 20 items; an earlier set on signoff_15's builds passed four designs before its machine was shut down and is not counted; see release_1_7.rst"

@@ -7,7 +7,9 @@ layouts one after another (07:09 to 07:19), their views three at a time (to 07:2
 project's checks, the timed-endpoint check and the equivalence proofs beside the sign-off runs, with
 ``--record``, three make jobs at a time. CI ran on the same commit beside the layouts (run ci_e70f84e).
 As each design's sign-off passed, its release run started, with no more than four sign-off processes at
-once (run release_1_7).
+once. Four of them passed; the machine was shut down while the last two were under way, and this
+build's folder went with it (run release_1_7). The same commit was built again in run signoff_16, whose
+builds the release runs then judged.
 
 All six sign-off runs passed, and every status that the target collects was 0 (``make signoff`` exit
 0)::
