@@ -36,4 +36,5 @@ as the low-power revision's control mutant, as in run signoff_15. The DRC deck r
 windows, and on 68 of 338 in the compact outline.
 
 The project's checks, the timed-endpoint check with its failing case and the five equivalence proofs
-(``eco-eq``, ``metal-eq``, ``speed-eq``, ``compact-eq``, ``lp-eq``) passed, as listed in run signoff_15.
+(``eco-eq``, ``metal-eq``, ``speed-eq``, ``compact-eq``, ``lp-eq``) passed: each of their statuses was 0.
+Their output lines were not compared one by one with those that run signoff_15 lists.
